@@ -6,7 +6,7 @@ module clock_gate (
   output wire gated_clk
 );
 
-  sg13g2_slgcp_1 cell (
+  sg13g2_slgcp_1 latch_gate (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (test_enable),

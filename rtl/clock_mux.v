@@ -6,7 +6,7 @@ module clock_mux (
   output wire clk
 );
 
-  sg13g2_mux2_2 cell (
+  sg13g2_mux2_2 root_mux (
     .A0 (func_clk),
     .A1 (scan_clk),
     .S  (scan_mode),
