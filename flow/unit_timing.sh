@@ -26,6 +26,7 @@ read_liberty -lib $lib
 $(for m in $macros; do echo "read_liberty -lib $m"; done)
 read_slang --top $top $files
 hierarchy -check -top $top
+chformal -remove
 synth -top $top -flatten ${SYNTH_OPTS:-}
 dfflibmap -liberty $lib
 abc -liberty $lib -D $(awk "BEGIN{print $period*1000}")
