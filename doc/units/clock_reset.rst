@@ -1,0 +1,191 @@
+clock_reset
+===========
+
+clock_reset holds every clock and reset structure of the block: a clock mux at the root of each domain, a reset
+synchronizer for each domain, the five root clock gates of the engine, and the synchronizers through which a running
+domain learns of another domain's reset. It contains no other logic, so the clock tree scripts can find each root by
+its instance name.
+
+Clock roots
+-----------
+
+Each functional clock passes one ``clock_mux`` (sg13g2_mux2_2). In shift mode (scan_mode = 1) the mux selects
+scan_clk, so scan_clk reaches every register and macro clock pin of all three domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Functional input
+     - Output
+     - Loads
+   * - u_core_mux
+     - core_clk
+     - core_clk_i
+     - sequencer, sine_table, host_if core side, the five root gates
+   * - u_conv_mux
+     - conv_clk
+     - conv_clk_i
+     - conv_if, port A of the three rings
+   * - u_host_mux
+     - host_clk
+     - host_clk_i
+     - host_if host side
+
+The five root gates are ``clock_gate`` instances (sg13g2_slgcp_1) on core_clk_i. Their enables are registered
+outputs of the sequencer, and their test enable is scan_en, so every gated register shifts in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Enable
+     - Output
+     - Loads
+   * - u_fft_gate
+     - fft_en
+     - fft_clk
+     - fft_engine
+   * - u_work_gate
+     - work_en
+     - work_clk
+     - work_store and its macro
+   * - u_mac_gate
+     - mac_en
+     - mac_clk
+     - mac_array and its six macros
+   * - u_fio_gate
+     - fio_en
+     - fio_clk
+     - frame_io, port B of the three rings
+   * - u_parser_gate
+     - parser_en
+     - parser_clk
+     - host_if packet parser
+
+The sequencer describes which step raises which enable. The sequencer itself, the synchronizers, the FIFO pointers,
+the register file and the status registers stay on the ungated core_clk_i.
+
+Domain resets
+-------------
+
+Each domain has its own active-low reset pin. A ``reset_sync`` in the domain's clock asserts the domain reset
+asynchronously and releases it after two rising edges. When scan_mode is 1, the synchronizer passes the raw pin
+through, so shifted data never resets a domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Pin
+     - Clock
+     - Output
+     - Resets
+   * - u_core_reset
+     - core_rst_n
+     - core_clk_i
+     - core_rst_i_n
+     - every core register, port B of the three rings, every gated unit
+   * - u_conv_reset
+     - conv_rst_n
+     - conv_clk_i
+     - conv_rst_i_n
+     - conv_if, port A of the three rings
+   * - u_host_reset
+     - host_rst_n
+     - host_clk_i
+     - host_rst_i_n
+     - host_if host side
+
+A domain never takes another domain's reset as an asynchronous reset, because a running register could then sample
+a half-cleared pointer. Instead, each far reset pin is passed through a ``bit_sync`` in the near clock and reset by the
+near domain's own reset. The near side applies the result as a synchronous clear of its half of every crossing and of
+any state that must forget the far side. The outputs are active high: 1 means that the far domain is in reset. While
+the near domain is itself in reset, the output reads 1, so the near side starts by assuming that the far side is
+also in reset, and learns otherwise two edges after its own release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Far pin
+     - Near clock and reset
+     - Used by
+   * - conv_rst_core
+     - conv_rst_n
+     - core_clk_i, core_rst_i_n
+     - sequencer (mute, tail drop, sample count view)
+   * - host_rst_core
+     - host_rst_n
+     - core_clk_i, core_rst_i_n
+     - host_if core side (FIFO read and write clears, parser)
+   * - core_rst_host
+     - core_rst_n
+     - host_clk_i, host_rst_i_n
+     - host_if host side (FIFO clears, cut packet handling)
+   * - core_rst_conv
+     - core_rst_n
+     - conv_clk_i, conv_rst_i_n
+     - conv_if (mute)
+
+Minimum reset length
+--------------------
+
+Every reset pin must be held low for at least 1.0 us (115 core_clk, 50 host_clk and 13 conv_clk cycles), with all
+three clocks running. The longest chain that a reset must clear starts at core_rst_n and ends in the conv domain:
+
+#. The core_rst_conv synchronizer needs up to three conv_clk edges (one to catch the pin, two stages), 229 ns.
+#. conv_if mutes in the next edge, 76 ns.
+#. The sequencer's mute request, already high from the core reset, reaches conv_if through its own two-stage
+   synchronizer in parallel.
+
+That is about 310 ns. On the core side, conv_rst_core takes up to three core_clk edges (26 ns), after which the
+sequencer has dropped its view of the sample count and the pending tail, and the synchronized sample count settles at
+zero within three more edges. The host FIFO flushes are given in the host_if description. The 1.0 us minimum
+therefore covers the synchronizers and clears of this unit about three times over in the slowest clock.
+
+Crossings into and out of the core
+----------------------------------
+
+Every signal between clock domains crosses at one of the places below. Each multi-bit value crosses as a Gray code or
+as a value qualified by a synchronized toggle, so no bus is sampled while it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Method
+     - Place
+   * - sample_gray[11:0]
+     - conv_if, sequencer
+     - Gray code, ``bus_sync`` (two stages), decoded in core_clk
+     - sequencer (frame_detect)
+   * - dac_mute
+     - sequencer, conv_if
+     - level, ``bit_sync``
+     - conv_if
+   * - drive_offset[7:0]
+     - host_if registers, conv_if
+     - static value qualified by offset_toggle, whose change crosses through a ``bit_sync``
+     - conv_if
+   * - abort_req
+     - pin, sequencer
+     - level, ``bit_sync``
+     - sequencer (abort_monitor)
+   * - host words in, responses out
+     - host_if host side, core side
+     - two asynchronous FIFOs of 16 words of 33 bits, Gray pointers
+     - host_if
+   * - the three far resets
+     - each reset pin, the other domains
+     - ``bit_sync`` as above
+     - clock_reset
+   * - ring_adc0, ring_adc1, ring_dac
+     - conv_if, frame_io
+     - two-port macros, port A on conv_clk_i, port B on fio_clk
+     - the ordering rules of the sequencer description keep both ports off one slot at one time
+
+The ring macros are the only place where data crosses without a synchronizer. Their ordering is guaranteed by the
+sample count: the core reads a slot only once the count says that the sample is stored, and writes a DAC slot only
+before it is played (head) or after it was played (tail).

@@ -1,0 +1,436 @@
+sequencer
+=========
+
+The sequencer runs the control loop. It watches the converter's sample count, starts one pass for every hop of 256
+samples, steps the units through the pass one at a time, and between passes runs the overlap-add tail, the output ring
+clear and the drive clear. It also judges the abort limits, keeps the random phase seeds, raises the root clock gate
+enables and drives the status outputs. The sequencer runs on the ungated core_clk_i and is reset by core_rst_i_n.
+
+It contains two submodules. ``frame_detect`` turns the Gray-coded sample count into frame ends, and
+``abort_monitor`` judges the abort causes once per pass.
+
+Sample count and frame ends
+---------------------------
+
+conv_if publishes the number of samples it has stored, n, as a 12-bit Gray code (sample_gray). frame_detect passes
+it through a ``bus_sync``, decodes it in the next register and delays it one more cycle, so the count that the
+sequencer uses (sample_count) is four core_clk edges behind sample_gray. The extra stage is there because a converter
+reset clears the Gray register in one step, and the bus synchronizer can then catch a torn value. conv_rst_core takes
+at most three edges, so the view of the count is dropped before a torn value can reach sample_count.
+
+The view is valid eight core_clk cycles after core reset or after conv_rst_core falls. From then on, every change of
+sample_count is one new sample, because samples are at least 8 conv_clk cycles apart and the count changes by one bit
+at a time. A fill counter counts samples since the view or the loop started, up to 512.
+
+A frame end is a change of sample_count to a multiple of 256 while the fill counter shows that at least 512 samples
+were written since the start. With c the count at the frame end, the frame numbering of the specification gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Rule
+     - Use
+   * - frame number f
+     - c = 256f + 256, so frame f ends with sample 256f + 255
+     -
+   * - frame_base
+     - (256f - 256) mod 512 = c mod 512, which is 0 or 256
+     - first slot of the window load, and of the head of drive frame f, (256f + 256) mod 512
+   * - frame_parity
+     - f mod 2 = 1 - c[8]
+     - line phase of the line pass and the synthesis load
+   * - pass number
+     - passes started since the loop started, 0 for the first
+     - random phase seeds
+
+The frame parity follows the absolute sample count, not the pass number, so that a skipped frame does not turn the
+phase reference of the later frames. Both change only when a frame end is accepted, and they hold through the tail.
+
+The first frame end after a start is the one at which 512 samples have been written since the start. A start is a
+core reset, the end of a converter reset, CONTROL.run rising, and ABORT_CLEAR while CONTROL.run is 1. After a converter
+reset the count restarts at 0, so the first pass is for frame 1 (c = 512).
+
+Pass steps
+----------
+
+A pass runs the steps below in order. Every step has four phases: setup (one cycle, in which the step's clock
+enables rise), start (the start pulse), run (until the unit's done pulse) and drain (four cycles, with the enables
+still high). The drain lets the unit's last store reach its macro and its done register return to 0 before its
+clock stops. A step that uses mac_array holds its setup until the table hold counter (see Clock enables) is 0. From a
+done pulse to the next step's start pulse is therefore six cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Step
+     - Start, done
+     - Unit
+     - Cycles (plan, one lane)
+   * - 1
+     - window load
+     - window_start, window_done
+     - frame_io
+     - 520
+   * - 2
+     - forward FFT
+     - fft_start with fft_inverse = 0, fft_done
+     - fft_engine
+     - 9,300
+   * - 3
+     - line pass
+     - line_start, line_done
+     - mac_array
+     - 1,050
+   * - 4
+     - synthesis load
+     - synth_start, synth_done
+     - mac_array
+     - 520
+   * - 5
+     - inverse FFT
+     - fft_start with fft_inverse = 1, fft_done
+     - fft_engine
+     - 9,300
+   * - 6
+     - overlap-add head
+     - ola_head_start with ola_overwrite, ola_head_done
+     - frame_io
+     - 520
+
+The pass ends at ola_head_done. An accepted frame end leads to window_start three cycles later, so the sequencer adds
+about 45 cycles to a pass in all, on top of the frame end detection (about 35 cycles) and the units' own cycles.
+
+A pass that sees a break (CONTROL.run falling, a converter reset, or the start of an abort) ends when its current step
+has drained, because no unit can be stopped in the middle of a step. While the engine is aborted, a pass ends after
+its line pass, so it measures the powers but writes neither the working store's synthesis nor the output ring.
+
+Between passes the sequencer runs one task at a time, in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Task
+     - Start, done
+     - Unit
+     - Runs when
+   * - 8
+     - ring clear
+     - ring_clear_start, ring_clear_done
+     - frame_io (512 writes of zero)
+     - after core reset, and after every break
+   * - 9
+     - drive clear
+     - drive_clear_start, drive_clear_done
+     - mac_array (256 writes of zero)
+     - after ABORT_CLEAR while aborted and CONTROL.restart_zero = 1
+   * - 7
+     - overlap-add tail
+     - ola_tail_start, ola_tail_done
+     - frame_io
+     - once the tail is due (see Tail)
+   * - 1
+     - window load of the next pass
+     - as above
+     - frame_io
+     - a frame end has been accepted
+
+A frame end that is accepted while a ring clear or drive clear runs waits for it, and is not an overrun. pass_step
+reads 0 while no step or task runs.
+
+Tail
+----
+
+The head of drive frame f fills slots (256f + 256 + i) mod 512 for i = 0 to 255. The tail (i = 256 to 511) goes into
+the slots that the DAC is still playing for the previous hop, so it waits until the DAC has played slot
+(256f + 255 + d) mod 512, where d is DRIVE_OFFSET. In sample counts the tail is due when n - c >= d, with n the
+sample_count and c the frame end count of the pass. A tail becomes pending at ola_head_done and runs as soon as it is
+due and nothing of higher priority waits. A break drops a pending tail.
+
+A head adds onto the ring only if the tail of the frame just before it was written. The sequencer sets
+ola_overwrite = 1 for a head when no tail completed since the last window load, which covers the first pass after any
+start, a dropped tail and a skipped frame.
+
+Overrun and late drive
+----------------------
+
+A frame end that arrives while a pass runs (window load to head done), while a frame end waits, or while a tail is
+pending or running, is skipped. fault_overrun pulses for one cycle (FAULT.overrun), and the next head overwrites. The
+pass or tail in progress completes.
+
+The head's first sample (i = 0, slot (256f + 256) mod 512) is played at sample time 256f + 256 + d. The sequencer
+checks it when frame_io pulses head_first_write, the cycle in which the word is stored in the macro. The write is late
+when n - c > d, that is when the core has already seen sample 256f + 256 + d stored. fault_late then pulses for one
+cycle (FAULT.late). conv_if reads the DAC slot at the same conv_clk edge at which it publishes the count that
+includes that sample, so a write flagged late certainly missed its slot. A write that lands less than about seven
+core_clk cycles after the DAC read (the synchronizer, the two count stages and the comparison) is not flagged, and the
+word played for that sample is then either the old or the new one. The later head samples are written every other
+cycle while their play times are a sample period apart, so only the first one is checked.
+
+Mute and ring clear
+-------------------
+
+dac_mute is a registered level to conv_if, which synchronizes it and plays zeros while it is high. It is high while
+any of these holds: a ring clear is needed or running, CONTROL.run is 0, the engine is aborted, or conv_rst_core is 1.
+It resets to 1.
+
+A ring clear is needed after core reset and after every break. A break therefore mutes the DAC, drops the pending tail
+and the waiting frame end, ends the running pass after its current step, and clears the ring before the DAC is
+unmuted again. The DAC plays silence from the cleared ring until the first new head, which overwrites its slots. This
+rule keeps stale or random ring words from ever reaching the shakers, after resets, after a stop and after an abort.
+
+Abort monitor
+-------------
+
+abort_monitor judges four causes once per pass, at the line pass's done pulse, while CONTROL.run is 1 and the engine
+is not aborted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Holds for a pass when
+     - FAULT bit
+   * - abort_req
+     - the synchronized abort_req was high at any time since the previous judgement
+     - 4, abort_req
+   * - channel power high
+     - power0 > POWER_HIGH or power1 > POWER_HIGH
+     - 5, power_high
+   * - channel power low
+     - power0 < POWER_LOW or power1 < POWER_LOW
+     - 6, power_low
+   * - drive power high
+     - power_drive > DRIVE_HIGH
+     - 7, drive_high
+
+All comparisons are unsigned. power0 and power1 are the channel powers of this pass's line pass. power_drive is
+summed by mac_array during the synthesis load, so it is the drive power of the previous pass. Each cause has a
+4-bit counter of consecutive passes for which it held, which a pass without the cause clears. When a counter reaches
+ABORT_FRAMES (a value of 0 acts as 1), the monitor sets aborted and pulses the FAULT bit of every cause that reached
+it. The decision is two cycles after line_done, inside the line pass's drain, so the pass ends there.
+
+Note that the loop starts from the drive table as it stands, often zero, so the channel powers are small at first.
+POWER_LOW should be raised only once the drive has built up, or the low limit aborts the loop after ABORT_FRAMES passes.
+
+While aborted, the counters are held at zero, passes end after the line pass, mac_array freezes D and the averages
+(the aborted level), and the output ring is cleared and muted. ABORT_CLEAR ends the abort. If an abort and
+ABORT_CLEAR meet in one cycle, the engine stays aborted.
+
+Restart and seeds
+-----------------
+
+The loop starts when CONTROL.run rises or when ABORT_CLEAR ends an abort while CONTROL.run is 1. At every start the
+sequencer loads the seeds and restarts the fill counter, so the first pass waits for a full new frame. When
+CONTROL.restart_zero is 1 at ABORT_CLEAR, the drive clear runs before the next pass, so the loop restarts from zero
+drive. Otherwise it restarts from the drive table, which the host may load while aborted.
+
+The sequencer keeps the seeds of the last three drive frames. At a start, seed_now is RANDOM_SEED and the two older
+seeds are 0, which gives phase zero. At the end of each synthesis load, the seeds move one frame back and the
+sequencer steps seed_now through the 256 steps of the 32-bit Galois LFSR (feedback mask 0x80200003), one step a
+cycle, so it holds the seed of the next drive frame long before the next pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - During pass m
+     - Read by
+   * - seed_now
+     - seed of drive frame m
+     - mac_array at synth_start
+   * - seed_old
+     - seed of drive frame m - 2
+     - mac_array at line_start
+
+Clock enables and owners
+------------------------
+
+The root gate enables are registers that rise with the step's setup phase and fall after its drain. Between passes
+only parser_en, and mac_en for host table accesses, are ever high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or task
+     - fio_en
+     - work_en
+     - fft_en
+     - mac_en
+     - work_owner
+     - table_owner
+     - table_grant
+   * - idle
+     - 0
+     - 0
+     - 0
+     - table access
+     - 0
+     - 0
+     - 1
+   * - window load, head
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0 (frame_io)
+     - 0 (frame_io)
+     - 0
+   * - forward and inverse FFT
+     - 0
+     - 1
+     - 1
+     - 0
+     - 1 (fft_engine)
+     - 1 (fft_engine)
+     - 0
+   * - line pass, synthesis load
+     - 0
+     - 1
+     - 0
+     - 1
+     - 2 (mac_array)
+     - 0
+     - 0
+   * - tail
+     - 1
+     - 1
+     - 0
+     - table access
+     - 0
+     - 0
+     - 1
+   * - ring clear
+     - 1
+     - 0
+     - 0
+     - table access
+     - 0
+     - 0
+     - 1
+   * - drive clear
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+
+parser_en follows host_if's parser_pending level one cycle later. The host table port serves a request in the cycles
+in which table_req and table_grant are both 1, so mac_en is raised for those cycles and kept for seven cycles after
+the last of them (the table hold counter), which covers mac_array's four-cycle acknowledge. fft_inverse and the owners
+are registered with the enables and hold through the step.
+
+Status
+------
+
+Every status output and counter is a register on core_clk_i.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Rule
+   * - status_running
+     - CONTROL.run = 1, not aborted, conv_rst_core = 0
+   * - status_drive_ready
+     - set in the cycle after head_first_write, cleared in the cycle after window_start and at every break
+   * - status_aborted
+     - aborted, one cycle after the monitor
+   * - status_fault
+     - fault_any from the FAULT register, one cycle later
+   * - pass_count[15:0]
+     - passes ended since core reset, counting every pass that started (wraps)
+   * - pass_cycles[31:0]
+     - cycles from the accepted frame end to ola_head_done of the last pass that wrote a head; a 16-bit count that
+       stops at 65,535, more than twice the correction deadline
+   * - pass_step[3:0]
+     - code of the running step or task, 0 when idle
+   * - fwd_exponent, inv_exponent
+     - fft_exponent at the done pulse of the forward and the inverse FFT
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - From or to
+   * - core_clk_i, core_rst_i_n
+     - in
+     - 1
+     - clock_reset
+   * - sample_gray
+     - in
+     - 12
+     - conv_if (conv_clk domain, synchronized here)
+   * - conv_rst_core
+     - in
+     - 1
+     - clock_reset, active high
+   * - ctrl_run, ctrl_restart_zero, drive_offset, random_seed, power_high, power_low, drive_high, abort_frames
+     - in
+     - 1, 1, 8, 32, 32, 32, 32, 4
+     - host_if registers
+   * - abort_clear, fault_any, parser_pending, table_req
+     - in
+     - 1
+     - host_if
+   * - abort_req
+     - in
+     - 1
+     - pin, synchronized here
+   * - window_done, ola_head_done, head_first_write, ola_tail_done, ring_clear_done
+     - in
+     - 1
+     - frame_io
+   * - fft_done, fft_exponent
+     - in
+     - 1, 4
+     - fft_engine
+   * - line_done, synth_done, drive_clear_done, power0, power1, power_drive
+     - in
+     - 1, 1, 1, 32, 32, 32
+     - mac_array
+   * - fft_en, work_en, mac_en, fio_en, parser_en
+     - out
+     - 1
+     - clock_reset
+   * - work_owner, table_owner, table_grant
+     - out
+     - 2, 1, 1
+     - work_store, sine table port A, host_if and mac_array
+   * - window_start, ola_head_start, ola_overwrite, ola_tail_start, ring_clear_start, frame_base
+     - out
+     - 1, 1, 1, 1, 1, 9
+     - frame_io
+   * - fft_start, fft_inverse
+     - out
+     - 1
+     - fft_engine
+   * - line_start, synth_start, drive_clear_start, frame_parity, seed_now, seed_old, aborted
+     - out
+     - 1, 1, 1, 1, 32, 32, 1
+     - mac_array
+   * - dac_mute
+     - out
+     - 1
+     - conv_if
+   * - fault_overrun, fault_late, fault_abort_req, fault_power_high, fault_power_low, fault_drive_high
+     - out
+     - 1
+     - host_if FAULT register, one-cycle pulses
+   * - status_running, status_drive_ready, status_aborted, status_fault
+     - out
+     - 1
+     - pins and host_if STATUS
+   * - pass_count, pass_cycles, pass_step, fwd_exponent, inv_exponent
+     - out
+     - 16, 32, 4, 4, 4
+     - host_if registers

@@ -1,0 +1,142 @@
+// Abort limits
+module abort_monitor (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        abort_req,
+  input  wire        enable,
+  input  wire        evaluate,
+  input  wire        abort_clear,
+  input  wire [31:0] power0,
+  input  wire [31:0] power1,
+  input  wire [31:0] power_drive,
+  input  wire [31:0] power_high,
+  input  wire [31:0] power_low,
+  input  wire [31:0] drive_high,
+  input  wire [3:0]  abort_frames,
+  output reg         aborted,
+  output reg         abort_start,
+  output reg         fault_abort_req,
+  output reg         fault_power_high,
+  output reg         fault_power_low,
+  output reg         fault_drive_high
+);
+
+  wire       request_sync;
+  reg        request_seen;
+  reg        judge;
+  reg        request_now;
+  reg        high_now;
+  reg        low_now;
+  reg        drive_now;
+  reg  [3:0] request_passes;
+  reg  [3:0] high_passes;
+  reg  [3:0] low_passes;
+  reg  [3:0] drive_passes;
+  wire [3:0] request_next;
+  wire [3:0] high_next;
+  wire [3:0] low_next;
+  wire [3:0] drive_next;
+  wire       request_trip;
+  wire       high_trip;
+  wire       low_trip;
+  wire       drive_trip;
+  wire       counting;
+
+  bit_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_abort_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (abort_req),
+    .q     (request_sync)
+  );
+
+  assign counting = enable & ~aborted;
+
+  // Hold a request seen at any time since the last pass
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+    end else if (!counting) begin
+      request_seen <= 1'b0;
+    end else if (evaluate) begin
+      request_seen <= request_sync;
+    end else if (request_sync) begin
+      request_seen <= 1'b1;
+    end
+  end
+
+  // Compare the pass sums with their limits
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judge       <= 1'b0;
+      request_now <= 1'b0;
+      high_now    <= 1'b0;
+      low_now     <= 1'b0;
+      drive_now   <= 1'b0;
+    end else begin
+      judge <= evaluate & counting;
+      if (evaluate) begin
+        request_now <= request_seen | request_sync;
+        high_now    <= (power0 > power_high) | (power1 > power_high);
+        low_now     <= (power0 < power_low) | (power1 < power_low);
+        drive_now   <= power_drive > drive_high;
+      end
+    end
+  end
+
+  // Count consecutive passes for each cause
+  assign request_next = request_now ? request_passes + {3'd0, request_passes != 4'd15} : 4'd0;
+  assign high_next    = high_now ? high_passes + {3'd0, high_passes != 4'd15} : 4'd0;
+  assign low_next     = low_now ? low_passes + {3'd0, low_passes != 4'd15} : 4'd0;
+  assign drive_next   = drive_now ? drive_passes + {3'd0, drive_passes != 4'd15} : 4'd0;
+
+  // A limit of 0 acts as 1
+  assign request_trip = request_now & (request_next >= abort_frames);
+  assign high_trip    = high_now & (high_next >= abort_frames);
+  assign low_trip     = low_now & (low_next >= abort_frames);
+  assign drive_trip   = drive_now & (drive_next >= abort_frames);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_passes <= 4'd0;
+      high_passes    <= 4'd0;
+      low_passes     <= 4'd0;
+      drive_passes   <= 4'd0;
+    end else if (!counting) begin
+      request_passes <= 4'd0;
+      high_passes    <= 4'd0;
+      low_passes     <= 4'd0;
+      drive_passes   <= 4'd0;
+    end else if (judge) begin
+      request_passes <= request_next;
+      high_passes    <= high_next;
+      low_passes     <= low_next;
+      drive_passes   <= drive_next;
+    end
+  end
+
+  // Trip, and hold aborted until the host clears it
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aborted          <= 1'b0;
+      abort_start      <= 1'b0;
+      fault_abort_req  <= 1'b0;
+      fault_power_high <= 1'b0;
+      fault_power_low  <= 1'b0;
+      fault_drive_high <= 1'b0;
+    end else begin
+      abort_start      <= judge & (request_trip | high_trip | low_trip | drive_trip);
+      fault_abort_req  <= judge & request_trip;
+      fault_power_high <= judge & high_trip;
+      fault_power_low  <= judge & low_trip;
+      fault_drive_high <= judge & drive_trip;
+      if (judge && (request_trip || high_trip || low_trip || drive_trip)) begin
+        aborted <= 1'b1;
+      end else if (abort_clear) begin
+        aborted <= 1'b0;
+      end
+    end
+  end
+
+endmodule

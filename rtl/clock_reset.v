@@ -1,0 +1,163 @@
+// Clocks and resets
+module clock_reset (
+  input  wire core_clk,
+  input  wire conv_clk,
+  input  wire host_clk,
+  input  wire scan_clk,
+  input  wire scan_mode,
+  input  wire scan_en,
+  input  wire core_rst_n,
+  input  wire conv_rst_n,
+  input  wire host_rst_n,
+  input  wire fft_en,
+  input  wire work_en,
+  input  wire mac_en,
+  input  wire fio_en,
+  input  wire parser_en,
+  output wire core_clk_i,
+  output wire conv_clk_i,
+  output wire host_clk_i,
+  output wire core_rst_i_n,
+  output wire conv_rst_i_n,
+  output wire host_rst_i_n,
+  output wire fft_clk,
+  output wire work_clk,
+  output wire mac_clk,
+  output wire fio_clk,
+  output wire parser_clk,
+  output wire conv_rst_core,
+  output wire host_rst_core,
+  output wire core_rst_host,
+  output wire core_rst_conv
+);
+
+  wire conv_pin_core;
+  wire host_pin_core;
+  wire core_pin_host;
+  wire core_pin_conv;
+
+  // Select scan_clk at each domain root in shift mode
+  clock_mux u_core_mux (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk       (core_clk_i)
+  );
+
+  clock_mux u_conv_mux (
+    .func_clk  (conv_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk       (conv_clk_i)
+  );
+
+  clock_mux u_host_mux (
+    .func_clk  (host_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk       (host_clk_i)
+  );
+
+  // Release each domain reset in its own clock
+  reset_sync u_core_reset (
+    .clk       (core_clk_i),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_i_n)
+  );
+
+  reset_sync u_conv_reset (
+    .clk       (conv_clk_i),
+    .rst_in_n  (conv_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (conv_rst_i_n)
+  );
+
+  reset_sync u_host_reset (
+    .clk       (host_clk_i),
+    .rst_in_n  (host_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (host_rst_i_n)
+  );
+
+  // Root gates of the engine branches
+  clock_gate u_fft_gate (
+    .clk         (core_clk_i),
+    .enable      (fft_en),
+    .test_enable (scan_en),
+    .gated_clk   (fft_clk)
+  );
+
+  clock_gate u_work_gate (
+    .clk         (core_clk_i),
+    .enable      (work_en),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  clock_gate u_mac_gate (
+    .clk         (core_clk_i),
+    .enable      (mac_en),
+    .test_enable (scan_en),
+    .gated_clk   (mac_clk)
+  );
+
+  clock_gate u_fio_gate (
+    .clk         (core_clk_i),
+    .enable      (fio_en),
+    .test_enable (scan_en),
+    .gated_clk   (fio_clk)
+  );
+
+  clock_gate u_parser_gate (
+    .clk         (core_clk_i),
+    .enable      (parser_en),
+    .test_enable (scan_en),
+    .gated_clk   (parser_clk)
+  );
+
+  // Synchronize each far reset pin into the near clock
+  // Each one is reset by the near domain, so that side takes the far side as in reset until it has seen the pin.
+  bit_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_conv_rst_core_sync (
+    .clk   (core_clk_i),
+    .rst_n (core_rst_i_n),
+    .d     (conv_rst_n),
+    .q     (conv_pin_core)
+  );
+
+  bit_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_host_rst_core_sync (
+    .clk   (core_clk_i),
+    .rst_n (core_rst_i_n),
+    .d     (host_rst_n),
+    .q     (host_pin_core)
+  );
+
+  bit_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_rst_host_sync (
+    .clk   (host_clk_i),
+    .rst_n (host_rst_i_n),
+    .d     (core_rst_n),
+    .q     (core_pin_host)
+  );
+
+  bit_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_rst_conv_sync (
+    .clk   (conv_clk_i),
+    .rst_n (conv_rst_i_n),
+    .d     (core_rst_n),
+    .q     (core_pin_conv)
+  );
+
+  // Present the far resets active high
+  assign conv_rst_core = ~conv_pin_core;
+  assign host_rst_core = ~host_pin_core;
+  assign core_rst_host = ~core_pin_host;
+  assign core_rst_conv = ~core_pin_conv;
+
+endmodule
