@@ -1,0 +1,119 @@
+sine_table
+==========
+
+sine_table gives the cosine of a 10-bit phase (1,024 steps a turn) as a signed 18-bit value with 1.0 = 65536. It
+serves the FFT twiddles and the analysis and synthesis windows through port A, and the line phases of mac_array
+through port B. A sine is read as the cosine at phase - 256. The two ports are independent copies (module
+sine_port) of one quarter-wave ROM and its folding logic, and each gives one value every cycle.
+
+The table runs on core_clk_i, ungated. Port A is shared by fft_engine and frame_io through a multiplexer outside
+the table, selected by table_owner from the sequencer (0 frame_io, 1 fft_engine).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 67
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk
+     - in
+     - 1
+     - core_clk_i
+   * - rst_n
+     - in
+     - 1
+     - core_rst_i_n
+   * - a_phase
+     - in
+     - 10
+     - port A phase, taken at the end of the cycle it is presented
+   * - a_value
+     - out
+     - 18
+     - port A cosine, a register, two cycles after the phase
+   * - b_phase
+     - in
+     - 10
+     - port B phase
+   * - b_value
+     - out
+     - 18
+     - port B cosine, two cycles after the phase
+
+A phase presented in cycle t gives its value in cycle t + 2, and the value holds until the value of the next phase
+replaces it. After a core reset both values are 0 until the first phase has passed through.
+
+Values
+------
+
+The ROM holds the 257 magnitudes Q[i] = round(65536 cos(2 pi i / 1024)) for i = 0 to 256, so Q[0] = 65536 and
+Q[256] = 0. None of them lies within 10^-6 of a rounding tie. For a phase p with quadrant u = p[9:8] and offset
+o = p[7:0] the value is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - u
+     - Value
+   * - 0
+     - Q[o]
+   * - 1
+     - -Q[256 - o]
+   * - 2
+     - -Q[o]
+   * - 3
+     - Q[256 - o]
+
+This equals round(65536 cos(2 pi p / 1024)) at every phase, lies within [-65536, 65536], and is exactly odd about a
+half turn (the value at p + 512 is minus the value at p). fft_engine relies on the last property for wn = -wi.
+
+Pipeline
+--------
+
+The first register holds the phase. In the next cycle the offset is folded (o or 256 - o), the ROM is read, the
+sign is applied, and the result is registered as the value.
+
+rtl/sine_rom.v is generated. The command python3 model/sine_table.py --rom rtl/sine_rom.v writes it from the same QUARTER list
+that the model uses. It is a list of 257 constants with no procedural code, so coverage holds it to toggles.
+
+Size and timing
+---------------
+
+flow/unit_timing.sh on sine_table alone gives 1,335 cells for the two ports and a worst setup slack of +2.35 ns.
+Within the fft_engine, work_store and sine_table run, in which port A is fed through the table_owner multiplexer, the
+worst path of the table is the fold and ROM read, at +1.38 ns. The plan allowed about 1,500 cells for one
+port, so the second port fits within it.
+
+Reference model
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Name
+     - Result
+   * - model/sine_table.py cos_value(phase)
+     - the value of a 10-bit phase, as either port gives it
+   * - sin_value(phase)
+     - cos_value(phase - 256)
+   * - QUARTER
+     - the 257 ROM magnitudes
+   * - rom_verilog()
+     - the text of rtl/sine_rom.v
+
+Running model/sine_table.py checks all 1,024 phases against the rounded cosine and the half-turn symmetry.
+
+Verification
+------------
+
+The FFT unit bench (tests/unit/fft/run.sh) drives port B with a phase that steps by 389 every cycle and checks every
+value of both ports against cos_value, about 134,000 values in all, besides the twiddles that every transform uses.
+Every phase that the design itself presents (twiddles, windows and line phases) is even, so in the top-level
+testbench bit 0 of the ROM index never toggles and the odd entries are never read. The unit bench reads them through
+port B.

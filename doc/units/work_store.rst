@@ -1,0 +1,90 @@
+work_store
+==========
+
+work_store holds the working store, one RM_IHPSG13_1P_512x64_c2_bm_bist macro behind the sram_1p_512x64 wrapper
+(instance u_work), and passes the request of one of its three users to it. The sequencer selects the user with
+work_owner. All three users see the same read data on work_rdata.
+
+.. list-table::
+   :header-rows: 1
+
+   * - work_owner
+     - User
+   * - 0
+     - frame_io (fio_work_*)
+   * - 1
+     - fft_engine (fft_work_*)
+   * - 2
+     - mac_array (mac_work_*)
+   * - 3
+     - none, the store is idle
+
+The store runs on work_clk, a root gate of core_clk, and is reset by core_rst_i_n.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 7 53
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk
+     - in
+     - 1
+     - work_clk
+   * - rst_n
+     - in
+     - 1
+     - core_rst_i_n
+   * - work_owner
+     - in
+     - 2
+     - the user whose requests reach the store
+   * - fio_work_en, fio_work_we, fio_work_addr, fio_work_wdata
+     - in
+     - 1, 1, 9, 64
+     - request of frame_io
+   * - fft_work_en, fft_work_we, fft_work_addr, fft_work_wdata
+     - in
+     - 1, 1, 9, 64
+     - request of fft_engine
+   * - mac_work_en, mac_work_we, mac_work_addr, mac_work_wdata
+     - in
+     - 1, 1, 9, 64
+     - request of mac_array
+   * - work_rdata
+     - out
+     - 64
+     - read data, a register at the macro's pins
+
+Timing
+------
+
+The multiplexer is combinational, so the store keeps the wrapper's timing. A request presented in cycle t
+(en = 1 with we, addr and wdata) is registered at the end of t and acts on the macro at the end of t + 1. The data
+of a read appears on work_rdata in cycle t + 3 and holds until the data of the next read replaces it. A read
+presented in the cycle after a write to the same address, or later, returns the new word. Only whole words are
+written. A request with en = 0 costs nothing.
+
+Requests of a user that does not own the store are ignored. work_owner may change in any cycle. A request is taken
+from the user that owns the store in the cycle it is presented, and its read data appears three cycles later
+whoever owns the store then. The sequencer changes the owner only between steps, so no two users ever share the
+store within a step and no order between them needs to be defined.
+
+Word format
+-----------
+
+A word is {re[31:0], im[31:0]}. Every user writes 24-bit values sign-extended to 32 bits and reads bits [55:32]
+and [23:0].
+
+Size and timing
+---------------
+
+flow/unit_timing.sh on work_store alone gives 851 cells, of which 344 are tie cells (the wrapper's constant macro
+pins and the reset pins of its data registers), and a worst setup slack of +1.33 ns, on the macro's read access into
+the read data register. In the run of fft_engine with work_store and sine_table the same path is the worst of the
+group, and the write data path from fft_engine through the multiplexer into the wrapper has +2.04 ns.

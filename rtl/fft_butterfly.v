@@ -1,0 +1,217 @@
+// Radix-2 butterfly datapath
+module fft_butterfly (
+  input  wire        clk,
+  input  wire        real_from_store,
+  input  wire        imaginary_from_store,
+  input  wire        sum_from_store,
+  input  wire        scale,
+  input  wire [63:0] work_rdata,
+  input  wire [17:0] table_value,
+  input  wire        write_bottom,
+  output wire [23:0] write_re,
+  output wire [23:0] write_im
+);
+
+  reg  [17:0] twiddle_first;
+  reg  [17:0] twiddle_second;
+  reg  [23:0] held_re;
+  reg  [23:0] held_im;
+  reg  [41:0] partial_sum;
+  reg  [41:0] partial_carry;
+
+  wire [23:0] read_re;
+  wire [23:0] read_im;
+  wire [23:0] multiplicand_first;
+  wire [23:0] multiplicand_second;
+  wire [377:0] rows_first;
+  wire [377:0] rows_second;
+  wire        negative_first;
+  wire        negative_second;
+
+  assign read_re = work_rdata[55:32];
+  assign read_im = work_rdata[23:0];
+
+  // The table gives wn, wr and wi in consecutive cycles, so a two-stage shift presents (wr, wn) to the real
+  // pass and (wi, wr) to the imaginary pass.
+  always @(posedge clk) begin
+    twiddle_first <= table_value;
+    twiddle_second <= twiddle_first;
+  end
+
+  // keep B for the imaginary pass, then A's imaginary part for the second sum
+  always @(posedge clk) begin
+    held_re <= read_re;
+    held_im <= read_im;
+  end
+
+  // products of the real pass from the store, of the imaginary pass from the register
+  assign multiplicand_first = real_from_store ? read_re : held_re;
+  assign multiplicand_second = imaginary_from_store ? read_im : held_im;
+
+  fft_partial_products u_first (
+    .multiplicand (multiplicand_first),
+    .multiplier   (twiddle_first),
+    .rows         (rows_first),
+    .top_negative (negative_first)
+  );
+
+  fft_partial_products u_second (
+    .multiplicand (multiplicand_second),
+    .multiplier   (twiddle_second),
+    .rows         (rows_second),
+    .top_negative (negative_second)
+  );
+
+  // reduce 19 rows to two in six carry-save levels
+  wire [797:0] level0;
+  wire [545:0] level1;
+  wire [377:0] level2;
+  wire [251:0] level3;
+  wire [167:0] level4;
+  wire [125:0] level5;
+  wire [83:0]  level6;
+
+  assign level0[377:0] = rows_first;
+  assign level0[755:378] = rows_second;
+  // the last rows' +1 at 2^16, less one for the rounding below
+  assign level0[797:756] = {24'd0, negative_first & negative_second, negative_first ^ negative_second, 16'd0} - 42'd1;
+
+  genvar g;
+  generate
+    for (g = 0; g < 6; g = g + 1) begin : reduce1
+      fft_compressor u_row (
+        .a     (level0[126*g+41:126*g]),
+        .b     (level0[126*g+83:126*g+42]),
+        .c     (level0[126*g+125:126*g+84]),
+        .sum   (level1[84*g+41:84*g]),
+        .carry (level1[84*g+83:84*g+42])
+      );
+    end
+    for (g = 0; g < 4; g = g + 1) begin : reduce2
+      fft_compressor u_row (
+        .a     (level1[126*g+41:126*g]),
+        .b     (level1[126*g+83:126*g+42]),
+        .c     (level1[126*g+125:126*g+84]),
+        .sum   (level2[84*g+41:84*g]),
+        .carry (level2[84*g+83:84*g+42])
+      );
+    end
+    for (g = 0; g < 3; g = g + 1) begin : reduce3
+      fft_compressor u_row (
+        .a     (level2[126*g+41:126*g]),
+        .b     (level2[126*g+83:126*g+42]),
+        .c     (level2[126*g+125:126*g+84]),
+        .sum   (level3[84*g+41:84*g]),
+        .carry (level3[84*g+83:84*g+42])
+      );
+    end
+    for (g = 0; g < 2; g = g + 1) begin : reduce4
+      fft_compressor u_row (
+        .a     (level3[126*g+41:126*g]),
+        .b     (level3[126*g+83:126*g+42]),
+        .c     (level3[126*g+125:126*g+84]),
+        .sum   (level4[84*g+41:84*g]),
+        .carry (level4[84*g+83:84*g+42])
+      );
+    end
+  endgenerate
+
+  assign level1[545:504] = level0[797:756];
+  assign level2[377:336] = level1[545:504];
+
+  fft_compressor u_reduce5 (
+    .a     (level4[41:0]),
+    .b     (level4[83:42]),
+    .c     (level4[125:84]),
+    .sum   (level5[41:0]),
+    .carry (level5[83:42])
+  );
+
+  assign level5[125:84] = level4[167:126];
+
+  fft_compressor u_reduce6 (
+    .a     (level5[41:0]),
+    .b     (level5[83:42]),
+    .c     (level5[125:84]),
+    .sum   (level6[41:0]),
+    .carry (level6[83:42])
+  );
+
+  always @(posedge clk) begin
+    partial_sum <= level6[41:0];
+    partial_carry <= level6[83:42];
+  end
+
+  // add A, round and scale for A + BW and A - BW
+  wire [23:0] a_value;
+  wire [41:0] a_operand;
+  wire [41:0] top_sum;
+  wire [41:0] top_carry;
+  wire [41:0] top_total;
+  wire [41:0] bottom_sum;
+  wire [41:0] bottom_carry;
+  wire [41:0] bottom_total;
+  reg  [25:0] top_result;
+  reg  [25:0] top_previous;
+  reg  [25:0] bottom_result;
+  reg  [25:0] bottom_previous;
+  reg  [25:0] bottom_oldest;
+
+  // The product words carry -1, so A + BW and A - BW both need 2^(15+scale) + 1 more. Bits 15 to 0 of A hold
+  // scale * 2^15 + 2^15 - 1, and the free carry bit 0 and the carry in add the other 2.
+  assign a_value = sum_from_store ? read_re : held_im;
+  assign a_operand = {{2{a_value[23]}}, a_value, scale, 15'h7fff};
+
+  fft_compressor u_top (
+    .a     (a_operand),
+    .b     (partial_sum),
+    .c     (partial_carry),
+    .sum   (top_sum),
+    .carry (top_carry)
+  );
+
+  fft_compressor u_bottom (
+    .a     (a_operand),
+    .b     (~partial_sum),
+    .c     (~partial_carry),
+    .sum   (bottom_sum),
+    .carry (bottom_carry)
+  );
+
+  fft_adder u_top_adder (
+    .a        (top_sum),
+    .b        ({top_carry[41:1], 1'b1}),
+    .carry_in (1'b1),
+    .sum      (top_total)
+  );
+
+  fft_adder u_bottom_adder (
+    .a        (bottom_sum),
+    .b        ({bottom_carry[41:1], 1'b1}),
+    .carry_in (1'b1),
+    .sum      (bottom_total)
+  );
+
+  // real parts come out one cycle before imaginary parts, and B' is written one cycle after A'
+  always @(posedge clk) begin
+    top_result <= top_total[41:16];
+    top_previous <= top_result;
+    bottom_result <= bottom_total[41:16];
+    bottom_previous <= bottom_result;
+    bottom_oldest <= bottom_previous;
+  end
+
+  // scale and saturate the word on its way to the store
+  fft_saturate u_re_saturate (
+    .total  (write_bottom ? bottom_oldest : top_previous),
+    .scale  (scale),
+    .result (write_re)
+  );
+
+  fft_saturate u_im_saturate (
+    .total  (write_bottom ? bottom_previous : top_result),
+    .scale  (scale),
+    .result (write_im)
+  );
+
+endmodule

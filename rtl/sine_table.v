@@ -1,0 +1,25 @@
+// Two-port cosine table
+module sine_table (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [9:0]  a_phase,
+  output wire [17:0] a_value,
+  input  wire [9:0]  b_phase,
+  output wire [17:0] b_value
+);
+
+  sine_port u_port_a (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .phase (a_phase),
+    .value (a_value)
+  );
+
+  sine_port u_port_b (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .phase (b_phase),
+    .value (b_value)
+  );
+
+endmodule
