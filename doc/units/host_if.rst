@@ -1,0 +1,335 @@
+host_if
+=======
+
+host_if joins the two AXI4-Stream ports on host_clk to the core. Each direction has an asynchronous FIFO of 16
+words of 33 bits (32 data bits and tlast). On the core side a packet parser reads the input FIFO, writes and reads
+the registers, requests table lines from mac_array and queues the responses into the output FIFO. The packet formats
+and the register map are given in the interface description. This page covers the structure, the clock crossings,
+the reset scheme and the cycle counts.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - stream_framer
+     - host_clk
+     - s_axis into the input FIFO, output FIFO into the m_axis register, the open-packet records of both streams, the
+       discard after a core reset and the cut-packet marker
+   * - async_fifo (u_input_fifo)
+     - host_clk writes, core_clk reads
+     - 16 x 33 storage, Gray pointers, pointer synchronizers
+   * - async_fifo (u_output_fifo)
+     - core_clk writes, host_clk reads
+     - as above
+   * - packet_parser
+     - parser_clk
+     - header check, packet state machine, line counter, the two words of a table line
+   * - response_builder
+     - none (logic only)
+     - the response word for each response step
+   * - table_master
+     - core_clk
+     - table_req and its fields, acknowledge capture, read data register
+   * - register_file
+     - core_clk
+     - staged register write, refusal rules, control registers, FAULT, read multiplexer
+
+core_clk here is core_clk_i, the ungated root below the clock mux. parser_clk is the root gate of the parser, enabled
+by the sequencer. The FIFO pointers, the table port registers and the registers stay on the ungated clock, as the
+specification requires for pointers and status registers.
+
+Ports
+-----
+
+Besides the host streams, host_if has these ports. Every signal on the core side is timed by core_clk_i.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - host_clk, host_rst_n
+     - in
+     - 1
+     - host_clk_i and host_rst_i_n from clock_reset
+   * - core_clk, core_rst_n
+     - in
+     - 1
+     - core_clk_i and core_rst_i_n from clock_reset
+   * - core_rst_host
+     - in
+     - 1
+     - core_rst_n pin synchronized into host_clk, high while the core is in reset
+   * - host_rst_core
+     - in
+     - 1
+     - host_rst_n pin synchronized into core_clk, high while the host side is in reset
+   * - parser_clk
+     - in
+     - 1
+     - root gate of core_clk_i for the parser
+   * - parser_en
+     - in
+     - 1
+     - the enable of that gate, as the sequencer registers it
+   * - parser_pending
+     - out
+     - 1
+     - the parser has work (see Parser clock)
+   * - table_grant
+     - in
+     - 1
+     - table lines may be requested (no pass runs)
+   * - table_req, table_we, table_sel[2:0], table_line[7:0], table_wdata[63:0]
+     - out
+     - 
+     - table request (see Table port)
+   * - table_ack, table_rdata[63:0]
+     - in
+     - 
+     - acknowledge and read data
+   * - ctrl_run, ctrl_profile[1:0], ctrl_hold, ctrl_restart_zero
+     - out
+     - 
+     - CONTROL fields
+   * - drive_offset[7:0], offset_toggle
+     - out
+     - 
+     - DRIVE_OFFSET, and a bit that flips on each accepted DRIVE_OFFSET write, for the converter side
+   * - averaging_shift[3:0], loop_gain[3:0], random_seed[31:0]
+     - out
+     - 
+     - AVERAGING, LOOP_GAIN, RANDOM_SEED
+   * - power_high[31:0], power_low[31:0], drive_high[31:0], abort_frames[3:0]
+     - out
+     - 
+     - abort limits
+   * - abort_clear
+     - out
+     - 1
+     - one-cycle pulse for each ABORT_CLEAR write
+   * - fault_any
+     - out
+     - 1
+     - OR of the FAULT bits, for status_fault
+   * - status_running, status_drive_ready, status_aborted, status_fault, pass_step[3:0], pass_count[15:0]
+     - in
+     - 
+     - STATUS fields
+   * - pass_cycles[31:0], power0[31:0], power1[31:0], power_drive[31:0], fwd_exponent[3:0], inv_exponent[3:0]
+     - in
+     - 
+     - read-only registers
+   * - fault_overrun, fault_late, fault_abort_req, fault_power_high, fault_power_low, fault_drive_high
+     - in
+     - 1
+     - one-cycle fault events from the sequencer
+
+Every output to the core comes straight from a register, except fault_any and parser_pending, which are
+combinational from registers of the same clock root.
+
+Parser clock
+------------
+
+parser_pending is high while the input FIFO holds a word or the parser is inside a packet (any state but the header
+state). The sequencer must set parser_en in every cycle that follows a cycle with parser_pending high, and may set it
+more often. The sequencer registers parser_en from parser_pending, which meets this.
+
+The clock gate passes the rising edge at the end of a cycle exactly when parser_en is high in that cycle. Every
+strobe that the parser sends into ungated logic (FIFO pop and push, register write, packet fault, table request) is
+therefore ANDed with parser_en, so the ungated side acts only in cycles that also clock the parser. An idle parser
+with an empty FIFO has nothing to do, so one extra or missing edge while parser_pending is low changes nothing. Once
+parser_pending rises, the parser keeps its clock through the whole packet, so it sees the grant and the acknowledge
+record without further handshakes.
+
+Table port
+----------
+
+The master issues at most one request at a time, and only in a cycle in which table_grant is 1.
+
+#. In the issue cycle the parser pops the line's last word (for a write) and the table_master registers
+   table_req = 1, table_we and table_sel. table_line and table_wdata come from parser registers, which do not change
+   while the request is open.
+#. table_req and every field stay constant until the cycle in which table_ack rises. table_req falls after that
+   cycle, and stays low for at least three cycles before the next request.
+#. For a read, table_rdata must be valid in the cycle in which table_ack rises. It is captured then.
+
+Only a rising table_ack completes a request. An acknowledge register on mac_clk holds its value while mac_clk is
+stopped, and the master must not take such a held level as the acknowledge of its next request.
+
+mac_array takes every cycle with table_req and table_grant high as a request and acknowledges each one four cycles
+later. The held request of one line is therefore taken several times with the same fields, which rewrites or rereads
+the same line. The acknowledges of the repeats form one high stretch. Because mac_clk runs for 7 cycles after the last request
+under the sequencer's gate rule, that stretch ends at least three cycles before the next line's first acknowledge,
+and the master sees exactly one rising table_ack for each line. A request that mac_array
+drops because table_grant is 0 stays asserted and is taken once the grant returns, so no line is lost and no line is
+accessed during a pass.
+
+.. list-table:: Word packing on the table port
+   :header-rows: 1
+
+   * - Tables
+     - table_wdata, table_rdata
+   * - 0 to 3
+     - {word 1, word 0} = {v3, v2, v1, v0}, 16 bits each
+   * - 4 (auto)
+     - [23:0] G00, [55:32] G11, other bits free (the response clears them)
+   * - 5 (cross)
+     - [23:0] Re G01, [55:32] Im G01, other bits free (the response clears them)
+
+With the sequencer's gate rule (mac_en from table_grant and table_req, held 7 cycles), a request issued in the last
+cycle before the grant falls can wait until the grant returns. The line is then accessed after the pass, which the
+readback pass counts show.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Kind
+     - Why it is safe
+   * - u_input_fifo.u_write_pointer_sync
+     - host_clk, core_clk
+     - 5-bit Gray pointer, bus_sync, then two more registers
+     - one bit changes per write, the two extra registers let the clear win after a host reset
+   * - u_input_fifo.u_read_pointer_sync
+     - core_clk, host_clk
+     - 5-bit Gray pointer, bus_sync
+     - one bit changes per read
+   * - u_output_fifo.u_write_pointer_sync
+     - core_clk, host_clk
+     - 5-bit Gray pointer, bus_sync, then two more registers
+     - as for the input FIFO, after a core reset
+   * - u_output_fifo.u_read_pointer_sync
+     - host_clk, core_clk
+     - 5-bit Gray pointer, bus_sync
+     - one bit changes per read
+   * - FIFO storage to the reader
+     - writer clock, reader clock
+     - 33-bit data through the one-hot read multiplexer
+     - a word is read at least four reader cycles after its write, through the pointer
+   * - core_rst_host, host_rst_core
+     - reset pins, near clock
+     - bit_sync in clock_reset
+     - applied as synchronous clears only
+
+Each pointer and storage path must arrive within one period of the faster clock (8.695 ns), and has no hold
+requirement across the crossing (set_max_delay -ignore_clock_latency with set_false_path -hold).
+
+Resets
+------
+
+Each side of a FIFO resets asynchronously with its own domain. The far domain's reset reaches it only as a
+synchronous clear from core_rst_host or host_rst_core, which empties its pointers, its extra registers and, on the
+host side, the m_axis register. The storage has no reset, because a reset of the writer must not change a word that
+the reader is taking in the same cycle. IHP has no register without a reset pin, so each storage bit ties its reset
+pin high.
+
+A reset asserts the far pointer in one step, so the reader can see a torn Gray value, or a clean 0 that looks like
+19 words. The reader's synchronized copy therefore passes two more registers that the clear also empties. The clear
+is applied at the latest at the fourth reader edge after the far pin falls, if its synchronizer resolves late. A
+pointer value taken at the first edge after the pin falls reaches the read logic at the fifth edge, and the clear has
+priority there. The second extra register covers a reset synchronizer that resolves one cycle later than the
+pointer's, or a pin wire that is longer than the reset tree. The writer needs no extra registers, because a torn
+read pointer only lets it overwrite words that the same reset flushes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Host side (host_clk)
+     - Core side (core_clk)
+   * - host alone
+     - asynchronous reset of the framer, the input FIFO writer and the output FIFO reader
+     - host_rst_core clears the input FIFO reader, the output FIFO writer and the parser within 4 core_clk edges;
+       registers, an open table request and its acknowledge record stay
+   * - core alone
+     - core_rst_host clears the input FIFO writer, the output FIFO reader and the m_axis register within 4 host_clk
+       edges; the open-packet records stay, so the framer discards the rest of a cut input packet and queues the
+       marker for a cut output packet
+     - asynchronous reset of everything, registers included
+
+The longest clear takes 4 host_clk edges (80 ns), and each side leaves reset 2 edges after its pin rises. The
+1.0 us minimum reset therefore covers every clear with a wide margin. The framer's open-packet records are cleared
+only by host reset, as the discard and the marker must outlive a core reset.
+
+Cycle counts
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - s_axis word to the parser
+     - 4 to 5 core_clk edges through the pointer synchronizer, plus 2 if the parser clock was stopped
+   * - REG_WRITE value word to the register
+     - 2 core_clk edges (a staging register, then the refusal check and the write)
+   * - REG_READ on an idle engine, last input word to the first response word on m_axis
+     - 140 ns (7 host_clk cycles) in the unit bench
+   * - table line, request to the next request
+     - mac_array's acknowledge latency (table_req rising to table_ack rising) plus 3 core_clk cycles for a write
+       or 4 for a read (66 ns a line with the bench's responder)
+   * - response word to m_axis
+     - 4 to 5 host_clk edges through the pointer synchronizer, then the m_axis register
+
+A table read needs room for 2 words a line in the output FIFO (3 for the first line, which also queues the header,
+and one more for the last, which queues the pass count word) before its request is issued. The parser therefore
+never waits for room between a request and its response words.
+
+Size and timing
+---------------
+
+flow/unit_timing.sh with CLOCKS="host_clk core_clk parser_clk" at 8.695 ns (all three clocks at the core period, so
+the host side is over-constrained by 2.3 times) gives the figures below. parser_clk is timed as its own clock,
+because without it the parser's registers would be unclocked in this check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells
+     - 6,677, of which 1,056 are sg13g2_tiehi on the reset pins of the FIFO storage and 765 are sg13g2_mux2_1,
+       mostly register enables that clock gate inference replaces in the flow
+   * - Flip-flops
+     - 1,646 (1,056 of them FIFO storage)
+   * - Worst setup slack
+     - +1.68 ns (core_clk group, parser state through the output FIFO push to a storage enable)
+
+The plan's 5,500 cells compare with the 5,621 cells that remain without the tie cells.
+
+Unit bench
+----------
+
+tests/unit/host/run.sh compiles the bench with Icarus and runs it six times: seeds 1 and 2 as wired, seeds 3 and 4
+with the far reset pins reaching the synchronizers 12 ns late (a synchronizer that resolves a cycle late, plus wire
+skew), seed 5 with a table port that works as mac_array's does, and seed 6 with both. Icarus cannot read the kit's
+cell models, so the bench uses small behavioural models of the two kit cells in the clock wrappers, and run.sh
+compiles copies of those wrappers whose instance name cell, a word that Icarus reserves, is renamed. The bench
+instantiates clock_reset and host_if. A model of the sequencer drives parser_en, mac_en and the grant as the
+sequencer does, and a responder on mac_clk answers table requests either one at a time, after a random delay and
+sometimes with a held acknowledge, or pipelined as mac_array does. host_clk and core_clk are asynchronous, and the
+core clock's phase follows the seed.
+
+It checks reset values, writes and reads of every register, each refusal rule, FAULT set and clear in the same cycle,
+the abort clear pulse and offset_toggle, the parser clock stopping when idle, full table loads, random table traffic
+with and without random passes, a readback split by a pass, both FIFOs full, every malformed packet case, host and
+core resets in the middle of input and output packets, and resets of the minimum length at 40 phases of traffic (host,
+core) and 24 phases (both). A monitor checks s_axis_tready and m_axis_tvalid against the edge bounds of the interface
+description at every host_clk edge, and another checks that requests rise only under the grant and hold their fields.
+Each of the six runs ends with 1,133 passed and 0 failed, 6,798 checks in all, in about 30 s. Faults put into the
+RTL by hand were each caught: no discard after a core reset, no marker, strobes not qualified by parser_en, one
+extra pointer register instead of two (in the runs with late reset pins), a level acknowledge instead of a rising one
+(including the pipelined port), a clear that wins over a fault set, the DRIVE_OFFSET limit, the response mask of the
+24-bit tables, and the room check of the first line.

@@ -1,0 +1,146 @@
+// Asynchronous FIFO, 16 x 33
+module async_fifo (
+  input  wire        write_clk,
+  input  wire        write_rst_n,
+  input  wire        write_clear,
+  input  wire        write_enable,
+  input  wire [32:0] write_data,
+  output reg         write_ready,
+  output wire [4:0]  write_count,
+  input  wire        read_clk,
+  input  wire        read_rst_n,
+  input  wire        read_clear,
+  input  wire        read_enable,
+  output wire        read_valid,
+  output wire [32:0] read_data
+);
+
+  reg  [32:0] memory [0:15];
+
+  reg  [4:0]  write_binary;
+  reg  [4:0]  write_gray;
+  reg  [15:0] write_select;
+  wire [4:0]  read_gray_sync;
+  wire        write_accept;
+  wire [4:0]  write_binary_next;
+  wire [4:0]  write_gray_next;
+  wire        full_next;
+  wire [4:0]  read_binary_seen;
+
+  reg  [4:0]  read_binary;
+  reg  [4:0]  read_gray;
+  reg  [15:0] read_select;
+  reg  [32:0] read_word;
+  integer     write_entry;
+  integer     read_entry;
+  wire [4:0]  write_gray_sync;
+  reg  [4:0]  write_gray_hold;
+  reg  [4:0]  write_gray_seen;
+  wire        read_accept;
+  wire [4:0]  read_binary_next;
+
+  // Write a word
+  assign write_accept      = write_enable & ~write_clear;
+  assign write_binary_next = write_binary + {4'd0, write_accept};
+  assign write_gray_next   = write_binary_next ^ {1'b0, write_binary_next[4:1]};
+  assign full_next         = (write_gray_next == {~read_gray_sync[4:3], read_gray_sync[2:0]});
+
+  // Choose entries by one-hot selects that step with the pointers, to keep the select fanout low
+  always @(posedge write_clk) begin
+    for (write_entry = 0; write_entry < 16; write_entry = write_entry + 1) begin
+      if (write_accept && write_select[write_entry]) begin
+        memory[write_entry] <= write_data;
+      end
+    end
+  end
+
+  bus_sync #(
+    .WIDTH (5)
+  ) u_read_pointer_sync (
+    .clk   (write_clk),
+    .rst_n (write_rst_n),
+    .d     (read_gray),
+    .q     (read_gray_sync)
+  );
+
+  // Step the write pointer. A read pointer torn by the reader's reset only lets the writer overwrite words that
+  // the same reset flushes, so the writer uses the synchronizer output directly.
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= 5'd0;
+      write_gray   <= 5'd0;
+      write_select <= 16'd1;
+      write_ready  <= 1'b0;
+    end else if (write_clear) begin
+      write_binary <= 5'd0;
+      write_gray   <= 5'd0;
+      write_select <= 16'd1;
+      write_ready  <= 1'b0;
+    end else begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_gray_next;
+      write_ready  <= ~full_next;
+      if (write_accept) begin
+        write_select <= {write_select[14:0], write_select[15]};
+      end
+    end
+  end
+
+  // Count the words held, as the writer sees them
+  assign read_binary_seen[4] = read_gray_sync[4];
+  assign read_binary_seen[3] = read_binary_seen[4] ^ read_gray_sync[3];
+  assign read_binary_seen[2] = read_binary_seen[3] ^ read_gray_sync[2];
+  assign read_binary_seen[1] = read_binary_seen[2] ^ read_gray_sync[1];
+  assign read_binary_seen[0] = read_binary_seen[1] ^ read_gray_sync[0];
+  assign write_count         = write_binary - read_binary_seen;
+
+  // Read a word
+  assign read_valid       = (read_gray != write_gray_seen);
+  assign read_accept      = read_enable & read_valid;
+  assign read_binary_next = read_binary + {4'd0, read_accept};
+  assign read_data        = read_word;
+
+  always @(*) begin
+    read_word = 33'd0;
+    for (read_entry = 0; read_entry < 16; read_entry = read_entry + 1) begin
+      read_word = read_word | (memory[read_entry] & {33{read_select[read_entry]}});
+    end
+  end
+
+  bus_sync #(
+    .WIDTH (5)
+  ) u_write_pointer_sync (
+    .clk   (read_clk),
+    .rst_n (read_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_sync)
+  );
+
+  // Step the read pointer. The write pointer passes two more registers that the clear empties, so a clear that
+  // follows the writer's reset acts before a pointer torn by that reset's asynchronous assertion can be used, even
+  // when the reset's synchronizer resolves a cycle later than the pointer's.
+  always @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary     <= 5'd0;
+      read_gray       <= 5'd0;
+      read_select     <= 16'd1;
+      write_gray_hold <= 5'd0;
+      write_gray_seen <= 5'd0;
+    end else if (read_clear) begin
+      read_binary     <= 5'd0;
+      read_gray       <= 5'd0;
+      read_select     <= 16'd1;
+      write_gray_hold <= 5'd0;
+      write_gray_seen <= 5'd0;
+    end else begin
+      read_binary     <= read_binary_next;
+      read_gray       <= read_binary_next ^ {1'b0, read_binary_next[4:1]};
+      if (read_accept) begin
+        read_select <= {read_select[14:0], read_select[15]};
+      end
+      write_gray_hold <= write_gray_sync;
+      write_gray_seen <= write_gray_hold;
+    end
+  end
+
+endmodule
