@@ -1,0 +1,577 @@
+mac_array
+=========
+
+mac_array holds the six spectral stores and the lane that works on them. In a line pass it
+reads the forward transform of the measured frame from the working store, separates the two
+channels, updates the averaged auto and cross spectra, and corrects the drive spectrum through
+each line's inverse 2x2 response. In a synthesis load it turns the drive spectrum into the
+working-store input of the inverse transform. Between passes the host reads and writes the
+tables through the table port.
+
+One lane is built (MAC_LANES = 1). It has two complex multipliers, eight 16 x 16 real products,
+and forms the 32 products of a line in 4 cycles. Any other value of MAC_LANES stops elaboration
+with a missing module named ``mac_array_supports_one_lane_only``.
+
+The reference model is ``model/line_pass.py``. It is bit exact for every value in the stores,
+the working store and the power sums, and the unit testbench compares the RTL against it.
+
+Ports
+-----
+
+Every port is in the ``mac_clk`` domain, the root-gated copy of core_clk. The clock must run from
+the cycle of a start pulse until its done pulse, and while the host table port is in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk, rst_n
+     - in
+     - 1
+     - mac_clk and the core reset (asynchronous, active low)
+   * - line_start, synth_start, drive_clear_start
+     - in
+     - 1
+     - one-cycle start of a line pass, a synthesis load or a drive clear, taken only when idle
+   * - line_done, synth_done, drive_clear_done
+     - out
+     - 1
+     - one-cycle done pulses
+   * - profile
+     - in
+     - 2
+     - 0 random, 1 sine, 2 shock (3 acts as shock)
+   * - hold, aborted
+     - in
+     - 1
+     - levels, taken at line_start
+   * - averaging_shift, loop_gain
+     - in
+     - 4
+     - AVERAGING and LOOP_GAIN register values
+   * - drive_offset
+     - in
+     - 8
+     - DRIVE_OFFSET register value d
+   * - frame_parity
+     - in
+     - 1
+     - pass count modulo 2
+   * - seed_now, seed_old
+     - in
+     - 32
+     - random-phase seeds of drive frames f and f-2
+   * - fft_exponent
+     - in
+     - 4
+     - block exponent of the forward transform
+   * - mac_work_en, mac_work_we, mac_work_addr, mac_work_wdata
+     - out
+     - 1, 1, 9, 64
+     - working-store request, registered
+   * - work_rdata
+     - in
+     - 64
+     - working-store read data, three cycles after the request
+   * - mac_phase
+     - out
+     - 10
+     - phase to sine_table port B
+   * - table_b_value
+     - in
+     - 18
+     - cos(2 pi mac_phase/1024), two cycles after the phase, 1.0 = 65536
+   * - table_grant
+     - in
+     - 1
+     - host table access allowed
+   * - table_req, table_we, table_sel, table_line, table_wdata
+     - in
+     - 1, 1, 3, 8, 64
+     - host table request
+   * - table_ack, table_rdata
+     - out
+     - 1, 64
+     - acknowledge and read data
+   * - power0, power1, power_drive
+     - out
+     - 32
+     - channel and drive power sums
+
+The inputs that shape a pass are copied at its start. A line pass takes profile, hold, aborted,
+averaging_shift, loop_gain, drive_offset, frame_parity, seed_old and fft_exponent at line_start.
+A synthesis load takes profile, frame_parity and seed_now at synth_start. The inputs may change
+during the pass.
+
+Value formats
+-------------
+
+Here rnd(v, s) is v/2^s rounded half up, which is floor((floor(v/2^(s-1)) + 1)/2), and sat16 and
+sat24 clip to the signed range of that width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Value
+     - Bits
+     - Meaning
+   * - Z
+     - 24 signed
+     - working-store bin, the low 24 bits of each 32-bit field {re, im}
+   * - X0, X1
+     - 16 signed
+     - separated channel line, the true transform value divided by 2^16
+   * - P
+     - 16 signed
+     - phasor (cos, sin) in Q2.14, 1.0 = 16384
+   * - Y
+     - 18 signed
+     - X turned by P, not saturated
+   * - R
+     - 16 signed
+     - reference line, on the scale of X
+   * - E
+     - 16 signed
+     - sat16(R - Y)
+   * - H^-1
+     - 16 signed
+     - inverse response element in Q2.13, 1.0 = 8192
+   * - D
+     - 16 signed
+     - drive line, the amplitude of the played tone in DAC LSB
+   * - G00, G11
+     - 24 unsigned
+     - averaged ``|X0|^2`` and ``|X1|^2`` divided by 2^8
+   * - Re G01, Im G01
+     - 24 signed
+     - averaged X0 conj(X1) divided by 2^8
+   * - power0, power1
+     - 32 unsigned
+     - sum over the 256 lines of the line values ``|X0|^2`` and ``|X1|^2`` on the G scale
+   * - power_drive
+     - 32 unsigned
+     - sum over the 256 lines of rnd(``|D0|^2`` + ``|D1|^2``, 8), saturated at 2^32 - 1
+
+Line pass arithmetic
+--------------------
+
+For line k (0 to 255) the pass reads A = Z[k] and B = Z[(512 - k) mod 512], so line 0 reads Z[0]
+twice and its X0 and X1 are the real and imaginary parts of Z[0]. The Nyquist bin Z[256] is not
+read. With e the forward exponent:
+
+.. code-block:: text
+
+   X0 = ( align(A.re + B.re), align(A.im - B.im) )
+   X1 = ( align(A.im + B.im), align(B.re - A.re) )
+   align(s) = sat16(rnd(s, 17 - e))
+
+   P  = ( floor((cos(phi) + 2) / 4), floor((cos(phi - 256) + 2) / 4) )   from table_b_value
+   Y  = ( rnd(X.re P.re - X.im P.im, 14), rnd(X.re P.im + X.im P.re, 14) )   for X0 and X1
+   E0 = sat16(R0 - Y0),  E1 = sat16(R1 - Y1)                                 each part
+
+   line spectra  p00 = rnd(|X0|^2, 8),  p11 = rnd(|X1|^2, 8)
+                 q   = sat24(rnd(X0 conj(X1), 8))                            each part
+   average       G  <- G + rnd(p - G, a)   for a > 0,   G <- p   for a = 0
+
+   drive         D0 <- sat16(D0 + rnd(H00 E0 + H01 E1, 13 + g))             each part
+                 D1 <- sat16(D1 + rnd(H10 E0 + H11 E1, 13 + g))
+
+The averaging shift a is AVERAGING for random, 1 for sine and 0 for shock. With a = 0 the pass
+replaces the averages and does not read the auto and cross stores. Rounding half up leaves a dead
+band. An average stops within 2^(a-1) of a steady line value, and the drive stops once
+rnd(H^-1 E, 13 + g) is zero.
+
+The line phase is
+
+.. code-block:: text
+
+   phi_k = (2 k d + 512 k (m mod 2) - 2 p_k(m-2)) mod 1024
+
+where m is the pass count, whose parity is frame_parity, and p_k is zero for sine and shock. For
+random, p_k(f) is the low 9 bits of a 32-bit Galois LFSR after its (k+1)th step from the frame's
+seed, one step a line, with the step s <- (s >> 1) xor (0x80200003 if s is odd). The line pass
+runs the LFSR from seed_old and the synthesis load from seed_now. A seed of 0 gives p = 0.
+
+The sums power0 and power1 add p00 and p11 of every line, line 0 included. They are cleared at
+line_start and hold their final value from line_done until the next line_start.
+
+Hold and abort
+--------------
+
+With hold set, the pass measures and averages as usual but leaves D unchanged, and it reads none
+of ref, frf0, frf1 and drive. With aborted set, the pass also leaves the averages unchanged and
+reads neither auto nor cross. It still reads the working store and forms the channel powers, so
+that the host can watch the inputs while the loop is stopped.
+
+Synthesis load
+--------------
+
+For each line the load reads D0 and D1, turns them by the phasor of psi_k, and writes two
+elements of the inverse transform's input. Element j goes to working-store address bitrev9(j).
+
+.. code-block:: text
+
+   psi_k = (2 p_k(f) + 512 k (f mod 2)) mod 1024
+   S0 = D0 Psi,  S1 = D1 Psi        each part rnd(.., 14), 18 bits, not saturated
+
+   k = 1..255   element k       = v(S0.re - S1.im, S0.im + S1.re)
+                element 512 - k = v(S0.re + S1.im, S1.re - S0.im)
+   k = 0        element 0       = v(S0.re, S1.re)
+                element 256     = (0, 0)
+   v(x)         = sat24(2^7 x)   for each part
+
+Each part is sign-extended into its 32-bit field. The inverse transform of the real field is
+channel 0 and of the imaginary field channel 1, so line k of channel 0 holds
+2^8 ``|D0|`` cos(2 pi k n/512 + arg S0). The factor 2^7 puts a full-scale drive line near the
+top of the 24-bit range, and saturation acts only where both channels of a line are near full
+scale.
+
+The load also forms power_drive, which is cleared at synth_start and holds from synth_done until
+the next synth_start. Because the multipliers are all in use in a line pass, the drive power is
+formed here and describes the drive frame that the load writes.
+
+Drive clear
+-----------
+
+drive_clear_start writes zero to the 256 drive lines, one a cycle. The sequencer uses it when
+restart_zero is set. The averages are not cleared.
+
+Loop scale
+----------
+
+With a plant of unit gain, the sine profile and an identity inverse response, the loop settles at
+D = R/c with c = a, the constant term of the analysis window. The scale follows from the chain
+below for lines 1 to 255.
+
+1. The synthesis load writes 2^7 D at element k and its conjugate at 512 - k. The inverse
+   transform, which has no 1/512 factor, gives a tone of amplitude 2^8 ``|D|``.
+2. The overlap-add plays the inverse transform at 2^-8 of its true scale, and the Hann synthesis
+   windows of two frames a hop apart add to 1. The DAC therefore plays a steady tone of ``|D|``
+   LSB.
+3. A plant of unit gain maps a full-scale DAC word to a full-scale ADC word, so the ADC sees
+   256 ``|D|`` LSB.
+4. The window load multiplies by w[n] = a - (1 - a) cos(2 pi n/512), and the forward transform of
+   the tone at bin k is half the amplitude times the sum of the window, 512a. This is
+   2^16 a ``|D|``.
+5. Alignment divides by 2^16, so ``|X|`` = a ``|D|``. The turn by phi_k has unit size and removes
+   the offset, hop and random phases, so Y = c D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Profile
+     - Window a
+     - c
+   * - sine
+     - 0.54 (Hamming)
+     - 0.54
+   * - random
+     - 0.5 (Hann)
+     - 0.5
+   * - shock
+     - 1.0 (rectangular)
+     - 1.0
+
+For a plant of G ADC LSB per DAC LSB, c = G a/256, so a loopback that passes the DAC word
+unchanged (G = 1) gives c = 0.00211 for sine. Line 0 carries only real parts and no mirror
+element, so c is half as large there. For random, c also carries the window-overlap gain that the
+host applies to the reference.
+
+Closed-loop runs of the line-pass model, with floating-point stand-ins for the window, the
+transforms and the overlap-add, confirm these figures. They also show three effects that you
+should expect in a closed-loop testbench.
+
+- The Hann and Hamming windows leak a line into its two neighbours, and the leak turns by half a
+  turn from one pass to the next. In a closed loop, the neighbours of a driven sine line take up
+  a small drive that changes sign every pass. Y then equals R at every line, but the driven line
+  can settle a few percent away from R/c (with d = 14 and g = 2, the model settles at D = 5711
+  where R/c = 5556). The rectangular window has no such leak, and the shock profile settles at
+  R/c.
+- A plant with a delay of one sample, such as a digital loopback that feeds the DAC word of
+  sample n back as ADC sample n + 1, turns line k by 2 pi k/512. Load H^-1 = exp(j 2 pi k/512) I
+  for such a plant, or the lines above 128 diverge.
+- The measured frame lags the drive by two to three passes. Keep c 2^-g times the loop's gain
+  below about 0.4. Shock with g = 1 (0.5) oscillates at d = 231, where g = 2 settles.
+
+Lane pipeline
+-------------
+
+A line pass gives each line a 4-cycle slot. Line k starts 1 + 4k cycles after line_start, and
+the table gives each step's offset from that start. The multipliers take operands in every cycle.
+The rotation products load at offset 7, the spectrum products at 8, row 0 at 13 and row 1 at 14,
+so the four groups use the four cycles of a slot. Each product is registered as two partial
+products, on the high and the low byte of its second operand. The next stage adds the high and
+the low partial products of a pair apart, and the stage after joins them, so a result is ready
+four cycles after its operands load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Offset
+     - Step
+   * - 0
+     - working-store read of Z[k]
+   * - 1
+     - working-store read of Z[512 - k]
+   * - 2, 3
+     - phi_k and phi_k - 256 on mac_phase
+   * - 3
+     - Z[k] captured
+   * - 4
+     - four separation sums and the cosine captured
+   * - 5
+     - sums shifted by 16 - e, sine captured
+   * - 6
+     - X0, X1 rounded and saturated
+   * - 7
+     - rotation operands X0 P, X1 P loaded
+   * - 8
+     - spectrum operands X0 conj(X1), ``|X0|^2``, ``|X1|^2`` loaded
+   * - 9
+     - ref read
+   * - 10
+     - auto, cross, frf0, frf1 read
+   * - 11
+     - Y0, Y1 captured
+   * - 12
+     - E0, E1 and the four line spectra captured
+   * - 13
+     - channel powers added
+   * - 13 to 16
+     - averaging takes G00, G11, Re G01, Im G01 in turn, three cycles each
+   * - 13, 14
+     - row 0 and row 1 operands loaded
+   * - 15
+     - drive read
+   * - 16 to 19
+     - new G00, G11, Re G01, Im G01 captured
+   * - 17, 18
+     - row sums captured
+   * - 19
+     - auto write
+   * - 20
+     - cross write
+   * - 21 to 24
+     - new D0 re, D0 im, D1 re, D1 im captured
+   * - 25
+     - drive write
+
+A synthesis load gives each line two cycles, starting 1 + 2k cycles after synth_start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Offset
+     - Step
+   * - 0
+     - drive read and psi_k on mac_phase
+   * - 1
+     - psi_k - 256 on mac_phase
+   * - 2, 3
+     - cosine and sine captured
+   * - 3
+     - power operands ``|D0|^2``, ``|D1|^2`` loaded
+   * - 4
+     - rotation operands D0 Psi, D1 Psi loaded
+   * - 7
+     - line drive power summed
+   * - 8
+     - S0, S1 captured and the line drive power rounded
+   * - 9
+     - line drive power added and element k formed
+   * - 10
+     - element k written and element 512 - k formed
+   * - 11
+     - element 512 - k written
+
+Schedule
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Operation
+     - Done after
+     - Store traffic
+   * - line pass
+     - 1,047 cycles
+     - 512 working-store reads, and per line up to one read and one write of each spectral store
+   * - synthesis load
+     - 523 cycles
+     - 256 drive reads, 512 working-store writes
+   * - drive clear
+     - 257 cycles
+     - 256 drive writes
+
+The cycle counts run from the start pulse to the done pulse. In a line pass each single-port store
+sees at most one read and one write in a slot, always in different cycles of the slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Store
+     - Read
+     - Write
+     - Left out
+   * - work
+     - 0, 1
+     -
+     -
+   * - ref
+     - 9
+     -
+     - with hold or aborted
+   * - frf0, frf1
+     - 10
+     -
+     - with hold or aborted
+   * - auto
+     - 10
+     - 19
+     - the read when a = 0, both while aborted
+   * - cross
+     - 10
+     - 20
+     - the read when a = 0, both while aborted
+   * - drive
+     - 15
+     - 25
+     - with hold or aborted
+
+Host table port
+---------------
+
+The host_if core side is the master. A request is one cycle of table_req with table_we,
+table_sel, table_line and table_wdata. table_ack rises for one cycle exactly four cycles after the
+request, and for a read table_rdata is valid from that cycle until the next read is acknowledged.
+Requests may follow on consecutive cycles and are acknowledged in order. A read that follows a
+write to the same line returns the written word.
+
+Requests are served only while table_grant is 1. A request with table_grant at 0 is dropped and
+gets no acknowledge. The sequencer starts no pass while the grant is held, and it keeps the grant
+and mac_clk until the last acknowledge. Writes to auto and cross are acknowledged and not
+performed, and a read of select 6 or 7 returns zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - table_sel
+     - Table
+     - Word, bits 63 to 0
+   * - 0
+     - drive
+     - {D1 im, D1 re, D0 im, D0 re}, 16 bits each
+   * - 1
+     - ref
+     - {R1 im, R1 re, R0 im, R0 re}
+   * - 2
+     - frf0
+     - {H01 im, H01 re, H00 im, H00 re}
+   * - 3
+     - frf1
+     - {H11 im, H11 re, H10 im, H10 re}
+   * - 4
+     - auto
+     - {8'b0, G11, 8'b0, G00}, read only
+   * - 5
+     - cross
+     - {8'b0, Im G01, 8'b0, Re G01}, two's complement, read only
+
+The low half of a word is the first of the two packet words of a line, so a host packet that
+carries {v1, v0} then {v3, v2} maps to {v3, v2, v1, v0}.
+
+Reference model
+---------------
+
+``model/line_pass.py`` gives these functions. A store set is a dict of six lists of 256 tuples:
+drive, ref, frf0 and frf1 hold (v0, v1, v2, v3) as signed 16-bit values, auto holds (G00, G11) and
+cross holds (Re G01, Im G01). params holds profile, hold, aborted, averaging_shift, loop_gain,
+drive_offset, frame_parity, seed_now, seed_old and, optionally, cos_table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Function
+     - Result
+   * - line_pass(work_words, fft_exponent, stores, params)
+     - new stores and {power0, power1}, from work_words in natural order
+   * - synthesis_load(stores, params)
+     - {natural, addressed, power_drive}, where natural lists element j at index j and addressed lists
+       the 64-bit word of working-store address a at index a
+   * - drive_clear(stores)
+     - stores with a zero drive table
+   * - table_rdata(stores, select, line)
+     - the table_rdata word of a host read
+   * - random_phases(seed), next_seed(seed)
+     - the 256 phases p_k of a frame and the next frame's seed
+   * - loop_scale(window_a, plant_gain)
+     - c for a window and a plant gain in ADC LSB per DAC LSB
+
+The default cos_table is round(65536 cos(2 pi n/1024)). Pass the sine_table contents instead if
+they differ.
+
+Verification
+------------
+
+Run ``tests/unit/mac/run.sh``. It generates vectors from the model into build/unit/mac/, and
+simulates mac_array with the kit SRAM models, a working store built from the sram_1p_512x64
+wrapper, and a sine table port with two cycles of latency. The bench loads the tables through the
+host port and runs eight line passes, three synthesis loads and a drive clear. It reads every
+table back after each line pass and the drive clear, at one request a cycle, and the working
+store after each synthesis load. It also checks the cycle counts, the number of accesses to each
+store, the power sums, and that inputs changed after a start are ignored. The passes cover the
+three profiles, hold, aborted, averaging shifts 0 to 4 and 15, loop gains 0 to 4 and 15,
+exponents 0, 9 and 15, and a set of lines driven to full scale in X, E, D and the cross spectrum.
+The table port checks cover the dropped request without grant, the ignored auto write and the
+unused select. SEED selects another random set. The run ends with a line "N passed, N failed".
+
+Size and timing
+---------------
+
+The figures come from ``flow/unit_timing.sh`` at 8.695 ns with CLOCKS=clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Cells
+     - Flip-flops
+     - Worst slack
+   * - mac_array
+     - 29,115
+     - 3,153
+     - +1.08 ns
+   * - mac_array, Kogge-Stone carries
+     - 29,630
+     - 3,153
+     - +1.47 ns
+   * - mac_lane alone
+     - 24,320
+     - 2,169
+     -
+
+The script places one tie cell on each tied pin, 3,939 in mac_array and 2,044 in the lane, which
+the flow's synthesis replaces with a single cell. Without them mac_array has 25,176 cells and the
+lane 22,276, of which the two complex multipliers take about 14,600. A second lane would add one
+mac_lane, for about 47,500 cells. The second run uses SYNTH_OPTS="-extra-map
+$FLOW_HOME/platforms/common/lcu_kogge_stone.v", the carry map of the flow's own synthesis.
+Synthesis with ``-booth`` gives about 22,700 cells without tie cells, but its final adders leave
+the plain run at -2.0 ns.
+
+The script maps adders as ripple carries and inserts no buffers, so the lane is built to suit
+both. The complex multipliers split each 33-bit pair sum over two stages, so that no carry there
+runs over more than 26 bits. Every capture enable and data select in the lane comes from its own
+register, so that no unbuffered net there drives more than about 150 loads.

@@ -1,0 +1,259 @@
+// Line pass and synthesis scheduler
+module line_scheduler (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire       line_start,
+  input  wire       synth_start,
+  input  wire       drive_clear_start,
+  input  wire       hold,
+  input  wire       aborted,
+  input  wire [1:0] profile,
+  input  wire [3:0] averaging_shift,
+
+  output wire       line_begin,
+  output wire       synth_begin,
+  output reg        line_done,
+  output reg        synth_done,
+  output reg        drive_clear_done,
+  output wire       advance,
+  output reg        sine_select,
+  output reg  [3:0] shift,
+  output wire       replace,
+
+  output wire       next_line_mode,
+  output wire       next_synth_mode,
+  output wire [3:0] next_phase,
+  output reg        line_zero,
+  output reg        accumulate_channels,
+  output reg        accumulate_drive,
+
+  output reg        work_en,
+  output reg        work_we,
+  output reg  [8:0] work_addr,
+  output reg        ref_en,
+  output reg  [7:0] ref_addr,
+  output reg        frf_en,
+  output reg  [7:0] frf_addr,
+  output reg        auto_en,
+  output reg        auto_we,
+  output reg  [7:0] auto_addr,
+  output reg        cross_en,
+  output reg        cross_we,
+  output reg  [7:0] cross_addr,
+  output reg        drive_en,
+  output reg        drive_we,
+  output reg        drive_zero,
+  output reg  [7:0] drive_addr
+);
+
+  localparam [1:0] IDLE  = 2'd0;
+  localparam [1:0] LINE  = 2'd1;
+  localparam [1:0] SYNTH = 2'd2;
+  localparam [1:0] CLEAR = 2'd3;
+
+  reg  [1:0] mode;
+  reg  [1:0] slot;
+  reg  [8:0] count;
+  reg        update_drive;
+  reg        update_averages;
+  reg  [1:0] mode_next;
+  reg  [1:0] slot_next;
+  reg  [8:0] count_next;
+  reg        update_drive_next;
+  reg        update_averages_next;
+  reg  [3:0] shift_next;
+
+  wire       idle;
+  wire       lp;
+  wire       sy;
+  wire       clearing;
+  wire       last_slot;
+  wire       pass_end;
+
+  assign idle      = (mode == IDLE);
+  assign lp        = (mode == LINE);
+  assign sy        = (mode == SYNTH);
+  assign clearing  = (mode == CLEAR);
+  assign last_slot = lp ? (slot == 2'd3) : slot[0];
+  assign pass_end  = (lp & (count == 9'd261) & (slot == 2'd1)) | (sy & (count == 9'd260) & (slot == 2'd1));
+
+  assign line_begin  = idle & line_start;
+  assign synth_begin = idle & synth_start & ~line_start;
+  assign advance     = (lp | sy) & last_slot;
+  assign replace     = (shift == 4'd0);
+
+  // find the next state, which registers every output below
+  always @(*) begin
+    mode_next            = mode;
+    slot_next            = slot;
+    count_next           = count;
+    update_drive_next    = update_drive;
+    update_averages_next = update_averages;
+    shift_next           = shift;
+    if (line_begin) begin
+      mode_next            = LINE;
+      slot_next            = 2'd0;
+      count_next           = 9'd0;
+      update_drive_next    = ~hold & ~aborted;
+      update_averages_next = ~aborted;
+      case (profile)
+        2'd0:    shift_next = averaging_shift;
+        2'd1:    shift_next = 4'd1;
+        default: shift_next = 4'd0;
+      endcase
+    end else if (synth_begin) begin
+      mode_next  = SYNTH;
+      slot_next  = 2'd0;
+      count_next = 9'd0;
+    end else if (idle & drive_clear_start) begin
+      mode_next  = CLEAR;
+      count_next = 9'd0;
+    end else if (pass_end) begin
+      mode_next = IDLE;
+      slot_next = 2'd0;
+    end else if (clearing) begin
+      count_next = count + 9'd1;
+      if (count == 9'd255) begin
+        mode_next = IDLE;
+      end
+    end else if (lp | sy) begin
+      slot_next = last_slot ? 2'd0 : slot + 2'd1;
+      if (last_slot) begin
+        count_next = count + 9'd1;
+      end
+    end
+  end
+
+  assign next_line_mode  = (mode_next == LINE);
+  assign next_synth_mode = (mode_next == SYNTH);
+  assign next_phase      = 4'b0001 << slot_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode             <= IDLE;
+      slot             <= 2'd0;
+      count            <= 9'd0;
+      update_drive     <= 1'b0;
+      update_averages  <= 1'b0;
+      shift            <= 4'd0;
+      line_done        <= 1'b0;
+      synth_done       <= 1'b0;
+      drive_clear_done <= 1'b0;
+    end else begin
+      mode             <= mode_next;
+      slot             <= slot_next;
+      count            <= count_next;
+      update_drive     <= update_drive_next;
+      update_averages  <= update_averages_next;
+      shift            <= shift_next;
+      line_done        <= lp & pass_end;
+      synth_done       <= sy & pass_end;
+      drive_clear_done <= clearing & (count == 9'd255);
+    end
+  end
+
+  // find each stage's line
+  wire [8:0] line0;
+  wire [8:0] line2;
+  wire [8:0] line3;
+  wire [8:0] line4;
+  wire [8:0] line5;
+  wire [8:0] line6;
+  wire       valid0;
+  wire       valid2;
+  wire       valid3;
+  wire       valid4;
+  wire       valid5;
+  wire       valid6;
+
+  assign line0  = count_next;
+  assign line2  = count_next - 9'd2;
+  assign line3  = count_next - 9'd3;
+  assign line4  = count_next - 9'd4;
+  assign line5  = count_next - 9'd5;
+  assign line6  = count_next - 9'd6;
+  assign valid0 = ~line0[8];
+  assign valid2 = ~line2[8];
+  assign valid3 = ~line3[8];
+  assign valid4 = ~line4[8];
+  assign valid5 = ~line5[8];
+  assign valid6 = ~line6[8];
+
+  wire       lp_slot0;
+  wire       lp_slot1;
+  wire       lp_slot2;
+  wire       lp_slot3;
+  wire       sy_slot0;
+  wire       sy_slot1;
+  wire       clear_next;
+  wire       replace_next;
+
+  assign lp_slot0     = next_line_mode & (slot_next == 2'd0);
+  assign lp_slot1     = next_line_mode & (slot_next == 2'd1);
+  assign lp_slot2     = next_line_mode & (slot_next == 2'd2);
+  assign lp_slot3     = next_line_mode & (slot_next == 2'd3);
+  assign sy_slot0     = next_synth_mode & ~slot_next[0];
+  assign sy_slot1     = next_synth_mode & slot_next[0];
+  assign clear_next   = (mode_next == CLEAR);
+  assign replace_next = (shift_next == 4'd0);
+
+  // address the work store
+  wire [8:0] mirror;
+  wire [8:0] synth_element;
+  wire [8:0] synth_address;
+
+  assign mirror        = 9'd0 - {1'b0, line0[7:0]};
+  assign synth_element = sy_slot0 ? {1'b0, line5[7:0]} : ((line5[7:0] == 8'd0) ? 9'd256 : 9'd0 - {1'b0, line5[7:0]});
+  assign synth_address = {synth_element[0], synth_element[1], synth_element[2], synth_element[3], synth_element[4],
+                          synth_element[5], synth_element[6], synth_element[7], synth_element[8]};
+
+  // register requests and strobes
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sine_select         <= 1'b0;
+      line_zero           <= 1'b0;
+      accumulate_channels <= 1'b0;
+      accumulate_drive    <= 1'b0;
+      work_en             <= 1'b0;
+      work_we             <= 1'b0;
+      work_addr           <= 9'd0;
+      ref_en              <= 1'b0;
+      ref_addr            <= 8'd0;
+      frf_en              <= 1'b0;
+      frf_addr            <= 8'd0;
+      auto_en             <= 1'b0;
+      auto_we             <= 1'b0;
+      auto_addr           <= 8'd0;
+      cross_en            <= 1'b0;
+      cross_we            <= 1'b0;
+      cross_addr          <= 8'd0;
+      drive_en            <= 1'b0;
+      drive_we            <= 1'b0;
+      drive_zero          <= 1'b0;
+      drive_addr          <= 8'd0;
+    end else begin
+      sine_select         <= lp_slot3 | sy_slot1;
+      line_zero           <= sy_slot1 ? (line4[7:0] == 8'd0) : (line5[7:0] == 8'd0);
+      accumulate_channels <= lp_slot1 & valid3;
+      accumulate_drive    <= sy_slot1 & valid4;
+      work_en             <= ((lp_slot0 | lp_slot1) & valid0) | (next_synth_mode & valid5);
+      work_we             <= next_synth_mode;
+      work_addr           <= next_synth_mode ? synth_address : (lp_slot0 ? {1'b0, line0[7:0]} : mirror);
+      ref_en              <= lp_slot1 & valid2 & update_drive_next;
+      ref_addr            <= line2[7:0];
+      frf_en              <= lp_slot2 & valid2 & update_drive_next;
+      frf_addr            <= line2[7:0];
+      auto_en             <= ((lp_slot2 & valid2 & ~replace_next) | (lp_slot3 & valid4)) & update_averages_next;
+      auto_we             <= lp_slot3;
+      auto_addr           <= lp_slot3 ? line4[7:0] : line2[7:0];
+      cross_en            <= ((lp_slot2 & valid2 & ~replace_next) | (lp_slot0 & valid5)) & update_averages_next;
+      cross_we            <= lp_slot0;
+      cross_addr          <= lp_slot0 ? line5[7:0] : line2[7:0];
+      drive_en            <= (((lp_slot3 & valid3) | (lp_slot1 & valid6)) & update_drive_next) | (sy_slot0 & valid0) | clear_next;
+      drive_we            <= lp_slot1 | clear_next;
+      drive_zero          <= clear_next;
+      drive_addr          <= clear_next ? count_next[7:0] : (next_synth_mode ? line0[7:0] : (lp_slot1 ? line6[7:0] : line3[7:0]));
+    end
+  end
+
+endmodule

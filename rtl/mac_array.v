@@ -1,0 +1,311 @@
+// Spectral line array
+module mac_array #(
+  parameter MAC_LANES = 1
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  input  wire        line_start,
+  input  wire        synth_start,
+  input  wire        drive_clear_start,
+  output wire        line_done,
+  output wire        synth_done,
+  output wire        drive_clear_done,
+
+  input  wire [1:0]  profile,
+  input  wire        hold,
+  input  wire        aborted,
+  input  wire [3:0]  averaging_shift,
+  input  wire [3:0]  loop_gain,
+  input  wire [7:0]  drive_offset,
+  input  wire        frame_parity,
+  input  wire [31:0] seed_now,
+  input  wire [31:0] seed_old,
+  input  wire [3:0]  fft_exponent,
+
+  output wire        mac_work_en,
+  output wire        mac_work_we,
+  output wire [8:0]  mac_work_addr,
+  output wire [63:0] mac_work_wdata,
+  input  wire [63:0] work_rdata,
+
+  output wire [9:0]  mac_phase,
+  input  wire [17:0] table_b_value,
+
+  input  wire        table_grant,
+  input  wire        table_req,
+  input  wire        table_we,
+  input  wire [2:0]  table_sel,
+  input  wire [7:0]  table_line,
+  input  wire [63:0] table_wdata,
+  output reg         table_ack,
+  output reg  [63:0] table_rdata,
+
+  output wire [31:0] power0,
+  output wire [31:0] power1,
+  output wire [31:0] power_drive
+);
+
+  localparam [2:0] SELECT_DRIVE = 3'd0;
+  localparam [2:0] SELECT_REF   = 3'd1;
+  localparam [2:0] SELECT_FRF0  = 3'd2;
+  localparam [2:0] SELECT_FRF1  = 3'd3;
+  localparam [2:0] SELECT_AUTO  = 3'd4;
+  localparam [2:0] SELECT_CROSS = 3'd5;
+
+  // Stop elaboration for any other lane count, because only one lane is built.
+  generate
+    if (MAC_LANES != 1) begin : g_lane_count
+      mac_array_supports_one_lane_only unsupported_lane_count ();
+    end
+  endgenerate
+
+  wire        line_begin;
+  wire        synth_begin;
+  wire        advance;
+  wire        sine_select;
+  wire [3:0]  shift;
+  wire        replace;
+  wire        next_line_mode;
+  wire        next_synth_mode;
+  wire [3:0]  next_phase;
+  wire        line_zero;
+  wire        accumulate_channels;
+  wire        accumulate_drive;
+  wire        ref_en;
+  wire [7:0]  ref_addr;
+  wire        frf_en;
+  wire [7:0]  frf_addr;
+  wire        auto_en;
+  wire        auto_we;
+  wire [7:0]  auto_addr;
+  wire        cross_en;
+  wire        cross_we;
+  wire [7:0]  cross_addr;
+  wire        drive_en;
+  wire        drive_we;
+  wire        drive_zero;
+  wire [7:0]  drive_addr;
+
+  wire [63:0] drive_rdata;
+  wire [63:0] ref_rdata;
+  wire [63:0] frf0_rdata;
+  wire [63:0] frf1_rdata;
+  wire [47:0] auto_rdata;
+  wire [47:0] cross_rdata;
+  wire [63:0] drive_wdata;
+  wire [47:0] auto_wdata;
+  wire [47:0] cross_wdata;
+
+  line_scheduler u_scheduler (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .line_start          (line_start),
+    .synth_start         (synth_start),
+    .drive_clear_start   (drive_clear_start),
+    .hold                (hold),
+    .aborted             (aborted),
+    .profile             (profile),
+    .averaging_shift     (averaging_shift),
+    .line_begin          (line_begin),
+    .synth_begin         (synth_begin),
+    .line_done           (line_done),
+    .synth_done          (synth_done),
+    .drive_clear_done    (drive_clear_done),
+    .advance             (advance),
+    .sine_select         (sine_select),
+    .shift               (shift),
+    .replace             (replace),
+    .next_line_mode      (next_line_mode),
+    .next_synth_mode     (next_synth_mode),
+    .next_phase          (next_phase),
+    .line_zero           (line_zero),
+    .accumulate_channels (accumulate_channels),
+    .accumulate_drive    (accumulate_drive),
+    .work_en             (mac_work_en),
+    .work_we             (mac_work_we),
+    .work_addr           (mac_work_addr),
+    .ref_en              (ref_en),
+    .ref_addr            (ref_addr),
+    .frf_en              (frf_en),
+    .frf_addr            (frf_addr),
+    .auto_en             (auto_en),
+    .auto_we             (auto_we),
+    .auto_addr           (auto_addr),
+    .cross_en            (cross_en),
+    .cross_we            (cross_we),
+    .cross_addr          (cross_addr),
+    .drive_en            (drive_en),
+    .drive_we            (drive_we),
+    .drive_zero          (drive_zero),
+    .drive_addr          (drive_addr)
+  );
+
+  phase_generator u_phase (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .line_begin   (line_begin),
+    .synth_begin  (synth_begin),
+    .advance      (advance),
+    .sine_select  (sine_select),
+    .profile      (profile),
+    .drive_offset (drive_offset),
+    .frame_parity (frame_parity),
+    .seed_now     (seed_now),
+    .seed_old     (seed_old),
+    .mac_phase    (mac_phase)
+  );
+
+  mac_lane u_lane (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .line_begin          (line_begin),
+    .synth_begin         (synth_begin),
+    .fft_exponent        (fft_exponent),
+    .loop_gain           (loop_gain),
+    .shift               (shift),
+    .replace             (replace),
+    .next_line_mode      (next_line_mode),
+    .next_synth_mode     (next_synth_mode),
+    .next_phase          (next_phase),
+    .line_zero           (line_zero),
+    .accumulate_channels (accumulate_channels),
+    .accumulate_drive    (accumulate_drive),
+    .work_rdata          (work_rdata),
+    .table_b_value       (table_b_value),
+    .ref_rdata           (ref_rdata),
+    .frf0_rdata          (frf0_rdata),
+    .frf1_rdata          (frf1_rdata),
+    .drive_rdata         (drive_rdata),
+    .auto_rdata          (auto_rdata),
+    .cross_rdata         (cross_rdata),
+    .work_wdata          (mac_work_wdata),
+    .auto_wdata          (auto_wdata),
+    .cross_wdata         (cross_wdata),
+    .drive_wdata         (drive_wdata),
+    .power0              (power0),
+    .power1              (power1),
+    .power_drive         (power_drive)
+  );
+
+  // decode host requests
+  wire host_valid;
+  wire host_drive;
+  wire host_ref;
+  wire host_frf0;
+  wire host_frf1;
+  wire host_auto;
+  wire host_cross;
+
+  assign host_valid = table_req & table_grant;
+  assign host_drive = host_valid & (table_sel == SELECT_DRIVE);
+  assign host_ref   = host_valid & (table_sel == SELECT_REF);
+  assign host_frf0  = host_valid & (table_sel == SELECT_FRF0);
+  assign host_frf1  = host_valid & (table_sel == SELECT_FRF1);
+  assign host_auto  = host_valid & (table_sel == SELECT_AUTO) & ~table_we;
+  assign host_cross = host_valid & (table_sel == SELECT_CROSS) & ~table_we;
+
+  // The host takes a store in the cycle of its request. Its address and data are selected by
+  // table_grant alone, because no pass runs while the grant is held.
+  sram_1p_256x64 u_drive (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (host_drive | drive_en),
+    .we    (table_grant ? table_we : drive_we),
+    .addr  (table_grant ? table_line : drive_addr),
+    .wdata (table_grant ? table_wdata : (drive_zero ? 64'd0 : drive_wdata)),
+    .rdata (drive_rdata)
+  );
+
+  sram_1p_256x64 u_ref (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (host_ref | ref_en),
+    .we    (table_grant & table_we),
+    .addr  (table_grant ? table_line : ref_addr),
+    .wdata (table_wdata),
+    .rdata (ref_rdata)
+  );
+
+  sram_1p_256x64 u_frf0 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (host_frf0 | frf_en),
+    .we    (table_grant & table_we),
+    .addr  (table_grant ? table_line : frf_addr),
+    .wdata (table_wdata),
+    .rdata (frf0_rdata)
+  );
+
+  sram_1p_256x64 u_frf1 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (host_frf1 | frf_en),
+    .we    (table_grant & table_we),
+    .addr  (table_grant ? table_line : frf_addr),
+    .wdata (table_wdata),
+    .rdata (frf1_rdata)
+  );
+
+  sram_1p_256x48 u_auto (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (host_auto | auto_en),
+    .we    (~table_grant & auto_we),
+    .addr  (table_grant ? table_line : auto_addr),
+    .wdata (auto_wdata),
+    .rdata (auto_rdata)
+  );
+
+  sram_1p_256x48 u_cross (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (host_cross | cross_en),
+    .we    (~table_grant & cross_we),
+    .addr  (table_grant ? table_line : cross_addr),
+    .wdata (cross_wdata),
+    .rdata (cross_rdata)
+  );
+
+  // acknowledge after four cycles
+  reg  [2:0] request_valid;
+  reg  [2:0] request_write;
+  reg  [2:0] request_select0;
+  reg  [2:0] request_select1;
+  reg  [2:0] request_select2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid   <= 3'd0;
+      request_write   <= 3'd0;
+      request_select0 <= 3'd0;
+      request_select1 <= 3'd0;
+      request_select2 <= 3'd0;
+      table_ack       <= 1'b0;
+    end else begin
+      request_valid   <= {request_valid[1:0], host_valid};
+      request_write   <= {request_write[1:0], table_we};
+      request_select0 <= table_sel;
+      request_select1 <= request_select0;
+      request_select2 <= request_select1;
+      table_ack       <= request_valid[2];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rdata <= 64'd0;
+    end else if (request_valid[2] & ~request_write[2]) begin
+      case (request_select2)
+        SELECT_DRIVE: table_rdata <= drive_rdata;
+        SELECT_REF:   table_rdata <= ref_rdata;
+        SELECT_FRF0:  table_rdata <= frf0_rdata;
+        SELECT_FRF1:  table_rdata <= frf1_rdata;
+        SELECT_AUTO:  table_rdata <= {8'd0, auto_rdata[47:24], 8'd0, auto_rdata[23:0]};
+        SELECT_CROSS: table_rdata <= {8'd0, cross_rdata[47:24], 8'd0, cross_rdata[23:0]};
+        default:      table_rdata <= 64'd0;
+      endcase
+    end
+  end
+
+endmodule
