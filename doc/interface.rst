@@ -565,8 +565,10 @@ Requests that meet
      - m_axis_tvalid is low, also inside a response.
    * - the drive
      - an abort by any cause, in any pass step or between passes
-     - The drive is muted from the next sample and status_aborted rises. A running pass ends when its current step
-       finishes, so an abort before the head means that no head is written. The engine then clears the output
+     - The causes are judged once per pass, when the line pass ends, and each must hold for ABORT_FRAMES passes
+       (abort_req counts for a pass if it was high at any time since the previous judgement). From that judgement
+       the drive is muted from the next sample and status_aborted rises. The running pass ends after its line
+       pass, so no head is written. The engine then clears the output
        ring. Until ABORT_CLEAR, each pass ends after its line pass and leaves D and the averages unchanged.
    * - input ring slot
      - the ADC write of sample n + 512 and the window load's read of sample n in the same slot
@@ -574,13 +576,15 @@ Requests that meet
        adc_drdy spacing allowed, so it always reads sample n. The timing is in the frame_io description.
    * - output ring slot
      - the DAC read of slot s at sample time s + d and the head write of the same slot
-     - A head sample must be in the ring before its slot is played. A head sample written at or after its play
-       time sets FAULT.late, and the value played for that sample is either the old or the new word (the order is
-       free).
+     - A head sample must be in the ring before its slot is played. A head is late, and sets FAULT.late, when more
+       than d samples have been written since the frame end at the cycle of its first write. A late sample plays
+       either the old or the new word (the order is free). A write that lands within about 7 core cycles after the
+       DAC read of its slot is not flagged.
    * - output ring slot
      - the DAC read and the tail write of the same slot
      - The tail of drive frame f is written only once the sample count has reached 256f + 256 + d, so after the DAC
        has played every slot that it overwrites, and before the next window load.
    * - working store
      - window load, FFT, line pass, synthesis load, head and tail
-     - One user at a time, in step order. The tail runs between passes, and the next window load waits for it.
+     - One user at a time, in step order. The tail runs between passes. A frame that ends while a pass or the
+       previous tail is still running is skipped as an overrun.

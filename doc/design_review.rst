@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and worked
+concrete cases through it. A second review of the plan added cases S1 to S6. Each row gives the failing case, its
+severity, the fix that the specification carries, and the test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Line k advances by (-1)^k over a hop, so with a fixed phase the head of frame f and the tail of frame f - 1
+       carry line 3 with opposite signs, and D[3] winds up.
+     - high
+     - Line phase referred to absolute sample time: odd lines negated in the synthesis load and in the measured
+       spectrum on odd frames.
+     - Testbench runs for sine at an odd and an even line against the model.
+   * - R2
+     - The synthesis load left slot 256 unwritten, so the measured Nyquist bin was played at 25.6 kHz, and line 0's
+       second write overwrote Im D1[0].
+     - medium
+     - Line 0 writes {Re D0[0], Re D1[0]} to slot 0 and zero to slot 256.
+     - Testbench run with a Nyquist tone at the ADC and an all-zero drive, which must play silence.
+   * - R3
+     - A table packet that spans a frame end is split across a pass, so the pass runs with half of a new inverse
+       response, and a readback can mix two averages.
+     - medium
+     - Hold bit (the pass measures and averages but leaves D unchanged and reads no ref or response); pass count in
+       every readback's header and last word.
+     - Testbench run that loads the response across a frame end with and without hold, and a split readback.
+   * - R4
+     - With A read first, a butterfly writes back 10 and 11 cycles after its first read, past the 9-cycle limit.
+     - low
+     - B is read first, so A' and B' are written 6 and 7 cycles after the first read.
+     - RTL assertion on every butterfly in every testbench run; a pipeline-depth mutant must be caught.
+   * - R5
+     - Frame-end detection takes about 12 to 38 core cycles, not 5.
+     - low
+     - Schedule row of 35 cycles; latency counted from the adc_drdy of the frame's last sample.
+     - Workload run figure loop_latency_cycles; sign-off goal at most 28,000.
+   * - R6
+     - A reset of one domain clears a Gray pointer in one step, so the far synchronizer can catch a mixed value and
+       the core consumes stale FIFO words or sees a false frame end.
+     - high
+     - Each crossing is cleared as a unit; the running side applies the far reset as a synchronous clear (see S4).
+     - Testbench reset runs: each reset alone in mid-traffic and in each cycle of a transfer, from a random start.
+   * - R7
+     - A loose accelerometer reads zero, so E = R and D doubles every few frames until it saturates, while the upper
+       power limit never trips.
+     - high
+     - Abort also on channel power below a floor and on drive power above a limit, each for N frames; while aborted
+       D and the averages freeze and the ring is cleared.
+     - Testbench abort run: a dead input aborts within N frames with the DAC muted; abort_req in each pass step.
+   * - R8
+     - The tail waits for the DAC, so a large offset locked the host out, an offset of 256 or more overran every
+       frame, and a stopped adc_drdy left the pass unfinished.
+     - high
+     - The pass ends after the head; the tail is a separate task dropped on a converter reset; the offset range
+       14 to 248 is checked.
+     - Testbench run at the smallest and largest legal offset, an illegal offset, and adc_drdy stopped mid-pass.
+   * - R9
+     - In shift mode scan_clk is one domain over three trees, so skew was about 1.4 ns and insertion 3.0 to 3.4 ns.
+     - high
+     - Clock muxes together at the core sink centroid, scan_clk on a trunk from the middle of the north edge, delay
+       cells on the scan branches into the conv and host muxes.
+     - Own skew and insertion script in both modes at every corner (clock tree stage, not built yet).
+   * - R10
+     - A 0 shifted through the core reset synchronizer resets about 4,000 flops mid-shift.
+     - medium
+     - Reset synchronizers pass the raw pin through when scan_mode is 1.
+     - Scan flush simulation through all eight chains (after stitching, not built yet).
+   * - R11
+     - A row of three wide macros left about 200 vertical tracks for about 270 nets between the lower bands.
+     - high
+     - Five rows, each under 1,610 um, leaving at least 530 um open; crossing nets counted per opening.
+     - Global route with no overflow and the floorplan script's count per opening.
+   * - R12
+     - Three rings in Row S need 2,136.5 um, wider than the core.
+     - medium
+     - Row S holds the two ADC rings; ring_dac moves to Row M.
+     - Floorplan check script: macros inside the core, utilization and aspect ratio.
+   * - R13
+     - At 4,500 cells a lane cannot form 32 products in 4 cycles with IHP cells, which have no full adder.
+     - medium
+     - Estimates redone from product counts; MAC_LANES set by the first synthesis.
+     - Cell count per unit at the first synthesis, recorded in ``runs/``.
+   * - R14
+     - Interface budgets bound in shift mode could not be met, and a stitched scan_out becomes an unconstrained
+       endpoint in functional mode.
+     - medium
+     - Interface budgets are functional only; every port is held to [0.0, 16.0] in shift; scan_out gated by
+       scan_mode.
+     - ``signoff run --early`` in both modes with no unconstrained endpoint.
+   * - R15
+     - The schedule's cycles were summed wrongly, and 76.294 ns is slower than 13.1072 MHz.
+     - low
+     - Totals corrected; the conv_clk period is 76.293 ns.
+     - Sign-off SDC check on the period; the workload's latency figure.
+   * - S1
+     - The drive offset rotates line k by exp(-j 2 pi k d / 512). At d = 14 and k = 18 the measured Y is about -D,
+       so E = R + D and D grows to saturation.
+     - high
+     - The line pass also turns Y back by exp(+j 2 pi k d / 512), added to the sine table phase index.
+     - Testbench sine run at an offset where the rotation exceeds 90 degrees at the tested line.
+   * - S2
+     - After a reset or a skipped frame the new head is added to stale or random ring contents, up to twice the
+       intended level.
+     - high
+     - The ring is cleared before the DAC is unmuted after any core or converter reset and at abort; a head whose
+       preceding tail was not written overwrites its slots.
+     - Testbench reset and overrun runs check the DAC words against the model.
+   * - S3
+     - The plan did not say which drive frame's phases a random pass removes; with the previous frame's phases the
+       coherent part of Y is 0.13 of its level and the drive settles 17 dB high.
+     - high
+     - Pass m removes the phases of drive frame m - 2; the host scales the random reference by the window-overlap
+       gain at its offset.
+     - Testbench workload run against the model.
+   * - S4
+     - A reset of one domain clears flops that running logic in another domain is reading, asynchronously.
+     - high
+     - A running domain synchronizes the far reset and applies it as a synchronous clear; minimum reset length
+       1.0 us.
+     - Testbench reset runs at the minimum length, alone and together.
+   * - S5
+     - Input hold is signed off against the mean clock arrival inside the block, not against the clock at the pins.
+     - medium
+     - Not fixed. The port budgets follow the specification's definition (counted from the mean clock arrival at
+       the port registers). A pin-referenced hold report is planned for the clock tree stage.
+     - Open, listed in ``signoff/pending``.
+   * - S6
+     - After a core reset in mid-packet, the parser takes payload words as a new header, and a cut readback never
+       gets its tlast.
+     - high
+     - Packet framing lives in host_clk and is cleared only by host reset: input is discarded through tlast, and a
+       cut output packet ends with 0xC0DEDEAD and tlast.
+     - Testbench reset run with a core reset in mid-packet in both directions.

@@ -1,0 +1,457 @@
+Rhodesite-VCE specification
+===========================
+
+Rhodesite-VCE is the closed-loop shaker control engine of a vibration test controller. It closes random, sine and
+shock loops for two shakers and two control accelerometers on IHP SG13G2 at 115 MHz. The block is one flat level,
+``rhodesite_vce``, with about 33,000 standard cells and ten SRAM macros. It runs one control loop pass for every hop
+of 256 samples. A pass reads the newest 512-sample frame of both accelerometers, transforms it, updates the averaged
+spectra and the drive spectrum line by line, synthesizes the next drive frame and overlap-adds it into the output
+ring. Between passes the engine waits with its large clock branches gated off.
+
+The ports, packets and registers are given in :doc:`interface`. Each unit has a page of its own under ``doc/units``
+with its pipeline and exact arithmetic. The bit-exact reference model in ``model/`` follows those pages.
+
+Data flow
+---------
+
+The converter interface writes each 24-bit ADC sample pair into two input rings and presents one DAC word pair from
+the output ring for every sample. When the sequencer sees a frame end through the synchronized sample count, it runs
+the pass steps in order:
+
+#. The window load reads the frame's 512 samples of both channels oldest first, multiplies them by the profile's
+   analysis window and writes them into the working store as one complex frame (channel 0 real, channel 1 imaginary).
+#. The FFT engine transforms the frame in place with block floating point.
+#. The line pass separates the two channels from Z[k] and Z[512-k] for each line k, updates the auto and cross
+   spectra, turns the measured spectrum back into the drive's phase reference, forms the error against the reference
+   profile and updates the drive spectrum through the line's inverse 2x2 frequency response.
+#. The synthesis load applies the new frame's phase to the drive spectrum and writes the Hermitian pair of every line
+   into the working store.
+#. The FFT engine runs the inverse transform.
+#. The overlap-add head applies the synthesis window and adds the first 256 samples onto the previous frame's tail in
+   the output ring. The pass ends here.
+
+The tail of the frame (its last 256 samples) is written by a separate task once the DAC has played the previous hop,
+and before the next window load overwrites the working store.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+     - Page
+   * - conv_if
+     - conv_clk
+     - ADC capture, input ring writes, DAC ring reads, DAC outputs, Gray sample count
+     - :doc:`units/conv_if`
+   * - host_if
+     - host_clk, core_clk
+     - AXI4-Stream ports, two asynchronous FIFOs, packet parser, registers, response builder
+     - :doc:`units/host_if`
+   * - frame_io
+     - core_clk, gated
+     - Window load, overlap-add head and tail, DAC ring clear
+     - :doc:`units/frame_io`
+   * - work_store
+     - core_clk, gated
+     - 512x64 working store and its request multiplexer
+     - :doc:`units/work_store`
+   * - fft_engine
+     - core_clk, gated
+     - Radix-2 transform with block floating point
+     - :doc:`units/fft_engine`
+   * - mac_array
+     - core_clk, gated
+     - Line pass, synthesis load, the six spectral stores and the host table port
+     - :doc:`units/mac_array`
+   * - sine_table
+     - core_clk
+     - Quarter-wave cosine table for twiddles, windows and line phases
+     - :doc:`units/sine_table`
+   * - sequencer
+     - core_clk
+     - Pass state machine, tail task, abort monitor, status, clock gate enables
+     - :doc:`units/sequencer`
+   * - clock_reset
+     - all
+     - Clock muxes, root clock gates, reset synchronizers
+     - :doc:`units/clock_reset`
+
+Profiles
+--------
+
+A profile is a reference phase mode, an averaging rule and an analysis window. The synthesis window is the Hann
+window for every profile, because Hann windows at a hop of half their length add up to exactly one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Profile
+     - CONTROL.profile
+     - Line phase
+     - Averaging
+     - Analysis window
+   * - random
+     - 0
+     - fresh random phase for each line and frame
+     - exponential, shift from AVERAGING
+     - Hann (a = 0.5)
+   * - sine
+     - 1
+     - loaded phase
+     - shift 1
+     - Hamming (a = 0.54)
+   * - shock
+     - 2
+     - loaded phase
+     - none (replace)
+     - rectangular
+
+The window is w[n] = a - (1 - a) cos(2 pi n / 512), so one cosine table serves all three profiles and the twiddles.
+
+Sample, frame and slot numbering
+--------------------------------
+
+Sample n is the n-th sample pair written since the converter domain left reset. It is written to slot n mod 512 of
+both input rings. Frame f holds samples 256f - 256 to 256f + 255 and ends with sample 256f + 255. The window load
+reads the frame oldest first, so element j (0 to 511) comes from slot (256f - 256 + j) mod 512.
+
+Drive frame f, made by the pass of frame f, has samples i = 0 to 511. Sample i belongs in slot (256f + 256 + i) mod 512
+of the output ring. With a drive offset of d samples, the DAC plays slot s while ADC sample s + d is written, so drive
+sample i is played at sample time 256f + 256 + i + d. The head (i = 0 to 255) must therefore be in the ring within d
+samples of the frame end, and the tail (i = 256 to 511) can be written only once the DAC has played slot
+(256f + 255 + d) mod 512, that is once the sample count reaches 256f + 256 + d.
+
+The drive offset must exceed the pass latency in samples (13 at the 28,000-cycle limit and 51.2 kHz) and leave the
+tail time to finish before the next frame end. The legal range is 14 to 248. The register is written only while the
+loop is stopped, and a value outside the range, or a write while the loop runs, is refused and flagged.
+
+Line phase
+----------
+
+The forward transform is X[k] = sum x[n] exp(-j 2 pi k n / 512) and the inverse x[n] = sum X[k] exp(+j 2 pi k n / 512),
+before the block-floating-point scaling. Phases are held in 10 bits, 1,024 to a turn.
+
+A line k advances by (-1)^k over one hop of 256 samples, and by exp(-j 2 pi k d / 512) over the drive offset. Both are
+removed so that the measured spectrum and the drive spectrum share one phase reference at every line and offset:
+
+- The synthesis load of pass f multiplies D[k] by exp(j 2 pi psi / 1024) with
+  psi = (p(k, f) + 512 k (f mod 2)) mod 1024.
+- The line pass of pass m multiplies the measured X0[k] and X1[k] by exp(j 2 pi phi / 1024) with
+  phi = (2 k d + 512 k (m mod 2) - p(k, m - 2)) mod 1024, and forms E = R - Y from the result Y.
+
+p(k, f) is the 10-bit random phase of line k in drive frame f, and zero for sine and shock. The measured frame of pass m
+holds more of drive frame m - 2 than of any other frame at a small offset (498 of its 512 samples at d = 14), so the
+line pass removes the phases of that frame. With plant gain 1, the sine profile and an identity inverse response, the
+loop then settles at D = R / c at every line and offset, where c is the fixed scale of windows, transforms and
+alignment given in :doc:`units/mac_array`. For the random profile, the part of the measured frame that carries frame
+m - 2 shrinks as d grows, so the host scales the random reference by the window-overlap gain at its offset.
+
+The random phases come from a 32-bit Galois LFSR with the feedback mask 0x80200003. It steps once for each line, and
+p(k, f) is the low 10 bits of the state after the step for line k. The seed of frame f + 1 is the state after frame
+f's 256 steps, and the first seed is RANDOM_SEED. Frames before the first pass of a run use phase zero.
+
+Pass schedule
+-------------
+
+The figures below are planned cycle counts at one MAC lane. The measured figures of each run are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Store traffic
+   * - Frame end seen through the synchronized sample count
+     - 35
+     -
+   * - Window load
+     - 520
+     - both input rings read, work written
+   * - Forward FFT, 9 stages
+     - 9,300
+     - work read, read, write, write for each butterfly
+   * - Line pass, 256 lines
+     - 1,050
+     - work two reads, auto and cross read and write, drive read and write, ref, frf0 and frf1 read
+   * - Synthesis load
+     - 520
+     - drive read, work two writes for each line
+   * - Inverse FFT, 9 stages
+     - 9,300
+     - as forward
+   * - First corrected drive sample in the ring
+     - 10
+     -
+   * - Total to the first corrected sample
+     - about 20,740
+     - against the 28,000-cycle correction deadline (26% margin)
+   * - Rest of the overlap-add head
+     - 510
+     - work read, output ring read and write
+   * - Tail, a separate task after the DAC has played the previous hop
+     - 260
+     - work read, output ring write
+
+A butterfly reads B, then A, and writes A' and B' in the next 4-cycle slot, 6 and 7 cycles after its first read.
+Each stage waits for the previous stage's last write and block exponent, so a stage boundary costs at most 9 cycles.
+The 9-cycle read to write-back limit of the requirements is checked by an assertion on every butterfly.
+
+Registers and status packets are served during a pass. A table write or readback that reaches the parser during a
+pass waits in the FIFO until the pass ends, and one that spans a frame end is split across it. You should therefore
+set CONTROL.hold around a multi-packet load. While hold is set, a pass still measures and averages, but it leaves D
+unchanged and reads neither ref nor the inverse response. Every readback packet carries the pass count in its header
+and in its last word, so you can see a readback that a pass split.
+
+Faults and abort
+----------------
+
+A frame that ends while a pass or the previous tail is still in progress is an overrun and is skipped. A head sample
+written after its slot was played is a late drive. Both set status_fault through the FAULT register.
+
+Abort mutes the drive from the next sample and sets status_aborted until the host writes ABORT_CLEAR. Its causes are
+abort_req, a channel power above POWER_HIGH, a channel power below POWER_LOW (a loose or failed accelerometer) and a
+total drive power above DRIVE_HIGH, each held for ABORT_FRAMES passes. While aborted, passes freeze D and the averages,
+and the output ring is cleared. A restart begins from zero drive (CONTROL.restart_zero) or from a drive table that
+the host loads.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and released through a two-flop synchronizer
+in its own clock. A domain that keeps running never takes another domain's reset as an asynchronous reset. It
+synchronizes the far reset pin into its own clock and applies it as a synchronous clear of its side of every
+crossing, so no running register can sample a half-cleared pointer. Every reset pin must be held low for at least
+1.0 us, which covers two synchronizer stages and the flush of every crossing in the slowest clock (13 conv_clk
+cycles, 50 host_clk cycles, 115 core_clk cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - The engine stops and the DAC is muted. The parser and both FIFOs are cleared, and s_axis_tready and
+       m_axis_tvalid stay low. The converter side keeps writing samples. After the reset the host side discards the
+       rest of an input packet through its tlast, and closes a cut output packet with the marker word 0xC0DEDEAD
+       and tlast.
+   * - conv_rst_n alone
+     - The DAC is muted, the pending tail is dropped, and the core forgets the sample count. The engine waits for a
+       full new frame.
+   * - host_rst_n alone
+     - Both FIFOs are flushed and a partial packet is dropped. Registers and tables keep their values.
+   * - all together
+     - Every domain starts from its reset state.
+
+After a core or converter reset, and when an abort starts, the engine clears the output ring before it unmutes the
+DAC. A head whose preceding frame's tail was not written overwrites its slots instead of adding to them, so the DAC
+never plays stale or random ring contents.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Enters
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mode
+   * - core_clk
+     - west
+     - 8.695 ns (115 MHz)
+     - 0.261 ns
+     - 0.05 ns
+     - func
+   * - conv_clk
+     - south
+     - 76.293 ns (13.1072 MHz)
+     - 2.289 ns
+     - 0.05 ns
+     - func
+   * - host_clk
+     - west
+     - 20.0 ns
+     - 0.600 ns
+     - 0.05 ns
+     - func
+   * - scan_clk
+     - north
+     - 40.0 ns
+     - 1.200 ns
+     - 0.05 ns
+     - shift
+
+The setup uncertainty is 3% of each period. The clocks are asynchronous to one another. In shift mode (scan_mode = 1,
+scan_en = 1) a clock mux at the root of each domain selects scan_clk, so scan_clk reaches every register and macro
+clock pin. Every clock gate is an sg13g2_slgcp_1 whose test enable is scan_en. Capture is not a signed-off mode.
+
+Insertion delay is measured from the clock port to each sink, and skew across all sinks of a domain, macro clock pins
+included. The limits are 0.6 ns of skew in every domain, and 3.0 ns of insertion on core_clk and 2.7 ns on the
+others. In shift mode scan_clk is one domain over all three trees. The three clock muxes are therefore placed
+together at the core_clk sink centroid, scan_clk enters at the middle of the north edge, and the scan_clk branches
+into the conv and host muxes carry delay cells that bring those trees to the core tree's arrival in shift mode only.
+With about 0.5 ns a millimetre on the buffered trunks at the slow corner, the core_clk tree below its mux must stay
+within about 1.9 ns.
+
+The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are placed near the root and
+enabled by the sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop
+pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree
+builder balances them against the gated branches.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Word
+     - Users
+   * - ring_adc0, ring_adc1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - sample, sign-extended
+     - port A conv_if write, port B frame_io read
+   * - ring_dac
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - {dac1, dac0}
+     - port A conv_if read, port B frame_io read-modify-write
+   * - work
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - {re[31:0], im[31:0]}
+     - frame_io, fft_engine, mac_array, one at a time by step
+   * - auto, cross
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - {G00, G11}, {Re G01, Im G01}
+     - line pass read-modify-write, host read
+   * - drive, ref, frf0, frf1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - four 16-bit values
+     - line pass, host read and write
+
+Each macro sits behind a wrapper that registers every input and DOUT at the macro's pins, ties A_DLY and B_DLY high,
+holds the BIST inputs at 0 and ties the bit masks high, because no user writes part of a word. A request presented in
+cycle t acts at the end of cycle t + 1, and its read data is held on the wrapper's output from cycle t + 3. The read
+access is 6.4 to 6.6 ns at the slow corner, which leaves about 1.1 ns of the period for the wire and the capturing
+register. Macro inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast corner, so the input
+registers sit at the pins and the macro clock pins are balanced against them.
+
+Floorplan
+---------
+
+The ten macros cover 1.116 mm2. With the synthesized cells at about 0.58 mm2, a starting utilization of 52% (cells
+plus macros over the core area) gives a core of about 3.26 mm2, which at 1.4:1 is about 2,140 by 1,530 um. The macros
+sit in five rows, each under 1,610 um wide, so that every row leaves at least 530 um of the core's width open for the
+vertical wires that no macro lets through. IHP SRAM pins are all on the macro's bottom edge in R0, so only R0 and MX
+are used. Each band of logic is faced by the row below it (pins up, MX) and the row above it (pins down, R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row or band, from south
+     - Contents
+     - Width
+     - Pins face
+   * - Row S
+     - ring_adc0, ring_adc1, flush with the south edge
+     - 1,371 um
+     - north (MX)
+   * - Band A
+     - conv_if along the ring pins, frame_io
+     -
+     -
+   * - Row M
+     - ring_dac (pins down), work (pins up)
+     - 1,470 um
+     - Band A, Band B
+   * - Band B
+     - fft_engine above work, lane front end, sequencer, sine_table
+     -
+     -
+   * - Row N0
+     - auto, cross
+     - 1,193 um
+     - south (R0)
+   * - Row N1
+     - ref, drive, back to back with Row N0
+     - 1,569 um
+     - north (MX)
+   * - Band C
+     - lane back end, line scheduler
+     -
+     -
+   * - Row N2
+     - frf0, frf1, flush with the north edge
+     - 1,569 um
+     - south (R0)
+
+The rows take 797 um of the core's height (219.77 um for Rows S and M, 118.78 um for each of N0, N1 and N2), which
+leaves about 730 um for the three bands. host_if takes a column at the west edge beside its pins, and its table bus
+climbs that column to the store wrappers. The converter pins enter on the south edge beside and between the two rings
+of Row S. Host streams, clocks other than scan_clk, resets and status are on the west edge, and the scan pins in the
+open part of the north edge. The floorplan script finds every macro by query and counts the nets that cross each
+row's opening.
+
+Power and routing
+-----------------
+
+Signals use Metal1 to Metal5. The grid has Metal1 followpins, Metal5 horizontal straps over the macros and between
+the rows, and TopMetal1 vertical straps over the whole core, sized to the DC current limits of the technology LEF.
+The block's supply pins are its TopMetal1 straps. TopMetal2 belongs to the chip and carries no block shape. The chip's
+TopMetal2 straps are taken to cross the block every 150 um, and those crossings are the feed points of the IR drop
+analysis. Static drop is at most 3% per rail. Decap cells are not used, because they break rule M1.b.
+
+Scan and clock gating
+---------------------
+
+Full scan uses eight balanced chains, stitched by location after global placement. A chain that changes domain gets
+a lockup latch (sg13g2_dllrq_1), and no chain ends on a synchronizer's first stage. The reset synchronizers are
+scanned, and they pass the raw reset pin through when scan_mode is 1, so shifted data never resets a domain. Clock
+gates for register enables are inferred in synthesis with sg13g2_slgcp_1. Each scan_out is gated by scan_mode, so it
+is constant in functional mode.
+
+Size
+----
+
+IHP SG13G2 has no full-adder cell, so a 16 x 16 multiplier takes about 1,100 to 1,600 cells, and a registered 16 x 16
+product misses the 8.695 ns period at the slow corner by about 0.9 ns. Every product therefore takes two register
+stages. A line needs 32 real products, which one lane forms in 4 cycles with two complex multipliers. The plan totals
+about 35,600 cells with one lane and 44,100 with two. One lane comes nearer the planned 33,000 cells, so MAC_LANES is
+1. A third lane would not help, because each single-port spectral store needs one read and one write per line.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Loop latency
+     - 28,000 core cycles from a frame's last ADC sample to the first corrected drive sample
+     - testbench figure loop_latency_cycles, sign-off goal bench_max_loop_latency_cycles
+   * - Butterfly read to write-back
+     - 9 cycles
+     - RTL assertion in every testbench run
+   * - Skew, insertion delay
+     - 0.6 ns per domain, 3.0 ns core_clk, 2.7 ns the others
+     - own script, every corner and mode
+   * - Hold
+     - met at slow, typical and fast in both modes
+     - sign-off
+   * - Hold buffers
+     - under 8% of standard-cell area, by class
+     - own script
+   * - Idle power
+     - standard-cell idle power at most 15% of loop pass power
+     - own script, workload activity
+   * - IR drop
+     - 3% per rail
+     - sign-off
+   * - Utilization
+     - 52% at the floorplan
+     - own floorplan check
