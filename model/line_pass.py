@@ -112,12 +112,12 @@ def lfsr_step(state):
 
 
 def random_phases(seed):
-    """The 9-bit phases p_k of lines 0..255 for a frame with this seed."""
+    """The 10-bit phases p_k of lines 0..255 for a frame with this seed."""
     phases = []
     state = seed & 0xFFFFFFFF
     for _ in range(LINES):
         state = lfsr_step(state)
-        phases.append(state & 0x1FF)
+        phases.append(state & 0x3FF)
     return phases, state
 
 
@@ -148,7 +148,7 @@ def line_phases(params):
         random = random_phases(params["seed_old"])[0]
     else:
         random = [0] * LINES
-    return [(2 * k * offset + 512 * k * parity - 2 * random[k]) & 1023 for k in range(LINES)]
+    return [(2 * k * offset + 512 * k * parity - random[k]) & 1023 for k in range(LINES)]
 
 
 def synthesis_phases(params):
@@ -159,7 +159,7 @@ def synthesis_phases(params):
         random = random_phases(params["seed_now"])[0]
     else:
         random = [0] * LINES
-    return [(2 * random[k] + 512 * k * parity) & 1023 for k in range(LINES)]
+    return [(random[k] + 512 * k * parity) & 1023 for k in range(LINES)]
 
 
 def averaging_shift(params):

@@ -188,7 +188,10 @@ module mac_array #(
     .power_drive         (power_drive)
   );
 
-  // decode host requests
+  // Take one request at each rising edge of table_req and table_grant, because the host holds
+  // its request until the acknowledge. The sequencer runs mac_clk for a cycle after table_req
+  // falls, so request_last is clear before the next request.
+  reg  request_last;
   wire host_valid;
   wire host_drive;
   wire host_ref;
@@ -197,7 +200,15 @@ module mac_array #(
   wire host_auto;
   wire host_cross;
 
-  assign host_valid = table_req & table_grant;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_last <= 1'b0;
+    end else begin
+      request_last <= table_req & table_grant;
+    end
+  end
+
+  assign host_valid = table_req & table_grant & ~request_last;
   assign host_drive = host_valid & (table_sel == SELECT_DRIVE);
   assign host_ref   = host_valid & (table_sel == SELECT_REF);
   assign host_frf0  = host_valid & (table_sel == SELECT_FRF0);
@@ -267,45 +278,38 @@ module mac_array #(
     .rdata (cross_rdata)
   );
 
-  // acknowledge after four cycles
-  reg  [2:0] request_valid;
-  reg  [2:0] request_write;
+  // acknowledge in the cycle that the read data reaches the store's read register
+  reg  [1:0] request_valid;
   reg  [2:0] request_select0;
   reg  [2:0] request_select1;
   reg  [2:0] request_select2;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid   <= 3'd0;
-      request_write   <= 3'd0;
+      request_valid   <= 2'd0;
       request_select0 <= 3'd0;
       request_select1 <= 3'd0;
       request_select2 <= 3'd0;
       table_ack       <= 1'b0;
     end else begin
-      request_valid   <= {request_valid[1:0], host_valid};
-      request_write   <= {request_write[1:0], table_we};
+      request_valid   <= {request_valid[0], host_valid};
       request_select0 <= table_sel;
       request_select1 <= request_select0;
       request_select2 <= request_select1;
-      table_ack       <= request_valid[2];
+      table_ack       <= request_valid[1];
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_rdata <= 64'd0;
-    end else if (request_valid[2] & ~request_write[2]) begin
-      case (request_select2)
-        SELECT_DRIVE: table_rdata <= drive_rdata;
-        SELECT_REF:   table_rdata <= ref_rdata;
-        SELECT_FRF0:  table_rdata <= frf0_rdata;
-        SELECT_FRF1:  table_rdata <= frf1_rdata;
-        SELECT_AUTO:  table_rdata <= {8'd0, auto_rdata[47:24], 8'd0, auto_rdata[23:0]};
-        SELECT_CROSS: table_rdata <= {8'd0, cross_rdata[47:24], 8'd0, cross_rdata[23:0]};
-        default:      table_rdata <= 64'd0;
-      endcase
-    end
+  always @(*) begin
+    case (request_select2)
+      SELECT_DRIVE: table_rdata = drive_rdata;
+      SELECT_REF:   table_rdata = ref_rdata;
+      SELECT_FRF0:  table_rdata = frf0_rdata;
+      SELECT_FRF1:  table_rdata = frf1_rdata;
+      SELECT_AUTO:  table_rdata = {8'd0, auto_rdata[47:24], 8'd0, auto_rdata[23:0]};
+      SELECT_CROSS: table_rdata = {8'd0, cross_rdata[47:24], 8'd0, cross_rdata[23:0]};
+      default:      table_rdata = 64'd0;
+    endcase
   end
 
 endmodule

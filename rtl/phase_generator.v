@@ -25,7 +25,7 @@ module phase_generator (
   wire [31:0] seed;
   wire [31:0] seed_step;
   wire [31:0] state_step;
-  wire [9:0]  twice_phase;
+  wire [9:0]  random_phase;
   wire [9:0]  base;
 
   // step the random phase
@@ -57,8 +57,8 @@ module phase_generator (
   end
 
   // form the cosine or sine phase
-  assign twice_phase = random ? {state[8:0], 1'b0} : 10'd0;
-  assign base        = subtract ? accumulator - twice_phase : accumulator + twice_phase;
-  assign mac_phase   = sine_select ? base + 10'd768 : base;
+  assign random_phase = random ? state[9:0] : 10'd0;
+  assign base         = subtract ? accumulator - random_phase : accumulator + random_phase;
+  assign mac_phase    = sine_select ? base + 10'd768 : base;
 
 endmodule

@@ -97,7 +97,7 @@ module sequencer (
   reg  [3:0]  step_follow;
   reg  [3:0]  step_pick;
   reg         step_done;
-  reg         setup_ready;
+  wire        keeps_grant;
 
   wire [11:0] sample_count;
   wire        view_valid;
@@ -134,7 +134,6 @@ module sequencer (
   reg         seed_stepping;
   reg  [7:0]  seed_steps;
 
-  reg  [2:0]  table_hold;
   wire        starting;
 
   // Follow the sample count
@@ -246,29 +245,21 @@ module sequencer (
     end
   end
 
-  // Let a host table access finish before mac_array starts a step of its own
-  always @(*) begin
-    case (step)
-      STEP_LINE:  setup_ready = (table_hold == 3'd0);
-      STEP_SYNTH: setup_ready = (table_hold == 3'd0);
-      STEP_ZERO:  setup_ready = (table_hold == 3'd0);
-      default:    setup_ready = 1'b1;
-    endcase
-  end
+  // Hold the grant while a host table request is open, so that a frame end or a drive clear waits
+  // for its acknowledge. The tail and the ring clear keep the grant and may start.
+  assign keeps_grant = (step_pick == STEP_IDLE) | (step_pick == STEP_TAIL) | (step_pick == STEP_CLEAR);
 
   // Step through setup, start, run and drain
   always @(*) begin
     step_next  = step;
     phase_next = phase;
     if (step == STEP_IDLE) begin
-      step_next  = step_pick;
+      step_next  = (table_req & ~keeps_grant) ? STEP_IDLE : step_pick;
       phase_next = PHASE_SETUP;
     end else begin
       case (phase)
         PHASE_SETUP: begin
-          if (setup_ready) begin
-            phase_next = PHASE_START;
-          end
+          phase_next = PHASE_START;
         end
         PHASE_START: begin
           phase_next = PHASE_RUN;
@@ -405,8 +396,7 @@ module sequencer (
     end else begin
       fft_en      <= (step_next == STEP_FORWARD) | (step_next == STEP_INVERSE);
       work_en     <= ((step_next >= STEP_WINDOW) & (step_next <= STEP_HEAD)) | (step_next == STEP_TAIL);
-      mac_en      <= (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO) |
-                     (table_grant & table_req) | (table_hold != 3'd0);
+      mac_en      <= (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO) | table_req;
       fio_en      <= (step_next == STEP_WINDOW) | (step_next == STEP_HEAD) | (step_next == STEP_TAIL) |
                      (step_next == STEP_CLEAR);
       parser_en   <= parser_pending;
@@ -428,17 +418,6 @@ module sequencer (
       ola_tail_start    <= (step == STEP_TAIL) & starting;
       ring_clear_start  <= (step == STEP_CLEAR) & starting;
       drive_clear_start <= (step == STEP_ZERO) & starting;
-    end
-  end
-
-  // Keep mac_clk running for a few cycles after each granted table request
-  always @(posedge core_clk_i or negedge core_rst_i_n) begin
-    if (!core_rst_i_n) begin
-      table_hold <= 3'd0;
-    end else if (table_grant && table_req) begin
-      table_hold <= 3'd7;
-    end else if (table_hold != 3'd0) begin
-      table_hold <= table_hold - 3'd1;
     end
   end
 

@@ -164,13 +164,10 @@ The master issues at most one request at a time, and only in a cycle in which ta
 Only a rising table_ack completes a request. An acknowledge register on mac_clk holds its value while mac_clk is
 stopped, and the master must not take such a held level as the acknowledge of its next request.
 
-mac_array takes every cycle with table_req and table_grant high as a request and acknowledges each one four cycles
-later. The held request of one line is therefore taken several times with the same fields, which rewrites or rereads
-the same line. The acknowledges of the repeats form one high stretch. Because mac_clk runs for 7 cycles after the last request
-under the sequencer's gate rule, that stretch ends at least three cycles before the next line's first acknowledge,
-and the master sees exactly one rising table_ack for each line. A request that mac_array
-drops because table_grant is 0 stays asserted and is taken once the grant returns, so no line is lost and no line is
-accessed during a pass.
+mac_array takes the held request of a line once and acknowledges it once, and a request that finds table_grant at 0
+stays asserted and is taken when the grant returns, so no line is lost and no line is accessed during a pass. The
+protocol of the port, with the rules that mac_array and the sequencer keep, is stated in :doc:`mac_array`, section
+Host table port.
 
 .. list-table:: Word packing on the table port
    :header-rows: 1
@@ -184,9 +181,8 @@ accessed during a pass.
    * - 5 (cross)
      - [23:0] Re G01, [55:32] Im G01, other bits free (the response clears them)
 
-With the sequencer's gate rule (mac_en from table_grant and table_req, held 7 cycles), a request issued in the last
-cycle before the grant falls can wait until the grant returns. The line is then accessed after the pass, which the
-readback pass counts show.
+A request issued in the last cycle before the grant falls waits until the grant returns. The line is then accessed
+after the pass, which the readback pass counts show.
 
 Crossings
 ---------

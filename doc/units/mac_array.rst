@@ -8,9 +8,10 @@ each line's inverse 2x2 response. In a synthesis load it turns the drive spectru
 working-store input of the inverse transform. Between passes the host reads and writes the
 tables through the table port.
 
-One lane is built (MAC_LANES = 1). It has two complex multipliers, eight 16 x 16 real products,
-and forms the 32 products of a line in 4 cycles. Any other value of MAC_LANES stops elaboration
-with a missing module named ``mac_array_supports_one_lane_only``.
+One lane is built (MAC_LANES = 1). It has four dot-product units, each of which forms the sum of
+two 16 x 16 products in every cycle, so the lane forms the 32 products of a line in 4 cycles. Any
+other value of MAC_LANES stops elaboration with a missing module named
+``mac_array_supports_one_lane_only``.
 
 The reference model is ``model/line_pass.py``. It is bit exact for every value in the stores,
 the working store and the power sums, and the unit testbench compares the RTL against it.
@@ -19,7 +20,8 @@ Ports
 -----
 
 Every port is in the ``mac_clk`` domain, the root-gated copy of core_clk. The clock must run from
-the cycle of a start pulse until its done pulse, and while the host table port is in use.
+the cycle of a start pulse until its done pulse, and as the section Host table port states for
+table requests.
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +192,13 @@ The line phase is
 
 .. code-block:: text
 
-   phi_k = (2 k d + 512 k (m mod 2) - 2 p_k(m-2)) mod 1024
+   phi_k = (2 k d + 512 k (m mod 2) - p_k(m-2)) mod 1024
 
 where m is the pass count, whose parity is frame_parity, and p_k is zero for sine and shock. For
-random, p_k(f) is the low 9 bits of a 32-bit Galois LFSR after its (k+1)th step from the frame's
-seed, one step a line, with the step s <- (s >> 1) xor (0x80200003 if s is odd). The line pass
-runs the LFSR from seed_old and the synthesis load from seed_now. A seed of 0 gives p = 0.
+random, p_k(f) is the low 10 bits of a 32-bit Galois LFSR after its (k+1)th step from the frame's
+seed, one step a line, with the step s <- (s >> 1) xor (0x80200003 if s is odd), so a random
+phase takes any of the 1,024 table phases. The line pass runs the LFSR from seed_old and the
+synthesis load from seed_now. A seed of 0 gives p = 0.
 
 The sums power0 and power1 add p00 and p11 of every line, line 0 included. They are cleared at
 line_start and hold their final value from line_done until the next line_start.
@@ -216,7 +219,7 @@ elements of the inverse transform's input. Element j goes to working-store addre
 
 .. code-block:: text
 
-   psi_k = (2 p_k(f) + 512 k (f mod 2)) mod 1024
+   psi_k = (p_k(f) + 512 k (f mod 2)) mod 1024
    S0 = D0 Psi,  S1 = D1 Psi        each part rnd(.., 14), 18 bits, not saturated
 
    k = 1..255   element k       = v(S0.re - S1.im, S0.im + S1.re)
@@ -303,12 +306,23 @@ Lane pipeline
 -------------
 
 A line pass gives each line a 4-cycle slot. Line k starts 1 + 4k cycles after line_start, and
-the table gives each step's offset from that start. The multipliers take operands in every cycle.
-The rotation products load at offset 7, the spectrum products at 8, row 0 at 13 and row 1 at 14,
-so the four groups use the four cycles of a slot. Each product is registered as two partial
-products, on the high and the low byte of its second operand. The next stage adds the high and
-the low partial products of a pair apart, and the stage after joins them, so a result is ready
-four cycles after its operands load.
+the table gives each step's offset from that start.
+
+The four dot-product units take operands in every cycle. Each forms a0 b0 + a1 b1, or
+a0 b0 - a1 b1, with a constant added, as a radix-4 Booth product of two register stages. The
+first stage recodes b0 and b1 into eight digits each, forms the sixteen partial products with
+inverted sign bits, and reduces them with a constant row to two rows in six levels of carry-save
+adders. The constant stands for the sign extension and the two top digits' ones, and it carries
+the rounding half of the result (2^13 for a rotation, 2^7 for a line spectrum or the drive power),
+so no result needs an adder of its own for rounding. The second stage adds the two rows. A result
+is therefore ready two cycles after its operands are presented. The operands come straight from
+the lane's registers and the stores' read registers through one AND-OR select per operand.
+
+The rotation products load at offset 8, the spectrum products at 10, row 0 at 13 and row 1 at 15,
+so the four groups use the four cycles of a slot. The rows come two cycles apart, inside the three
+cycles in which both errors are held. The drive update takes one value a cycle, so it takes each
+real part straight from the row adders and each imaginary part a cycle later from one holding
+register.
 
 .. list-table::
    :header-rows: 1
@@ -325,42 +339,37 @@ four cycles after its operands load.
    * - 3
      - Z[k] captured
    * - 4
-     - four separation sums and the cosine captured
+     - the two sums of X0, with Z[512 - k] from the working store, and the cosine captured
    * - 5
-     - sums shifted by 16 - e, sine captured
+     - the two sums of X1, the X0 sums shifted by 16 - e, the sine captured
    * - 6
-     - X0, X1 rounded and saturated
+     - X0 rounded and saturated, the X1 sums shifted
    * - 7
-     - rotation operands X0 P, X1 P loaded
+     - X1 rounded and saturated
    * - 8
-     - spectrum operands X0 conj(X1), ``|X0|^2``, ``|X1|^2`` loaded
+     - rotation operands X0 P, X1 P presented, ref read
    * - 9
-     - ref read
+     - auto read
    * - 10
-     - auto, cross, frf0, frf1 read
+     - spectrum operands X0 conj(X1), ``|X0|^2``, ``|X1|^2`` presented, Y0 and Y1 captured,
+       frf0, frf1 and cross read
    * - 11
-     - Y0, Y1 captured
+     - E0 captured
    * - 12
-     - E0, E1 and the four line spectra captured
+     - E1 captured, the line spectra taken, G00 into the averaging, power0 added, drive read
    * - 13
-     - channel powers added
-   * - 13 to 16
-     - averaging takes G00, G11, Re G01, Im G01 in turn, three cycles each
-   * - 13, 14
-     - row 0 and row 1 operands loaded
+     - row 0 operands presented, G11 into the averaging, power1 added
+   * - 14
+     - Re G01 into the averaging, new G00 captured
    * - 15
-     - drive read
-   * - 16 to 19
-     - new G00, G11, Re G01, Im G01 captured
-   * - 17, 18
-     - row sums captured
-   * - 19
-     - auto write
-   * - 20
-     - cross write
-   * - 21 to 24
+     - row 1 operands presented, Im G01 into the averaging, row 0 sums formed, auto write
+   * - 16
+     - new Re G01 captured
+   * - 17
+     - row 1 sums formed, cross write
+   * - 18 to 21
      - new D0 re, D0 im, D1 re, D1 im captured
-   * - 25
+   * - 22
      - drive write
 
 A synthesis load gives each line two cycles, starting 1 + 2k cycles after synth_start.
@@ -378,18 +387,18 @@ A synthesis load gives each line two cycles, starting 1 + 2k cycles after synth_
    * - 2, 3
      - cosine and sine captured
    * - 3
-     - power operands ``|D0|^2``, ``|D1|^2`` loaded
+     - power operands ``|D0|^2``, ``|D1|^2`` presented
    * - 4
-     - rotation operands D0 Psi, D1 Psi loaded
+     - rotation operands D0 Psi, D1 Psi presented
+   * - 5
+     - line drive power summed and rounded
+   * - 6
+     - S0, S1 captured and the line drive power added
    * - 7
-     - line drive power summed
+     - element k formed
    * - 8
-     - S0, S1 captured and the line drive power rounded
-   * - 9
-     - line drive power added and element k formed
-   * - 10
      - element k written and element 512 - k formed
-   * - 11
+   * - 9
      - element 512 - k written
 
 Schedule
@@ -428,7 +437,7 @@ sees at most one read and one write in a slot, always in different cycles of the
      -
      -
    * - ref
-     - 9
+     - 8
      -
      - with hold or aborted
    * - frf0, frf1
@@ -436,31 +445,58 @@ sees at most one read and one write in a slot, always in different cycles of the
      -
      - with hold or aborted
    * - auto
-     - 10
-     - 19
+     - 9
+     - 15
      - the read when a = 0, both while aborted
    * - cross
      - 10
-     - 20
+     - 17
      - the read when a = 0, both while aborted
    * - drive
-     - 15
-     - 25
+     - 12
+     - 22
      - with hold or aborted
 
 Host table port
 ---------------
 
-The host_if core side is the master. A request is one cycle of table_req with table_we,
-table_sel, table_line and table_wdata. table_ack rises for one cycle exactly four cycles after the
-request, and for a read table_rdata is valid from that cycle until the next read is acknowledged.
-Requests may follow on consecutive cycles and are acknowledged in order. A read that follows a
-write to the same line returns the written word.
+The table port joins host_if's table master, mac_array and the sequencer, and each of them keeps
+one rule.
 
-Requests are served only while table_grant is 1. A request with table_grant at 0 is dropped and
-gets no acknowledge. The sequencer starts no pass while the grant is held, and it keeps the grant
-and mac_clk until the last acknowledge. Writes to auto and cross are acknowledged and not
-performed, and a read of select 6 or 7 returns zero.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Rule
+   * - host_if
+     - raises table_req with table_we, table_sel, table_line and table_wdata, holds all of them
+       until it sees table_ack rise, then lowers table_req for at least one cycle before the next
+       request
+   * - mac_array
+     - takes one request at each rising edge of (table_req AND table_grant), as seen at mac_clk
+       edges, and raises table_ack for exactly one cycle, three cycles after the cycle that took
+       the request. For a read, table_rdata is valid in that cycle.
+   * - sequencer
+     - never lowers table_grant while table_req is high, and sets mac_en in every cycle that
+       follows a cycle with table_req high
+
+A request that is held for many cycles is therefore taken and acknowledged once. A request raised
+while table_grant is 0 waits and is taken when the grant rises, and a pulse of table_req that
+falls before the grant rises is never taken. Because mac_en is a register, mac_clk runs from the
+second cycle of a request to the first cycle after table_req falls. From table_req rising to
+table_ack rising is 4 cycles when mac_clk was stopped and 3 when it was running. The extra edge
+after table_req falls lowers table_ack and clears the register that holds the previous value of
+(table_req AND table_grant), so the next request is seen as a new edge.
+
+The sequencer decides the grant from table_req of the cycle before. A request issued in the last
+cycle of the grant therefore finds table_grant low, waits through the pass with table_req high,
+and is taken when the grant returns.
+
+A master may also pulse table_req for one cycle with one cycle low between requests. Each pulse
+is then a request of its own, the acknowledges come in order, and a read that follows a write to
+the same line returns the written word. The unit testbench reads the tables back this way. Writes
+to auto and cross are acknowledged and not performed, and a read of select 6 or 7 returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +551,7 @@ drive_offset, frame_parity, seed_now, seed_old and, optionally, cos_table.
    * - table_rdata(stores, select, line)
      - the table_rdata word of a host read
    * - random_phases(seed), next_seed(seed)
-     - the 256 phases p_k of a frame and the next frame's seed
+     - the 256 phases p_k (0 to 1,023) of a frame, and the next frame's seed
    * - loop_scale(window_a, plant_gain)
      - c for a window and a plant gain in ADC LSB per DAC LSB
 
@@ -529,18 +565,22 @@ Run ``tests/unit/mac/run.sh``. It generates vectors from the model into build/un
 simulates mac_array with the kit SRAM models, a working store built from the sram_1p_512x64
 wrapper, and a sine table port with two cycles of latency. The bench loads the tables through the
 host port and runs eight line passes, three synthesis loads and a drive clear. It reads every
-table back after each line pass and the drive clear, at one request a cycle, and the working
-store after each synthesis load. It also checks the cycle counts, the number of accesses to each
-store, the power sums, and that inputs changed after a start are ignored. The passes cover the
-three profiles, hold, aborted, averaging shifts 0 to 4 and 15, loop gains 0 to 4 and 15,
-exponents 0, 9 and 15, and a set of lines driven to full scale in X, E, D and the cross spectrum.
-The table port checks cover the dropped request without grant, the ignored auto write and the
-unused select. SEED selects another random set. The run ends with a line "N passed, N failed".
+table back after each line pass and the drive clear, with a one-cycle request every other cycle,
+and the working store after each synthesis load. It also checks the cycle counts, the number of
+accesses to each store, the power sums, and that inputs changed after a start are ignored. The
+passes cover the three profiles, hold, aborted, averaging shifts 0 to 4 and 15, loop gains 0 to 4
+and 15, exponents 0, 9 and 15, and a set of lines driven to full scale in X, E, D and the cross
+spectrum. The table port checks cover a request pulse without grant, the ignored auto write, the
+unused select, a write and a read each held for twelve cycles (one acknowledge and one store
+access each), and a read raised five cycles before the grant. SEED selects another random set.
+The run ends with a line "N passed, N failed".
 
 Size and timing
 ---------------
 
-The figures come from ``flow/unit_timing.sh`` at 8.695 ns with CLOCKS=clk.
+The figures come from ``flow/unit_timing.sh`` at 8.695 ns with CLOCKS=clk. The cell counts leave
+out the tie cells that the script places on each tied pin (3,245 in mac_array, 1,351 in the lane),
+which the flow's synthesis replaces with a single cell.
 
 .. list-table::
    :header-rows: 1
@@ -551,27 +591,60 @@ The figures come from ``flow/unit_timing.sh`` at 8.695 ns with CLOCKS=clk.
      - Flip-flops
      - Worst slack
    * - mac_array
-     - 29,115
-     - 3,153
-     - +1.08 ns
+     - 17,545
+     - 2,246
+     - -7.39 ns
    * - mac_array, Kogge-Stone carries
-     - 29,630
-     - 3,153
-     - +1.47 ns
+     - 17,872
+     - 2,246
+     - -6.57 ns
    * - mac_lane alone
-     - 24,320
-     - 2,169
+     - 14,703
+     - 1,330
      -
+   * - dot_product alone
+     - 2,270
+     - 96
+     - +1.92 ns
 
-The script places one tie cell on each tied pin, 3,939 in mac_array and 2,044 in the lane, which
-the flow's synthesis replaces with a single cell. Without them mac_array has 25,176 cells and the
-lane 22,276, of which the two complex multipliers take about 14,600. A second lane would add one
-mac_lane, for about 47,500 cells. The second run uses SYNTH_OPTS="-extra-map
-$FLOW_HOME/platforms/common/lcu_kogge_stone.v", the carry map of the flow's own synthesis.
-Synthesis with ``-booth`` gives about 22,700 cells without tie cells, but its final adders leave
-the plain run at -2.0 ns.
+The four dot-product units take 9,080 cells, against about 14,600 for the eight products of the
+earlier split-operand multipliers, and the whole block took 25,176 cells before. The plan's
+10,000 cells for the block cannot hold eight Booth products of this size, and a second lane
+would add one mac_lane, for about 32,200 cells. The Kogge-Stone run uses SYNTH_OPTS="-extra-map
+$FLOW_HOME/platforms/common/lcu_kogge_stone.v", the carry map of the flow's own synthesis. With
+the flow's other synthesis settings as well (clock gates for the register enables and the ABC
+area script at 6.5 ns), mac_array maps to 19,712 cells without buffers and ties, 23 of them clock
+gates, against 26,458 before.
 
-The script maps adders as ripple carries and inserts no buffers, so the lane is built to suit
-both. The complex multipliers split each 33-bit pair sum over two stages, so that no carry there
-runs over more than 26 bits. Every capture enable and data select in the lane comes from its own
-register, so that no unbuffered net there drives more than about 150 loads.
+The script inserts no buffers, so its worst paths start at the slot registers, whose outputs
+drive the register enables and operand selects of the lane. Every endpoint below +1.8 ns has a
+net of more than 64 loads on its worst path, and the worst path without one has +1.82 ns
+(+2.0 ns with Kogge-Stone carries). These nets are left to the flow, which turns the enables into
+clock gates and buffers the rest. Buffering every net of more than 16 loads with OpenROAD's
+repair_design on the unplaced netlist gives a worst slack of +1.28 ns, in the channel power
+adder. The largest loads are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Net
+     - Loads
+   * - u_lane.slot[0]
+     - 336
+   * - u_lane.slot[3]
+     - 323
+   * - rst_n
+     - 283
+   * - u_lane.slot[2]
+     - 221
+   * - u_lane.slot[1]
+     - 206
+   * - u_lane.use_spectra
+     - 174
+   * - u_drive.en
+     - 147
+   * - table_grant
+     - 80
+   * - u_lane.capture_rotation
+     - 79

@@ -57,8 +57,7 @@ Pass steps
 A pass runs the steps below in order. Every step has four phases: setup (one cycle, in which the step's clock
 enables rise), start (the start pulse), run (until the unit's done pulse) and drain (four cycles, with the enables
 still high). The drain lets the unit's last store reach its macro and its done register return to 0 before its
-clock stops. A step that uses mac_array holds its setup until the table hold counter (see Clock enables) is 0. From a
-done pulse to the next step's start pulse is therefore six cycles.
+clock stops. From a done pulse to the next step's start pulse is therefore six cycles.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +138,10 @@ Between passes the sequencer runs one task at a time, in this order of priority:
 
 A frame end that is accepted while a ring clear or drive clear runs waits for it, and is not an overrun. pass_step
 reads 0 while no step or task runs.
+
+The window load and the drive clear lower table_grant, so the sequencer leaves the idle state for either of them only
+at the end of a cycle with table_req low. A frame end or a drive clear that comes during a host table access
+therefore waits for its acknowledge, a few cycles. The tail and the ring clear keep the grant and start at once.
 
 Tail
 ----
@@ -319,10 +322,10 @@ only parser_en, and mac_en for host table accesses, are ever high.
      - 0
      - 0
 
-parser_en follows host_if's parser_pending level one cycle later. The host table port serves a request in the cycles
-in which table_req and table_grant are both 1, so mac_en is raised for those cycles and kept for seven cycles after
-the last of them (the table hold counter), which covers mac_array's four-cycle acknowledge. fft_inverse and the owners
-are registered with the enables and hold through the step.
+parser_en follows host_if's parser_pending level one cycle later. mac_en is also set in every cycle that follows a
+cycle with table_req high, and table_grant is never lowered while table_req is high. The table port protocol that
+these two rules serve is stated in :doc:`mac_array`, section Host table port. fft_inverse and the owners are
+registered with the enables and hold through the step.
 
 Status
 ------

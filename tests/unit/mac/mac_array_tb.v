@@ -6,6 +6,7 @@ module mac_array_tb;
   localparam integer LINE_PASS_CYCLES = 1047;
   localparam integer SYNTH_CYCLES     = 523;
   localparam integer CLEAR_CYCLES     = 257;
+  localparam integer ACK_CYCLES       = 3;
 
   reg         clk = 1'b0;
   reg         rst_n = 1'b0;
@@ -232,7 +233,7 @@ module mac_array_tb;
         waited = waited + 1;
       end
       data = table_rdata;
-      if (waited != 4) begin
+      if (waited != ACK_CYCLES) begin
         $display("  host read acknowledged after %0d cycles", waited);
       end
     end
@@ -252,7 +253,7 @@ module mac_array_tb;
     end
   endtask
 
-  // read every table back, one request a cycle
+  // read every table back, one request every other cycle, the fastest that rising edges allow
   task read_all_tables;
     integer issued;
     integer taken;
@@ -267,7 +268,7 @@ module mac_array_tb;
           received[taken] = table_rdata;
           taken = taken + 1;
         end
-        if (issued < 1536) begin
+        if (issued < 1536 && !table_req) begin
           table_req  = 1'b1;
           table_we   = 1'b0;
           table_sel  = issued / 256;
@@ -517,6 +518,51 @@ module mac_array_tb;
     end
   endtask
 
+  // Hold one request for twelve cycles, with the grant rising after grant_delay cycles, and count
+  // its acknowledges and ref accesses until four cycles after it falls.
+  integer    held_acks;
+  integer    held_accesses;
+  reg [63:0] held_data;
+
+  task held_request;
+    input        grant_first;
+    input        write;
+    input [2:0]  select;
+    input [7:0]  line;
+    input [63:0] data;
+    input integer grant_delay;
+    integer cycle;
+    begin
+      table_grant = grant_first;
+      held_acks   = 0;
+      held_data   = 64'd0;
+      @(posedge clk);
+      #1;
+      clear_counts;
+      table_req   = 1'b1;
+      table_we    = write;
+      table_sel   = select;
+      table_line  = line;
+      table_wdata = data;
+      for (cycle = 0; cycle < 16; cycle = cycle + 1) begin
+        @(posedge clk);
+        #1;
+        if (cycle == grant_delay) begin
+          table_grant = 1'b1;
+        end
+        if (cycle == 11) begin
+          table_req = 1'b0;
+          table_we  = 1'b0;
+        end
+        if (table_ack) begin
+          held_acks = held_acks + 1;
+          held_data = table_rdata;
+        end
+      end
+      held_accesses = count_ref;
+    end
+  endtask
+
   // table port rules beyond plain reads and writes
   task check_table_port;
     reg [63:0] old_value;
@@ -555,6 +601,19 @@ module mac_array_tb;
         waited = waited + 1;
       end
       report("request without grant dropped", waited < 100);
+
+      // a request held for many cycles is taken and acknowledged once
+      held_request(1'b1, 1'b1, 3'd1, 8'd77, 64'h0badc0de_12345678, 0);
+      report("held write acknowledged once", held_acks == 1 && held_accesses == 1);
+      held_request(1'b1, 1'b0, 3'd1, 8'd77, 64'd0, 0);
+      report("held read acknowledged once", held_acks == 1 && held_accesses == 1 &&
+             held_data === 64'h0badc0de_12345678);
+
+      // a request raised before the grant is taken once the grant rises
+      held_request(1'b0, 1'b0, 3'd1, 8'd200, 64'd0, 5);
+      report("request waits for the grant", held_acks == 1 && held_accesses == 1 &&
+             held_data === 64'h8000_7fff_1234_fedc);
+      table_grant = 1'b0;
     end
   endtask
 

@@ -18,7 +18,7 @@ echo "run: compiling"
 if ! iverilog -g2012 -DFUNCTIONAL -I "$out" -o "$out/mac_array_tb.vvp" \
     tests/unit/mac/mac_array_tb.v \
     rtl/mac_array.v rtl/line_scheduler.v rtl/phase_generator.v rtl/mac_lane.v \
-    rtl/complex_multiplier.v rtl/line_align.v rtl/error_saturate.v \
+    rtl/dot_product.v rtl/booth_recoder.v rtl/fft_compressor.v rtl/line_align.v rtl/error_saturate.v \
     rtl/sram_1p_256x64.v rtl/sram_1p_256x48.v rtl/sram_1p_512x64.v \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; then
