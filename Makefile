@@ -1,0 +1,94 @@
+# Rhodesite-VCE build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+WORK_HOME ?= build/flow
+PLACE_REPAIR ?= 1
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SIGNOFF_CONFIG = signoff/rhodesite_vce.toml
+
+export TMPDIR = /tmp
+
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/rhodesite_vce/$(FLOW_VARIANT)
+STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(FLOW_VARIANT) \
+       WORK_HOME=$(abspath $(WORK_HOME)) NUM_CORES=$(NUM_CORES) PLACE_REPAIR=$(PLACE_REPAIR) \
+       RTL_FILES="$(abspath $(RTL_FILES))"
+
+.PHONY: all synth floorplan place early check-floorplan ci clean FORCE
+all: place
+
+# Stage inputs
+# A stage runs again when the content of its inputs or its settings change, not their dates.
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl flow/constraints/func.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/scripts/floorplan.tcl flow/scripts/tracks.tcl \
+                   flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/scripts/io.tcl flow/scripts/scan_stitch.tcl \
+               flow/scripts/place_setup.tcl flow/scripts/place_repair.tcl \
+               flow/scripts/place_report.tcl
+PLACE_SETTINGS = PLACE_REPAIR=$(PLACE_REPAIR)
+
+content_hash = $(shell (echo $(1) $(2); cat $(1)) | sha256sum | cut -c1-32)
+stage = $(shell echo $* | tr a-z A-Z)
+
+$(STAMPS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@echo "$(call content_hash,$($(stage)_INPUTS),$($(stage)_SETTINGS))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	rm -f $@
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cat $(WORK_HOME)/reports/ihp-sg13g2/rhodesite_vce/$(FLOW_VARIANT)/synth_cells.txt
+	touch $@
+
+# Floorplan, macros, scan flops, power grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key $(STAMPS)/synth.done
+	rm -f $@
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+# Global placement, pins, scan chains, repair and detailed placement
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
+	rm -f $@
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+# Constraints and taps on the placed database
+early: $(STAMPS)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(STAMPS)/place.done
+	CHECK_RESULTS=$(RESULTS) CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit -threads 4 flow/scripts/check_floorplan.tcl
+
+# Continuous integration
+# CI builds in a folder of its own, on four cores, and leaves the placement timing repair out.
+CI_FLOW = WORK_HOME=build/ci NUM_CORES=4 PLACE_REPAIR=0
+ci:
+	@passed=0; failed=0; \
+	run() { echo "ci: $$1"; shift; if "$$@"; then passed=$$((passed + 1)); return 0; \
+	  else failed=$$((failed + 1)); echo "ci: FAILED"; return 1; fi; }; \
+	run "sign-off of lock, design and bench" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || true; \
+	if run "flow through detailed placement" $(MAKE) --no-print-directory place $(CI_FLOW); then \
+	  run "early sign-off on the placed database" $(MAKE) --no-print-directory early $(CI_FLOW) || true; \
+	  run "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan $(CI_FLOW) || true; \
+	else \
+	  echo "ci: early sign-off and floorplan check skipped, because the flow failed"; \
+	  failed=$$((failed + 2)); \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(WORK_HOME) build/ci build/signoff

@@ -1,0 +1,72 @@
+# Rhodesite-VCE flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = rhodesite_vce
+export DESIGN_NICKNAME = rhodesite_vce
+export PLATFORM = ihp-sg13g2
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export VERILOG_FILES = $(abspath $(RTL_FILES))
+export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SKIP_REPORT_METRICS = 1
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# Corners
+# Synthesis maps against the slow corner, which sets the clock.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+# ABC maps for 6.5 ns, so that wires, scan flops and the derates still fit in the 8.695 ns period.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 6500
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# The flow draws a first outline from utilization and aspect ratio, and the floorplan script draws
+# it again from the same two settings once the synthesis buffers are gone.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.714
+export CORE_MARGIN = 10
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export MACRO_PLACE_HALO = 20 20
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export PRE_PDN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# Placement
+# Timing-driven placement stays off, because it starts by removing every buffer, the scan control
+# buffers among them. The repair ahead of detailed placement mends the long paths instead.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/io.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_setup.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export PLACE_REPAIR ?= 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
+
+# Clock tree and routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
