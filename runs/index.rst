@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner in functional mode unless a cell says
+otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first synthesis
+     - unit synthesis
+     -
+     -
+     -
+     -
+     -
+     - 56,635 cells
+     - :doc:`first_synthesis`
+   * - placement, first RTL
+     - detailed placement
+     - -0.75
+     -
+     - not judged
+     -
+     -
+     - 46,014 logic cells
+     - :doc:`placement_trial`
+   * - placement, lane rebuilt
+     - detailed placement
+     - -0.263
+     - -0.77
+     - not judged
+     - 0 (trial global route, WNS -3.1)
+     -
+     - 39,154 logic cells, 51.9% utilization
+     - :doc:`placement_trial`
