@@ -143,17 +143,26 @@ Converter interface
 -------------------
 
 The converter front end drives adc_drdy high for one conv_clk cycle for each sample pair, with adc_data0 and
-adc_data1 (24-bit two's complement) valid in that cycle. Two adc_drdy pulses must be at least 8 conv_clk cycles
-apart. Sample n is the n-th pulse since conv_rst_n was last released, counting from 0, and it is written to slot
-n mod 512 of both input rings. adc_drdy is ignored while the converter domain is in reset.
+adc_data1 (24-bit two's complement) valid in that cycle. The block samples adc_drdy at each rising edge of conv_clk.
+Two adc_drdy pulses must be at least 8 conv_clk cycles apart. Sample n is the n-th pulse taken since conv_rst_n was
+last released, counting from 0, and it is written to slot n mod 512 of both input rings.
+
+The converter domain leaves reset through a two-register synchronizer. Counting the first rising edge of conv_clk
+after conv_rst_n rises as edge 1, the domain is released at edge 2, and adc_drdy is taken from edge 3 on. A pulse
+sampled at edge 1 or edge 2, or while conv_rst_n is low, is ignored and gets no dac_load. Sample 0 is the first pulse
+sampled at edge 3 or later. If conv_rst_n rises so close to a conv_clk edge that the synchronizer misses it at that
+edge, every edge of this count comes one edge later.
 
 For every adc_drdy the block presents one DAC word pair. dac_load is high for one conv_clk cycle, exactly L conv_clk
 cycles after the adc_drdy cycle, where L is the fixed latency given in the converter interface description (at most
-6). dac_data0 and dac_data1 (16-bit two's complement) change in the dac_load cycle and hold until the next dac_load.
+6). dac_data0 and dac_data1 (16-bit two's complement) change in the dac_load cycle and hold until the next dac_load,
+except while the drive is muted.
 For sample n the pair comes from slot (n - d) mod 512 of the output ring, where d is the DRIVE_OFFSET register, with
 dac_data0 from bits 15:0 and dac_data1 from bits 31:16 of the ring word.
 
-While the drive is muted, dac_load still pulses and both data words are 0. The drive is muted while CONTROL.run is 0,
+While the drive is muted, dac_load still pulses and both data words are 0. When the mute takes effect, the words may
+change to 0 at any conv_clk edge, not only in a dac_load cycle, and after the mute ends they stay 0 until the next
+dac_load presents a ring word. The drive is muted while CONTROL.run is 0,
 while the engine is aborted, while core or conv is in reset, and after each reset and each abort until the engine
 has cleared the output ring. The cycle counts of these steps are in the sequencer description.
 
@@ -443,7 +452,12 @@ channel power under POWER_LOW, and a drive power over DRIVE_HIGH. Writing 1 to a
 it alone. If a bit is set and cleared in the same cycle, it stays set. status_fault is the OR of bits 7:0.
 
 ABORT_CLEAR ends the aborted state. When CONTROL.restart_zero is 1, the engine then clears the drive table before the
-loop restarts, otherwise it restarts from the drive table as it stands (which you may load while aborted). STATUS
+loop restarts, otherwise it restarts from the drive table as it stands (which you may load while aborted).
+
+The loop starts when CONTROL.run rises, and again at ABORT_CLEAR while CONTROL.run is 1. After every start, the first
+pass is for the first frame whose 512 samples are all written after the start. When CONTROL.run falls, the drive is
+muted, a tail not yet written is dropped and the output ring is cleared, so nothing of the stopped run is played after
+the next start. STATUS
 bits 3:0 read the four status outputs, and bits 7:4 read the sequencer's step code (0 while no pass or task runs),
 which the sequencer description lists.
 
@@ -495,7 +509,8 @@ synchronizer of that reset pin and applies it as a synchronous clear. Every rese
        writing samples. On the host side, a packet that was cut is handled as in Cut packets.
    * - conv_rst_n alone
      - The drive is muted, the pending tail is dropped and the core forgets the sample count. The engine waits for a
-       full new frame (512 samples written after the reset) before the next pass.
+       full new frame (512 samples written after the reset) before the next pass. adc_drdy is taken again from the
+       third conv_clk edge after the pin rises, as given in Converter interface.
    * - two or three together
      - Each domain starts from its reset state. A host reset clears the host side's record of a cut packet, so no
        discard or marker follows a core reset that overlaps a host reset.
@@ -569,7 +584,9 @@ Requests that meet
        (abort_req counts for a pass if it was high at any time since the previous judgement). From that judgement
        the drive is muted from the next sample and status_aborted rises. The running pass ends after its line
        pass, so no head is written. The engine then clears the output
-       ring. Until ABORT_CLEAR, each pass ends after its line pass and leaves D and the averages unchanged.
+       ring. Until ABORT_CLEAR, each pass ends after its line pass and leaves D and the averages unchanged. A pass
+       that started while the engine was aborted does the same even if ABORT_CLEAR comes while it runs, and is not
+       judged.
    * - input ring slot
      - the ADC write of sample n + 512 and the window load's read of sample n in the same slot
      - The window load reads every slot of its frame before the converter writes the next sample into it, at any

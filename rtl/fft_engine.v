@@ -243,6 +243,7 @@ module fft_engine (
   reg [10:1] read_seen;
   reg [8:0]  read_address [1:10];
   reg [4:0]  write_back_age;
+  reg        armed = 1'b0;
   integer    shift;
   integer    age;
 
@@ -271,10 +272,18 @@ module fft_engine (
   end
 
   always @(posedge clk) begin
-    if (rst_n & fft_work_en & fft_work_we) begin
+    if (armed & rst_n & fft_work_en & fft_work_we) begin
       assert (write_back_age <= 5'd9)
         else $error("fft_engine: write to %0d is %0d cycles after its butterfly's first read",
                     fft_work_addr, write_back_age);
+    end
+  end
+
+  // Arm the check at the first edge in reset. A simulation may start every register at random with the reset pin
+  // already low, and the first edge then still sees the random state.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
     end
   end
 

@@ -114,6 +114,8 @@ module sequencer (
   wire        loop_start;
   wire        loop_break;
   wire        abort_start;
+  wire        abort_state;
+  reg         pass_frozen;
 
   reg         clear_needed;
   reg         zero_needed;
@@ -154,7 +156,7 @@ module sequencer (
     .rst_n            (core_rst_i_n),
     .abort_req        (abort_req),
     .enable           (loop_on),
-    .evaluate         (line_done & (step == STEP_LINE) & (phase == PHASE_RUN)),
+    .evaluate         (line_done & (step == STEP_LINE) & (phase == PHASE_RUN) & ~pass_frozen),
     .abort_clear      (abort_clear),
     .power0           (power0),
     .power1           (power1),
@@ -163,7 +165,7 @@ module sequencer (
     .power_low        (power_low),
     .drive_high       (drive_high),
     .abort_frames     (abort_frames),
-    .aborted          (aborted),
+    .aborted          (abort_state),
     .abort_start      (abort_start),
     .fault_abort_req  (fault_abort_req),
     .fault_power_high (fault_power_high),
@@ -172,7 +174,7 @@ module sequencer (
   );
 
   // Loop start and break events
-  assign loop_on    = ctrl_run & ~aborted;
+  assign loop_on    = ctrl_run & ~abort_state;
   assign loop_start = loop_on & ~loop_last;
   assign loop_break = (run_last & ~ctrl_run) | (conv_rst_core & ~conv_rst_last) | abort_start;
 
@@ -218,7 +220,7 @@ module sequencer (
   end
 
   // Pick the step after the drain
-  // A break ends the pass after its current step, and an abort ends it after the line pass.
+  // A break ends the pass after its current step, and an aborted or frozen pass ends after the line pass.
   always @(*) begin
     case (step)
       STEP_WINDOW:  step_follow = clear_needed ? STEP_IDLE : STEP_FORWARD;
@@ -315,15 +317,34 @@ module sequencer (
     end else begin
       fault_overrun <= frame_skip;
       if (frame_accept) begin
-        frame_count   <= sample_count;
-        frame_parity  <= ~sample_count[8];
-        frame_base    <= {sample_count[8], 8'd0};
-        frame_pending <= 1'b1;
-      end else if (loop_break || (step_next == STEP_WINDOW)) begin
+        frame_count  <= sample_count;
+        frame_parity <= ~sample_count[8];
+        frame_base   <= {sample_count[8], 8'd0};
+      end
+      if (loop_break || loop_start || (step_next == STEP_WINDOW)) begin
         frame_pending <= 1'b0;
+      end else if (frame_accept) begin
+        frame_pending <= 1'b1;
       end
     end
   end
+
+  // Freeze a pass that started while aborted, or that a start overtook
+  // Such a pass belongs to the run before the start, so it ends after its line pass, changes neither D nor the
+  // averages and is not judged, even if ABORT_CLEAR comes while it runs.
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      pass_frozen <= 1'b0;
+    end else if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
+      pass_frozen <= abort_state | loop_start;
+    end else if (pass_end) begin
+      pass_frozen <= 1'b0;
+    end else if (loop_start && in_pass) begin
+      pass_frozen <= 1'b1;
+    end
+  end
+
+  assign aborted = abort_state | pass_frozen;
 
   // Request the ring clear and the drive clear
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
@@ -336,7 +357,7 @@ module sequencer (
       end else if ((step == STEP_CLEAR) && (phase == PHASE_START)) begin
         clear_needed <= 1'b0;
       end
-      if (abort_clear && aborted && ctrl_restart_zero) begin
+      if (abort_clear && abort_state && ctrl_restart_zero) begin
         zero_needed <= 1'b1;
       end else if ((step == STEP_ZERO) && (phase == PHASE_START)) begin
         zero_needed <= 1'b0;
@@ -353,7 +374,7 @@ module sequencer (
     end else begin
       if (loop_break) begin
         tail_pending <= 1'b0;
-      end else if ((step == STEP_HEAD) && (phase == PHASE_RUN) && step_done) begin
+      end else if ((step == STEP_HEAD) && (phase == PHASE_RUN) && step_done && !clear_needed) begin
         tail_pending <= 1'b1;
       end else if (step_next == STEP_TAIL) begin
         tail_pending <= 1'b0;
@@ -374,13 +395,15 @@ module sequencer (
   // Register the enables, owners and start pulses with the step state
   assign starting = (phase == PHASE_SETUP) & (phase_next == PHASE_START);
 
+  // Open every root gate while core reset is held, so each gated register also clears at a clock edge. A
+  // simulation that starts with the reset pin already low sees no falling edge, and would otherwise leave them random.
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
-      fft_en            <= 1'b0;
-      work_en           <= 1'b0;
-      mac_en            <= 1'b0;
-      fio_en            <= 1'b0;
-      parser_en         <= 1'b0;
+      fft_en            <= 1'b1;
+      work_en           <= 1'b1;
+      mac_en            <= 1'b1;
+      fio_en            <= 1'b1;
+      parser_en         <= 1'b1;
       work_owner        <= 2'd0;
       table_owner       <= 1'b0;
       table_grant       <= 1'b0;
@@ -504,9 +527,9 @@ module sequencer (
         pass_count <= pass_count + 16'd1;
       end
       fault_late     <= (step == STEP_HEAD) & head_first_write & head_late;
-      dac_mute       <= clear_needed | (step == STEP_CLEAR) | ~ctrl_run | aborted | conv_rst_core;
-      status_running <= ctrl_run & ~aborted & ~conv_rst_core;
-      status_aborted <= aborted;
+      dac_mute       <= clear_needed | (step == STEP_CLEAR) | ~ctrl_run | abort_state | conv_rst_core;
+      status_running <= ctrl_run & ~abort_state & ~conv_rst_core;
+      status_aborted <= abort_state;
       status_fault   <= fault_any;
       if (loop_break || window_start) begin
         status_drive_ready <= 1'b0;

@@ -33,7 +33,8 @@ scan_clk, so scan_clk reaches every register and macro clock pin of all three do
      - host_if host side
 
 The five root gates are ``clock_gate`` instances (sg13g2_slgcp_1) on core_clk_i. Their enables are registered
-outputs of the sequencer, and their test enable is scan_en, so every gated register shifts in shift mode.
+outputs of the sequencer, and their test enable is scan_en, so every gated register shifts in shift mode. The enables
+reset to 1, so every gated branch is clocked while core reset is held.
 
 .. list-table::
    :header-rows: 1

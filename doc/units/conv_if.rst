@@ -151,12 +151,18 @@ Resets
 ------
 
 While rst_n is low, every register of conv_if is cleared at once: dac_load, dac_data0, dac_data1, sample_gray and the
-ring requests are 0, adc_drdy is ignored, the count is 0, the mute is on and the offset is 32. An adc_drdy in the
-first cycle after the reset ends is taken as sample 0. A sample in flight when the reset asserts can be lost, and its
-slot can be left with an undefined word, because the reset clears the ring request registers near the macro's edge.
-The engine waits for a full new frame after a conv reset (see :doc:`../specification`, section Resets), so it never
-reads that slot. The reset acts asynchronously and needs no clocks, so the 1.0 us minimum length of conv_rst_n covers
-conv_if with margin.
+ring requests are 0, adc_drdy is ignored, the count is 0, the mute is on and the offset is 32.
+
+rst_n is conv_rst_i_n from the conv reset synchronizer in clock_reset. Its two stages release the domain at the
+second conv_clk rising edge after conv_rst_n rises, so conv_if's registers still take their reset values at that
+edge. adc_drdy is therefore ignored at the first and second edges after the pin rises and taken from the third edge
+on, and the first pulse taken is sample 0. These are the edges of conv_clk_i at the synchronizer, and a rise of
+conv_rst_n that the first stage misses at an edge moves the release one edge later.
+
+A sample in flight when the reset asserts can be lost, and its slot can be left with an undefined word, because the
+reset clears the ring request registers near the macro's edge. The engine waits for a full new frame after a conv
+reset (see :doc:`../specification`, section Resets), so it never reads that slot. The reset acts asynchronously and
+needs no clocks, so the 1.0 us minimum length of conv_rst_n covers conv_if with margin.
 
 A core reset alone does not reset conv_if. It raises core_rst_conv two conv_clk edges after core_rst_n falls, which
 mutes the DAC from the next edge on, and samples are still written and counted.

@@ -210,8 +210,10 @@ The table below follows one butterfly, with its read of B in cycle t (t = T + 2)
 The read to write-back time is 6 cycles for A' and 7 cycles for B', within the 9 cycles of the requirements. An
 immediate assertion in fft_engine checks it for every write. The written address must have been read at most 9
 cycles before, counted from B's read when A and B were read as a pair. It watches the port itself, so a pipeline
-that is one slot deeper fails it (the unit bench runs such a copy). Synthesis must read the RTL with its assertions
-left out (read_slang --ignore-assertions), and the registers that only the assertion uses are then removed.
+that is one slot deeper fails it (the unit bench runs such a copy). The check is armed at the first clock edge with
+rst_n low, because a simulation may start every register at random with the reset pin already low, and the first edge
+then still sees that state. Synthesis must read the RTL with its assertions left out (read_slang --ignore-assertions),
+and the registers that only the assertion uses are then removed.
 
 The block exponent follows the writes. Every word that the engine writes updates a sticky flag with its large test.
 In the last cycle of the first slot of a stage (cycle T + 3 of its first butterfly) the engine takes the flag as the new
@@ -252,8 +254,8 @@ cell counts include one tie cell for each constant pin, mostly the reset pins of
      - fft_engine alone
      - With work_store and sine_table
    * - Cells
-     - 5,557
-     - 7,737
+     - 5,634
+     - 7,738
    * - Tie cells among them
      - 334
      - 678
@@ -261,11 +263,12 @@ cell counts include one tie cell for each constant pin, mostly the reset pins of
      - 395
      - 592
    * - Worst setup slack
-     - +1.93 ns
-     - +1.33 ns, the macro's read access into the wrapper's read data register
+     - +1.08 ns, the butterfly's sum adder
+     - +0.51 ns, from the work_owner select through nets with fanouts of 75 and 113 that the script does not buffer.
+       With those nets buffered it is +1.34 ns, the macro's read access into the wrapper's read data register.
    * - Worst setup slack into fft_engine registers
-     - +1.93 ns
-     - +2.28 ns, the first register stage of the products
+     - +1.08 ns
+     - +2.26 ns
 
 The plan allowed about 9,000 cells for fft_engine. Running the real and imaginary passes through the same two
 multipliers halves the four that a one-pass butterfly needs, and costs no throughput, because the single store port

@@ -48,8 +48,9 @@ The frame parity follows the absolute sample count, not the pass number, so that
 phase reference of the later frames. Both change only when a frame end is accepted, and they hold through the tail.
 
 The first frame end after a start is the one at which 512 samples have been written since the start. A start is a
-core reset, the end of a converter reset, CONTROL.run rising, and ABORT_CLEAR while CONTROL.run is 1. After a converter
-reset the count restarts at 0, so the first pass is for frame 1 (c = 512).
+core reset, the end of a converter reset, CONTROL.run rising, and ABORT_CLEAR while CONTROL.run is 1. A start also
+drops a frame end that was accepted before it and still waits for its window load. After a converter reset the count
+restarts at 0, so the first pass is for frame 1 (c = 512).
 
 Pass steps
 ----------
@@ -105,6 +106,11 @@ A pass that sees a break (CONTROL.run falling, a converter reset, or the start o
 has drained, because no unit can be stopped in the middle of a step. While the engine is aborted, a pass ends after
 its line pass, so it measures the powers but writes neither the working store's synthesis nor the output ring.
 
+A pass is frozen when it starts while the engine is aborted, or when a start comes while it runs. The flag is taken
+at the window load's start and held to the end of the pass. A frozen pass belongs to the run before the start, so it
+ends after its line pass, mac_array leaves D and the averages unchanged, and the abort monitor does not judge it, even
+when ABORT_CLEAR arrives while it runs. The restarted loop then waits for a full new frame as after any start.
+
 Between passes the sequencer runs one task at a time, in this order of priority:
 
 .. list-table::
@@ -150,7 +156,9 @@ The head of drive frame f fills slots (256f + 256 + i) mod 512 for i = 0 to 255.
 the slots that the DAC is still playing for the previous hop, so it waits until the DAC has played slot
 (256f + 255 + d) mod 512, where d is DRIVE_OFFSET. In sample counts the tail is due when n - c >= d, with n the
 sample_count and c the frame end count of the pass. A tail becomes pending at ola_head_done and runs as soon as it is
-due and nothing of higher priority waits. A break drops a pending tail.
+due and nothing of higher priority waits. A break drops a pending tail. A head that finishes after a break, while
+the ring clear is still needed, leaves no tail pending, so no tail or head of the broken run is written after the ring
+clear.
 
 A head adds onto the ring only if the tail of the frame just before it was written. The sequencer sets
 ola_overwrite = 1 for a head when no tail completed since the last window load, which covers the first pass after any
@@ -187,8 +195,8 @@ rule keeps stale or random ring words from ever reaching the shakers, after rese
 Abort monitor
 -------------
 
-abort_monitor judges four causes once per pass, at the line pass's done pulse, while CONTROL.run is 1 and the engine
-is not aborted:
+abort_monitor judges four causes once per pass, at the line pass's done pulse, while CONTROL.run is 1, the engine
+is not aborted and the pass is not frozen:
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +220,9 @@ is not aborted:
 All comparisons are unsigned. power0 and power1 are the channel powers of this pass's line pass. power_drive is
 summed by mac_array during the synthesis load, so it is the drive power of the previous pass. Each cause has a
 4-bit counter of consecutive passes for which it held, which a pass without the cause clears. When a counter reaches
-ABORT_FRAMES (a value of 0 acts as 1), the monitor sets aborted and pulses the FAULT bit of every cause that reached
-it. The decision is two cycles after line_done, inside the line pass's drain, so the pass ends there.
+ABORT_FRAMES, the monitor sets aborted and pulses the FAULT bit of every cause that reached
+it. The decision is two cycles after line_done, inside the line pass's drain, so the pass ends there. ABORT_FRAMES
+is never 0 here, because the register refuses that value and keeps its old one.
 
 Note that the loop starts from the drive table as it stands, often zero, so the channel powers are small at first.
 POWER_LOW should be raised only once the drive has built up, or the low limit aborts the loop after ABORT_FRAMES passes.
@@ -252,7 +261,10 @@ Clock enables and owners
 ------------------------
 
 The root gate enables are registers that rise with the step's setup phase and fall after its drain. Between passes
-only parser_en, and mac_en for host table accesses, are ever high.
+only parser_en, and mac_en for host table accesses, are ever high. Every enable resets to 1, so all five gates are
+open while core reset is held and each gated register also takes its reset value at a clock edge. A simulation that
+starts from a random state with the reset pin already low sees no falling reset edge, and the gated units would
+otherwise leave reset with random state. The enables fall in the first cycle after the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +432,7 @@ Ports
    * - line_start, synth_start, drive_clear_start, frame_parity, seed_now, seed_old, aborted
      - out
      - 1, 1, 1, 1, 32, 32, 1
-     - mac_array
+     - mac_array (aborted is high while the engine is aborted and through a frozen pass)
    * - dac_mute
      - out
      - 1
