@@ -1,12 +1,14 @@
 // Asynchronous FIFO, 16 x 33
-module async_fifo (
+module async_fifo #(
+  parameter READ_REGISTER = 0
+) (
   input  wire        write_clk,
   input  wire        write_rst_n,
   input  wire        write_clear,
   input  wire        write_enable,
   input  wire [32:0] write_data,
   output reg         write_ready,
-  output wire [4:0]  write_count,
+  output reg  [4:0]  write_count,
   input  wire        read_clk,
   input  wire        read_rst_n,
   input  wire        read_clear,
@@ -87,18 +89,27 @@ module async_fifo (
   end
 
   // Count the words held, as the writer sees them
+  // The count is registered and includes this cycle's write, so it lags only on reads, which the reader's
+  // pointer already reaches late through the synchronizer.
   assign read_binary_seen[4] = read_gray_sync[4];
   assign read_binary_seen[3] = read_binary_seen[4] ^ read_gray_sync[3];
   assign read_binary_seen[2] = read_binary_seen[3] ^ read_gray_sync[2];
   assign read_binary_seen[1] = read_binary_seen[2] ^ read_gray_sync[1];
   assign read_binary_seen[0] = read_binary_seen[1] ^ read_gray_sync[0];
-  assign write_count         = write_binary - read_binary_seen;
+
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_count <= 5'd0;
+    end else if (write_clear) begin
+      write_count <= 5'd0;
+    end else begin
+      write_count <= write_binary_next - read_binary_seen;
+    end
+  end
 
   // Read a word
-  assign read_valid       = (read_gray != write_gray_seen);
   assign read_accept      = read_enable & read_valid;
   assign read_binary_next = read_binary + {4'd0, read_accept};
-  assign read_data        = read_word;
 
   always @(*) begin
     read_word = 33'd0;
@@ -106,6 +117,39 @@ module async_fifo (
       read_word = read_word | (memory[read_entry] & {33{read_select[read_entry]}});
     end
   end
+
+  generate
+    if (READ_REGISTER) begin : registered
+      reg  [32:0] word;
+      reg         settle;
+      wire        shown;
+
+      // Load the word at the read pointer once write_gray_hold shows it written, a cycle before read_valid can
+      // rise, so the register never samples a word in change. After a read the register still holds the old
+      // word for one cycle, so read_valid is held low in that cycle.
+      assign shown = (read_gray != write_gray_hold);
+
+      always @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+          word   <= 33'd0;
+          settle <= 1'b0;
+        end else if (read_clear) begin
+          settle <= 1'b0;
+        end else begin
+          settle <= read_accept;
+          if (shown) begin
+            word <= read_word;
+          end
+        end
+      end
+
+      assign read_valid = (read_gray != write_gray_seen) & ~settle;
+      assign read_data  = word;
+    end else begin : direct
+      assign read_valid = (read_gray != write_gray_seen);
+      assign read_data  = read_word;
+    end
+  endgenerate
 
   bus_sync #(
     .WIDTH (5)

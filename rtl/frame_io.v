@@ -57,9 +57,12 @@ module frame_io (
   reg [8:0]  write_index;
   reg [8:0]  base;
   reg [1:0]  profile_q;
-  reg [3:0]  drop;
+  reg [9:0]  drop_select;
   reg        add_mode;
   reg [7:0]  valid_at;
+  reg        window_write_now;
+  reg        ola_write_now;
+  reg        head_read_now;
   reg        finish_store;
   reg        finish_act;
   reg        head_store;
@@ -70,6 +73,7 @@ module frame_io (
   reg [8:0]  adc_addr;
 
   // window coefficient
+  reg  signed [17:0] cosine_value;
   reg  signed [33:0] slope_part0;
   reg  signed [33:0] slope_part1;
   reg  signed [33:0] slope_part2;
@@ -91,9 +95,9 @@ module frame_io (
   reg  signed [23:0] operand1;
   wire signed [39:0] product0;
   wire signed [39:0] product1;
-  reg         [39:0] rounding;
-  wire signed [24:0] scaled0;
-  wire signed [24:0] scaled1;
+  wire        [39:0] rounding;
+  wire signed [15:0] scaled0;
+  wire signed [15:0] scaled1;
   reg  signed [15:0] drive0;
   reg  signed [15:0] drive1;
   wire signed [15:0] old0;
@@ -107,10 +111,8 @@ module frame_io (
   wire        busy;
   wire        start;
   wire        issue_now;
+  wire [8:0]  issue_index_next;
   wire [8:0]  last_index;
-  wire        window_write_now;
-  wire        ola_write_now;
-  wire        head_read_now;
   wire        last_store_now;
   wire [3:0]  exponent_clamped;
 
@@ -118,10 +120,6 @@ module frame_io (
   assign start      = ~busy & (window_start | ola_head_start | ola_tail_start | ring_clear_start);
   assign issue_now  = issuing & ~pace;
   assign last_index = head_task ? 9'd255 : 9'd511;
-
-  assign window_write_now = window_task & valid_at[6];
-  assign ola_write_now    = (head_task | tail_task) & valid_at[7];
-  assign head_read_now    = head_task & valid_at[2];
 
   assign last_store_now = (clear_task & issue_now & (issue_index == 9'd511)) |
                           ((window_write_now | ola_write_now) & (write_index == last_index));
@@ -137,7 +135,7 @@ module frame_io (
       clear_task  <= 1'b0;
       base        <= 9'd0;
       profile_q   <= 2'd0;
-      drop        <= 4'd0;
+      drop_select <= 10'd0;
       add_mode    <= 1'b0;
     end else if (start) begin
       window_task <= window_start;
@@ -147,11 +145,11 @@ module frame_io (
       profile_q   <= profile;
       add_mode    <= ~window_start & ola_head_start & ~ola_overwrite;
       if (window_start) begin
-        base <= frame_base;
-        drop <= 4'd1;
+        base        <= frame_base;
+        drop_select <= 10'd2;
       end else if (ola_head_start | ola_tail_start) begin
-        base <= head_base;
-        drop <= 4'd9 - exponent_clamped;
+        base        <= head_base;
+        drop_select <= 10'd512 >> exponent_clamped;
       end else begin
         base <= 9'd0;
       end
@@ -164,6 +162,10 @@ module frame_io (
   end
 
   // Step the read side, every other cycle in the head
+  assign issue_index_next = start ? ((~window_start & ~ola_head_start & ola_tail_start) ? 9'd256 : 9'd0) :
+                            issue_now ? issue_index + 9'd1 :
+                            issue_index;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing     <= 1'b0;
@@ -172,10 +174,10 @@ module frame_io (
     end else if (start) begin
       issuing     <= 1'b1;
       pace        <= 1'b0;
-      issue_index <= (~window_start & ~ola_head_start & ola_tail_start) ? 9'd256 : 9'd0;
+      issue_index <= issue_index_next;
     end else if (issue_now) begin
       pace        <= head_task;
-      issue_index <= issue_index + 9'd1;
+      issue_index <= issue_index_next;
       if (issue_index == last_index) begin
         issuing <= 1'b0;
       end
@@ -202,27 +204,40 @@ module frame_io (
     end
   end
 
-  // Track each issued sample through the pipeline
+  // Track each issued sample through the pipeline, and decode the port steps a cycle ahead
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_at <= 8'd0;
+      valid_at         <= 8'd0;
+      window_write_now <= 1'b0;
+      ola_write_now    <= 1'b0;
+      head_read_now    <= 1'b0;
     end else begin
-      valid_at <= {valid_at[6:0], issue_now & ~clear_task};
+      valid_at         <= {valid_at[6:0], issue_now & ~clear_task};
+      window_write_now <= window_task & valid_at[5];
+      ola_write_now    <= (head_task | tail_task) & valid_at[6];
+      head_read_now    <= head_task & valid_at[1];
     end
   end
 
-  // Present the reads of work, ring_adc and the cosine
+  // Present the reads of work and ring_adc
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      adc_read  <= 1'b0;
-      adc_addr  <= 9'd0;
-      fio_phase <= 10'd0;
+      adc_read <= 1'b0;
+      adc_addr <= 9'd0;
     end else begin
       adc_read <= issue_now & window_task;
       if (issue_now) begin
-        adc_addr  <= base + issue_index;
-        fio_phase <= {issue_index, 1'b0};
+        adc_addr <= base + issue_index;
       end
+    end
+  end
+
+  // Present each phase a cycle ahead of its sample, so the cosine can be registered as it arrives
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fio_phase <= 10'd0;
+    end else begin
+      fio_phase <= {issue_index_next, 1'b0};
     end
   end
 
@@ -258,13 +273,18 @@ module frame_io (
 
   always @(posedge clk) begin
     if (window_write_now) begin
-      fio_work_wdata <= {{8{scaled0[23]}}, scaled0[23:0], {8{scaled1[23]}}, scaled1[23:0]};
+      fio_work_wdata <= {{8{product0[39]}}, product0[39:16], {8{product1[39]}}, product1[39:16]};
     end
   end
 
+  // Take the cosine from sine_table, which is placed away from this unit
+  always @(posedge clk) begin
+    cosine_value <= table_a_value;
+  end
+
   // Split the Hamming slope 30147 into signed powers of two
-  assign cosine     = {{16{table_a_value[17]}}, table_a_value};
-  assign hann_twice = {1'b0, UNITY} - table_a_value;
+  assign cosine     = {{16{cosine_value[17]}}, cosine_value};
+  assign hann_twice = {1'b0, UNITY} - cosine_value;
 
   always @(posedge clk) begin
     slope_part0 <= (cosine <<< 15) - (cosine <<< 11);
@@ -333,38 +353,25 @@ module frame_io (
   );
 
   // Scale by 2^-(24 - e), rounding to nearest with ties up; the window load uses e = 8
-  always @(posedge clk) begin
-    rounding <= 40'd1 << (5'd14 + {1'b0, drop});
-  end
+  // drop_select holds the right shift of 15 + k as bit k, so the rounding half step is bit 14 + k.
+  assign rounding = {16'd0, drop_select, 14'd0};
 
+  // Saturate the drive to 16 bits
   frame_io_scale u_scale0 (
-    .product (product0),
-    .drop    (drop),
-    .scaled  (scaled0)
+    .product     (product0),
+    .drop_select (drop_select),
+    .drive       (scaled0)
   );
 
   frame_io_scale u_scale1 (
-    .product (product1),
-    .drop    (drop),
-    .scaled  (scaled1)
+    .product     (product1),
+    .drop_select (drop_select),
+    .drive       (scaled1)
   );
 
-  // Saturate the drive to 16 bits
   always @(posedge clk) begin
-    if (scaled0 > 25'sd32767) begin
-      drive0 <= 16'sh7fff;
-    end else if (scaled0 < -25'sd32768) begin
-      drive0 <= 16'sh8000;
-    end else begin
-      drive0 <= scaled0[15:0];
-    end
-    if (scaled1 > 25'sd32767) begin
-      drive1 <= 16'sh7fff;
-    end else if (scaled1 < -25'sd32768) begin
-      drive1 <= 16'sh8000;
-    end else begin
-      drive1 <= scaled1[15:0];
-    end
+    drive0 <= scaled0;
+    drive1 <= scaled1;
   end
 
   // Add onto the old ring word with saturation

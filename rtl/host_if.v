@@ -69,7 +69,10 @@ module host_if (
 
   wire        output_write;
   wire [32:0] output_word;
+  reg         output_stage_write;
+  reg  [32:0] output_stage_word;
   wire [4:0]  output_count;
+  wire [4:0]  output_held;
   wire        output_valid;
   wire [32:0] output_data;
   wire        output_take;
@@ -108,7 +111,9 @@ module host_if (
   );
 
   // Carry words from host to core
-  async_fifo u_input_fifo (
+  async_fifo #(
+    .READ_REGISTER (1)
+  ) u_input_fifo (
     .write_clk    (host_clk),
     .write_rst_n  (host_rst_n),
     .write_clear  (core_rst_host),
@@ -129,8 +134,8 @@ module host_if (
     .write_clk    (core_clk),
     .write_rst_n  (core_rst_n),
     .write_clear  (host_rst_core),
-    .write_enable (output_write),
-    .write_data   (output_word),
+    .write_enable (output_stage_write),
+    .write_data   (output_stage_word),
     .write_ready  (),
     .write_count  (output_count),
     .read_clk     (host_clk),
@@ -151,7 +156,7 @@ module host_if (
     .in_valid       (input_valid),
     .in_data        (input_word),
     .in_take        (input_take),
-    .out_count      (output_count),
+    .out_count      (output_held),
     .out_write      (output_write),
     .out_kind       (response_kind),
     .header         (header),
@@ -176,6 +181,23 @@ module host_if (
     .line_narrow    (table_sel[2]),
     .word           (output_word)
   );
+
+  // Stage each response word ahead of the output FIFO, and count a staged word as held
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      output_stage_write <= 1'b0;
+      output_stage_word  <= 33'd0;
+    end else if (host_rst_core) begin
+      output_stage_write <= 1'b0;
+    end else begin
+      output_stage_write <= output_write;
+      if (output_write) begin
+        output_stage_word <= output_word;
+      end
+    end
+  end
+
+  assign output_held = output_count + {4'd0, output_stage_write};
 
   // Drive the table port into mac_array
   table_master u_table (

@@ -195,7 +195,9 @@ Pipeline
 Each task issues one sample per cycle, except the head, which issues one every other cycle, because its read and
 write of the output ring share port B. The issue cycle T of a sample is s + 2 + j for the window load
 (j = 0 to 511), s + 2 + 2i for the head (i = 0 to 255) and s + 2 + (i - 256) for the tail (i = 256 to 511), where s
-is the cycle of the start pulse. Every stage is one register.
+is the cycle of the start pulse. Every stage is one register. The phase of each sample is presented one cycle ahead
+of its reads, so that the cosine, which comes from sine_table in another band of the floorplan, can be registered as
+it arrives.
 
 .. list-table::
    :header-rows: 1
@@ -204,11 +206,17 @@ is the cycle of the start pulse. Every stage is one register.
    * - Cycle
      - Window load
      - Overlap-add
+   * - T - 1
+     - phase 2j
+     - phase 2i
    * - T
-     - read of slot frame_base + j on both input rings, phase 2j
-     - read of work address i, phase 2i
+     - read of slot frame_base + j on both input rings
+     - read of work address i
+   * - T + 1
+     - cosine on table_a_value, registered
+     - same
    * - T + 2
-     - cosine on table_a_value, Hamming slope partial sums and Hann half registered
+     - Hamming slope partial sums and Hann half registered
      - same
    * - T + 3
      - input ring data registered as the two operands, coefficient formed and recoded in radix 4
@@ -220,7 +228,7 @@ is the cycle of the start pulse. Every stage is one register.
      - the two rows and the rounding constant added into P
      - same
    * - T + 6
-     - P shifted, work write data registered
+     - bits 39 to 16 of P registered as the work write data
      - P shifted and saturated, drive value registered
    * - T + 7
      - write of work address bitrev9(j) presented
@@ -301,6 +309,12 @@ carry-save adders in the first stage. The second stage adds the two rows with th
 upper half, because a plain 40-bit add left too little slack. The rounding constant 2^(23 - e) enters the
 carry-save tree as part of that constant row.
 
+The shift of the overlap-add is held for the task as a one-hot register of ten bits (bit k for a right shift of
+15 + k, k = 9 - e). The drive value picks bits 30 + k to 15 + k of P, and saturates when any of bits 39 to 31 + k
+differs from the sign, so neither a barrel shifter nor a wide compare lies between P and the drive register. The
+same register gives the rounding constant, bit 14 + k. The window load always shifts by 16, so its work word is
+bits 39 to 16 of P.
+
 flow/unit_timing.sh at 8.695 ns gives the figures below (slow corner, 1.08 V, 125 C, ideal clock, 0.261 ns
 uncertainty, 5% derate). Its cell count includes one tie cell for each constant pin, mostly the reset pins of the
 datapath registers, where the flow maps one tie cell of each kind for the block.
@@ -311,15 +325,15 @@ datapath registers, where the flow maps one tie cell of each kind for the block.
    * - Figure
      - Value
    * - Cells (unit_timing.sh)
-     - 6,341
+     - 6,104
    * - Tie cells among them
-     - 604
+     - 575
    * - Flip-flops
-     - 604
+     - 585
    * - Worst setup slack
-     - +1.46 ns
+     - +2.57 ns (the add of the two product rows)
 
-Without the tie cells the unit has about 5,740 cells against about 5,000 in the plan. Each multiplier takes about
+Without the tie cells the unit has about 5,530 cells against about 5,000 in the plan. Each multiplier takes about
 1,900 cells, because IHP SG13G2 has no full-adder cell.
 
 Reference model

@@ -22,10 +22,13 @@ Structure
        discard after a core reset and the cut-packet marker
    * - async_fifo (u_input_fifo)
      - host_clk writes, core_clk reads
-     - 16 x 33 storage, Gray pointers, pointer synchronizers
+     - 16 x 33 storage, Gray pointers, pointer synchronizers, read word register (READ_REGISTER = 1)
    * - async_fifo (u_output_fifo)
      - core_clk writes, host_clk reads
-     - as above
+     - as above, without the read word register, and with a registered count of the words held
+   * - host_if
+     - core_clk
+     - the stage register of the response word ahead of the output FIFO
    * - packet_parser
      - parser_clk
      - header check, packet state machine, line counter, the two words of a table line
@@ -135,6 +138,21 @@ Besides the host streams, host_if has these ports. Every signal on the core side
 Every output to the core comes straight from a register, except fault_any and parser_pending, which are
 combinational from registers of the same clock root.
 
+Input and output words
+----------------------
+
+The parser reads the input FIFO through a register. The register loads the word at the read pointer once the
+write pointer, one register before the one that sets read_valid, shows that word written, so the parser never
+sees the storage multiplexer and the storage word is stable when it is sampled. After each read the register still
+holds the old word for one cycle, so read_valid is low in that cycle and the parser takes at most one word every
+other core_clk cycle (57.5 million words per second, more than the 50 million that s_axis can deliver). The FIFO
+still holds 16 words, and a word reaches the parser in the same cycle as through an unregistered read.
+
+Each response word passes a stage register on core_clk before it is written into the output FIFO. The FIFO's count
+of the words held is registered, and includes the write of the cycle in which it is formed. The parser compares the
+room with that count plus the staged word, so the room check is exact on writes and only lags on reads, which the
+synchronized read pointer already shows late.
+
 Parser clock
 ------------
 
@@ -210,8 +228,13 @@ Crossings
      - host_clk, core_clk
      - 5-bit Gray pointer, bus_sync
      - one bit changes per read
-   * - FIFO storage to the reader
-     - writer clock, reader clock
+   * - u_input_fifo storage to the read word register
+     - host_clk, core_clk
+     - 33-bit data through the one-hot read multiplexer
+     - the register loads a word only once the synchronized pointer shows it, at least three reader cycles after
+       its write
+   * - u_output_fifo storage to the m_axis register
+     - core_clk, host_clk
      - 33-bit data through the one-hot read multiplexer
      - a word is read at least four reader cycles after its write, through the pointer
    * - core_rst_host, host_rst_core
@@ -226,8 +249,9 @@ Resets
 ------
 
 Each side of a FIFO resets asynchronously with its own domain. The far domain's reset reaches it only as a
-synchronous clear from core_rst_host or host_rst_core, which empties its pointers, its extra registers and, on the
-host side, the m_axis register. The storage has no reset, because a reset of the writer must not change a word that
+synchronous clear from core_rst_host or host_rst_core, which empties its pointers, its extra registers, the response
+stage and, on the host side, the m_axis register. The clear leaves the input FIFO's read word register as it is,
+because read_valid stays low until a new word is shown. The storage has no reset, because a reset of the writer must not change a word that
 the reader is taking in the same cycle. IHP has no register without a reset pin, so each storage bit ties its reset
 pin high.
 
@@ -269,15 +293,18 @@ Cycle counts
      - Cycles
    * - s_axis word to the parser
      - 4 to 5 core_clk edges through the pointer synchronizer, plus 2 if the parser clock was stopped
+   * - parser, one input word to the next
+     - at least 2 core_clk cycles
    * - REG_WRITE value word to the register
      - 2 core_clk edges (a staging register, then the refusal check and the write)
    * - REG_READ on an idle engine, last input word to the first response word on m_axis
-     - 140 ns (7 host_clk cycles) in the unit bench
+     - 7 to 8 host_clk cycles, depending on the phase of core_clk
    * - table line, request to the next request
-     - mac_array's acknowledge latency (table_req rising to table_ack rising) plus 3 core_clk cycles for a write
-       or 4 for a read (66 ns a line with the bench's responder)
+     - mac_array's acknowledge latency (table_req rising to table_ack rising) plus 4 core_clk cycles for a write
+       or a read
    * - response word to m_axis
-     - 4 to 5 host_clk edges through the pointer synchronizer, then the m_axis register
+     - 1 core_clk edge into the stage register, then 4 to 5 host_clk edges through the pointer synchronizer, then
+       the m_axis register
 
 A table read needs room for 2 words a line in the output FIFO (3 for the first line, which also queues the header,
 and one more for the last, which queues the pass count word) before its request is issued. The parser therefore
@@ -296,14 +323,18 @@ because without it the parser's registers would be unclocked in this check.
    * - Figure
      - Value
    * - Cells
-     - 6,677, of which 1,056 are sg13g2_tiehi on the reset pins of the FIFO storage and 765 are sg13g2_mux2_1,
+     - 6,313, of which 1,056 are sg13g2_tiehi on the reset pins of the FIFO storage and 1,301 are sg13g2_mux2_1,
        mostly register enables that clock gate inference replaces in the flow
    * - Flip-flops
-     - 1,646 (1,056 of them FIFO storage)
+     - 1,719 (1,056 of them FIFO storage)
    * - Worst setup slack
-     - +1.68 ns (core_clk group, parser state through the output FIFO push to a storage enable)
+     - +2.33 ns (core_clk group, the staged register address through its decode to the enable of a 32-bit
+       register, a net of fanout 64 that the flow buffers)
 
-The plan's 5,500 cells compare with the 5,621 cells that remain without the tie cells.
+The plan's 5,500 cells compare with the 5,257 cells that remain without the tie cells. With global-route
+parasitics in the placed design, the longest host_if paths ran from the input FIFO's storage multiplexer into the
+parser and FAULT, and from the parser state into the output FIFO storage. The read word register and the response
+stage end both paths at a register.
 
 Unit bench
 ----------
