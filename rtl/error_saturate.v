@@ -1,15 +1,12 @@
 // Saturated error
 module error_saturate (
-  input  wire signed [15:0] reference,
-  input  wire signed [17:0] measured,
+  input  wire signed [18:0] difference,
   output wire signed [15:0] error
 );
 
-  wire signed [18:0] difference;
-  wire               overflow;
+  wire overflow;
 
-  assign difference = reference - measured;
-  assign overflow   = (difference[18:15] != {4{difference[18]}});
-  assign error      = overflow ? {difference[18], {15{~difference[18]}}} : difference[15:0];
+  assign overflow = (difference[18:15] != {4{difference[18]}});
+  assign error    = overflow ? {difference[18], {15{~difference[18]}}} : difference[15:0];
 
 endmodule

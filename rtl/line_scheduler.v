@@ -75,7 +75,7 @@ module line_scheduler (
   assign sy        = (mode == SYNTH);
   assign clearing  = (mode == CLEAR);
   assign last_slot = lp ? (slot == 2'd3) : slot[0];
-  assign pass_end  = (lp & (count == 9'd261) & (slot == 2'd1)) | (sy & (count == 9'd260) & (slot == 2'd1));
+  assign pass_end  = (lp & (count == 9'd262) & (slot == 2'd1)) | (sy & (count == 9'd261) & (slot == 2'd0));
 
   assign line_begin  = idle & line_start;
   assign synth_begin = idle & synth_start & ~line_start;
@@ -158,22 +158,26 @@ module line_scheduler (
   wire [8:0] line3;
   wire [8:0] line4;
   wire [8:0] line5;
+  wire [8:0] line6;
   wire       valid0;
   wire       valid2;
   wire       valid3;
   wire       valid4;
   wire       valid5;
+  wire       valid6;
 
   assign line0  = count_next;
   assign line2  = count_next - 9'd2;
   assign line3  = count_next - 9'd3;
   assign line4  = count_next - 9'd4;
   assign line5  = count_next - 9'd5;
+  assign line6  = count_next - 9'd6;
   assign valid0 = ~line0[8];
   assign valid2 = ~line2[8];
   assign valid3 = ~line3[8];
   assign valid4 = ~line4[8];
   assign valid5 = ~line5[8];
+  assign valid6 = ~line6[8];
 
   wire       lp_slot0;
   wire       lp_slot1;
@@ -199,7 +203,7 @@ module line_scheduler (
   wire [8:0] synth_address;
 
   assign mirror        = 9'd0 - {1'b0, line0[7:0]};
-  assign synth_element = sy_slot0 ? {1'b0, line4[7:0]} : ((line4[7:0] == 8'd0) ? 9'd256 : 9'd0 - {1'b0, line4[7:0]});
+  assign synth_element = sy_slot1 ? {1'b0, line4[7:0]} : ((line5[7:0] == 8'd0) ? 9'd256 : 9'd0 - {1'b0, line5[7:0]});
   assign synth_address = {synth_element[0], synth_element[1], synth_element[2], synth_element[3], synth_element[4],
                           synth_element[5], synth_element[6], synth_element[7], synth_element[8]};
 
@@ -229,26 +233,26 @@ module line_scheduler (
       drive_addr          <= 8'd0;
     end else begin
       sine_select         <= lp_slot3 | sy_slot1;
-      line_zero           <= sy_slot1 ? (line3[7:0] == 8'd0) : (line4[7:0] == 8'd0);
-      accumulate_channels <= lp_slot0 & valid3;
-      accumulate_drive    <= sy_slot0 & valid3;
-      work_en             <= ((lp_slot0 | lp_slot1) & valid0) | (next_synth_mode & valid4);
+      line_zero           <= (line4[7:0] == 8'd0);
+      accumulate_channels <= lp_slot1 & valid3;
+      accumulate_drive    <= sy_slot1 & valid3;
+      work_en             <= ((lp_slot0 | lp_slot1) & valid0) | (sy_slot1 & valid4) | (sy_slot0 & valid5);
       work_we             <= next_synth_mode;
       work_addr           <= next_synth_mode ? synth_address : (lp_slot0 ? {1'b0, line0[7:0]} : mirror);
       ref_en              <= lp_slot0 & valid2 & update_drive_next;
       ref_addr            <= line2[7:0];
-      frf_en              <= lp_slot2 & valid2 & update_drive_next;
-      frf_addr            <= line2[7:0];
-      auto_en             <= ((lp_slot1 & valid2 & ~replace_next) | (lp_slot3 & valid3)) & update_averages_next;
-      auto_we             <= lp_slot3;
-      auto_addr           <= lp_slot3 ? line3[7:0] : line2[7:0];
-      cross_en            <= ((lp_slot2 & valid2 & ~replace_next) | (lp_slot1 & valid4)) & update_averages_next;
-      cross_we            <= lp_slot1;
-      cross_addr          <= lp_slot1 ? line4[7:0] : line2[7:0];
-      drive_en            <= (((lp_slot0 & valid3) | (lp_slot2 & valid5)) & update_drive_next) | (sy_slot0 & valid0) | clear_next;
+      frf_en              <= lp_slot0 & valid3 & update_drive_next;
+      frf_addr            <= line3[7:0];
+      auto_en             <= ((lp_slot1 & valid2 & ~replace_next) | (lp_slot0 & valid4)) & update_averages_next;
+      auto_we             <= lp_slot0;
+      auto_addr           <= lp_slot0 ? line4[7:0] : line2[7:0];
+      cross_en            <= ((lp_slot3 & valid2 & ~replace_next) | (lp_slot2 & valid4)) & update_averages_next;
+      cross_we            <= lp_slot2;
+      cross_addr          <= lp_slot2 ? line4[7:0] : line2[7:0];
+      drive_en            <= (((lp_slot0 & valid4) | (lp_slot2 & valid6)) & update_drive_next) | (sy_slot0 & valid0) | clear_next;
       drive_we            <= lp_slot2 | clear_next;
       drive_zero          <= clear_next;
-      drive_addr          <= clear_next ? count_next[7:0] : (next_synth_mode ? line0[7:0] : (lp_slot2 ? line5[7:0] : line3[7:0]));
+      drive_addr          <= clear_next ? count_next[7:0] : (next_synth_mode ? line0[7:0] : (lp_slot2 ? line6[7:0] : line4[7:0]));
     end
   end
 

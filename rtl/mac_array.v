@@ -60,6 +60,48 @@ module mac_array #(
     end
   endgenerate
 
+  // Register the start pulses and the pass inputs where they enter, so that a pass begins a cycle
+  // after its start pulse with the values of the start cycle. The wire from the sequencer then ends
+  // at one register and not at the capture registers that the begin strobes enable.
+  reg         line_start_held;
+  reg         synth_start_held;
+  reg         drive_clear_start_held;
+  reg  [1:0]  profile_held;
+  reg         hold_held;
+  reg         aborted_held;
+  reg  [3:0]  averaging_shift_held;
+  reg  [3:0]  loop_gain_held;
+  reg  [7:0]  drive_offset_held;
+  reg         frame_parity_held;
+  reg  [31:0] seed_now_held;
+  reg  [31:0] seed_old_held;
+  reg  [3:0]  fft_exponent_held;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_start_held        <= 1'b0;
+      synth_start_held       <= 1'b0;
+      drive_clear_start_held <= 1'b0;
+    end else begin
+      line_start_held        <= line_start;
+      synth_start_held       <= synth_start;
+      drive_clear_start_held <= drive_clear_start;
+    end
+  end
+
+  always @(posedge clk) begin
+    profile_held         <= profile;
+    hold_held            <= hold;
+    aborted_held         <= aborted;
+    averaging_shift_held <= averaging_shift;
+    loop_gain_held       <= loop_gain;
+    drive_offset_held    <= drive_offset;
+    frame_parity_held    <= frame_parity;
+    seed_now_held        <= seed_now;
+    seed_old_held        <= seed_old;
+    fft_exponent_held    <= fft_exponent;
+  end
+
   wire        line_begin;
   wire        synth_begin;
   wire        advance;
@@ -100,13 +142,13 @@ module mac_array #(
   line_scheduler u_scheduler (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .line_start          (line_start),
-    .synth_start         (synth_start),
-    .drive_clear_start   (drive_clear_start),
-    .hold                (hold),
-    .aborted             (aborted),
-    .profile             (profile),
-    .averaging_shift     (averaging_shift),
+    .line_start          (line_start_held),
+    .synth_start         (synth_start_held),
+    .drive_clear_start   (drive_clear_start_held),
+    .hold                (hold_held),
+    .aborted             (aborted_held),
+    .profile             (profile_held),
+    .averaging_shift     (averaging_shift_held),
     .line_begin          (line_begin),
     .synth_begin         (synth_begin),
     .line_done           (line_done),
@@ -148,11 +190,11 @@ module mac_array #(
     .synth_begin  (synth_begin),
     .advance      (advance),
     .sine_select  (sine_select),
-    .profile      (profile),
-    .drive_offset (drive_offset),
-    .frame_parity (frame_parity),
-    .seed_now     (seed_now),
-    .seed_old     (seed_old),
+    .profile      (profile_held),
+    .drive_offset (drive_offset_held),
+    .frame_parity (frame_parity_held),
+    .seed_now     (seed_now_held),
+    .seed_old     (seed_old_held),
     .mac_phase    (mac_phase)
   );
 
@@ -161,8 +203,8 @@ module mac_array #(
     .rst_n               (rst_n),
     .line_begin          (line_begin),
     .synth_begin         (synth_begin),
-    .fft_exponent        (fft_exponent),
-    .loop_gain           (loop_gain),
+    .fft_exponent        (fft_exponent_held),
+    .loop_gain           (loop_gain_held),
     .shift               (shift),
     .replace             (replace),
     .next_line_mode      (next_line_mode),

@@ -48,42 +48,114 @@ module mac_lane (
     end
   end
 
-  // Register the slot and the operand selects a cycle ahead. A slot bit drives up to about 450
-  // loads, mostly register enables, which the flow turns into clock gates and buffers.
-  reg  [3:0] slot;
-  reg        synth_mode;
-  reg        use_x0;
-  reg        use_frf0;
-  reg        use_frf1;
+  // Register each group's slot strobes and operand selects a cycle ahead, from the scheduler's
+  // next state. One register for every use of a slot would drive up to about 450 loads, so each
+  // group has its own copy, which enables or selects at most 64 register bits. The keep
+  // attribute stops synthesis from merging the copies, which have the same input.
+  reg        hold_first;
+  reg        select_add_first;
+  reg        select_add_second;
+  reg        select_minuend;
+  reg        select_subtrahend;
+  reg        capture_x0;
+  reg        capture_x1;
+  reg        capture_cos;
+  reg        capture_sin;
+  reg        capture_rotation0;
+  reg        capture_rotation1;
+  reg        capture_error;
+  reg        capture_cross;
+  reg        element_first;
+  reg  [3:1] value_slot;
+  reg  [3:1] stored_slot;
+  reg  [3:0] write_slot;
+  reg  [2:0] drive_slot;
+
+  // one select set for each operand word, because a shared select would drive about 200 loads
+  reg  [4:0] select_first_u;
+  reg  [4:0] select_second_u;
+  reg  [3:0] select_imag_u;
+  reg  [3:0] select_first_v;
+  reg  [3:0] select_second_v;
+  reg  [3:0] select_imag_v;
   reg        use_phasor;
   reg        use_spectra;
-  reg        use_error;
   reg        use_power;
-  reg        capture_rotation;
 
+  wire       line_x0;
+  wire       line_spectra;
+  wire       line_frf0;
+  wire       line_frf1;
+  wire       line_error;
+  wire       any_phasor;
+  wire       synth_power;
+
+  assign line_x0      = next_line_mode & next_phase[0];
+  assign line_spectra = next_line_mode & next_phase[2];
+  assign line_frf0    = next_line_mode & next_phase[3];
+  assign line_frf1    = next_line_mode & next_phase[1];
+  assign line_error   = next_line_mode & (next_phase[1] | next_phase[3]);
+  assign any_phasor   = (next_line_mode | next_synth_mode) & next_phase[0];
+  assign synth_power  = next_synth_mode & next_phase[1];
+
+  (* keep *)
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot             <= 4'd0;
-      synth_mode       <= 1'b0;
-      use_x0           <= 1'b0;
-      use_frf0         <= 1'b0;
-      use_frf1         <= 1'b0;
-      use_phasor       <= 1'b0;
-      use_spectra      <= 1'b0;
-      use_error        <= 1'b0;
-      use_power        <= 1'b0;
-      capture_rotation <= 1'b0;
+      hold_first        <= 1'b0;
+      select_add_first  <= 1'b0;
+      select_add_second <= 1'b0;
+      select_minuend    <= 1'b0;
+      select_subtrahend <= 1'b0;
+      capture_x0        <= 1'b0;
+      capture_x1        <= 1'b0;
+      capture_cos       <= 1'b0;
+      capture_sin       <= 1'b0;
+      capture_rotation0 <= 1'b0;
+      capture_rotation1 <= 1'b0;
+      capture_error     <= 1'b0;
+      capture_cross     <= 1'b0;
+      element_first     <= 1'b0;
+      value_slot        <= 3'd0;
+      stored_slot       <= 3'd0;
+      write_slot        <= 4'd0;
+      drive_slot        <= 3'd0;
+      select_first_u    <= 5'd0;
+      select_second_u   <= 5'd0;
+      select_imag_u     <= 4'd0;
+      select_first_v    <= 4'd0;
+      select_second_v   <= 4'd0;
+      select_imag_v     <= 4'd0;
+      use_phasor        <= 1'b0;
+      use_spectra       <= 1'b0;
+      use_power         <= 1'b0;
     end else begin
-      slot             <= next_phase;
-      synth_mode       <= next_synth_mode;
-      use_x0           <= next_line_mode & next_phase[0];
-      use_frf0         <= next_line_mode & next_phase[1];
-      use_frf1         <= next_line_mode & next_phase[3];
-      use_phasor       <= (next_line_mode | next_synth_mode) & next_phase[0];
-      use_spectra      <= next_line_mode & next_phase[2];
-      use_error        <= next_line_mode & (next_phase[1] | next_phase[3]);
-      use_power        <= next_synth_mode & next_phase[1];
-      capture_rotation <= (next_line_mode & next_phase[2]) | (next_synth_mode & next_phase[0]);
+      hold_first        <= next_phase[3];
+      select_add_first  <= next_phase[1];
+      select_add_second <= next_phase[1];
+      select_minuend    <= next_phase[1];
+      select_subtrahend <= next_phase[1];
+      capture_x0        <= next_phase[2];
+      capture_x1        <= next_phase[3];
+      capture_cos       <= next_phase[0];
+      capture_sin       <= next_phase[1];
+      capture_rotation0 <= (next_line_mode & next_phase[3]) | (next_synth_mode & next_phase[1]);
+      capture_rotation1 <= (next_line_mode & next_phase[3]) | (next_synth_mode & next_phase[1]);
+      capture_error     <= next_line_mode & next_phase[1];
+      capture_cross     <= next_line_mode & next_phase[1];
+      element_first     <= next_phase[0];
+      value_slot        <= next_phase[3:1];
+      stored_slot       <= next_phase[3:1];
+      write_slot        <= next_phase;
+      drive_slot        <= next_phase[2:0];
+      select_first_u    <= {next_synth_mode, line_frf1, line_frf0, line_spectra, line_x0};
+      select_second_u   <= {next_synth_mode, line_frf1, line_frf0, line_spectra, line_x0};
+      select_imag_u     <= {next_synth_mode, line_frf1, line_frf0, line_x0 | line_spectra};
+      select_first_v    <= {synth_power, line_error, line_spectra, any_phasor};
+      select_second_v   <= {synth_power, line_error, line_spectra, any_phasor};
+      select_imag_v     <= {synth_power, line_error, line_spectra, any_phasor};
+      use_phasor        <= any_phasor;
+      use_spectra       <= line_spectra;
+      use_power         <= synth_power;
     end
   end
 
@@ -96,22 +168,20 @@ module mac_lane (
 
   wire signed [23:0] work_re;
   wire signed [23:0] work_im;
-  wire               second_pair;
   wire signed [23:0] add_first;
   wire signed [23:0] add_second;
   wire signed [23:0] minuend;
   wire signed [23:0] subtrahend;
 
-  assign work_re     = work_rdata[55:32];
-  assign work_im     = work_rdata[23:0];
-  assign second_pair = slot[1];
-  assign add_first   = second_pair ? first_im : first_re;
-  assign add_second  = second_pair ? work_im : work_re;
-  assign minuend     = second_pair ? work_re : first_im;
-  assign subtrahend  = second_pair ? first_re : work_im;
+  assign work_re    = work_rdata[55:32];
+  assign work_im    = work_rdata[23:0];
+  assign add_first  = select_add_first ? first_im : first_re;
+  assign add_second = select_add_second ? work_im : work_re;
+  assign minuend    = select_minuend ? work_re : first_im;
+  assign subtrahend = select_subtrahend ? first_re : work_im;
 
   always @(posedge clk) begin
-    if (slot[3]) begin
+    if (hold_first) begin
       first_re <= work_re;
       first_im <= work_im;
     end
@@ -142,11 +212,11 @@ module mac_lane (
   line_align u_align_im (.shifted(shifted_im), .aligned(aligned_im));
 
   always @(posedge clk) begin
-    if (slot[2]) begin
+    if (capture_x0) begin
       x0_re <= aligned_re;
       x0_im <= aligned_im;
     end
-    if (slot[3]) begin
+    if (capture_x1) begin
       x1_re <= aligned_re;
       x1_im <= aligned_im;
     end
@@ -161,66 +231,76 @@ module mac_lane (
   assign table_rounded = table_b_value + 18'd2;
 
   always @(posedge clk) begin
-    if (slot[0]) begin
+    if (capture_cos) begin
       cos_q <= table_rounded[17:2];
     end
-    if (slot[1]) begin
+    if (capture_sin) begin
       sin_q <= table_rounded[17:2];
     end
   end
 
-  // select the multiplier operands
+  // Select the multiplier operands and register them, so that the select and the Booth recoding
+  // fall in different cycles. These registers also take the values that come down from the
+  // back-end stores and errors.
   reg  signed [15:0] error0_re;
   reg  signed [15:0] error0_im;
   reg  signed [15:0] error1_re;
   reg  signed [15:0] error1_im;
+  reg         [31:0] first_u;
+  reg         [31:0] second_u;
+  reg         [31:0] imag_u;
+  reg         [31:0] first_v;
+  reg         [31:0] second_v;
+  reg         [31:0] imag_v;
+  reg                subtract_real;
+  reg                subtract_imag;
+  reg                round_rotation;
+  reg                round_spectra;
+  reg                round_first;
 
-  wire        [31:0] first_u;
-  wire        [31:0] second_u;
-  wire        [31:0] first_v;
-  wire        [31:0] second_v;
-
-  assign first_u  = ({32{use_x0}} & {x0_im, x0_re}) |
-                    ({32{use_spectra}} & {x1_im, x1_re}) |
-                    ({32{use_frf0}} & frf0_rdata[31:0]) |
-                    ({32{use_frf1}} & frf1_rdata[31:0]) |
-                    ({32{synth_mode}} & drive_rdata[31:0]);
-  assign second_u = ({32{use_x0}} & {x1_im, x1_re}) |
-                    ({32{use_spectra}} & {x0_im, x0_re}) |
-                    ({32{use_frf0}} & frf0_rdata[63:32]) |
-                    ({32{use_frf1}} & frf1_rdata[63:32]) |
-                    ({32{synth_mode}} & drive_rdata[63:32]);
-  assign first_v  = ({32{use_phasor}} & {sin_q, cos_q}) |
-                    ({32{use_spectra}} & {x0_im, x0_re}) |
-                    ({32{use_error}} & {error0_im, error0_re}) |
-                    ({32{use_power}} & drive_rdata[31:0]);
-  assign second_v = ({32{use_phasor}} & {sin_q, cos_q}) |
-                    ({32{use_spectra}} & {x0_im, x0_re}) |
-                    ({32{use_error}} & {error1_im, error1_re}) |
-                    ({32{use_power}} & drive_rdata[63:32]);
-
-  // form |X1|^2 in the spectra cycle
-  wire        [15:0] second_a2;
-  wire        [15:0] second_b2;
-  wire        [15:0] second_a3;
-  wire        [15:0] second_b3;
-
-  assign second_a2 = use_spectra ? x1_re : second_u[15:0];
-  assign second_b2 = use_spectra ? x1_re : second_v[31:16];
-  assign second_a3 = use_spectra ? x1_im : second_u[31:16];
-  assign second_b3 = use_spectra ? x1_im : second_v[15:0];
-
-  // Add the rounding half of each result in the carry-save trees, 2^13 for the rotations and 2^7
-  // for the line spectra. The drive power rounds the sum of the two real results, so its 2^7 goes
-  // into the first one alone.
-  wire               subtract_real;
   wire        [13:0] rounding;
   wire        [13:0] rounding_first;
 
-  assign subtract_real  = ~use_spectra & ~use_power;
-  assign rounding       = {use_phasor, 5'd0, use_spectra, 7'd0};
-  assign rounding_first = {use_phasor, 5'd0, use_spectra | use_power, 7'd0};
+  assign rounding       = {round_rotation, 5'd0, round_spectra, 7'd0};
+  assign rounding_first = {round_rotation, 5'd0, round_first, 7'd0};
 
+  always @(posedge clk) begin
+    first_u        <= ({32{select_first_u[0]}} & {x0_im, x0_re}) |
+                      ({32{select_first_u[1]}} & {x1_im, x1_re}) |
+                      ({32{select_first_u[2]}} & frf0_rdata[31:0]) |
+                      ({32{select_first_u[3]}} & frf1_rdata[31:0]) |
+                      ({32{select_first_u[4]}} & drive_rdata[31:0]);
+    second_u       <= ({32{select_second_u[0]}} & {x1_im, x1_re}) |
+                      ({32{select_second_u[1]}} & {x0_im, x0_re}) |
+                      ({32{select_second_u[2]}} & frf0_rdata[63:32]) |
+                      ({32{select_second_u[3]}} & frf1_rdata[63:32]) |
+                      ({32{select_second_u[4]}} & drive_rdata[63:32]);
+    imag_u         <= ({32{select_imag_u[0]}} & {x1_im, x1_re}) |
+                      ({32{select_imag_u[1]}} & frf0_rdata[63:32]) |
+                      ({32{select_imag_u[2]}} & frf1_rdata[63:32]) |
+                      ({32{select_imag_u[3]}} & drive_rdata[63:32]);
+    first_v        <= ({32{select_first_v[0]}} & {sin_q, cos_q}) |
+                      ({32{select_first_v[1]}} & {x0_im, x0_re}) |
+                      ({32{select_first_v[2]}} & {error0_im, error0_re}) |
+                      ({32{select_first_v[3]}} & drive_rdata[31:0]);
+    second_v       <= ({32{select_second_v[0]}} & {sin_q, cos_q}) |
+                      ({32{select_second_v[1]}} & {x0_im, x0_re}) |
+                      ({32{select_second_v[2]}} & {error1_im, error1_re}) |
+                      ({32{select_second_v[3]}} & drive_rdata[63:32]);
+    imag_v         <= ({32{select_imag_v[0]}} & {sin_q, cos_q}) |
+                      ({32{select_imag_v[1]}} & {x1_re, x1_im}) |
+                      ({32{select_imag_v[2]}} & {error1_im, error1_re}) |
+                      ({32{select_imag_v[3]}} & drive_rdata[63:32]);
+    subtract_real  <= ~use_spectra & ~use_power;
+    subtract_imag  <= use_spectra;
+    round_rotation <= use_phasor;
+    round_spectra  <= use_spectra;
+    round_first    <= use_spectra | use_power;
+  end
+
+  // Form the products. The rounding half of each result is added in the carry-save trees, 2^13
+  // for the rotations and 2^7 for the line spectra. The drive power rounds the sum of the two real
+  // results, so its 2^7 goes into the first one alone.
   wire signed [32:0] first_real;
   wire signed [32:0] first_imag;
   wire signed [32:0] second_real;
@@ -243,7 +323,7 @@ module mac_lane (
     .b0       (first_v[31:16]),
     .a1       (first_u[31:16]),
     .b1       (first_v[15:0]),
-    .subtract (use_spectra),
+    .subtract (subtract_imag),
     .rounding (rounding),
     .sum      (first_imag)
   );
@@ -261,10 +341,10 @@ module mac_lane (
 
   dot_product u_second_imag (
     .clk      (clk),
-    .a0       (second_a2),
-    .b0       (second_b2),
-    .a1       (second_a3),
-    .b1       (second_b3),
+    .a0       (imag_u[15:0]),
+    .b0       (imag_v[31:16]),
+    .a1       (imag_u[31:16]),
+    .b1       (imag_v[15:0]),
     .subtract (1'b0),
     .rounding (rounding),
     .sum      (second_imag)
@@ -277,38 +357,45 @@ module mac_lane (
   reg  signed [17:0] rotated1_im;
 
   always @(posedge clk) begin
-    if (capture_rotation) begin
+    if (capture_rotation0) begin
       rotated0_re <= first_real[31:14];
       rotated0_im <= first_imag[31:14];
+    end
+    if (capture_rotation1) begin
       rotated1_re <= second_real[31:14];
       rotated1_im <= second_imag[31:14];
     end
   end
 
-  // form the error, E0 in the first cycle and E1 in the second
-  wire signed [15:0] difference_re;
-  wire signed [15:0] difference_im;
+  // form both errors at once, subtracting in one cycle and saturating in the next
+  reg  signed [18:0] difference0_re;
+  reg  signed [18:0] difference0_im;
+  reg  signed [18:0] difference1_re;
+  reg  signed [18:0] difference1_im;
 
-  error_saturate u_error_re (
-    .reference (slot[3] ? ref_rdata[15:0] : ref_rdata[47:32]),
-    .measured  (slot[3] ? rotated0_re : rotated1_re),
-    .error     (difference_re)
-  );
-
-  error_saturate u_error_im (
-    .reference (slot[3] ? ref_rdata[31:16] : ref_rdata[63:48]),
-    .measured  (slot[3] ? rotated0_im : rotated1_im),
-    .error     (difference_im)
-  );
+  wire signed [15:0] saturated0_re;
+  wire signed [15:0] saturated0_im;
+  wire signed [15:0] saturated1_re;
+  wire signed [15:0] saturated1_im;
 
   always @(posedge clk) begin
-    if (slot[3]) begin
-      error0_re <= difference_re;
-      error0_im <= difference_im;
-    end
-    if (slot[0]) begin
-      error1_re <= difference_re;
-      error1_im <= difference_im;
+    difference0_re <= $signed(ref_rdata[15:0]) - rotated0_re;
+    difference0_im <= $signed(ref_rdata[31:16]) - rotated0_im;
+    difference1_re <= $signed(ref_rdata[47:32]) - rotated1_re;
+    difference1_im <= $signed(ref_rdata[63:48]) - rotated1_im;
+  end
+
+  error_saturate u_error0_re (.difference(difference0_re), .error(saturated0_re));
+  error_saturate u_error0_im (.difference(difference0_im), .error(saturated0_im));
+  error_saturate u_error1_re (.difference(difference1_re), .error(saturated1_re));
+  error_saturate u_error1_im (.difference(difference1_im), .error(saturated1_im));
+
+  always @(posedge clk) begin
+    if (capture_error) begin
+      error0_re <= saturated0_re;
+      error0_im <= saturated0_im;
+      error1_re <= saturated1_re;
+      error1_im <= saturated1_im;
     end
   end
 
@@ -323,7 +410,7 @@ module mac_lane (
 
   always @(posedge clk) begin
     auto1 <= second_imag[31:8];
-    if (slot[0]) begin
+    if (capture_cross) begin
       cross_re <= (first_real[32:31] == 2'b01) ? 24'sh7fffff : first_real[31:8];
       cross_im <= (first_imag[32:31] == 2'b01) ? 24'sh7fffff : first_imag[31:8];
     end
@@ -343,17 +430,25 @@ module mac_lane (
   wire        [23:0] averaged;
 
   always @(*) begin
-    if (slot[0]) begin
-      line_value   = {1'b0, auto0};
+    if (value_slot[1]) begin
+      line_value = {1'b0, auto0};
+    end else if (value_slot[2]) begin
+      line_value = {1'b0, auto1};
+    end else if (value_slot[3]) begin
+      line_value = {cross_re[23], cross_re};
+    end else begin
+      line_value = {cross_im[23], cross_im};
+    end
+  end
+
+  always @(*) begin
+    if (stored_slot[1]) begin
       stored_value = {1'b0, auto_rdata[23:0]};
-    end else if (slot[1]) begin
-      line_value   = {1'b0, auto1};
+    end else if (stored_slot[2]) begin
       stored_value = {1'b0, auto_rdata[47:24]};
-    end else if (slot[2]) begin
-      line_value   = {cross_re[23], cross_re};
+    end else if (stored_slot[3]) begin
       stored_value = {cross_rdata[23], cross_rdata[23:0]};
     end else begin
-      line_value   = {cross_im[23], cross_im};
       stored_value = {cross_rdata[47], cross_rdata[47:24]};
     end
   end
@@ -377,10 +472,10 @@ module mac_lane (
 
   // write each word in the cycle that forms its second value
   always @(posedge clk) begin
-    if (slot[2]) begin
+    if (write_slot[3]) begin
       average_auto0 <= averaged;
     end
-    if (slot[0]) begin
+    if (write_slot[1]) begin
       average_cross_re <= averaged;
     end
   end
@@ -388,8 +483,11 @@ module mac_lane (
   assign auto_wdata  = {averaged, average_auto0};
   assign cross_wdata = {averaged, average_cross_re};
 
-  // Sum the rows, keeping the used bits. Row 0 and row 1 come two cycles apart, and each imaginary
-  // part waits a cycle behind its real part.
+  // Sum the rows and register them before the drive update, which is placed beside the drive
+  // store. Row 0 and row 1 come two cycles apart, and each imaginary part waits a cycle behind its
+  // real part.
+  reg  signed [21:0] row_real_held;
+  reg  signed [21:0] row_imag_next;
   reg  signed [21:0] row_imag_held;
 
   wire signed [33:0] row_real;
@@ -399,7 +497,9 @@ module mac_lane (
   assign row_imag = first_imag + second_imag;
 
   always @(posedge clk) begin
-    row_imag_held <= row_imag[33:12];
+    row_real_held <= row_real[33:12];
+    row_imag_next <= row_imag[33:12];
+    row_imag_held <= row_imag_next;
   end
 
   // update one drive value a cycle: D0 re, D0 im, D1 re, D1 im
@@ -417,18 +517,18 @@ module mac_lane (
   wire signed [15:0] updated;
 
   always @(posedge clk) begin
-    if (slot[3]) begin
-      old_drive <= drive_rdata[15:0];
-      row       <= row_real[33:12];
-    end else if (slot[0]) begin
+    if (drive_slot[0]) begin
       old_drive <= drive_rdata[31:16];
       row       <= row_imag_held;
-    end else if (slot[1]) begin
+    end else if (drive_slot[1]) begin
       old_drive <= drive_rdata[47:32];
-      row       <= row_real[33:12];
-    end else begin
+      row       <= row_real_held;
+    end else if (drive_slot[2]) begin
       old_drive <= drive_rdata[63:48];
       row       <= row_imag_held;
+    end else begin
+      old_drive <= drive_rdata[15:0];
+      row       <= row_real_held;
     end
     drive_step <= row >>> gain;
     kept_drive <= old_drive;
@@ -444,16 +544,16 @@ module mac_lane (
   assign updated        = drive_overflow ? {drive_total[22], {15{~drive_total[22]}}} : drive_total[16:1];
 
   always @(posedge clk) begin
-    if (slot[2]) begin
+    if (write_slot[2]) begin
       new_drive0_re <= updated;
     end
-    if (slot[3]) begin
+    if (write_slot[3]) begin
       new_drive0_im <= updated;
     end
-    if (slot[0]) begin
+    if (write_slot[0]) begin
       new_drive1_re <= updated;
     end
-    if (slot[1]) begin
+    if (write_slot[1]) begin
       new_drive1_im <= updated;
     end
   end
@@ -470,10 +570,10 @@ module mac_lane (
   wire signed [23:0] scaled_im;
 
   always @(*) begin
-    if (slot[1] & line_zero) begin
+    if (element_first & line_zero) begin
       part_re = rotated0_re;
       part_im = rotated1_re;
-    end else if (slot[1]) begin
+    end else if (element_first) begin
       part_re = rotated0_re - rotated1_im;
       part_im = rotated0_im + rotated1_re;
     end else if (line_zero) begin
@@ -496,36 +596,38 @@ module mac_lane (
 
   assign work_wdata = {{8{word_re[23]}}, word_re, {8{word_im[23]}}, word_im};
 
-  // Sum the channel powers in one adder, power0 and power1 in consecutive cycles. The drive sum
-  // keeps a carry bit that saturates the output.
+  // Take each channel's line value into one register, then add it in the next cycle, power0 and
+  // power1 in consecutive cycles. The drive sum keeps a carry bit that saturates the output.
+  reg         [23:0] channel_line;
   reg         [24:0] drive_line;
   reg         [32:0] drive_sum;
+  reg                accumulate_first;
   reg                accumulate_second;
 
-  wire        [31:0] channel_total;
-
-  assign channel_total = (accumulate_second ? power1 : power0) + (accumulate_second ? auto1 : auto0);
-  assign power_drive   = drive_sum[32] ? 32'hffffffff : drive_sum[31:0];
+  assign power_drive = drive_sum[32] ? 32'hffffffff : drive_sum[31:0];
 
   always @(posedge clk) begin
-    drive_line <= row_real[32:8];
+    channel_line <= accumulate_channels ? auto0 : auto1;
+    drive_line   <= row_real[32:8];
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accumulate_first  <= 1'b0;
       accumulate_second <= 1'b0;
       power0            <= 32'd0;
       power1            <= 32'd0;
       drive_sum         <= 33'd0;
     end else begin
-      accumulate_second <= accumulate_channels;
+      accumulate_first  <= accumulate_channels;
+      accumulate_second <= accumulate_first;
       if (line_begin) begin
         power0 <= 32'd0;
         power1 <= 32'd0;
-      end else if (accumulate_channels) begin
-        power0 <= channel_total;
+      end else if (accumulate_first) begin
+        power0 <= power0 + channel_line;
       end else if (accumulate_second) begin
-        power1 <= channel_total;
+        power1 <= power1 + channel_line;
       end
       if (synth_begin) begin
         drive_sum <= 33'd0;

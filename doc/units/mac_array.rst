@@ -109,6 +109,11 @@ averaging_shift, loop_gain, drive_offset, frame_parity, seed_old and fft_exponen
 A synthesis load takes profile, frame_parity and seed_now at synth_start. The inputs may change
 during the pass.
 
+The three start pulses and all of these inputs are registered at the unit's edge, and the pass
+begins in the cycle after its start pulse with the values of the start cycle. The register keeps
+the sequencer's wire to mac_array out of the begin strobe, which reaches every capture register
+of the pass.
+
 Value formats
 -------------
 
@@ -200,8 +205,8 @@ seed, one step a line, with the step s <- (s >> 1) xor (0x80200003 if s is odd),
 phase takes any of the 1,024 table phases. The line pass runs the LFSR from seed_old and the
 synthesis load from seed_now. A seed of 0 gives p = 0.
 
-The sums power0 and power1 add p00 and p11 of every line, line 0 included. They are cleared at
-line_start and hold their final value from line_done until the next line_start.
+The sums power0 and power1 add p00 and p11 of every line, line 0 included. They are cleared in
+the cycle after line_start and hold their final value from line_done until the next line_start.
 
 Hold and abort
 --------------
@@ -234,8 +239,8 @@ channel 0 and of the imaginary field channel 1, so line k of channel 0 holds
 top of the 24-bit range, and saturation acts only where both channels of a line are near full
 scale.
 
-The load also forms power_drive, which is cleared at synth_start and holds from synth_done until
-the next synth_start. Because the multipliers are all in use in a line pass, the drive power is
+The load also forms power_drive, which is cleared in the cycle after synth_start and holds from
+synth_done until the next synth_start. Because the multipliers are all in use in a line pass, the drive power is
 formed here and describes the drive frame that the load writes.
 
 Drive clear
@@ -305,7 +310,7 @@ should expect in a closed-loop testbench.
 Lane pipeline
 -------------
 
-A line pass gives each line a 4-cycle slot. Line k starts 1 + 4k cycles after line_start, and
+A line pass gives each line a 4-cycle slot. Line k starts 2 + 4k cycles after line_start, and
 the table gives each step's offset from that start.
 
 The four dot-product units take operands in every cycle. Each forms a0 b0 + a1 b1, or
@@ -314,15 +319,30 @@ first stage recodes b0 and b1 into eight digits each, forms the sixteen partial 
 inverted sign bits, and reduces them with a constant row to two rows in six levels of carry-save
 adders. The constant stands for the sign extension and the two top digits' ones, and it carries
 the rounding half of the result (2^13 for a rotation, 2^7 for a line spectrum or the drive power),
-so no result needs an adder of its own for rounding. The second stage adds the two rows. A result
-is therefore ready two cycles after its operands are presented. The operands come straight from
-the lane's registers and the stores' read registers through one AND-OR select per operand.
+so no result needs an adder of its own for rounding. The second stage adds the two rows.
 
-The rotation products load at offset 8, the spectrum products at 10, row 0 at 13 and row 1 at 15,
-so the four groups use the four cycles of a slot. The rows come two cycles apart, inside the three
-cycles in which both errors are held. The drive update takes one value a cycle, so it takes each
-real part straight from the row adders and each imaginary part a cycle later from one holding
-register.
+The operands are selected from the lane's registers and the stores' read registers through one
+AND-OR select per operand word and registered, so that the select and the Booth recoding fall in
+different cycles. A result is therefore ready three cycles after its operands are selected. The
+rotation operands are selected at offset 8, the spectrum operands at 10, row 0 at 15 and row 1
+at 17, so the four groups use the four cycles of a slot. Both errors are subtracted together at
+offset 12, saturated and captured at 13, and held for the four cycles in which the two rows need
+them.
+
+The row sums are registered before the drive update, which takes one value a cycle. It takes each
+real part from the row register and each imaginary part a cycle later from one holding register,
+then shifts, adds and saturates in three more stages.
+
+The lane spans two logic bands of the floorplan. Separation, spectra and averaging are placed in
+Band B, facing the auto and cross stores, and the error and the drive update in Band C, facing the
+ref, drive, frf0 and frf1 stores. Every value that passes between the bands leaves a register and enters one: the
+operand registers take the back-end store words and the errors, and the rotation and row
+registers take the products. Each of these nets therefore has a whole cycle for its wire.
+
+The lane registers its slot strobes and operand selects one cycle ahead, from the scheduler's next
+state. Each group of registers that a strobe enables or selects has its own copy, so that no copy
+serves more than 64 register bits, and the copies carry the keep attribute because synthesis
+would otherwise merge registers that have the same input.
 
 .. list-table::
    :header-rows: 1
@@ -347,32 +367,35 @@ register.
    * - 7
      - X1 rounded and saturated
    * - 8
-     - rotation operands X0 P, X1 P presented, ref read
+     - rotation operands X0 P, X1 P selected, ref read
    * - 9
-     - auto read
+     - rotation operands registered, auto read
    * - 10
-     - spectrum operands X0 conj(X1), ``|X0|^2``, ``|X1|^2`` presented, Y0 and Y1 captured,
-       frf0, frf1 and cross read
+     - spectrum operands X0 conj(X1), ``|X0|^2``, ``|X1|^2`` selected
    * - 11
-     - E0 captured
+     - Y0 and Y1 captured, cross read
    * - 12
-     - E1 captured, the line spectra taken, G00 into the averaging, power0 added, drive read
+     - R0 - Y0 and R1 - Y1 formed, frf0 and frf1 read
    * - 13
-     - row 0 operands presented, G11 into the averaging, power1 added
+     - E0 and E1 saturated and captured, the line spectra taken, G00 into the averaging
    * - 14
-     - Re G01 into the averaging, new G00 captured
+     - G11 into the averaging, power0 added
    * - 15
-     - row 1 operands presented, Im G01 into the averaging, row 0 sums formed, auto write
+     - row 0 operands selected, Re G01 into the averaging, power1 added, new G00 captured
    * - 16
-     - new Re G01 captured
+     - Im G01 into the averaging, auto write, drive read
    * - 17
-     - row 1 sums formed, cross write
-   * - 18 to 21
+     - row 1 operands selected, new Re G01 captured
+   * - 18
+     - row 0 sums formed and registered, cross write
+   * - 20
+     - row 1 sums formed and registered
+   * - 22 to 25
      - new D0 re, D0 im, D1 re, D1 im captured
-   * - 22
+   * - 26
      - drive write
 
-A synthesis load gives each line two cycles, starting 1 + 2k cycles after synth_start.
+A synthesis load gives each line two cycles, starting 2 + 2k cycles after synth_start.
 
 .. list-table::
    :header-rows: 1
@@ -387,18 +410,18 @@ A synthesis load gives each line two cycles, starting 1 + 2k cycles after synth_
    * - 2, 3
      - cosine and sine captured
    * - 3
-     - power operands ``|D0|^2``, ``|D1|^2`` presented
+     - power operands ``|D0|^2``, ``|D1|^2`` selected
    * - 4
-     - rotation operands D0 Psi, D1 Psi presented
-   * - 5
-     - line drive power summed and rounded
+     - rotation operands D0 Psi, D1 Psi selected
    * - 6
-     - S0, S1 captured and the line drive power added
+     - line drive power summed and rounded
    * - 7
-     - element k formed
+     - S0, S1 captured and the line drive power added
    * - 8
-     - element k written and element 512 - k formed
+     - element k formed
    * - 9
+     - element k written and element 512 - k formed
+   * - 10
      - element 512 - k written
 
 Schedule
@@ -412,13 +435,13 @@ Schedule
      - Done after
      - Store traffic
    * - line pass
-     - 1,047 cycles
+     - 1,052 cycles
      - 512 working-store reads, and per line up to one read and one write of each spectral store
    * - synthesis load
-     - 523 cycles
+     - 525 cycles
      - 256 drive reads, 512 working-store writes
    * - drive clear
-     - 257 cycles
+     - 258 cycles
      - 256 drive writes
 
 The cycle counts run from the start pulse to the done pulse. In a line pass each single-port store
@@ -441,20 +464,20 @@ sees at most one read and one write in a slot, always in different cycles of the
      -
      - with hold or aborted
    * - frf0, frf1
-     - 10
+     - 12
      -
      - with hold or aborted
    * - auto
      - 9
-     - 15
+     - 16
      - the read when a = 0, both while aborted
    * - cross
-     - 10
-     - 17
+     - 11
+     - 18
      - the read when a = 0, both while aborted
    * - drive
-     - 12
-     - 22
+     - 16
+     - 26
      - with hold or aborted
 
 Host table port
@@ -579,7 +602,7 @@ Size and timing
 ---------------
 
 The figures come from ``flow/unit_timing.sh`` at 8.695 ns with CLOCKS=clk. The cell counts leave
-out the tie cells that the script places on each tied pin (3,245 in mac_array, 1,351 in the lane),
+out the tie cells that the script places on each tied pin (3,653 in mac_array, 1,670 in the lane),
 which the flow's synthesis replaces with a single cell.
 
 .. list-table::
@@ -591,38 +614,41 @@ which the flow's synthesis replaces with a single cell.
      - Flip-flops
      - Worst slack
    * - mac_array
-     - 17,545
-     - 2,246
-     - -7.39 ns
+     - 18,042
+     - 2,707
+     - +1.24 ns
    * - mac_array, Kogge-Stone carries
-     - 17,872
-     - 2,246
-     - -6.57 ns
+     - 18,432
+     - 2,707
+     - +1.70 ns
    * - mac_lane alone
-     - 14,703
-     - 1,330
-     -
+     - 15,173
+     - 1,693
+     - +1.08 ns
    * - dot_product alone
      - 2,270
      - 96
      - +1.92 ns
 
 The four dot-product units take 9,080 cells, against about 14,600 for the eight products of the
-earlier split-operand multipliers, and the whole block took 25,176 cells before. The plan's
-10,000 cells for the block cannot hold eight Booth products of this size, and a second lane
-would add one mac_lane, for about 32,200 cells. The Kogge-Stone run uses SYNTH_OPTS="-extra-map
-$FLOW_HOME/platforms/common/lcu_kogge_stone.v", the carry map of the flow's own synthesis. With
-the flow's other synthesis settings as well (clock gates for the register enables and the ABC
-area script at 6.5 ns), mac_array maps to 19,712 cells without buffers and ties, 23 of them clock
-gates, against 26,458 before.
+earlier split-operand multipliers. The plan's 10,000 cells for the block cannot hold eight Booth
+products of this size, and a second lane would add one mac_lane. The Kogge-Stone run uses
+SYNTH_OPTS="-extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v", the carry map of the flow's
+own synthesis. With the flow's other synthesis settings as well (clock gates for the register
+enables and the ABC area script at 6.5 ns), mac_array maps to 19,461 cells without buffers and
+ties, 31 of them clock gates.
 
-The script inserts no buffers, so its worst paths start at the slot registers, whose outputs
-drive the register enables and operand selects of the lane. Every endpoint below +1.8 ns has a
-net of more than 64 loads on its worst path, and the worst path without one has +1.82 ns
-(+2.0 ns with Kogge-Stone carries). These nets are left to the flow, which turns the enables into
-clock gates and buffers the rest. Buffering every net of more than 16 loads with OpenROAD's
-repair_design on the unplaced netlist gives a worst slack of +1.28 ns, in the channel power
-adder. The largest loads are:
+The operand, error and row registers and the registered starts add about 460 flip-flops to the
+block, against the pipeline that selected the operands in the cycle of the Booth recoding. That
+pipeline had a worst slack of -7.39 ns in this script, because its slot registers drove up to 336
+loads each, and +1.28 ns once buffered.
+
+The script inserts no buffers. Its worst paths run from the selects of the averaging and of the
+channel separation (25 to 50 loads each) through 25-bit adders, at +1.24 ns and +1.71 ns, and
+every other path has more than +1.8 ns.
+Buffering every net of more than 16 loads with OpenROAD's repair_design on the unplaced netlist
+gives a worst slack of +1.78 ns, in the power0 adder, and the worst path through a dot-product
+unit has +1.91 ns. The largest loads are:
 
 .. list-table::
    :header-rows: 1
@@ -630,21 +656,19 @@ adder. The largest loads are:
 
    * - Net
      - Loads
-   * - u_lane.slot[0]
-     - 336
-   * - u_lane.slot[3]
-     - 323
    * - rst_n
-     - 283
-   * - u_lane.slot[2]
-     - 221
-   * - u_lane.slot[1]
-     - 206
-   * - u_lane.use_spectra
-     - 174
+     - 336
    * - u_drive.en
      - 147
+   * - u_lane.capture_cross
+     - 96
    * - table_grant
-     - 80
-   * - u_lane.capture_rotation
      - 79
+   * - u_lane.write_slot[1], u_lane.write_slot[3]
+     - 79
+   * - u_lane.align_shift[2], u_lane.align_shift[3]
+     - 73
+
+u_drive.en enables the request registers of the drive store's wrapper, which the flow turns into
+a clock gate, and table_grant selects the address of every store. A copy of a lane strobe enables at most 64 register bits, and it counts more
+loads here because the script maps each enabled bit to a multiplexer.

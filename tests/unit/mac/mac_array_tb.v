@@ -3,9 +3,9 @@
 
 module mac_array_tb;
 
-  localparam integer LINE_PASS_CYCLES = 1047;
-  localparam integer SYNTH_CYCLES     = 523;
-  localparam integer CLEAR_CYCLES     = 257;
+  localparam integer LINE_PASS_CYCLES = 1052;
+  localparam integer SYNTH_CYCLES     = 525;
+  localparam integer CLEAR_CYCLES     = 258;
   localparam integer ACK_CYCLES       = 3;
 
   reg         clk = 1'b0;
