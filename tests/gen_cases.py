@@ -178,6 +178,18 @@ def noise_stimulus(amplitude, seed, tones=()):
     return stimulus
 
 
+def overload_stimulus(base, first, last, line):
+    """Replace samples first to last - 1 with full-scale square waves at a line, a quarter turn apart."""
+    def stimulus(n):
+        if not first <= n < last:
+            return base(n)
+        high = (1 << 23) - 1
+        s0 = high if (n * line // 256) % 2 else -high
+        s1 = high if ((n * line + 128) // 256) % 2 else -high
+        return s0, s1
+    return stimulus
+
+
 def run(plant, samples, stimulus, steps):
     result = engine.simulate(plant, samples, stimulus, steps)
     return result
@@ -257,10 +269,11 @@ def case_shock():
     steps += pass_checks(range(1, last + 1))
     steps += table_checks((last - 2, last - 1, last), (4, 5, 0))
     samples = 256 * last + 256 + OFFSET + 200
-    stimulus = noise_stimulus(5000, 17)
+    # one frame of full-scale square waves drives the transform into saturation
+    stimulus = overload_stimulus(noise_stimulus(5000, 17), 768, 1280, 36)
     result = run(plant, samples, stimulus, steps)
-    encode("shock", "Shock profile, half-sine pulse reference, plant delay 3", plant, samples, stimulus, steps, 1,
-           last, 0, samples, result)
+    encode("shock", "Shock profile, half-sine pulse reference, plant delay 3, one overload frame", plant, samples,
+           stimulus, steps, 1, last, 0, samples, result)
 
 
 def main():
