@@ -154,7 +154,8 @@ f's 256 steps, and the first seed is RANDOM_SEED. Frames before the first pass o
 Pass schedule
 -------------
 
-The figures below are planned cycle counts at one MAC lane. The measured figures of each run are in ``runs/``.
+The figures below are the units' cycle counts from start to done at one MAC lane. The sequencer adds a few cycles
+between steps, and the testbench measures the whole loop latency.
 
 .. list-table::
    :header-rows: 1
@@ -166,31 +167,31 @@ The figures below are planned cycle counts at one MAC lane. The measured figures
      - 35
      -
    * - Window load
-     - 520
+     - 522
      - both input rings read, work written
    * - Forward FFT, 9 stages
-     - 9,300
+     - 9,255
      - work read, read, write, write for each butterfly
    * - Line pass, 256 lines
-     - 1,050
+     - 1,052
      - work two reads, auto and cross read and write, drive read and write, ref, frf0 and frf1 read
    * - Synthesis load
-     - 520
+     - 525
      - drive read, work two writes for each line
    * - Inverse FFT, 9 stages
-     - 9,300
+     - 9,255
      - as forward
    * - First corrected drive sample in the ring
-     - 10
+     - 11
      -
    * - Total to the first corrected sample
-     - about 20,740
+     - 20,676 measured by the testbench
      - against the 28,000-cycle correction deadline (26% margin)
    * - Rest of the overlap-add head
-     - 510
+     - 511
      - work read, output ring read and write
    * - Tail, a separate task after the DAC has played the previous hop
-     - 260
+     - 267
      - work read, output ring write
 
 A butterfly reads B, then A, and writes A' and B' in the next 4-cycle slot, 6 and 7 cycles after its first read.

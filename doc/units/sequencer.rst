@@ -67,37 +67,37 @@ clock stops. From a done pulse to the next step's start pulse is therefore six c
      - Step
      - Start, done
      - Unit
-     - Cycles (plan, one lane)
+     - Cycles, start to done
    * - 1
      - window load
      - window_start, window_done
      - frame_io
-     - 520
+     - 522
    * - 2
      - forward FFT
      - fft_start with fft_inverse = 0, fft_done
      - fft_engine
-     - 9,300
+     - 9,255
    * - 3
      - line pass
      - line_start, line_done
      - mac_array
-     - 1,050
+     - 1,052
    * - 4
      - synthesis load
      - synth_start, synth_done
      - mac_array
-     - 520
+     - 525
    * - 5
      - inverse FFT
      - fft_start with fft_inverse = 1, fft_done
      - fft_engine
-     - 9,300
+     - 9,255
    * - 6
      - overlap-add head
      - ola_head_start with ola_overwrite, ola_head_done
      - frame_io
-     - 520
+     - 522
 
 The pass ends at ola_head_done. An accepted frame end leads to window_start three cycles later, so the sequencer adds
 about 45 cycles to a pass in all, on top of the frame end detection (about 35 cycles) and the units' own cycles.
