@@ -279,6 +279,11 @@ Every 16-bit value is two's complement. Their scaling is given in the line pass 
 what the last write or line pass left in the line, and a line written by TABLE_WRITE reads back unchanged until a
 pass updates it.
 
+The auto and cross tables power up with random contents. The first line pass after every start of the loop
+(CONTROL.run rising, or ABORT_CLEAR while CONTROL.run is 1) writes every line of both with the new line spectra,
+as an averaging shift of 0 would, whatever the profile and AVERAGING. Later passes average with the profile's shift.
+Until that pass has run, a readback of either table returns undefined values.
+
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 

@@ -109,6 +109,12 @@ window for every profile, because Hann windows at a hop of half their length add
 
 The window is w[n] = a - (1 - a) cos(2 pi n / 512), so one cosine table serves all three profiles and the twiddles.
 
+The first line pass of every run replaces the averages in every profile, as an averaging shift of 0 would, and the
+later passes average as the table gives. A run starts when CONTROL.run rises and again when ABORT_CLEAR ends an abort
+while CONTROL.run is 1. A pass that leaves the averages alone, such as one that runs while aborted, is not counted as
+the first. The auto and cross stores power up with random contents that the host cannot write, and an exponential
+average would keep a trace of them in every later pass.
+
 Sample, frame and slot numbering
 --------------------------------
 

@@ -107,6 +107,7 @@ class Engine:
         self.pending_tail = None
         self.tail_written = False
         self.first_frame = None
+        self.first_pass = False
         self.seeds = {}
         self.passes = []
         self.dac = []
@@ -196,6 +197,7 @@ class Engine:
         """A run started at sample count r uses frames whose 512 samples all come later."""
         self.first_frame = (sample + HOP - 1) // HOP + 1
         self.seeds = {self.first_frame: self.registers[REG_RANDOM_SEED]}
+        self.first_pass = True
         self.pending_tail = None
         self.tail_written = False
 
@@ -270,7 +272,12 @@ class Engine:
             "aborted": self.aborted,
             "cos_table": self.cos,
         }
-        self.stores, powers = line_pass.line_pass(bins, forward_exponent, self.stores, params)
+        self.stores, powers = line_pass.line_pass(bins, forward_exponent, self.stores, params,
+                                                  first_pass=self.first_pass)
+
+        # the first pass that averages replaces the powered-up averages
+        if not self.aborted:
+            self.first_pass = False
 
         # an aborted pass, or one that aborts now, ends after its line pass
         self.last_powers = (powers["power0"], powers["power1"], self.last_powers[2])

@@ -163,6 +163,8 @@ def synthesis_phases(params):
 
 
 def averaging_shift(params):
+    if params.get("first_pass"):
+        return 0
     profile = params["profile"]
     if profile == PROFILE_RANDOM:
         return params["averaging_shift"] & 15
@@ -252,17 +254,19 @@ def line_update(za, zb, phase, entry, params, cos_table):
 
 # Line pass
 
-def line_pass(work_words, fft_exponent, stores, params, trace=None):
+def line_pass(work_words, fft_exponent, stores, params, trace=None, first_pass=False):
     """Run the line pass over a forward transform in natural order.
 
     work_words holds the 512 work words with bin k at index k. Returns the
     new stores and the channel power sums {"power0", "power1"}. Hold leaves
     the drive unchanged, and aborted leaves the drive and both averages
-    unchanged.
+    unchanged. The first pass of a run replaces both averages with the new
+    line values (averaging shift 0) in every profile.
     """
     cos_table = params.get("cos_table") or default_cos_table()
     run = dict(params)
     run["fft_exponent"] = fft_exponent
+    run["first_pass"] = first_pass
     phases = line_phases(run)
     update_drive = not params["hold"] and not params["aborted"]
     update_averages = not params["aborted"]

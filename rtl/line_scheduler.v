@@ -7,6 +7,7 @@ module line_scheduler (
   input  wire       drive_clear_start,
   input  wire       hold,
   input  wire       aborted,
+  input  wire       first_pass,
   input  wire [1:0] profile,
   input  wire [3:0] averaging_shift,
 
@@ -96,11 +97,16 @@ module line_scheduler (
       count_next           = 9'd0;
       update_drive_next    = ~hold & ~aborted;
       update_averages_next = ~aborted;
-      case (profile)
-        2'd0:    shift_next = averaging_shift;
-        2'd1:    shift_next = 4'd1;
-        default: shift_next = 4'd0;
-      endcase
+      // Replace the averages in the first pass of a run, because the stores power up random.
+      if (first_pass) begin
+        shift_next = 4'd0;
+      end else begin
+        case (profile)
+          2'd0:    shift_next = averaging_shift;
+          2'd1:    shift_next = 4'd1;
+          default: shift_next = 4'd0;
+        endcase
+      end
     end else if (synth_begin) begin
       mode_next  = SYNTH;
       slot_next  = 2'd0;

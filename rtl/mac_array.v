@@ -15,6 +15,7 @@ module mac_array #(
   input  wire [1:0]  profile,
   input  wire        hold,
   input  wire        aborted,
+  input  wire        first_pass,
   input  wire [3:0]  averaging_shift,
   input  wire [3:0]  loop_gain,
   input  wire [7:0]  drive_offset,
@@ -69,6 +70,7 @@ module mac_array #(
   reg  [1:0]  profile_held;
   reg         hold_held;
   reg         aborted_held;
+  reg         first_pass_held;
   reg  [3:0]  averaging_shift_held;
   reg  [3:0]  loop_gain_held;
   reg  [7:0]  drive_offset_held;
@@ -93,6 +95,7 @@ module mac_array #(
     profile_held         <= profile;
     hold_held            <= hold;
     aborted_held         <= aborted;
+    first_pass_held      <= first_pass;
     averaging_shift_held <= averaging_shift;
     loop_gain_held       <= loop_gain;
     drive_offset_held    <= drive_offset;
@@ -147,6 +150,7 @@ module mac_array #(
     .drive_clear_start   (drive_clear_start_held),
     .hold                (hold_held),
     .aborted             (aborted_held),
+    .first_pass          (first_pass_held),
     .profile             (profile_held),
     .averaging_shift     (averaging_shift_held),
     .line_begin          (line_begin),

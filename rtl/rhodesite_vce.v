@@ -87,6 +87,7 @@ module rhodesite_vce (
   wire [11:0] sample_gray;
   wire        dac_mute;
   wire        aborted;
+  wire        first_pass;
   wire [1:0]  work_owner;
   wire        table_owner;
   wire        table_grant;
@@ -357,6 +358,7 @@ module rhodesite_vce (
     .seed_now           (seed_now),
     .seed_old           (seed_old),
     .aborted            (aborted),
+    .first_pass         (first_pass),
     .fwd_exponent       (fwd_exponent),
     .inv_exponent       (inv_exponent),
     .dac_mute           (dac_mute),
@@ -478,6 +480,7 @@ module rhodesite_vce (
     .profile           (ctrl_profile),
     .hold              (ctrl_hold),
     .aborted           (aborted),
+    .first_pass        (first_pass),
     .averaging_shift   (averaging_shift),
     .loop_gain         (loop_gain),
     .drive_offset      (drive_offset),

@@ -53,6 +53,7 @@ module sequencer (
   output reg  [31:0] seed_now,
   output reg  [31:0] seed_old,
   output wire        aborted,
+  output reg         first_pass,
   output reg  [3:0]  fwd_exponent,
   output reg  [3:0]  inv_exponent,
   output reg         dac_mute,
@@ -345,6 +346,18 @@ module sequencer (
   end
 
   assign aborted = abort_state | pass_frozen;
+
+  // Mark the first line pass of a run, which replaces the averages
+  // A frozen or aborted line pass leaves the averages alone, so the mark stays for the next pass.
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      first_pass <= 1'b0;
+    end else if (loop_start) begin
+      first_pass <= 1'b1;
+    end else if (line_start && !aborted) begin
+      first_pass <= 1'b0;
+    end
+  end
 
   // Request the ring clear and the drive clear
   always @(posedge core_clk_i or negedge core_rst_i_n) begin

@@ -51,6 +51,10 @@ table requests.
      - in
      - 1
      - levels, taken at line_start
+   * - first_pass
+     - in
+     - 1
+     - level, taken at line_start, high for the first line pass of a run
    * - averaging_shift, loop_gain
      - in
      - 4
@@ -105,7 +109,7 @@ table requests.
      - channel and drive power sums
 
 The inputs that shape a pass are copied at its start. A line pass takes profile, hold, aborted,
-averaging_shift, loop_gain, drive_offset, frame_parity, seed_old and fft_exponent at line_start.
+first_pass, averaging_shift, loop_gain, drive_offset, frame_parity, seed_old and fft_exponent at line_start.
 A synthesis load takes profile, frame_parity and seed_now at synth_start. The inputs may change
 during the pass.
 
@@ -188,10 +192,11 @@ read. With e the forward exponent:
    drive         D0 <- sat16(D0 + rnd(H00 E0 + H01 E1, 13 + g))             each part
                  D1 <- sat16(D1 + rnd(H10 E0 + H11 E1, 13 + g))
 
-The averaging shift a is AVERAGING for random, 1 for sine and 0 for shock. With a = 0 the pass
-replaces the averages and does not read the auto and cross stores. Rounding half up leaves a dead
-band. An average stops within 2^(a-1) of a steady line value, and the drive stops once
-rnd(H^-1 E, 13 + g) is zero.
+The averaging shift a is AVERAGING for random, 1 for sine and 0 for shock. With first_pass set
+it is 0 in every profile, because the auto and cross stores power up with random contents that the
+host cannot write. With a = 0 the pass replaces the averages and does not read the auto and cross
+stores. Rounding half up leaves a dead band. An average stops within 2^(a-1) of a steady line
+value, and the drive stops once rnd(H^-1 E, 13 + g) is zero.
 
 The line phase is
 
@@ -564,8 +569,9 @@ drive_offset, frame_parity, seed_now, seed_old and, optionally, cos_table.
 
    * - Function
      - Result
-   * - line_pass(work_words, fft_exponent, stores, params)
-     - new stores and {power0, power1}, from work_words in natural order
+   * - line_pass(work_words, fft_exponent, stores, params, first_pass=False)
+     - new stores and {power0, power1}, from work_words in natural order, with a = 0 when first_pass
+       is true
    * - synthesis_load(stores, params)
      - {natural, addressed, power_drive}, where natural lists element j at index j and addressed lists
        the 64-bit word of working-store address a at index a

@@ -239,6 +239,10 @@ sequencer loads the seeds and restarts the fill counter, so the first pass waits
 CONTROL.restart_zero is 1 at ABORT_CLEAR, the drive clear runs before the next pass, so the loop restarts from zero
 drive. Otherwise it restarts from the drive table, which the host may load while aborted.
 
+The first_pass level rises at every start and falls with the first line_start at which aborted is low, so it marks
+the first line pass of the run that updates the averages. A frozen pass leaves it set. mac_array replaces the averages
+in that pass, because the auto and cross stores power up random and the host cannot write them.
+
 The sequencer keeps the seeds of the last three drive frames. At a start, seed_now is RANDOM_SEED and the two older
 seeds are 0, which gives phase zero. At the end of each synthesis load, the seeds move one frame back and the
 sequencer steps seed_now through the 256 steps of the 32-bit Galois LFSR (feedback mask 0x80200003), one step a
@@ -429,9 +433,9 @@ Ports
      - out
      - 1
      - fft_engine
-   * - line_start, synth_start, drive_clear_start, frame_parity, seed_now, seed_old, aborted
+   * - line_start, synth_start, drive_clear_start, frame_parity, seed_now, seed_old, aborted, first_pass
      - out
-     - 1, 1, 1, 1, 32, 32, 1
+     - 1, 1, 1, 1, 32, 32, 1, 1
      - mac_array (aborted is high while the engine is aborted and through a frozen pass)
    * - dac_mute
      - out
