@@ -43,3 +43,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      -
      - 39,154 logic cells, 51.9% utilization
      - :doc:`placement_trial`
+   * - placement, lane re-pipelined
+     - detailed placement
+     - +0.093
+     - 0
+     - not judged
+     -
+     -
+     - 40,227 logic cells
+     - :doc:`placement_trial`

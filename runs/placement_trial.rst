@@ -70,8 +70,29 @@ operand-select registers drive a wide operand mux through about 1.6 ns of fanout
 selection, and a 33-bit add and saturation forms the error in one stage. The lane also spans Bands B and C, and 470
 nets cross Row N1 where the plan expected about 100. Smaller misses at global route are host_if's FIFO read mux
 into the parser (-0.84 ns), frame_io (-0.83 ns), the parser into the output FIFO (-0.57 ns) and fft_engine
-(-0.52 ns). The lane is being re-pipelined, with registers on both sides of Row N1, and host_if's FIFO read word
-registered, before the clock tree and routing.
+(-0.52 ns).
+
+Run after re-pipelining
+-----------------------
+
+The lane's operands are now registered before the multipliers, the error is saturated a cycle after its subtract,
+the pass inputs are registered where they enter mac_array, host_if's input FIFO gives a registered word, and
+frame_io's scaling is one-hot. The same flow on that RTL gave:
+
+.. code-block:: text
+
+   place: slow corner worst setup slack 0.093 ns
+   place: fast corner worst setup slack 3.930 ns
+   tns max 0.000
+   place: macro row at 11-231 um: 40 nets cross 821 um of openings (3418 vertical tracks, 1%)
+   place: macro row at 420-640 um: 210 nets cross 722 um of openings (3006 vertical tracks, 7%)
+   place: macro row at 1007-1125 um: 498 nets cross 999 um of openings (4160 vertical tracks, 12%)
+   place: macro row at 1133-1252 um: 554 nets cross 623 um of openings (2594 vertical tracks, 21%)
+   place: macro row at 1457-1576 um: 11 nets cross 623 um of openings (2594 vertical tracks, 0%)
+
+Synthesis gave 40,227 logic cells (10,095 ABC buffers removed), 6,258 flip-flops and 129 clock gates. Setup is met
+after placement with ideal clocks. The registers added at the band crossing raised the count of nets crossing Row N1
+from 470 to 554, which still uses only 21% of the tracks in its openings.
 
 Not checked in this run: hold (no clock tree yet), shift-mode timing beyond the early run's constraint checks, and
 IR drop (the grid passes check_power_grid only).
