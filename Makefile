@@ -5,6 +5,7 @@ NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 WORK_HOME ?= build/flow
 PLACE_REPAIR ?= 1
+ROUTE_REPAIR ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SIGNOFF_CONFIG = signoff/rhodesite_vce.toml
 
@@ -17,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(abspath $(WORK_HOME)) NUM_CORES=$(NUM_CORES) PLACE_REPAIR=$(PLACE_REPAIR) \
        RTL_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds early check-floorplan ci clean FORCE
 all: place
 
 # Stage inputs
@@ -29,6 +30,10 @@ PLACE_INPUTS = flow/config.mk flow/scripts/io.tcl flow/scripts/scan_stitch.tcl \
                flow/scripts/place_setup.tcl flow/scripts/place_repair.tcl \
                flow/scripts/place_report.tcl
 PLACE_SETTINGS = PLACE_REPAIR=$(PLACE_REPAIR)
+CTS_INPUTS = flow/config.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/constraints/func.sdc
+ROUTE_INPUTS = flow/config.mk flow/scripts/route_setup.tcl
+ROUTE_SETTINGS = ROUTE_REPAIR=$(ROUTE_REPAIR)
+FINAL_INPUTS = flow/config.mk
 
 content_hash = $(shell (echo $(1) $(2); cat $(1)) | sha256sum | cut -c1-32)
 stage = $(shell echo $* | tr a-z A-Z)
@@ -63,6 +68,32 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
 	$(ORFS) do-place
 	touch $@
 
+# Clock tree, with timing repair once the constraints are read again
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+	rm -f $@
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# Global route, antenna repair, detailed route and fill cells
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+	rm -f $@
+	$(ORFS) clean_route
+	$(ORFS) do-route ROUTE_REPAIR=$(ROUTE_REPAIR)
+	touch $@
+
+# Final report, parasitics and GDS
+final: $(STAMPS)/final.done
+gds: final
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+	rm -f $@
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
 # Constraints and taps on the placed database
 early: $(STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
@@ -79,7 +110,7 @@ ci:
 	@passed=0; failed=0; \
 	run() { echo "ci: $$1"; shift; if "$$@"; then passed=$$((passed + 1)); return 0; \
 	  else failed=$$((failed + 1)); echo "ci: FAILED"; return 1; fi; }; \
-	run "sign-off of lock, design and bench" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || true; \
+	run "sign-off of lock, design, bench and mutants" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants || true; \
 	if run "flow through detailed placement" $(MAKE) --no-print-directory place $(CI_FLOW); then \
 	  run "early sign-off on the placed database" $(MAKE) --no-print-directory early $(CI_FLOW) || true; \
 	  run "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan $(CI_FLOW) || true; \

@@ -103,7 +103,7 @@
       "+test=nyquist",
       "+test=abort",
       "+test=offset",
-      "+test=reset_alone",
+      "+test=reset_alone +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_sweep",

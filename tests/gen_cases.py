@@ -268,6 +268,15 @@ def case_shock():
     last = 6
     steps += pass_checks(range(1, last + 1))
     steps += table_checks((last - 2, last - 1, last), (4, 5, 0))
+
+    # load broadband drives between passes, so that the inverse transform needs block exponents 5 and 6
+    generator = random.Random(5)
+    for frame, amplitude in ((1, 8000), (3, 16000)):
+        loud = [engine.line_word(tuple(generator.randint(-amplitude, amplitude) for _ in range(4))) if 2 <= k <= 250
+                else 0 for k in range(LINES)]
+        for first in (0, 128):
+            steps.append({"sample": settle_checkpoint(frame) + 12, "kind": "table_write", "table": 0,
+                          "first": first, "words": loud[first:first + 128]})
     samples = 256 * last + 256 + OFFSET + 200
     # one frame of full-scale square waves drives the transform into saturation
     stimulus = overload_stimulus(noise_stimulus(5000, 17), 768, 1280, 36)
