@@ -70,3 +70,28 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+# Liberty limits every clock buffer to a fanout of 8, so leaf clusters stay at 8 sinks and the
+# trunk is buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
+# The port budgets follow the tree, so the repair after it runs from the hook, once the
+# constraints have been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_LAST_GASP = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# ROUTE_REPAIR = 0 leaves out the setup and hold repair on global-route parasitics.
+export ROUTE_REPAIR ?= 1
+export SKIP_INCREMENTAL_REPAIR = $(if $(filter 0,$(ROUTE_REPAIR)),1,0)
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Fill only, because the decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
