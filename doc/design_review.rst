@@ -20,20 +20,20 @@ severity, the fix that the specification carries, and the test or run that cover
      - high
      - Line phase referred to absolute sample time: odd lines negated in the synthesis load and in the measured
        spectrum on odd frames.
-     - Testbench runs for sine at an odd and an even line against the model.
+     - Testbench run sine (lines 36 and 37) against the model.
    * - R2
      - The synthesis load left slot 256 unwritten, so the measured Nyquist bin was played at 25.6 kHz, and line 0's
        second write overwrote Im D1[0].
      - medium
      - Line 0 writes {Re D0[0], Re D1[0]} to slot 0 and zero to slot 256.
-     - Testbench run with a Nyquist tone at the ADC and an all-zero drive, which must play silence.
+     - Testbench run nyquist: a Nyquist tone at the ADC and an all-zero drive must play silence.
    * - R3
      - A table packet that spans a frame end is split across a pass, so the pass runs with half of a new inverse
        response, and a readback can mix two averages.
      - medium
      - Hold bit (the pass measures and averages but leaves D unchanged and reads no ref or response); pass count in
        every readback's header and last word.
-     - Testbench run that loads the response across a frame end with and without hold, and a split readback.
+     - Testbench run tables: loads across a frame end with and without hold, and a split readback.
    * - R4
      - With A read first, a butterfly writes back 10 and 11 cycles after its first read, past the 9-cycle limit.
      - low
@@ -107,14 +107,14 @@ severity, the fix that the specification carries, and the test or run that cover
        so E = R + D and D grows to saturation.
      - high
      - The line pass also turns Y back by exp(+j 2 pi k d / 512), added to the sine table phase index.
-     - Testbench sine run at an offset where the rotation exceeds 90 degrees at the tested line.
+     - Testbench run sine at d = 240, where line 37 turns by 34.7 turns, against the model.
    * - S2
      - After a reset or a skipped frame the new head is added to stale or random ring contents, up to twice the
        intended level.
      - high
      - The ring is cleared before the DAC is unmuted after any core or converter reset and at abort; a head whose
        preceding tail was not written overwrites its slots.
-     - Testbench reset and overrun runs check the DAC words against the model.
+     - Testbench runs reset_alone, offset and abort check silence until the first new head.
    * - S3
      - The plan did not say which drive frame's phases a random pass removes; with the previous frame's phases the
        coherent part of Y is 0.13 of its level and the drive settles 17 dB high.
