@@ -107,7 +107,7 @@ severity, the fix that the specification carries, and the test or run that cover
        so E = R + D and D grows to saturation.
      - high
      - The line pass also turns Y back by exp(+j 2 pi k d / 512), added to the sine table phase index.
-     - Testbench run sine at d = 240, where line 37 turns by 34.7 turns, against the model.
+     - Testbench run sine at d = 240, where the offset turns line 37 by 17.34 turns (125 degrees past whole turns), against the model.
    * - S2
      - After a reset or a skipped frame the new head is added to stale or random ring contents, up to twice the
        intended level.
