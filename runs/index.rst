@@ -52,3 +52,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      -
      - 40,227 logic cells
      - :doc:`placement_trial`
+   * - clock tree and global route trial
+     - global route, repair running
+     - +0.016 after the tree; -2.139 on global-route parasitics
+     - 0 after the tree; -36.5 on global-route parasitics
+     - +0.05 at slow and fast after the tree
+     - 0
+     -
+     - 40,227 logic cells
+     - :doc:`clock_tree_trial`
