@@ -115,7 +115,7 @@ and the results are rounded once, to nearest with ties toward plus infinity, the
 - B'i = sat(floor((Ai 2^16 - Pi + 2^(15 + e)) / 2^(16 + e)))
 
 A' is written to a and B' to b. The whole transform therefore gives X[k] 2^-E with E = fft_exponent, where X is the
-unscaled transform of the contract (X[k] = sum of x[n] exp(-j 2 pi k n / 512) forward, with exp(+j ...) inverse).
+unscaled transform of the specification (X[k] = sum of x[n] exp(-j 2 pi k n / 512) forward, with exp(+j ...) inverse).
 
 Block floating point
 ~~~~~~~~~~~~~~~~~~~~
