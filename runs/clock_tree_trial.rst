@@ -55,5 +55,55 @@ instead. The second miss is functional: the register that holds the cross store'
 missed by 2.8 ns on global-route wires. Its path report was not read in this run, so its cause (the distance from
 the lane to Row N0, or logic depth) is still to be found before the next run.
 
-Not reached in this run: detailed routing, GDS and the sign-off run. The repair on global-route parasitics was still
-running when this record was written.
+Not reached in this run: detailed routing, GDS and the sign-off run. It was stopped in antenna repair, which stalls
+on the scan_en net (see below).
+
+Detailed route run on the RTL before re-pipelining
+--------------------------------------------------
+
+A second run started from the trial placement of the earlier RTL (WNS -0.263 ns) and went further. Its global route
+did not converge at first:
+
+.. code-block:: text
+
+   overflow about 7,450 after 25 iterations, 6,400 of it on two gated MAC-lane clock trunks
+   (clknet_1_1_1__42474_, clknet_1_0_1__42479_) routed over ref and auto: capacity:0 usage:200 overflow:200
+   [WARNING GRT-0273] Disabled NDR ...
+
+The non-default rule on the clock nets was the cause, because Rows N0 and N1 stand back to back and their only
+middle opening is 38 um wide. Taking the rule off the clock nets after the tree (and freeing Metal2 beside the
+stacked rows) brought the overflow from 4,567 through 470, 20 and 6 to 0. Antenna repair then ran for over 22 minutes
+without output, inside RepairAntennas::checkAntennaViolations, on the scan enable:
+
+.. code-block:: text
+
+   [WARNING GRT-0281] Net scan_en_buffered6303 has a large fanout of 5855 terminals.
+
+The run went on with antenna repair and the repair on global-route parasitics switched off for that run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - setup after the tree, slow corner
+     - WNS -0.420 ns, TNS -0.988 ns (6 endpoints, u_mac_array.u_lane.first_imag[31])
+   * - setup after the tree, fast corner
+     - +3.829 ns
+   * - hold after the tree
+     - +0.074 ns slow, +0.050 ns fast, 1,652 hold buffers (+1.4% area)
+   * - clock latency, slow (report_clock_latency)
+     - core_clk 1.55 to 4.11 ns, conv_clk 0.63 to 1.85 ns, host_clk 0.57 to 1.59 ns
+   * - global route
+     - 0 overflow, Metal2 43.9%, Metal3 46.5%, Metal4 18.4%, Metal5 29.3%, 4,755,830 um
+   * - detailed route violations
+     - 15,636 after iteration 0, 3,072 after 1, 2,758 after 2, still falling when the session ended
+   * - area after the tree
+     - 883,611 um2 of standard cells, 59% utilization, 53,473 instances
+
+Detailed routing did not finish within the session, so there is no GDS, no picture of the routed design and no
+sign-off run. The findings for the next run are: the scan enable needs a buffer tree (5,855 loads against the
+fanout limit of 8, which also stalls antenna repair); the core_clk tree misses the 3.0 ns insertion and 0.6 ns skew
+targets by far (stock tree of sg13g2_buf_16, unbuffered wires from the clock pins to the muxes), so the planned
+clock structure is needed; the flow leaves shift-mode paths without hold repair; and the 38 um opening between ref
+and drive is the routing limit of the floorplan.

@@ -61,3 +61,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      -
      - 40,227 logic cells
      - :doc:`clock_tree_trial`
+   * - detailed route trial, RTL before re-pipelining
+     - detailed route, not finished
+     - -0.420 after the tree
+     - -0.988 after the tree
+     - +0.074 slow, +0.050 fast, 1,652 buffers
+     - 0
+     - 2,758 router violations after iteration 2
+     - 883,611 um2 cells, 59%
+     - :doc:`clock_tree_trial`
