@@ -65,8 +65,11 @@ and eight stitched chains. The clock tree and global route stages run, with no g
 
 Open, each listed in `signoff/pending`:
 - Detailed routing, GDS and every check that needs them (timing with extracted parasitics, layout, DRC, LVS, power
-  and IR drop). On global-route parasitics the first routed trial still reads about -2.6 ns, partly on scan data
-  pins that the flow times at the functional period because scan_en is left free there.
+  and IR drop). A detailed route trial was still converging when the session ended (2,758 router violations after
+  its third iteration). On global-route parasitics the re-pipelined design reads -2.1 ns, partly on scan data pins
+  that the flow times at the functional period because scan_en is left free there.
+- The scan enable drives 5,855 pins from one buffer, which breaks the fanout limit and stalls antenna repair.
+- The stock clock tree gives core_clk 1.55 to 4.11 ns of insertion, far from the 3.0 ns and 0.6 ns targets.
 - The clock structure of the plan (muxes at the core sink centroid, scan_clk trunk, balanced scan branches) and the
   project's own scripts for skew and insertion delay, hold buffers by class, idle power, scan flush, four-state
   reset simulation, current density and TopMetal2 spacing.
