@@ -23,14 +23,16 @@ all: place
 
 # Stage inputs
 # A stage runs again when the content of its inputs or its settings change, not their dates.
-SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl flow/constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl flow/constraints/func.sdc \
+               flow/constraints/flow.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/scripts/floorplan.tcl flow/scripts/tracks.tcl \
                    flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/scripts/io.tcl flow/scripts/scan_stitch.tcl \
                flow/scripts/place_setup.tcl flow/scripts/place_repair.tcl \
                flow/scripts/place_report.tcl
 PLACE_SETTINGS = PLACE_REPAIR=$(PLACE_REPAIR)
-CTS_INPUTS = flow/config.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/constraints/func.sdc
+CTS_INPUTS = flow/config.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/constraints/func.sdc \
+              flow/constraints/flow.sdc
 ROUTE_INPUTS = flow/config.mk flow/scripts/route_setup.tcl
 ROUTE_SETTINGS = ROUTE_REPAIR=$(ROUTE_REPAIR)
 FINAL_INPUTS = flow/config.mk

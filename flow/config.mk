@@ -9,7 +9,10 @@ export DESIGN_NICKNAME = rhodesite_vce
 export PLATFORM = ihp-sg13g2
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export VERILOG_FILES = $(abspath $(RTL_FILES))
-export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+# The flow reads the functional constraints with scan_en left free (see flow.sdc); sign-off reads
+# func.sdc and shift.sdc as they stand.
+export FUNC_SDC = $(FLOW_DIR)/constraints/func.sdc
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
 
