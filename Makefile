@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(abspath $(WORK_HOME)) NUM_CORES=$(NUM_CORES) PLACE_REPAIR=$(PLACE_REPAIR) \
        RTL_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place cts route final gds early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds views early check-floorplan ci clean FORCE
 all: place
 
 # Stage inputs
@@ -96,6 +96,24 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 	$(ORFS) do-gds
 	touch $@
 
+# Hand-off views
+# Each corner's timing model is written in a session of its own. The model's constraints leave out
+# the input drivers, which write_timing_model would otherwise count into every arc.
+VIEWS = build/views
+views: $(STAMPS)/final.done
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(VIEWS)/
+	mv $(VIEWS)/6_final.gds $(VIEWS)/rhodesite_vce.gds
+	mv $(VIEWS)/6_final.spef $(VIEWS)/rhodesite_vce.spef
+	cp flow/constraints/func.sdc $(VIEWS)/rhodesite_vce_func.sdc
+	cp flow/constraints/shift.sdc $(VIEWS)/rhodesite_vce_shift.sdc
+	sed '/^set_driving_cell/d' flow/constraints/func.sdc > $(VIEWS)/rhodesite_vce_func_model.sdc
+	for corner in slow typ fast; do \
+	  VIEW_RESULTS=$(RESULTS) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl || exit 1; \
+	done
+	ls -l $(VIEWS)
+
 # Constraints and taps on the placed database
 early: $(STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
@@ -112,7 +130,7 @@ ci:
 	@passed=0; failed=0; \
 	run() { echo "ci: $$1"; shift; if "$$@"; then passed=$$((passed + 1)); return 0; \
 	  else failed=$$((failed + 1)); echo "ci: FAILED"; return 1; fi; }; \
-	run "sign-off of lock, design, bench and mutants" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants || true; \
+	run "sign-off of lock, design, bench, coverage and mutants" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants || true; \
 	if run "flow through detailed placement" $(MAKE) --no-print-directory place $(CI_FLOW); then \
 	  run "early sign-off on the placed database" $(MAKE) --no-print-directory early $(CI_FLOW) || true; \
 	  run "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan $(CI_FLOW) || true; \

@@ -18,6 +18,63 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "cts: non-default rule taken off $ruled clock nets"
 
+# Measure each tree below its clock mux at the slow corner
+# The tree delay is the mean clock arrival at the domain's registers and macros, less the arrival
+# at the mux output.
+estimate_parasitics -placement
+proc tree_delay {domain} {
+  set mux [get_pins u_clock_reset.u_${domain}_mux.root_mux/X]
+  set start [get_property $mux arrival_max_rise]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e10} {
+      continue
+    }
+    set sum [expr {$sum + $arrival - $start}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: no clock pin of $domain reached"
+  }
+  return [expr {$sum / $count}]
+}
+set trees [dict create]
+foreach domain {core conv host} {
+  dict set trees $domain [tree_delay $domain]
+  puts [format "cts: %s tree %.3f ns below its mux" $domain [dict get $trees $domain]]
+}
+
+# Delay scan_clk into the shorter trees
+# In shift mode scan_clk drives all three trees, so delay cells on its branches into the conv and
+# host muxes bring those trees to the core tree's arrival. The functional clocks don't pass them.
+set step_cell sg13g2_dlygate4sd3_1
+set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach domain {conv host} {
+  set target [expr {[dict get $trees core] - [dict get $trees $domain]}]
+  set pin u_clock_reset.u_${domain}_mux.root_mux/A1
+  set reference [get_property [get_pins u_clock_reset.u_core_mux.root_mux/A1] arrival_max_rise]
+  set added 0.0
+  set cells 0
+  while {$cells < 12} {
+    set before [get_property [get_pins $pin] arrival_max_rise]
+    set added [expr {$before - $reference}]
+    if {$added >= $target - 0.15} {
+      break
+    }
+    set location [[sta::sta_to_db_inst [get_cells u_clock_reset.u_${domain}_mux.root_mux]] getLocation]
+    insert_buffer -buffer_cell $step_cell -load_pins [get_pins $pin] \
+      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+      -buffer_name scan_clk_${domain}_delay_$cells -net_name scan_clk_${domain}_delay
+    incr cells
+    estimate_parasitics -placement
+  }
+  set added [expr {[get_property [get_pins $pin] arrival_max_rise] - $reference}]
+  puts [format "cts: %d delay cells on the scan_clk branch into the %s mux, %.3f ns for %.3f ns" \
+    $cells $domain $added $target]
+}
+
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
