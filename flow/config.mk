@@ -75,11 +75,12 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
-# Liberty limits every clock buffer to a fanout of 8, so leaf clusters stay at 8 sinks and the
-# trunk is buffered every 100 um.
+# Liberty limits every clock buffer to a fanout of 8, so leaf clusters stay at 8 sinks. A
+# sg13g2_buf_16 drives 200 um of trunk easily, and repeaters every 100 um added about 0.35 ns of
+# insertion delay to the core tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
 # The port budgets follow the tree, so the repair after it runs from the hook, once the
 # constraints have been read again.
