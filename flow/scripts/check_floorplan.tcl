@@ -350,7 +350,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[string match scan_out_gate_* [$inst getName]]} {
       set out [[$inst findITerm X] getNet]
       set port [$placed findBTerm scan_out\[$chain\]]
-      if {$port eq "NULL" || [$port getNet] ne $out} {
+      set port_net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+      set driven [expr {$port_net ne "NULL" && $port_net eq $out}]
+      foreach load [$out getITerms] {
+        set buffer [$load getInst]
+        if {$buffer ne $inst && [string match sg13g2_buf_* [[$buffer getMaster] getName]] &&
+            $port_net ne "NULL" && [[$buffer findITerm X] getNet] eq $port_net} {
+          set driven 1
+        }
+      }
+      if {!$driven} {
         incr ungated
       }
       if {[source_port [[$inst findITerm B] getNet]] ne "scan_mode"} {

@@ -50,6 +50,59 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: clock roots at %.1f %.1f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
+# Move each clock gate to the centre of the registers and gates that it clocks
+# The placer leaves a gate beside its enable logic, which can be a macro row away from its
+# registers, and a root gate in a column at the mux is up to 520 um from its tree. The gate's
+# weak output then drives the whole way to its tree, with a slew of nearly 2 ns.
+set halo_gate [expr {round(15.0 * $dbu)}]
+set moves [list]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    set box [$sink getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  set gate_x [expr {round($x_sum / $count)}]
+  set gate_y [expr {round($y_sum / $count)}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    if {$gate_x > [$box xMin] - $halo_gate && $gate_x < [$box xMax] + $halo_gate &&
+        $gate_y > [$box yMin] - $halo_gate && $gate_y < [$box yMax] + $halo_gate} {
+      if {$gate_y - [$box yMin] < [$box yMax] - $gate_y} {
+        set gate_y [expr {[$box yMin] - $halo_gate}]
+      } else {
+        set gate_y [expr {[$box yMax] + $halo_gate}]
+      }
+    }
+  }
+  lassign [$inst getLocation] old_x old_y
+  lappend moves [expr {(abs($gate_x - $old_x) + abs($gate_y - $old_y)) / double($dbu)}]
+  $inst setLocation $gate_x $gate_y
+}
+set moves [lsort -real $moves]
+if {[llength $moves] > 0} {
+  puts [format "cts: %d clock gates moved to their registers, median %.0f um, largest %.0f um" \
+    [llength $moves] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end]]
+}
+
 # Place the three clock muxes side by side at the core_clk centroid
 # In shift mode scan_clk leaves all three muxes at one point, which keeps its three trees alike.
 set step [expr {round(8.0 * $dbu)}]
@@ -60,18 +113,6 @@ foreach name {u_clock_reset.u_core_mux.root_mux u_clock_reset.u_conv_mux.root_mu
   $inst setLocation [expr {$x + $offset}] $y
   $inst setPlacementStatus PLACED
   incr offset $step
-}
-
-# Place the root gates of the engine branches in a column beside the core_clk mux
-set row_height [expr {round(3.78 * $dbu)}]
-set offset $row_height
-foreach name {u_clock_reset.u_fft_gate.latch_gate u_clock_reset.u_work_gate.latch_gate \
-                u_clock_reset.u_mac_gate.latch_gate u_clock_reset.u_fio_gate.latch_gate \
-                u_clock_reset.u_parser_gate.latch_gate} {
-  set inst [instance $name]
-  $inst setLocation $x [expr {$y + $offset}]
-  $inst setPlacementStatus PLACED
-  set offset [expr {$offset > 0 ? -$offset : -$offset + $row_height}]
 }
 
 # Legalize the moved cells

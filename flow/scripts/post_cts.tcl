@@ -46,31 +46,69 @@ foreach domain {core conv host} {
   puts [format "cts: %s tree %.3f ns below its mux" $domain [dict get $trees $domain]]
 }
 
+# Delay the macro clock pins that the tree reaches early
+# The tree builder clocks the ring macros' core ports about 1.6 ns ahead of the core registers,
+# which costs hold buffers at every macro input. Delay cells bring each such pin to within 0.3 ns
+# of the median register arrival of its clock.
+set block [ord::get_db_block]
+set medians [dict create]
+set domains [dict create]
+foreach clock {core_clk conv_clk host_clk} {
+  set arrivals [list]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      dict set domains [get_full_name $pin] $clock
+    } else {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  dict set medians $clock [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+set padded 0
+dict for {name clock} $domains {
+  set target [expr {[dict get $medians $clock] - 0.3}]
+  set before [get_property [get_pins $name] arrival_max_rise]
+  set arrival $before
+  set cells 0
+  while {$arrival < $target && $cells < 6} {
+    set gap [expr {$target + 0.3 - $arrival}]
+    set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+      -buffer_name macro_clock_delay_$padded -net_name macro_clock_delay_$padded
+    incr padded
+    incr cells
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+  }
+  if {$cells > 0} {
+    puts [format "cts: %s of %s from %.3f to %.3f ns with %d delay cells, median %.3f ns" \
+      $name $clock $before $arrival $cells [dict get $medians $clock]]
+  }
+}
+
 # Delay scan_clk into the shorter trees
 # In shift mode scan_clk drives all three trees, so delay cells on its branches into the conv and
 # host muxes bring those trees to the core tree's arrival. The functional clocks don't pass them.
-set step_cell sg13g2_dlygate4sd3_1
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set reference [get_property [get_pins u_clock_reset.u_core_mux.root_mux/A1] arrival_max_rise]
 foreach domain {conv host} {
   set target [expr {[dict get $trees core] - [dict get $trees $domain]}]
   set pin u_clock_reset.u_${domain}_mux.root_mux/A1
-  set reference [get_property [get_pins u_clock_reset.u_core_mux.root_mux/A1] arrival_max_rise]
-  set added 0.0
+  set location [[sta::sta_to_db_inst [get_cells u_clock_reset.u_${domain}_mux.root_mux]] getLocation]
+  set added [expr {[get_property [get_pins $pin] arrival_max_rise] - $reference}]
   set cells 0
-  while {$cells < 12} {
-    set before [get_property [get_pins $pin] arrival_max_rise]
-    set added [expr {$before - $reference}]
-    if {$added >= $target - 0.15} {
-      break
-    }
-    set location [[sta::sta_to_db_inst [get_cells u_clock_reset.u_${domain}_mux.root_mux]] getLocation]
-    insert_buffer -buffer_cell $step_cell -load_pins [get_pins $pin] \
+  while {$added < $target - 0.15 && $cells < 12} {
+    set gap [expr {$target - $added}]
+    set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
       -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
       -buffer_name scan_clk_${domain}_delay_$cells -net_name scan_clk_${domain}_delay
     incr cells
     estimate_parasitics -placement
+    set added [expr {[get_property [get_pins $pin] arrival_max_rise] - $reference}]
   }
-  set added [expr {[get_property [get_pins $pin] arrival_max_rise] - $reference}]
   puts [format "cts: %d delay cells on the scan_clk branch into the %s mux, %.3f ns for %.3f ns" \
     $cells $domain $added $target]
 }

@@ -109,6 +109,7 @@ set scan_mode [$block findNet scan_mode]
 set latch_master [find_master sg13g2_dllrq_1]
 set tie_master [find_master sg13g2_tiehi]
 set gate_master [find_master sg13g2_and2_1]
+set buffer_master [find_master sg13g2_buf_4]
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
@@ -160,8 +161,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_mode
+  set gated_net [make_net "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated_net
+
+  # Drive the port from a buffer of its own, as every output port is
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated_net
   set out_net [make_net "scan_out_$chain"]
-  [$gate findITerm X] connect $out_net
+  [$buffer findITerm X] connect $out_net
   $port connect $out_net
   puts "scan: chain $chain has [llength $members] flops from [[lindex $members 0 3] getName] to [[lindex $members end 3] getName]"
 }
