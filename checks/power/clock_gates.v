@@ -1,0 +1,14 @@
+// Clock gate models
+// Liberty describes these cells by a state table, which Yosys leaves out when it reads the library.
+
+module sg13g2_lgcp_1 (input CLK, input GATE, output GCLK);
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = GATE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = GATE | SCE;
+  assign GCLK = CLK & enable_latched;
+endmodule
