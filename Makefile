@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(abspath $(WORK_HOME)) NUM_CORES=$(NUM_CORES) PLACE_REPAIR=$(PLACE_REPAIR) \
        RTL_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place cts route final gds eco views early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco views checks signoff early check-floorplan ci clean FORCE
 all: place
 
 # Stage inputs
@@ -132,19 +132,52 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done
 # Each corner's timing model is written in a session of its own. The model's constraints leave out
 # the input drivers, which write_timing_model would otherwise count into every arc.
 VIEWS = build/views
-views: $(STAMPS)/final.done
+views: $(STAMPS)/eco.done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(VIEWS)/
 	mv $(VIEWS)/6_final.gds $(VIEWS)/rhodesite_vce.gds
 	mv $(VIEWS)/6_final.spef $(VIEWS)/rhodesite_vce.spef
 	cp flow/constraints/func.sdc $(VIEWS)/rhodesite_vce_func.sdc
 	cp flow/constraints/shift.sdc $(VIEWS)/rhodesite_vce_shift.sdc
 	sed '/^set_driving_cell/d' flow/constraints/func.sdc > $(VIEWS)/rhodesite_vce_func_model.sdc
 	for corner in slow typ fast; do \
-	  VIEW_RESULTS=$(RESULTS) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	  VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl || exit 1; \
 	done
 	ls -l $(VIEWS)
+
+# Own checks on the routed design
+# They cover what the sign-off command does not measure. Each prints a PASS or FAIL line, and the
+# target ends with a count. The timing checks read the sign-off run's extracted parasitics.
+CHECK_RESULTS ?= $(ECO_RESULTS)
+PYTHON_EXE ?= python3
+SIGNOFF_OUT ?= build/signoff
+checks:
+	@passed=0; failed=0; \
+	run() { echo "checks: $$1"; shift; if "$$@"; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "checks: FAILED"; fi; }; \
+	run "scan flush" python3 checks/scan_flush.py $(CHECK_RESULTS)/6_final.odb --reference $(RESULTS)/3_place.odb; \
+	run "four-state reset" python3 checks/reset_x.py $(CHECK_RESULTS)/6_final.odb; \
+	for mode in func shift; do for corner in slow typical fast; do \
+	  run "clock tree, $$mode, $$corner" checks/run_timing_checks.sh clock_tree $(CHECK_RESULTS)/6_final.odb \
+	    $(SIGNOFF_OUT)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; typical) echo typ_1p20V_25C;; \
+	    fast) echo fast_1p32V_m40C;; esac).spef $$corner $$mode; \
+	done; done; \
+	run "hold buffers" checks/run_timing_checks.sh hold_buffers $(CHECK_RESULTS)/6_final.odb; \
+	run "utilization" checks/run_timing_checks.sh utilization $(RESULTS)/2_floorplan.odb $(CHECK_RESULTS)/6_final.odb; \
+	run "idle power" python3 checks/idle_power.py --odb $(CHECK_RESULTS)/6_final.odb; \
+	run "current density" python3 checks/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(CHECK_RESULTS)/6_final.odb; \
+	run "TopMetal2" $(PYTHON_EXE) checks/topmetal2.py $(CHECK_RESULTS)/6_final.gds; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off
+# The level is built from the sources to the repaired GDS, judged by the sign-off command and then
+# by the own checks. The configuration reads the repaired variant.
+signoff: $(STAMPS)/eco.done
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Constraints and taps on the placed database
 early: $(STAMPS)/place.done

@@ -69,12 +69,13 @@ severity, the fix that the specification carries, and the test or run that cover
      - high
      - Clock muxes together at the core sink centroid, scan_clk on a trunk from the middle of the north edge, delay
        cells on the scan branches into the conv and host muxes.
-     - Own skew and insertion script in both modes at every corner (clock tree stage, not built yet).
+     - Own skew and insertion script in both modes at every corner. Still open: on the first full run the
+       core tree's own skew (3.5 ns at the slow corner) set scan_clk's skew, so the delay cells could not help.
    * - R10
      - A 0 shifted through the core reset synchronizer resets about 4,000 flops mid-shift.
      - medium
      - Reset synchronizers pass the raw pin through when scan_mode is 1.
-     - Scan flush simulation through all eight chains (after stitching, not built yet).
+     - Scan flush simulation through all eight chains of the routed design, which passes.
    * - R11
      - A row of three wide macros left about 200 vertical tracks for about 270 nets between the lower bands.
      - high

@@ -300,13 +300,15 @@ included. The limits are 0.6 ns of skew in every domain, and 3.0 ns of insertion
 others. In shift mode scan_clk is one domain over all three trees. The three clock muxes are therefore placed
 together at the core_clk sink centroid, scan_clk enters at the middle of the north edge, and the scan_clk branches
 into the conv and host muxes carry delay cells that bring those trees to the core tree's arrival in shift mode only.
-With about 0.5 ns a millimetre on the buffered trunks at the slow corner, the core_clk tree below its mux must stay
-within about 1.9 ns.
+With about 0.5 ns a millimetre on the buffered wire from each clock pin to its mux at the slow corner, the core_clk
+tree below its mux must stay within about 1.9 ns. The tree builder buffers those wires itself, since it buffers a
+hand-placed trunk a second time.
 
-The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are placed near the root and
-enabled by the sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop
+The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are enabled by the sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop
 pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree
-builder balances them against the gated branches.
+builder balances them against the gated branches. Every clock gate, root gates included, is placed at the centre of
+the registers and gates that it clocks before the tree is built, because an sg13g2_slgcp_1 left elsewhere drives its
+whole trunk with its weak output.
 
 Memories
 --------
