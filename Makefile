@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 WORK_HOME ?= build/flow
 PLACE_REPAIR ?= 1
-ROUTE_REPAIR ?= 1
+ROUTE_REPAIR ?= 0
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SIGNOFF_CONFIG = signoff/rhodesite_vce.toml
 

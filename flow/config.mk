@@ -91,8 +91,10 @@ export SKIP_LAST_GASP = 1
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# ROUTE_REPAIR = 0 leaves out the setup and hold repair on global-route parasitics.
-export ROUTE_REPAIR ?= 1
+# The repair on global-route parasitics is left out. With both corners loaded it repaired hold
+# misses that sign-off, one corner at a time, does not see, and its 870 hold fixes left global
+# routing congested (GRT-0116). The ECO stage repairs each corner on extracted wires instead.
+export ROUTE_REPAIR ?= 0
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 0,$(ROUTE_REPAIR)),1,0)
 
 # Detailed route

@@ -70,3 +70,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 2,758 router violations after iteration 2
      - 883,611 um2 cells, 59%
      - :doc:`clock_tree_trial`
+   * - first full run, stock tree (commit 947c452)
+     - GDS and full sign-off
+     - -8.352 on extracted wires
+     - -317.4 (346 endpoints)
+     - -0.829 slow, -0.325 fast; shift -0.915; 2,660 buffers, 4.55%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 955,312 um2 cells, 60.2%
+     - :doc:`first_full_run`

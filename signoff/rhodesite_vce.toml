@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-flow = "build/flow/results/ihp-sg13g2/rhodesite_vce/base"
+flow = "build/flow/results/ihp-sg13g2/rhodesite_vce/base_eco"
 layout = "6_final"
 
 [files]

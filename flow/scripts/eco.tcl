@@ -114,8 +114,9 @@ puts "eco: $rerouted nets to reroute"
 global_route -end_incremental
 detailed_route -output_drc $work/eco_${corner}_drc.rpt -verbose 1
 
-# Repair the antennas of the new wires once
-if {[repair_antennas]} {
+# Repair the antennas of the new wires once, in the last session
+# Each round of diodes costs another full pass of the detailed router.
+if {$corner eq "fast" && [repair_antennas]} {
   detailed_route -output_drc $work/eco_${corner}_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
