@@ -1,6 +1,9 @@
 Runs
 ====
 
+The RTL is frozen at commit c80f3c8, the RTL of both full runs. From here an RTL change needs a reason from a
+report, a review finding or a failing test, and the idle power miss of the full runs is the first such reason.
+
 Each row is a run that decided something. Slack is at the slow corner in functional mode unless a cell says
 otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
 
@@ -79,3 +82,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 955,312 um2 cells, 60.2%
      - :doc:`first_full_run`
+   * - second full run with the ECO stage (commit 2f15422)
+     - GDS, ECO and full sign-off
+     - -7.030 on extracted wires
+     - -244.9 (209 endpoints)
+     - met slow and typical, -0.044 fast; shift -0.849; 2,979 buffers, 5.16%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 943,916 um2 cells, 59.9%
+     - :doc:`full_run`

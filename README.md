@@ -7,27 +7,44 @@ the drive spectrum through each line's inverse 2x2 frequency response, synthesiz
 overlap-adds it into the DAC ring. The block is one flat level, `rhodesite_vce`, with about 40,000 logic cells and ten
 SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
-![Placed design, coloured by unit](runs/placement_trial.png)
+![Routed design](runs/full_run.png)
 
-The design is **not signed off**. It is placed at 115 MHz with setup met, and a first clock tree and global route
-have run. Detailed routing, the GDS and the full sign-off are the next stage, and every open item stands in
-`signoff/pending`.
+The design is **not signed off**. It has been taken from RTL to GDS with both modes and all three corners judged
+by the sign-off command, and the layout passes DRC, LVS, routing, gate-level simulation, equivalence, crossings,
+power and IR drop. Timing, clock quality, electrical limits and idle power are still open, and every open item
+stands in `signoff/pending` with its figure. The run records are in `runs/`, the latest in
+[runs/full_run.rst](runs/full_run.rst).
+
+The RTL is frozen at commit c80f3c8. From here an RTL change needs a reason from a report, a review finding or a
+failing test, and the idle power miss below is the first such reason.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+Figures are from the second full run after the ECO stage ([runs/full_run.rst](runs/full_run.rst)), judged by
+`signoff run` unless the row names an own check.
+
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| Loop latency | 28,000 core cycles | 20,676 cycles (bench_loop_latency_cycles) | testbench workload run |
-| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | every testbench run |
-| Setup at the slow corner | 0 ns | +0.093 ns after detailed placement (ideal clocks), +0.016 ns after the clock tree | [placement trial](runs/placement_trial.rst) |
-| Utilization at the floorplan | 52% | 51.9%, core 2,172 x 1,554 um | [placement trial](runs/placement_trial.rst) |
-| Cells | about 33,000 planned | 40,227 logic cells, 6,258 flip-flops | [placement trial](runs/placement_trial.rst) |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; coverage passes; 26 of 30 and 19 of 20 mutants | `signoff run --only design,bench,coverage,mutants` |
-| Skew, insertion delay | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | not measured, own script not written | |
-| Hold, slow, typical and fast, both modes | met | not measured on a routed design | |
-| Hold buffers | under 8% of cell area, by class | not measured | |
-| Idle power | at most 15% of loop-pass power | not measured | |
-| Static IR drop | 3% per rail | not measured | |
+| Loop latency | 28,000 core cycles | 20,670 cycles at most (bench_max_loop_latency_cycles) | met |
+| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | met |
+| Testbench, gate-level simulation | every run passes | 12 of 12 runs on the RTL; gatesim passes on the synthesized and the final netlist | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.0% lines, 98.2% branches; mutants pass | met |
+| Setup, slow corner | 0 ns | -7.03 ns, 209 endpoints (typical -0.93 ns, fast met) | open |
+| Hold, functional mode | 0 ns | met at slow and typical; -0.044 ns at fast (5 endpoints) | open |
+| Hold, shift mode | 0 ns | -0.85 ns slow, -0.67 ns typical, -0.55 ns fast | open |
+| Slew, capacitance, fanout | Liberty limits | 422 slew and 228 capacitance violations at slow; one clock buffer at fanout 16 | open |
+| Clock slew, port skew | 150 ps; 1.2 ns | 472 ps (7 pins); scan_clk port skew 1.49 ns | open |
+| Skew, insertion delay (own check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | core_clk 3.61 ns and 6.73 ns at slow; conv_clk 0.28 and 1.60 ns; host_clk 0.16 and 1.42 ns | open |
+| Hold buffers (own check) | under 8% of cell area | 5.16% (macro pins 2.06%, scan 1.44%, other 1.67%, crossings 0.00%) | met |
+| Utilization at the floorplan (own check) | 52% | 54.54% with scan flops, 51.90% before scan replacement | open |
+| Idle power (own check) | 15% of loop-pass power | 53.8%: 11.33 mW idle against 21.05 mW in the loop pass, typical corner | open |
+| Static IR drop | 3% per rail | 0.09% on VSS, 0.05% on VDD (sign-off, typical corner, workload power) | met |
+| Current density (own check) | LEF DC limits | worst Metal1 rail at 16.4% of 1 mA/um, vias at 1.5% of their limit | met |
+| DRC, LVS, routing | clean | DRC, LVS and the router's checker clean (SRAMs as the kit's black boxes, density not checked) | met |
+| Antenna | ratio 200 | 7 nets over, worst 263 | open |
+| Scan flush, four-state reset (own checks) | every chain in order; no unknown control output | pass, 8 chains of 782 and 783 flops | met |
+| TopMetal2 (own check) | TM2.bR | no TopMetal2 shape | met |
+| Cells | about 33,000 planned, 66,000 ceiling | 40,501 logic cells, 6,260 flip-flops | above plan |
 
 ## Documents
 
@@ -49,30 +66,71 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/rhodesite_vce.toml --only lock,design,bench,mutants`, the flow through detailed placement,
-`signoff run --early` on the placed database, and the floorplan and scan check, and ends with a line
-`N passed, N failed`. A run from a fresh clone took 26 minutes here (the mutants check 5.6 minutes, the flow with 4
-threads most of the rest), over the 20 minutes aimed at. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make gds`, `make early`, `make check-floorplan`. Each stage runs again only when the content of its inputs changes. Unit benches are in
-`tests/unit/*/run.sh`. The testbench's cases in `tests/cases` are generated by `python3 tests/gen_cases.py` from the
-reference model in `model/`.
+It runs `signoff run signoff/rhodesite_vce.toml --only lock,design,bench,coverage,mutants`, the flow through
+detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check, and ends with a
+line `N passed, N failed`. `.ci/run` from a fresh clone with an empty HOME took 16 minutes here and ended with
+"4 passed, 0 failed".
+
+The level is built and judged with
+
+    make signoff
+
+which builds from the sources to the GDS (`make gds`), repairs the routed design (`make eco`), runs
+`signoff run signoff/rhodesite_vce.toml --out build/signoff` and then the own checks (`make checks`). The stages are
+`make synth`, `floorplan`, `place`, `cts`, `route`, `gds` and `eco`, and each runs again only when the content of
+its inputs changes. `make views` writes the hand-off views of the repaired design to `build/views`: GDS, LEF
+abstract, Liberty timing models at the slow, typical and fast corners (one OpenROAD session a corner), netlist,
+SPEF and the constraints of each mode. `make early` and `make check-floorplan` judge the placed database. Unit
+benches are in `tests/unit/*/run.sh`. The testbench's cases in `tests/cases` are generated by
+`python3 tests/gen_cases.py` from the reference model in `model/`.
+
+The own checks cover what the sign-off command does not measure. Each prints a PASS or FAIL line, exits non-zero on
+a miss or an error, and has a `--selftest` (or `selftest`) mode that builds a bad input and shows the check failing.
+
+| Check | Script | What it judges |
+|---|---|---|
+| scan flush | `checks/scan_flush.py` | every chain traced and shifted in order on the routed netlist (Icarus) |
+| four-state reset | `checks/reset_x.py` | no control output unknown after reset (Icarus, four-state) |
+| skew, insertion | `checks/clock_tree.tcl` | per domain, mode and corner, one corner per session, on sign-off's parasitics |
+| hold buffers | `checks/hold_buffers.tcl` | count and area by class against 8% of cell area |
+| utilization | `checks/utilization.tcl` | cells and macros over the core on the floorplan database |
+| idle power | `checks/idle_power.py` | standard-cell power in the bench's idle and pass windows, from a netlist simulation |
+| current density | `checks/current_density.py` | sign-off's IR currents against the technology LEF's DC limits |
+| TopMetal2 | `checks/topmetal2.py` | TopMetal2 shapes and the TM2.a, TM2.b and TM2.bR rules |
+
+No constraint sets a clock-path transition limit, so there is no own clock-pin slew check (sign-off's `clocks`
+check judges clock slew).
 
 ## Status
 
-Closed: RTL of every unit, the reference model, the testbench (12 runs, all passing, with mutants in CI), constraints
-for both modes, and the flow through detailed placement with the five macro rows, the power grid, scan replacement
-and eight stitched chains. The clock tree and global route stages run, with no global-route overflow.
+Closed: RTL of every unit (frozen), the reference model, the testbench, constraints for both modes, and the whole
+flow from synthesis to GDS with scan chains, the clock tree, routing, an ECO stage and the hand-off views. On the
+last layout the sign-off command passes lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained
+and exceptions.
 
-Open, each listed in `signoff/pending`:
-- Detailed routing, GDS and every check that needs them (timing with extracted parasitics, layout, DRC, LVS, power
-  and IR drop). A detailed route trial was still converging when the session ended (2,758 router violations after
-  its third iteration). On global-route parasitics the re-pipelined design reads -2.1 ns, partly on scan data pins
-  that the flow times at the functional period because scan_en is left free there.
-- The scan enable drives 5,855 pins from one buffer, which breaks the fanout limit and stalls antenna repair.
-- The stock clock tree gives core_clk 1.55 to 4.11 ns of insertion, far from the 3.0 ns and 0.6 ns targets.
-- The clock structure of the plan (muxes at the core sink centroid, scan_clk trunk, balanced scan branches) and the
-  project's own scripts for skew and insertion delay, hold buffers by class, idle power, scan flush, four-state
-  reset simulation, current density and TopMetal2 spacing.
-- Port budgets are counted from the mean clock arrival at the port registers, as the specification defines them.
-  A check against the clock at the pins is not built yet.
-- The logic is 22% over the planned 33,000 cells, mostly in the MAC lane (18,000 cells against about 10,000).
+Open, each listed in `signoff/pending` with its figure:
+- Setup at the slow corner (-7.03 ns), slew and capacitance, antenna and clock slew. Most misses are on nets, data
+  and gated clocks alike, between the bands on either side of the back-to-back macro rows N0 and N1. No vertical
+  layer crosses those rows, so such nets pass a 38 um opening or go round the rows' ends, up to 2.5 mm. The
+  floorplan is the next change.
+- Clock skew and insertion delay: core_clk 3.61 ns of skew and 6.73 ns of insertion at the slow corner, for the
+  same reason. conv_clk and host_clk meet both limits.
+- Hold in shift mode between the host and core trees (-0.85 ns); the ECO stage repairs the functional mode only.
+- Idle power at 53.8% of loop-pass power against 15%, which needs an RTL and clocking change.
+- Utilization at the floorplan: 54.54% with the scan flops against 52%.
+- Second review case 5: port hold against the clock at the block pins is not checked; budgets follow the mean clock
+  arrival as the specification defines them.
+- The logic is 22% over the planned 33,000 cells, mostly in the MAC lane.
+
+Weaknesses found on the way, not covered by a check:
+- With two corners loaded in one OpenROAD session, hold slack differs from a single-corner session by up to 1.1 ns
+  on scan hops, so the flow's own two-corner hold repair is not trusted. The ECO stage and every own timing check
+  load one corner per session.
+- A clock net's wire parasitics are left out when parasitics are estimated before the clocks are propagated; the
+  tree then reads about 1 ns faster than it is.
+- The kit's TopMetal2 deck (TM2.bR) did not flag two 6 um lines 3 um apart in a test layout. The block draws no
+  TopMetal2, and the own check finds such pairs.
+- Verilator 5.046 stops with an internal error when it traces an antenna diode of the routed netlist, so the idle
+  power simulation leaves the diodes out and gives their pins their net's activity.
+- Mutants pass at exactly 26 of 30; one catch (sequencer drive clear) depends on a timing coincidence.
