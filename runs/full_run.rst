@@ -73,6 +73,12 @@ Sign-off
 judged the repaired layout. A first run still had the rows of the first layout in the pending list, so it read
 FAIL on stale rows. The pending list was then brought up to date and the run repeated, with these results:
 
+.. code-block:: text
+
+   SIGNOFF OPEN rhodesite_vce (not signed off): 25 passed; open: antenna, slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+
 .. list-table::
    :header-rows: 1
 

@@ -10,7 +10,7 @@ SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 ![Routed design](runs/full_run.png)
 
 The design is **not signed off**. It has been taken from RTL to GDS with both modes and all three corners judged
-by the sign-off command, and the layout passes DRC, LVS, routing, gate-level simulation, equivalence, crossings,
+by the sign-off command (SIGNOFF OPEN, 25 checks passed), and the layout passes DRC, LVS, routing, gate-level simulation, equivalence, crossings,
 power and IR drop. Timing, clock quality, electrical limits and idle power are still open, and every open item
 stands in `signoff/pending` with its figure. The run records are in `runs/`, the latest in
 [runs/full_run.rst](runs/full_run.rst).
