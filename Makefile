@@ -33,7 +33,7 @@ PLACE_INPUTS = flow/config.mk flow/scripts/io.tcl flow/scripts/scan_stitch.tcl \
 PLACE_SETTINGS = PLACE_REPAIR=$(PLACE_REPAIR)
 CTS_INPUTS = flow/config.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/constraints/func.sdc \
               flow/constraints/flow.sdc
-ROUTE_INPUTS = flow/config.mk flow/scripts/route_setup.tcl
+ROUTE_INPUTS = flow/config.mk flow/scripts/route_setup.tcl flow/scripts/route_report.tcl
 ROUTE_SETTINGS = ROUTE_REPAIR=$(ROUTE_REPAIR)
 FINAL_INPUTS = flow/config.mk
 ECO_INPUTS = flow/config.mk flow/scripts/eco.tcl flow/scripts/extract.tcl flow/constraints/func.sdc flow/constraints/flow.sdc
@@ -187,6 +187,14 @@ early: $(STAMPS)/place.done
 check-floorplan: $(STAMPS)/place.done
 	CHECK_RESULTS=$(RESULTS) CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -no_splash -exit -threads 4 flow/scripts/check_floorplan.tcl
+	@echo "check: self-test on a spoiled copy"
+	@if CHECK_SELFTEST=1 CHECK_RESULTS=$(RESULTS) CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit -threads 4 flow/scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan_selftest.log 2>&1; then \
+	  echo "check: FAIL self-test, the spoiled floorplan passed"; exit 1; fi
+	@grep -q "FAIL  u_work_store.u_work.* not in the interior" $(RESULTS)/check_floorplan_selftest.log && \
+	  grep -q "FAIL  u_mac_array.u_frf0 pins face the logic" $(RESULTS)/check_floorplan_selftest.log || \
+	  { echo "check: FAIL self-test, the spoiled floorplan failed for another reason"; exit 1; }
+	@echo "check: self-test fails on the spoiled floorplan, as it must"
 
 # Continuous integration
 # CI builds in a folder of its own, on four cores, and leaves the placement timing repair out.

@@ -36,9 +36,7 @@
     "rtl/sine_port.v",
     "rtl/sine_rom.v",
     "rtl/sine_table.v",
-    "rtl/sram_1p_256x48.v",
-    "rtl/sram_1p_256x64.v",
-    "rtl/sram_1p_512x64.v",
+    "rtl/sram_1p.v",
     "rtl/sram_2p_512x32.v",
     "rtl/stream_framer.v",
     "rtl/table_master.v",

@@ -60,7 +60,10 @@ if {[catch {
 if {![info exists ::env(FLOORPLAN_DATABASE)] || $::env(FLOORPLAN_DATABASE) eq ""} {
   error "FLOORPLAN_DATABASE is not set"
 }
-set limit 52.0
+# Starting utilization of the specification, and the tolerance below it
+# The outline is rounded up to whole sites and rows, so the figure lands just under 52%.
+set target 52.0
+set tolerance 0.5
 
 # Judge the floorplan
 set floorplan [measure $::env(FLOORPLAN_DATABASE)]
@@ -72,8 +75,9 @@ if {[info exists ::env(FINAL_DATABASE)] && $::env(FINAL_DATABASE) ne ""} {
   puts "utilization: note: no final database given"
 }
 
-if {$floorplan > $limit} {
-  finish [format "FAIL %.2f%% at the floorplan, over %.0f%%" $floorplan $limit]
+if {$floorplan > $target + 0.005 || $floorplan < $target - $tolerance} {
+  finish [format "FAIL %.2f%% at the floorplan, outside %.1f%% to %.1f%%" $floorplan \
+    [expr {$target - $tolerance}] $target]
 }
 finish PASS
 

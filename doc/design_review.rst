@@ -132,9 +132,9 @@ severity, the fix that the specification carries, and the test or run that cover
    * - S5
      - Input hold is signed off against the mean clock arrival inside the block, not against the clock at the pins.
      - medium
-     - Not fixed. The port budgets follow the specification's definition (counted from the mean clock arrival at
-       the port registers). A pin-referenced hold report is planned for the clock tree stage.
-     - Open, listed in ``signoff/pending``.
+     - Every port budget counts from its clock at the block pin, with the tree propagated, in both modes; delay
+       cells at the inputs where hold needs them, counted as hold buffers of class other.
+     - Sign-off slack items for input and output setup and hold at every corner, both modes.
    * - S6
      - After a core reset in mid-packet, the parser takes payload words as a new header, and a cut readback never
        gets its tlast.
@@ -142,3 +142,59 @@ severity, the fix that the specification carries, and the test or run that cover
      - Packet framing lives in host_clk and is cleared only by host reset: input is discarded through tlast, and a
        cut output packet ends with 0xC0DEDEAD and tlast.
      - Testbench reset run with a core reset in mid-packet in both directions.
+
+Findings from the first full runs
+---------------------------------
+
+The first two layouts were read as they landed (run records, pending list, constraints and layout picture), and the
+plan was fixed where it was wrong. Each row gives the failing case from those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R16
+     - Rows N0 and N1 stood back to back across the middle of the core. No vertical signal layer crosses an SRAM,
+       so every lane bus and gated clock trunk between the bands went through a 38 um opening or round the rows'
+       ends (up to 2.5 mm): setup -7.03 ns at the slow corner, core_clk insertion 6.73 ns and skew 3.61 ns, 422
+       slew and 228 capacitance violations. The open-width rule of R11 did not cover two stacked rows.
+     - high
+     - Every macro stands against the core edge with its pins facing one connected logic region, with no row in
+       the interior. Facing pairs share a channel, sized from their pin nets, that opens into the main region.
+     - Placement and global route of the new floorplan before detailed routing: overflow, slow-corner setup on
+       global-route parasitics, routed over Manhattan length of the store buses, core_clk insertion.
+   * - R17
+     - The outline was sized from the synthesized cells before scan replacement added 90,866 um2, so placement
+       started at 54.54%, not 52%.
+     - medium
+     - The outline counts the netlist that enters placement, each flop at its scan twin's area, with the clock
+       gates. The die area is a goal in the limits (3.60 to 3.725 mm2).
+     - Own utilization check on the floorplan database with scan flops; sign-off goal die_area_um2.
+   * - R18
+     - Port budgets counted from the mean clock arrival add the block's insertion delay to the outside launch. A
+       host input with a 1.0 ns minimum against a 1.4 ns host tree, or abort_req at 0 ns against a 3 ns core tree,
+       passed hold at sign-off and failed at the pins.
+     - high
+     - Every port entry counts from its clock at the pin, with delay cells at the inputs where hold needs them.
+     - Sign-off slack items for input and output setup and hold, every corner, both modes.
+   * - R19
+     - The ECO stage read -3.15 ns after its slow session where sign-off read -7.03 ns on the same layout, and it
+       repaired the functional mode only, so shift hold (-0.85 ns) was never repaired.
+     - high
+     - The ECO stage times both modes at every corner on parasitics extracted as sign-off extracts them, one corner
+       a session, and is judged by sign-off's figures.
+     - Before-and-after table of the ECO stage against sign-off's slack items, within 2% of the period.
+   * - R20
+     - The root clock gates existed, but the flow moved every gate to the centre of its registers, so the trunk
+       above them kept toggling while the engine waited. With 305 ungated core registers and a lane clocked by
+       every host table access, idle power was 53.8% of the loop pass against 15%.
+     - high
+     - The root gates stand beside the core clock mux and drive their branches. Only registers that must run while
+       the engine waits stay ungated, and the lane has a gate of its own that host table accesses leave closed.
+     - Own idle power check with the workload's activity; a bench assertion that the root gates close while the
+       engine waits and open before a pass.

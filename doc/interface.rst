@@ -13,9 +13,9 @@ Ports
 Every port is a scalar or a packed vector. Input budgets are the delay of the external source after the clock edge
 (earliest change, latest arrival). Output budgets are the external receiver's requirement, given as set_output_delay
 [min, max], so an output must stay stable until -min ns after the edge and be valid max ns before the next edge. The
-clock edge that these budgets count from is the mean clock arrival at the block's port registers, not the edge at the
-clock pin. The chip must therefore deliver the launching and capturing clocks of the outside parts with that
-insertion delay. A check of the same budgets against the clock at the pins is planned with the clock tree.
+clock edge that these budgets count from is the edge at the block's clock pin, where the outside parts launch and
+capture, with the block's own tree propagated to its registers. Inputs whose minimum is shorter than the tree's
+insertion delay pass delay cells at the port.
 
 .. list-table::
    :header-rows: 1

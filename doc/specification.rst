@@ -306,9 +306,10 @@ hand-placed trunk a second time.
 
 The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are enabled by the sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop
 pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree
-builder balances them against the gated branches. Every clock gate, root gates included, is placed at the centre of
-the registers and gates that it clocks before the tree is built, because an sg13g2_slgcp_1 left elsewhere drives its
-whole trunk with its weak output.
+builder balances them against the gated branches. The root gates stand beside the core clock mux and drive their
+branches, so the whole branch below a gate stops while the engine waits. Every other clock gate is placed at the
+centre of the registers and gates that it clocks before the tree is built, because an sg13g2_slgcp_1 left elsewhere
+drives its whole trunk with its weak output.
 
 Memories
 --------
@@ -351,58 +352,89 @@ registers sit at the pins and the macro clock pins are balanced against them.
 Floorplan
 ---------
 
-The ten macros cover 1.116 mm2. With the synthesized cells at about 0.58 mm2, a starting utilization of 52% (cells
-plus macros over the core area) gives a core of about 3.26 mm2, which at 1.4:1 is about 2,140 by 1,530 um. The macros
-sit in five rows, each under 1,610 um wide, so that every row leaves at least 530 um of the core's width open for the
-vertical wires that no macro lets through. IHP SRAM pins are all on the macro's bottom edge in R0, so only R0 and MX
-are used. Each band of logic is faced by the row below it (pins up, MX) and the row above it (pins down, R0).
+The outline is sized from the netlist that enters placement, with every flop counted at the area of its scan twin
+and the clock gates included. That is 760,241 um2 of cells and 1,116,475 um2 of macros, so a starting utilization of
+52% and an aspect ratio of 1.4 give a core of 2,248.3 by 1,606.5 um (51.96%) and, with a 10 um margin, a die of
+2,268.5 by 1,627.2 um. IHP SRAM pins are all on the macro's bottom edge in R0, so only R0 and MX are used.
+
+Every macro stands against the core edge with its pins facing the logic, so the logic is one connected region and no
+net has to cross a macro. Facing macros share a channel that opens at its west end into the main region.
 
 .. list-table::
    :header-rows: 1
 
-   * - Row or band, from south
+   * - Place
      - Contents
-     - Width
      - Pins face
-   * - Row S
-     - ring_adc0, ring_adc1, flush with the south edge
-     - 1,371 um
+   * - South edge
+     - ring_adc0 (west corner), ring_adc1, ring_dac (east corner), with 95.9 um openings between them for the
+       converter pins
      - north (MX)
-   * - Band A
-     - conv_if along the ring pins, frame_io
+   * - Band A, 249.5 um above the rings
+     - conv_if at the ring A ports, frame_io at the ring B ports, the work store's registers
      -
+   * - East column, from south
+     - work, then auto back to back with it, channel C1, cross, drive back to back with cross, channel C2, ref,
+       the north channel, frf1 in the north-east corner
+     - work, cross, ref and frf1 south (R0), auto and drive north (MX)
+   * - Centre, west of the column
+     - fft_engine above Band A beside work's pins, sine_table, the lane front end at the mouth of C1, the lane back end
+       at the mouth of C2, sequencer
      -
-   * - Row M
-     - ring_dac (pins down), work (pins up)
-     - 1,470 um
-     - Band A, Band B
-   * - Band B
-     - fft_engine above work, lane front end, sequencer, sine_table
-     -
-     -
-   * - Row N0
-     - auto, cross
-     - 1,193 um
+   * - North edge
+     - frf0 in the north-west corner, then 679 um of open edge with the scan pins, then frf1
      - south (R0)
-   * - Row N1
-     - ref, drive, back to back with Row N0
-     - 1,569 um
-     - north (MX)
-   * - Band C
-     - lane back end, line scheduler
+   * - West edge
+     - host_if beside the host pins, clock and status pins
      -
-     -
-   * - Row N2
-     - frf0, frf1, flush with the north edge
-     - 1,569 um
-     - south (R0)
 
-The rows take 797 um of the core's height (219.77 um for Rows S and M, 118.78 um for each of N0, N1 and N2), which
-leaves about 730 um for the three bands. host_if takes a column at the west edge beside its pins, and its table bus
-climbs that column to the store wrappers. The converter pins enter on the south edge beside and between the two rings
-of Row S. Host streams, clocks other than scan_clk, resets and status are on the west edge, and the scan pins in the
-open part of the north edge. The floorplan script finds every macro by query and counts the nets that cross each
-row's opening.
+auto and cross are 188 um narrower than the column, so they stand flush with the east edge and the pocket west of
+them opens into C1. work and auto, and cross and drive, stand back to back two rows apart, with no logic east of
+them.
+
+Each channel is sized from the nets of the pin rows that face into it. Tie nets stay beside their pins and are not
+counted. The nets leave along the channel on the horizontal layers Metal3 and Metal5, which have 2.38 tracks per um
+each at a 0.42 um pitch. Global routing keeps half of Metal3 and 15% of Metal5, which leaves 3.2 tracks per um, and a
+channel is sized to fill 60% of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Pin rows
+     - Nets
+     - Height
+   * - C1
+     - auto (north face), cross (south face)
+     - 216
+     - 113.4 um
+   * - C2
+     - drive (north face), ref (south face)
+     - 280
+     - 147.4 um
+   * - North
+     - frf1 (south face), across from ref's back
+     - 140
+     - 75.6 um, 80.3 um once rounded to rows
+
+The column and the rings take 1,357 um of the core's height with the channels, and Band A takes the rest. A macro pin
+meets its launch or capture register within about 100 um, because SRAM DOUT leaves about 1.1 ns of the period at the
+slow corner and the pins drive at most 64 fF. The lane follows the channels. Separation, spectra and averaging sit at
+the mouth of C1, facing auto and cross, and read the work store across Band A. The error and the drive update sit at
+the mouth of C2, facing drive and ref. The frf0 and frf1 words reach the back end through their read registers at
+the north edge, up to about 1,000 um away, and every value that passes between the stages leaves a register and
+enters one, so each such wire has a whole cycle.
+
+The converter pins enter on the south edge in the two openings between the rings, the ADC pins in the west one and
+the DAC pins in the east one. conv_clk and conv_rst_n enter in the opening nearer the clock muxes. Host streams, core_clk, host_clk, the other resets and status are on the west edge between
+ring_adc0 and frf0, with core_clk and host_clk level with their domains' sink centroids, so each trunk runs straight
+east. The scan pins are on the open part of the north edge, scan_clk at its middle. Rows under 60 um are dropped, so
+the openings between the rings carry only pin wires.
+
+The floorplan script finds every macro by query and derives the channels, Band A and the openings from the netlist.
+The placement report measures each channel's pin nets against its tracks and the distance from each macro pin to its
+registers, and the global route report gives the store buses' routed length over their Manhattan length and the
+core_clk insertion delay on global-route parasitics.
 
 Power and routing
 -----------------

@@ -90,6 +90,7 @@ export SKIP_LAST_GASP = 1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The repair on global-route parasitics is left out. With both corners loaded it repaired hold
 # misses that sign-off, one corner at a time, does not see, and its 870 hold fixes left global

@@ -3,7 +3,10 @@ module mac_array #(
   parameter MAC_LANES = 1
 ) (
   input  wire        clk,
+  input  wire        root_clk,
   input  wire        rst_n,
+  input  wire        lane_en,
+  input  wire        scan_en,
 
   input  wire        line_start,
   input  wire        synth_start,
@@ -79,7 +82,19 @@ module mac_array #(
   reg  [31:0] seed_old_held;
   reg  [3:0]  fft_exponent_held;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire        lane_clk;
+
+  // Gate the lane apart from the stores, which also serve host table accesses between passes
+  // The gate takes the ungated core clock, so the lane's branch is one gate deep like the others.
+  // lane_en is never high without mac_en, so the lane sees the same edges as behind mac_clk.
+  clock_gate u_lane_gate (
+    .clk         (root_clk),
+    .enable      (lane_en),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_start_held        <= 1'b0;
       synth_start_held       <= 1'b0;
@@ -91,7 +106,7 @@ module mac_array #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge lane_clk) begin
     profile_held         <= profile;
     hold_held            <= hold;
     aborted_held         <= aborted;
@@ -143,7 +158,7 @@ module mac_array #(
   wire [47:0] cross_wdata;
 
   line_scheduler u_scheduler (
-    .clk                 (clk),
+    .clk                 (lane_clk),
     .rst_n               (rst_n),
     .line_start          (line_start_held),
     .synth_start         (synth_start_held),
@@ -188,7 +203,7 @@ module mac_array #(
   );
 
   phase_generator u_phase (
-    .clk          (clk),
+    .clk          (lane_clk),
     .rst_n        (rst_n),
     .line_begin   (line_begin),
     .synth_begin  (synth_begin),
@@ -203,7 +218,7 @@ module mac_array #(
   );
 
   mac_lane u_lane (
-    .clk                 (clk),
+    .clk                 (lane_clk),
     .rst_n               (rst_n),
     .line_begin          (line_begin),
     .synth_begin         (synth_begin),
@@ -264,7 +279,7 @@ module mac_array #(
 
   // The host takes a store in the cycle of its request. Its address and data are selected by
   // table_grant alone, because no pass runs while the grant is held.
-  sram_1p_256x64 u_drive (
+  sram_1p #(.DEPTH(256), .WIDTH(64)) u_drive (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_drive | drive_en),
@@ -274,7 +289,7 @@ module mac_array #(
     .rdata (drive_rdata)
   );
 
-  sram_1p_256x64 u_ref (
+  sram_1p #(.DEPTH(256), .WIDTH(64)) u_ref (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_ref | ref_en),
@@ -284,7 +299,7 @@ module mac_array #(
     .rdata (ref_rdata)
   );
 
-  sram_1p_256x64 u_frf0 (
+  sram_1p #(.DEPTH(256), .WIDTH(64)) u_frf0 (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_frf0 | frf_en),
@@ -294,7 +309,7 @@ module mac_array #(
     .rdata (frf0_rdata)
   );
 
-  sram_1p_256x64 u_frf1 (
+  sram_1p #(.DEPTH(256), .WIDTH(64)) u_frf1 (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_frf1 | frf_en),
@@ -304,7 +319,7 @@ module mac_array #(
     .rdata (frf1_rdata)
   );
 
-  sram_1p_256x48 u_auto (
+  sram_1p #(.DEPTH(256), .WIDTH(48)) u_auto (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_auto | auto_en),
@@ -314,7 +329,7 @@ module mac_array #(
     .rdata (auto_rdata)
   );
 
-  sram_1p_256x48 u_cross (
+  sram_1p #(.DEPTH(256), .WIDTH(48)) u_cross (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_cross | cross_en),

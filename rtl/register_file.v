@@ -72,6 +72,7 @@ module register_file (
   wire [7:0]  fault_set;
 
   // Stage each write, so the refusal rules and the register enables start from registers
+  // The address and value load only with a write, which lets their clock stop between writes.
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pending <= 1'b0;
@@ -79,8 +80,10 @@ module register_file (
       value         <= 32'd0;
     end else begin
       write_pending <= write_enable;
-      address       <= write_address;
-      value         <= write_data;
+      if (write_enable) begin
+        address <= write_address;
+        value   <= write_data;
+      end
     end
   end
 

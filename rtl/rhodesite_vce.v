@@ -51,6 +51,7 @@ module rhodesite_vce (
   wire        fft_en;
   wire        work_en;
   wire        mac_en;
+  wire        lane_en;
   wire        fio_en;
   wire        parser_en;
 
@@ -338,6 +339,7 @@ module rhodesite_vce (
     .fft_en             (fft_en),
     .work_en            (work_en),
     .mac_en             (mac_en),
+    .lane_en            (lane_en),
     .fio_en             (fio_en),
     .parser_en          (parser_en),
     .work_owner         (work_owner),
@@ -460,17 +462,22 @@ module rhodesite_vce (
   assign table_a_phase = table_owner ? fft_phase : fio_phase;
 
   sine_table u_sine_table (
-    .clk     (core_clk_i),
-    .rst_n   (core_rst_i_n),
-    .a_phase (table_a_phase),
-    .a_value (table_a_value),
-    .b_phase (mac_phase),
-    .b_value (table_b_value)
+    .clk      (core_clk_i),
+    .rst_n    (core_rst_i_n),
+    .a_enable (fft_en | fio_en),
+    .a_phase  (table_a_phase),
+    .a_value  (table_a_value),
+    .b_enable (lane_en),
+    .b_phase  (mac_phase),
+    .b_value  (table_b_value)
   );
 
   mac_array u_mac_array (
     .clk               (mac_clk),
+    .root_clk          (core_clk_i),
     .rst_n             (core_rst_i_n),
+    .lane_en           (lane_en),
+    .scan_en           (scan_en),
     .line_start        (line_start),
     .synth_start       (synth_start),
     .drive_clear_start (drive_clear_start),
@@ -507,6 +514,60 @@ module rhodesite_vce (
     .power1            (power1),
     .power_drive       (power_drive)
   );
+
+  // Check the root gate enables
+  // A unit may reach a store only while its branch is open. Once the sequencer has been idle for a cycle, the engine
+  // branches must be shut, and mac_clk and parser_clk may only run for the host request that opened them.
+  reg  [1:0]  idle_age;
+  wire        waiting;
+  reg         table_req_last;
+  reg         parser_pending_last;
+  reg         gate_check_settled;
+  reg         gate_check_armed = 1'b0;
+
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      idle_age            <= 2'd0;
+      table_req_last      <= 1'b0;
+      parser_pending_last <= 1'b0;
+      gate_check_settled  <= 1'b0;
+    end else begin
+      idle_age            <= (pass_step != 4'd0) ? 2'd0 : ((idle_age == 2'd3) ? 2'd3 : idle_age + 2'd1);
+      table_req_last      <= table_req;
+      parser_pending_last <= parser_pending;
+      gate_check_settled  <= 1'b1;
+    end
+  end
+
+  assign waiting = (pass_step == 4'd0) & (idle_age != 2'd0);
+
+  always @(posedge core_clk_i) begin
+    if (gate_check_armed & gate_check_settled & core_rst_i_n) begin
+      assert (~fft_work_en | (fft_en & work_en))
+        else $error("rhodesite_vce: fft_engine reaches the working store with fft_en %b, work_en %b", fft_en, work_en);
+      assert (~fio_work_en | (fio_en & work_en))
+        else $error("rhodesite_vce: frame_io reaches the working store with fio_en %b, work_en %b", fio_en, work_en);
+      assert (~mac_work_en | (lane_en & mac_en & work_en))
+        else $error("rhodesite_vce: mac_array reaches the working store with lane_en %b, mac_en %b, work_en %b",
+                    lane_en, mac_en, work_en);
+      assert (~(ring_adc0_b_en | ring_adc1_b_en | ring_dac_b_en) | fio_en)
+        else $error("rhodesite_vce: a ring port B access with fio_en low");
+      assert (~waiting | ~(fft_en | work_en | fio_en | lane_en))
+        else $error("rhodesite_vce: engine branch open while the sequencer waits (fft %b, work %b, fio %b, lane %b)",
+                    fft_en, work_en, fio_en, lane_en);
+      assert (~waiting | ~mac_en | table_req_last)
+        else $error("rhodesite_vce: mac_en high while the sequencer waits without a table request");
+      assert (~parser_en | parser_pending_last)
+        else $error("rhodesite_vce: parser_en high without a pending packet");
+    end
+  end
+
+  // Arm the check at the first edge in reset, which clears the enables' random start state
+  always @(posedge core_clk_i) begin
+    if (!core_rst_i_n) begin
+      gate_check_armed <= 1'b1;
+    end
+  end
 
   // Rings: port A on the converter clock, port B on the frame_io branch
   sram_2p_512x32 u_ring_adc0 (

@@ -33,6 +33,7 @@ module sequencer (
   output reg         fft_en,
   output reg         work_en,
   output reg         mac_en,
+  output reg         lane_en,
   output reg         fio_en,
   output reg         parser_en,
   output reg  [1:0]  work_owner,
@@ -406,6 +407,7 @@ module sequencer (
   end
 
   // Register the enables, owners and start pulses with the step state
+  // A host table access opens mac_clk for the stores alone, so lane_en keeps the lane's branch shut then.
   assign starting = (phase == PHASE_SETUP) & (phase_next == PHASE_START);
 
   // Open every root gate while core reset is held, so each gated register also clears at a clock edge. A
@@ -415,6 +417,7 @@ module sequencer (
       fft_en            <= 1'b1;
       work_en           <= 1'b1;
       mac_en            <= 1'b1;
+      lane_en           <= 1'b1;
       fio_en            <= 1'b1;
       parser_en         <= 1'b1;
       work_owner        <= 2'd0;
@@ -432,6 +435,7 @@ module sequencer (
     end else begin
       fft_en      <= (step_next == STEP_FORWARD) | (step_next == STEP_INVERSE);
       work_en     <= ((step_next >= STEP_WINDOW) & (step_next <= STEP_HEAD)) | (step_next == STEP_TAIL);
+      lane_en     <= (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO);
       mac_en      <= (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO) | table_req;
       fio_en      <= (step_next == STEP_WINDOW) | (step_next == STEP_HEAD) | (step_next == STEP_TAIL) |
                      (step_next == STEP_CLEAR);

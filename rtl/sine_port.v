@@ -2,6 +2,7 @@
 module sine_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        enable,
   input  wire [9:0]  phase,
   output reg  [17:0] value
 );
@@ -15,7 +16,7 @@ module sine_port (
     if (!rst_n) begin
       phase_held <= 10'd0;
       value <= 18'd0;
-    end else begin
+    end else if (enable) begin
       phase_held <= phase;
       value <= negative ? -{1'b0, magnitude} : {1'b0, magnitude};
     end

@@ -31,7 +31,7 @@ module work_store (
   assign store_addr = work_owner[1] ? mac_work_addr : work_owner[0] ? fft_work_addr : fio_work_addr;
   assign store_wdata = work_owner[1] ? mac_work_wdata : work_owner[0] ? fft_work_wdata : fio_work_wdata;
 
-  sram_1p_512x64 u_work (
+  sram_1p #(.DEPTH(512), .WIDTH(64)) u_work (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (store_en),

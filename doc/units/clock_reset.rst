@@ -54,7 +54,7 @@ reset to 1, so every gated branch is clocked while core reset is held.
    * - u_mac_gate
      - mac_en
      - mac_clk
-     - mac_array and its six macros
+     - mac_array and its six macros, with the lane behind a second gate (u_mac_array.u_lane_gate, lane_en)
    * - u_fio_gate
      - fio_en
      - fio_clk
@@ -64,8 +64,10 @@ reset to 1, so every gated branch is clocked while core reset is held.
      - parser_clk
      - host_if packet parser
 
-The sequencer describes which step raises which enable. The sequencer itself, the synchronizers, the FIFO pointers,
-the register file and the status registers stay on the ungated core_clk_i.
+The sequencer describes which step raises which enable. The sequencer itself, the synchronizers, the FIFO pointers
+and the status registers stay on the ungated core_clk_i. The register file, the sine table ports and the FIFO
+storage are also on core_clk_i, but behind the enable gates that synthesis infers, which stay closed while the
+engine waits and no host transfer runs.
 
 Domain resets
 -------------

@@ -245,7 +245,7 @@ cell counts include one tie cell for each constant pin, mostly the reset pins of
 .. code-block:: sh
 
    flow/unit_timing.sh fft_unit_timing --ignore-assertions tests/unit/fft/fft_unit_timing.v rtl/fft_*.v \
-       rtl/work_store.v rtl/sram_1p_512x64.v rtl/sine_table.v rtl/sine_port.v rtl/sine_rom.v
+       rtl/work_store.v rtl/sram_1p.v rtl/sine_table.v rtl/sine_port.v rtl/sine_rom.v
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,10 @@ Ports
 
 Every port is in the ``mac_clk`` domain, the root-gated copy of core_clk. The clock must run from
 the cycle of a start pulse until its done pulse, and as the section Host table port states for
-table requests.
+table requests. The lane, the line scheduler, the phase generator and the registers that hold the
+pass inputs run on lane_clk, which a clock gate in mac_array (u_lane_gate) derives from mac_clk
+with lane_en. The six stores, the table request registers and the acknowledge stay on mac_clk, so
+a host table access between passes clocks them alone.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +38,14 @@ table requests.
      - in
      - 1
      - mac_clk and the core reset (asynchronous, active low)
+   * - lane_en
+     - in
+     - 1
+     - enable of the lane gate, high from the setup of a line pass, synthesis load or drive clear through its drain
+   * - scan_en
+     - in
+     - 1
+     - test enable of the lane gate
    * - line_start, synth_start, drive_clear_start
      - in
      - 1
@@ -591,7 +602,7 @@ Verification
 ------------
 
 Run ``tests/unit/mac/run.sh``. It generates vectors from the model into build/unit/mac/, and
-simulates mac_array with the kit SRAM models, a working store built from the sram_1p_512x64
+simulates mac_array with the kit SRAM models, a working store built from the sram_1p
 wrapper, and a sine table port with two cycles of latency. The bench loads the tables through the
 host port and runs eight line passes, three synthesis loads and a drive clear. It reads every
 table back after each line pass and the drive clear, with a one-cycle request every other cycle,

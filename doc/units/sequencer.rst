@@ -265,7 +265,9 @@ Clock enables and owners
 ------------------------
 
 The root gate enables are registers that rise with the step's setup phase and fall after its drain. Between passes
-only parser_en, and mac_en for host table accesses, are ever high. Every enable resets to 1, so all five gates are
+only parser_en, and mac_en for host table accesses, are ever high. lane_en is mac_en without the table accesses. It
+enables the gate of the MAC lane inside mac_array, so a host table access clocks the six stores and their arbiter
+but not the lane. Every enable resets to 1, so all five gates are
 open while core reset is held and each gated register also takes its reset value at a clock edge. A simulation that
 starts from a random state with the reset pin already low sees no falling reset edge, and the gated units would
 otherwise leave reset with random state. The enables fall in the first cycle after the reset ends.
@@ -421,6 +423,10 @@ Ports
      - out
      - 1
      - clock_reset
+   * - lane_en
+     - out
+     - 1
+     - mac_array lane gate, sine table port B
    * - work_owner, table_owner, table_grant
      - out
      - 2, 1, 1

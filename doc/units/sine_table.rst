@@ -6,8 +6,11 @@ serves the FFT twiddles and the analysis and synthesis windows through port A, a
 through port B. A sine is read as the cosine at phase - 256. The two ports are independent copies (module
 sine_port) of one quarter-wave ROM and its folding logic, and each gives one value every cycle.
 
-The table runs on core_clk_i, ungated. Port A is shared by fft_engine and frame_io through a multiplexer outside
-the table, selected by table_owner from the sequencer (0 frame_io, 1 fft_engine).
+The table runs on core_clk_i. Each port loads its registers only while its enable is high, so the clock gate that
+synthesis infers for those registers closes while the engine waits. Port A is enabled by fft_en or fio_en, and port
+B by lane_en, so each port runs exactly when its users' clocks run and gives the same values to them. Port A is
+shared by fft_engine and frame_io through a multiplexer outside the table, selected by table_owner from the sequencer
+(0 frame_io, 1 fft_engine).
 
 Ports
 -----
@@ -28,6 +31,10 @@ Ports
      - in
      - 1
      - core_rst_i_n
+   * - a_enable, b_enable
+     - in
+     - 1
+     - load enable of each port's registers (fft_en or fio_en, and lane_en)
    * - a_phase
      - in
      - 10

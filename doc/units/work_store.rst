@@ -1,8 +1,8 @@
 work_store
 ==========
 
-work_store holds the working store, one RM_IHPSG13_1P_512x64_c2_bm_bist macro behind the sram_1p_512x64 wrapper
-(instance u_work), and passes the request of one of its three users to it. The sequencer selects the user with
+work_store holds the working store, one RM_IHPSG13_1P_512x64_c2_bm_bist macro behind the sram_1p wrapper at
+512 words of 64 bits (instance u_work, macro u_work.kit.macro), and passes the request of one of its three users to it. The sequencer selects the user with
 work_owner. All three users see the same read data on work_rdata.
 
 .. list-table::
@@ -88,3 +88,37 @@ flow/unit_timing.sh on work_store alone gives 851 cells, of which 344 are tie ce
 pins and the reset pins of its data registers), and a worst setup slack of +1.33 ns, on the macro's read access into
 the read data register. In the run of fft_engine with work_store and sine_table the same path is the worst of the
 group, and the write data path from fft_engine through the multiplexer into the wrapper has +2.04 ns.
+
+Store wrapper
+-------------
+
+The working store and the six stores of mac_array use the same wrapper, sram_1p. Its parameters DEPTH and WIDTH
+select the kit macro, and a size that is not listed below has no macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEPTH
+     - WIDTH
+     - Macro
+     - Stores
+   * - 512
+     - 64
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - u_work_store.u_work
+   * - 256
+     - 64
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - u_mac_array.u_drive, u_ref, u_frf0, u_frf1
+   * - 256
+     - 48
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - u_mac_array.u_auto, u_cross
+
+The macro is chosen in a generate block named kit, so it sits at the store's path plus kit.macro (for example
+u_mac_array.u_auto.kit.macro). The floorplan finds each macro by the store's path and the master name.
+
+tests/equiv/run.sh proves the wrapper equal, at each size, to the separate wrapper that the size had before, which
+is kept in tests/equiv. The macro is cut out as a black box on both sides, so the proof covers the request and read
+registers and every tied macro pin, but not the macro itself. tests/equiv/run.sh --selftest breaks the read enable
+in a copy and shows every size failing.

@@ -28,8 +28,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Converter interface
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival conv_clk]
+# Every budget counts from its clock at the block's clock pin, where the converter, the host and
+# the tester launch and capture. Inputs whose minimum is below the tree's insertion delay get delay
+# cells at the port.
+set outside [list -clock conv_clk]
 set adc [get_ports {adc_drdy adc_data0[*] adc_data1[*]}]
 set dac [get_ports {dac_load dac_data0[*] dac_data1[*]}]
 set_input_delay {*}$outside -max 35.0 $adc
@@ -38,7 +40,7 @@ set_output_delay {*}$outside -max 38.0 $dac
 set_output_delay {*}$outside -min -1.0 $dac
 
 # Host streams
-set outside [at_mean_arrival host_clk]
+set outside [list -clock host_clk]
 set host_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
 set host_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_input_delay {*}$outside -max 9.0 $host_in
@@ -48,7 +50,7 @@ set_output_delay {*}$outside -min -1.0 $host_out
 
 # Status and abort
 # abort_req is synchronized inside, and its budget still holds at the pin.
-set outside [at_mean_arrival core_clk]
+set outside [list -clock core_clk]
 set status [get_ports {status_running status_drive_ready status_aborted status_fault}]
 set_input_delay {*}$outside -max 4.0 [get_ports abort_req]
 set_input_delay {*}$outside -min 0.0 [get_ports abort_req]

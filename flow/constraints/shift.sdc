@@ -28,9 +28,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Tester pins
-# Every port is a tester pin in this mode, timed against scan_clk.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+# Every port is a tester pin in this mode, timed against scan_clk at its block pin.
+set outside [list -clock scan_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 16.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs

@@ -33,7 +33,7 @@ proc open_block {path} {
   odb::read_db $db $path
   return [[$db getChip] getBlock]
 }
-set floorplan [open_block $results/2_1_floorplan.odb]
+set floorplan [open_block $results/2_floorplan.odb]
 set placed [open_block $results/3_place.odb]
 set dbu [$placed getDbUnitsPerMicron]
 proc um {value} {
@@ -41,33 +41,48 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+# Spoil the placed design in memory for the self-test
+# work moves to the middle of the core and frf0 turns its pins to the north edge, so both must fail.
+if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST) eq "1"} {
+  set core [$placed getCoreArea]
+  foreach inst [$placed getInsts] {
+    if {[string match u_work_store.u_work.* [$inst getName]]} {
+      $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+    }
+    if {[string match u_mac_array.u_frf0.* [$inst getName]]} {
+      $inst setOrient MX
+    }
+  }
+  puts "check: self-test, work moved into the interior and frf0 turned to MX"
+}
+
 # Utilization and aspect ratio at the floorplan
-# Cells and macros over the core, after the synthesis buffers are removed, within one point of 52%.
+# Cells entering placement (scan flops and clock gates, no taps) and macros over the core. The
+# outline is rounded up to whole sites and rows, so the figure may land up to 0.5 points under 52%.
 judge [expr {[dict get $settings CORE_UTILIZATION] == 52}] \
   "flow sets CORE_UTILIZATION to [dict get $settings CORE_UTILIZATION] (52)"
 set area 0.0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core [$floorplan getCoreArea]
 set core_width [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-judge [expr {abs($utilization - 52.0) <= 1.0}] \
-  [format "utilization at the floorplan %.1f%% (52 +- 1)" $utilization]
+judge [expr {$utilization >= 51.5 && $utilization <= 52.005}] \
+  [format "utilization at the floorplan %.2f%% (51.5 to 52)" $utilization]
 set aspect [expr {$core_width / $core_height}]
 judge [expr {abs($aspect - 1.4) <= 0.03}] [format "core %.1f x %.1f um, aspect %.3f (1.4 +- 0.03)" \
   $core_width $core_height $aspect]
+set die [$placed getDieArea]
+set die_area [expr {[um [expr {[$die xMax] - [$die xMin]}]] * [um [expr {[$die yMax] - [$die yMin]}]]}]
+judge [expr {$die_area >= 3.600e6 && $die_area <= 3.725e6}] [format "die %.0f um2 (3,600,000 to 3,725,000)" $die_area]
 
-# Macros: inside the core, on the grid, apart, R0 or MX, in their planned rows
-set rows {
-  S  {u_ring_adc0 MX u_ring_adc1 MX}
-  M  {u_ring_dac R0 u_work_store.u_work MX}
-  N0 {u_mac_array.u_auto R0 u_mac_array.u_cross R0}
-  N1 {u_mac_array.u_ref MX u_mac_array.u_drive MX}
-  N2 {u_mac_array.u_frf0 R0 u_mac_array.u_frf1 R0}
-}
+# Macros: inside the core, on the grid, apart, fixed
 set core [$placed getCoreArea]
 set grid [expr {round(0.005 * $dbu)}]
 set macros [list]
@@ -83,7 +98,6 @@ foreach inst $macros {
   judge [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
                [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] "$name inside the core"
   judge [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}] "$name on the 5 nm grid"
-  judge [expr {[$inst getOrient] in {R0 MX}}] "$name orientation [$inst getOrient] (R0 or MX)"
   judge [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
   set overlaps 0
   foreach other $macros {
@@ -95,48 +109,87 @@ foreach inst $macros {
   }
   judge [expr {$overlaps == 0}] "$name overlaps $overlaps other macros (0)"
 }
-set previous_top [$core yMin]
-dict for {row stores} $rows {
-  set low ""
-  set high ""
-  set west ""
-  set east ""
-  foreach {path orient} $stores {
-    set found ""
-    foreach inst $macros {
-      if {[string match "$path.*" [$inst getName]]} {
-        set found $inst
-      }
-    }
-    if {$found eq ""} {
-      judge 0 "row $row holds $path"
-      continue
-    }
-    judge [expr {[$found getOrient] eq $orient}] "row $row holds $path in [$found getOrient] ($orient)"
-    set box [$found getBBox]
-    foreach {variable value function} [list low [$box yMin] min high [$box yMax] max west [$box xMin] min east [$box xMax] max] {
-      if {[set $variable] eq ""} {
-        set $variable $value
-      } else {
-        set $variable [tcl::mathfunc::$function [set $variable] $value]
-      }
+
+# Macros against the core edge, pins facing the logic
+# Each store stands on its planned edges. Pins lie on a macro's bottom edge in R0 and its top edge
+# in MX, so an R0 macro never stands on the south edge and an MX macro never on the north edge.
+set planned {
+  u_ring_adc0           {south west}  MX
+  u_ring_adc1           {south}       MX
+  u_ring_dac            {south east}  MX
+  u_work_store.u_work   {east}        R0
+  u_mac_array.u_auto    {east}        MX
+  u_mac_array.u_cross   {east}        R0
+  u_mac_array.u_drive   {east}        MX
+  u_mac_array.u_ref     {east}        R0
+  u_mac_array.u_frf1    {north east}  R0
+  u_mac_array.u_frf0    {north west}  R0
+}
+proc edges_of {box core} {
+  set edges [list]
+  set touch [expr {round(0.5 * $::dbu)}]
+  if {[$box yMin] - [$core yMin] <= $touch} { lappend edges south }
+  if {[$core yMax] - [$box yMax] <= $touch} { lappend edges north }
+  if {[$box xMin] - [$core xMin] <= $touch} { lappend edges west }
+  if {[$core xMax] - [$box xMax] <= $touch} { lappend edges east }
+  return $edges
+}
+set ::dbu $dbu
+foreach {path edges orient} $planned {
+  set found ""
+  foreach inst $macros {
+    if {[string match "$path.*" [$inst getName]]} {
+      set found $inst
     }
   }
-  if {$low eq ""} {
+  if {$found eq ""} {
+    judge 0 "$path has a macro"
     continue
   }
-  set width [um [expr {$east - $west}]]
-  set open [expr {$core_width - $width}]
-  judge [expr {$width < 1610.0 && $open >= 530.0}] [format "row %s %.1f um wide, %.1f um open (under 1610, at least 530)" \
-    $row $width $open]
-  judge [expr {$low >= $previous_top}] "row $row above the row before it"
-  set previous_top $high
-  if {$row eq "S"} {
-    judge [expr {$low == [$core yMin]}] "row S flush with the south edge of the core"
+  set touching [edges_of [$found getBBox] $core]
+  set missing [list]
+  foreach edge $edges {
+    if {$edge ni $touching} {
+      lappend missing $edge
+    }
   }
-  if {$row eq "N2"} {
-    judge [expr {$high == [$core yMax]}] "row N2 flush with the north edge of the core"
+  judge [expr {[llength $missing] == 0}] "$path against the [join $edges " and "] edge of the core (on: [join $touching " "])"
+  judge [expr {[$found getOrient] eq $orient}] "$path in [$found getOrient] ($orient)"
+  set away [expr {[$found getOrient] eq "R0" ? "south" : "north"}]
+  judge [expr {$away ni $touching}] "$path pins face the logic, not the $away edge"
+}
+
+# Channels between facing macros, and no macro in the interior
+# A channel opens at its west end into the main logic region, so nothing stands west of it.
+foreach lower $macros {
+  if {[$lower getOrient] ne "MX"} {
+    continue
   }
+  set low_box [$lower getBBox]
+  foreach upper $macros {
+    set box [$upper getBBox]
+    if {[$upper getOrient] ne "R0" || [$box yMin] < [$low_box yMax] ||
+        [$box xMax] <= [$low_box xMin] || [$box xMin] >= [$low_box xMax]} {
+      continue
+    }
+    set height [um [expr {[$box yMin] - [$low_box yMax]}]]
+    if {$height > 400.0} {
+      continue
+    }
+    set west [expr {max([$box xMin], [$low_box xMin])}]
+    set blocked 0
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[$near xMax] <= $west && [$near yMax] > [$low_box yMax] && [$near yMin] < [$box yMin]} {
+        incr blocked
+      }
+    }
+    judge [expr {$height >= 60.0 && $blocked == 0}] [format "channel %s / %s %.1f um high (at least 60), open to the west" \
+      [$lower getName] [$upper getName] $height]
+  }
+}
+foreach inst $macros {
+  judge [expr {[llength [edges_of [$inst getBBox] $core]] > 0}] "[$inst getName] not in the interior"
 }
 
 # Keep-outs: no cell within the macro halo
@@ -164,17 +217,21 @@ foreach inst [$placed getInsts] {
 judge [expr {$intruders == 0}] "$intruders cells within a macro halo (0)"
 
 # Pins by side, on Metal2 to Metal4
-set die [$placed getDieArea]
 set sides {
   south {adc_* dac_* conv_clk conv_rst_n}
   west  {s_axis_* m_axis_* core_clk host_clk core_rst_n host_rst_n abort_req status_*}
   north {scan_*}
 }
-set ring0 ""
-set ring1 ""
+set boxes [dict create]
 foreach inst $macros {
-  if {[string match u_ring_adc0.* [$inst getName]]} { set ring0 [$inst getBBox] }
-  if {[string match u_ring_adc1.* [$inst getName]]} { set ring1 [$inst getBBox] }
+  foreach path {u_ring_adc0 u_ring_adc1 u_ring_dac u_mac_array.u_frf0 u_mac_array.u_frf1} {
+    if {[string match $path.* [$inst getName]]} {
+      dict set boxes $path [$inst getBBox]
+    }
+  }
+}
+proc between {x west east} {
+  return [expr {$x > [$west xMax] && $x < [$east xMin]}]
 }
 set misplaced 0
 set wrong_layer 0
@@ -208,10 +265,14 @@ foreach bterm [$placed getBTerms] {
     if {$side ne $expected} {
       incr misplaced
       puts "check: $name on the $side edge, planned $expected"
-    } elseif {$side eq "south" && [string match {[ad][da]c_*} $name] &&
-              !($x > [$ring0 xMax] && $x < [$ring1 xMin])} {
+    } elseif {$side eq "south" && ![between $x [dict get $boxes u_ring_adc0] [dict get $boxes u_ring_adc1]] &&
+              ![between $x [dict get $boxes u_ring_adc1] [dict get $boxes u_ring_dac]]} {
       incr misplaced
-      puts "check: $name not between the input rings"
+      puts "check: $name not in an opening between the rings"
+    } elseif {$side eq "north" &&
+              ![between $x [dict get $boxes u_mac_array.u_frf0] [dict get $boxes u_mac_array.u_frf1]]} {
+      incr misplaced
+      puts "check: $name not between frf0 and frf1"
     }
     if {$layer ni {Metal2 Metal3 Metal4}} {
       incr wrong_layer

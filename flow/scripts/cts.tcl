@@ -50,14 +50,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: clock roots at %.1f %.1f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
-# Move each clock gate to the centre of the registers and gates that it clocks
-# The placer leaves a gate beside its enable logic, which can be a macro row away from its
-# registers, and a root gate in a column at the mux is up to 520 um from its tree. The gate's
-# weak output then drives the whole way to its tree, with a slew of nearly 2 ns.
+# Move each enable gate to the centre of the registers and gates that it clocks
+# The placer leaves a gate beside its enable logic, which can be far from its registers, and the
+# gate's weak output then drives the whole way to its tree, with a slew of nearly 2 ns. The root
+# gates of the engine branches stay at the clock muxes, so the trunk stops with them.
 set halo_gate [expr {round(15.0 * $dbu)}]
 set moves [list]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] ||
+      [string match *.latch_gate [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
@@ -113,6 +114,27 @@ foreach name {u_clock_reset.u_core_mux.root_mux u_clock_reset.u_conv_mux.root_mu
   $inst setLocation [expr {$x + $offset}] $y
   $inst setPlacementStatus PLACED
   incr offset $step
+}
+
+# Place the root gates in a column beside the core mux
+# The root gates are the instantiated clock_gate cells, five in clock_reset and the lane's gate.
+set roots [list]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] &&
+      [string match *.latch_gate [$inst getName]]} {
+    lappend roots $inst
+  }
+}
+if {[llength $roots] != 6} {
+  error "cts: expected six root gates, found [llength $roots]"
+}
+set row_step [expr {round(3.78 * $dbu)}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots] {
+  $inst setLocation [expr {$x - 2 * $step}] [expr {$y + ($index - 2) * 2 * $row_step}]
+  $inst setPlacementStatus PLACED
+  puts [format "cts: root gate %s beside the core mux" [$inst getName]]
+  incr index
 }
 
 # Legalize the moved cells

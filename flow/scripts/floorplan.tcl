@@ -5,12 +5,23 @@ set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
+set ::row_height $row_height
 
 # Measure the cells and the macros
+# The outline is sized from the netlist that enters placement, so each flop counts at the area of
+# the scan twin that replaces it before the power grid is built.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^sg13g2_(df\w+)$} [$master getName] -> flop]} {
+    set twin [$db findMaster sg13g2_s$flop]
+    if {$twin eq "NULL"} {
+      error "floorplan: [$master getName] has no scan twin"
+    }
+    set master $twin
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -18,7 +29,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: cells with scan flops %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # Size the core for the planned utilization and aspect ratio
 # Width is a whole number of sites and height a whole number of rows, so the
@@ -37,7 +48,7 @@ initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $::env(MAKE_TRACKS)
-puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" \
+puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.2f%%" \
   $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -55,78 +66,138 @@ proc find_macro {path master} {
   return [lindex $found 0]
 }
 
-# Macro rows, south to north
-# Each row lists its stores west to east with their master and orientation, and the gap between
-# them. Pins sit on a macro's bottom edge in R0, so MX faces them north.
 set ring RM_IHPSG13_2P_512x32_c2_bm_bist
 set work RM_IHPSG13_1P_512x64_c2_bm_bist
 set spectrum RM_IHPSG13_1P_256x48_c2_bm_bist
 set line RM_IHPSG13_1P_256x64_c2_bm_bist
-set rows [dict create \
-  S  [list [list u_ring_adc0 $ring MX u_ring_adc1 $ring MX] 199.68] \
-  M  [list [list u_ring_dac $ring R0 u_work_store.u_work $work MX] 120.0] \
-  N0 [list [list u_mac_array.u_auto $spectrum R0 u_mac_array.u_cross $spectrum R0] 120.0] \
-  N1 [list [list u_mac_array.u_ref $line MX u_mac_array.u_drive $line MX] 38.4] \
-  N2 [list [list u_mac_array.u_frf0 $line R0 u_mac_array.u_frf1 $line R0] 38.4]]
-
-# Share the height between the rows and the three logic bands
-# Band A (converter side) gets a quarter, Band B (transform and lane front end)
-# about half, Band C (lane back end) the rest. Rows N0 and N1 stand back to back,
-# two cell rows apart.
-set pair_gap [expr {2 * $row_height}]
-set rows_height 0.0
-dict for {row entry} $rows {
-  set height 0.0
-  foreach {path master orient} [lindex $entry 0] {
-    set master [[find_macro $path $master] getMaster]
-    set height [expr {max($height, [$master getHeight] / double($dbu))}]
-  }
-  dict set row_heights $row $height
-  set rows_height [expr {$rows_height + $height}]
+set ::macros [dict create \
+  ring_adc0 [find_macro u_ring_adc0 $ring] \
+  ring_adc1 [find_macro u_ring_adc1 $ring] \
+  ring_dac  [find_macro u_ring_dac $ring] \
+  work      [find_macro u_work_store.u_work $work] \
+  auto      [find_macro u_mac_array.u_auto $spectrum] \
+  cross     [find_macro u_mac_array.u_cross $spectrum] \
+  drive     [find_macro u_mac_array.u_drive $line] \
+  ref       [find_macro u_mac_array.u_ref $line] \
+  frf0      [find_macro u_mac_array.u_frf0 $line] \
+  frf1      [find_macro u_mac_array.u_frf1 $line]]
+proc width_of {name} {
+  return [expr {[[[dict get $::macros $name] getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-set bands [expr {$core_height - $rows_height - $pair_gap}]
-if {$bands < 0} {
-  error "floorplan: the macro rows need [format %.1f $rows_height] um of a [format %.1f $core_height] um core"
+proc height_of {name} {
+  return [expr {[[[dict get $::macros $name] getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-set band_a [expr {round(0.25 * $bands / $row_height) * $row_height}]
-set band_b [expr {round(0.48 * $bands / $row_height) * $row_height}]
-dict set row_bottoms S $core_ly
-dict set row_bottoms M [expr {$core_ly + [dict get $row_heights S] + $band_a}]
-dict set row_bottoms N0 [expr {[dict get $row_bottoms M] + [dict get $row_heights M] + $band_b}]
-dict set row_bottoms N1 [expr {[dict get $row_bottoms N0] + [dict get $row_heights N0] + $pair_gap}]
-dict set row_bottoms N2 [expr {$core_uy - [dict get $row_heights N2]}]
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
 
-# Place each row centred on the core, on the site grid
-# A macro that is lower than its row is pushed to the row edge that its pins face.
-set middle [expr {($core_lx + $core_ux) / 2.0}]
-dict for {row entry} $rows {
-  lassign $entry stores gap
-  set width $gap
-  foreach {path master orient} $stores {
-    set width [expr {$width + [[[find_macro $path $master] getMaster] getWidth] / double($dbu)}]
-  }
-  set x [expr {round(($middle - $width / 2.0) / $site_width) * $site_width}]
-  set bottom [dict get $row_bottoms $row]
-  set top [expr {$bottom + [dict get $row_heights $row]}]
-  foreach {path master orient} $stores {
-    set inst [find_macro $path $master]
-    set master [$inst getMaster]
-    set y $bottom
-    if {$orient eq "MX"} {
-      set y [expr {$top - [$master getHeight] / double($dbu)}]
+# Count the signal nets on a macro's pin row
+# Tie cells sit beside their pins, so nets that a tie cell drives stay out of the count.
+proc pin_nets {name} {
+  set count 0
+  foreach iterm [[dict get $::macros $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-    puts [format "floorplan: row %-2s %-28s %s at (%.2f, %.2f)" $row [$inst getName] $orient $x $y]
-    set x [expr {$x + [$master getWidth] / double($dbu) + $gap}]
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      incr count
+    }
   }
-  set open [expr {$core_width - $width}]
-  puts [format "floorplan: row %-2s %.1f um wide, %.1f um open, %d vertical tracks open on Metal2 and Metal4" \
-    $row $width $open [expr {2 * int($open / 0.48)}]]
+  return $count
 }
+
+# Size each channel from the nets of the pin rows that face into it
+# The channels run east to west, so their nets take the horizontal layers Metal3 and Metal5,
+# 2.38 tracks per um each at a 0.42 um pitch. Global routing keeps half of Metal3 and 15% of
+# Metal5, which leaves 3.2 tracks per um, and a channel is sized to fill 60% of them.
+set ::tracks_per_um [expr {(1.0 - 0.5) / 0.42 + (1.0 - 0.15) / 0.42}]
+set ::channel_fill 0.6
+proc channel {names} {
+  set nets 0
+  foreach name $names {
+    incr nets [pin_nets $name]
+  }
+  set height [expr {ceil($nets / ($::tracks_per_um * $::channel_fill) / $::row_height) * $::row_height}]
+  puts [format "floorplan: channel for %s: %d nets, %.2f um" [join $names " and "] $nets $height]
+  return $height
+}
+set channel_c1 [channel {auto cross}]
+set channel_c2 [channel {drive ref}]
+set channel_north [channel {frf1}]
+
+# Stack the east column, south to north
+# work faces south into Band A. auto and cross face each other across C1, drive and ref across C2,
+# and frf1 at the north edge faces ref's back across the north channel. work stands back to back
+# with auto, and cross with drive, two rows apart, with no logic east of them.
+set pair_gap [expr {2 * $row_height}]
+set column [list \
+  work  R0 $pair_gap \
+  auto  MX $channel_c1 \
+  cross R0 $pair_gap \
+  drive MX $channel_c2 \
+  ref   R0 $channel_north \
+  frf1  R0 0.0]
+set stacked 0.0
+foreach {name orient gap} $column {
+  set stacked [expr {$stacked + [height_of $name] + $gap}]
+}
+
+# Band A takes the height that is left above the rings
+set band_a [expr {floor(($core_height - [height_of ring_adc0] - $stacked) / $row_height) * $row_height}]
+if {$band_a < 4 * 20.0} {
+  error [format "floorplan: Band A is %.1f um, too low for the converter and window logic" $band_a]
+}
+puts [format "floorplan: Band A %.2f um between the rings and work" $band_a]
+
+# Place one macro, with its pins facing the logic
+proc place {name orient x y} {
+  set inst [dict get $::macros $name]
+  $inst setOrient $orient
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %-10s %-28s %s at (%.2f, %.2f)" $name [$inst getName] $orient $x $y]
+}
+
+# Rings on the south edge, pins north
+# The two openings between them carry the converter pins, ADC to the west and DAC to the east.
+set ring_width [width_of ring_adc0]
+set opening [expr {($core_width - 3 * $ring_width) / 2.0}]
+place ring_adc0 MX $core_lx $core_ly
+place ring_adc1 MX [snap [expr {$core_lx + $ring_width + $opening} ] $site_width] $core_ly
+place ring_dac MX [snap [expr {$core_ux - $ring_width}] $site_width] $core_ly
+puts [format "floorplan: %.1f um openings between the rings for the converter pins" $opening]
+
+# East column against the east edge
+# The narrower spectral stores stand flush east, so the pocket west of them opens into C1.
+set y [expr {$core_ly + [height_of ring_adc0] + $band_a}]
+foreach {name orient gap} $column {
+  if {$name eq "frf1"} {
+    set y [expr {$core_uy - [height_of frf1]}]
+  }
+  if {$name eq "frf1" && $y < $column_top - 0.01} {
+    error [format "floorplan: frf1 at %.2f um overlaps the north channel, which ends at %.2f um" $y $column_top]
+  }
+  place $name $orient [snap [expr {$core_ux - [width_of $name]}] $site_width] $y
+  set y [snap [expr {$y + [height_of $name] + $gap}] $row_height]
+  set column_top $y
+}
+
+# frf0 in the north-west corner, pins south
+# The north edge between frf0 and frf1 stays open for the scan pins and the logic.
+place frf0 R0 $core_lx [expr {$core_uy - [height_of frf0]}]
+set open_north [expr {$core_width - [width_of frf0] - [width_of frf1]}]
+puts [format "floorplan: %.1f um of the north edge open between frf0 and frf1" $open_north]
 
 # Keep cells out of a halo around every macro
+# Rows shorter than 60 um are dropped, so the openings between the rings carry only the converter
+# pin wires. A row there would also meet only one net's TopMetal1 strap.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
-puts "floorplan: the nets that cross each row are counted once the cells are placed, in the placement report"
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 60

@@ -22,42 +22,91 @@ proc ports_matching {patterns} {
   return $names
 }
 
-# Find the span of a macro by its instance path
-proc macro_span {path} {
+# Find the box of a macro by its instance path, in um
+proc macro_box {path} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match "$path.*" [$inst getName]]} {
       set box [$inst getBBox]
-      return [list [$box xMin] [$box xMax]]
+      return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
   error "io: no macro under $path"
 }
 
-# Converter pins on the south edge, between the two input rings
-# conv_clk takes the middle of the opening, next to the converter logic.
-set west_ring [macro_span u_ring_adc0]
-set east_ring [macro_span u_ring_adc1]
-set from [expr {[lindex $west_ring 1] / double($dbu) + 4.0}]
-set to [expr {[lindex $east_ring 0] / double($dbu) - 4.0}]
-set middle [expr {($from + $to) / 2.0}]
-set_io_pin_constraint -region bottom:[expr {$middle - 2.0}]-[expr {$middle + 2.0}] \
-  -pin_names [ports_matching {conv_clk}]
-set_io_pin_constraint -region bottom:$from-$to \
-  -pin_names [ports_matching {adc_* dac_* conv_rst_n}]
+# Average the clock pins of a clock's registers, in um
+proc sink_centroid {clock} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "io: $clock reaches no register"
+  }
+  return [list [expr {$x_sum / $count / $dbu}] [expr {$y_sum / $count / $dbu}]]
+}
 
-# Host streams, clocks, resets and status on the west edge
-set_io_pin_constraint -region left:* \
-  -pin_names [ports_matching {s_axis_* m_axis_* core_clk host_clk core_rst_n host_rst_n abort_req status_*}]
+# Pin a clock to a 4 um window on one side, clamped to a span
+proc clock_pin {name side position low high} {
+  set position [expr {min(max($position, $low + 2.0), $high - 2.0)}]
+  set_io_pin_constraint -region $side:[expr {$position - 2.0}]-[expr {$position + 2.0}] -pin_names $name
+  puts [format "io: %s on the %s edge at %.1f um" $name $side $position]
+}
 
-# Scan pins on the north edge, clear of the top macro row
-# scan_clk enters at the middle, in the gap between frf0 and frf1, on its way
-# to the clock muxes at the centre of the core.
-set west_macro [macro_span u_mac_array.u_frf0]
-set east_macro [macro_span u_mac_array.u_frf1]
+# Converter pins on the south edge, in the openings between the rings
+# ADC pins take the opening west of ring_adc1 and DAC pins the one east of it. conv_clk enters in
+# the opening nearer the clock muxes, which stand at the core_clk sink centroid.
+set keep 4.0
+set west_ring [macro_box u_ring_adc0]
+set middle_ring [macro_box u_ring_adc1]
+set east_ring [macro_box u_ring_dac]
+set adc_from [expr {[lindex $west_ring 2] + $keep}]
+set adc_to [expr {[lindex $middle_ring 0] - $keep}]
+set dac_from [expr {[lindex $middle_ring 2] + $keep}]
+set dac_to [expr {[lindex $east_ring 0] - $keep}]
+lassign [sink_centroid core_clk] root_x root_y
+puts [format "io: core_clk sink centroid at %.1f %.1f um" $root_x $root_y]
+if {abs($root_x - ($adc_from + $adc_to) / 2.0) < abs($root_x - ($dac_from + $dac_to) / 2.0)} {
+  clock_pin conv_clk bottom [expr {($adc_from + $adc_to) / 2.0}] $adc_from $adc_to
+  set_io_pin_constraint -region bottom:$adc_from-$adc_to -pin_names [ports_matching {adc_* conv_rst_n}]
+  set_io_pin_constraint -region bottom:$dac_from-$dac_to -pin_names [ports_matching {dac_*}]
+} else {
+  clock_pin conv_clk bottom [expr {($dac_from + $dac_to) / 2.0}] $dac_from $dac_to
+  set_io_pin_constraint -region bottom:$adc_from-$adc_to -pin_names [ports_matching {adc_*}]
+  set_io_pin_constraint -region bottom:$dac_from-$dac_to -pin_names [ports_matching {dac_* conv_rst_n}]
+}
+
+# Host streams, clocks, resets and status on the west edge, between ring_adc0 and frf0
+# Each clock enters level with the sinks of its domain, so its trunk runs straight east.
+# The span is that of the cell rows that start at the west edge, clear of both macros' halos.
+set west_low 1e9
+set west_high -1e9
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] == [$core xMin]} {
+    set west_low [expr {min($west_low, [$box yMin] / double($dbu))}]
+    set west_high [expr {max($west_high, [$box yMax] / double($dbu))}]
+  }
+}
+clock_pin core_clk left $root_y $west_low $west_high
+clock_pin host_clk left [lindex [sink_centroid host_clk] 1] $west_low $west_high
+set_io_pin_constraint -region left:$west_low-$west_high \
+  -pin_names [ports_matching {s_axis_* m_axis_* core_rst_n host_rst_n abort_req status_*}]
+
+# Scan pins on the north edge, between frf0 and frf1
+# scan_clk enters at the middle of the edge, on its way to the clock muxes.
+set north_low [expr {[lindex [macro_box u_mac_array.u_frf0] 2] + $keep}]
+set north_high [expr {[lindex [macro_box u_mac_array.u_frf1] 0] - $keep}]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set_io_pin_constraint -region top:[expr {$middle - 2.0}]-[expr {$middle + 2.0}] \
-  -pin_names [ports_matching {scan_clk}]
-set_io_pin_constraint -region top:[expr {[$core xMin] / double($dbu)}]-[expr {[lindex $west_macro 0] / double($dbu) - 4.0}] \
+clock_pin scan_clk top $middle $north_low $north_high
+set_io_pin_constraint -region top:$north_low-[expr {$middle - $keep}] \
   -pin_names [ports_matching {scan_in* scan_mode scan_en}]
-set_io_pin_constraint -region top:[expr {[lindex $east_macro 1] / double($dbu) + 4.0}]-[expr {[$core xMax] / double($dbu)}] \
+set_io_pin_constraint -region top:[expr {$middle + $keep}]-$north_high \
   -pin_names [ports_matching {scan_out*}]

@@ -51,63 +51,110 @@ puts "place: failing endpoints by unit in $reports/3_place_units.rpt"
 # Report endpoints that no constraint reaches
 check_setup -verbose -unconstrained_endpoints > $reports/3_place_unconstrained.rpt
 
-# Count the nets that cross each macro row through its openings
-# A row is the set of macros that share a vertical span. A net crosses it when
-# it has pins both below and above that span.
-set spans [list]
+# Measure each channel between two facing macros against its tracks
+# A channel lies between a macro whose pins face north (MX) and one above it whose pins face south
+# (R0), where the two overlap in x. Its nets are those on the two pin rows, tie nets aside, and
+# they leave along the channel on Metal3 and Metal5.
+proc signal_nets {inst} {
+  set nets [list]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+set macros [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend spans [list [$box yMin] [$box yMax] [expr {[$box xMax] - [$box xMin]}]]
+    lappend macros $inst
   }
 }
-set rows [list]
-foreach span [lsort -integer -index 0 $spans] {
-  lassign $span low high width
-  set last [lindex $rows end]
-  if {[llength $last] && $low < [lindex $last 1]} {
-    set rows [lreplace $rows end end [list [lindex $last 0] [expr {max($high, [lindex $last 1])}] \
-      [expr {[lindex $last 2] + $width}]]]
-  } else {
-    lappend rows $span
-  }
-}
-set crossings [lrepeat [llength $rows] 0]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+set tracks_per_um [expr {(1.0 - 0.5) / 0.42 + (1.0 - 0.15) / 0.42}]
+foreach lower $macros {
+  if {[$lower getOrient] ne "MX"} {
     continue
   }
-  set ys [list]
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {[llength $ys] < 2} {
-    continue
-  }
-  set low [tcl::mathfunc::min {*}$ys]
-  set high [tcl::mathfunc::max {*}$ys]
-  set index 0
-  foreach row $rows {
-    if {$low < [lindex $row 0] && $high > [lindex $row 1]} {
-      lset crossings $index [expr {[lindex $crossings $index] + 1}]
+  set low_box [$lower getBBox]
+  set upper ""
+  foreach other $macros {
+    set box [$other getBBox]
+    if {[$other getOrient] ne "R0" || [$box yMin] < [$low_box yMax] ||
+        [$box xMax] <= [$low_box xMin] || [$box xMin] >= [$low_box xMax]} {
+      continue
     }
-    incr index
+    if {$upper eq "" || [$box yMin] < [[$upper getBBox] yMin]} {
+      set upper $other
+    }
   }
+  if {$upper eq ""} {
+    continue
+  }
+  set height [expr {([[$upper getBBox] yMin] - [$low_box yMax]) / double($dbu)}]
+  if {$height > 400.0} {
+    continue
+  }
+  set nets [llength [lsort -unique [concat [signal_nets $lower] [signal_nets $upper]]]]
+  set tracks [expr {int($height * $tracks_per_um)}]
+  puts [format "place: channel %s / %s: %.1f um, %d pin nets on %d horizontal tracks (%.0f%%)" \
+    [$lower getName] [$upper getName] $height $nets $tracks [expr {100.0 * $nets / max($tracks, 1)}]]
 }
-set core [$block getCoreArea]
-set index 0
-foreach row $rows {
-  set open [expr {([$core xMax] - [$core xMin] - [lindex $row 2]) / double($dbu)}]
-  set tracks [expr {2 * int($open / 0.48)}]
-  puts [format "place: macro row at %.0f-%.0f um: %d nets cross %.0f um of openings (%d vertical tracks, %.0f%%)" \
-    [expr {[lindex $row 0] / double($dbu)}] [expr {[lindex $row 1] / double($dbu)}] \
-    [lindex $crossings $index] $open $tracks [expr {100.0 * [lindex $crossings $index] / $tracks}]]
-  incr index
+
+# Measure how far each store's registers sit from its pins
+# A macro pin should meet its launch or capture register within about 100 um. Pins that meet a
+# buffer or gate first are counted apart.
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+  set distances [list]
+  set through 0
+  foreach net [signal_nets $inst] {
+    set pins [list]
+    set others [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        lappend pins $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    foreach pin $pins {
+      if {[string match *CLK [[$pin getMTerm] getName]]} {
+        continue
+      }
+      lassign [$pin getAvgXY] ok pin_x pin_y
+      foreach other $others {
+        set master [[$other getInst] getMaster]
+        if {![$master isSequential]} {
+          incr through
+          continue
+        }
+        lassign [$other getAvgXY] ok other_x other_y
+        lappend distances [expr {(abs($other_x - $pin_x) + abs($other_y - $pin_y)) / double($dbu)}]
+      }
+    }
+  }
+  set distances [lsort -real $distances]
+  if {[llength $distances] == 0} {
+    puts [format "place: %-36s no register on its pins, %d pins meet logic" [$inst getName] $through]
+    continue
+  }
+  set far 0
+  foreach distance $distances {
+    if {$distance > 100.0} {
+      incr far
+    }
+  }
+  puts [format "place: %-36s registers at its pins: median %.0f um, largest %.0f um, %d over 100 um, %d pins meet logic" \
+    [$inst getName] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end] $far $through]
 }
 
 # Check that every supply pin reaches the grid

@@ -1,22 +1,9 @@
 # Rhodesite-VCE timing after the clock tree
 
 # Read the constraints again with the tree built
-# The port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-
-# Take the non-default rule off the clock nets
-# The gated trees of the MAC lane cross the stacked macro rows, and with double spacing their
-# trunks found no room in the openings and were routed over the macros.
-set ruled 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-puts "cts: non-default rule taken off $ruled clock nets"
 
 # Measure each tree below its clock mux at the slow corner
 # The tree delay is the mean clock arrival at the domain's registers and macros, less the arrival

@@ -66,12 +66,14 @@ module fft_tb;
   );
 
   sine_table u_table (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a_phase (fft_phase),
-    .a_value (table_a_value),
-    .b_phase (b_phase),
-    .b_value (b_value)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .a_enable (1'b1),
+    .a_phase  (fft_phase),
+    .a_value  (table_a_value),
+    .b_enable (1'b1),
+    .b_phase  (b_phase),
+    .b_value  (b_value)
   );
 
   // vectors from make_cases.py

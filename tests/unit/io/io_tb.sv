@@ -220,7 +220,7 @@ module io_tb;
     .b_rdata (ring_dac_b_rdata)
   );
 
-  sram_1p_512x64 u_work (
+  sram_1p #(.DEPTH(512), .WIDTH(64)) u_work (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .en    (fio_work_en),
@@ -477,9 +477,9 @@ module io_tb;
   task automatic check_work(input string what);
     integer a;
     for (a = 0; a < 512; a = a + 1) begin
-      if (u_work.macro.i_SRAM_1P_behavioral_bm_bist.memory[a] !== window_expect[a]) begin
+      if (u_work.kit.macro.i_SRAM_1P_behavioral_bm_bist.memory[a] !== window_expect[a]) begin
         error($sformatf("%s work[%0d] = %h, expected %h (element %0d)", what, a,
-                        u_work.macro.i_SRAM_1P_behavioral_bm_bist.memory[a], window_expect[a], bitrev9(a)));
+                        u_work.kit.macro.i_SRAM_1P_behavioral_bm_bist.memory[a], window_expect[a], bitrev9(a)));
       end
     end
   endtask
@@ -695,7 +695,7 @@ module io_tb;
     check_ring("clear");
     end_test;
 
-    $readmemh({cases, "/work.hex"}, u_work.macro.i_SRAM_1P_behavioral_bm_bist.memory);
+    $readmemh({cases, "/work.hex"}, u_work.kit.macro.i_SRAM_1P_behavioral_bm_bist.memory);
     $readmemh({cases, "/ola_ring.hex"}, u_ring_dac.macro.i_SRAM_2P_behavioral_bm_bist.mem_arr);
     for (index = 0; index < OLA_COUNT; index = index + 1) begin
       kind = ola_cases[index][14] ? "tail" : "head";
@@ -726,7 +726,7 @@ module io_tb;
 
     begin_test("work store unchanged by the overlap-add, and a start while busy is ignored");
     for (k = 0; k < 512; k = k + 1) begin
-      if (u_work.macro.i_SRAM_1P_behavioral_bm_bist.memory[k] !== work_image[k]) begin
+      if (u_work.kit.macro.i_SRAM_1P_behavioral_bm_bist.memory[k] !== work_image[k]) begin
         error($sformatf("work[%0d] changed", k));
       end
     end

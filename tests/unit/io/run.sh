@@ -14,7 +14,7 @@ echo "run.sh: compiling"
 iverilog -g2012 -DFUNCTIONAL -o "$out/io_tb.vvp" \
   tests/unit/io/io_tb.sv \
   rtl/conv_if.v rtl/frame_io.v rtl/window_multiplier.v rtl/booth_recoder.v rtl/frame_io_scale.v \
-  rtl/bit_sync.v rtl/sram_2p_512x32.v rtl/sram_1p_512x64.v \
+  rtl/bit_sync.v rtl/sram_2p_512x32.v rtl/sram_1p.v \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 

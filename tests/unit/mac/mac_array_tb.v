@@ -55,7 +55,10 @@ module mac_array_tb;
 
   mac_array dut (
     .clk               (clk),
+    .root_clk          (clk),
     .rst_n             (rst_n),
+    .lane_en           (1'b1),
+    .scan_en           (1'b0),
     .line_start        (line_start),
     .synth_start       (synth_start),
     .drive_clear_start (drive_clear_start),
@@ -99,7 +102,7 @@ module mac_array_tb;
   reg  [8:0]  bench_work_addr = 9'd0;
   reg  [63:0] bench_work_wdata = 64'd0;
 
-  sram_1p_512x64 u_work (
+  sram_1p #(.DEPTH(512), .WIDTH(64)) u_work (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (bench_owns_work ? bench_work_en : mac_work_en),

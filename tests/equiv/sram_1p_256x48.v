@@ -1,21 +1,21 @@
-// Single-port 256x64 store
-module sram_1p_256x64 (
+// Single-port 256x48 store, the wrapper before the fold into sram_1p
+module sram_1p_256x48 (
   input  wire          clk,
   input  wire          rst_n,
   input  wire          en,
   input  wire          we,
   input  wire [7:0]   addr,
-  input  wire [63:0]  wdata,
-  output reg  [63:0]  rdata
+  input  wire [47:0]  wdata,
+  output reg  [47:0]  rdata
 );
 
   reg          men_q;
   reg          wen_q;
   reg          ren_q;
   reg  [7:0]   addr_q;
-  reg  [63:0]  din_q;
+  reg  [47:0]  din_q;
   reg          capture;
-  wire [63:0]  dout;
+  wire [47:0]  dout;
 
   // register the request at the macro pins
   always @(posedge clk or negedge rst_n) begin
@@ -47,7 +47,7 @@ module sram_1p_256x64 (
   end
 
   // tie the delay select high and hold BIST idle, as the datasheet asks
-  RM_IHPSG13_1P_256x64_c2_bm_bist macro (
+  RM_IHPSG13_1P_256x48_c2_bm_bist macro (
     .A_CLK       (clk),
     .A_MEN       (men_q),
     .A_WEN       (wen_q),
@@ -56,15 +56,15 @@ module sram_1p_256x64 (
     .A_DIN       (din_q),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        ({48{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
     .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_DIN  (48'd0),
+    .A_BIST_BM   (48'd0)
   );
 
 endmodule

@@ -1,4 +1,4 @@
-// Single-port 512x64 store
+// Single-port 512x64 store, the wrapper before the fold into sram_1p
 module sram_1p_512x64 (
   input  wire          clk,
   input  wire          rst_n,

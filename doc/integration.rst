@@ -1,0 +1,638 @@
+Rhodesite-VCE integration
+=========================
+
+Rhodesite-VCE reaches you as one hard block, ``rhodesite_vce``, on IHP SG13G2. It is a flat level with about
+40,000 logic cells and ten SRAM macros, four asynchronous clocks and two modes, functional (``func``) and scan shift
+(``shift``). You place it as a macro, feed its supply straps from your TopMetal2 grid, bring each clock from its own
+source, and time it through the Liberty models or flat from its netlist. The function behind the ports is given in
+the specification and in the interface description.
+
+Figures that depend on the layout stand in tables marked as generated. Each names the run that it was written from,
+and ``flow/scripts/pin_order.py`` writes it from that run's routed database and sign-off report. The tables in this
+version come from run ``run2_eco``, the last routed layout before the new floorplan. The release run will have a
+different outline (about 2,268 x 1,626 um), so its pin positions, chain contents and figures will differ. Where no
+run gives a figure yet, the table says "to be filled from the release run". The design is not signed off, and the
+open items are listed at the end of this page.
+
+Views
+-----
+
+``make views`` writes every view from the repaired routed database into ``build/views``. Nothing there is kept in
+the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - rhodesite_vce.gds
+     - Top cell ``rhodesite_vce`` with the kit's SRAM layouts merged.
+   * - Abstract
+     - rhodesite_vce.lef
+     - Signal pins on their layers, VDD and VSS on TopMetal1, obstructions on Metal1 to TopMetal1, and the gate and
+       diffusion area behind each signal pin.
+   * - Timing models
+     - rhodesite_vce_slow.lib, rhodesite_vce_typ.lib, rhodesite_vce_fast.lib
+     - Functional mode, one corner a file.
+   * - Netlists
+     - rhodesite_vce.v, rhodesite_vce_power.v
+     - Without and with the VDD and VSS ports. Fill cells are left out of both.
+   * - Parasitics
+     - rhodesite_vce_slow.spef, rhodesite_vce_typ.spef, rhodesite_vce_fast.spef
+     - One extraction, with every capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, as the
+       block's sign-off extraction does.
+   * - Constraints
+     - rhodesite_vce_func.sdc, rhodesite_vce_shift.sdc
+     - Both modes as the block's sign-off reads them. Every port budget counts from the clock at the block's pin.
+   * - Model constraints
+     - rhodesite_vce_func_model.sdc
+     - The functional constraints that the timing models were written from.
+   * - Pin order
+     - rhodesite_vce_pins.csv
+     - Every signal pin and supply strap, as in the pin table below.
+   * - Scan chains
+     - rhodesite_vce_scan_chains.txt
+     - Every chain element from scan_in to scan_out, in shift order.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Capacitance scale
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - 1.00
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88
+
+Each timing model is written in an OpenROAD session of its own, because with several corners loaded the fast model
+takes the slow corner's clock-to-output delays. The model constraints leave out the input drivers, the derates and
+the clock uncertainties. A driving cell would be counted into every arc, and your own derates and uncertainties
+apply to the model as to any cell. The models cover the functional mode only. You time shift mode flat, from the
+netlist, the SPEF and the shift constraints.
+
+Before ``make views`` ends, ``flow/scripts/views_readback.py`` reads the views back and fails on any mismatch. OpenROAD
+reads the abstract and each timing model in a wrapper top, and the netlist with each corner's SPEF, and times one
+host input and one host output both ways. The model's slack must be within 20 ps of the netlist's, and its
+clock-to-output delay must fall from slow to fast. KLayout reads the GDS, whose top cell must be ``rhodesite_vce``,
+match the DEF die area and hold the SRAM layouts. The pins of the abstract, the models and both netlists must agree,
+and both constraint files must read on the netlist without any file from outside the views.
+
+Outline and orientation
+-----------------------
+
+The outline is the die area of the routed block, with its origin at the lower left corner. The core sits 10 um
+inside the outline on every side, so no cell of the block lies in that margin. Place the block in R0. The converter
+pins must then face the analog front end on the south, and the TopMetal1 supply straps run north to south across
+your TopMetal2 straps. MY keeps both and moves the west pins to the east edge, but the views were checked in R0
+only. A rotation would lay the supply straps parallel to yours.
+
+.. generated figures begin: flow/scripts/pin_order.py, run run2_eco, do not edit
+
+.. table:: Figures of run run2_eco, generated by flow/scripts/pin_order.py
+
+   ==========================================================================  ===============================================================================================
+   Figure                                                                      Value
+   ==========================================================================  ===============================================================================================
+   Outline (die)                                                               2213.76 x 1591.38 um, 3.523 mm2
+   Core                                                                        (10.08, 11.34) to (2203.68, 1580.04) um
+   Signal pins, west                                                           79
+   Signal pins, north                                                          19
+   Signal pins, east                                                           0
+   Signal pins, south                                                          84
+   Supply straps (TopMetal1)                                                   29 VDD, 29 VSS
+   Shift cycles to flush                                                       783
+   IR feed points in the sign-off configuration, VDD                           290 on TopMetal1, 10 rows from y = 86.34 to 1436.34 um every 150.0 um, x = 66.78 to 2183.58 um
+   IR feed points in the sign-off configuration, VSS                           290 on TopMetal1, 10 rows from y = 161.34 to 1511.34 um every 150.0 um, x = 28.98 to 2145.78 um
+   Power at the workload's activity, typical corner                            16.58 mW
+   Static IR drop, worst rail                                                  0.087% (1.04 mV)
+   Mean clock arrival at the registers, core_clk (func), slow, typical, fast   3.63, 2.34, 1.61 ns
+   Mean clock arrival at the registers, conv_clk (func), slow, typical, fast   1.42, 0.90, 0.61 ns
+   Mean clock arrival at the registers, host_clk (func), slow, typical, fast   1.36, 0.86, 0.58 ns
+   Mean clock arrival at the registers, scan_clk (shift), slow, typical, fast  4.21, 2.72, 1.88 ns
+   ==========================================================================  ===============================================================================================
+
+.. generated figures end
+
+Pins
+----
+
+Every signal pin sits on the outline's edge. The converter pins, conv_clk and conv_rst_n are on the south edge,
+between the SRAM rings. The host streams, core_clk, host_clk, core_rst_n, host_rst_n, abort_req and the status
+outputs are on the west edge, each clock level with the registers that it clocks. The scan pins are on the north
+edge, with scan_clk near the middle. The east edge has no pins. North and south pins are on Metal2, and west pins on
+Metal3.
+
+The table lists every pin in order along each edge, west and east from south to north, north and south from west to
+east, and then every supply strap from west to east. Coordinates are the centre of the pin shape. The budget columns
+give input [min, max] and output [min, max] in ns, as the next section defines them.
+
+.. generated pins begin: flow/scripts/pin_order.py, run run2_eco, do not edit
+
+.. table:: Pins of run run2_eco, generated by flow/scripts/pin_order.py
+
+   ==================  ======  =====  =========  =======  =======  ==========  ================  ===========  ================
+   Pin                 Dir     Side   Layer      x (um)   y (um)   Func clock  Func (ns)         Shift clock  Shift (ns)
+   ==================  ======  =====  =========  =======  =======  ==========  ================  ===========  ================
+   abort_req           input   west   Metal3     0.36     741.30   core_clk    in [0.0, 4.0]     scan_clk     in [0.0, 16.0]
+   status_drive_ready  output  west   Metal3     0.36     748.86   core_clk    out [0.0, 4.0]    scan_clk     out [0.0, 16.0]
+   status_aborted      output  west   Metal3     0.36     775.74   core_clk    out [0.0, 4.0]    scan_clk     out [0.0, 16.0]
+   status_running      output  west   Metal3     0.36     779.94   core_clk    out [0.0, 4.0]    scan_clk     out [0.0, 16.0]
+   status_fault        output  west   Metal3     0.36     783.30   core_clk    out [0.0, 4.0]    scan_clk     out [0.0, 16.0]
+   m_axis_tdata[9]     output  west   Metal3     0.36     809.34   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[7]     output  west   Metal3     0.36     811.02   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[8]     output  west   Metal3     0.36     819.42   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[5]     output  west   Metal3     0.36     820.26   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[18]    output  west   Metal3     0.36     830.34   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[14]    output  west   Metal3     0.36     842.94   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[4]     output  west   Metal3     0.36     843.78   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[6]     output  west   Metal3     0.36     863.10   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[1]     output  west   Metal3     0.36     863.94   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[3]     output  west   Metal3     0.36     868.14   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[12]    output  west   Metal3     0.36     868.98   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[23]    output  west   Metal3     0.36     871.50   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[20]    output  west   Metal3     0.36     874.02   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[21]    output  west   Metal3     0.36     903.42   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[0]     output  west   Metal3     0.36     905.94   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[29]    output  west   Metal3     0.36     907.62   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[27]    output  west   Metal3     0.36     908.46   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[22]    output  west   Metal3     0.36     916.02   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   core_rst_n          input   west   Metal3     0.36     916.86   -           max delay 8.695   scan_clk     in [0.0, 16.0]
+   m_axis_tdata[30]    output  west   Metal3     0.36     930.30   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[19]    output  west   Metal3     0.36     937.02   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[16]    output  west   Metal3     0.36     937.86   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[2]     output  west   Metal3     0.36     953.82   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   core_clk            input   west   Metal3     0.36     954.66   core_clk    clock, 8.695 ns   core_clk     clock, 8.695 ns
+   host_clk            input   west   Metal3     0.36     958.02   host_clk    clock, 20.0 ns    host_clk     clock, 20.0 ns
+   m_axis_tdata[17]    output  west   Metal3     0.36     958.86   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[15]    output  west   Metal3     0.36     962.22   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[13]    output  west   Metal3     0.36     963.06   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[10]    output  west   Metal3     0.36     963.90   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[26]    output  west   Metal3     0.36     964.74   host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   host_rst_n          input   west   Metal3     0.36     968.10   -           max delay 8.695   scan_clk     in [0.0, 16.0]
+   m_axis_tdata[11]    output  west   Metal3     0.36     1008.42  host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[24]    output  west   Metal3     0.36     1009.26  host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[31]    output  west   Metal3     0.36     1013.46  host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[25]    output  west   Metal3     0.36     1024.38  host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tdata[28]    output  west   Metal3     0.36     1033.62  host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tvalid       output  west   Metal3     0.36     1034.46  host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   m_axis_tready       input   west   Metal3     0.36     1035.30  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   m_axis_tlast        output  west   Metal3     0.36     1054.62  host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   s_axis_tready       output  west   Metal3     0.36     1211.70  host_clk    out [-1.0, 9.0]   scan_clk     out [0.0, 16.0]
+   s_axis_tvalid       input   west   Metal3     0.36     1212.54  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tlast        input   west   Metal3     0.36     1252.86  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[7]     input   west   Metal3     0.36     1274.70  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[12]    input   west   Metal3     0.36     1285.62  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[30]    input   west   Metal3     0.36     1291.50  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[26]    input   west   Metal3     0.36     1312.50  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[13]    input   west   Metal3     0.36     1315.02  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[29]    input   west   Metal3     0.36     1319.22  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[21]    input   west   Metal3     0.36     1321.74  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[6]     input   west   Metal3     0.36     1326.78  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[0]     input   west   Metal3     0.36     1327.62  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[5]     input   west   Metal3     0.36     1334.34  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[22]    input   west   Metal3     0.36     1341.06  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[9]     input   west   Metal3     0.36     1341.90  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[28]    input   west   Metal3     0.36     1343.58  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[19]    input   west   Metal3     0.36     1354.50  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[8]     input   west   Metal3     0.36     1367.10  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[18]    input   west   Metal3     0.36     1370.46  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[10]    input   west   Metal3     0.36     1372.14  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[4]     input   west   Metal3     0.36     1372.98  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[14]    input   west   Metal3     0.36     1378.86  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[25]    input   west   Metal3     0.36     1381.38  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[20]    input   west   Metal3     0.36     1384.74  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[15]    input   west   Metal3     0.36     1388.10  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[27]    input   west   Metal3     0.36     1394.82  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[2]     input   west   Metal3     0.36     1398.18  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[3]     input   west   Metal3     0.36     1414.98  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[31]    input   west   Metal3     0.36     1415.82  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[24]    input   west   Metal3     0.36     1416.66  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[23]    input   west   Metal3     0.36     1417.50  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[1]     input   west   Metal3     0.36     1418.34  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[17]    input   west   Metal3     0.36     1419.18  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[16]    input   west   Metal3     0.36     1420.02  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   s_axis_tdata[11]    input   west   Metal3     0.36     1420.86  host_clk    in [1.0, 9.0]     scan_clk     in [0.0, 16.0]
+   scan_en             input   north  Metal2     290.40   1591.02  -           held at 0         -            held at 1
+   scan_in[0]          input   north  Metal2     291.36   1591.02  -           max delay 40.0    scan_clk     in [0.0, 16.0]
+   scan_in[5]          input   north  Metal2     292.32   1591.02  -           max delay 40.0    scan_clk     in [0.0, 16.0]
+   scan_in[7]          input   north  Metal2     293.28   1591.02  -           max delay 40.0    scan_clk     in [0.0, 16.0]
+   scan_in[4]          input   north  Metal2     294.24   1591.02  -           max delay 40.0    scan_clk     in [0.0, 16.0]
+   scan_in[1]          input   north  Metal2     295.20   1591.02  -           max delay 40.0    scan_clk     in [0.0, 16.0]
+   scan_in[3]          input   north  Metal2     296.16   1591.02  -           max delay 40.0    scan_clk     in [0.0, 16.0]
+   scan_in[6]          input   north  Metal2     297.12   1591.02  -           max delay 40.0    scan_clk     in [0.0, 16.0]
+   scan_mode           input   north  Metal2     298.08   1591.02  -           held at 0         -            held at 1
+   scan_in[2]          input   north  Metal2     299.04   1591.02  -           max delay 40.0    scan_clk     in [0.0, 16.0]
+   scan_clk            input   north  Metal2     1105.44  1591.02  scan_clk    clock, 40.0 ns    scan_clk     clock, 40.0 ns
+   scan_out[1]         output  north  Metal2     1915.68  1591.02  -           -                 scan_clk     out [0.0, 16.0]
+   scan_out[2]         output  north  Metal2     1916.64  1591.02  -           -                 scan_clk     out [0.0, 16.0]
+   scan_out[3]         output  north  Metal2     1917.60  1591.02  -           -                 scan_clk     out [0.0, 16.0]
+   scan_out[4]         output  north  Metal2     1918.56  1591.02  -           -                 scan_clk     out [0.0, 16.0]
+   scan_out[5]         output  north  Metal2     1919.52  1591.02  -           -                 scan_clk     out [0.0, 16.0]
+   scan_out[6]         output  north  Metal2     1920.48  1591.02  -           -                 scan_clk     out [0.0, 16.0]
+   scan_out[7]         output  north  Metal2     1921.44  1591.02  -           -                 scan_clk     out [0.0, 16.0]
+   scan_out[0]         output  north  Metal2     1922.40  1591.02  -           -                 scan_clk     out [0.0, 16.0]
+   dac_data1[10]       output  south  Metal2     1011.36  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[5]        output  south  Metal2     1012.32  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[15]       input   south  Metal2     1013.28  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data1[7]        output  south  Metal2     1014.24  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[12]       output  south  Metal2     1015.20  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[8]        input   south  Metal2     1016.16  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data0[5]        output  south  Metal2     1017.12  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[23]       input   south  Metal2     1018.08  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data1[3]        output  south  Metal2     1019.04  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[4]        input   south  Metal2     1020.00  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[19]       input   south  Metal2     1020.96  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data0[7]        output  south  Metal2     1021.92  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[20]       input   south  Metal2     1022.88  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data0[11]       output  south  Metal2     1023.84  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[7]        input   south  Metal2     1024.80  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[13]       input   south  Metal2     1025.76  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data0[2]        output  south  Metal2     1026.72  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[10]       input   south  Metal2     1027.68  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data0[6]        output  south  Metal2     1028.64  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[12]       output  south  Metal2     1029.60  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[0]        output  south  Metal2     1030.56  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[21]       input   south  Metal2     1031.52  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data1[13]       output  south  Metal2     1032.48  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[5]        input   south  Metal2     1033.44  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data1[2]        output  south  Metal2     1034.40  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[0]        output  south  Metal2     1035.36  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[6]        output  south  Metal2     1036.32  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[15]       output  south  Metal2     1037.28  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_load            output  south  Metal2     1038.24  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[11]       input   south  Metal2     1039.20  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[14]       input   south  Metal2     1040.16  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[17]       input   south  Metal2     1041.12  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data1[1]        output  south  Metal2     1042.08  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[22]       input   south  Metal2     1043.04  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[3]        input   south  Metal2     1044.00  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[6]        input   south  Metal2     1044.96  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[9]        input   south  Metal2     1045.92  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data0[10]       output  south  Metal2     1046.88  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[13]       output  south  Metal2     1047.84  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[1]        output  south  Metal2     1048.80  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[4]        output  south  Metal2     1049.76  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[8]        output  south  Metal2     1050.72  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[11]       output  south  Metal2     1051.68  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[15]       output  south  Metal2     1052.64  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[4]        output  south  Metal2     1053.60  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[8]        output  south  Metal2     1054.56  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[12]       input   south  Metal2     1055.52  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[16]       input   south  Metal2     1056.48  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[1]        input   south  Metal2     1057.44  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data0[2]        input   south  Metal2     1058.40  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   dac_data0[3]        output  south  Metal2     1059.36  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[9]        output  south  Metal2     1060.32  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data1[14]       output  south  Metal2     1061.28  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[18]       input   south  Metal2     1062.24  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   conv_rst_n          input   south  Metal2     1063.20  0.36     -           max delay 8.695   scan_clk     in [0.0, 16.0]
+   dac_data1[9]        output  south  Metal2     1064.16  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   dac_data0[14]       output  south  Metal2     1065.12  0.36     conv_clk    out [-1.0, 38.0]  scan_clk     out [0.0, 16.0]
+   adc_data0[0]        input   south  Metal2     1066.08  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   conv_clk            input   south  Metal2     1105.44  0.36     conv_clk    clock, 76.293 ns  conv_clk     clock, 76.293 ns
+   adc_drdy            input   south  Metal2     1179.36  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[9]        input   south  Metal2     1180.32  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[8]        input   south  Metal2     1181.28  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[7]        input   south  Metal2     1182.24  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[0]        input   south  Metal2     1183.20  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[6]        input   south  Metal2     1184.16  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[5]        input   south  Metal2     1185.12  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[4]        input   south  Metal2     1186.08  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[3]        input   south  Metal2     1187.04  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[2]        input   south  Metal2     1188.00  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[23]       input   south  Metal2     1188.96  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[22]       input   south  Metal2     1189.92  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[21]       input   south  Metal2     1190.88  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[20]       input   south  Metal2     1191.84  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[1]        input   south  Metal2     1192.80  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[19]       input   south  Metal2     1193.76  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[18]       input   south  Metal2     1194.72  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[17]       input   south  Metal2     1195.68  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[16]       input   south  Metal2     1196.64  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[15]       input   south  Metal2     1197.60  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[14]       input   south  Metal2     1198.56  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[13]       input   south  Metal2     1199.52  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[12]       input   south  Metal2     1200.48  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[11]       input   south  Metal2     1201.44  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   adc_data1[10]       input   south  Metal2     1202.40  0.36     conv_clk    in [2.0, 35.0]    scan_clk     in [0.0, 16.0]
+   VSS                 inout   face   TopMetal1  28.98    795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  66.78    795.89   -           power             -            power
+   VSS                 inout   face   TopMetal1  104.58   795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  142.38   795.89   -           power             -            power
+   VSS                 inout   face   TopMetal1  180.18   795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  217.98   795.89   -           power             -            power
+   VSS                 inout   face   TopMetal1  255.78   795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  293.58   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  331.38   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  369.18   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  406.98   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  444.78   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  482.58   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  520.38   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  558.18   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  595.98   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  633.78   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  671.58   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  709.38   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  747.18   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  784.98   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  822.78   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  860.58   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  898.38   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  936.18   795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  973.98   795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1011.78  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1049.58  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1087.38  795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1125.18  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1162.98  795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1200.78  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1238.58  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1276.38  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1314.18  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1351.98  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1389.78  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1427.58  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1465.38  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1503.18  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1540.98  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1578.78  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1616.58  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1654.38  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1692.18  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1729.98  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1767.78  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1805.58  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1843.38  795.69   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1881.18  795.69   -           power             -            power
+   VSS                 inout   face   TopMetal1  1918.98  795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  1956.78  795.89   -           power             -            power
+   VSS                 inout   face   TopMetal1  1994.58  795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  2032.38  795.89   -           power             -            power
+   VSS                 inout   face   TopMetal1  2070.18  795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  2107.98  795.89   -           power             -            power
+   VSS                 inout   face   TopMetal1  2145.78  795.49   -           ground            -            ground
+   VDD                 inout   face   TopMetal1  2183.58  795.89   -           power             -            power
+   ==================  ======  =====  =========  =======  =======  ==========  ================  ===========  ================
+
+.. generated pins end
+
+Clocks
+------
+
+The four clocks are asynchronous to one another, and the block needs no phase relation between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Frequency
+     - Source
+     - Mode
+   * - core_clk
+     - west
+     - 115 MHz (8.695 ns)
+     - the chip's clock pad
+     - func
+   * - conv_clk
+     - south
+     - 13.1072 MHz (76.293 ns), 256 times the 51.2 kHz sample rate
+     - the converter front end, from the clock that times the ADC and DAC
+     - func
+   * - host_clk
+     - west
+     - 50 MHz (20.0 ns)
+     - the host interface, from the clock that times its AXI4-Stream ports
+     - func
+   * - scan_clk
+     - north
+     - 25 MHz (40.0 ns) at most
+     - the tester
+     - shift
+
+Every port budget counts from the clock edge at the block's clock pin. Your clock to the outside part (converter,
+host or tester) and your clock to this pin must therefore arrive together, or their skew comes out of the budget.
+The block's own clock tree is inside the timing models, and the generated figures give its mean arrival at the
+registers. A clock mux at the root of each domain passes scan_clk to every register and SRAM clock pin while
+scan_mode is 1. scan_clk can be held low in functional mode.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. The pin clears its domain asynchronously, and a two-register
+synchronizer in the domain's clock releases it. The other domains learn of the reset through synchronizers of their
+own, so you need not time the reset pins against any clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Minimum low time
+     - A reset of this pin alone
+   * - core_rst_n
+     - core_clk
+     - 1.0 us
+     - stops the engine, mutes the DAC, returns the registers to their reset values and flushes both host FIFOs
+   * - conv_rst_n
+     - conv_clk
+     - 1.0 us
+     - mutes the DAC, drops the pending tail and makes the engine wait for a full new frame
+   * - host_rst_n
+     - host_clk
+     - 1.0 us
+     - flushes both host FIFOs and drops a partial packet, while the registers and tables keep their values
+
+The 1.0 us covers two synchronizer stages and the flush of every crossing in the slowest clock (13 conv_clk, 50
+host_clk or 115 core_clk cycles). All three clocks must run while any reset pin is low. At power-up, hold all three
+pins low together for at least 1.0 us with every clock running. The interface description gives what each port does
+around a reset, cycle by cycle.
+
+Port budgets
+------------
+
+An input budget [min, max] is the delay of your source after the clock edge at the block's clock pin: the earliest
+time at which the input changes and the latest at which it is valid. An output budget [min, max] is your receiver's
+requirement as set_output_delay gives it, so the output holds until -min ns after the edge and is valid max ns before
+the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode (ns)
+     - Shift mode (ns)
+   * - adc_drdy, adc_data0, adc_data1
+     - conv_clk
+     - in [2.0, 35.0]
+     - in [0.0, 16.0] on scan_clk
+   * - dac_load, dac_data0, dac_data1
+     - conv_clk
+     - out [-1.0, 38.0]
+     - out [0.0, 16.0] on scan_clk
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast, m_axis_tready
+     - host_clk
+     - in [1.0, 9.0]
+     - in [0.0, 16.0] on scan_clk
+   * - s_axis_tready, m_axis_tdata, m_axis_tvalid, m_axis_tlast
+     - host_clk
+     - out [-1.0, 9.0]
+     - out [0.0, 16.0] on scan_clk
+   * - abort_req
+     - core_clk
+     - in [0.0, 4.0]
+     - in [0.0, 16.0] on scan_clk
+   * - status_running, status_drive_ready, status_aborted, status_fault
+     - core_clk
+     - out [0.0, 4.0]
+     - out [0.0, 16.0] on scan_clk
+   * - scan_in, core_rst_n, conv_rst_n, host_rst_n
+     - none
+     - not timed against a clock
+     - in [0.0, 16.0] on scan_clk
+   * - scan_out
+     - none
+     - constant 0
+     - out [0.0, 16.0] on scan_clk
+   * - scan_mode, scan_en
+     - none
+     - held at 0
+     - held at 1
+
+The block's sign-off assumes that an sg13g2_buf_4 drives every input and that every output sees 20 fF. The timing
+models take your own driver and load. abort_req is synchronized inside the block, and its budget still holds at the
+pin.
+
+Shift mode
+----------
+
+Full scan uses eight chains of nearly equal length. The scan flops are ordered by clock domain (conv_clk, core_clk,
+then host_clk), then by 64 horizontal strips from south to north, snaking across each strip, and the order is cut
+into eight chains. Where a chain passes from one clock tree to another, it goes through a lockup latch
+(sg13g2_dllrq_1). No chain ends on the first stage of a synchronizer. Each scan_out is the chain's last element
+gated by scan_mode and buffered, so it stays at 0 in functional mode. The chain list in the views names every
+element in shift order.
+
+.. generated chains begin: flow/scripts/pin_order.py, run run2_eco, do not edit
+
+.. table:: Scan chains of run run2_eco, generated by flow/scripts/pin_order.py
+
+   =====  ==========  ===========  =====  ==============  ============================  ========
+   Chain  Input       Output       Flops  Lockup latches  Clock domains in shift order  Inverted
+   =====  ==========  ===========  =====  ==============  ============================  ========
+   0      scan_in[0]  scan_out[0]  782    1               conv_clk, core_clk            no
+   1      scan_in[1]  scan_out[1]  783    0               core_clk                      no
+   2      scan_in[2]  scan_out[2]  782    0               core_clk                      no
+   3      scan_in[3]  scan_out[3]  783    0               core_clk                      no
+   4      scan_in[4]  scan_out[4]  782    0               core_clk                      no
+   5      scan_in[5]  scan_out[5]  783    0               core_clk                      no
+   6      scan_in[6]  scan_out[6]  782    0               core_clk                      no
+   7      scan_in[7]  scan_out[7]  783    1               core_clk, host_clk            no
+   =====  ==========  ===========  =====  ==============  ============================  ========
+
+.. generated chains end
+
+To enter shift mode:
+
+#. Hold core_rst_n, conv_rst_n and host_rst_n high for the whole shift. While scan_mode is 1, each reset
+   synchronizer passes its raw pin through, so a low pin clears its domain in the middle of the shift.
+#. With scan_clk low, set scan_mode and scan_en to 1. The clock muxes switch without a glitch filter, and an edge
+   clipped at the switch is harmless, because the shift overwrites every register.
+#. Clock scan_clk at 25 MHz at most, for as many cycles as the longest chain has flops (the generated figures give
+   the number). scan_out[i] shows the last element of chain i, and scan_in[i] feeds its first.
+
+To leave shift mode, stop scan_clk low, set scan_en to 0 and then scan_mode to 0. Every register then holds scan
+data, and the SRAMs, which scan_clk also clocks, hold undefined contents. Assert all three resets for at least
+1.0 us with every functional clock running before you use the block. Capture is not a signed-off mode.
+
+Supply and IR drop
+------------------
+
+VDD and VSS are the block's TopMetal1 straps, 4.0 um wide and running north to south over the core. The straps of
+one net are 75.6 um apart, and VDD and VSS alternate 37.8 um apart. The pin table lists each strap by its centre.
+Inside, the grid has Metal1 rails, Metal5 straps over the logic and the SRAMs, and the SRAMs' own Metal4 pins.
+
+The block's IR figure assumes that your TopMetal2 straps cross the block from west to east every 150 um, with VSS
+75 um above VDD, and that each joins every TopMetal1 strap of its net where it crosses it. The sign-off
+configuration lists these feed points, and the generated figures sum them up. Your grid must give at least these
+connections. Static drop is limited to 3% per rail from the pads to any cell. The block takes 1% of it, measured
+from the feed points, and your grid from the pads to the feed points may drop the other 2%.
+
+Keep-outs
+---------
+
+TopMetal2 belongs to the chip, and the block draws no shape on it. Where your TopMetal2 straps over the block are
+wider than 5 um and run side by side for more than 50 um, keep them 5 um apart (the kit's rule TM2.bR). The abstract
+obstructs Metal1 to TopMetal1 over the whole outline, so route none of your wires over the block below TopMetal2.
+Your only connection down onto the block is TopVia2 onto the supply straps. The obstruction has a notch of one
+spacing around each signal pin on the pin's layer, so you reach each pin from outside the outline on its own layer.
+Place no cell of yours inside the outline.
+
+The abstract gives each signal pin the gate and diffusion area of the cells on its net inside the block, but not the
+metal area inside. Put an sg13g2_antennanp diode beside each input of the block that a long wire of yours drives,
+and beside each of your gates that a block output drives, to avoid antenna violations that the abstract would hide.
+
+SRAM models
+-----------
+
+The block uses four SRAM macros of the kit, each behind a wrapper that registers its inputs and outputs at its pins.
+Their LEF, GDS and Liberty views are the kit's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ring_adc0, ring_adc1, ring_dac
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - work
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - auto, cross
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - drive, ref, frf0, frf1
+
+The following figures rest on these models and are estimates. The block's internal setup and hold figures around the
+macros come from the kit's Liberty, whose fast view is at -55 C while the cells' is at -40 C. The macros' share of
+the power, and so of the IR drop and of the idle power, comes from the Liberty power tables, and the drop inside the
+macros is not analysed. LVS compares the macros as black boxes. No port path of the timing models passes through a
+macro.
+
+Open items
+----------
+
+- The release run is not made yet. The new floorplan changes the outline to about 2,268 x 1,626 um, and every
+  generated table on this page will be written again from that run.
+- The block is not signed off. Setup at the slow corner, hold in shift mode, clock skew and insertion delay, slew and
+  capacitance, antenna and idle power are still open.
+- The block's sign-off still holds its static drop to the whole 3%. Its 1% share is not yet a limit of its own.
+- The timing models cover the functional mode only.
+- The abstract carries no antenna metal area from inside the block.
+- The slow and fast SPEF scale one typical extraction, because the kit gives OpenROAD one set of extraction rules.
+
+Keeping this page current
+-------------------------
+
+The generated tables are written by ``flow/scripts/pin_order.py``, which ``make views`` runs. It fails, and so does
+``make views``, while a table here disagrees with the routed database. After a new run, write the tables again from
+that run's database and sign-off report:
+
+.. code-block:: text
+
+   python3 flow/scripts/pin_order.py --odb build/flow/results/ihp-sg13g2/rhodesite_vce/base_eco/6_final.odb \
+     --signoff build/signoff/report.json --update
