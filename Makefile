@@ -27,7 +27,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl flow/constrain
                flow/constraints/flow.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/scripts/floorplan.tcl flow/scripts/tracks.tcl \
                    flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/scripts/io.tcl flow/scripts/scan_stitch.tcl \
+PLACE_INPUTS = flow/config.mk flow/scripts/io.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_registers.tcl \
                flow/scripts/place_setup.tcl flow/scripts/place_repair.tcl \
                flow/scripts/place_report.tcl
 PLACE_SETTINGS = PLACE_REPAIR=$(PLACE_REPAIR)
@@ -129,22 +129,26 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done
 	touch $@
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own. The model's constraints leave out
-# the input drivers, which write_timing_model would otherwise count into every arc.
+# One session writes the abstract, the netlists, the parasitics and the constraints, and each
+# corner's timing model is written in a session of its own. The pin order must agree with the
+# integration notes, and the read-back reads every view again and checks them against each other.
 VIEWS = build/views
+VIEW_ENV = VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+           VIEW_FUNC_SDC=flow/constraints/func.sdc VIEW_SHIFT_SDC=flow/constraints/shift.sdc
+VIEW_SIGNOFF = $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
 views: $(STAMPS)/eco.done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(VIEWS)/
-	mv $(VIEWS)/6_final.gds $(VIEWS)/rhodesite_vce.gds
-	mv $(VIEWS)/6_final.spef $(VIEWS)/rhodesite_vce.spef
-	cp flow/constraints/func.sdc $(VIEWS)/rhodesite_vce_func.sdc
-	cp flow/constraints/shift.sdc $(VIEWS)/rhodesite_vce_shift.sdc
-	sed '/^set_driving_cell/d' flow/constraints/func.sdc > $(VIEWS)/rhodesite_vce_func_model.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/rhodesite_vce.gds
+	$(VIEW_ENV) VIEW_STEP=abstract openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl
 	for corner in slow typ fast; do \
-	  VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl || exit 1; \
+	  $(VIEW_ENV) VIEW_STEP=model VIEW_CORNER=$$corner openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	    flow/scripts/views.tcl || exit 1; \
 	done
-	ls -l $(VIEWS)
+	@status=0; \
+	python3 flow/scripts/pin_order.py --odb $(ECO_RESULTS)/6_final.odb $(VIEW_SIGNOFF) --out $(VIEWS) || status=1; \
+	$(PYTHON_EXE) flow/scripts/views_readback.py $(VIEWS) --def $(ECO_RESULTS)/6_final.def || status=1; \
+	ls -l $(VIEWS); \
+	exit $$status
 
 # Own checks on the routed design
 # They cover what the sign-off command does not measure. Each prints a PASS or FAIL line, and the

@@ -10,7 +10,7 @@ the specification and in the interface description.
 Figures that depend on the layout stand in tables marked as generated. Each names the run that it was written from,
 and ``flow/scripts/pin_order.py`` writes it from that run's routed database and sign-off report. The tables in this
 version come from run ``run2_eco``, the last routed layout before the new floorplan. The release run will have a
-different outline (about 2,268 x 1,626 um), so its pin positions, chain contents and figures will differ. Where no
+different outline (about 2,268 x 1,627 um), so its pin positions, chain contents and figures will differ. Where no
 run gives a figure yet, the table says "to be filled from the release run". The design is not signed off, and the
 open items are listed at the end of this page.
 
@@ -93,7 +93,7 @@ and both constraint files must read on the netlist without any file from outside
 Outline and orientation
 -----------------------
 
-The outline is the die area of the routed block, with its origin at the lower left corner. The core sits 10 um
+The outline is the die area of the routed block, with its origin at the lower left corner. The core sits about 10 um
 inside the outline on every side, so no cell of the block lies in that margin. Place the block in R0. The converter
 pins must then face the analog front end on the south, and the TopMetal1 supply straps run north to south across
 your TopMetal2 straps. MY keeps both and moves the west pins to the east edge, but the views were checked in R0
@@ -129,15 +129,15 @@ only. A rotation would lay the supply straps parallel to yours.
 Pins
 ----
 
-Every signal pin sits on the outline's edge. The converter pins, conv_clk and conv_rst_n are on the south edge,
-between the SRAM rings. The host streams, core_clk, host_clk, core_rst_n, host_rst_n, abort_req and the status
-outputs are on the west edge, each clock level with the registers that it clocks. The scan pins are on the north
-edge, with scan_clk near the middle. The east edge has no pins. North and south pins are on Metal2, and west pins on
-Metal3.
+Every signal pin sits on the outline's edge. The converter pins, conv_clk and conv_rst_n are on the south edge, in
+the openings between the SRAM rings, with the ADC pins west of the DAC pins. The host streams, core_clk, host_clk,
+core_rst_n, host_rst_n, abort_req and the status outputs are on the west edge, each clock level with the registers
+that it clocks. The scan pins are on the north edge, with scan_clk near the middle. The east edge has no pins. North
+and south pins are on Metal2, and west pins on Metal3.
 
 The table lists every pin in order along each edge, west and east from south to north, north and south from west to
 east, and then every supply strap from west to east. Coordinates are the centre of the pin shape. The budget columns
-give input [min, max] and output [min, max] in ns, as the next section defines them.
+give input [min, max] and output [min, max] in ns, as defined under Port budgets.
 
 .. generated pins begin: flow/scripts/pin_order.py, run run2_eco, do not edit
 
@@ -459,8 +459,8 @@ own, so you need not time the reset pins against any clock.
 
 The 1.0 us covers two synchronizer stages and the flush of every crossing in the slowest clock (13 conv_clk, 50
 host_clk or 115 core_clk cycles). All three clocks must run while any reset pin is low. At power-up, hold all three
-pins low together for at least 1.0 us with every clock running. The interface description gives what each port does
-around a reset, cycle by cycle.
+pins low together for at least 1.0 us with every clock running. The interface description, under Resets, gives what
+each port does around a reset, cycle by cycle.
 
 Port budgets
 ------------
@@ -616,7 +616,7 @@ macro.
 Open items
 ----------
 
-- The release run is not made yet. The new floorplan changes the outline to about 2,268 x 1,626 um, and every
+- The release run is not made yet. The new floorplan changes the outline to about 2,268 x 1,627 um, and every
   generated table on this page will be written again from that run.
 - The block is not signed off. Setup at the slow corner, hold in shift mode, clock skew and insertion delay, slew and
   capacitance, antenna and idle power are still open.

@@ -64,6 +64,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/io.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export PLACE_REPAIR ?= 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl

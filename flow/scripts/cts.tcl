@@ -137,6 +137,55 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr index
 }
 
-# Legalize the moved cells
+# Buffer the wire from each clock pin to its mux
+# The tree builder leaves a net with one sink alone, so these trunks are buffered here, one
+# sg13g2_buf_16 every 250 um from the mux back towards the pin, level with the mux first and then
+# straight to the pin.
+proc buffer_trunk {port loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [lindex [[[$block findBTerm $port] getBPins] 0] getBBox]
+  set from_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set from_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set first [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $loads 0]]]] getLocation]
+  set to_x [expr {[lindex $first 0] / double($dbu)}]
+  set to_y [expr {[lindex $first 1] / double($dbu)}]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int($length / 250.0)}]
+  set net [get_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {($index + 0.5) / double($count)}]
+    set along [expr {$share * $length}]
+    if {$along <= abs($to_x - $from_x)} {
+      set x [expr {$to_x + ($from_x > $to_x ? 1 : -1) * $along}]
+      set y $to_y
+    } else {
+      set x $from_x
+      set y [expr {$to_y + ($from_y > $to_y ? 1 : -1) * ($along - abs($to_x - $from_x))}]
+    }
+    insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+      -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_net_$index
+  }
+  puts [format "cts: %s trunk %.0f um to its mux, %d buffers" $port $length $count]
+}
+buffer_trunk core_clk [list u_clock_reset.u_core_mux.root_mux/A0]
+buffer_trunk conv_clk [list u_clock_reset.u_conv_mux.root_mux/A0]
+buffer_trunk host_clk [list u_clock_reset.u_host_mux.root_mux/A0]
+buffer_trunk scan_clk [list u_clock_reset.u_core_mux.root_mux/A1]
+
+# Legalize the moved cells and hold the clock structure in place
+# The tree builder moves clock gates and muxes towards their fanout unless they are fixed.
 detailed_placement
 check_placement
+foreach name {u_clock_reset.u_core_mux.root_mux u_clock_reset.u_conv_mux.root_mux \
+                u_clock_reset.u_host_mux.root_mux} {
+  [instance $name] setPlacementStatus FIRM
+}
+foreach inst $roots {
+  $inst setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+  if {[string match *_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -90,6 +90,12 @@ proc height_of {name} {
 proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+proc snap_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
 
 # Count the signal nets on a macro's pin row
 # Tie cells sit beside their pins, so nets that a tie cell drives stay out of the count.
@@ -150,7 +156,9 @@ foreach {name orient gap} $column {
 }
 
 # Band A takes the height that is left above the rings
-set band_a [expr {floor(($core_height - [height_of ring_adc0] - $stacked) / $row_height) * $row_height}]
+# One row is held back for each macro of the column whose top is rounded up to the row grid; what the
+# rounding leaves goes to the north channel.
+set band_a [expr {(floor(($core_height - [height_of ring_adc0] - $stacked) / $row_height) - 5) * $row_height}]
 if {$band_a < 4 * 20.0} {
   error [format "floorplan: Band A is %.1f um, too low for the converter and window logic" $band_a]
 }
@@ -172,11 +180,13 @@ set ring_width [width_of ring_adc0]
 set opening [expr {($core_width - 3 * $ring_width) / 2.0}]
 place ring_adc0 MX $core_lx $core_ly
 place ring_adc1 MX [snap [expr {$core_lx + $ring_width + $opening} ] $site_width] $core_ly
-place ring_dac MX [snap [expr {$core_ux - $ring_width}] $site_width] $core_ly
+place ring_dac MX [snap_down [expr {$core_ux - $ring_width}] $site_width] $core_ly
 puts [format "floorplan: %.1f um openings between the rings for the converter pins" $opening]
 
 # East column against the east edge
-# The narrower spectral stores stand flush east, so the pocket west of them opens into C1.
+# The narrower spectral stores stand flush east, so the pocket west of them opens into C1. Every x is
+# rounded down to the site grid and every channel top up to the row grid, so no macro passes the
+# core edge and no channel comes out lower than derived.
 set y [expr {$core_ly + [height_of ring_adc0] + $band_a}]
 foreach {name orient gap} $column {
   if {$name eq "frf1"} {
@@ -185,8 +195,8 @@ foreach {name orient gap} $column {
   if {$name eq "frf1" && $y < $column_top - 0.01} {
     error [format "floorplan: frf1 at %.2f um overlaps the north channel, which ends at %.2f um" $y $column_top]
   }
-  place $name $orient [snap [expr {$core_ux - [width_of $name]}] $site_width] $y
-  set y [snap [expr {$y + [height_of $name] + $gap}] $row_height]
+  place $name $orient [snap_down [expr {$core_ux - [width_of $name]}] $site_width] $y
+  set y [snap_up [expr {$y + [height_of $name] + $gap}] $row_height]
   set column_top $y
 }
 

@@ -53,6 +53,15 @@ proc sink_centroid {clock} {
   return [list [expr {$x_sum / $count / $dbu}] [expr {$y_sum / $count / $dbu}]]
 }
 
+# Keep a bus together and in bit order within a region
+proc bus {region name width} {
+  set names [list]
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  set_io_pin_constraint -region $region -pin_names $names -group -order
+}
+
 # Pin a clock to a 4 um window on one side, clamped to a span
 proc clock_pin {name side position low high} {
   set position [expr {min(max($position, $low + 2.0), $high - 2.0)}]
@@ -61,8 +70,9 @@ proc clock_pin {name side position low high} {
 }
 
 # Converter pins on the south edge, in the openings between the rings
-# ADC pins take the opening west of ring_adc1 and DAC pins the one east of it. conv_clk enters in
-# the opening nearer the clock muxes, which stand at the core_clk sink centroid.
+# Every bus stays together and in bit order. ADC pins take the opening west of ring_adc1 and DAC
+# pins the one east of it. conv_clk and conv_rst_n enter in the west opening, whose column runs
+# clear of every macro up to the clock muxes, while work stands above the east one.
 set keep 4.0
 set west_ring [macro_box u_ring_adc0]
 set middle_ring [macro_box u_ring_adc1]
@@ -73,18 +83,17 @@ set dac_from [expr {[lindex $middle_ring 2] + $keep}]
 set dac_to [expr {[lindex $east_ring 0] - $keep}]
 lassign [sink_centroid core_clk] root_x root_y
 puts [format "io: core_clk sink centroid at %.1f %.1f um" $root_x $root_y]
-if {abs($root_x - ($adc_from + $adc_to) / 2.0) < abs($root_x - ($dac_from + $dac_to) / 2.0)} {
-  clock_pin conv_clk bottom [expr {($adc_from + $adc_to) / 2.0}] $adc_from $adc_to
-  set_io_pin_constraint -region bottom:$adc_from-$adc_to -pin_names [ports_matching {adc_* conv_rst_n}]
-  set_io_pin_constraint -region bottom:$dac_from-$dac_to -pin_names [ports_matching {dac_*}]
-} else {
-  clock_pin conv_clk bottom [expr {($dac_from + $dac_to) / 2.0}] $dac_from $dac_to
-  set_io_pin_constraint -region bottom:$adc_from-$adc_to -pin_names [ports_matching {adc_*}]
-  set_io_pin_constraint -region bottom:$dac_from-$dac_to -pin_names [ports_matching {dac_* conv_rst_n}]
-}
+clock_pin conv_clk bottom [expr {($adc_from + $adc_to) / 2.0}] $adc_from $adc_to
+bus bottom:$adc_from-$adc_to adc_data0 24
+bus bottom:$adc_from-$adc_to adc_data1 24
+set_io_pin_constraint -region bottom:$adc_from-$adc_to -pin_names [ports_matching {adc_drdy conv_rst_n}]
+bus bottom:$dac_from-$dac_to dac_data0 16
+bus bottom:$dac_from-$dac_to dac_data1 16
+set_io_pin_constraint -region bottom:$dac_from-$dac_to -pin_names [ports_matching {dac_load}]
 
 # Host streams, clocks, resets and status on the west edge, between ring_adc0 and frf0
-# Each clock enters level with the sinks of its domain, so its trunk runs straight east.
+# core_clk enters level with its sink centroid, where the clock muxes stand, so its trunk runs
+# straight east.
 # The span is that of the cell rows that start at the west edge, clear of both macros' halos.
 set west_low 1e9
 set west_high -1e9
@@ -95,10 +104,14 @@ foreach row [$block getRows] {
     set west_high [expr {max($west_high, [$box yMax] / double($dbu))}]
   }
 }
+# host_clk enters beside core_clk, because its mux stands with the core mux.
 clock_pin core_clk left $root_y $west_low $west_high
-clock_pin host_clk left [lindex [sink_centroid host_clk] 1] $west_low $west_high
+clock_pin host_clk left [expr {$root_y + 8.0}] $west_low $west_high
+bus left:$west_low-$west_high s_axis_tdata 32
+bus left:$west_low-$west_high m_axis_tdata 32
 set_io_pin_constraint -region left:$west_low-$west_high \
-  -pin_names [ports_matching {s_axis_* m_axis_* core_rst_n host_rst_n abort_req status_*}]
+  -pin_names [ports_matching {s_axis_tvalid s_axis_tlast s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tready
+                              core_rst_n host_rst_n abort_req status_*}]
 
 # Scan pins on the north edge, between frf0 and frf1
 # scan_clk enters at the middle of the edge, on its way to the clock muxes.
@@ -106,7 +119,6 @@ set north_low [expr {[lindex [macro_box u_mac_array.u_frf0] 2] + $keep}]
 set north_high [expr {[lindex [macro_box u_mac_array.u_frf1] 0] - $keep}]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 clock_pin scan_clk top $middle $north_low $north_high
-set_io_pin_constraint -region top:$north_low-[expr {$middle - $keep}] \
-  -pin_names [ports_matching {scan_in* scan_mode scan_en}]
-set_io_pin_constraint -region top:[expr {$middle + $keep}]-$north_high \
-  -pin_names [ports_matching {scan_out*}]
+bus top:$north_low-[expr {$middle - $keep}] scan_in 8
+set_io_pin_constraint -region top:$north_low-[expr {$middle - $keep}] -pin_names [ports_matching {scan_mode scan_en}]
+bus top:[expr {$middle + $keep}]-$north_high scan_out 8

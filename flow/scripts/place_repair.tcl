@@ -3,55 +3,6 @@
 # Read the constraints again, because the lockup latches that they name exist only after stitching
 read_sdc $::env(FLOW_SDC)
 
-# Move each store's pin registers to its pins
-# A register that drives a macro input or takes its DOUT stands in the first row beyond the halo,
-# level with its pin. DOUT leaves about 1.1 ns of the period for the wire, and the macro inputs need
-# up to 1.05 ns of hold at the slow corner, so the wire at the pins must stay short. The legalizer
-# then spreads the registers of each pin row over the rows next to it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set moved 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set box [$macro getBBox]
-  set pins_up [expr {[$macro getOrient] eq "MX"}]
-  set row_y ""
-  foreach row [$block getRows] {
-    set span [$row getBBox]
-    if {[$span xMax] <= [$box xMin] || [$span xMin] >= [$box xMax]} {
-      continue
-    }
-    if {$pins_up && [$span yMin] >= [$box yMax] && ($row_y eq "" || [$span yMin] < $row_y)} {
-      set row_y [$span yMin]
-    }
-    if {!$pins_up && [$span yMax] <= [$box yMin] && ($row_y eq "" || [$span yMin] > $row_y)} {
-      set row_y [$span yMin]
-    }
-  }
-  if {$row_y eq ""} {
-    error "place: no row faces the pins of [$macro getName]"
-  }
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match *CLK [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      set pin [[$other getMTerm] getName]
-      if {$inst eq $macro || ![[$inst getMaster] isSequential] || $pin ni {D Q}} {
-        continue
-      }
-      $inst setLocation [expr {max([$box xMin], min($pin_x, [$box xMax] - [[$inst getMaster] getWidth]))}] $row_y
-      incr moved
-    }
-  }
-}
-puts "place: $moved registers moved to their macro pins"
-
 # Repair setup on the globally placed cells, ahead of legalization
 # Global placement is not timing-driven here, so the long paths are mended once the cells have places.
 # Continuous integration sets PLACE_REPAIR to 0 to save the few minutes that this takes.

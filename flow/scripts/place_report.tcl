@@ -82,14 +82,11 @@ foreach inst [$block getInsts] {
 }
 set tracks_per_um [expr {(1.0 - 0.5) / 0.42 + (1.0 - 0.15) / 0.42}]
 foreach lower $macros {
-  if {[$lower getOrient] ne "MX"} {
-    continue
-  }
   set low_box [$lower getBBox]
   set upper ""
   foreach other $macros {
     set box [$other getBBox]
-    if {[$other getOrient] ne "R0" || [$box yMin] < [$low_box yMax] ||
+    if {$other eq $lower || [$box yMin] < [$low_box yMax] ||
         [$box xMax] <= [$low_box xMin] || [$box xMin] >= [$low_box xMax]} {
       continue
     }
@@ -97,22 +94,29 @@ foreach lower $macros {
       set upper $other
     }
   }
-  if {$upper eq ""} {
+  if {$upper eq "" || ([$lower getOrient] ne "MX" && [$upper getOrient] ne "R0")} {
     continue
   }
   set height [expr {([[$upper getBBox] yMin] - [$low_box yMax]) / double($dbu)}]
-  if {$height > 400.0} {
+  if {$height > 400.0 || $height < 20.0} {
     continue
   }
-  set nets [llength [lsort -unique [concat [signal_nets $lower] [signal_nets $upper]]]]
+  set facing [list]
+  if {[$lower getOrient] eq "MX"} {
+    set facing [concat $facing [signal_nets $lower]]
+  }
+  if {[$upper getOrient] eq "R0"} {
+    set facing [concat $facing [signal_nets $upper]]
+  }
+  set nets [llength [lsort -unique $facing]]
   set tracks [expr {int($height * $tracks_per_um)}]
   puts [format "place: channel %s / %s: %.1f um, %d pin nets on %d horizontal tracks (%.0f%%)" \
     [$lower getName] [$upper getName] $height $nets $tracks [expr {100.0 * $nets / max($tracks, 1)}]]
 }
 
 # Measure how far each store's registers sit from its pins
-# A macro pin should meet its launch or capture register within about 100 um. Pins that meet a
-# buffer or gate first are counted apart.
+# A macro pin should meet its launch or capture register within about 100 um. The search follows
+# buffers, inverters and delay cells, and counts the registers that it reaches through them.
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
   set distances [list]
   set through 0
@@ -131,20 +135,47 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         continue
       }
       lassign [$pin getAvgXY] ok pin_x pin_y
-      foreach other $others {
-        set master [[$other getInst] getMaster]
-        if {![$master isSequential]} {
-          incr through
-          continue
+      set todo $others
+      set depth 0
+      while {[llength $todo] && $depth < 8} {
+        set next [list]
+        foreach other $todo {
+          set cell [$other getInst]
+          set master [$cell getMaster]
+          if {[$master isSequential]} {
+            if {[[$other getMTerm] getName] ni {D Q}} {
+              continue
+            }
+            lassign [$other getAvgXY] ok other_x other_y
+            lappend distances [expr {(abs($other_x - $pin_x) + abs($other_y - $pin_y)) / double($dbu)}]
+            if {$depth > 0} {
+              incr through
+            }
+          } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+            foreach iterm [$cell getITerms] {
+              if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach far [[$iterm getNet] getITerms] {
+                  if {[$far isInputSignal] && [$far getInst] ne $cell} {
+                    lappend next $far
+                  }
+                }
+              } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver ne "NULL"} {
+                  lappend next $driver
+                }
+              }
+            }
+          }
         }
-        lassign [$other getAvgXY] ok other_x other_y
-        lappend distances [expr {(abs($other_x - $pin_x) + abs($other_y - $pin_y)) / double($dbu)}]
+        set todo $next
+        incr depth
       }
     }
   }
   set distances [lsort -real $distances]
   if {[llength $distances] == 0} {
-    puts [format "place: %-36s no register on its pins, %d pins meet logic" [$inst getName] $through]
+    puts [format "place: %-36s no register on its pins" [$inst getName]]
     continue
   }
   set far 0
@@ -153,7 +184,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       incr far
     }
   }
-  puts [format "place: %-36s registers at its pins: median %.0f um, largest %.0f um, %d over 100 um, %d pins meet logic" \
+  puts [format "place: %-36s registers at its pins: median %.0f um, largest %.0f um, %d over 100 um, %d through buffers" \
     [$inst getName] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end] $far $through]
 }
 

@@ -2,40 +2,247 @@
 
 set results $::env(VIEW_RESULTS)
 set out $::env(VIEW_DIR)
-set corner $::env(VIEW_CORNER)
+set step $::env(VIEW_STEP)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
             RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set name rhodesite_vce
+
+# Read a text file whole
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Write a text file whole
+proc write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Subtract boxes from a rectangle, as rectangles
+# The area is cut into slabs at every box edge in x, and equal neighbouring slabs are merged again.
+proc subtract_boxes {outline boxes} {
+  lassign $outline left bottom right top
+  set edges [list $left $right]
+  foreach box $boxes {
+    lappend edges [lindex $box 0] [lindex $box 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set slabs [list]
+  foreach from [lrange $edges 0 end-1] to [lrange $edges 1 end] {
+    set cuts [list]
+    foreach box $boxes {
+      lassign $box xl yl xh yh
+      if {$xl <= $from && $xh >= $to} {
+        lappend cuts [list $yl $yh]
+      }
+    }
+    set free [list]
+    set y $bottom
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut yl yh
+      if {$yl > $y} {
+        lappend free [list $y $yl]
+      }
+      set y [expr {max($y, $yh)}]
+    }
+    if {$y < $top} {
+      lappend free [list $y $top]
+    }
+    if {[llength $slabs] && [lindex $slabs end 2] eq $free && [lindex $slabs end 1] == $from} {
+      lset slabs end 1 $to
+    } else {
+      lappend slabs [list $from $to $free]
+    }
+  }
+  set rects [list]
+  foreach slab $slabs {
+    lassign $slab from to free
+    foreach span $free {
+      lappend rects [list $from [lindex $span 0] $to [lindex $span 1]]
+    }
+  }
+  return $rects
+}
 
 # Read the corner's libraries
 # One corner is loaded per session, because with several loaded the fast view takes the slow
 # corner's clock-to-output delays.
-switch $corner {
-  slow {set cells slow_1p08V_125C; set memories slow_1p08V_125C}
-  typ {set cells typ_1p20V_25C; set memories typ_1p20V_25C}
-  fast {set cells fast_1p32V_m40C; set memories fast_1p32V_m55C}
-  default {error "views: unknown corner $corner"}
+proc read_corner {corner} {
+  global platform sram macros
+  switch $corner {
+    slow {set cells slow_1p08V_125C; set memories slow_1p08V_125C}
+    typ {set cells typ_1p20V_25C; set memories typ_1p20V_25C}
+    fast {set cells fast_1p32V_m40C; set memories fast_1p32V_m55C}
+    default {error "views: unknown corner $corner"}
+  }
+  read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $macros {
+    read_liberty $sram/${macro}_$memories.lib
+  }
 }
-read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-foreach macro $macros {
-  read_liberty $sram/${macro}_$memories.lib
-}
 
-# Read the routed design and its parasitics
-read_db $results/6_final.odb
-read_spef $results/6_final.spef
-set ::clock_tree_built 1
-read_sdc $out/rhodesite_vce_func_model.sdc
-set_propagated_clock [all_clocks]
+if {$step eq "abstract"} {
+  read_db $results/6_final.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
-# Write the timing model
-write_timing_model -library_name rhodesite_vce_$corner $out/rhodesite_vce_$corner.lib
-puts "views: wrote $out/rhodesite_vce_$corner.lib"
+  # Write the abstract
+  write_abstract_lef -bloat_occupied_layers $out/$name.raw.lef
+  set lef [read_text $out/$name.raw.lef]
+  file delete $out/$name.raw.lef
 
-# Write the corner-free views once, with the slow corner
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/rhodesite_vce.lef
-  write_verilog $out/rhodesite_vce.v
-  puts "views: wrote the LEF abstract and the netlist"
+  # Collect the pin shapes by layer
+  # A signal pin gets a notch of one spacing around it, so that a wire can land on it from the
+  # edge. The supply straps are cut out exactly.
+  set holes [dict create]
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set margin [expr {$supply ? 0 : [$layer getSpacing]}]
+        dict lappend holes [$layer getName] [list \
+          [expr {max([$box xMin] - $margin, [lindex $outline 0])}] \
+          [expr {max([$box yMin] - $margin, [lindex $outline 1])}] \
+          [expr {min([$box xMax] + $margin, [lindex $outline 2])}] \
+          [expr {min([$box yMax] + $margin, [lindex $outline 3])}]]
+      }
+    }
+  }
+
+  # Obstruct Metal1 to TopMetal1 over the whole outline
+  # write_abstract_lef covers only the bounding box of the block's shapes, which stops short of the
+  # die's east margin, and it covers the pins on their own layers, where no wire could then land.
+  set obstructions "  OBS\n"
+  foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    append obstructions "    LAYER $layer_name ;\n"
+    set boxes [expr {[dict exists $holes $layer_name] ? [dict get $holes $layer_name] : {}}]
+    foreach rect [subtract_boxes $outline $boxes] {
+      append obstructions "      RECT [join [lmap value $rect {expr {$value / double($dbu)}}]] ;\n"
+    }
+  }
+  append obstructions "  END\n"
+  if {![regsub {  OBS\n.*?  END\n} $lef $obstructions lef]} {
+    error "views: write_abstract_lef wrote no obstructions"
+  }
+
+  # Read the cells' antenna areas from the kit's LEF
+  set areas [dict create]
+  set lefs [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef]
+  foreach path [list $platform/lef/sg13g2_stdcell.lef {*}$lefs] {
+    set cell ""
+    set pin ""
+    foreach line [split [read_text $path] \n] {
+      if {[regexp {^MACRO (\S+)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s+PIN (\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s+ANTENNA(GATE|DIFF)AREA ([\d.]+)} $line -> kind area]} {
+        dict set areas $cell/$pin $kind $area
+      }
+    }
+  }
+
+  # Give each signal pin the gate and diffusion area on its net
+  # write_abstract_lef gives none, so the chip's antenna check would see no gate behind an input.
+  set annotated 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    set sums [dict create GATE 0.0 DIFF 0.0]
+    foreach iterm [$net getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $areas $key]} {
+        dict for {kind area} [dict get $areas $key] {
+          dict set sums $kind [expr {[dict get $sums $kind] + $area}]
+        }
+      }
+    }
+    set lines ""
+    if {[dict get $sums GATE] > 0} {
+      append lines "    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA [format %.4f [dict get $sums GATE]] ;\n"
+    }
+    if {[dict get $sums DIFF] > 0} {
+      append lines "    ANTENNADIFFAREA [format %.4f [dict get $sums DIFF]] ;\n"
+    }
+    set start [string first "  PIN [$bterm getName]\n" $lef]
+    set use [string first "    USE SIGNAL ;\n" $lef $start]
+    set stop [string first "  END [$bterm getName]\n" $lef $start]
+    if {$start < 0 || $use < 0 || $use > $stop} {
+      error "views: the abstract has no signal pin [$bterm getName]"
+    }
+    set at [expr {$use + [string length "    USE SIGNAL ;\n"]}]
+    set lef [string range $lef 0 [expr {$at - 1}]]$lines[string range $lef $at end]
+    incr annotated
+  }
+  write_text $out/$name.lef $lef
+  puts "views: wrote $out/$name.lef with the antenna areas of $annotated pins"
+
+  # Write the netlists
+  # Fill cells have no devices, so both netlists leave them out.
+  set fill [list]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match sg13g2_fill_* [$master getName]]} {
+        lappend fill [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill $out/$name.v
+  write_verilog -include_pwr_gnd -remove_cells $fill $out/${name}_power.v
+  puts "views: wrote $out/$name.v and $out/${name}_power.v"
+
+  # Write the parasitics of each corner
+  # The flow's extraction is the typical one. The slow and fast views scale every capacitance by
+  # 1.12 and 0.88 through the unit line, as the sign-off extraction does.
+  set spef [read_text $results/6_final.spef]
+  if {![regexp -line {^\*DESIGN "rhodesite_vce"$} $spef] || ![regexp -line {^\*C_UNIT 1 PF$} $spef]} {
+    error "views: $results/6_final.spef is not the block's typical extraction"
+  }
+  write_text $out/${name}_typ.spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF" scaled
+    write_text $out/${name}_$corner.spef $scaled
+  }
+  unset spef scaled
+  puts "views: wrote the parasitics of the slow, typical and fast corners"
+
+  # Copy the constraints of both modes
+  file copy -force $::env(VIEW_FUNC_SDC) $out/${name}_func.sdc
+  file copy -force $::env(VIEW_SHIFT_SDC) $out/${name}_shift.sdc
+
+  # Write the model constraints
+  # The drivers, derates and uncertainties are left out, because the chip applies its own to the
+  # model's arcs, and write_timing_model counts an input's driving cell into every arc.
+  set model ""
+  foreach line [split [read_text $::env(VIEW_FUNC_SDC)] \n] {
+    if {![regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $line]} {
+      append model $line\n
+    }
+  }
+  write_text $out/${name}_func_model.sdc $model
+  puts "views: wrote the constraints"
+} elseif {$step eq "model"} {
+  set corner $::env(VIEW_CORNER)
+  read_corner $corner
+  read_db $results/6_final.odb
+  read_spef $out/${name}_$corner.spef
+  read_sdc $out/${name}_func_model.sdc
+  set_propagated_clock [all_clocks]
+
+  # Write the timing model
+  write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+  puts "views: wrote $out/${name}_$corner.lib"
+} else {
+  error "views: unknown step $step"
 }

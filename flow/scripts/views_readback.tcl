@@ -1,0 +1,118 @@
+# Rhodesite-VCE view read-back
+
+set views $::env(READBACK_VIEWS)
+set step $::env(READBACK_STEP)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+            RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set name rhodesite_vce
+set corner [expr {[info exists ::env(READBACK_CORNER)] ? $::env(READBACK_CORNER) : "slow"}]
+switch $corner {
+  slow {set cells slow_1p08V_125C; set memories slow_1p08V_125C}
+  typ {set cells typ_1p20V_25C; set memories typ_1p20V_25C}
+  fast {set cells fast_1p32V_m40C; set memories fast_1p32V_m55C}
+  default {error "readback: unknown corner $corner"}
+}
+
+# Read the kit's physical views
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+
+# Time one host input and one host output
+# Each path is timed against host_clk at the block's pin with no uncertainty, derate or driver, as
+# the timing model was written, so the flat netlist and the model must give the same slack.
+proc time_port_paths {} {
+  create_clock -name host_clk -period 20.0 [get_ports host_clk]
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_input_delay 0.0 -clock host_clk [get_ports {s_axis_tdata[0]}]
+  set_output_delay 0.0 -clock host_clk [get_ports {m_axis_tdata[0]}]
+  set_load 0.020 [get_ports {m_axis_tdata[0]}]
+  set_propagated_clock [all_clocks]
+  foreach {label from to} {input s_axis_tdata[0] {} output {} m_axis_tdata[0]} {
+    foreach delay {max min} {
+      if {$from ne ""} {
+        set ends [find_timing_paths -from [get_ports $from] -path_delay $delay]
+      } else {
+        set ends [find_timing_paths -to [get_ports $to] -path_delay $delay]
+      }
+      if {[llength $ends] == 0} {
+        error "readback: no $delay path for the host $label"
+      }
+      set end [lindex $ends 0]
+      set last [lindex [get_property $end points] end]
+      puts "readback: path $label $delay slack [format %.4f [get_property $end slack]]\
+        arrival [format %.4f [get_property $last arrival]]"
+    }
+  }
+}
+
+if {$step eq "model"} {
+  # Read the block through its abstract and timing model
+  read_lef $views/$name.lef
+  read_liberty $views/${name}_$corner.lib
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "readback: $name.lef holds no macro $name"
+  }
+  foreach mterm [$master getMTerms] {
+    puts "readback: lef pin [$mterm getName] [$mterm getIoType] [$mterm getSigType]"
+  }
+  foreach pin [get_lib_pins ${name}_$corner/$name/*] {
+    puts "readback: liberty pin [get_full_name $pin] [get_property $pin direction]"
+  }
+
+  # Wrap the block in a top of its own
+  read_verilog $::env(READBACK_WRAPPER)
+  link_design ${name}_wrapper
+  puts "readback: linked ${name}_wrapper around the $corner model"
+  time_port_paths
+} elseif {$step eq "flat"} {
+  # Read the netlist and the corner's parasitics
+  foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+    read_liberty $sram/lib/${macro}_$memories.lib
+  }
+  read_verilog $views/$name.v
+  link_design $name
+  puts "readback: linked $name with [llength [get_cells *]] cells"
+  read_spef $views/${name}_$corner.spef
+
+  # Count the unannotated drivers that have loads
+  # The tree's dummy loads and unused macro outputs drive no wire, so they have no parasitics.
+  with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  set drivers 0
+  set loaded 0
+  foreach line [split $report \n] {
+    set pin_name [string trim $line]
+    if {![regexp {^\S+/\S+$} $pin_name]} {
+      continue
+    }
+    incr drivers
+    set pin [get_pins -quiet $pin_name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+    if {$pin eq "" || $loads} {
+      incr loaded
+      puts "readback: unannotated driver with loads $pin_name"
+    }
+  }
+  puts "readback: spef $corner unannotated drivers $drivers, with loads $loaded"
+  time_port_paths
+} elseif {$step eq "sdc"} {
+  # Read a mode's constraints on the netlist
+  foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+    read_liberty $sram/lib/${macro}_$memories.lib
+  }
+  read_verilog $views/$name.v
+  link_design $name
+  set mode $::env(READBACK_MODE)
+  read_sdc $views/${name}_$mode.sdc
+  puts "readback: sdc $mode clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+  puts "readback: sdc $mode read"
+} else {
+  error "readback: unknown step $step"
+}
