@@ -198,3 +198,76 @@ plan was fixed where it was wrong. Each row gives the failing case from those ru
        the engine waits stay ungated, and the lane has a gate of its own that host table accesses leave closed.
      - Own idle power check with the workload's activity; a bench assertion that the root gates close while the
        engine waits and open before a pass.
+
+Review of the new floorplan
+---------------------------
+
+The new floorplan was checked, before its full run, by a reviewer who had no part in it, against the pin counts,
+the channel tracks and the lane's data flow, on a placement and clock tree trial of the frozen netlist. Figures
+are at the slow corner on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R21
+     - The tree builder moved the clock muxes and root gates towards their fanout, the conv mux by 706 um and the
+       host mux by 968 um, so scan_clk no longer left one point and the trunk above the moved gates kept running
+       while the engine waited.
+     - high
+     - The muxes, root gates and trunk buffers are fixed once legalized, before the tree is built.
+     - Positions after the tree in the clock tree stage's log.
+   * - R22
+     - core_clk insertion missed 3.0 ns with the structure held (4.55 to 5.23 ns), because two gate levels in
+       series (mac, then lane) set the deepest branch and the tree builder padded every other branch to it. The
+       scan_clk delay cells alone came to 2.7 and 3.0 ns.
+     - high
+     - The lane gate takes the ungated core clock beside the other root gates, so every branch is one root gate
+       deep. The remaining miss and the next step are in the run records.
+     - Own skew and insertion check, both modes, every corner.
+   * - R23
+     - Pin registers were moved after the resize step had buffered the longest pin nets, and synthesis had merged
+       equal wrapper registers across macros (u_ring_adc0.a_men_q also drives ring_adc1 and ring_dac, 1,217 um
+       away). Traced through buffers, 376 macro pins met their register more than 100 um away.
+     - high
+     - Pin registers move right after global placement, before the resize step. A register that serves more
+       than one macro is left where the placer puts it; keeping each wrapper's own copy is not done yet.
+     - Placement report, register distance traced through buffers.
+   * - R24
+     - The placement report stopped at the first buffer on a pin net, so it showed 91 far pins where there were
+       376, and it never measured the north channel.
+     - medium
+     - The report traces through buffers, inverters and delay cells and measures every facing channel.
+     - Placement report.
+   * - R25
+     - East-aligned macros were rounded to the site grid and ended 0.16 um past the core edge, and rounding cut
+       C1 and C2 by 1.6 um each; the floorplan check failed.
+     - medium
+     - East-aligned x rounds down, channel tops round up, and Band A holds back the rounding.
+     - CI floorplan check.
+   * - R26
+     - The chains are stitched before the pin registers move, so scan wire grew from 172 to 231 mm.
+     - low
+     - Not fixed. The chains stay stitched on the first placement.
+     - Scan flush check.
+   * - R27
+     - host_clk entered level with its sinks, 185 um from the mux row, so its trunk ran east and back west.
+     - low
+     - host_clk enters beside core_clk, level with the muxes.
+     - Own insertion check on host_clk.
+   * - R28
+     - The wires from the clock pins to the muxes were unbuffered, because the tree builder leaves a net with one
+       sink alone; mux input slews were 0.49 to 0.63 ns.
+     - low
+     - The clock stage buffers each trunk every 250 um.
+     - Clock stage log; clock slew at sign-off.
+   * - R29
+     - Bus pins were in scrambled bit order along their edges.
+     - low
+     - Each bus is placed as an ordered group.
+     - Pin order table in the integration notes.

@@ -79,12 +79,18 @@ export SETUP_SLACK_MARGIN = 0.0
 # Liberty limits every clock buffer to a fanout of 8, so leaf clusters stay at 8 sinks. A
 # sg13g2_buf_16 drives 200 um of trunk easily, and repeaters every 100 um added about 0.35 ns of
 # insertion delay to the core tree.
+# The tree builder's latency balancing is off (-no_insertion_delay): it padded every branch up to
+# the deepest with chains of sg13g2_buf_16, 230 to 342 of them, for a core tree of 3.6 to 4.2 ns
+# below its mux against 2.3 ns without. The clock stage balances the branches at their roots.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -no_insertion_delay
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
-# The port budgets follow the tree, so the repair after it runs from the hook, once the
-# constraints have been read again.
+# The port budgets count from the clock pins with the tree propagated, so the repair after the tree
+# runs from the hook, once the constraints have been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_LAST_GASP = 1
@@ -93,9 +99,9 @@ export SKIP_LAST_GASP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# The repair on global-route parasitics is left out. With both corners loaded it repaired hold
-# misses that sign-off, one corner at a time, does not see, and its 870 hold fixes left global
-# routing congested (GRT-0116). The ECO stage repairs each corner on extracted wires instead.
+# The repair on global-route parasitics is left out. With both corners loaded it repaired the worst
+# hold over both corners, mostly slow-corner misses between gated branches, and its 870 hold fixes
+# left global routing congested (GRT-0116). The ECO stage repairs each corner on extracted wires.
 export ROUTE_REPAIR ?= 0
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 0,$(ROUTE_REPAIR)),1,0)
 

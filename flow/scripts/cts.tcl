@@ -137,6 +137,21 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr index
 }
 
+# Put the root gates alone on the core mux, and every other core_clk load behind one buffer
+# The tree builder leaves a net alone once it holds a buffer, so no tree levels stand between the mux
+# and the root gates, and the ungated loads get a tree of their own from the buffer.
+set others [list]
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.u_core_mux.root_mux/X]] \
+               -filter "direction==input"] {
+  if {![string match *.latch_gate [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend others [get_full_name $pin]
+  }
+}
+insert_buffer -load_pins $others -buffer_cell sg13g2_buf_16 \
+  -location [list [expr {$x / double($dbu)}] [expr {($y - 2 * $row_step) / double($dbu)}]] \
+  -buffer_name core_free_buffer -net_name core_free_clk
+puts "cts: [llength $others] ungated core_clk loads behind core_free_buffer"
+
 # Buffer the wire from each clock pin to its mux
 # The tree builder leaves a net with one sink alone, so these trunks are buffered here, one
 # sg13g2_buf_16 every 250 um from the mux back towards the pin, level with the mux first and then
@@ -144,7 +159,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 proc buffer_trunk {port loads} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set pin [lindex [[[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set from_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
   set from_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
   set first [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $loads 0]]]] getLocation]
@@ -185,7 +200,7 @@ foreach inst $roots {
   $inst setPlacementStatus FIRM
 }
 foreach inst [$block getInsts] {
-  if {[string match *_trunk_* [$inst getName]]} {
+  if {[string match *_trunk_* [$inst getName]] || [string match core_free_buffer* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

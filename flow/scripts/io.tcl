@@ -83,9 +83,11 @@ set dac_from [expr {[lindex $middle_ring 2] + $keep}]
 set dac_to [expr {[lindex $east_ring 0] - $keep}]
 lassign [sink_centroid core_clk] root_x root_y
 puts [format "io: core_clk sink centroid at %.1f %.1f um" $root_x $root_y]
-clock_pin conv_clk bottom [expr {($adc_from + $adc_to) / 2.0}] $adc_from $adc_to
-bus bottom:$adc_from-$adc_to adc_data0 24
-bus bottom:$adc_from-$adc_to adc_data1 24
+# Each ADC bus takes one side of conv_clk, so no bus group lands on the clock's slot.
+set adc_middle [expr {($adc_from + $adc_to) / 2.0}]
+clock_pin conv_clk bottom $adc_middle $adc_from $adc_to
+bus bottom:$adc_from-[expr {$adc_middle - 4.0}] adc_data0 24
+bus bottom:[expr {$adc_middle + 4.0}]-$adc_to adc_data1 24
 set_io_pin_constraint -region bottom:$adc_from-$adc_to -pin_names [ports_matching {adc_drdy conv_rst_n}]
 bus bottom:$dac_from-$dac_to dac_data0 16
 bus bottom:$dac_from-$dac_to dac_data1 16
@@ -107,8 +109,9 @@ foreach row [$block getRows] {
 # host_clk enters beside core_clk, because its mux stands with the core mux.
 clock_pin core_clk left $root_y $west_low $west_high
 clock_pin host_clk left [expr {$root_y + 8.0}] $west_low $west_high
-bus left:$west_low-$west_high s_axis_tdata 32
-bus left:$west_low-$west_high m_axis_tdata 32
+# The two stream buses stand below and above the clock pins.
+bus left:$west_low-[expr {$root_y - 12.0}] s_axis_tdata 32
+bus left:[expr {$root_y + 20.0}]-$west_high m_axis_tdata 32
 set_io_pin_constraint -region left:$west_low-$west_high \
   -pin_names [ports_matching {s_axis_tvalid s_axis_tlast s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tready
                               core_rst_n host_rst_n abort_req status_*}]

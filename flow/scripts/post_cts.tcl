@@ -5,6 +5,87 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Balance the core branches at their roots
+# The tree builder's own latency balancing is off, because it padded every branch up to the deepest
+# one with chains of buffers. Each root gate and the buffer of the ungated loads start a branch, and
+# delay cells ahead of the earlier roots bring each branch's median register arrival to within
+# 0.15 ns of the latest branch.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set roots [dict create]
+foreach inst [$block getInsts] {
+  if {[string match *.latch_gate [$inst getName]]} {
+    dict set roots [$inst getName] CLK
+  } elseif {[string match core_free_buffer* [$inst getName]]} {
+    dict set roots [$inst getName] A
+  }
+}
+proc branch_of {iterm roots} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[dict exists $roots [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach name {A CLK} {
+      set candidate [$inst findITerm $name]
+      if {$candidate ne "NULL"} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set arrivals [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set root [branch_of [$inst findITerm [lindex [split [get_full_name $pin] /] end]] $roots]
+  if {$root ne ""} {
+    dict lappend arrivals $root [get_property $pin arrival_max_rise]
+  }
+}
+set latest 0.0
+dict for {root values} $arrivals {
+  set values [lsort -real $values]
+  dict set medians $root [lindex $values [expr {[llength $values] / 2}]]
+  set latest [expr {max($latest, [dict get $medians $root])}]
+}
+set padded 0
+dict for {root median} $medians {
+  set input [get_pins $root/[dict get $roots $root]]
+  set before [get_property $input arrival_max_rise]
+  set added 0.0
+  set cells 0
+  set location [[$block findInst $root] getLocation]
+  while {$added < $latest - $median - 0.15 && $cells < 12} {
+    set gap [expr {$latest - $median - $added}]
+    set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+    insert_buffer -buffer_cell $cell -load_pins $input \
+      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+      -buffer_name branch_delay_$padded -net_name branch_delay_$padded
+    incr padded
+    incr cells
+    estimate_parasitics -placement
+    set added [expr {[get_property $input arrival_max_rise] - $before}]
+  }
+  puts [format "cts: branch %s median %.3f ns, %d delay cells add %.3f ns, latest branch %.3f ns" \
+    $root $median $cells $added $latest]
+}
+
 # Measure each tree below its clock mux at the slow corner
 # The tree delay is the mean clock arrival at the domain's registers and macros, less the arrival
 # at the mux output.
