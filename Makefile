@@ -196,7 +196,7 @@ check-floorplan: $(STAMPS)/place.done
 	  openroad -no_init -no_splash -exit -threads 4 flow/scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan_selftest.log 2>&1; then \
 	  echo "check: FAIL self-test, the spoiled floorplan passed"; exit 1; fi
 	@grep -q "FAIL  u_work_store.u_work.* not in the interior" $(RESULTS)/check_floorplan_selftest.log && \
-	  grep -q "FAIL  u_mac_array.u_frf0 pins face the logic" $(RESULTS)/check_floorplan_selftest.log || \
+	  grep -q "FAIL  u_mac_array.u_frf0 in MX" $(RESULTS)/check_floorplan_selftest.log || \
 	  { echo "check: FAIL self-test, the spoiled floorplan failed for another reason"; exit 1; }
 	@echo "check: self-test fails on the spoiled floorplan, as it must"
 

@@ -301,8 +301,14 @@ others. In shift mode scan_clk is one domain over all three trees. The three clo
 together at the core_clk sink centroid, scan_clk enters at the middle of the north edge, and the scan_clk branches
 into the conv and host muxes carry delay cells that bring those trees to the core tree's arrival in shift mode only.
 With about 0.5 ns a millimetre on the buffered wire from each clock pin to its mux at the slow corner, the core_clk
-tree below its mux must stay within about 1.9 ns. The tree builder buffers those wires itself, since it buffers a
-hand-placed trunk a second time.
+tree below its mux must stay within about 1.9 ns. The tree builder leaves a net with one sink alone, so the clock
+stage buffers each trunk from its pin to its mux with an sg13g2_buf_16 every 250 um. The muxes, the root gates and the
+trunk buffers are fixed once legalized, because the tree builder otherwise moves clock cells towards their fanout.
+
+The core mux drives only the six root gates and one buffer, which takes every other core_clk load. The tree builder
+builds each branch below them without its own latency balancing (``-no_insertion_delay``), because that balancing
+padded every branch up to the deepest with chains of buffers. The clock stage then puts delay cells ahead of the
+earlier roots, so that every branch's median register arrival comes within 0.15 ns of the latest branch's.
 
 The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are enabled by the sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop
 pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree

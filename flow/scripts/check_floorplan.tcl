@@ -47,10 +47,14 @@ if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST) eq "1"} {
   set core [$placed getCoreArea]
   foreach inst [$placed getInsts] {
     if {[string match u_work_store.u_work.* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
       $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+      $inst setPlacementStatus FIRM
     }
     if {[string match u_mac_array.u_frf0.* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
       $inst setOrient MX
+      $inst setPlacementStatus FIRM
     }
   }
   puts "check: self-test, work moved into the interior and frf0 turned to MX"
