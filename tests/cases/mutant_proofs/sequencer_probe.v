@@ -1,0 +1,562 @@
+// Pass sequencer
+module sequencer_probe (
+  output reg         drive_clear_start_mutant,
+  input  wire        core_clk_i,
+  input  wire        core_rst_i_n,
+  input  wire [11:0] sample_gray,
+  input  wire        conv_rst_core,
+  input  wire        ctrl_run,
+  input  wire        ctrl_restart_zero,
+  input  wire [7:0]  drive_offset,
+  input  wire [31:0] random_seed,
+  input  wire [31:0] power_high,
+  input  wire [31:0] power_low,
+  input  wire [31:0] drive_high,
+  input  wire [3:0]  abort_frames,
+  input  wire        abort_clear,
+  input  wire        abort_req,
+  input  wire        fault_any,
+  input  wire        parser_pending,
+  input  wire        table_req,
+  input  wire        window_done,
+  input  wire        ola_head_done,
+  input  wire        head_first_write,
+  input  wire        ola_tail_done,
+  input  wire        ring_clear_done,
+  input  wire        fft_done,
+  input  wire [3:0]  fft_exponent,
+  input  wire        line_done,
+  input  wire        synth_done,
+  input  wire        drive_clear_done,
+  input  wire [31:0] power0,
+  input  wire [31:0] power1,
+  input  wire [31:0] power_drive,
+  output reg         fft_en,
+  output reg         work_en,
+  output reg         mac_en,
+  output reg         lane_en,
+  output reg         fio_en,
+  output reg         parser_en,
+  output reg  [1:0]  work_owner,
+  output reg         table_owner,
+  output reg         table_grant,
+  output reg         window_start,
+  output reg         ola_head_start,
+  output reg         ola_overwrite,
+  output reg         ola_tail_start,
+  output reg         ring_clear_start,
+  output reg         fft_start,
+  output reg         fft_inverse,
+  output reg         line_start,
+  output reg         synth_start,
+  output reg         drive_clear_start,
+  output reg         frame_parity,
+  output reg  [8:0]  frame_base,
+  output reg  [31:0] seed_now,
+  output reg  [31:0] seed_old,
+  output wire        aborted,
+  output reg         first_pass,
+  output reg  [3:0]  fwd_exponent,
+  output reg  [3:0]  inv_exponent,
+  output reg         dac_mute,
+  output reg         fault_overrun,
+  output reg         fault_late,
+  output wire        fault_abort_req,
+  output wire        fault_power_high,
+  output wire        fault_power_low,
+  output wire        fault_drive_high,
+  output reg         status_running,
+  output reg         status_drive_ready,
+  output reg         status_aborted,
+  output reg         status_fault,
+  output reg  [15:0] pass_count,
+  output wire [31:0] pass_cycles,
+  output wire [3:0]  pass_step
+);
+
+  localparam STEP_IDLE    = 4'd0;
+  localparam STEP_WINDOW  = 4'd1;
+  localparam STEP_FORWARD = 4'd2;
+  localparam STEP_LINE    = 4'd3;
+  localparam STEP_SYNTH   = 4'd4;
+  localparam STEP_INVERSE = 4'd5;
+  localparam STEP_HEAD    = 4'd6;
+  localparam STEP_TAIL    = 4'd7;
+  localparam STEP_CLEAR   = 4'd8;
+  localparam STEP_ZERO    = 4'd9;
+
+  localparam PHASE_SETUP = 2'd0;
+  localparam PHASE_START = 2'd1;
+  localparam PHASE_RUN   = 2'd2;
+  localparam PHASE_DRAIN = 2'd3;
+
+  localparam [31:0] LFSR_TAPS = 32'h80200003;
+
+  reg  [3:0]  step;
+  reg  [1:0]  phase;
+  reg  [1:0]  drain;
+  reg  [3:0]  step_next;
+  reg  [1:0]  phase_next;
+  reg  [3:0]  step_follow;
+  reg  [3:0]  step_pick;
+  reg         step_done;
+  wire        keeps_grant;
+
+  wire [11:0] sample_count;
+  wire        view_valid;
+  wire        frame_end;
+  reg  [11:0] frame_count;
+  reg  [11:0] elapsed;
+  reg         tail_due;
+  reg         head_late;
+
+  reg         run_last;
+  reg         conv_rst_last;
+  reg         loop_last;
+  wire        loop_on;
+  wire        loop_start;
+  wire        loop_break;
+  wire        abort_start;
+  wire        abort_state;
+  reg         pass_frozen;
+
+  reg         clear_needed;
+  reg         zero_needed;
+  reg         frame_pending;
+  reg         tail_pending;
+  reg         tail_follows;
+  wire        in_pass;
+  wire        pass_busy;
+  wire        frame_accept;
+  wire        frame_skip;
+  wire        pass_end;
+
+  reg         timing_pass;
+  reg  [15:0] cycles_run;
+  reg  [15:0] cycles_last;
+
+  reg  [31:0] seed_prev;
+  reg         seed_stepping;
+  reg  [7:0]  seed_steps;
+
+  wire        starting;
+
+  // Follow the sample count
+  frame_detect u_frame_detect (
+    .clk           (core_clk_i),
+    .rst_n         (core_rst_i_n),
+    .sample_gray   (sample_gray),
+    .conv_rst_core (conv_rst_core),
+    .restart       (loop_start),
+    .sample_count  (sample_count),
+    .view_valid    (view_valid),
+    .frame_end     (frame_end)
+  );
+
+  // Judge the abort limits after each line pass
+  abort_monitor u_abort_monitor (
+    .clk              (core_clk_i),
+    .rst_n            (core_rst_i_n),
+    .abort_req        (abort_req),
+    .enable           (loop_on),
+    .evaluate         (line_done & (step == STEP_LINE) & (phase == PHASE_RUN) & ~pass_frozen),
+    .abort_clear      (abort_clear),
+    .power0           (power0),
+    .power1           (power1),
+    .power_drive      (power_drive),
+    .power_high       (power_high),
+    .power_low        (power_low),
+    .drive_high       (drive_high),
+    .abort_frames     (abort_frames),
+    .aborted          (abort_state),
+    .abort_start      (abort_start),
+    .fault_abort_req  (fault_abort_req),
+    .fault_power_high (fault_power_high),
+    .fault_power_low  (fault_power_low),
+    .fault_drive_high (fault_drive_high)
+  );
+
+  // Loop start and break events
+  assign loop_on    = ctrl_run & ~abort_state;
+  assign loop_start = loop_on & ~loop_last;
+  assign loop_break = (run_last & ~ctrl_run) | (conv_rst_core & ~conv_rst_last) | abort_start;
+
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      run_last      <= 1'b0;
+      conv_rst_last <= 1'b0;
+      loop_last     <= 1'b0;
+    end else begin
+      run_last      <= ctrl_run;
+      conv_rst_last <= conv_rst_core;
+      loop_last     <= loop_on;
+    end
+  end
+
+  // Count samples since the accepted frame end
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      elapsed   <= 12'd0;
+      tail_due  <= 1'b0;
+      head_late <= 1'b0;
+    end else begin
+      elapsed   <= sample_count - frame_count;
+      tail_due  <= view_valid & (elapsed >= {4'd0, drive_offset});
+      head_late <= view_valid & (elapsed > {4'd0, drive_offset});
+    end
+  end
+
+  // Select the done of the running step
+  always @(*) begin
+    case (step)
+      STEP_WINDOW:  step_done = window_done;
+      STEP_FORWARD: step_done = fft_done;
+      STEP_LINE:    step_done = line_done;
+      STEP_SYNTH:   step_done = synth_done;
+      STEP_INVERSE: step_done = fft_done;
+      STEP_HEAD:    step_done = ola_head_done;
+      STEP_TAIL:    step_done = ola_tail_done;
+      STEP_CLEAR:   step_done = ring_clear_done;
+      STEP_ZERO:    step_done = drive_clear_done;
+      default:      step_done = 1'b0;
+    endcase
+  end
+
+  // Pick the step after the drain
+  // A break ends the pass after its current step, and an aborted or frozen pass ends after the line pass.
+  always @(*) begin
+    case (step)
+      STEP_WINDOW:  step_follow = clear_needed ? STEP_IDLE : STEP_FORWARD;
+      STEP_FORWARD: step_follow = clear_needed ? STEP_IDLE : STEP_LINE;
+      STEP_LINE:    step_follow = (clear_needed | aborted) ? STEP_IDLE : STEP_SYNTH;
+      STEP_SYNTH:   step_follow = (clear_needed | aborted) ? STEP_IDLE : STEP_INVERSE;
+      STEP_INVERSE: step_follow = (clear_needed | aborted) ? STEP_IDLE : STEP_HEAD;
+      default:      step_follow = STEP_IDLE;
+    endcase
+  end
+
+  // Pick the work between passes, most urgent first
+  always @(*) begin
+    if (clear_needed) begin
+      step_pick = STEP_CLEAR;
+    end else if (zero_needed) begin
+      step_pick = STEP_ZERO;
+    end else if (tail_pending && tail_due) begin
+      step_pick = STEP_TAIL;
+    end else if (frame_pending) begin
+      step_pick = STEP_WINDOW;
+    end else begin
+      step_pick = STEP_IDLE;
+    end
+  end
+
+  // Hold the grant while a host table request is open, so that a frame end or a drive clear waits
+  // for its acknowledge. The tail and the ring clear keep the grant and may start.
+  assign keeps_grant = (step_pick == STEP_IDLE) | (step_pick == STEP_TAIL) | (step_pick == STEP_CLEAR);
+
+  // Step through setup, start, run and drain
+  always @(*) begin
+    step_next  = step;
+    phase_next = phase;
+    if (step == STEP_IDLE) begin
+      step_next  = (table_req & ~keeps_grant) ? STEP_IDLE : step_pick;
+      phase_next = PHASE_SETUP;
+    end else begin
+      case (phase)
+        PHASE_SETUP: begin
+          phase_next = PHASE_START;
+        end
+        PHASE_START: begin
+          phase_next = PHASE_RUN;
+        end
+        PHASE_RUN: begin
+          if (step_done) begin
+            phase_next = PHASE_DRAIN;
+          end
+        end
+        default: begin
+          if (drain == 2'd3) begin
+            step_next  = step_follow;
+            phase_next = PHASE_SETUP;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hold the enables four cycles after done, so a unit's last store reaches its macro and its done clears
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      step  <= STEP_IDLE;
+      phase <= PHASE_SETUP;
+      drain <= 2'd0;
+    end else begin
+      step  <= step_next;
+      phase <= phase_next;
+      if (phase == PHASE_DRAIN) begin
+        drain <= drain + 2'd1;
+      end else begin
+        drain <= 2'd0;
+      end
+    end
+  end
+
+  assign pass_step = step;
+
+  // Accept a frame end, or skip it while a pass or the previous tail is open
+  assign in_pass      = (step >= STEP_WINDOW) & (step <= STEP_HEAD);
+  assign pass_busy    = in_pass | frame_pending | tail_pending | (step == STEP_TAIL);
+  assign frame_accept = frame_end & ctrl_run & ~pass_busy;
+  assign frame_skip   = frame_end & ctrl_run & pass_busy;
+  assign pass_end     = in_pass & (phase == PHASE_DRAIN) & (drain == 2'd3) & (step_follow == STEP_IDLE);
+
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      frame_count   <= 12'd0;
+      frame_parity  <= 1'b0;
+      frame_base    <= 9'd0;
+      frame_pending <= 1'b0;
+      fault_overrun <= 1'b0;
+    end else begin
+      fault_overrun <= frame_skip;
+      if (frame_accept) begin
+        frame_count  <= sample_count;
+        frame_parity <= ~sample_count[8];
+        frame_base   <= {sample_count[8], 8'd0};
+      end
+      if (loop_break || loop_start || (step_next == STEP_WINDOW)) begin
+        frame_pending <= 1'b0;
+      end else if (frame_accept) begin
+        frame_pending <= 1'b1;
+      end
+    end
+  end
+
+  // Freeze a pass that started while aborted, or that a start overtook
+  // Such a pass belongs to the run before the start, so it ends after its line pass, changes neither D nor the
+  // averages and is not judged, even if ABORT_CLEAR comes while it runs.
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      pass_frozen <= 1'b0;
+    end else if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
+      pass_frozen <= abort_state | loop_start;
+    end else if (pass_end) begin
+      pass_frozen <= 1'b0;
+    end else if (loop_start && in_pass) begin
+      pass_frozen <= 1'b1;
+    end
+  end
+
+  assign aborted = abort_state | pass_frozen;
+
+  // Mark the first line pass of a run, which replaces the averages
+  // A frozen or aborted line pass leaves the averages alone, so the mark stays for the next pass.
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      first_pass <= 1'b0;
+    end else if (loop_start) begin
+      first_pass <= 1'b1;
+    end else if (line_start && !aborted) begin
+      first_pass <= 1'b0;
+    end
+  end
+
+  // Request the ring clear and the drive clear
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      clear_needed <= 1'b1;
+      zero_needed  <= 1'b0;
+    end else begin
+      if (loop_break) begin
+        clear_needed <= 1'b1;
+      end else if ((step == STEP_CLEAR) && (phase == PHASE_START)) begin
+        clear_needed <= 1'b0;
+      end
+      if (abort_clear && abort_state && ctrl_restart_zero) begin
+        zero_needed <= 1'b1;
+      end else if ((step == STEP_ZERO) && (phase == PHASE_START)) begin
+        zero_needed <= 1'b0;
+      end
+    end
+  end
+
+  // Track the tail and the head mode that follows from it
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      tail_pending  <= 1'b0;
+      tail_follows  <= 1'b0;
+      ola_overwrite <= 1'b1;
+    end else begin
+      if (loop_break) begin
+        tail_pending <= 1'b0;
+      end else if ((step == STEP_HEAD) && (phase == PHASE_RUN) && step_done && !clear_needed) begin
+        tail_pending <= 1'b1;
+      end else if (step_next == STEP_TAIL) begin
+        tail_pending <= 1'b0;
+      end
+      if (loop_break || clear_needed || frame_skip) begin
+        tail_follows <= 1'b0;
+      end else if ((step == STEP_TAIL) && (phase == PHASE_RUN) && step_done) begin
+        tail_follows <= 1'b1;
+      end else if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
+        tail_follows <= 1'b0;
+      end
+      if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
+        ola_overwrite <= ~tail_follows;
+      end
+    end
+  end
+
+  // Register the enables, owners and start pulses with the step state
+  // A host table access opens mac_clk for the stores alone, so lane_en keeps the lane's branch shut then.
+  assign starting = (phase == PHASE_SETUP) & (phase_next == PHASE_START);
+
+  // Open every root gate while core reset is held, so each gated register also clears at a clock edge. A
+  // simulation that starts with the reset pin already low sees no falling edge, and would otherwise leave them random.
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      fft_en            <= 1'b1;
+      work_en           <= 1'b1;
+      mac_en            <= 1'b1;
+      lane_en           <= 1'b1;
+      fio_en            <= 1'b1;
+      parser_en         <= 1'b1;
+      work_owner        <= 2'd0;
+      table_owner       <= 1'b0;
+      table_grant       <= 1'b0;
+      fft_inverse       <= 1'b0;
+      window_start      <= 1'b0;
+      fft_start         <= 1'b0;
+      line_start        <= 1'b0;
+      synth_start       <= 1'b0;
+      ola_head_start    <= 1'b0;
+      ola_tail_start    <= 1'b0;
+      ring_clear_start  <= 1'b0;
+      drive_clear_start <= 1'b0;
+      drive_clear_start_mutant <= 1'b0;
+    end else begin
+      fft_en      <= (step_next == STEP_FORWARD) | (step_next == STEP_INVERSE);
+      work_en     <= ((step_next >= STEP_WINDOW) & (step_next <= STEP_HEAD)) | (step_next == STEP_TAIL);
+      lane_en     <= (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO);
+      mac_en      <= (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO) | table_req;
+      fio_en      <= (step_next == STEP_WINDOW) | (step_next == STEP_HEAD) | (step_next == STEP_TAIL) |
+                     (step_next == STEP_CLEAR);
+      parser_en   <= parser_pending;
+      table_grant <= (step_next == STEP_IDLE) | (step_next == STEP_TAIL) | (step_next == STEP_CLEAR);
+      fft_inverse <= (step_next == STEP_INVERSE);
+      table_owner <= (step_next == STEP_FORWARD) | (step_next == STEP_INVERSE);
+      case (step_next)
+        STEP_FORWARD: work_owner <= 2'd1;
+        STEP_INVERSE: work_owner <= 2'd1;
+        STEP_LINE:    work_owner <= 2'd2;
+        STEP_SYNTH:   work_owner <= 2'd2;
+        default:      work_owner <= 2'd0;
+      endcase
+      window_start      <= (step == STEP_WINDOW) & starting;
+      fft_start         <= ((step == STEP_FORWARD) | (step == STEP_INVERSE)) & starting;
+      line_start        <= (step == STEP_LINE) & starting;
+      synth_start       <= (step == STEP_SYNTH) & starting;
+      ola_head_start    <= (step == STEP_HEAD) & starting;
+      ola_tail_start    <= (step == STEP_TAIL) & starting;
+      ring_clear_start  <= (step == STEP_CLEAR) & starting;
+      drive_clear_start <= (step == STEP_ZERO) & starting;
+      drive_clear_start_mutant <= ({1'b1, step[2:0]} == STEP_ZERO) & starting;
+    end
+  end
+
+  // Keep the seeds of frames f, f-1 and f-2
+  // After the synthesis load the seeds move back a frame, and the next seed takes 256 LFSR steps, one a cycle.
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      seed_now      <= 32'd0;
+      seed_prev     <= 32'd0;
+      seed_old      <= 32'd0;
+      seed_stepping <= 1'b0;
+      seed_steps    <= 8'd0;
+    end else if (loop_start) begin
+      seed_now      <= random_seed;
+      seed_prev     <= 32'd0;
+      seed_old      <= 32'd0;
+      seed_stepping <= 1'b0;
+      seed_steps    <= 8'd0;
+    end else if ((step == STEP_SYNTH) && (phase == PHASE_RUN) && step_done) begin
+      seed_old      <= seed_prev;
+      seed_prev     <= seed_now;
+      seed_stepping <= 1'b1;
+      seed_steps    <= 8'd0;
+    end else if (seed_stepping) begin
+      seed_now   <= (seed_now >> 1) ^ (seed_now[0] ? LFSR_TAPS : 32'd0);
+      seed_steps <= seed_steps + 8'd1;
+      if (seed_steps == 8'd255) begin
+        seed_stepping <= 1'b0;
+      end
+    end
+  end
+
+  // Keep the block exponents of the last pass
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      fwd_exponent <= 4'd0;
+      inv_exponent <= 4'd0;
+    end else if ((phase == PHASE_RUN) && step_done) begin
+      if (step == STEP_FORWARD) begin
+        fwd_exponent <= fft_exponent;
+      end
+      if (step == STEP_INVERSE) begin
+        inv_exponent <= fft_exponent;
+      end
+    end
+  end
+
+  // Count pass cycles from the accepted frame end to head done
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      timing_pass <= 1'b0;
+      cycles_run  <= 16'd0;
+      cycles_last <= 16'd0;
+    end else begin
+      if (frame_accept) begin
+        timing_pass <= 1'b1;
+        cycles_run  <= 16'd1;
+      end else if (timing_pass && (cycles_run != 16'hffff)) begin
+        cycles_run <= cycles_run + 16'd1;
+      end
+      if ((step == STEP_HEAD) && (phase == PHASE_RUN) && step_done) begin
+        timing_pass <= 1'b0;
+        cycles_last <= cycles_run;
+      end else if (pass_end) begin
+        timing_pass <= 1'b0;
+      end
+    end
+  end
+
+  assign pass_cycles = {16'd0, cycles_last};
+
+  // Pass count, late drive and status
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      pass_count         <= 16'd0;
+      fault_late         <= 1'b0;
+      dac_mute           <= 1'b1;
+      status_running     <= 1'b0;
+      status_drive_ready <= 1'b0;
+      status_aborted     <= 1'b0;
+      status_fault       <= 1'b0;
+    end else begin
+      if (pass_end) begin
+        pass_count <= pass_count + 16'd1;
+      end
+      fault_late     <= (step == STEP_HEAD) & head_first_write & head_late;
+      dac_mute       <= clear_needed | (step == STEP_CLEAR) | ~ctrl_run | abort_state | conv_rst_core;
+      status_running <= ctrl_run & ~abort_state & ~conv_rst_core;
+      status_aborted <= abort_state;
+      status_fault   <= fault_any;
+      if (loop_break || window_start) begin
+        status_drive_ready <= 1'b0;
+      end else if ((step == STEP_HEAD) && head_first_write) begin
+        status_drive_ready <= 1'b1;
+      end
+    end
+  end
+
+endmodule
