@@ -11,6 +11,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "power"))
+import branches  # noqa: E402
+
 NAME = "idle_power"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HERE = os.path.join(ROOT, "checks", "power")
@@ -22,6 +25,8 @@ SDC = "flow/constraints/func.sdc"
 LIMIT = 0.15
 # Below this share of pins with simulated activity the figure would rest on guessed activity
 MIN_ANNOTATED = 0.90
+# The branches must hold at least this share of the sequential and clock power
+MIN_BRANCH_SHARE = 0.95
 WINDOWS = ("pass", "idle")
 
 
@@ -188,6 +193,8 @@ def parse_window(folder):
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         if group not in groups:
             raise CheckError(f"no {group} group in {folder}/design.json")
+    for name in ("instances.json", "clock_activity.txt"):
+        need(os.path.join(folder, name))
 
     # Match the clock pins against the unannotated ones, with escapes removed
     lines = open(os.path.join(folder, "unannotated.txt")).read().split("Unannotated pins:", 1)
@@ -362,6 +369,31 @@ def measure(args):
             job.result()
             results[window] = parse_window(os.path.join(base, window))
 
+    # Split each window's power by clock branch
+    say("tracing the clock branches of the netlist")
+    instances = branches.read_netlist(netlist)
+    tree, sinks = branches.trace_tree(instances)
+    gates = sum(1 for info in tree.values() if info["gate"])
+    say(f"{len(sinks)} clock sinks and {gates} clock gates below the functional clock ports")
+    for window in WINDOWS:
+        folder = os.path.join(base, window)
+        activity = branches.read_activity(os.path.join(folder, "clock_activity.txt"))
+        stray = [pin for pin in activity if pin not in sinks
+                 and not instances.get(pin.rsplit("/", 1)[0], ("",))[0].startswith("sg13g2_dllrq")]
+        if stray:
+            failures.append(f"{len(stray)} register clock pins reached by no functional clock in the {window} window")
+            for pin in stray[:5]:
+                print(f"  no functional clock: {pin}")
+        rows = branches.breakdown(instances, tree, sinks, branches.read_power(os.path.join(folder, "instances.json")),
+                                  activity)
+        results[window]["branches"] = rows
+        covered = sum(row["total_w"] for row in rows)
+        target = results[window]["groups"]["Sequential"]["total"] + results[window]["groups"]["Clock"]["total"]
+        results[window]["branch_share"] = covered / target if target else 0.0
+        if results[window]["branch_share"] < MIN_BRANCH_SHARE:
+            failures.append(f"the clock branches hold only {results[window]['branch_share']:.1%} of the sequential "
+                            f"and clock power in the {window} window")
+
     if not args.estimate:
         log = open(os.path.join(base, "pass", "power.log")).read()
         missing = re.search(r"^WINDOW parasitics_missing (\d+) loaded (\d+)", log, re.M)
@@ -400,6 +432,41 @@ def report(windows, results, failures, out):
         print(f"  {name:26}{values[0]:>12}{values[1]:>12}")
     print()
 
+    # Print the power of each clock branch, grouped by domain and root gate
+    groups = {window: branches.summary(results[window]["branches"]) for window in WINDOWS}
+    keys = []
+    for window in WINDOWS:
+        for group in groups[window]:
+            if (group["domain"], group["branch"]) not in keys:
+                keys.append((group["domain"], group["branch"]))
+    print("Clock branches: registers clocked and power (registers, clock pins and tree share, mW)")
+    print(f"  {'domain':10}{'branch':28}{'gates':>6}{'pass regs':>12}{'idle regs':>12}{'pass':>9}{'idle':>9}")
+    for domain, label in keys:
+        found = {window: next((group for group in groups[window] if (group["domain"], group["branch"]) ==
+                               (domain, label)), None) for window in WINDOWS}
+        first = found["pass"] or found["idle"]
+        cells = []
+        for window in WINDOWS:
+            group = found[window]
+            cells.append(f"{group['clocked']}/{group['registers']}" if group else "-")
+        watts = [f"{found[window]['total_w'] * 1e3:.3f}" if found[window] else "-" for window in WINDOWS]
+        print(f"  {domain:10}{label:28}{first['gates']:>6}{cells[0]:>12}{cells[1]:>12}{watts[0]:>9}{watts[1]:>9}")
+    for window in WINDOWS:
+        say(f"{window} window: the branches hold {results[window]['branch_share']:.1%} of the sequential and clock power")
+    print()
+
+    # Write every gate's branch to a file
+    with open(os.path.join(out, "branches.txt"), "w") as handle:
+        handle.write("# Power by clock branch, written by checks/idle_power.py\n")
+        handle.write(f"{'window':8}{'domain':10}{'root':16}{'branch':48}{'clocked':>9}{'registers':>10}"
+                     f"{'register_mW':>13}{'tree_mW':>10}{'total_mW':>10}\n")
+        for window in WINDOWS:
+            for row in sorted(results[window]["branches"], key=lambda row: -row["total_w"]):
+                handle.write(f"{window:8}{row['domain']:10}{row['root']:16}{row['label'][:47]:48}{row['clocked']:>9}"
+                             f"{row['registers']:>10}{row['register_w'] * 1e3:>13.4f}{row['tree_w'] * 1e3:>10.4f}"
+                             f"{row['total_w'] * 1e3:>10.4f}\n")
+    say(f"every branch written to {os.path.relpath(os.path.join(out, 'branches.txt'), ROOT)}")
+
     for window in WINDOWS:
         result = results[window]
         share = (result["annotated"] + result["diode_pins"]) / result["pins"]
@@ -422,7 +489,11 @@ def report(windows, results, failures, out):
                "standard_cells_w": {window: results[window]["standard_cells"] for window in WINDOWS},
                "macros_w": {window: results[window]["groups"]["Macro"]["total"] for window in WINDOWS},
                "annotated_share": {window: (results[window]["annotated"] + results[window]["diode_pins"])
-                                   / results[window]["pins"] for window in WINDOWS}}
+                                   / results[window]["pins"] for window in WINDOWS},
+               "branches_w": {window: [{"domain": group["domain"], "branch": group["branch"],
+                                        "registers": group["registers"], "clocked": group["clocked"],
+                                        "total": group["total_w"]} for group in groups[window]]
+                              for window in WINDOWS}}
     with open(os.path.join(out, "idle_power.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
 

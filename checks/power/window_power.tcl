@@ -83,12 +83,16 @@ close $clock_pins
 # Count the registers whose clock toggles in the window
 set clocked 0
 set registers 0
+set activity [open $::env(POWER_OUT)/clock_activity.txt w]
 foreach pin [all_registers -clock_pins] {
   incr registers
-  if {[lindex [get_property $pin activity] 0] > 0} {
+  set density [lindex [get_property $pin activity] 0]
+  puts $activity "[get_full_name $pin] $density"
+  if {$density > 0} {
     incr clocked
   }
 }
+close $activity
 puts "WINDOW registers_clocked $clocked $registers"
 
 # Report the groups, and each macro on its own
@@ -105,3 +109,16 @@ if {[llength $macros] > 0} {
   report_power -instances $macros -digits 6 -format json > $::env(POWER_OUT)/macros.json
 }
 report_power
+
+# Write each standard cell's power for the breakdown by clock branch
+set macro_names {}
+foreach inst $macros {
+  dict set macro_names [get_full_name $inst] 1
+}
+set cells {}
+foreach inst [get_cells *] {
+  if {![dict exists $macro_names [get_full_name $inst]]} {
+    lappend cells $inst
+  }
+}
+report_power -instances $cells -digits 9 -format json > $::env(POWER_OUT)/instances.json

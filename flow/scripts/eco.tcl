@@ -1,48 +1,15 @@
 # Rhodesite-VCE engineering change on the routed design
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-            RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set corner $::env(ECO_CORNER)
-set input $::env(ECO_INPUT)
+source [file join [file dirname [info script]] eco_load.tcl]
+set step $::env(ECO_STEP)
 set output $::env(ECO_OUTPUT)
-set work [file dirname $output]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+report_slacks $step-start
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end \
+  > $work/${step}_${mode}_${corner}_electrical.rpt
 
-# Read one corner's libraries
-# One corner is loaded per session, because with two loaded the clock latencies mix and the hold
-# repair fixes misses that sign-off, one corner at a time, does not see.
-switch $corner {
-  slow {set cells slow_1p08V_125C; set memories slow_1p08V_125C}
-  fast {set cells fast_1p32V_m40C; set memories fast_1p32V_m55C}
-  default {error "eco: unknown corner $corner"}
-}
-read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-foreach macro $macros {
-  read_liberty $sram/${macro}_$memories.lib
-}
-read_db $input
-set ::clock_tree_built 1
-set ::env(FUNC_SDC) $::env(ECO_FUNC_SDC)
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set block [ord::get_db_block]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# Read the extracted wires
-# Extraction runs in a session of its own, because extract_parasitics changes the router's
-# patches in the database, and the detailed router then stops on them.
-read_spef $::env(ECO_SPEF)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators -format end > $work/eco_${corner}_electrical_before.rpt
-
-# Remember every net's pins and places, to find the nets that the repair touches
+# Remember every net's pins, their cells and places
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -52,7 +19,7 @@ proc net_signatures {} {
     set pins [list]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -60,7 +27,12 @@ proc net_signatures {} {
 }
 
 # Free the rows and hold the existing cells in place
+# The global router follows every change from here on, so that each new or changed net leaves this
+# session with a guide for the detailed router. A net created in an earlier session is unknown to
+# a later session's incremental router.
 remove_fillers
+source [file join [file dirname [info script]] route_setup.tcl]
+global_route -start_incremental
 set before [net_signatures]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -70,15 +42,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair on the extracted wires
+# Repair slew, capacitance, fanout and setup
 # The platform keeps these cells out of synthesis and repair.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-global_route -start_incremental
-if {$corner eq "slow"} {
+set guard_file $work/setup_guard.txt
+if {$step eq "setup"} {
   repair_design -verbose
-  repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Repair hold, away from the endpoints near the setup limit at the slow corner
+# repair_timing guards setup only at this session's corner. A delay added here grows by the ratio
+# of slow to this corner's delay, which was 1.65 at typical and 2.54 at fast on the worst functional
+# path of the last signed-off layout and is rounded up here. An endpoint whose functional setup
+# slack at the slow corner is below that ratio times its own hold repair gets no hold check while
+# the repair runs.
+if {$step eq "hold"} {
+  set ratio [dict get {slow 1.0 typ 1.7 fast 2.6} $corner]
+  set slow_slacks [dict create]
+  set lines [open $guard_file]
+  foreach line [split [read $lines] \n] {
+    if {$line ne ""} {
+      dict set slow_slacks {*}[split $line \t]
+    }
+  }
+  close $lines
+  set guarded [list]
+  dict for {name slack} $::endpoint_slacks(min) {
+    if {$slack < $hold_margin && [dict exists $slow_slacks $name]
+        && [dict get $slow_slacks $name] < $ratio * ($hold_margin - $slack) + $setup_margin} {
+      lappend guarded [sta::find_pin $name]
+    }
+  }
+  puts "eco: [llength $guarded] endpoints kept from hold repair for their slow setup slack"
+  if {[llength $guarded]} {
+    set_false_path -hold -to $guarded
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  if {[llength $guarded]} {
+    unset_path_exceptions -hold -to $guarded
+  }
+}
 
 # Let only new and resized cells move
 foreach inst [$block getInsts] {
@@ -97,31 +101,33 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Reroute the nets whose pins changed or moved
+# Route the changed nets globally and drop their wires
+# The routing step routes every net without wires in detail, and later steps estimate them.
+global_route -end_incremental -allow_congestion
 set after [net_signatures]
-set rerouted 0
+set changed 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    incr changed
   }
 }
-puts "eco: $rerouted nets to reroute"
-global_route -end_incremental
-detailed_route -output_drc $work/eco_${corner}_drc.rpt -verbose 1
+puts "eco: $changed nets changed"
+estimate_unrouted
+report_slacks $step-end
 
-# Repair the antennas of the new wires once, in the last session
-# Each round of diodes costs another full pass of the detailed router.
-if {$corner eq "fast" && [repair_antennas]} {
-  detailed_route -output_drc $work/eco_${corner}_drc.rpt -verbose 1
+# Record the functional setup slack of every endpoint at the slow corner
+# The hold steps at the other corners read it, and the slow functional step writes it again.
+if {$mode eq "func" && $corner eq "slow"} {
+  set lines [open $guard_file w]
+  dict for {pin slack} $::endpoint_slacks(max) {
+    puts $lines "$pin\t$slack"
+  }
+  close $lines
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 write_db $output
 puts "eco: wrote $output"

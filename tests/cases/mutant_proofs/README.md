@@ -10,5 +10,6 @@ Two mutants of the bench's draw pass every bench run, and these proofs show that
 `sequencer_probe.v` and `phase_generator_mutant.v` are copies of the design's modules with the mutation and a probe
 output added. Run `./run.sh`; it prints PASS when both proofs pass.
 
-Each property was seen to fail on a bad input: comparing `drive_clear_start` alone, without the gate, gives a
-counterexample at a window start, and a truly odd increment in place of mutant 18 gives one too.
+The mutant 18 proof was seen to fail on a bad input: a truly odd increment in place of the mutant gives a
+counterexample. The drive-clear proof has not been shown failing on a bad input; a bounded check of the ungated
+pulse found no difference within its 40 cycles, which do not reach a window start.
