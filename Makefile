@@ -36,7 +36,9 @@ CTS_INPUTS = flow/config.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/
 ROUTE_INPUTS = flow/config.mk flow/scripts/route_setup.tcl flow/scripts/route_report.tcl
 ROUTE_SETTINGS = ROUTE_REPAIR=$(ROUTE_REPAIR)
 FINAL_INPUTS = flow/config.mk
-ECO_INPUTS = flow/config.mk flow/scripts/eco.tcl flow/scripts/extract.tcl flow/constraints/func.sdc flow/constraints/flow.sdc
+ECO_INPUTS = flow/config.mk flow/scripts/eco_run.sh flow/scripts/eco.tcl flow/scripts/eco_load.tcl \
+             flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/route_setup.tcl \
+             flow/constraints/func.sdc flow/constraints/shift.sdc
 
 content_hash = $(shell (echo $(1) $(2); cat $(1)) | sha256sum | cut -c1-32)
 stage = $(shell echo $* | tr a-z A-Z)
@@ -98,30 +100,24 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 	touch $@
 
 # Repair on the routed design
-# Setup, slew and capacitance are repaired on extracted wires at the slow corner, then hold at the
-# fast corner, each in a session of its own, and the touched nets are routed again. The result is
-# finished and streamed as a variant of its own.
+# Each step is an OpenROAD session with one corner and one mode loaded, on the parasitics that
+# sign-off extracts: slew, capacitance, fanout and setup at the slow corner in functional mode, then
+# hold in both modes from the fast corner to the slow one, then detailed routing of the changed nets.
+# Both modes are timed at every corner before and after, in eco_report.txt. The result is finished
+# and streamed as a variant of its own.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/rhodesite_vce/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/rhodesite_vce/$(ECO_VARIANT)
-ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_FUNC_SDC=$(CURDIR)/flow/constraints/func.sdc \
-          ECO_SDC=$(CURDIR)/flow/constraints/flow.sdc ECO_HOLD_MARGIN=0.03 \
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_THREADS=$(NUM_CORES) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
+          SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
           FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)"
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done
 	rm -f $@
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(ECO_ENV) ECO_CORNER=slow ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
-	  ECO_OUTPUT=$(ECO_RESULTS)/eco_slow.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-	  flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/7_1_eco_slow.log
-	test -f $(ECO_RESULTS)/eco_slow.odb
-	FLOW_HOME=$(FLOW_HOME) EXTRACT_INPUT=$(ECO_RESULTS)/eco_slow.odb EXTRACT_OUTPUT=$(ECO_RESULTS)/eco_slow.spef \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/extract.tcl 2>&1 | tee $(ECO_LOGS)/7_2_extract.log
-	test -f $(ECO_RESULTS)/eco_slow.spef
-	$(ECO_ENV) ECO_CORNER=fast ECO_INPUT=$(ECO_RESULTS)/eco_slow.odb ECO_SPEF=$(ECO_RESULTS)/eco_slow.spef \
-	  ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-	  flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/7_3_eco_fast.log
-	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ENV) ECO_INPUT=$(RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) ECO_LOGS=$(ECO_LOGS) \
+	  flow/scripts/eco_run.sh 2>&1 | tee $(ECO_LOGS)/7_eco.log
+	grep -q "^eco: PASS" $(ECO_LOGS)/7_eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/

@@ -87,7 +87,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -no_insertion_delay
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -no_insertion_delay \
+                  -buf_list sg13g2_buf_16 -root_buf sg13g2_buf_16
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
 # The port budgets count from the clock pins with the tree propagated, so the repair after the tree
 # runs from the hook, once the constraints have been read again.

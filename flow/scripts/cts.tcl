@@ -138,8 +138,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # Put the root gates alone on the core mux, and every other core_clk load behind one buffer
-# The tree builder leaves a net alone once it holds a buffer, so no tree levels stand between the mux
-# and the root gates, and the ungated loads get a tree of their own from the buffer.
+# The ungated loads then get a tree of their own from the buffer. The tree builder leaves alone any
+# net that one of its own buffers drives or loads, so this buffer is an sg13g2_buf_8, which is not on
+# its list; with an sg13g2_buf_16 the 258 ungated loads got no tree at all.
 set others [list]
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.u_core_mux.root_mux/X]] \
                -filter "direction==input"] {
@@ -147,7 +148,7 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.
     lappend others [get_full_name $pin]
   }
 }
-insert_buffer -load_pins $others -buffer_cell sg13g2_buf_16 \
+insert_buffer -load_pins $others -buffer_cell sg13g2_buf_8 \
   -location [list [expr {$x / double($dbu)}] [expr {($y - 2 * $row_step) / double($dbu)}]] \
   -buffer_name core_free_buffer -net_name core_free_clk
 puts "cts: [llength $others] ungated core_clk loads behind core_free_buffer"

@@ -45,42 +45,34 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, fanout and setup
 # The platform keeps these cells out of synthesis and repair.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set guard_file $work/setup_guard.txt
 if {$step eq "setup"} {
   repair_design -verbose
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 }
 
-# Repair hold, away from the endpoints near the setup limit at the slow corner
-# repair_timing guards setup only at this session's corner. A delay added here grows by the ratio
-# of slow to this corner's delay, which was 1.65 at typical and 2.54 at fast on the worst functional
-# path of the last signed-off layout and is rounded up here. An endpoint whose functional setup
-# slack at the slow corner is below that ratio times its own hold repair gets no hold check while
-# the repair runs.
+# Repair hold without spending the slow corner's setup slack
+# repair_timing guards setup only at this session's corner, and a delay added here grows by the
+# ratio of slow to this corner's delay: 1.65 at typical and 2.54 at fast on the worst functional
+# path of the last signed-off layout, rounded up here. The late derates of the data paths are
+# scaled by that ratio while the repair runs, so that its setup guard sees about the slow corner's
+# data delays. The clock paths and every early delay keep the constraints' derates.
 if {$step eq "hold"} {
   set ratio [dict get {slow 1.0 typ 1.7 fast 2.6} $corner]
-  set slow_slacks [dict create]
-  set lines [open $guard_file]
+  set derates [list]
+  set lines [open $::env(ECO_CONSTRAINTS)/$mode.sdc]
   foreach line [split [read $lines] \n] {
-    if {$line ne ""} {
-      dict set slow_slacks {*}[split $line \t]
+    if {[regexp {^set_timing_derate\s.*-late} $line]} {
+      lappend derates [lrange $line 1 end]
     }
   }
   close $lines
-  set guarded [list]
-  dict for {name slack} $::endpoint_slacks(min) {
-    if {$slack < $hold_margin && [dict exists $slow_slacks $name]
-        && [dict get $slow_slacks $name] < $ratio * ($hold_margin - $slack) + $setup_margin} {
-      lappend guarded [sta::find_pin $name]
-    }
-  }
-  puts "eco: [llength $guarded] endpoints kept from hold repair for their slow setup slack"
-  if {[llength $guarded]} {
-    set_false_path -hold -to $guarded
+  foreach derate $derates {
+    set at [lsearch -regexp $derate {^[0-9.]+$}]
+    set_timing_derate -data {*}[lreplace $derate $at $at [expr {[lindex $derate $at] * $ratio}]]
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-  if {[llength $guarded]} {
-    unset_path_exceptions -hold -to $guarded
+  foreach derate $derates {
+    set_timing_derate -data {*}$derate
   }
 }
 
@@ -118,16 +110,6 @@ dict for {name pins} $after {
 puts "eco: $changed nets changed"
 estimate_unrouted
 report_slacks $step-end
-
-# Record the functional setup slack of every endpoint at the slow corner
-# The hold steps at the other corners read it, and the slow functional step writes it again.
-if {$mode eq "func" && $corner eq "slow"} {
-  set lines [open $guard_file w]
-  dict for {pin slack} $::endpoint_slacks(max) {
-    puts $lines "$pin\t$slack"
-  }
-  close $lines
-}
 
 write_db $output
 puts "eco: wrote $output"

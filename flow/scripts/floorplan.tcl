@@ -121,9 +121,9 @@ proc pin_nets {name} {
 
 # Size each channel from the nets of the pin rows that face into it
 # The channels run east to west, so their nets take the horizontal layers Metal3 and Metal5,
-# 2.38 tracks per um each at a 0.42 um pitch. Global routing keeps half of Metal3 and 15% of
-# Metal5, which leaves 3.2 tracks per um, and a channel is sized to fill 60% of them.
-set ::tracks_per_um [expr {(1.0 - 0.5) / 0.42 + (1.0 - 0.15) / 0.42}]
+# 2.38 tracks per um each at a 0.42 um pitch. Global routing keeps half of Metal3 and 10% of
+# Metal5, which leaves 3.3 tracks per um, and a channel is sized to fill 60% of them.
+set ::tracks_per_um [expr {(1.0 - 0.5) / 0.42 + (1.0 - 0.10) / 0.42}]
 set ::channel_fill 0.6
 proc channel {names} {
   set nets 0

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set tracks_per_um [expr {(1.0 - 0.5) / 0.42 + (1.0 - 0.15) / 0.42}]
+set tracks_per_um [expr {(1.0 - 0.5) / 0.42 + (1.0 - 0.10) / 0.42}]
 foreach lower $macros {
   set low_box [$lower getBBox]
   set upper ""

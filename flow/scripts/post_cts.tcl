@@ -64,27 +64,48 @@ dict for {root values} $arrivals {
   dict set medians $root [lindex $values [expr {[llength $values] / 2}]]
   set latest [expr {max($latest, [dict get $medians $root])}]
 }
-set padded 0
-dict for {root median} $medians {
-  set input [get_pins $root/[dict get $roots $root]]
-  set before [get_property $input arrival_max_rise]
-  set added 0.0
-  set cells 0
+# Insert the cells for every branch from their nominal delays, then measure once and top up once
+set ::branch_cell_delays {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.30}
+proc pad_root {root input gap index_name} {
+  upvar $index_name padded
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set location [[$block findInst $root] getLocation]
-  while {$added < $latest - $median - 0.15 && $cells < 12} {
-    set gap [expr {$latest - $median - $added}]
+  set cells 0
+  while {$gap > 0.15 && $cells < 12} {
     set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
-    insert_buffer -buffer_cell $cell -load_pins $input \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $root/$input] \
       -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
-      -buffer_name branch_delay_$padded -net_name branch_delay_$padded
+      -buffer_name branch_delay_$padded -net_name branch_delay_net_$padded
     incr padded
     incr cells
-    estimate_parasitics -placement
-    set added [expr {[get_property $input arrival_max_rise] - $before}]
+    set gap [expr {$gap - [dict get $::branch_cell_delays $cell]}]
   }
-  puts [format "cts: branch %s median %.3f ns, %d delay cells add %.3f ns, latest branch %.3f ns" \
-    $root $median $cells $added $latest]
+  return $cells
 }
+set padded 0
+set before [dict create]
+dict for {root median} $medians {
+  set input [dict get $roots $root]
+  dict set before $root [get_property [get_pins $root/$input] arrival_max_rise]
+  pad_root $root $input [expr {$latest - $median}] padded
+}
+estimate_parasitics -placement
+dict for {root median} $medians {
+  set input [dict get $roots $root]
+  set added [expr {[get_property [get_pins $root/$input] arrival_max_rise] - [dict get $before $root]}]
+  pad_root $root $input [expr {$latest - $median - $added}] padded
+}
+estimate_parasitics -placement
+set spread [list]
+dict for {root median} $medians {
+  set input [dict get $roots $root]
+  set added [expr {[get_property [get_pins $root/$input] arrival_max_rise] - [dict get $before $root]}]
+  lappend spread [expr {$median + $added}]
+}
+set spread [lsort -real $spread]
+puts [format "cts: %d core branches, latest median %.3f ns, %d delay cells, branch medians now %.3f to %.3f ns" \
+  [dict size $medians] $latest $padded [lindex $spread 0] [lindex $spread end]]
 
 # Measure each tree below its clock mux at the slow corner
 # The tree delay is the mean clock arrival at the domain's registers and macros, less the arrival
@@ -144,7 +165,7 @@ dict for {name clock} $domains {
     set gap [expr {$target + 0.3 - $arrival}]
     set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-      -buffer_name macro_clock_delay_$padded -net_name macro_clock_delay_$padded
+      -buffer_name macro_clock_delay_$padded -net_name macro_clock_delay_net_$padded
     incr padded
     incr cells
     estimate_parasitics -placement

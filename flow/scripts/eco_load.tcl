@@ -1,0 +1,110 @@
+# Rhodesite-VCE ECO session setup
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+set work $::env(ECO_WORK)
+
+# Name the corner's Liberty views and parasitics
+switch $corner {
+  slow {set cells slow_1p08V_125C; set memories slow_1p08V_125C}
+  typ {set cells typ_1p20V_25C; set memories typ_1p20V_25C}
+  fast {set cells fast_1p32V_m40C; set memories fast_1p32V_m55C}
+  default {error "eco: unknown corner $corner"}
+}
+set spef $::env(ECO_PARASITICS)/$cells.spef
+
+# Read the layout and one corner's libraries
+# One corner is loaded per session, because with several loaded the clock latencies mix and hold is
+# reported against the wrong corner.
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+set macros [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set macros [$master getName] 1
+  }
+}
+foreach macro [dict keys $macros] {
+  read_liberty $sram/${macro}_$memories.lib
+}
+
+# Estimate every net from placement
+# The estimator needs this first pass before it takes single nets, and the extracted wires read
+# next replace the estimates of every routed net.
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Read the wires, the mode's constraints and the wires again
+# The constraints ask for clock arrivals while they are read, and the timer keeps the reduced nets of
+# that moment, so the parasitics are read once more to take in the loads set after it.
+read_spef $spef
+set ::clock_tree_built 1
+source $::env(ECO_CONSTRAINTS)/$mode.sdc
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+read_spef $spef
+
+# Give the nets without wires their estimated parasitics
+# A net whose pins an earlier step changed has no routing yet, and its entry in the parasitics file
+# is from before the change.
+proc estimate_unrouted {} {
+  set estimated 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    incr estimated
+  }
+  puts "eco: $estimated nets without wires estimated"
+}
+
+# Estimate the changed nets again
+# The repair then rebuffers and sizes on Steiner trees of the changed nets, and every other net
+# keeps its extracted wires.
+estimate_unrouted
+
+# Summarize setup and hold at the register and macro pins
+# Each endpoint counts once, with its worst slack; output ports are left out.
+proc slack_summary {side} {
+  set roles [expr {$side eq "max" ? {setup {latch setup}} : {hold {latch hold}}}]
+  set worst [dict create]
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000] {
+    if {[$end check_role] ni $roles || [[$end pin] is_top_level_port]} {
+      continue
+    }
+    set pin [sta::get_full_name [$end pin]]
+    set slack [expr {[$end slack] * 1e9}]
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+      dict set worst $pin $slack
+    }
+  }
+  set ::endpoint_slacks($side) $worst
+  set wns 1e30
+  set tns 0.0
+  set violators 0
+  dict for {pin slack} $worst {
+    set wns [expr {min($wns, $slack)}]
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr violators
+    }
+  }
+  return [list [format %.3f $wns] [format %.3f $tns] $violators [dict size $worst]]
+}
+
+# Write one line of the slack table
+proc report_slacks {step} {
+  set line [list $step $::mode $::corner {*}[slack_summary max] {*}[slack_summary min]]
+  puts "eco: slack $line"
+  set table [open $::work/slacks.txt a]
+  puts $table [join $line \t]
+  close $table
+}

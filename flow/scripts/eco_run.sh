@@ -1,0 +1,165 @@
+#!/bin/bash
+# Rhodesite-VCE ECO stage
+
+# Read the whole script before running it, so that an edit during a run reaches no later step
+{
+set -u
+input=${ECO_INPUT:?}
+results=${ECO_RESULTS:?}
+logs=${ECO_LOGS:?}
+constraints=$(realpath "${ECO_CONSTRAINTS:-flow/constraints}")
+threads=${ECO_THREADS:-4}
+timeout=${ECO_TIMEOUT:-3600}
+config=${SIGNOFF_CONFIG:-signoff/rhodesite_vce.toml}
+modes="func shift"
+corners="slow typ fast"
+
+fail() {
+  echo "eco: $*"
+  echo "eco: FAIL"
+  exit 1
+}
+
+# Check the inputs
+test -f "$input" || fail "no layout $input"
+test -f "$config" || fail "no sign-off configuration $config"
+for mode in $modes; do
+  test -f "$constraints/$mode.sdc" || fail "no constraints $constraints/$mode.sdc"
+done
+mkdir -p "$results/eco" "$logs" || fail "cannot create $results/eco or $logs"
+input=$(realpath "$input")
+results=$(realpath "$results")
+logs=$(realpath "$logs")
+work=$results/eco
+started=$(date +%s)
+
+# Run copies of the scripts
+# A run takes hours, and an edit to a script in that time must reach no later session.
+scripts=$work/scripts
+mkdir -p "$scripts"
+cp "$(dirname "$0")"/eco.tcl "$(dirname "$0")"/eco_load.tcl "$(dirname "$0")"/eco_timing.tcl \
+  "$(dirname "$0")"/eco_route.tcl "$(dirname "$0")"/route_setup.tcl "$scripts"/ || fail "cannot copy the scripts"
+
+# Run one OpenROAD session, stopped after the time-out
+session() {
+  local log=$1 script=$2
+  shift 2
+  local begin=$(date +%s)
+  env ECO_WORK="$work" ECO_CONSTRAINTS="$constraints" "$@" \
+    timeout "$timeout" openroad -no_init -no_splash -exit -threads "${SESSION_THREADS:-$threads}" \
+    "$scripts/$script" > "$logs/$log.log" 2>&1
+  local status=$?
+  echo "eco: $log took $(( $(date +%s) - begin )) s, exit $status"
+  if [ $status -eq 124 ]; then
+    echo "eco: $log stopped after $timeout s"
+  fi
+  return $status
+}
+
+# Extract the parasitics as sign-off does, from its own export of the layout
+# extract_parasitics drops the router's patches from the database that it reads, and a later
+# detailed_route then stops with DRT-1010, so no ECO session extracts.
+extract() {
+  local layout=$1 out=$2
+  local begin=$(date +%s)
+  signoff run "$config" --only parasitics -j "$threads" --out "$out" \
+    -D flow="$(dirname "$layout")" -D layout="$(basename "$layout" .odb)" > "$out.log" 2>&1
+  echo "eco: extraction of $(basename "$layout") took $(( $(date +%s) - begin )) s"
+  for spef in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+    test -s "$out/parasitics/$spef.spef" || return 1
+  done
+  if ! grep -q "^PASS  parasitics" "$out.log"; then
+    grep -A3 "parasitics" "$out.log" | head -n 4
+    return 1
+  fi
+}
+
+# Time both modes at every corner, a session each, several at once
+time_all() {
+  local step=$1 layout=$2 parasitics=$3
+  local pids=() names=() status=0
+  for mode in $modes; do
+    for corner in $corners; do
+      SESSION_THREADS=1 session "7_${step}_${mode}_${corner}" eco_timing.tcl ECO_STEP=$step ECO_MODE=$mode \
+        ECO_CORNER=$corner ECO_INPUT="$layout" ECO_PARASITICS="$parasitics" &
+      pids+=($!)
+      names+=("$step $mode $corner")
+      if [ ${#pids[@]} -ge "$threads" ]; then
+        wait "${pids[0]}" || { echo "eco: timing ${names[0]} failed"; status=1; }
+        pids=("${pids[@]:1}")
+        names=("${names[@]:1}")
+      fi
+    done
+  done
+  for index in "${!pids[@]}"; do
+    wait "${pids[$index]}" || { echo "eco: timing ${names[$index]} failed"; status=1; }
+  done
+  return $status
+}
+
+# Time the layout before the change
+rm -f "$work/slacks.txt"
+extract "$input" "$work/before" || fail "no parasitics of $input"
+time_all before "$input" "$work/before/parasitics" || fail "timing before the change failed"
+
+# Repair slew, capacitance, fanout and setup at the slow corner in functional mode
+layout=$input
+repair() {
+  local step=$1 mode=$2 corner=$3
+  local output=$results/eco_${step}_${mode}_${corner}.odb
+  session "7_repair_${step}_${mode}_${corner}" eco.tcl ECO_STEP=$step ECO_MODE=$mode ECO_CORNER=$corner \
+    ECO_INPUT="$layout" ECO_OUTPUT="$output" ECO_PARASITICS="$work/before/parasitics" || return 1
+  test -f "$output" || return 1
+  layout=$output
+}
+repair setup func slow || fail "setup repair failed"
+
+# Repair hold in both modes, from the fast corner to the slow one
+for corner in fast typ slow; do
+  for mode in $modes; do
+    repair hold $mode $corner || fail "hold repair in $mode mode at the $corner corner failed"
+  done
+done
+
+# Route the changed nets and fill the rows
+session 7_route eco_route.tcl ECO_INPUT="$layout" ECO_OUTPUT="$results/6_1_fill.odb" || fail "routing failed"
+test -f "$results/6_1_fill.odb" || fail "routing wrote no layout"
+
+# Time the layout after the change
+extract "$results/6_1_fill.odb" "$work/after" || fail "no parasitics of the repaired layout"
+time_all after "$results/6_1_fill.odb" "$work/after/parasitics" || fail "timing after the change failed"
+
+# Write the table
+report=$results/eco_report.txt
+awk -F'\t' -v modes="$modes" -v corners="$corners" '
+  {
+    key = $1 " " $2 " " $3
+    if (!(key in line)) order[++count] = key
+    line[key] = $0
+    for (i = 4; i <= NF; i++) field[key, i] = $i
+  }
+  function row(check, mode, corner, first,   b, a) {
+    b = "before " mode " " corner; a = "after " mode " " corner
+    if (!(b in line) || !(a in line)) { missing = 1; return }
+    printf "%-6s %-5s %-5s %9s %9s %10s %10s %6s %6s\n", check, mode, corner, field[b, first], field[a, first],
+      field[b, first + 1], field[a, first + 1], field[b, first + 2], field[a, first + 2]
+  }
+  END {
+    print "ECO stage slack, generated by flow/scripts/eco_run.sh"
+    print "Register and macro pins only; sign-off items setup/MODE/CORNER and hold/MODE/CORNER. Times in ns."
+    print ""
+    printf "%-6s %-5s %-5s %9s %9s %10s %10s %6s %6s\n", "check", "mode", "corner", "WNS", "WNS", "TNS", "TNS", "fails", "fails"
+    printf "%-6s %-5s %-5s %9s %9s %10s %10s %6s %6s\n", "", "", "", "before", "after", "before", "after", "before", "after"
+    split(modes, mode_list, " "); split(corners, corner_list, " ")
+    for (m = 1; m in mode_list; m++) for (c = 1; c in corner_list; c++) row("setup", mode_list[m], corner_list[c], 4)
+    for (m = 1; m in mode_list; m++) for (c = 1; c in corner_list; c++) row("hold", mode_list[m], corner_list[c], 8)
+    print ""
+    print "Repair steps, on extracted wires with the changed nets estimated (setup WNS TNS fails, hold WNS TNS fails):"
+    for (i = 1; i <= count; i++) if (order[i] !~ /^(before|after) /) print "  " line[order[i]]
+    exit missing
+  }' "$work/slacks.txt" > "$report" || fail "the slack table lacks a mode or corner"
+cat "$report"
+echo "eco: took $(( $(date +%s) - started )) s"
+echo "eco: PASS, wrote $results/6_1_fill.odb and $report"
+exit 0
+}
