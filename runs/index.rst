@@ -1,8 +1,10 @@
 Runs
 ====
 
-The RTL is frozen at commit c80f3c8, the RTL of both full runs. From here an RTL change needs a reason from a
-report, a review finding or a failing test, and the idle power miss of the full runs is the first such reason.
+The RTL was frozen at commit c80f3c8, the RTL of the first two full runs. It changed once since, with the idle power
+miss of those runs as the reason (54.6% against 15%): the lane's own root gate, enable loads for registers that ran
+while the engine waited, and one parametrized single-port store wrapper with an equivalence proof (commit 895b08a,
+the lane gate on the ungated clock in 914d7b6).
 
 Each row is a run that decided something. Slack is at the slow corner in functional mode unless a cell says
 otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
@@ -91,3 +93,21 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 943,916 um2 cells, 59.9%
      - :doc:`full_run`
+   * - floorplan and clock tree trials (fp1, fpc1 to fpc11)
+     - placement and clock tree
+     - +0.120 after placement (second run's netlist)
+     -
+     - not judged
+     - 0 (review's global route)
+     -
+     - 760,241 um2 cells with scan flops, 51.96%
+     - :doc:`floorplan_trial`
+   * - third full run, new floorplan (commit 914d7b6), before its ECO stage
+     - GDS and full sign-off
+     - +0.071 after placement, -0.892 at global route, -1.160 on extracted wires
+     - -9.55 (40 endpoints)
+     - -0.396 slow, -0.177 fast; shift -2.81; 2,464 buffers, 4.37%
+     - 0
+     - 0 after detailed routing; LVS pass
+     - 921,614 um2 cells, 56.4%
+     - :doc:`closure_run`

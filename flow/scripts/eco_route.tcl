@@ -1,13 +1,14 @@
 # Rhodesite-VCE routing of the changed nets
 
 set work $::env(ECO_WORK)
+set step $::env(ECO_STEP)
 set output $::env(ECO_OUTPUT)
 
 # Read the repaired layout
 read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] route_setup.tcl]
 
-# Find the nets that the repair left without wires
+# Find the nets without wires
 proc unrouted_nets {} {
   set nets [list]
   foreach net [[ord::get_db_block] getNets] {
@@ -18,37 +19,39 @@ proc unrouted_nets {} {
   }
   return $nets
 }
-set unrouted [unrouted_nets]
-set unguided 0
-foreach net $unrouted {
-  if {[llength [$net getGuides]] == 0} {
-    incr unguided
+
+# Route the changed nets in detail
+if {$step eq "route"} {
+  set unrouted [unrouted_nets]
+  set unguided 0
+  foreach net $unrouted {
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
   }
-}
-puts "eco: [llength $unrouted] nets to route"
-if {$unguided} {
-  error "eco: $unguided nets to route have no guide from the global router"
-}
-
-# Route them in detail
-source [file join [file dirname [info script]] route_setup.tcl]
-detailed_route -output_drc $work/route_drc.rpt -verbose 1
-
-# Repair the antennas of the new wires once
-# Each round of diodes costs another full pass of the detailed router.
-if {[repair_antennas]} {
+  puts "eco: [llength $unrouted] nets to route"
+  if {$unguided} {
+    error "eco: $unguided nets to route have no guide from the global router"
+  }
   detailed_route -output_drc $work/route_drc.rpt -verbose 1
 }
-check_antennas -report_file $work/antenna.rpt
-set unrouted [unrouted_nets]
-if {[llength $unrouted]} {
-  error "eco: [llength $unrouted] nets are still without wires, [[lindex $unrouted 0] getName] first"
-}
 
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Repair the antennas of the new wires once and fill the rows again
+# Each round of diodes costs another full pass of the detailed router, so it runs in a session of
+# its own.
+if {$step eq "finish"} {
+  if {[repair_antennas]} {
+    detailed_route -output_drc $work/antenna_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $work/antenna.rpt
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] nets are still without wires, [[lindex $unrouted 0] getName] first"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
 
 write_db $output
 puts "eco: wrote $output"

@@ -1,0 +1,112 @@
+Third full run: new floorplan, clock structure and idle gating (r4)
+====================================================================
+
+The third full run (variant r4, commit 914d7b6) builds the RTL with the lane gate and the idle loads on their
+enables, on the new floorplan, with port budgets counted from the clock pins. It reached GDS in 1 h 16 min on
+8 threads. Its figures are below, by stage, with the causes of what is still open and the fixes that followed.
+
+.. image:: closure_run.png
+   :width: 600
+
+Placement and global route
+--------------------------
+
+::
+
+   floorplan: cells with scan flops 758775 um2, macros 1116475 um2
+   floorplan: core 2247.84 x 1606.50 um, aspect 1.399, utilization 51.93%
+   place: 1131 registers moved to their macro pins, 56 left that serve more than one macro
+   place: slow corner worst setup slack 0.071 ns
+   place: channel u_mac_array.u_drive.kit.macro / u_mac_array.u_ref.kit.macro: 149.6 um, 279 pin nets on 480 horizontal tracks (58%)
+   place: u_work_store.u_work.kit.macro        registers at its pins: median 43 um, largest 106 um, 2 over 100 um, 37 through buffers
+   place: u_ring_adc1.macro                    registers at its pins: median 231 um, largest 450 um, 74 over 100 um, 79 through buffers
+   route: slow corner worst setup slack -0.892 ns on global-route parasitics
+   route: store buses routed 85687 um over Manhattan 63338 um, ratio 1.35; 96 nets inside one routing cell
+
+The first global route stopped with one routing cell over by one track on Metal5 at the mouth of C2 (GRT-0116);
+Metal5 keeps a 10% reserve since then, and the route had no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second full run
+     - This run
+   * - Worst setup slack after placement
+     - +0.09 ns
+     - +0.071 ns
+   * - Worst setup slack on global-route parasitics
+     - -7.935 ns
+     - -0.892 ns (10% of the period; the aim was 5%)
+   * - Store buses, routed over Manhattan length
+     - 1.34, worst net 6.6 times
+     - 1.35, worst net 2.7 times
+   * - Registers of the 1P stores over 100 um from their pins
+     - (not measured through buffers)
+     - 0 to 2 per store; the rings 27 to 74, because synthesis merged equal wrapper registers across the rings
+   * - Overflow
+     - 0
+     - 0
+   * - Detailed routing violations
+     - 0
+     - 0
+
+Clock tree
+----------
+
+The tree was built without the tree builder's latency padding, and the clock stage balanced the seven core
+branches at their roots (13 delay cells, branch medians 3.55 to 3.70 ns at the slow corner on placement
+parasitics). On global-route parasitics the core_clk registers arrive at 1.45 ns (the ungated loads) to 6.02 ns,
+10th to 90th percentile 3.21 to 4.10 ns.
+
+Two faults of the clock structure showed only here:
+
+- The tree builder leaves alone every net that one of its own buffers drives (CTS-0105). The sg13g2_buf_16 that
+  took the 258 ungated core loads therefore got no tree: it drove 97 loads and a repair buffer 162, with clock
+  slews up to 1.7 ns at the synchronizers. That one fault sets the fanout and clock slew misses, the port register
+  spread of core_clk and scan_clk, and the early ungated registers behind the setup miss below. The buffer is now
+  an sg13g2_buf_8, outside the tree builder's list, and a clock stage trial on this placement built the tree under
+  it (fpc11).
+- insert_buffer gave the delay cells and their output nets the same names, and every Verilog reader of the layout
+  stopped on them, so sign-off's gate-level simulation, equivalence, structure, crossings, power and IR drop could
+  not run, and 14 nets had no parasitics. The nets now carry their own names, and ``eco_names.tcl`` renamed the
+  21 nets of this layout before sign-off and the ECO stage.
+
+Sign-off before the ECO stage
+-----------------------------
+
+Sign-off was run on the layout with the nets renamed (build/signoff_r4n). Its figures are in the table of the
+run index, and the items it leaves open stand in ``signoff/pending``.
+
+Idle power
+----------
+
+The idle power check on this layout (typical corner, the bench's workload)::
+
+   idle_power: idle standard-cell power 2.865 mW is 19.1% of loop-pass 14.982 mW (limit 15%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Idle, second full run
+     - Idle, this run
+   * - core_clk, ungated registers and their tree
+     - 6.616 mW
+     - 1.309 mW
+   * - core_clk, root mac (host table accesses)
+     - 2.015 mW
+     - 0.190 mW
+   * - core_clk, enable gates on the trunk
+     - 1.980 mW
+     - 0.544 mW
+   * - host_clk and conv_clk
+     - 0.75 mW
+     - 0.66 mW
+   * - All standard cells
+     - 12.016 mW (54.6%)
+     - 2.865 mW (19.1%)
+
+The root gates now stand at the core mux, the lane has its own root gate that host table accesses leave shut,
+and the registers that loaded every cycle in idle now load on their enables. What is left is mostly the ungated
+core branch, whose tree and delay cells run while the engine waits, and the trunk-level enable gates.
