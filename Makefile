@@ -103,8 +103,9 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 # Each step is an OpenROAD session with one corner and one mode loaded, on the parasitics that
 # sign-off extracts: slew, capacitance, fanout and setup at the slow corner in functional mode, then
 # hold in both modes from the fast corner to the slow one, then detailed routing of the changed nets.
-# Both modes are timed at every corner before and after, in eco_report.txt. The result is finished
-# and streamed as a variant of its own.
+# Both modes are timed at every corner before and after, in eco_report.txt. The stage starts from the
+# filled layout ahead of the final report, whose extracted RC stops the estimator (EST-0104). The
+# result is finished and streamed as a variant of its own.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/rhodesite_vce/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/rhodesite_vce/$(ECO_VARIANT)
@@ -115,7 +116,7 @@ eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done
 	rm -f $@
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(ECO_ENV) ECO_INPUT=$(RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) ECO_LOGS=$(ECO_LOGS) \
+	$(ECO_ENV) ECO_INPUT=$(RESULTS)/6_1_fill.odb ECO_RESULTS=$(ECO_RESULTS) ECO_LOGS=$(ECO_LOGS) \
 	  flow/scripts/eco_run.sh 2>&1 | tee $(ECO_LOGS)/7_eco.log
 	grep -q "^eco: PASS" $(ECO_LOGS)/7_eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

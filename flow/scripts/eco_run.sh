@@ -121,8 +121,11 @@ for corner in fast typ slow; do
   done
 done
 
-# Route the changed nets and fill the rows
-session 7_route eco_route.tcl ECO_INPUT="$layout" ECO_OUTPUT="$results/6_1_fill.odb" || fail "routing failed"
+# Route the changed nets, repair their antennas and fill the rows
+session 7_route eco_route.tcl ECO_STEP=route ECO_INPUT="$layout" ECO_OUTPUT="$results/eco_route.odb" ||
+  fail "routing failed"
+session 7_finish eco_route.tcl ECO_STEP=finish ECO_INPUT="$results/eco_route.odb" \
+  ECO_OUTPUT="$results/6_1_fill.odb" || fail "antenna repair or fill failed"
 test -f "$results/6_1_fill.odb" || fail "routing wrote no layout"
 
 # Time the layout after the change
