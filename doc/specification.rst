@@ -359,9 +359,9 @@ Floorplan
 ---------
 
 The outline is sized from the netlist that enters placement, with every flop counted at the area of its scan twin
-and the clock gates included. That is 760,241 um2 of cells and 1,116,475 um2 of macros, so a starting utilization of
-52% and an aspect ratio of 1.4 give a core of 2,248.3 by 1,606.5 um (51.96%) and, with a 10 um margin, a die of
-2,268.5 by 1,627.2 um. IHP SRAM pins are all on the macro's bottom edge in R0, so only R0 and MX are used.
+and the clock gates included. That is 758,775 um2 of cells and 1,116,475 um2 of macros, so a starting utilization of
+52% and an aspect ratio of 1.4 give a core of 2,247.8 by 1,606.5 um (51.93%) and, with a 10 um margin, a die of
+2,268.0 by 1,629.2 um. IHP SRAM pins are all on the macro's bottom edge in R0, so only R0 and MX are used.
 
 Every macro stands against the core edge with its pins facing the logic, so the logic is one connected region and no
 net has to cross a macro. Facing macros share a channel that opens at its west end into the main region.

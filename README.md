@@ -43,7 +43,7 @@ flow and RTL), judged by `signoff run` unless the row names an own check.
 | Skew, insertion delay (own check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | core_clk 3.43 and 4.83 ns at slow; conv_clk 1.03 and 2.79 ns; scan_clk 3.43 and 4.62 ns | open |
 | Hold buffers (own check) | under 8% of cell area | 4.37% (macro pins 1.59%, scan 1.58%, other 1.04%, crossings 0.15%) | met |
 | Utilization at the floorplan (own check) | 52%, 0.5 points under allowed | 51.93% with scan flops and clock gates | met |
-| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,627.2 um, 3.69 mm2 | met |
+| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | met |
 | Idle power (own check) | 15% of loop-pass power | 19.1%: 2.865 mW idle against 14.982 mW in the loop pass (was 54.6%) | open |
 | Static IR drop | 3% per rail | 0.05% on VDD, 0.06% on VSS (sign-off, typical corner) | met |
 | Current density (own check) | LEF DC limits | worst Metal1 rail at 19.5% of 1 mA/um, vias under 2% | met |
