@@ -111,3 +111,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 after detailed routing; LVS pass
      - 921,614 um2 cells, 56.4%
      - :doc:`closure_run`
+   * - fourth full run, tree under the ungated loads (commit 3204d43)
+     - GDS; no ECO stage or sign-off yet
+     - +0.001 after placement, -0.391 at global route
+     -
+     - not judged
+     - 0
+     - 0 after detailed routing
+     -
+     - :doc:`closure_run`
