@@ -5,6 +5,8 @@ set step $::env(ECO_STEP)
 set output $::env(ECO_OUTPUT)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Time the layout as it comes
 report_slacks $step-start
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end \
   > $work/${step}_${mode}_${corner}_electrical.rpt

@@ -39,7 +39,7 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Read the wires, the mode's constraints and the wires again
-# The constraints ask for clock arrivals while they are read, and the timer keeps the reduced nets of
+# Constraints that ask for clock arrivals while they are read leave the timer with the reduced nets of
 # that moment, so the parasitics are read once more to take in the loads set after it.
 read_spef $spef
 set ::clock_tree_built 1
@@ -86,7 +86,6 @@ proc slack_summary {side} {
       dict set worst $pin $slack
     }
   }
-  set ::endpoint_slacks($side) $worst
   set wns 1e30
   set tns 0.0
   set violators 0
