@@ -25,8 +25,9 @@ equal to the three it replaced.
 
 ## Targets and results
 
-Figures are from the third full run before its ECO stage (sign-off in `build/signoff_r4n`, commit 914d7b6 for the
-flow and RTL), judged by `signoff run` unless the row names an own check.
+Figures are from the third full run after its ECO stage (sign-off in `build/signoff_r4eco`; flow and RTL at commit
+914d7b6, ECO stage at 10079b5), judged by `signoff run` unless the row names an own check, which ran on the layout
+before the ECO stage (`build/signoff_r4n`).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -34,12 +35,12 @@ flow and RTL), judged by `signoff run` unless the row names an own check.
 | Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | met |
 | Testbench, gate-level simulation | every run passes | 12 of 12 runs on the RTL; gatesim passes on the synthesized and the final netlist | met |
 | Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76% lines, 99.15% branches; 27 of 30 and 20 of 20 mutants caught | met |
-| Setup, slow corner | 0 ns | -1.16 ns, 40 endpoints (typical and fast met) | open |
-| Hold, functional mode | 0 ns | -0.40 ns slow, -0.27 ns typical, -0.18 ns fast | open |
-| Hold and removal, shift mode | 0 ns | hold -2.81 ns slow (scan inputs from the scan_clk pin), removal -1.94 ns at the reset pins | open |
-| Port budgets at the pins | against = "pin" | timed in both modes; output hold on s_axis_tready -0.15 ns at fast | open |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 97 slew, 35 capacitance and 3 fanout violations at slow | open |
-| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 1.2 ns scan_clk | 1.70 ns (215 pins); 1.33 ns and 1.86 ns | open |
+| Setup, slow corner | 0 ns | -0.54 ns, 7 endpoints (-1.16 ns, 40 endpoints before the ECO stage; typical and fast met) | open |
+| Hold, functional mode | 0 ns | met at slow and typical; -0.069 ns at fast (6 endpoints) | open |
+| Hold and removal, shift mode | 0 ns | hold met at slow, -0.052 ns typical, -0.216 ns fast (scan inputs); removal met (-2.81 and -1.94 ns before the ECO stage) | open |
+| Port budgets at the pins | against = "pin" | timed in both modes at every corner; output hold met, scan_in hold in the shift row | open |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 35 slew, 12 capacitance and 3 fanout violations at slow | open |
+| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 1.2 ns scan_clk | 1.71 ns (215 pins); 1.35 ns and 1.87 ns | open |
 | Skew, insertion delay (own check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | core_clk 3.43 and 4.83 ns at slow; conv_clk 1.03 and 2.79 ns; scan_clk 3.43 and 4.62 ns | open |
 | Hold buffers (own check) | under 8% of cell area | 4.37% (macro pins 1.59%, scan 1.58%, other 1.04%, crossings 0.15%) | met |
 | Utilization at the floorplan (own check) | 52%, 0.5 points under allowed | 51.93% with scan flops and clock gates | met |
@@ -48,8 +49,9 @@ flow and RTL), judged by `signoff run` unless the row names an own check.
 | Static IR drop | 3% per rail | 0.05% on VDD, 0.06% on VSS (sign-off, typical corner) | met |
 | Current density (own check) | LEF DC limits | worst Metal1 rail at 19.5% of 1 mA/um, vias under 2% | met |
 | TopMetal2 (own check) | TM2.bR | no TopMetal2 shape | met |
-| LVS, routing | clean | LVS and the router's checker clean (SRAMs as the kit's black boxes) | met |
-| Antenna | ratio 200 | one net at 412 on Metal3 | open |
+| Placement | legal | the legalizer's padding check names the three ring macros after the ECO stage | open |
+| DRC, LVS, routing | clean | DRC clean before the ECO stage; LVS and the router's checker clean (SRAMs as the kit's black boxes) | met |
+| Antenna | ratio 200 | two nets, 239.6 and 212.7 | open |
 | Scan flush, four-state reset (own checks) | every chain in order; no unknown control output | pass, 8 chains | met |
 | Cells | about 33,000 planned, 66,000 ceiling | 40,247 logic cells, 6,261 flip-flops, 133 clock gates | above plan |
 
