@@ -26,8 +26,8 @@ equal to the three it replaced.
 ## Targets and results
 
 Figures are from the third full run after its ECO stage (sign-off in `build/signoff_r4eco`; flow and RTL at commit
-914d7b6, ECO stage at 10079b5), judged by `signoff run` unless the row names an own check, which ran on the layout
-before the ECO stage (`build/signoff_r4n`).
+914d7b6, ECO stage at 10079b5), judged by `signoff run` unless the row names an own check, which ran on the same
+repaired layout with sign-off's parasitics.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -41,11 +41,11 @@ before the ECO stage (`build/signoff_r4n`).
 | Port budgets at the pins | against = "pin" | timed in both modes at every corner; output hold met, scan_in hold in the shift row | open |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | 35 slew, 12 capacitance and 3 fanout violations at slow | open |
 | Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 1.2 ns scan_clk | 1.71 ns (215 pins); 1.35 ns and 1.87 ns | open |
-| Skew, insertion delay (own check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | core_clk 3.43 and 4.83 ns at slow; conv_clk 1.03 and 2.79 ns; scan_clk 3.43 and 4.62 ns | open |
-| Hold buffers (own check) | under 8% of cell area | 4.37% (macro pins 1.59%, scan 1.58%, other 1.04%, crossings 0.15%) | met |
+| Skew, insertion delay (own check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | core_clk 3.44 and 4.85 ns at slow; conv_clk 1.03 and 2.82 ns; scan_clk 3.44 and 4.64 ns | open |
+| Hold buffers (own check) | under 8% of cell area | 5.77% (crossings 0.42%, macro pins 1.65%, scan 1.74%, other 1.96%) | met |
 | Utilization at the floorplan (own check) | 52%, 0.5 points under allowed | 51.93% with scan flops and clock gates | met |
 | Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | met |
-| Idle power (own check) | 15% of loop-pass power | 19.1%: 2.865 mW idle against 14.982 mW in the loop pass (was 54.6%) | open |
+| Idle power (own check) | 15% of loop-pass power | 19.0%: 2.873 mW idle against 15.082 mW in the loop pass (was 54.6%) | open |
 | Static IR drop | 3% per rail | 0.05% on VDD, 0.06% on VSS (sign-off, typical corner) | met |
 | Current density (own check) | LEF DC limits | worst Metal1 rail at 19.5% of 1 mA/um, vias under 2% | met |
 | TopMetal2 (own check) | TM2.bR | no TopMetal2 shape | met |
