@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/rhodesite_vce.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check, and ends with a
-line `N passed, N failed`. `.ci/run` from a fresh clone with an empty HOME took 16 minutes here and ended with
+line `N passed, N failed`. `.ci/run` from a fresh clone of commit 951e615 with an empty HOME took 11 minutes here and ended with
 "4 passed, 0 failed".
 
 The level is built and judged with
@@ -123,16 +123,17 @@ both modes at every corner, and the hand-off views with a generated pin order.
 
 Open, each listed in `signoff/pending` with its figure:
 - The ungated core loads got no clock tree on the third run, because the tree builder skips any net that one of its
-  own buffers drives. That sets the fanout and clock slew misses, the port register spread of core_clk and
-  scan_clk, and the early launch behind the setup miss. The buffer is now outside the tree builder's list, and a
-  clock stage trial built the tree (runs/closure_run.rst); the fourth run carries the fix.
-- Skew and insertion delay: core_clk 3.43 and 4.83 ns at the slow corner. Besides the untreed loads, an enable
+  own buffers drives. That sets the fanout and clock slew misses and the port register spread of core_clk and
+  scan_clk. The buffer is now outside the tree builder's list; the fourth run (r5) carries the fix and reached GDS
+  with -0.39 ns of setup on global-route parasitics, but has had no ECO stage or sign-off yet.
+- Skew and insertion delay: core_clk 3.44 and 4.85 ns at the slow corner. Besides the untreed loads, an enable
   gate inside a root branch adds a gate and a subtree to its registers, about 1 ns more than the branch's other
   registers.
-- Hold in both modes and removal in shift mode. The inputs now count from the clock pins, so the scan inputs and
-  reset pins need delay cells against a 2.7 to 4.6 ns tree; the ECO stage repairs both modes.
-- Idle power at 19.1% of loop-pass power against 15%: the ungated core branch and the trunk-level enable gates.
-- One antenna net; slew and capacitance on a few long nets.
+- Setup at the slow corner (-0.54 ns, 7 endpoints) and a few hold endpoints at the fast corner in both modes
+  (-0.069 ns functional, -0.216 ns shift) after the ECO stage, which took setup from -1.16 ns and the shift-mode hold
+  from -2.81 ns (up to 806 endpoints at one corner).
+- Two antenna nets and, after the ECO stage, the legalizer's padding check on the three ring macros.
+- Idle power at 19.0% of loop-pass power against 15%: the ungated core branch and the trunk-level enable gates.
 - The logic is 22% over the planned 33,000 cells, mostly in the MAC lane.
 
 Weaknesses found on the way, not covered by a check:
