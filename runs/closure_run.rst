@@ -75,8 +75,14 @@ Two faults of the clock structure showed only here:
 Sign-off before the ECO stage
 -----------------------------
 
-Sign-off was run on the layout with the nets renamed (build/signoff_r4n). Its figures are in the table of the
-run index, and the items it leaves open stand in ``signoff/pending``.
+Sign-off was run on the layout with the nets renamed (build/signoff_r4n)::
+
+   SIGNOFF FAIL rhodesite_vce (not signed off): 25 passed; failed: record; open: antenna, slack, clocks, electrical
+
+The record item failed only because the layout's areas differ from those recorded for the second run; it was not
+a --record run. Before the names were fixed, gatesim, equiv, rtl, structure, crossings, power and ir could not
+read the layout at all (``Cannot add cell \branch_delay_011530 because a signal with the same name was already
+created``).
 
 Idle power
 ----------
@@ -133,6 +139,49 @@ times what sign-off times. Two faults stopped its first attempts on this layout:
 carries extracted RC, on which the estimator stops (EST-0104), so the stage starts from the filled layout ahead
 of that report; and the legalizer's padding check names the three ring macros after any detailed placement in
 the session, so placement is left to sign-off's own check.
+
+Sign-off of the repaired layout (build/signoff_r4eco, run with --record, so runs/signoff.csv holds its
+figures)::
+
+   PASS  drc          3 of 3 items passed, 3229 s
+   SIGNOFF FAIL rhodesite_vce (not signed off): 24 passed; failed: placement; open: antenna, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO stage
+     - After
+   * - setup, func, slow
+     - -1.160 ns, 40 endpoints
+     - -0.539 ns, 7 endpoints
+   * - hold, func, slow / typical / fast
+     - -0.396 / -0.272 / -0.178 ns
+     - met / met / -0.069 ns (6 endpoints)
+   * - hold, shift, slow / typical / fast
+     - -2.813 / -2.152 / -1.751 ns
+     - met / -0.052 ns (2) / -0.216 ns (13)
+   * - removal, shift, slow
+     - -1.936 ns
+     - met
+   * - slew, capacitance, fanout at slow
+     - 97, 35, 3 pins
+     - 35, 12, 3 pins
+   * - antenna
+     - 1 net
+     - 2 nets (239.6 and 212.7)
+   * - placement
+     - pass
+     - fail: padding check on the three ring macros
+   * - hold buffers (own check)
+     - 4.37%
+     - 5.77%
+   * - idle power (own check)
+     - 19.1%
+     - 19.0%
+
+The placement fault is new with the ECO stage: the legalizer's padding check names the ring macros once the
+stage's detailed placement has run, although no step moves them. It was not traced to its cause in this session.
 
 Fourth run (r5)
 ---------------

@@ -111,6 +111,15 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 after detailed routing; LVS pass
      - 921,614 um2 cells, 56.4%
      - :doc:`closure_run`
+   * - third full run after its ECO stage (commit 10079b5)
+     - ECO and full sign-off, SIGNOFF FAIL (24 passed; placement failed)
+     - -0.539 on extracted wires
+     - -2.91 (7 endpoints)
+     - met slow, -0.069 fast; shift met slow, -0.216 fast; 3,310 buffers, 5.77%
+     - 0
+     - 0 (DRC and LVS pass)
+     - about 0.94 mm2 cells, 56.9%
+     - :doc:`closure_run`
    * - fourth full run, tree under the ungated loads (commit 3204d43)
      - GDS; no ECO stage or sign-off yet
      - +0.001 after placement, -0.391 at global route

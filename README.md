@@ -11,12 +11,13 @@ SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
 The design is **not signed off**. The third full run (r4, commit 914d7b6) puts every macro against the core edge
 with its pins facing one logic region, keeps the root clock gates at the core mux, gates the MAC lane apart from
-the stores, and counts every port budget from its clock pin. On that layout, with its delay-cell nets renamed,
-`signoff run` passes lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, lvs, corners, parasitics, sdc, constrained and exceptions. Slack,
-clocks, electrical limits and one antenna net are open, and every open item stands in `signoff/pending` with its
-figure. Most of the clock and electrical misses come from one fault, found on this run and fixed in the flow since:
-the tree builder left the ungated core loads without a tree. The run record is
+the stores, and counts every port budget from its clock pin. After its ECO stage (commit 10079b5), `signoff run`
+gives SIGNOFF FAIL with 24 checks passed: lock, design, size, structure, bench, crossings, equiv, grid, coverage,
+parasitics, corners, constrained, exceptions, sdc, gatesim, macros, power, routing, mutants, rtl, ir, lvs, drc and
+goals. Placement fails on a padding check that names the three ring macros after the ECO stage, and slack, clocks,
+electrical limits and two antenna nets are open; every open item stands in `signoff/pending` with its figure. Most
+of the clock and electrical misses come from one fault, found on this run and fixed in the flow since: the tree
+builder left the ungated core loads without a tree. The run record is
 [runs/closure_run.rst](runs/closure_run.rst).
 
 The RTL was frozen at commit c80f3c8 and changed once since, for the idle power miss: the lane's own root gate,
@@ -50,7 +51,7 @@ repaired layout with sign-off's parasitics.
 | Current density (own check) | LEF DC limits | worst Metal1 rail at 19.5% of 1 mA/um, vias under 2% | met |
 | TopMetal2 (own check) | TM2.bR | no TopMetal2 shape | met |
 | Placement | legal | the legalizer's padding check names the three ring macros after the ECO stage | open |
-| DRC, LVS, routing | clean | DRC clean before the ECO stage; LVS and the router's checker clean (SRAMs as the kit's black boxes) | met |
+| DRC, LVS, routing | clean | DRC, LVS and the router's checker clean (SRAMs as the kit's black boxes) | met |
 | Antenna | ratio 200 | two nets, 239.6 and 212.7 | open |
 | Scan flush, four-state reset (own checks) | every chain in order; no unknown control output | pass, 8 chains | met |
 | Cells | about 33,000 planned, 66,000 ceiling | 40,247 logic cells, 6,261 flip-flops, 133 clock gates | above plan |
