@@ -103,7 +103,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 # Each step is an OpenROAD session with one corner and one mode loaded, on the parasitics that
 # sign-off extracts: slew, capacitance, fanout and setup at the slow corner in functional mode, then
 # hold in both modes from the fast corner to the slow one, then detailed routing of the changed nets.
-# Both modes are timed at every corner before and after, in eco_report.txt. The stage starts from the
+# A second round repairs what the first leaves on its own extracted wires. Both modes are timed at
+# every corner before and after, in eco_report.txt. The stage starts from the
 # filled layout ahead of the final report, whose extracted RC stops the estimator (EST-0104). The
 # result is finished and streamed as a variant of its own.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
@@ -174,9 +175,11 @@ checks:
 
 # Sign-off
 # The level is built from the sources to the repaired GDS, judged by the sign-off command and then
-# by the own checks. The configuration reads the repaired variant.
+# by the own checks. The configuration reads the repaired variant. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/eco.done
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

@@ -102,35 +102,55 @@ rm -f "$work/slacks.txt"
 extract "$input" "$work/before" || fail "no parasitics of $input"
 time_all before "$input" "$work/before/parasitics" || fail "timing before the change failed"
 
-# Repair design rules and setup
-layout=$input
+# Repair design rules and setup, then hold, fast corner first
 repair() {
-  local step=$1 mode=$2 corner=$3
-  local output=$results/eco_${step}_${mode}_${corner}.odb
-  session "7_repair_${step}_${mode}_${corner}" eco.tcl ECO_STEP=$step ECO_MODE=$mode ECO_CORNER=$corner ECO_GUARD=slow \
-    ECO_INPUT="$layout" ECO_OUTPUT="$output" ECO_PARASITICS="$work/before/parasitics" || return 1
+  local step=$1 mode=$2 corner=$3 round=$4 parasitics=$5
+  local output=$results/eco_${round}_${step}_${mode}_${corner}.odb
+  session "7_repair_${round}_${step}_${mode}_${corner}" eco.tcl ECO_STEP=$step ECO_MODE=$mode ECO_CORNER=$corner \
+    ECO_GUARD=slow ECO_INPUT="$layout" ECO_OUTPUT="$output" ECO_PARASITICS="$parasitics" || return 1
   test -f "$output" || return 1
   layout=$output
 }
-repair setup func slow || fail "setup repair failed"
-
-# Repair hold, fast corner first
-for corner in fast typ slow; do
-  for mode in $modes; do
-    repair hold $mode $corner || fail "hold repair in $mode mode at the $corner corner failed"
+round() {
+  local round=$1 parasitics=$2
+  repair setup func slow $round "$parasitics" || fail "setup repair failed in round $round"
+  for corner in fast typ slow; do
+    for mode in $modes; do
+      repair hold $mode $corner $round "$parasitics" ||
+        fail "hold repair in $mode mode at the $corner corner failed in round $round"
+    done
   done
-done
 
-# Route the changed nets
-session 7_route eco_route.tcl ECO_STEP=route ECO_INPUT="$layout" ECO_OUTPUT="$results/eco_route.odb" ||
-  fail "routing failed"
-session 7_finish eco_route.tcl ECO_STEP=finish ECO_INPUT="$results/eco_route.odb" \
-  ECO_OUTPUT="$results/6_1_fill.odb" || fail "antenna repair or fill failed"
-test -f "$results/6_1_fill.odb" || fail "routing wrote no layout"
+  # Route the changed nets
+  session 7_route_$round eco_route.tcl ECO_STEP=route ECO_INPUT="$layout" ECO_OUTPUT="$results/eco_route_$round.odb" ||
+    fail "routing failed in round $round"
+  session 7_finish_$round eco_route.tcl ECO_STEP=finish ECO_INPUT="$results/eco_route_$round.odb" \
+    ECO_OUTPUT="$results/eco_${round}.odb" || fail "antenna repair or fill failed in round $round"
+  test -f "$results/eco_${round}.odb" || fail "routing wrote no layout in round $round"
+  layout=$results/eco_${round}.odb
 
-# Time the layout after the change
-extract "$results/6_1_fill.odb" "$work/after" || fail "no parasitics of the repaired layout"
-time_all after "$results/6_1_fill.odb" "$work/after/parasitics" || fail "timing after the change failed"
+  # Time the layout after the round
+  extract "$layout" "$work/$round" || fail "no parasitics of the layout of round $round"
+  time_all "$round" "$layout" "$work/$round/parasitics" || fail "timing after round $round failed"
+}
+
+# Repair twice if the first round leaves misses
+# The repair times the changed nets on estimated wires, and routed detours left up to 0.3 ns of
+# shift hold on the scan inputs and 0.55 ns of setup. A second round repairs those on the
+# extracted wires of the first.
+layout=$input
+round round1 "$work/before/parasitics"
+misses=$(awk -F'\t' '$1 == "round1" { fails += $6 + $10 } END { print fails + 0 }' "$work/slacks.txt")
+echo "eco: $misses endpoints miss after the first round"
+if [ "$misses" -gt 0 ]; then
+  round round2 "$work/round1/parasitics"
+  final=round2
+else
+  final=round1
+fi
+cp "$layout" "$results/6_1_fill.odb" || fail "cannot copy the layout of $final"
+awk -F'\t' -v OFS='\t' -v final=$final '$1 == final { $1 = "after" } { print }' "$work/slacks.txt" \
+  > "$work/slacks.tmp" && mv "$work/slacks.tmp" "$work/slacks.txt" || fail "cannot label the final round"
 
 # Write the table
 report=$results/eco_report.txt

@@ -5,6 +5,96 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Drive each enable gate's output from a buffer beside it
+# The tree builder puts the first buffer below a gate at the centre of its subtree, so the gate's
+# weak output drives up to 1 mm of wire. Routed, that wire took about twice its estimated
+# capacitance and the gate up to 0.86 ns at the slow corner, which made those branches the late
+# end of the tree. A single tree buffer on the gate's output moves next to the gate, and a gate
+# that drives several loads over more than 50 um gets a new buffer beside it.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set gate_moved 0
+set gate_buffered 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$inst getLocation] x y
+  if {[llength $loads] == 1} {
+    set load [[lindex $loads 0] getInst]
+    if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+      $load setLocation $x $y
+      incr gate_moved
+    }
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[llength $loads] > 1 && ([$box dx] + [$box dy]) / $dbu > 50.0} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name gate_drive_$gate_buffered -net_name gate_drive_net_$gate_buffered
+    incr gate_buffered
+  }
+}
+puts "cts: $gate_moved tree buffers moved to their enable gate, $gate_buffered gates given a buffer"
+
+# Move each leaf buffer to its registers
+# The tree builder places a buffer at its branch point, which left some leaf buffers over 300 um
+# from the registers that they drive, with 260 ps of clock slew once routed.
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[string match clkload* [$sink getName]]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$sink getMaster] getName]] || [[$sink getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    lassign [$sink getLocation] sink_x sink_y
+    set x_sum [expr {$x_sum + $sink_x}]
+    set y_sum [expr {$y_sum + $sink_y}]
+    incr count
+  }
+  if {!$leaf || $count == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x_mid [expr {round($x_sum / $count)}]
+  set y_mid [expr {round($y_sum / $count)}]
+  if {(abs($x_mid - $x) + abs($y_mid - $y)) / $dbu > 80.0} {
+    $inst setLocation $x_mid $y_mid
+    incr leaves_moved
+  }
+}
+puts "cts: $leaves_moved leaf buffers moved to the centre of their registers"
+estimate_parasitics -placement
+
 # Balance each tree at the slow corner
 # The tree builder's own latency balancing is off, because it padded every branch up to the deepest
 # one with chains of buffers. Registers behind an inferred enable gate arrive about 0.55 ns after the
@@ -13,8 +103,10 @@ set_propagated_clock [all_clocks]
 # within 0.35 ns of each other, gets delay cells ahead of its input; any other cell passes the
 # question to the cells that it drives. A register on such a cell's output that is still 0.35 ns
 # early gets a delay cell of its own. A register that drives an output is brought only to 0.45 ns
-# below the percentile, because its port budget counts from the clock pin. Macro clock pins count
-# in the spread, and the next step brings the early ones to the registers.
+# below the percentile, because its port budget counts from the clock pin. No register is delayed
+# by more than its launch slack less 0.6 ns, the setup that routing took from the estimate on the
+# release. Macro clock pins count in the spread, and the next step brings the early ones to the
+# registers.
 proc clock_subtree {net sinks stats_name children_name direct_name} {
   upvar $stats_name stats
   upvar $children_name children
@@ -22,15 +114,17 @@ proc clock_subtree {net sinks stats_name children_name direct_name} {
   set low 1e30
   set high -1e30
   set ports 0
+  set room 1e30
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     if {[dict exists $sinks $iterm]} {
-      lassign [dict get $sinks $iterm] arrival pin macro output_register
+      lassign [dict get $sinks $iterm] arrival pin macro output_register launch_room
       set low [expr {min($low, $arrival)}]
       set high [expr {max($high, $arrival)}]
       set ports [expr {$ports || $output_register}]
+      set room [expr {min($room, $launch_room)}]
       dict lappend direct [$net getName] $iterm
       continue
     }
@@ -47,18 +141,19 @@ proc clock_subtree {net sinks stats_name children_name direct_name} {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    lassign [clock_subtree [$output getNet] $sinks stats children direct] child_low child_high child_ports
+    lassign [clock_subtree [$output getNet] $sinks stats children direct] child_low child_high child_ports child_room
     if {$child_high < 0} {
       continue
     }
     set name "[$inst getName]/$pin"
-    dict set stats $name [list $child_low $child_high [[$output getNet] getName] $child_ports]
+    dict set stats $name [list $child_low $child_high [[$output getNet] getName] $child_ports $child_room]
     dict lappend children [$net getName] $name
     set low [expr {min($low, $child_low)}]
     set high [expr {max($high, $child_high)}]
     set ports [expr {$ports || $child_ports}]
+    set room [expr {min($room, $child_room)}]
   }
-  return [list $low $high $ports]
+  return [list $low $high $ports $room]
 }
 set ::branch_cell_delays {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.30}
 proc pad_pin {pin gap index_name} {
@@ -80,10 +175,11 @@ proc choose_pads {net target sinks stats children direct pads_name} {
   upvar $pads_name pads
   if {[dict exists $direct $net]} {
     foreach iterm [dict get $direct $net] {
-      lassign [dict get $sinks $iterm] arrival pin macro output_register
+      lassign [dict get $sinks $iterm] arrival pin macro output_register launch_room
       set goal [expr {$output_register ? $target - 0.45 : $target - 0.1}]
-      if {!$macro && $arrival < $goal - 0.25} {
-        dict set pads $pin [expr {$goal - $arrival}]
+      set gap [expr {min($goal - $arrival, $launch_room)}]
+      if {!$macro && $gap > 0.25} {
+        dict set pads $pin $gap
       }
     }
   }
@@ -91,8 +187,8 @@ proc choose_pads {net target sinks stats children direct pads_name} {
     return
   }
   foreach name [dict get $children $net] {
-    lassign [dict get $stats $name] low high output ports
-    if {!$ports && $high < $target - 0.2 && $high - $low <= 0.35} {
+    lassign [dict get $stats $name] low high output ports room
+    if {!$ports && $high < $target - 0.2 && $high - $low <= 0.35 && $target - $high <= $room} {
       dict set pads [get_pins $name] [expr {$target - $high}]
     } else {
       choose_pads $output $target $sinks $stats $children $direct pads
@@ -100,6 +196,7 @@ proc choose_pads {net target sinks stats children direct pads_name} {
   }
 }
 estimate_parasitics -placement
+set ::launch_margin 0.6
 set tree_padded 0
 foreach domain {core conv host} {
   set sinks [dict create]
@@ -114,7 +211,14 @@ foreach domain {core conv host} {
     set arrival [get_property $pin arrival_max_rise]
     set macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
     set output_register [dict exists $output_registers [get_full_name [$pin instance]]]
-    dict set sinks [sta::sta_to_db_pin $pin] [list $arrival $pin $macro $output_register]
+    set launch_room 1e30
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction==output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < 1e10} {
+        set launch_room [expr {min($launch_room, $slack - $::launch_margin)}]
+      }
+    }
+    dict set sinks [sta::sta_to_db_pin $pin] [list $arrival $pin $macro $output_register $launch_room]
     if {!$macro} {
       lappend arrivals $arrival
     }
