@@ -76,14 +76,19 @@ if {$step eq "setup"} {
   close $lines
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set index 0
+  set buffered 0
   dict for {name inst} $drivers {
+    while {[$block findInst eco_drive_$index] ne "NULL"} {
+      incr index
+    }
     lassign [$inst getLocation] x y
     insert_buffer -net [get_nets -of_objects [get_pins $name]] -buffer_cell sg13g2_buf_8 \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name eco_drive_$index -net_name eco_drive_net_$index
     incr index
+    incr buffered
   }
-  puts "eco: $index drivers over a slew or capacitance limit buffered"
+  puts "eco: $buffered drivers over a slew or capacitance limit buffered"
 
   # Split the clock buffers over the fanout limit
   # repair_design leaves clock nets alone. A copy of the buffer on the same input takes the half of
@@ -114,9 +119,13 @@ if {$step eq "setup"} {
       incr x_sum [lindex $load 0]
       incr y_sum [lindex $load 1]
     }
-    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+    set copy_name ${name}_split
+    while {[$block findInst $copy_name] ne "NULL" || [$block findNet ${copy_name}_net] ne "NULL"} {
+      append copy_name _
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    set net [odb::dbNet_create $block ${name}_split_net]
+    set net [odb::dbNet_create $block ${copy_name}_net]
     $net setSigType CLOCK
     [$copy findITerm X] connect $net
     foreach load $moved {
