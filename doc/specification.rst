@@ -315,8 +315,16 @@ walks each tree down from its mux. A tree cell whose sinks all arrive at least 0
 percentile, and within 0.35 ns of each other, gets delay cells ahead of its input, and a register that is still
 0.35 ns early gets a delay cell of its own. A register that drives an output is brought only to 0.45 ns below the
 percentile, because its port budget counts from the clock pin and sign-off holds port registers within 0.5 ns of
-the domain's mean. Balancing at the roots by branch medians, as the third and fourth runs did, padded every branch
-by up to 1.1 ns to the latest median and left the gated registers 0.55 ns behind.
+the domain's mean. No other register is delayed by more than its launch slack less 0.6 ns, because routing took that much
+setup from the estimate on the release (its worst path started at a register that the walk had delayed by 1.85 ns).
+Balancing at the roots by branch medians, as the third and fourth runs did, padded every branch by up to 1.1 ns to
+the latest median and left the gated registers 0.55 ns behind.
+
+Before the walk, the first tree buffer below each enable gate is moved next to the gate, and a leaf buffer more than
+80 um from the centre of its registers is moved there. The tree builder puts both at branch points of its own. On the
+routed release the gates' weak outputs drove wires of up to 1 mm, whose routed capacitance was twice the estimate
+(0.86 ns for one gate at the slow corner), and one leaf buffer 350 um from its registers gave them 263 ps of clock
+slew.
 
 .. list-table:: Clock trials on the fourth run's placement, slow corner, placement parasitics
    :header-rows: 1
@@ -339,7 +347,32 @@ by up to 1.1 ns to the latest median and left the gated registers 0.55 ns behind
      - +0.040 ns
 
 ct2 met skew but raised insertion so far that the status outputs missed their budget. The release run uses ct3 with
-the output registers at 0.45 ns below the percentile.
+the output registers at 0.45 ns below the percentile. Trial ct4 repeats the clock stage on the release's placement
+with the buffers moved to the gates and leaves and the walk limited by launch slack, and is judged at global route
+against the release's own global route.
+
+.. list-table:: Trial ct4 on the release's placement, slow corner, global-route parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Release
+     - ct4
+   * - core_clk registers, 1st to 99th percentile
+     - 3.21 to 3.85 ns
+     - 2.91 to 3.31 ns
+   * - core_clk registers, earliest and latest
+     - 3.07 and 5.21 ns
+     - 1.98 and 3.87 ns
+   * - Setup WNS and TNS
+     - -0.388 and -8.06 ns
+     - -0.157 and -0.37 ns
+   * - Global-route overflow
+     - 0
+     - 0
+
+The earliest registers of ct4 (about 25) are those that the launch-slack limit kept early, so ct4 trades the full
+skew range for setup. The limit also kept the five core_clk output registers 1.1 ns below the mean, which sign-off's
+port register spread (0.5 ns) does not allow, so output registers are exempt from it in the flow.
 
 The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are enabled by the
 sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree

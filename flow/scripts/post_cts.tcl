@@ -103,9 +103,9 @@ estimate_parasitics -placement
 # within 0.35 ns of each other, gets delay cells ahead of its input; any other cell passes the
 # question to the cells that it drives. A register on such a cell's output that is still 0.35 ns
 # early gets a delay cell of its own. A register that drives an output is brought only to 0.45 ns
-# below the percentile, because its port budget counts from the clock pin. No register is delayed
-# by more than its launch slack less 0.6 ns, the setup that routing took from the estimate on the
-# release. Macro clock pins count in the spread, and the next step brings the early ones to the
+# below the percentile, because its port budget counts from the clock pin. No other register is
+# delayed by more than its launch slack less 0.6 ns, the setup that routing took from the estimate
+# on the release. Macro clock pins count in the spread, and the next step brings the early ones to the
 # registers.
 proc clock_subtree {net sinks stats_name children_name direct_name} {
   upvar $stats_name stats
@@ -177,7 +177,7 @@ proc choose_pads {net target sinks stats children direct pads_name} {
     foreach iterm [dict get $direct $net] {
       lassign [dict get $sinks $iterm] arrival pin macro output_register launch_room
       set goal [expr {$output_register ? $target - 0.45 : $target - 0.1}]
-      set gap [expr {min($goal - $arrival, $launch_room)}]
+      set gap [expr {$output_register ? $goal - $arrival : min($goal - $arrival, $launch_room)}]
       if {!$macro && $gap > 0.25} {
         dict set pads $pin $gap
       }
