@@ -374,6 +374,39 @@ The earliest registers of ct4 (about 25) are those that the launch-slack limit k
 skew range for setup. The limit also kept the five core_clk output registers 1.1 ns below the mean, which sign-off's
 port register spread (0.5 ns) does not allow, so output registers are exempt from it in the flow.
 
+The tree builder uses sg13g2_buf_16 throughout, and the idle power check on the release showed where that goes while
+the engine waits: 2.36 mW of the 5.60 mW idle figure in sg13g2_buf_16 cells and 1.69 mW in the walk's delay cells,
+most of both in the ungated core_clk branch, which the walk padded leaf by leaf. Trial ct5 sizes each leaf buffer to
+its estimated load (sg13g2_buf_8 under 60 fF, sg13g2_buf_4 under 25 fF) and lets the walk delay a wide subtree by
+what all of its sinks lack before it pads the parts. The idle check ran on the clock stage's database of each, with
+placement parasitics, which read the release within 0.1 point of its routed figure.
+
+.. list-table:: Trial ct5 against the release, clock stage, idle power check with placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Release
+     - ct5
+   * - Idle and loop-pass power
+     - 5.590 and 18.008 mW
+     - 4.465 and 16.305 mW
+   * - Idle power against loop-pass power
+     - 31.0%
+     - 27.4%
+   * - Walk delay cells (core, conv, host)
+     - 754, 38, 21
+     - 785, 38, 24
+   * - Setup WNS at global route
+     - -0.388 ns
+     - -0.147 ns
+   * - core_clk registers at global route, 1st to 99th percentile
+     - 3.21 to 3.85 ns
+     - 2.80 to 3.31 ns
+
+The walk's count for ct5 includes the output registers that ct4 left out. The latest core_clk registers of ct5
+(4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two
+stores, where global routing gives a buffer 354 fF.
+
 The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are enabled by the
 sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree
 builder balances them against the gated branches. The root gates stand beside the core clock mux and drive their

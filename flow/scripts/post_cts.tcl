@@ -52,6 +52,7 @@ puts "cts: $gate_moved tree buffers moved to their enable gate, $gate_buffered g
 # The tree builder places a buffer at its branch point, which left some leaf buffers over 300 um
 # from the registers that they drive, with 260 ps of clock slew once routed.
 set leaves_moved 0
+set leaf_buffers [list]
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || ![string match clkbuf_* [$inst getName]]} {
     continue
@@ -84,6 +85,7 @@ foreach inst [$block getInsts] {
   if {!$leaf || $count == 0} {
     continue
   }
+  lappend leaf_buffers $inst
   lassign [$inst getLocation] x y
   set x_mid [expr {round($x_sum / $count)}]
   set y_mid [expr {round($y_sum / $count)}]
@@ -93,6 +95,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $leaves_moved leaf buffers moved to the centre of their registers"
+
+# Size each leaf buffer to its load
+# The tree builder uses sg13g2_buf_16 throughout, and the leaf buffers of the ungated core branch
+# alone took 1 mW while the engine idled on the release. A leaf on under 60 fF becomes an
+# sg13g2_buf_8, and one on under 25 fF an sg13g2_buf_4.
+estimate_parasitics -placement
+set resized [dict create sg13g2_buf_4 0 sg13g2_buf_8 0]
+foreach inst $leaf_buffers {
+  set net [get_nets -of_objects [get_pins [$inst getName]/X]]
+  set load [$net capacitance [sta::cmd_scene] max]
+  if {$load < 25e-15} {
+    set size sg13g2_buf_4
+  } elseif {$load < 60e-15} {
+    set size sg13g2_buf_8
+  } else {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] $size
+  dict incr resized $size
+}
+puts "cts: [llength $leaf_buffers] leaf buffers, [dict get $resized sg13g2_buf_8] made sg13g2_buf_8 and [dict get $resized sg13g2_buf_4] sg13g2_buf_4"
 estimate_parasitics -placement
 
 # Balance each tree at the slow corner
@@ -100,8 +123,9 @@ estimate_parasitics -placement
 # one with chains of buffers. Registers behind an inferred enable gate arrive about 0.55 ns after the
 # ungated registers of their branch, since the gate and its subtree add levels. From each clock mux
 # down, a tree cell whose sinks all arrive at least 0.2 ns ahead of the domain's 99th percentile, and
-# within 0.35 ns of each other, gets delay cells ahead of its input; any other cell passes the
-# question to the cells that it drives. A register on such a cell's output that is still 0.35 ns
+# within 0.35 ns of each other, gets delay cells ahead of its input. Any other cell gets what all of
+# its sinks lack, when that is 0.3 ns or more, and passes the rest to the cells that it drives, so
+# that a wide ungated subtree is not padded leaf by leaf. A register on such a cell's output that is still 0.35 ns
 # early gets a delay cell of its own. A register that drives an output is brought only to 0.45 ns
 # below the percentile, because its port budget counts from the clock pin. No other register is
 # delayed by more than its launch slack less 0.6 ns, the setup that routing took from the estimate
@@ -171,15 +195,16 @@ proc pad_pin {pin gap index_name} {
     set gap [expr {$gap - [dict get $::branch_cell_delays $cell]}]
   }
 }
-proc choose_pads {net target sinks stats children direct pads_name} {
+proc choose_pads {net target sinks stats children direct pads_name {shift 0.0}} {
   upvar $pads_name pads
   if {[dict exists $direct $net]} {
     foreach iterm [dict get $direct $net] {
       lassign [dict get $sinks $iterm] arrival pin macro output_register launch_room
+      set arrival [expr {$arrival + $shift}]
       set goal [expr {$output_register ? $target - 0.45 : $target - 0.1}]
-      set gap [expr {$output_register ? $goal - $arrival : min($goal - $arrival, $launch_room)}]
+      set gap [expr {$output_register ? $goal - $arrival : min($goal - $arrival, $launch_room - $shift)}]
       if {!$macro && $gap > 0.25} {
-        dict set pads $pin $gap
+        dict set pads $pin [list $gap $shift]
       }
     }
   }
@@ -188,10 +213,21 @@ proc choose_pads {net target sinks stats children direct pads_name} {
   }
   foreach name [dict get $children $net] {
     lassign [dict get $stats $name] low high output ports room
+    set low [expr {$low + $shift}]
+    set high [expr {$high + $shift}]
+    set room [expr {$room - $shift}]
     if {!$ports && $high < $target - 0.2 && $high - $low <= 0.35 && $target - $high <= $room} {
-      dict set pads [get_pins $name] [expr {$target - $high}]
+      dict set pads [get_pins $name] [list [expr {$target - $high}] $shift]
+      continue
+    }
+
+    # Delay a wide subtree by what all of its sinks lack, and its parts by the rest
+    set common [expr {min($target - 0.1 - $high, $room)}]
+    if {!$ports && $common >= 0.3} {
+      dict set pads [get_pins $name] [list $common $shift]
+      choose_pads $output $target $sinks $stats $children $direct pads [expr {$shift + $common}]
     } else {
-      choose_pads $output $target $sinks $stats $children $direct pads
+      choose_pads $output $target $sinks $stats $children $direct pads $shift
     }
   }
 }
@@ -235,16 +271,20 @@ foreach domain {core conv host} {
   choose_pads [$root getName] $target $sinks $stats $children $direct pads
 
   # Pad from nominal delays, then measure once and top up once
+  # A pin below a delayed subtree must gain its own gap and the delay above it.
   set start $tree_padded
   set before [dict create]
-  dict for {pin gap} $pads {
+  dict for {pin pad} $pads {
     dict set before $pin [get_property $pin arrival_max_rise]
-    pad_pin $pin $gap tree_padded
+  }
+  dict for {pin pad} $pads {
+    pad_pin $pin [lindex $pad 0] tree_padded
   }
   estimate_parasitics -placement
-  dict for {pin gap} $pads {
+  dict for {pin pad} $pads {
+    lassign $pad gap shift
     set added [expr {[get_property $pin arrival_max_rise] - [dict get $before $pin]}]
-    pad_pin $pin [expr {$gap - $added}] tree_padded
+    pad_pin $pin [expr {$gap + $shift - $added}] tree_padded
   }
   estimate_parasitics -placement
 
