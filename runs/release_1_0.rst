@@ -165,7 +165,8 @@ Project checks
    * - utilization
      - pass, 51.93% at the floorplan
    * - idle power
-     - fail: Verilator 5.046 stopped with an internal error on this netlist, so the check could not run
+     - fail: could not run in the release run (Verilator 5.046 internal error); 31.1% when measured after the
+       release with the check of commit dec7338
    * - current density
      - pass, worst Metal1 rail at 9.2%
    * - TopMetal2
@@ -256,10 +257,13 @@ which comes from another net.
 Not checked or failed
 ---------------------
 
-- The idle power check could not run on the release netlist: Verilator 5.046 stopped in its localize pass
-  (V3Localize, "AstVarRef not under function"). Two builds by hand after the run also failed: with
-  ``-fno-localize`` Verilator crashed, and with ``-O0`` the C++ build had not finished after 35 minutes and was
-  stopped. The idle power of the release is therefore not measured. Sign-off's power at the workload's activity is
-  13.24 mW against 10.43 mW on the third run, mostly the clock network (6.15 mW) with about 800 more delay cells.
+- The idle power check could not run in the release run: Verilator 5.046 stopped in its localize pass
+  (V3Localize, "AstVarRef not under function"). Its tree dump showed the trace activity flag of the bench's clock
+  generators placed outside every function once the design had enough such flags. The check of commit dec7338
+  marks the bench clocks public, which avoids it, and measured the release database afterwards (excerpt in
+  runs/idle_power_release.txt): 5.602 mW while the engine idles against 17.998 mW in the loop pass, 31.1% against
+  the limit of 15%. The ungated core_clk branch takes 3.195 mW of the idle figure (2.22 mW of it tree cells), and
+  the enable gates on the core_clk trunk 1.329 mW. By cell, sg13g2_buf_16 tree cells take 2.36 mW and the clock
+  stage's delay cells 1.69 mW.
 - Lock was not applicable in the clone, which stood outside the project folder.
 - The release run was not run with ``--record``, so runs/signoff.csv still holds the third run's figures.

@@ -18,7 +18,8 @@ corner, a few hold endpoints (mostly scan_in in shift mode), clock slew on six p
 few long nets are open, and every open item stands in `signoff/pending` with its figure. Placement and antenna
 pass their items, but fail because their pending rows had nothing left under them. Record fails because the run's
 figures differ from those recorded for the third run. Of the project checks, skew and insertion fail at the slow
-and typical corners, and the idle power check could not run on the release netlist (a Verilator internal error).
+and typical corners, and idle power is 31.1% of loop-pass power against 15% (measured after the release, since the
+check could not build its simulation in the release run).
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ Figures are from the release run (commit 28299cb, sign-off in `build/signoff` of
 | Hold buffers (project check) | under 8% of cell area | 3.34% (crossings 0.40%, macro pins 1.91%, scan 0.45%, other 0.59%) | met |
 | Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% with scan flops and clock gates | met |
 | Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | met |
-| Idle power (project check) | 15% of loop-pass power | not measured: the check could not build its simulation of the release netlist (Verilator 5.046 internal error); 19.0% on the third run | open |
+| Idle power (project check) | 15% of loop-pass power | 31.1% (5.602 mW idle, 17.998 mW loop pass), measured on the release database after the run with the check of commit dec7338 ([excerpt](runs/idle_power_release.txt)); 19.0% on the third run | open |
 | Static IR drop | 3% per rail | 0.034% (sign-off, typical corner) | met |
 | Current density (project check) | LEF DC limits | worst Metal1 rail at 9.2% of 1 mA/um | met |
 | TopMetal2 (project check) | TM2.bR | no TopMetal2 shape | met |
@@ -137,9 +138,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Clock slew on six registers behind one enable gate, whose tree buffer drives 16 loads, and slew and capacitance on
   about 50 long nets to the store address registers. The ECO stage of commit bdd5b18 fixes most of them (4 slew and
   1 capacitance pins left), but it is not in the release.
-- Idle power: 19.0% of loop-pass power on the third run, against 15%. The check could not run on the release
-  netlist, because Verilator 5.046 stops with an internal error on it; its power now includes about 800 clock
-  delay cells, and sign-off reads 13.24 mW in all against 10.43 mW on the third run.
+- Idle power: 31.1% of loop-pass power on the release, against 15% (19.0% on the third run). While the engine
+  waits, the ungated core_clk branch takes 3.2 mW of 5.6 mW, mostly its sg13g2_buf_16 tree and the clock stage's
+  delay cells, and the enable gates on the core_clk trunk keep 694 registers clocked.
 - The logic is 22% over the planned 33,000 cells, mostly in the MAC lane.
 
 Three well-founded attempts have been made at skew and insertion (the third run's root gates and root balancing, the
@@ -165,9 +166,10 @@ Weaknesses found on the way, not covered by a check:
 - The kit's TopMetal2 deck (TM2.bR) did not flag two 6 um lines 3 um apart in a test layout. The block draws no
   TopMetal2, and the project check finds such pairs.
 - Verilator 5.046 stops with an internal error when it traces an antenna diode of the routed netlist, so the idle
-  power simulation leaves the diodes out and gives their pins their net's activity. On the release netlist it stops
-  in its localize pass (V3Localize). Built again by hand with that pass off, it crashed, and with its optimization
-  off the C++ build had not finished after 35 minutes, so the idle power of the release is not measured.
+  power simulation leaves the diodes out and gives their pins their net's activity. On the release netlist it
+  stopped in its localize pass (V3Localize), because it placed the trace activity flag of the bench's clock
+  generators outside every function. The check now marks the bench clocks public, which avoids it. No small case
+  reproduces the fault, and the diode fault may be the same one (not tested).
 - Three mutants survive, each shown to change no output: the sequencer's drive clear and phase_generator mutant 18
   by proofs, which `tests/cases/mutant_proofs/run.sh --selftest` shows failing on spoiled copies, and mutant 29 by
   reading (bit 30 of work_rdata is read by no unit).
