@@ -1,5 +1,6 @@
 # Rhodesite-VCE engineering change on the routed design
 
+set ::eco_change 1
 source [file join [file dirname [info script]] eco_load.tcl]
 set step $::env(ECO_STEP)
 set output $::env(ECO_OUTPUT)
@@ -28,11 +29,10 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Free the rows and hold the existing cells in place
+# Hold the existing cells in place
 # The global router follows every change from here on, so that each new or changed net leaves this
 # session with a guide for the detailed router. A net created in an earlier session is unknown to
 # a later session's incremental router.
-remove_fillers
 source [file join [file dirname [info script]] route_setup.tcl]
 global_route -start_incremental
 set before [net_signatures]

@@ -28,6 +28,13 @@ foreach name $corners {
 # here names the session's own corner.
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
+
+# Free the rows before any estimate
+# A second round starts from a filled layout whose fillers are tied to the supplies, and removing
+# them after the estimate leaves the estimator with stale nets (EST-0104 in the next repair).
+if {[info exists ::eco_change] && $::eco_change} {
+  remove_fillers
+}
 define_corners {*}$corners
 set macros [dict create]
 foreach inst [$block getInsts] {
