@@ -98,9 +98,19 @@ time_all() {
 }
 
 # Time the layout before the change
-rm -f "$work/slacks.txt"
-extract "$input" "$work/before" || fail "no parasitics of $input"
-time_all before "$input" "$work/before/parasitics" || fail "timing before the change failed"
+# ECO_RESUME=round2 starts at the second round of a stage that stopped there, from the first
+# round's layout, parasitics and slack table.
+resume=${ECO_RESUME:-}
+if [ "$resume" = round2 ]; then
+  test -f "$results/eco_round1.odb" && test -d "$work/round1/parasitics" && grep -q "^round1" "$work/slacks.txt" ||
+    fail "no first round to resume from in $results"
+elif [ -n "$resume" ]; then
+  fail "unknown ECO_RESUME $resume"
+else
+  rm -f "$work/slacks.txt"
+  extract "$input" "$work/before" || fail "no parasitics of $input"
+  time_all before "$input" "$work/before/parasitics" || fail "timing before the change failed"
+fi
 
 # Repair design rules and setup, then hold, fast corner first
 repair() {
@@ -139,7 +149,11 @@ round() {
 # shift hold on the scan inputs and 0.55 ns of setup. A second round repairs those on the
 # extracted wires of the first.
 layout=$input
-round round1 "$work/before/parasitics"
+if [ "$resume" = round2 ]; then
+  layout=$results/eco_round1.odb
+else
+  round round1 "$work/before/parasitics"
+fi
 misses=$(awk -F'\t' '$1 == "round1" { fails += $6 + $10 } END { print fails + 0 }' "$work/slacks.txt")
 echo "eco: $misses endpoints miss after the first round"
 if [ "$misses" -gt 0 ]; then
