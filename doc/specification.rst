@@ -403,6 +403,15 @@ placement parasitics, which read the release within 0.1 point of its routed figu
      - 3.21 to 3.85 ns
      - 2.80 to 3.31 ns
 
+Trial ct6 adds two steps to ct5. The walk also delays a wide subtree that holds output registers, by what all of
+its sinks lack with the output registers' lower goal, and after the repair every register still 0.45 ns early gets a
+delay cell as far as its repaired launch slack allows, followed by a second hold repair. The first changed nothing on
+the release's placement, because the launch slack of a few registers limits every ungated subtree. The second
+delayed 48 registers and halved the core_clk registers more than 0.6 ns below the 99th percentile (21 to 10, first
+percentile 2.79 to 2.90 ns at placement), with setup after repair unchanged at +0.095 ns. The two fft_engine
+registers that read the work store (2.06 ns) stay the earliest, since their launch slack after repair is short.
+Neither run of this session carries ct6.
+
 The walk's count for ct5 includes the output registers that ct4 left out. The latest core_clk registers of ct5
 (4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two
 stores, where global routing gives a buffer 354 fF.

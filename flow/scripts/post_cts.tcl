@@ -139,6 +139,7 @@ proc clock_subtree {net sinks stats_name children_name direct_name} {
   set high -1e30
   set ports 0
   set room 1e30
+  set reach -1e30
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
@@ -149,6 +150,7 @@ proc clock_subtree {net sinks stats_name children_name direct_name} {
       set high [expr {max($high, $arrival)}]
       set ports [expr {$ports || $output_register}]
       set room [expr {min($room, $launch_room)}]
+      set reach [expr {max($reach, $output_register ? $arrival + 0.35 : $arrival)}]
       dict lappend direct [$net getName] $iterm
       continue
     }
@@ -165,19 +167,21 @@ proc clock_subtree {net sinks stats_name children_name direct_name} {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    lassign [clock_subtree [$output getNet] $sinks stats children direct] child_low child_high child_ports child_room
+    lassign [clock_subtree [$output getNet] $sinks stats children direct] \
+      child_low child_high child_ports child_room child_reach
     if {$child_high < 0} {
       continue
     }
     set name "[$inst getName]/$pin"
-    dict set stats $name [list $child_low $child_high [[$output getNet] getName] $child_ports $child_room]
+    dict set stats $name [list $child_low $child_high [[$output getNet] getName] $child_ports $child_room $child_reach]
     dict lappend children [$net getName] $name
     set low [expr {min($low, $child_low)}]
     set high [expr {max($high, $child_high)}]
     set ports [expr {$ports || $child_ports}]
     set room [expr {min($room, $child_room)}]
+    set reach [expr {max($reach, $child_reach)}]
   }
-  return [list $low $high $ports $room]
+  return [list $low $high $ports $room $reach]
 }
 set ::branch_cell_delays {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.30}
 proc pad_pin {pin gap index_name} {
@@ -212,18 +216,20 @@ proc choose_pads {net target sinks stats children direct pads_name {shift 0.0}} 
     return
   }
   foreach name [dict get $children $net] {
-    lassign [dict get $stats $name] low high output ports room
+    lassign [dict get $stats $name] low high output ports room reach
     set low [expr {$low + $shift}]
     set high [expr {$high + $shift}]
     set room [expr {$room - $shift}]
+    set reach [expr {$reach + $shift}]
     if {!$ports && $high < $target - 0.2 && $high - $low <= 0.35 && $target - $high <= $room} {
       dict set pads [get_pins $name] [list [expr {$target - $high}] $shift]
       continue
     }
 
     # Delay a wide subtree by what all of its sinks lack, and its parts by the rest
-    set common [expr {min($target - 0.1 - $high, $room)}]
-    if {!$ports && $common >= 0.3} {
+    # An output register lacks 0.35 ns less than another register at the same arrival.
+    set common [expr {min($target - 0.1 - $reach, $room)}]
+    if {$common >= 0.3} {
       dict set pads [get_pins $name] [list $common $shift]
       choose_pads $output $target $sinks $stats $children $direct pads [expr {$shift + $common}]
     } else {
@@ -234,6 +240,7 @@ proc choose_pads {net target sinks stats children direct pads_name {shift 0.0}} 
 estimate_parasitics -placement
 set ::launch_margin 0.6
 set tree_padded 0
+set port_registers [dict create]
 foreach domain {core conv host} {
   set sinks [dict create]
   set arrivals [list]
@@ -242,6 +249,7 @@ foreach domain {core conv host} {
                        -endpoint_path_count 20 -unique_paths_to_endpoint] {
     set start [get_property [get_property $path_end startpoint] full_name]
     dict set output_registers [file dirname $start] 1
+    dict set port_registers [file dirname $start] 1
   }
   foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
@@ -401,6 +409,48 @@ foreach domain {conv host} {
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
+
+# Delay the registers still early, as far as their repaired launch slack allows
+# The walk judged launch slack before repair, which gave some registers up to 1 ns less room than
+# they have after it. Hold is repaired again afterwards.
+set topped 0
+foreach domain {core conv host} {
+  set arrivals [list]
+  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {min([llength $arrivals] - 1, [llength $arrivals] * 99 / 100)}]]
+  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $target - 0.45} {
+      continue
+    }
+    set room 1e30
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction==output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < 1e10} {
+        set room [expr {min($room, $slack - $::launch_margin)}]
+      }
+    }
+    set gap [expr {min($target - 0.1 - $arrival, $room)}]
+    if {$gap > 0.25 && ![dict exists $port_registers [get_full_name [$pin instance]]]} {
+      pad_pin $pin $gap tree_padded
+      incr topped
+    }
+  }
+}
+puts "cts: $topped early registers delayed after the repair"
+if {$topped > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper
+}
 
 # Legalize the repair buffers
 detailed_placement
