@@ -103,7 +103,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 # Each step is an OpenROAD session with one corner and one mode loaded, on the parasitics that
 # sign-off extracts: slew, capacitance, fanout and setup at the slow corner in functional mode, then
 # hold in both modes from the fast corner to the slow one, then detailed routing of the changed nets.
-# A second round repairs what the first leaves on its own extracted wires. Both modes are timed at
+# Later rounds repair what the round before leaves, on its extracted wires. Both modes are timed at
 # every corner before and after, in eco_report.txt. The stage starts from the
 # filled layout ahead of the final report, whose extracted RC stops the estimator (EST-0104). The
 # result is finished and streamed as a variant of its own.

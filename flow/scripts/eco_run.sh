@@ -98,12 +98,15 @@ time_all() {
 }
 
 # Time the layout before the change
-# ECO_RESUME=round2 starts at the second round of a stage that stopped there, from the first
-# round's layout, parasitics and slack table.
+# ECO_RESUME=roundN starts at round N of a stage that stopped there, from the layout, parasitics
+# and slack table of the round before.
 resume=${ECO_RESUME:-}
-if [ "$resume" = round2 ]; then
-  test -f "$results/eco_round1.odb" && test -d "$work/round1/parasitics" && grep -q "^round1" "$work/slacks.txt" ||
-    fail "no first round to resume from in $results"
+first=1
+if [[ "$resume" =~ ^round([2-9])$ ]]; then
+  first=${BASH_REMATCH[1]}
+  previous=round$((first - 1))
+  test -f "$results/eco_$previous.odb" && test -d "$work/$previous/parasitics" &&
+    grep -q "^$previous" "$work/slacks.txt" || fail "no $previous to resume from in $results"
 elif [ -n "$resume" ]; then
   fail "unknown ECO_RESUME $resume"
 else
@@ -144,24 +147,31 @@ round() {
   time_all "$round" "$layout" "$work/$round/parasitics" || fail "timing after round $round failed"
 }
 
-# Repair twice if the first round leaves misses
+# Repeat while a round leaves misses, up to ECO_ROUNDS rounds
 # The repair times the changed nets on estimated wires, and routed detours left up to 0.3 ns of
-# shift hold on the scan inputs and 0.55 ns of setup. A second round repairs those on the
-# extracted wires of the first.
-layout=$input
-if [ "$resume" = round2 ]; then
-  layout=$results/eco_round1.odb
+# shift hold on the scan inputs and 0.55 ns of setup. Each later round repairs what the one before
+# left, on that round's extracted wires.
+rounds=${ECO_ROUNDS:-3}
+number=$first
+if [ "$first" -gt 1 ]; then
+  layout=$results/eco_round$((first - 1)).odb
+  parasitics=$work/round$((first - 1))/parasitics
 else
-  round round1 "$work/before/parasitics"
+  layout=$input
+  parasitics=$work/before/parasitics
 fi
-misses=$(awk -F'\t' '$1 == "round1" { fails += $6 + $10 } END { print fails + 0 }' "$work/slacks.txt")
-echo "eco: $misses endpoints miss after the first round"
-if [ "$misses" -gt 0 ]; then
-  round round2 "$work/round1/parasitics"
-  final=round2
-else
-  final=round1
-fi
+while :; do
+  round round$number "$parasitics"
+  misses=$(awk -F'\t' -v round=round$number '$1 == round { fails += $6 + $10 } END { print fails + 0 }' \
+    "$work/slacks.txt")
+  echo "eco: $misses endpoints miss after round $number"
+  if [ "$misses" -eq 0 ] || [ "$number" -ge "$rounds" ]; then
+    break
+  fi
+  parasitics=$work/round$number/parasitics
+  number=$((number + 1))
+done
+final=round$number
 cp "$layout" "$results/6_1_fill.odb" || fail "cannot copy the layout of $final"
 awk -F'\t' -v OFS='\t' -v final=$final '$1 == final { $1 = "after" } { print }' "$work/slacks.txt" \
   > "$work/slacks.tmp" && mv "$work/slacks.tmp" "$work/slacks.txt" || fail "cannot label the final round"
