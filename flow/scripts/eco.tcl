@@ -142,6 +142,108 @@ if {$step eq "setup"} {
   puts "eco: $split clock buffers over the fanout limit split"
   estimate_unrouted
 
+  # Bring early port registers to their domain
+  # Sign-off holds the flip-flops on port paths within 3% of the period or 0.5 ns, whichever is more,
+  # of the mean clock arrival at the domain's registers, and the clock stage placed them on
+  # placement parasitics. One early by more than 70% of that allowance gets delay cells at its
+  # clock pin to come within 30% of it. Clock gates are left alone, since a delay there moves
+  # their whole subtree.
+  set port_registers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set clock [get_property $path_end startpoint_clock]
+    set startpoint [get_property $path_end startpoint]
+    if {$clock ne "" && ![$startpoint is_top_level_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $startpoint]] $clock
+    }
+  }
+  foreach path_end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set clock [get_property $path_end endpoint_clock]
+    set endpoint [get_property $path_end endpoint]
+    if {$clock ne "" && ![$endpoint is_top_level_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $endpoint]] $clock
+    }
+  }
+  set means [dict create]
+  foreach clock [dict values $port_registers] {
+    if {[dict exists $means $clock]} {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        incr count
+      }
+    }
+    dict set means $clock [expr {$count ? $sum / $count : 0.0}]
+  }
+  set arrivals [dict create]
+  dict for {name clock} $port_registers {
+    set inst [$block findInst $name]
+    set pin [get_pins -quiet $name/CLK]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $pin eq "" ||
+        [string match *gcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    dict lappend arrivals $clock [list $name $arrival]
+  }
+  set delayed 0
+  dict for {clock members} $arrivals {
+    set mean [dict get $means $clock]
+    set allowance [expr {max(0.03 * [$clock period] * 1e9, 0.5)}]
+    foreach member $members {
+      lassign $member name arrival
+      set gap [expr {$mean - 0.3 * $allowance - $arrival}]
+      if {$mean - $arrival < 0.7 * $allowance} {
+        continue
+      }
+      lassign [[$block findInst $name] getLocation] x y
+      while {$gap > 0.15} {
+        set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+        while {[$block findInst eco_port_delay_$delayed] ne "NULL"} {
+          incr delayed
+        }
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name eco_port_delay_$delayed -net_name eco_port_delay_net_$delayed
+        incr delayed
+        set gap [expr {$gap - [dict get {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.30} $cell]}]
+      }
+      puts [format "eco: port register %s of %s at %.3f ns, mean %.3f ns, delayed" $name [get_name $clock] $arrival $mean]
+    }
+  }
+
+  # Buffer register clock pins over the clock slew limit
+  # Sign-off allows 150 ps at the typical corner, about 190 ps at the slow corner. A clock pin over
+  # 170 ps at the slow corner gets an sg13g2_buf_8 halfway from its driver, which halves the wire
+  # that each of them drives.
+  set slew_buffered 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < 0.17} {
+      continue
+    }
+    set driver [lindex [sta::net_driver_pins [get_nets -of_objects $pin]] 0]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x_driver y_driver
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x_sink y_sink
+    while {[$block findInst eco_clock_slew_$slew_buffered] ne "NULL"} {
+      incr slew_buffered
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+      -location [list [expr {($x_driver + $x_sink) / 2.0 / $dbu}] [expr {($y_driver + $y_sink) / 2.0 / $dbu}]] \
+      -buffer_name eco_clock_slew_$slew_buffered -net_name eco_clock_slew_net_$slew_buffered
+    puts [format "eco: clock pin %s at %.0f ps, buffered" [get_full_name $pin] [expr {$slew * 1000}]]
+    incr slew_buffered
+  }
+  estimate_unrouted
+
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 }
 
