@@ -173,7 +173,7 @@ while :; do
 done
 final=round$number
 cp "$layout" "$results/6_1_fill.odb" || fail "cannot copy the layout of $final"
-awk -F'\t' -v OFS='\t' -v final=$final '$1 == final { $1 = "after" } { print }' "$work/slacks.txt" \
+awk -F'\t' -v OFS='\t' -v final=$final '{ print } $1 == final { $1 = "after"; print }' "$work/slacks.txt" \
   > "$work/slacks.tmp" && mv "$work/slacks.tmp" "$work/slacks.txt" || fail "cannot label the final round"
 
 # Write the table
