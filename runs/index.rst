@@ -147,3 +147,21 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 928,597 um2 cells, 56.6%
      - :doc:`release_1_0`
+   * - trials ct4 to ct6, clock stage on the release's placement
+     - clock stage, global route for ct4 and ct5
+     - -0.157 (ct4) and -0.147 (ct5) at global route
+     - -0.37 (ct4) at global route
+     - not judged
+     - 0
+     -
+     - idle power 27.4% for ct5 with placement parasitics
+     - specification, clock structure
+   * - rc_1_1, sixth full run (fresh clone of 12aec1b), ECO resumed at round 2 with a8c5320
+     - GDS, ECO (two rounds), full sign-off and project checks, SIGNOFF OPEN (25 passed); checks 8 passed, 5 failed
+     - +0.095 after the clock stage, -0.162 at global route, +0.093 on extracted wires
+     - 0
+     - -0.007 fast in each mode (1 endpoint each); 1,675 buffers, 2.95%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 927,670 um2 cells, 56.6%
+     - :doc:`clock_eco_runs`

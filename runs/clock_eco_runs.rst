@@ -1,0 +1,136 @@
+Clock stage and ECO rounds
+==========================
+
+Two full runs after release 1.0 test the fixes that its record pointed to. The release's worst setup path began
+at a register that the clock stage had delayed by 1.85 ns, enable gates drove long clock wires with their weak
+outputs, one leaf buffer stood 350 um from its registers, and the ECO stage judged its changed nets on estimated
+wires, which left 0.3 ns of shift hold and 0.2 ns of setup after routing. The idle power check, once it could run
+on the release netlist, read 31.1% against the 15% limit.
+
+.. image:: rc_1_1.png
+   :width: 600
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Judged on
+   * - d3ca3a8, 12aec1b
+     - The first tree buffer below each enable gate moves next to the gate, a leaf buffer more than 80 um from
+       its registers moves to them, and the tree walk delays no register by more than its launch slack less
+       0.6 ns (output registers excepted). The ECO stage repairs in rounds.
+     - trial ct4 at global route (specification, clock structure)
+   * - 001ac40
+     - Leaf buffers sized to their load (sg13g2_buf_8, sg13g2_buf_4), and the walk delays a wide subtree once
+       before its parts
+     - trial ct5, idle power check with placement parasitics
+   * - aab3f0e, a8c5320, cb9fd92, 0b6b3d7
+     - The ECO session removes fillers before its first estimate (the second round stopped with EST-0104
+       without it), resumes at a given round, and repeats rounds while misses remain, up to three
+     - run rc_1_1
+   * - 000503b
+     - The ECO stage's setup step delays early port flip-flops towards the domain's mean clock arrival and buffers
+       register clock pins over 170 ps at the slow corner
+     - run rc_1_1, round 3
+
+Run rc_1_1
+----------
+
+The run was built in a fresh clone of commit 12aec1b with ``make signoff SIGNOFF_ARGS=--record`` at 8 threads.
+Synthesis to GDS took 60 minutes. Its ECO stage stopped at the start of the second round with EST-0104, because
+the first round's layout carries fillers tied to the supplies. After the fix, the clone was updated to a8c5320 and
+the stage resumed at its second round with the Makefile's ECO settings and ``ECO_RESUME=round2``
+(``flow/scripts/eco_run.sh``), followed by the Makefile's steps after the stage (copies of the constraints and
+netlist, ``do-6_report do-gds`` of variant base_eco), ``signoff run --record`` and ``make checks``. The stages up to
+the ECO stage are those of commit 12aec1b, since no later commit changes their inputs.
+
+.. list-table:: Clock stage and global route, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Release
+     - rc_1_1
+   * - Setup after the clock stage's repair
+     - +0.019 ns
+     - +0.095 ns
+   * - Setup WNS at global route
+     - -0.388 ns
+     - -0.162 ns
+   * - core_clk insertion at global route, mean and latest
+     - 3.663 and 5.206 ns
+     - 3.162 and 3.858 ns
+   * - Walk delay cells (core, conv, host)
+     - 754, 38, 21
+     - 967, 33, 24
+
+ECO stage, from ``eco_report.txt`` (register and macro pins, ns; "after" is round 2):
+
+.. code-block:: text
+
+   check  mode  corner       WNS       WNS        TNS        TNS  fails  fails
+                         before     after     before      after before  after
+   setup  func  slow     -0.467     0.093     -1.642      0.000      7      0
+   hold   func  fast     -0.051    -0.007     -0.132     -0.007      8      1
+   hold   shift slow     -2.254     0.055   -535.089      0.000    615      0
+   hold   shift typ      -1.482     0.016   -366.471      0.000    617      0
+   hold   shift fast     -1.053    -0.007   -265.161     -0.007    629      1
+
+   round1 func  slow     -0.008 (setup, 1 endpoint)
+   round1 shift fast     -0.163 (hold, 10 endpoints)
+
+Round 1 left setup at -0.008 ns and shift hold at -0.163 ns, the repairs' estimate error on the new nets. Round 2,
+on round 1's extraction, closed setup and left one hold endpoint at -0.007 ns in each mode at the fast corner.
+Sign-off read the same figures: setup +0.0927 ns at slow against the stage's +0.093 ns.
+
+Sign-off of round 2: SIGNOFF OPEN, 25 checks passed, open slack, clocks and electrical (record not applicable, since
+``--record`` wrote the figures).
+
+.. code-block:: text
+
+   slack hold/func/fast_1p32V_m40C  -0.006717 ns, u_ring_dac.a_addr_q[2]$_DFFE_PP_/Q to u_ring_dac.macro/A_ADDR[2]
+   clocks port_skew/func/slow_1p08V_125C/core_clk  0.53298 ns (at most 0.5), status_drive_ready at 2.399, mean 2.932
+   clocks slew/func/typ_1p20V_25C  158.2 ps (at most 150), u_mac_array.drive_wdata[27]$_DFFE_PP_/CLK; 1 of 6263 pins
+   electrical capacitance/func/slow_1p08V_125C  u_fft_engine.u_butterfly.work_rdata[54]$_DFFE_PP_/Q 306.1 fF (300)
+
+The remaining clock slew is one far sink on a leaf net that otherwise drives four nearby registers (200 ps at the
+slow corner). The port register spread is the four status registers, which the clock stage placed 0.45 ns below the
+99th percentile on placement parasitics and which came out 0.46 to 0.53 ns before the domain's mean. The
+capacitance pin is not over its limit in the ECO stage's own session on the same extraction; the cause was not
+traced.
+
+Project checks on round 2 (8 passed, 5 failed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release
+     - rc_1_1, round 2
+   * - core_clk skew and insertion, slow
+     - 1.285 and 4.078 ns
+     - 1.293 and 3.188 ns
+   * - conv_clk, host_clk skew at slow
+     - 0.623, 0.711 ns
+     - 0.537, 0.714 ns
+   * - scan_clk skew and insertion, slow
+     - 1.285 and 3.842 ns
+     - 1.327 and 2.971 ns
+   * - Typical core_clk skew
+     - 0.812 ns
+     - 0.833 ns
+   * - Idle power
+     - 31.1%
+     - 27.7% (5.121 against 18.459 mW)
+   * - Hold buffers
+     - 3.34%
+     - 2.95%
+   * - Scan flush, reset, utilization, current density, TopMetal2
+     - pass
+     - pass
+
+Insertion fell by 0.9 ns, mostly from the gates' buffers. The skew range is held by about 20 registers that the
+walk's launch-slack limit kept early (the earliest, two fft_engine registers that read the work store, at 1.9 ns).
