@@ -116,11 +116,19 @@ else
 fi
 
 # Repair design rules and setup, then hold, fast corner first
+# Later rounds repair hold to at least 0.06 ns. A repair that changes a net shared with a failing
+# path changes that net's estimate too, and routing took back the 0.04 ns that this gave one macro
+# address path on the first run of the stage.
 repair() {
   local step=$1 mode=$2 corner=$3 round=$4 parasitics=$5
   local output=$results/eco_${round}_${step}_${mode}_${corner}.odb
+  local margin=${ECO_HOLD_MARGIN:?}
+  if [ "$round" != round1 ]; then
+    margin=$(awk -v margin="$margin" 'BEGIN { print (margin < 0.06) ? 0.06 : margin }')
+  fi
   session "7_repair_${round}_${step}_${mode}_${corner}" eco.tcl ECO_STEP=$step ECO_MODE=$mode ECO_CORNER=$corner \
-    ECO_GUARD=slow ECO_INPUT="$layout" ECO_OUTPUT="$output" ECO_PARASITICS="$parasitics" || return 1
+    ECO_GUARD=slow ECO_INPUT="$layout" ECO_OUTPUT="$output" ECO_PARASITICS="$parasitics" \
+    ECO_HOLD_MARGIN="$margin" || return 1
   test -f "$output" || return 1
   layout=$output
 }
