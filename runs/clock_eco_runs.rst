@@ -134,3 +134,40 @@ Project checks on round 2 (8 passed, 5 failed):
 
 Insertion fell by 0.9 ns, mostly from the gates' buffers. The skew range is held by about 20 registers that the
 walk's launch-slack limit kept early (the earliest, two fft_engine registers that read the work store, at 1.9 ns).
+
+Round 3 of rc_1_1
+~~~~~~~~~~~~~~~~~
+
+The clone was updated to 0b6b3d7 (the ECO steps of 000503b for port registers and clock slew) and the stage
+resumed at round 3 (``ECO_RESUME=round3``), followed by the steps after the stage and
+``signoff run --only parasitics,slack,clocks,electrical,placement,antenna,routing`` into its own folder. The setup
+step delayed the four status registers and two host_clk port registers, buffered the one clock pin (200 ps at the
+slow corner) and fixed the capacitance pin with one buffer (repair_design saw it once the port steps had changed
+the round's nets). Setup stayed at +0.093 ns.
+
+.. list-table:: Sign-off items after round 3 (partial run, its own folder)
+   :header-rows: 1
+
+   * - Item
+     - Round 2
+     - Round 3
+   * - core_clk port register spread, slow
+     - 0.533 ns (limit 0.5)
+     - 0.315 ns
+   * - host_clk port register spread, slow
+     - 0.598 ns (limit 0.6)
+     - 0.358 ns
+   * - Clock slew, typical
+     - 158.2 ps on 1 pin (limit 150)
+     - 112.5 ps, 0 pins
+   * - Capacitance, slow
+     - 306.1 fF on 1 pin (limit 300)
+     - 298.7 fF, 0 pins
+   * - Hold, fast, both modes
+     - -0.0067 ns, 1 endpoint
+     - -0.0069 ns, 1 endpoint (the same macro address path)
+
+Sign-off then failed clocks and electrical only because their pending rows had nothing left under them. The hold
+repair of round 3 inserted its buffer on the scan branch of the same net (a_addr_q[2] also feeds a scan input),
+which changed that net's estimate so that the macro address path read +0.031 ns, and routing took it back. Later
+rounds therefore repair hold to at least 0.06 ns (commit c4b60e3).
