@@ -168,6 +168,7 @@ the round's nets). Setup stayed at +0.093 ns.
      - -0.0069 ns, 1 endpoint (the same macro address path)
 
 Sign-off then failed clocks and electrical only because their pending rows had nothing left under them. The hold
-repair of round 3 inserted its buffer on the scan branch of the same net (a_addr_q[2] also feeds a scan input),
-which changed that net's estimate so that the macro address path read +0.031 ns, and routing took it back. Later
-rounds therefore repair hold to at least 0.06 ns (commit c4b60e3).
+repair of round 3 found two endpoints under its 0.03 ns margin and put its one buffer on the other one (a ring_adc1
+data input of the same macro row). Its own figures after the repair read the address path as met at +0.031 ns or
+better, and after routing it came back at -0.007 ns. The cause of that 0.04 ns was not traced. Later rounds
+therefore repair hold to at least 0.06 ns (commit c4b60e3).

@@ -116,9 +116,8 @@ else
 fi
 
 # Repair design rules and setup, then hold, fast corner first
-# Later rounds repair hold to at least 0.06 ns. A repair that changes a net shared with a failing
-# path changes that net's estimate too, and routing took back the 0.04 ns that this gave one macro
-# address path on the first run of the stage.
+# Later rounds repair hold to at least 0.06 ns, because on the first run of the stage a macro
+# address path that the repair's own figures read as met at +0.031 ns came back at -0.007 ns.
 repair() {
   local step=$1 mode=$2 corner=$3 round=$4 parasitics=$5
   local output=$results/eco_${round}_${step}_${mode}_${corner}.odb
