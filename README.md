@@ -91,8 +91,11 @@ which builds from the sources to the GDS (`make gds`), repairs the routed design
 `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` and `eco`, and each runs again only when the content of
 its inputs changes. The ECO stage extracts parasitics as sign-off does, times both modes at the slow, typical and
 fast corners one session each, repairs slew, capacitance, fanout and setup at the slow corner and hold in both
-modes (each hold session loads the slow corner beside its own as the setup guard), routes the changed nets and
-writes `eco_report.txt` with the slack before and after. Release 1.0 was built with the ECO stage of its own commit,
+modes (each hold session loads the slow corner beside its own as the setup guard), routes the changed nets,
+extracts and times again, and repeats that round while misses remain, up to three rounds (`ECO_ROUNDS`). The setup
+step also delays early port registers towards their domain's mean clock arrival and buffers register clock pins over
+170 ps at the slow corner. `ECO_RESUME=roundN` starts a stopped stage at round N. The stage writes `eco_report.txt`
+with the slack before and after. Release 1.0 was built with the ECO stage of its own commit,
 which scaled the data derates in place of that guard. `make views` writes the
 hand-off views of the repaired design to `build/views`: GDS, LEF abstract, Liberty timing models at the slow,
 typical and fast corners (one OpenROAD session a corner), netlists with and without supply pins, SPEF, the
@@ -125,34 +128,42 @@ Closed: RTL of every unit, the reference model, the testbench, constraints for b
 pins, and the whole flow from synthesis to GDS with scan chains, the clock trees, routing, an ECO stage that times
 both modes at every corner, and the hand-off views with a generated pin order.
 
-Open, each listed in `signoff/pending` with its figure and cause:
-- Setup at the slow corner, -0.365 ns on the release. The ECO stage's own sessions read -0.019 ns before the
-  changed nets were routed, and routing them cost the rest. The worst path is the enable of an inferred clock gate,
-  whose launching register the tree walk delayed by 1.85 ns, through weak gates on 150 to 180 fF of wire.
-- Hold on the scan_in nets in shift mode (about -0.27 ns at every corner) and one functional endpoint at fast
-  (-0.010 ns). The ECO stage repairs them to +0.03 ns on estimated wires, and the routed wires come back longer.
-- Skew and insertion: core_clk 1.285 ns and 4.078 ns at the slow corner, against 3.44 and 4.85 ns on the third
-  run. The tree walk balances on placement parasitics, which read the late branches up to 1.4 ns early. The insertion
-  comes from a 1.2 mm trunk from the pin to the sink centroid, the mux, the root gate, four to six tree levels and
-  the enable gates inside the branches.
-- Clock slew on six registers behind one enable gate, whose tree buffer drives 16 loads, and slew and capacitance on
-  about 50 long nets to the store address registers. The ECO stage of commit bdd5b18 fixes most of them (4 slew and
-  1 capacitance pins left), but it is not in the release.
-- Idle power: 31.1% of loop-pass power on the release, against 15% (19.0% on the third run). While the engine
-  waits, the ungated core_clk branch takes 3.2 mW of 5.6 mW, mostly its sg13g2_buf_16 tree and the clock stage's
-  delay cells, and the enable gates on the core_clk trunk keep 694 registers clocked.
+Open, each listed in `signoff/pending` with its figure and cause (figures from run rc_1_1 unless stated):
+- Skew and insertion: core_clk skew 1.29 ns at the slow corner (limit 0.6), insertion 3.19 ns (limit 3.0; 4.08 ns on
+  the release), scan_clk 1.33 and 2.97 ns, host_clk skew 0.71 ns, typical core_clk skew 0.83 ns. About 20
+  registers stay early because the clock stage delays no register by more than its launch slack less 0.6 ns (the
+  earliest are two fft_engine registers that read the work store, at 1.9 ns); the rest of the core_clk registers lie
+  within 0.6 ns. Trial ct6 (specification, clock structure) halves the count of such registers, and no run has
+  carried it yet.
+- Idle power: 27.7% of loop-pass power on rc_1_1 (31.1% on the release, 19.0% on the third run). While the engine
+  waits, the ungated core_clk branch (its sg13g2_buf_16 tree, spread over the die, and the clock stage's delay
+  cells) and the registers that the enable gates on the core_clk trunk keep clocked take most of it. Run rc_1_2
+  sizes the leaf buffers (27.4% with placement parasitics on the release's placement).
 - The logic is 22% over the planned 33,000 cells, mostly in the MAC lane.
 
-Three well-founded attempts have been made at skew and insertion (the third run's root gates and root balancing, the
-fourth run's tree under the ungated loads, the release's tree walk), at setup after the ECO stage (the ECO stage of
-the third, fourth and fifth runs) and at idle power (the RTL change, the root gates at the mux, the lane's own gate).
-Each target still missed stays open with its best figure.
+Attempts per missed target, each with its reason and figure:
+
+| Target | Attempts | Best figure |
+|---|---|---|
+| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1) | +0.093 ns (rc_1_1) |
+| Hold, both modes | ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1) | see the targets table |
+| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release), gate and leaf buffers moved (rc_1_1) | 1.29 and 3.19 ns (rc_1_1) |
+| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | 112 ps (rc_1_1, round 3) |
+| Idle power | RTL change with root gates at the mux and the lane gate (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2) | 27.7% (rc_1_1) |
 
 Weaknesses found on the way, not covered by a check:
 - The tree walk of the clock stage judges the trees on placement parasitics. On the release run the latest core
   register arrived at 3.79 ns by that estimate and at 5.21 ns on global-route parasitics.
 - The ECO stage judges its repairs on estimated wires for the changed nets. On the release run setup read -0.019 ns
-  there and -0.365 ns after routing, and shift hold +0.03 ns against -0.27 ns.
+  there and -0.365 ns after routing, and shift hold +0.03 ns against -0.27 ns. Its rounds now repair the residue on
+  extracted wires, but on rc_1_1 one macro address path that the hold repair read as met at +0.031 ns came back at
+  -0.007 ns after two rounds; the cause was not traced.
+- Run rc_1_1 is no single `make signoff`: its ECO stage stopped at the second round (EST-0104, fixed in aab3f0e) and
+  was resumed by hand in its clone with later commits, as runs/clock_eco_runs.rst lists. Sign-off ran in the clone,
+  outside the project folder, so the lock item was not applicable, and `--record` leaves the record item not
+  applicable too.
+- The walk's launch-slack limit keeps setup-critical registers early, so the skew range of the project check rises
+  with it. It trades a project check for a sign-off item.
 - The later ECO stage (commit bdd5b18) made setup worse on the release layout (-0.575 against -0.365 ns). The cause
   was not traced; a split clock buffer that moves an enable gate's clock earlier is one candidate.
 - With two corners loaded, an OpenROAD session reports the fast corner's hold exactly as a fast-only session does
