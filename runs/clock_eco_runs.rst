@@ -172,3 +172,63 @@ repair of round 3 found two endpoints under its 0.03 ns margin and put its one b
 data input of the same macro row). Its own figures after the repair read the address path as met at +0.031 ns or
 better, and after routing it came back at -0.007 ns. The cause of that 0.04 ns was not traced. Later rounds
 therefore repair hold to at least 0.06 ns (commit c4b60e3).
+
+Round 4 of rc_1_1
+~~~~~~~~~~~~~~~~~
+
+The clone was updated to c4b60e3 and the stage resumed at round 4 (``ECO_RESUME=round4 ECO_ROUNDS=4``), with hold
+repaired to 0.06 ns. The fast hold session found 188 endpoints under that margin and inserted 35 buffers. The
+stage's table after round 4, on round 4's own extraction:
+
+.. code-block:: text
+
+   check  mode  corner       WNS       WNS        TNS        TNS  fails  fails
+                         before     after     before      after before  after
+   setup  func  slow     -0.467     0.066     -1.642      0.000      7      0
+   setup  func  typ       3.335     3.318      0.000      0.000      0      0
+   setup  func  fast      3.838     3.740      0.000      0.000      0      0
+   hold   func  slow     -0.021     0.143     -0.035      0.000      2      0
+   hold   func  typ      -0.014     0.085     -0.024      0.000      2      0
+   hold   func  fast     -0.051     0.045     -0.132      0.000      8      0
+   hold   shift slow     -2.254     0.127   -535.089      0.000    615      0
+   hold   shift typ      -1.482     0.056   -366.471      0.000    617      0
+   hold   shift fast     -1.053     0.045   -265.161      0.000    629      0
+
+The slack, clocks and electrical rows were then taken out of the pending list (commit 056c506), and the clone,
+updated to that commit, ran the full sign-off with ``--record`` and ``make checks`` on round 4's layout.
+
+Run rc_1_2
+----------
+
+The run was built in a fresh clone of commit 001ac40 (leaf buffers sized, wide subtrees delayed once) with
+``make signoff SIGNOFF_ARGS=--record`` at 6 threads, beside rc_1_1. Before its ECO stage began, the clone was updated
+to cb9fd92, so that the stage ran with the filler fix and up to three rounds; its stages up to the ECO stage are
+those of 001ac40. It therefore has neither the ECO stage's port register and clock pin steps nor the later-round hold
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rc_1_1 (round 2)
+     - rc_1_2
+   * - Setup WNS at global route
+     - -0.162 ns
+     - -0.147 ns
+   * - ECO rounds, setup and hold after them (stage's table)
+     - 2, +0.093 and -0.007 ns
+     - 2, +0.022 and +0.031 ns
+   * - Sign-off setup and hold
+     - +0.093 and -0.007 ns
+     - +0.022 and +0.031 ns
+   * - Sign-off power at the workload's activity (clock)
+     - 13.25 mW (6.15 mW)
+     - 11.86 mW (4.77 mW)
+   * - Standard-cell area
+     - 927,670 um2
+     - 896,920 um2
+
+Sign-off of rc_1_2: SIGNOFF FAIL, 25 checks passed. Slack and electrical failed only because their pending rows
+(then still in its clone) had nothing left under them; clocks is open on one pin, the same far sink as rc_1_1's
+(drive_wdata[27]), at 260.8 ps now that its leaf buffer is an sg13g2_buf_8. The ECO step of 000503b buffers such a
+pin, and rc_1_2 did not carry it.
