@@ -197,6 +197,56 @@ stage's table after round 4, on round 4's own extraction:
 The slack, clocks and electrical rows were then taken out of the pending list (commit 056c506), and the clone,
 updated to that commit, ran the full sign-off with ``--record`` and ``make checks`` on round 4's layout.
 
+Sign-off of round 4: **SIGNOFF PASS**, 28 checks passed (lock, frozen, rebuilt, levels, faults and record not
+applicable). Setup +0.0661 ns at slow, hold +0.0449 ns at fast in both modes, clock slew 112.6 ps, port register
+spread 0.317 ns (core_clk), 0.357 ns (host_clk) and 1.056 ns (scan_clk in shift mode), worst capacitance 298.7 fF,
+DRC and LVS clean. The run's figures are in runs/signoff.csv (written by ``--record``).
+
+Project checks on round 4 (8 passed, 5 failed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - rc_1_1, round 4
+     - rc_1_2
+   * - Skew and insertion, slow
+     - fail: core_clk 1.296 and 3.189 ns, conv_clk insertion 2.835 ns, scan_clk 1.422 and 3.070 ns
+     - fail: core_clk 1.272 and 3.176 ns, conv_clk 0.602 and 2.865 ns, host_clk skew 0.730 ns, scan_clk 1.377 and
+       3.056 ns
+   * - Skew, typical
+     - fail: core_clk 0.835 ns, scan_clk 0.857 ns
+     - fail: core_clk 0.854 ns, scan_clk 0.854 ns
+   * - Skew, fast
+     - pass (core_clk 0.577 ns)
+     - fail: core_clk and scan_clk 0.611 ns
+   * - Idle power
+     - fail: 27.8% (5.141 against 18.486 mW)
+     - fail: 27.5% (4.496 against 16.333 mW)
+   * - Hold buffers
+     - pass, 3.29%
+     - pass, 3.07%
+   * - Scan flush, reset, utilization, current density, TopMetal2
+     - pass
+     - pass
+
+The port register delays of round 3 also brought host_clk's skew from 0.714 to 0.503 ns at the slow corner. Sizing
+the leaf buffers in rc_1_2 cut the idle figure by 0.65 mW and the loop pass by 2.15 mW, so the ratio barely moved
+(27.5% against 27.8%). With placement parasitics on the release's placement it had read 27.4% against the
+release's 31.0%, and rc_1_1 without the sizing already read 27.8% when routed; which of rc_1_1's changes took the
+rest was not measured.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Neither run is a single ``make signoff`` of one commit: rc_1_1 was resumed three times by hand with later ECO
+  scripts, and rc_1_2 took its ECO scripts from a later commit. The commands are the Makefile's ECO recipe with
+  ``ECO_RESUME`` set, followed by the recipe's steps after the stage.
+- Sign-off ran in the clones, outside the project folder, so lock was not applicable; ``--record`` makes record not
+  applicable, and runs/signoff.csv holds the figures that rc_1_1's last sign-off wrote.
+- Trial ct6 (the walk's second pass after repair) is in the flow but in no run.
+- The views (``make views``) were not built on either run.
+
 Run rc_1_2
 ----------
 

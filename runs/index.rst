@@ -165,3 +165,21 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 927,670 um2 cells, 56.6%
      - :doc:`clock_eco_runs`
+   * - rc_1_1, ECO resumed at rounds 3 and 4 (commits 0b6b3d7, c4b60e3), sign-off in the clone at 056c506
+     - GDS, ECO (four rounds), full sign-off with ``--record`` and project checks; SIGNOFF PASS (28 passed); checks 8 passed, 5 failed
+     - +0.066 on extracted wires (ECO stage)
+     - 0
+     - met in both modes at every corner (+0.045 fast, ECO stage); 1,877 buffers, 3.29%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 931,125 um2 cells, 56.7%
+     - :doc:`clock_eco_runs`
+   * - rc_1_2, seventh full run (fresh clone of 001ac40, ECO of cb9fd92)
+     - GDS, ECO (two rounds), full sign-off and project checks, SIGNOFF FAIL (25 passed; one clock pin at 261 ps); checks 6 passed, 7 failed
+     - +0.095 after the clock stage, -0.147 at global route, +0.022 on extracted wires
+     - 0
+     - +0.031 fast; 1,687 buffers, 3.07%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 896,920 um2 cells, 55.8%
+     - :doc:`clock_eco_runs`

@@ -12,50 +12,49 @@ SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
 ![Release 1.0 layout](runs/release_1_0.png)
 
-The design is **not signed off**. On the release run `signoff run` gives SIGNOFF FAIL with 23 checks passed,
-among them bench, coverage, mutants, gatesim, equiv, crossings, routing, ir, drc, lvs and goals. Setup at the slow
-corner, a few hold endpoints (mostly scan_in in shift mode), clock slew on six pins and slew and capacitance on a
-few long nets are open, and every open item stands in `signoff/pending` with its figure. Placement and antenna
-pass their items, but fail because their pending rows had nothing left under them. Record fails because the run's
-figures differ from those recorded for the third run. Of the project checks, skew and insertion fail at the slow
-and typical corners, and idle power is 31.1% of loop-pass power against 15% (measured after the release, since the
-check could not build its simulation in the release run).
+Run rc_1_1 gives **SIGNOFF PASS** (28 checks passed; lock, record and four others not applicable) on its layout
+after the fourth round of its ECO stage ([runs/clock_eco_runs.rst](runs/clock_eco_runs.rst)). It is no single
+`make signoff` of one commit: it was built in a fresh clone of commit 12aec1b and its ECO stage was resumed by hand
+at rounds 2, 3 and 4 with later commits (last 056c506). Two project checks still fail on it: skew and insertion
+(core_clk skew 1.296 ns and insertion 3.189 ns at the slow corner, limits 0.6 and 3.0 ns) and idle power (27.8%
+against 15%). Both stand in `signoff/pending` with their cause. Release 1.0 itself is not signed off: its run gave
+SIGNOFF FAIL with 23 checks passed, with setup, hold in shift mode, clock slew and electrical items open, and its
+idle power, measured after the run, is 31.1%.
+
+![rc_1_1 layout](runs/rc_1_1.png)
 
 ## Targets and results
 
-Figures are from the release run (commit 28299cb, sign-off in `build/signoff` of the clone), judged by
-`signoff run` unless the row names a project check, which ran on the same layout with sign-off's parasitics.
+The release column gives the release run (commit 28299cb, fresh clone, `make signoff`). The rc_1_1 column gives
+the best layout since: run rc_1_1, built in a fresh clone of commit 12aec1b with its ECO stage resumed by hand at
+rounds 2, 3 and 4 with later commits (last 056c506), as [runs/clock_eco_runs.rst](runs/clock_eco_runs.rst) lists.
+Rows are judged by `signoff run` unless they name a project check, which ran on the same layout with sign-off's
+parasitics.
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Loop latency | 28,000 core cycles | 20,676 cycles (bench_loop_latency_cycles) | met |
-| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | met |
-| Testbench, gate-level simulation | every run passes | bench 18 of 18 items, gatesim 24 of 24 items on the synthesized and final netlists | met |
-| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76% lines, 99.15% branches; 90% of mutants and 100% of control mutants caught | met |
-| Setup, slow corner | 0 ns | -0.365 ns, 10 endpoints (-1.43 ns, 31 endpoints before the ECO stage); typical and fast met | open |
-| Hold, functional mode | 0 ns | +0.062 ns slow, +0.040 ns typical, -0.010 ns fast (1 endpoint) | open |
-| Hold and removal, shift mode | 0 ns | hold -0.257, -0.281 and -0.273 ns at slow, typical and fast (2, 3 and 5 endpoints, scan_in to a first scan input); removal met | open |
-| Port budgets at the pins | against = "pin" | timed in both modes at every corner; scan_in hold in the shift row | open |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 46 slew, 7 capacitance and 1 fanout pins at slow | open |
-| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 268 ps on 6 pins; spread 0.492, 0.599 and 0.513 ns | slew open, spread met |
-| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | at slow: core_clk 1.285 ns and 4.078 ns, conv_clk 0.623 and 2.903 ns, host_clk 0.711 and 2.339 ns, scan_clk 1.285 and 3.842 ns; at typical only core_clk and scan_clk skew miss (0.812 ns); fast met | open |
-| Hold buffers (project check) | under 8% of cell area | 3.34% (crossings 0.40%, macro pins 1.91%, scan 0.45%, other 0.59%) | met |
-| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% with scan flops and clock gates | met |
-| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | met |
-| Idle power (project check) | 15% of loop-pass power | 31.1% (5.602 mW idle, 17.998 mW loop pass), measured on the release database after the run with the check of commit dec7338 ([excerpt](runs/idle_power_release.txt)); 19.0% on the third run | open |
-| Static IR drop | 3% per rail | 0.034% (sign-off, typical corner) | met |
-| Current density (project check) | LEF DC limits | worst Metal1 rail at 9.2% of 1 mA/um | met |
-| TopMetal2 (project check) | TM2.bR | no TopMetal2 shape | met |
-| Placement, antenna | legal; ratio 200 | legal; no antenna net | met |
-| DRC, LVS, routing | clean | DRC, LVS and the router's checker clean (SRAMs as the kit's black boxes) | met |
-| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | met |
-| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | above plan |
+| Target | Limit | Release 1.0 | rc_1_1 | Status |
+|---|---|---|---|---|
+| Loop latency | 28,000 core cycles | 20,676 cycles | 20,676 cycles | met |
+| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | same | met |
+| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | same | met |
+| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76%, 99.15%; 90% of mutants, 100% of control mutants | same | met |
+| Setup | 0 ns | -0.365 ns at slow (10 endpoints) | +0.066 ns at slow; typical and fast met | met on rc_1_1 |
+| Hold, both modes | 0 ns | -0.010 ns functional fast; shift -0.257, -0.281, -0.273 ns | functional +0.045 ns at fast; shift +0.127, +0.056, +0.045 ns | met on rc_1_1 |
+| Port budgets at the pins | against = "pin" | timed in both modes at every corner | timed in both modes at every corner | met on rc_1_1 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 46 slew, 7 capacitance, 1 fanout pins at slow | 0 pins (worst capacitance 298.7 fF against 300) | met on rc_1_1 |
+| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 268 ps on 6 pins; 0.492, 0.599, 0.513 ns | 112.6 ps; 0.317, 0.357 and 1.056 ns | met on rc_1_1 |
+| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | slow: core_clk 1.285 and 4.078 ns, scan_clk 1.285 and 3.842 ns | slow: core_clk 1.296 and 3.189 ns, conv_clk insertion 2.835 ns, scan_clk 1.422 and 3.070 ns; typical core_clk 0.835 ns; fast met | open |
+| Hold buffers (project check) | under 8% of cell area | 3.34% | 3.29% | met |
+| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% | 51.93% | met |
+| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | same | met |
+| Idle power (project check) | 15% of loop-pass power | 31.1% (measured after the run, [excerpt](runs/idle_power_release.txt)) | 27.8% (5.141 against 18.486 mW) | open |
+| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.034%; 9.2% of the Metal1 limit; no TopMetal2 shape | 0.033%; pass; no TopMetal2 shape | met |
+| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean | met |
+| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | pass, 8 chains | met |
+| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | same netlist | above plan |
 
-After the release, the ECO stage of commit bdd5b18 ran on the release layout (run rel_eco). It loads the slow
-corner beside the hold corner as the setup guard, buffers weak drivers on detoured routes and splits the one clock
-buffer over the fanout limit. Sign-off of that layout (`build/signoff_releco`) brought the electrical misses down to
-4 slew and 1 capacitance pins at slow, removed the fanout miss, and passed placement and antenna, but setup came out
-at -0.575 ns (20 endpoints). It is recorded in [runs/release_1_0.rst](runs/release_1_0.rst) and is not the release.
+Run rc_1_2 (commit 001ac40 with the ECO rounds of cb9fd92) sizes the leaf clock buffers: sign-off power 11.86 mW
+against 13.25 mW, idle power 27.5%, setup +0.022 ns and hold +0.031 ns, and one clock pin at 261 ps that its ECO
+stage did not yet buffer (SIGNOFF FAIL, 25 passed).
 
 ## Documents
 
