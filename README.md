@@ -78,8 +78,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/rhodesite_vce.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check, and ends with a
-line `N passed, N failed`. `.ci/run` from a fresh clone of commit 9f60434, with only PATH in the environment
-and an empty HOME, took 10 minutes here and ended with "4 passed, 0 failed".
+line `N passed, N failed`. `.ci/run` from a fresh clone of commit 88076fb, with only PATH in the environment
+and an empty HOME, took 12 minutes here and ended with "4 passed, 0 failed".
 
 The level is built and judged with
 
