@@ -10,16 +10,20 @@ set_propagated_clock [all_clocks]
 # weak output drives up to 1 mm of wire. Routed, that wire took about twice its estimated
 # capacitance and the gate up to 0.86 ns at the slow corner, which made those branches the late
 # end of the tree. A single tree buffer on the gate's output moves next to the gate, and a gate
-# that drives several loads over more than 50 um gets a new buffer beside it.
+# that drives several loads over more than 50 um gets a new buffer beside it. The clock muxes are
+# treated alike: the tree builder put the conv_clk and host_clk tree roots 700 and 900 um from their
+# muxes, near their registers, and the mux (sg13g2_mux2_2) then took 0.40 and 0.44 ns to drive that
+# wire, with a slew of 0.38 and 0.46 ns (trial ct7).
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set gate_moved 0
 set gate_buffered 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] &&
+      ![string match u_clock_reset.u_*_mux.root_mux [$inst getName]]} {
     continue
   }
-  set net [[$inst findITerm GCLK] getNet]
+  set net [[$inst getFirstOutput] getNet]
   if {$net eq "NULL"} {
     continue
   }
@@ -46,7 +50,45 @@ foreach inst [$block getInsts] {
     incr gate_buffered
   }
 }
-puts "cts: $gate_moved tree buffers moved to their enable gate, $gate_buffered gates given a buffer"
+puts "cts: $gate_moved tree buffers moved to their enable gate or clock mux, $gate_buffered given a buffer"
+
+# Take the tree builder's middle level out of the root gates' net
+# The core mux drives one tree buffer, and that two more, which drive the root gates and the ungated
+# branch's buffer, all within 50 um of the mux. The middle level added 0.11 ns to every core_clk
+# sink (trial ct8), so its loads move to the first buffer and its buffers go.
+set root_loads [list]
+foreach iterm [[[[$block findInst u_clock_reset.u_core_mux.root_mux] getFirstOutput] getNet] getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend root_loads [$iterm getInst]
+  }
+}
+if {[llength $root_loads] != 1 || ![string match clkbuf_* [[lindex $root_loads 0] getName]]} {
+  error "cts: the core mux drives [llength $root_loads] loads, not one tree buffer"
+}
+set root_buffer [lindex $root_loads 0]
+set root_net [[$root_buffer getFirstOutput] getNet]
+set middle [list]
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [$inst getName]]} {
+    lappend middle $inst
+  }
+}
+foreach inst $middle {
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set box [$root_net getTermBBox]
+puts [format "cts: %d middle buffers taken out below %s, which now drives %d loads over %.0f um" \
+  [llength $middle] [$root_buffer getName] [expr {[llength [$root_net getITerms]] - 1}] \
+  [expr {([$box dx] + [$box dy]) / $dbu}]]
 
 # Move each leaf buffer to its registers
 # The tree builder places a buffer at its branch point, which left some leaf buffers over 300 um
@@ -118,6 +160,80 @@ foreach inst $leaf_buffers {
 puts "cts: [llength $leaf_buffers] leaf buffers, [dict get $resized sg13g2_buf_8] made sg13g2_buf_8 and [dict get $resized sg13g2_buf_4] sg13g2_buf_4"
 estimate_parasitics -placement
 
+# Size the ungated part of each tree to its load
+# Below each clock mux, the tree buffers ahead of every enable gate toggle while the engine waits.
+# On run rc_1_1 the 58 sg13g2_buf_16 of the ungated core branch took 1.46 mW of the 5.14 mW idle
+# power, two thirds of it their own internal power, which is four times an sg13g2_buf_4's. The leaf
+# rule above sizes each of them too, except a buffer that leads to a root gate, whose delay every
+# gated branch would carry.
+proc leads_to_root_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      if {[string match *_gate.latch_gate [$inst getName]]} {
+        return 1
+      }
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [leads_to_root_gate [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc ungated_buffers {net result_name} {
+  upvar $result_name result
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend result $inst
+    ungated_buffers [$output getNet] result
+  }
+}
+set ungated [list]
+foreach domain {core conv host} {
+  ungated_buffers [[[$block findInst u_clock_reset.u_${domain}_mux.root_mux] findITerm X] getNet] ungated
+}
+set resized [dict create sg13g2_buf_4 0 sg13g2_buf_8 0]
+set kept 0
+foreach inst $ungated {
+  if {[lsearch -exact $leaf_buffers $inst] >= 0 || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+    continue
+  }
+  if {[leads_to_root_gate [[$inst getFirstOutput] getNet]]} {
+    incr kept
+    continue
+  }
+  set load [[get_nets -of_objects [get_pins [$inst getName]/X]] capacitance [sta::cmd_scene] max]
+  if {$load < 25e-15} {
+    set size sg13g2_buf_4
+  } elseif {$load < 60e-15} {
+    set size sg13g2_buf_8
+  } else {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] $size
+  dict incr resized $size
+}
+puts "cts: [llength $ungated] ungated tree buffers, $kept ahead of root gates kept, [dict get $resized sg13g2_buf_8] made sg13g2_buf_8 and [dict get $resized sg13g2_buf_4] sg13g2_buf_4"
+estimate_parasitics -placement
+
 # Balance each tree at the slow corner
 # The tree builder's own latency balancing is off, because it padded every branch up to the deepest
 # one with chains of buffers. Registers behind an inferred enable gate arrive about 0.55 ns after the
@@ -184,20 +300,109 @@ proc clock_subtree {net sinks stats_name children_name direct_name} {
   return [list $low $high $ports $room $reach]
 }
 set ::branch_cell_delays {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.30}
-proc pad_pin {pin gap index_name} {
+proc pad_pins {pins gap index_name} {
   upvar $index_name padded
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+  lassign [pins_centre $pins] x y
   set cells 0
   while {$gap > 0.15 && $cells < 6} {
     set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
-    insert_buffer -buffer_cell $cell -load_pins $pin \
-      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name tree_delay_$padded -net_name tree_delay_net_$padded
     incr padded
     incr cells
     set gap [expr {$gap - [dict get $::branch_cell_delays $cell]}]
   }
+}
+proc pad_pin {pin gap index_name} {
+  upvar $index_name padded
+  pad_pins [list $pin] $gap padded
+}
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]]
+}
+
+# Share the delay of the pins that one net drives
+# Each padded pin used to get a chain of its own, and on run rc_1_1 the 219 delay cells of the ungated
+# core branch took 1.05 mW while the engine waited, with up to eight chains side by side on one leaf
+# buffer. Pins on one net within 150 um (half perimeter) of each other now share one chain up to
+# the smallest gap among them, less the delay of a buffer behind the chain that drives them (an
+# sg13g2_buf_4 for up to three pins, else an sg13g2_buf_8); the pins that still lack 0.3 ns or
+# more share the next chain on the buffer's output, and so on. The measured top-up below corrects
+# each pin.
+set ::shared_buffer_delay 0.2
+proc pad_shared {members index_name} {
+  upvar $index_name padded
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set members [lsort -real -index 1 $members]
+  set done 0.0
+  while {[llength $members] > 1} {
+    set pins [list]
+    foreach member $members {
+      lappend pins [lindex $member 0]
+    }
+    pad_pins $pins [expr {[lindex $members 0 1] - $done - $::shared_buffer_delay}] padded
+    lassign [pins_centre $pins] x y
+    insert_buffer -buffer_cell [expr {[llength $pins] > 3 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -load_pins $pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name tree_delay_$padded -net_name tree_delay_net_$padded
+    incr padded
+    set done [lindex $members 0 1]
+    set rest [list]
+    foreach member $members {
+      if {[lindex $member 1] - $done >= 0.3} {
+        lappend rest $member
+      }
+    }
+    set members $rest
+  }
+  if {[llength $members] == 1} {
+    pad_pin [lindex $members 0 0] [expr {[lindex $members 0 1] - $done}] padded
+  }
+}
+proc share_groups {pads} {
+  # Group the padded pins by net, and split each net's pins into clusters of at most 150 um
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set by_net [dict create]
+  dict for {pin pad} $pads {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set groups [list]
+  dict for {net pins} $by_net {
+    set placed [list]
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      lappend placed [list $pin [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+    set placed [lsort -real -index 1 $placed]
+    set cluster [list]
+    foreach item $placed {
+      lassign $item pin x y
+      if {[llength $cluster] > 0} {
+        set x_low [expr {min($x_low, $x)}]
+        set x_high [expr {max($x_high, $x)}]
+        set y_low [expr {min($y_low, $y)}]
+        set y_high [expr {max($y_high, $y)}]
+        if {$x_high - $x_low + $y_high - $y_low > 150.0} {
+          lappend groups $cluster
+          set cluster [list]
+        }
+      }
+      if {[llength $cluster] == 0} {
+        lassign [list $x $x $y $y] x_low x_high y_low y_high
+      }
+      lappend cluster [list $pin [lindex [dict get $pads $pin] 0]]
+    }
+    lappend groups $cluster
+  }
+  return $groups
 }
 proc choose_pads {net target sinks stats children direct pads_name {shift 0.0}} {
   upvar $pads_name pads
@@ -285,8 +490,8 @@ foreach domain {core conv host} {
   dict for {pin pad} $pads {
     dict set before $pin [get_property $pin arrival_max_rise]
   }
-  dict for {pin pad} $pads {
-    pad_pin $pin [lindex $pad 0] tree_padded
+  foreach group [share_groups $pads] {
+    pad_shared $group tree_padded
   }
   estimate_parasitics -placement
   dict for {pin pad} $pads {
