@@ -412,6 +412,82 @@ percentile 2.79 to 2.90 ns at placement), with setup after repair unchanged at +
 registers that read the work store (2.06 ns) stay the earliest, since their launch slack after repair is short.
 Neither run of this session carries ct6.
 
+Trials ct7 to ct10 start again from the release's placement with ct6's clock stage, and each adds to the one before.
+On rc_1_1 the ungated core_clk branch took 2.93 mW of the 5.14 mW idle figure: 0.97 mW in its 212 registers, 1.46 mW in
+58 sg13g2_buf_16 (two thirds of it their internal power) and 1.05 mW in 219 delay cells, with up to eight chains side
+by side on one leaf buffer. ct7 sizes every ungated tree buffer that leads to no root gate by the leaf rule, and lets
+the pins on one net within 150 um share one delay chain up to their smallest gap, behind an sg13g2_buf_4 or
+sg13g2_buf_8 that drives them; the pins still short by 0.3 ns or more share the next chain. The conv_clk and host_clk
+muxes drove their tree roots 700 and 900 um away, in 0.40 and 0.44 ns with a slew of 0.38 and 0.46 ns, so ct8 moves
+the root buffer of each mux beside it, as the enable gates' first buffers are moved. The core mux drove one tree
+buffer and that two more, all beside it, so ct9 takes the middle level out (0.11 ns on every core_clk sink). ct10 adds
+a buffer distance of 400 um to the tree builder.
+
+.. list-table:: Trials ct6 to ct10 on the release's placement, clock stage, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - ct6
+     - ct7
+     - ct8
+     - ct9
+     - ct10
+   * - 99th percentile core, conv, host (ns)
+     - 3.139, 3.137, 2.500
+     - 3.139, 3.149, 2.485
+     - 3.135, 2.998, 2.369
+     - 3.035, 2.998, 2.369
+     - 2.943, 2.917, 2.550
+   * - Walk delay cells core, conv, host (shared buffers included)
+     - 785, 35, 24
+     - 634, 22, 21
+     - 632, 25, 22
+     - 633, 25, 22
+     - 683, 27, 27
+   * - Clock tree check: core insertion and skew (ns)
+     - 3.160, 1.201
+     - 3.160, 1.228
+     - 3.155, 1.228
+     - 3.059, 1.225
+     - 3.048, 1.154
+   * - Clock tree check: conv insertion and skew, host skew (ns)
+     - 3.044, 0.720, 0.726
+     - 3.045, 0.625, 0.641
+     - 2.896, 0.633, 0.665
+     - 2.896, 0.633, 0.665
+     - 2.820, 0.712, 0.718
+   * - Setup after repair
+     - +0.095 ns
+     - +0.157 ns
+     - +0.162 ns
+     - +0.164 ns
+     - +0.057 ns
+   * - Idle power against loop-pass power (estimate)
+     - 27.3% (4.469 and 16.365 mW)
+     - 26.2% (4.162 and 15.871 mW)
+     - 26.2% (4.165 and 15.872 mW)
+     - 26.1% (4.122 and 15.817 mW)
+     - not run
+
+Commit 3d3bd1f carries ct9; ct10's buffer distance is not taken, since it cost 0.1 ns of setup and widened the conv
+and host skew for 0.01 ns of core insertion. The idle figure fell by 1.1 points, not more: the shared chains' buffers
+took back most of what the chains saved (0.89 mW of delay cells and buffers against 0.90 mW), and the gain came from
+the sizing. What stays in the ungated core branch of ct7 is its registers (0.97 mW), 62 tree buffers spread over the die
+(1.10 mW), and the chains that balance it against the gated branches (0.53 mW) with their shared buffers (0.24 mW). The eight core_clk registers below
+2.5 ns in ct9 (the first percentile is 2.76 ns) are setup-limited: the two fft_engine registers that read the work
+store launch into a 25-level path to the butterfly's partial sums through a hold buffer on their own output and
+sg13g2_buf_1 fanout trees, and the walk's launch-slack limit keeps them early.
+
+Trial ct11 (commit e771d01) takes the hold buffers off the output of each register still 0.45 ns early after the
+repair, before its launch slack is judged, and lets the second hold repair put back what is needed. It took three
+buffers off three registers and moved two of the eight (the fft_engine register that reads the work store for the
+imaginary part, and one butterfly input register) into the bulk; the clock tree check's core skew went from 1.225 to
+1.203 ns at placement, with setup after repair unchanged at +0.164 ns. The other six keep their launch paths: the
+real-part register drives 157 fF from its own output (0.67 ns), the sine table's index and the scheduler's idle flag
+have 0.39 and 0.62 ns of launch slack, and status_drive_ready is an output register. Commit f5e7bef takes the step
+out again, since no full run carries it. Skew over the full range of each domain needs those launch paths shortened
+in the RTL (replicated select registers, a pipeline stage after the table index), which this trial does not do.
+
 The walk's count for ct5 includes the output registers that ct4 left out. The latest core_clk registers of ct5
 (4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two
 stores, where global routing gives a buffer 354 fF.

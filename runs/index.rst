@@ -156,6 +156,15 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      -
      - idle power 27.4% for ct5 with placement parasitics
      - specification, clock structure
+   * - trials ct7 to ct11, clock stage on the release's placement
+     - clock stage and the clock tree check with placement parasitics
+     - +0.157 (ct7), +0.164 (ct9 and ct11), +0.057 (ct10) after the clock stage's repair
+     - not judged
+     - not judged
+     - not judged
+     -
+     - idle power 26.2% for ct7 and ct8, 26.1% for ct9, with placement parasitics
+     - specification, clock structure
    * - rc_1_1, sixth full run (fresh clone of 12aec1b), ECO resumed at round 2 with a8c5320
      - GDS, ECO (two rounds), full sign-off and project checks, SIGNOFF OPEN (25 passed); checks 8 passed, 5 failed
      - +0.095 after the clock stage, -0.162 at global route, +0.093 on extracted wires
