@@ -142,20 +142,23 @@ puts "cts: $leaves_moved leaf buffers moved to the centre of their registers"
 # The tree builder uses sg13g2_buf_16 throughout, and the leaf buffers of the ungated core branch
 # alone took 1 mW while the engine idled on the release. A leaf on under 60 fF becomes an
 # sg13g2_buf_8, and one on under 25 fF an sg13g2_buf_4.
-estimate_parasitics -placement
-set resized [dict create sg13g2_buf_4 0 sg13g2_buf_8 0]
-foreach inst $leaf_buffers {
-  set net [get_nets -of_objects [get_pins [$inst getName]/X]]
-  set load [$net capacitance [sta::cmd_scene] max]
+proc size_to_load {inst resized_name} {
+  upvar $resized_name resized
+  set load [[get_nets -of_objects [get_pins [$inst getName]/X]] capacitance [sta::cmd_scene] max]
   if {$load < 25e-15} {
     set size sg13g2_buf_4
   } elseif {$load < 60e-15} {
     set size sg13g2_buf_8
   } else {
-    continue
+    return
   }
   replace_cell [get_cells [$inst getName]] $size
   dict incr resized $size
+}
+estimate_parasitics -placement
+set resized [dict create sg13g2_buf_4 0 sg13g2_buf_8 0]
+foreach inst $leaf_buffers {
+  size_to_load $inst resized
 }
 puts "cts: [llength $leaf_buffers] leaf buffers, [dict get $resized sg13g2_buf_8] made sg13g2_buf_8 and [dict get $resized sg13g2_buf_4] sg13g2_buf_4"
 estimate_parasitics -placement
@@ -220,16 +223,7 @@ foreach inst $ungated {
     incr kept
     continue
   }
-  set load [[get_nets -of_objects [get_pins [$inst getName]/X]] capacitance [sta::cmd_scene] max]
-  if {$load < 25e-15} {
-    set size sg13g2_buf_4
-  } elseif {$load < 60e-15} {
-    set size sg13g2_buf_8
-  } else {
-    continue
-  }
-  replace_cell [get_cells [$inst getName]] $size
-  dict incr resized $size
+  size_to_load $inst resized
 }
 puts "cts: [llength $ungated] ungated tree buffers, $kept ahead of root gates kept, [dict get $resized sg13g2_buf_8] made sg13g2_buf_8 and [dict get $resized sg13g2_buf_4] sg13g2_buf_4"
 estimate_parasitics -placement
@@ -614,6 +608,75 @@ foreach domain {conv host} {
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
+
+# Take the hold buffers off the outputs of the registers still early
+# A register that the walk left early can get a hold buffer on its own output in the repair, since
+# it launches ahead of the registers that it feeds, and that buffer then delays its long paths too:
+# the fft_engine register that reads the work store carried a 0.63 ns delay cell ahead of a
+# 25-level path, which held its launch slack at 0.81 ns (trial ct9). Such a chain goes before the
+# register's launch slack is judged below, and the hold repair after the delay puts back what is
+# still needed.
+proc output_hold_chain {inst} {
+  set chain [list]
+  set net [[$inst getFirstOutput] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match hold* [$load getName]] ||
+        ![string match sg13g2_dlygate* [[$load getMaster] getName]]} {
+      break
+    }
+    lappend chain $load
+    set net [[$load getFirstOutput] getNet]
+  }
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return [list]
+  }
+  return $chain
+}
+set unheld 0
+set unheld_registers 0
+foreach domain {core conv host} {
+  set arrivals [list]
+  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {min([llength $arrivals] - 1, [llength $arrivals] * 99 / 100)}]]
+  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [get_property $pin arrival_max_rise] >= $target - 0.45 ||
+        [dict exists $port_registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set chain [output_hold_chain $inst]
+    foreach cell $chain {
+      set input_net [[$cell findITerm A] getNet]
+      set output_net [[$cell getFirstOutput] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+      incr unheld
+    }
+    if {[llength $chain] > 0} {
+      incr unheld_registers
+    }
+  }
+}
+puts "cts: $unheld hold buffers taken off the outputs of $unheld_registers early registers"
+estimate_parasitics -placement
 
 # Delay the registers still early, as far as their repaired launch slack allows
 # The walk judged launch slack before repair, which gave some registers up to 1 ns less room than
