@@ -192,3 +192,21 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 896,920 um2 cells, 55.8%
      - :doc:`clock_eco_runs`
+   * - rc_1_3, eighth full run: one ``make signoff`` in a fresh clone of b471366
+     - GDS, ECO (three rounds), full sign-off with ``--record`` and project checks, SIGNOFF FAIL (27 passed; slack); checks 8 passed, 5 failed
+     - +0.095 after the clock stage, -0.146 at global route, -0.160 on extracted wires (1 endpoint)
+     - -0.160
+     - met in both modes at every corner (+0.046 shift fast); 1,833 buffers, 3.33%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 899,902 um2 cells, 55.8%
+     - :doc:`clean_runs`
+   * - trial pl1, placement repair with slews held to 1.0 ns, on rc_1_3's floorplan
+     - placement, clock stage, global route
+     - +0.281 after the clock stage, +0.087 at global route
+     - 0 at global route
+     - not judged
+     - 0
+     -
+     - 5,381 placement repair buffers against 4,635
+     - :doc:`clean_runs`
