@@ -634,7 +634,7 @@ TopMetal2 straps are taken to cross the block every 150 um, and those crossings 
 analysis. Static drop is at most 3% per rail. Decap cells are not used, because they break rule M1.b.
 
 The placement repair holds every data slew to 1.0 ns, 40% of the Liberty limit of 2.5 ns (commit 1330305). Gates
-that the repair had left at 1 to 2.3 ns of slew drove long nets whose routed delay was 2 to 2.6 ns over the clock
+that the repair had left at 1 to 2.3 ns of slew drove long nets whose routed delay was 2.1 to 2.8 ns over the clock
 stage's estimate, which left the last setup miss of run rc_1_3 (runs, single-command runs).
 
 Scan and clock gating

@@ -71,9 +71,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 # The placement repair holds every slew to 40% of the Liberty limit (2.5 ns), 1.0 ns. Without the
 # margin, 665 output pins stood over 1.0 ns after the clock tree (run rc_1_3), and the worst routed
 # paths of rc_1_3 and rc_1_4 (table_grant to the mac_array stores' read enables) ran through gates
-# at up to 2.3 ns of slew that routing made 2.6 ns slower than the clock stage's estimate. With it,
-# 5 pins stood over 1.0 ns, those paths gained 1.0 to 2.4 ns, and setup on global-route parasitics
-# went from -0.041 to +0.087 ns (trial pl1, on rc_1_3's floorplan).
+# at up to 2.3 ns of slew, which routing made 2.1 to 2.8 ns slower than the clock stage's estimate.
+# With it, 5 pins stood over 1.0 ns, those paths gained 1.0 to 2.4 ns, and setup on global-route
+# parasitics went from -0.041 to +0.087 ns (trial pl1, on rc_1_3's floorplan).
 export SLEW_MARGIN = 60
 
 # Clock tree and routing
