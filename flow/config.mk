@@ -72,7 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 # margin, 665 output pins stood over 1.0 ns after the clock tree (run rc_1_3), and the worst routed
 # paths of rc_1_3 and rc_1_4 (table_grant to the mac_array stores' read enables) ran through gates
 # at up to 2.3 ns of slew, which routing made 2.1 to 2.8 ns slower than the clock stage's estimate.
-# With it, 5 pins stood over 1.0 ns, those paths gained 1.0 to 2.4 ns, and setup on global-route
+# With it, 5 pins stood over 1.0 ns, those paths gained 0.9 to 2.4 ns, and setup on global-route
 # parasitics went from -0.041 to +0.087 ns (trial pl1, on rc_1_3's floorplan).
 export SLEW_MARGIN = 60
 
