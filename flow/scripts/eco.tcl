@@ -50,7 +50,10 @@ foreach inst [$block getInsts] {
 # The platform keeps these cells out of synthesis and repair.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 if {$step eq "setup"} {
-  repair_design -verbose
+  # A margin of 3% on capacitance and 2% on slew, as the buffering below also takes the drivers within
+  # 3% of their capacitance limit (run rc_1_4: a register output at 300.8 fF against 300 fF, which
+  # report_check_types and repair_design passed and sign-off failed).
+  repair_design -verbose -cap_margin 3 -slew_margin 2
 
   # Buffer the drivers still over a slew or capacitance limit
   # repair_design judges a routed net by its Steiner estimate, so it leaves a weak driver on a
@@ -74,6 +77,12 @@ if {$step eq "setup"} {
     }
   }
   close $lines
+  foreach driver [near_limit_drivers 0.97] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![[$inst getMaster] isBlock]} {
+      dict set drivers [get_full_name $driver] $inst
+    }
+  }
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set index 0
   set buffered 0

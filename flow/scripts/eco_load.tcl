@@ -74,6 +74,32 @@ foreach clock [all_clocks] {
 }
 read_wires
 
+# Find the drivers within a fraction of their capacitance limit
+# report_check_types -violators leaves out a pin that is over its limit by less than the timer's
+# comparison tolerance: on run rc_1_4 a register output at 300.8 fF against 300 fF was no violator in
+# any ECO session, and sign-off failed it. Each net over 200 fF is judged here against its own limit.
+proc near_limit_drivers {fraction} {
+  set found [list]
+  foreach net [get_nets *] {
+    set cap [$net capacitance [sta::cmd_scene] max]
+    if {$cap < 0.2e-12} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -verbose -net $net
+    set text [sta::redirect_string_end]
+    if {![regexp {max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $text -> limit value]} {
+      continue
+    }
+    if {$cap * 1e12 >= $fraction * $limit} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        lappend found $driver
+      }
+    }
+  }
+  return $found
+}
+
 # Estimate the nets without wires
 # A net changed by an earlier step has no routing yet, and its parasitics entry predates the change.
 proc estimate_unrouted {} {

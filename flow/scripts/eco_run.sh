@@ -110,7 +110,7 @@ if [[ "$resume" =~ ^round([2-9])$ ]]; then
 elif [ -n "$resume" ]; then
   fail "unknown ECO_RESUME $resume"
 else
-  rm -f "$work/slacks.txt"
+  rm -f "$work/slacks.txt" "$work/electrical.txt"
   extract "$input" "$work/before" || fail "no parasitics of $input"
   time_all before "$input" "$work/before/parasitics" || fail "timing before the change failed"
 fi
@@ -171,7 +171,13 @@ while :; do
   round round$number "$parasitics"
   misses=$(awk -F'\t' -v round=round$number '$1 == round { fails += $6 + $10 } END { print fails + 0 }' \
     "$work/slacks.txt")
-  echo "eco: $misses endpoints miss after round $number"
+  sessions=$(awk -F'\t' -v round=round$number '$1 == round' "$work/electrical.txt" 2>/dev/null | wc -l)
+  test "$sessions" -eq $(( $(echo $modes | wc -w) * $(echo $corners | wc -w) )) ||
+    fail "round $number has electrical counts from $sessions sessions"
+  violators=$(awk -F'\t' -v round=round$number '$1 == round { count += $4 } END { print count + 0 }' \
+    "$work/electrical.txt")
+  echo "eco: $misses endpoints miss and $violators pins break a slew, capacitance or fanout limit after round $number"
+  misses=$((misses + violators))
   if [ "$misses" -eq 0 ] || [ "$number" -ge "$rounds" ]; then
     break
   fi
