@@ -210,3 +210,21 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      -
      - 5,381 placement repair buffers against 4,635
      - :doc:`clean_runs`
+   * - rc_1_4, ninth full run: one ``make signoff`` in a fresh clone of 3d3bd1f (clock stage of trial ct9)
+     - GDS, ECO (three rounds), full sign-off with ``--record`` and project checks, SIGNOFF FAIL (27 passed; electrical, one pin at 300.8 fF); checks 6 passed, 7 failed
+     - +0.164 after the clock stage, -0.041 at global route, +0.066 on extracted wires
+     - 0
+     - met in both modes at every corner (+0.037 fast, ECO stage); 1,846 buffers, 3.36%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 896,256 um2 cells, 55.7%
+     - :doc:`clean_runs`
+   * - rc_1_5, tenth full run: ``make signoff`` in a fresh clone of 1330305 (slews held to 1.0 ns), routed only
+     - GDS and the ECO stage's timing before its repair; not finished in this record
+     - +0.281 after the clock stage, +0.060 at global route, -0.309 routed before the ECO stage (1 endpoint)
+     - -0.309 before the ECO stage
+     - not judged
+     - 0
+     - not run
+     - not measured
+     - :doc:`clean_runs`

@@ -31,6 +31,14 @@ project checks give 8 passed and 5 failed (skew and insertion, idle power 27.5%)
 to 2.3 ns of slew, which the placement repair had left under the Liberty limit of 2.5 ns; commit 1330305 holds
 slews to 1.0 ns there (trial pl1: setup on global-route parasitics from -0.041 to +0.087 ns).
 
+Run rc_1_4, one `make signoff NUM_CORES=6 SIGNOFF_ARGS=--record` of commit 3d3bd1f (the clock stage of trials
+ct7 to ct9), closed setup (+0.066 ns) and hold in both modes in its ECO stage, and gives **SIGNOFF FAIL** with 27 checks
+passed and only electrical failed: one register output at 300.8 fF against 300 fF, which every ECO session's
+timer had passed within its comparison tolerance. Commit 19f5eda makes the ECO stage find and buffer such pins.
+Its project checks (`make checks` in the clone, run while sign-off's DRC ran) give 6 passed and 7 failed: conv_clk
+now meets insertion (2.613 ns) and skew, idle power is 26.2%, and core_clk skew is 1.422 ns at slow and 0.665 ns
+at fast.
+
 ## Targets and results
 
 The release column gives the release run (commit 28299cb, fresh clone, `make signoff`). The rc_1_1 column gives
@@ -48,6 +56,7 @@ parasitics.
 | Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | same | same | met |
 | Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76%, 99.15%; 90% of mutants, 100% of control mutants | same | same | met |
 | Setup | 0 ns | -0.365 ns at slow (10 endpoints) | +0.066 ns at slow; typical and fast met | -0.160 ns at slow (1 endpoint); typical and fast met | met on rc_1_1 |
+| One `make signoff` that passes | rc_1_3 (commit b471366), rc_1_4 (commit 3d3bd1f) | rc_1_4: one capacitance pin at 300.8 fF against 300 fF |
 | Hold, both modes | 0 ns | -0.010 ns functional fast; shift -0.257, -0.281, -0.273 ns | functional +0.045 ns at fast; shift +0.127, +0.056, +0.045 ns | functional +0.054 ns at fast; shift +0.157, +0.082, +0.046 ns | met on rc_1_1 |
 | Port budgets at the pins | against = "pin" | timed in both modes at every corner | timed in both modes at every corner | timed in both modes at every corner | met on rc_1_1 |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | 46 slew, 7 capacitance, 1 fanout pins at slow | 0 pins (worst capacitance 298.7 fF against 300) | 0 pins (worst slew 2.498 ns against 2.507, capacitance 299.5 fF against 300) | met on rc_1_1 |
@@ -88,8 +97,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/rhodesite_vce.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check, and ends with a
-line `N passed, N failed`. `.ci/run` from a fresh clone of commit 88076fb, with only PATH in the environment
-and an empty HOME, took 12 minutes here and ended with "4 passed, 0 failed".
+line `N passed, N failed`. `.ci/run` from a fresh clone of commit ccd801d, with only PATH in the environment
+and an empty HOME, took 25 minutes here and ended with "4 passed, 0 failed" (12 minutes on commit 88076fb, before
+the placement repair's slew margin, which makes its repair take about 9 minutes more). Later commits change
+comments in `flow/config.mk` and the ECO stage, which CI does not run.
 
 The level is built and judged with
 
@@ -140,8 +151,9 @@ both modes at every corner, and the hand-off views with a generated pin order.
 Open (the project checks' rows stand in `signoff/pending` with their figure and cause; figures from run rc_1_3,
 the one `make signoff` of commit b471366):
 - One `make signoff` that passes: rc_1_3 gave SIGNOFF FAIL on one setup endpoint (-0.160 ns), whose path ran
-  through data slews of up to 2.3 ns. Commit 1330305 holds slews to 1.0 ns in the placement repair; no run of it
-  has reached sign-off yet.
+  through data slews of up to 2.3 ns, and rc_1_4 on one register output at 300.8 fF against 300 fF, which the ECO
+  stage's timer passed. Commit 1330305 holds slews to 1.0 ns in the placement repair, and commit 19f5eda makes the
+  ECO stage count and buffer such pins; no run of them has reached sign-off yet.
 - Skew and insertion: at the slow corner core_clk skew 1.277 ns and insertion 3.162 ns (limits 0.6 and 3.0), conv_clk
   skew 0.802 ns and insertion 2.906 ns (limit 2.7), scan_clk skew 1.410 ns and insertion 3.088 ns; at typical
   core_clk skew 0.817 ns and scan_clk 0.842 ns; fast met. A few setup-limited registers stay early because the clock
