@@ -302,10 +302,12 @@ together at the core_clk sink centroid, scan_clk enters at the middle of the nor
 into the conv and host muxes carry delay cells that bring those trees to the core tree's arrival in shift mode only.
 With about 0.5 ns a millimetre on the buffered wire from each clock pin to its mux at the slow corner, the core_clk
 tree below its mux must stay within about 1.9 ns. The tree builder leaves a net with one sink alone, so the clock
-stage buffers each trunk from its pin to its mux with an sg13g2_buf_16 every 250 um. The muxes, the root gates and the
+stage buffers each trunk from its pin to its mux with an sg13g2_buf_16 every 500 um (trial t1). The muxes, the root gates and the
 trunk buffers are fixed once legalized, because the tree builder otherwise moves clock cells towards their fanout.
 
-The core mux drives only the six root gates and one buffer, which takes every other core_clk load. The tree builder
+The core mux drives only the six root gates and three buffers, which take every other core_clk load: one the enable
+gates, one the registers that drive an output or launch with under 1.0 ns of slack at ideal clocks, and one the other
+registers (trial t2). The tree builder
 builds each branch below them without latency balancing (``-no_insertion_delay``), because that balancing padded
 every branch up to the deepest with chains of buffers.
 
@@ -487,6 +489,60 @@ real-part register drives 157 fF from its own output (0.67 ns), the sine table's
 have 0.39 and 0.62 ns of launch slack, and status_drive_ready is an output register. Commit f5e7bef takes the step
 out again, since no full run carries it. Skew over the full range of each domain needs those launch paths shortened
 in the RTL (replicated select registers, a pipeline stage after the table index), which this trial does not do.
+
+Trials t1 and t2 start from run rc_1_5's placement (commit 1330305, whose clock stage is ct11's) and each adds to
+the one before. On rc_1_4 the core_clk pin reached its mux 1,188 um away at 0.64 ns through four trunk buffers, each
+stage 0.14 ns and nearly all of it the buffer's own delay, and the lane branch's tree had seven buffer levels with a
+repeater every 200 um. t1 puts a trunk buffer every 500 um and gives the tree builder a buffer distance of 400 um
+(ct10 had found that distance costing 0.1 ns of setup on the release's placement; on this placement, with the slew
+margin of the placement repair, setup improved). On rc_1_4, 166 delay cells on the ungated core_clk tree took
+0.77 mW of the 4.14 mW idle figure: the walk could delay that tree's root only by what all of its loads lacked, and
+the enable gates (whose subtrees come later), the output registers and table_grant held that low, so most of the
+delay went into chains at each leaf. t2 splits the ungated loads over three buffers at the mux, as above.
+
+.. list-table:: Trials t1 and t2 on run rc_1_5's placement, clock stage, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - rc_1_5
+     - t1
+     - t2
+   * - 99th percentile core, conv, host (ns)
+     - 3.103, 3.001, 2.360
+     - 2.812, 2.710, 2.408
+     - 2.827, 2.710, 2.408
+   * - Walk delay cells core, conv, host
+     - 609, 32, 21
+     - 625, 31, 25
+     - 514, 31, 25
+   * - Clock tree check: core insertion and skew (ns)
+     - 3.091, 1.035
+     - 2.829, 1.057
+     - 2.832, 1.056
+   * - Clock tree check: conv insertion and skew, host skew (ns)
+     - 2.922, 0.650, 0.666
+     - 2.641, 0.637, 0.699
+     - 2.641, 0.637, 0.699
+   * - Clock tree check, shift mode: scan_clk insertion and skew (ns)
+     - 2.842, 1.035
+     - not run
+     - 2.647, 1.056
+   * - Setup after the clock stage; on global-route parasitics
+     - +0.281 ns; +0.060 ns
+     - +0.599 ns; +0.081 ns
+     - +0.618 ns; +0.079 ns, no overflow
+   * - Idle power against loop-pass power (estimate)
+     - 25.8% (4.107 and 15.894 mW)
+     - 25.6% (3.968 and 15.521 mW)
+     - 23.8% (3.598 and 15.130 mW)
+
+t2 put 208 registers behind the free buffer, 46 enable gates behind the gate buffer and 4 output registers behind
+the early one (table_grant had more than 1.0 ns of launch slack at ideal clocks and stayed with the free registers).
+Insertion now meets its limits at this estimate in every domain and in shift mode; skew does not, since the same
+setup-limited registers stay early (core_clk: the two fft_engine registers that read the work store, the scheduler's
+idle flag, the sine table's index, line_start_held and four status output registers, all under 2.25 ns against a
+first percentile of 2.55 ns in t1), and conv_clk's and host_clk's earliest sinks are output registers held 0.45 ns
+below the percentile for their port budgets.
 
 The walk's count for ct5 includes the output registers that ct4 left out. The latest core_clk registers of ct5
 (4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two

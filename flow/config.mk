@@ -84,14 +84,17 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
 # Liberty limits every clock buffer to a fanout of 8, so leaf clusters stay at 8 sinks. A
-# sg13g2_buf_16 drives 200 um of trunk easily, and repeaters every 100 um added about 0.35 ns of
-# insertion delay to the core tree.
+# sg13g2_buf_16 drives 400 um of tree wire at the slow corner with its delay still mostly its own.
+# Repeaters every 100 um added about 0.35 ns of insertion delay to the core tree against 200 um, and
+# 400 um took the core tree below its mux from 2.148 to 2.005 ns and conv_clk's from 1.830 to
+# 1.753 ns at the clock stage, with setup on global-route parasitics +0.081 against +0.060 ns and
+# no overflow (trial t1 against run rc_1_5).
 # The tree builder's latency balancing is off (-no_insertion_delay): it padded every branch up to
 # the deepest with chains of sg13g2_buf_16, 230 to 342 of them, for a core tree of 3.6 to 4.2 ns
 # below its mux against 2.3 ns without. The clock stage balances the branches at their roots.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 400
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -no_insertion_delay \

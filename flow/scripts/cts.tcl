@@ -137,26 +137,66 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr index
 }
 
-# Put the root gates alone on the core mux, and every other core_clk load behind one buffer
-# The ungated loads then get a tree of their own from the buffer. The tree builder leaves alone any
-# net that one of its own buffers drives or loads, so this buffer is an sg13g2_buf_8, which is not on
+# Put the root gates alone on the core mux, and the other core_clk loads behind three buffers
+# The ungated loads then get trees of their own from the buffers. The tree builder leaves alone any
+# net that one of its own buffers drives or loads, so these buffers are sg13g2_buf_8, which is not on
 # its list; with an sg13g2_buf_16 the 258 ungated loads got no tree at all.
-set others [list]
+# The clock stage later delays each subtree by what all of its sinks lack. With all ungated loads on
+# one tree, the registers that drive outputs or have little launch slack, and the enable gates, whose
+# own subtrees come later, held that common delay low, and the rest went into delay chains at each
+# leaf: 166 delay cells, which took 0.77 mW of the 4.14 mW idle power on run rc_1_4. So the enable
+# gates get one tree, the registers that drive an output or launch with under 1.0 ns of slack at
+# ideal clocks another, and the other registers a third, which can then be delayed at its root.
+estimate_parasitics -placement
+set output_starts [dict create]
+foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 \
+                     -endpoint_path_count 20 -unique_paths_to_endpoint] {
+  dict set output_starts [file dirname [get_property [get_property $path_end startpoint] full_name]] 1
+}
+set groups [dict create gate {} early {} free {}]
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.u_core_mux.root_mux/X]] \
                -filter "direction==input"] {
-  if {![string match *.latch_gate [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend others [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {[string match *.latch_gate $name]} {
+    continue
+  }
+  if {[string match sg13g2_slgcp_* [get_property $cell ref_name]]} {
+    dict lappend groups gate [get_full_name $pin]
+    continue
+  }
+  set slack 1e30
+  foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+    set value [get_property $output slack_max]
+    if {$value ne "" && $value < $slack} {
+      set slack $value
+    }
+  }
+  if {[dict exists $output_starts $name] || $slack < 1.0} {
+    dict lappend groups early [get_full_name $pin]
+  } else {
+    dict lappend groups free [get_full_name $pin]
   }
 }
-insert_buffer -load_pins $others -buffer_cell sg13g2_buf_8 \
-  -location [list [expr {$x / double($dbu)}] [expr {($y - 2 * $row_step) / double($dbu)}]] \
-  -buffer_name core_free_buffer -net_name core_free_clk
-puts "cts: [llength $others] ungated core_clk loads behind core_free_buffer"
+set level -2
+foreach group {free gate early} {
+  if {[llength [dict get $groups $group]] == 0} {
+    error "cts: no ungated core_clk load in the $group group"
+  }
+  insert_buffer -load_pins [dict get $groups $group] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {($y + $level * $row_step) / double($dbu)}]] \
+    -buffer_name core_${group}_buffer -net_name core_${group}_clk
+  puts "cts: [llength [dict get $groups $group]] ungated core_clk loads behind core_${group}_buffer"
+  incr level -2
+}
 
 # Buffer the wire from each clock pin to its mux
 # The tree builder leaves a net with one sink alone, so these trunks are buffered here, one
-# sg13g2_buf_16 every 250 um from the mux back towards the pin, level with the mux first and then
-# straight to the pin.
+# sg13g2_buf_16 every 500 um from the mux back towards the pin, level with the mux first and then
+# straight to the pin. A stage of 250 um took 0.14 ns at the slow corner, nearly all of it the
+# buffer's own delay (rc_1_4: 0.64 ns from the core_clk pin to its mux over four buffers); with
+# half the buffers the core_clk and conv_clk trees' 99th percentile fell by about 0.15 ns
+# (trial t1, with the tree's buffer distance below).
 proc buffer_trunk {port loads} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -167,7 +207,7 @@ proc buffer_trunk {port loads} {
   set to_x [expr {[lindex $first 0] / double($dbu)}]
   set to_y [expr {[lindex $first 1] / double($dbu)}]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set count [expr {int($length / 250.0)}]
+  set count [expr {int($length / 500.0)}]
   set net [get_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
   for {set index 0} {$index < $count} {incr index} {
     set share [expr {($index + 0.5) / double($count)}]
@@ -201,7 +241,7 @@ foreach inst $roots {
   $inst setPlacementStatus FIRM
 }
 foreach inst [$block getInsts] {
-  if {[string match *_trunk_* [$inst getName]] || [string match core_free_buffer* [$inst getName]]} {
+  if {[string match *_trunk_* [$inst getName]] || [regexp {^core_(free|gate|early)_buffer} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

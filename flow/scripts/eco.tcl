@@ -280,7 +280,7 @@ foreach inst [$block getInsts] {
 # The clock stage placed the muxes, root gates and trunk buffers by hand and fixed them, and three of
 # them failed the legalizer's padding check once new cells stood beside them.
 foreach inst [$block getInsts] {
-  if {[regexp {_trunk_|core_free_buffer|root_mux|latch_gate|branch_delay|macro_clock_delay|scan_clk_.*_delay} \
+  if {[regexp {_trunk_|core_(free|gate|early)_buffer|root_mux|latch_gate|branch_delay|macro_clock_delay|scan_clk_.*_delay} \
          [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
