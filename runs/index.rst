@@ -220,7 +220,7 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 896,256 um2 cells, 55.7%
      - :doc:`clean_runs`
    * - rc_1_5, tenth full run: ``make signoff`` in a fresh clone of 1330305 (slews held to 1.0 ns), routed only
-     - GDS and the ECO stage's timing before its repair; not finished in this record
+     - GDS and the ECO stage's timing before its repair; stopped in the ECO stage's first round with the session
      - +0.281 after the clock stage, +0.060 at global route, -0.309 routed before the ECO stage (1 endpoint)
      - -0.309 before the ECO stage
      - not judged
@@ -228,3 +228,21 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - not run
      - not measured
      - :doc:`clean_runs`
+   * - rc_1_6, eleventh full run: one ``make signoff`` in a fresh clone of 222ce04 (rc_1_5's flow with the ECO stage's electrical count)
+     - GDS, ECO (two rounds), full sign-off with ``--record`` and project checks, **SIGNOFF PASS** (28 passed); checks 6 passed, 7 failed (skew and insertion, idle power 25.9%)
+     - +0.281 after the clock stage, +0.060 at global route, -0.309 routed, +0.190 after the ECO stage
+     - 0
+     - met in both modes at every corner (+0.037 fast); 1,830 buffers, 3.29%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 907,093 um2 cells, 56.0%
+     - :doc:`clean_runs`
+   * - trials t1 and t2, trunk buffer every 500 um, tree buffer distance 400 um, ungated core_clk loads on three buffers, on rc_1_5's placement
+     - clock stage and global route; idle power estimated at the clock stage
+     - +0.599 and +0.618 after the clock stage, +0.081 and +0.079 at global route
+     - 0 at global route
+     - not judged
+     - 0
+     -
+     - core_clk insertion 3.091 to 2.832 ns, idle estimate 25.8% to 23.8%
+     - specification, clock structure

@@ -7,73 +7,60 @@ the drive spectrum through each line's inverse 2x2 frequency response, synthesiz
 overlap-adds it into the DAC ring. The block is one flat level, `rhodesite_vce`, with about 40,000 logic cells and ten
 SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
-**Release 1.0 is commit 28299cb.** It was built once from a fresh clone with `make signoff`
-([runs/release_1_0.rst](runs/release_1_0.rst)).
+**Run rc_1_6 gives SIGNOFF PASS from one `make signoff`.** It is one `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` in a fresh clone of commit 222ce04, with no step run by hand: synthesis to GDS in 79 minutes,
+the ECO stage in two rounds, and `signoff run` with 28 checks passed (lock, frozen, rebuilt, levels, faults and
+record not applicable in the clone) ([runs/clean_runs.rst](runs/clean_runs.rst)). Setup is +0.190 ns at the slow
+corner and hold +0.037 ns at the fast corner in both modes; DRC and LVS are clean. Two targets that the sign-off
+command does not measure still miss, as project checks: skew and insertion delay (core_clk skew 1.457 ns and
+insertion 3.427 ns at the slow corner, limits 0.6 and 3.0 ns) and idle power (25.9% against 15%). `make signoff`
+therefore exits with a failure after its `SIGNOFF PASS` line. Both misses stand in `signoff/pending` with their cause.
 
-![Release 1.0 layout](runs/release_1_0.png)
+![rc_1_6 layout](runs/rc_1_6.png)
 
-Run rc_1_1 gives **SIGNOFF PASS** (28 checks passed; lock, record and four others not applicable) on its layout
-after the fourth round of its ECO stage ([runs/clock_eco_runs.rst](runs/clock_eco_runs.rst)). It is no single
-`make signoff` of one commit: it was built in a fresh clone of commit 12aec1b and its ECO stage was resumed by hand
-at rounds 2, 3 and 4 with later commits (last 056c506). Two project checks still fail on it: skew and insertion
-(core_clk skew 1.296 ns and insertion 3.189 ns at the slow corner, limits 0.6 and 3.0 ns) and idle power (27.8%
-against 15%). Both stand in `signoff/pending` with their cause. Release 1.0 itself is not signed off: its run gave
-SIGNOFF FAIL with 23 checks passed, with setup, hold in shift mode, clock slew and electrical items open, and its
-idle power, measured after the run, is 31.1%.
+Release 1.0 is commit 28299cb, built once from a fresh clone with `make signoff`
+([runs/release_1_0.rst](runs/release_1_0.rst)); it gave SIGNOFF FAIL with 23 checks passed. Run rc_1_1 passed
+sign-off only with its ECO stage resumed by hand ([runs/clock_eco_runs.rst](runs/clock_eco_runs.rst)). Runs rc_1_3
+and rc_1_4, single commands like rc_1_6, failed on one setup endpoint (-0.160 ns) and on one register output at
+300.8 fF against 300 fF; commits 1330305 (data slews held to 1.0 ns in the placement repair) and 19f5eda (the ECO
+stage counts and buffers such pins) fixed those causes, and rc_1_6 carries both.
 
-![rc_1_1 layout](runs/rc_1_1.png)
-
-Run rc_1_3 is one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of commit b471366, with no step
-run by hand ([runs/clean_runs.rst](runs/clean_runs.rst)). It gives **SIGNOFF FAIL** with 27 checks passed and only
-slack failed: one setup endpoint at -0.160 ns at the slow corner (`table_grant` to a mac_array store's read enable),
-which the ECO stage's three rounds moved but did not close. Hold, clock slew, electrical, DRC and LVS pass; the
-project checks give 8 passed and 5 failed (skew and insertion, idle power 27.5%). The path ran through gates at up
-to 2.3 ns of slew, which the placement repair had left under the Liberty limit of 2.5 ns; commit 1330305 holds
-slews to 1.0 ns there (trial pl1: setup on global-route parasitics from -0.041 to +0.087 ns).
-
-Run rc_1_4, one `make signoff NUM_CORES=6 SIGNOFF_ARGS=--record` of commit 3d3bd1f (the clock stage of trials
-ct7 to ct9), closed setup (+0.066 ns) and hold in both modes in its ECO stage, and gives **SIGNOFF FAIL** with 27 checks
-passed and only electrical failed: one register output at 300.8 fF against 300 fF, which every ECO session's
-timer had passed within its comparison tolerance. Commit 19f5eda makes the ECO stage find and buffer such pins.
-Its project checks (`make checks` in the clone, run while sign-off's DRC ran) give 6 passed and 7 failed: conv_clk
-now meets insertion (2.613 ns) and skew, idle power is 26.2%, and core_clk skew is 1.422 ns at slow and 0.665 ns
-at fast.
+Commit f476635, after rc_1_6, changes the clock stage (a trunk buffer every 500 um, a tree buffer distance of
+400 um, the ungated core_clk loads on three buffers). At the clock stage of trials t1 and t2 on rc_1_5's placement, which rc_1_6 repeats exactly, it
+brings insertion within its limits in every domain and the idle estimate from 25.8% to 23.8%, with setup on
+global-route parasitics +0.079 ns against +0.060 ns (specification, clock structure). Run rc_1_7 of that commit is
+recorded in runs/clean_runs.rst as far as it got.
 
 ## Targets and results
 
-The release column gives the release run (commit 28299cb, fresh clone, `make signoff`). The rc_1_1 column gives
-the best layout since: run rc_1_1, built in a fresh clone of commit 12aec1b with its ECO stage resumed by hand at
-rounds 2, 3 and 4 with later commits (last 056c506), as [runs/clock_eco_runs.rst](runs/clock_eco_runs.rst) lists.
-The rc_1_3 column gives one `make signoff` of commit b471366 in a fresh clone
-([runs/clean_runs.rst](runs/clean_runs.rst)).
-Rows are judged by `signoff run` unless they name a project check, which ran on the same layout with sign-off's
-parasitics.
+The rc_1_6 column gives run rc_1_6: one `make signoff` of commit 222ce04 in a fresh clone
+([runs/clean_runs.rst](runs/clean_runs.rst)). The release column gives the release run (commit 28299cb, fresh clone,
+`make signoff`). Rows are judged by `signoff run` unless they name a project check, which ran on the same layout with
+sign-off's parasitics.
 
-| Target | Limit | Release 1.0 | rc_1_1 | rc_1_3 | Status |
-|---|---|---|---|---|---|
-| Loop latency | 28,000 core cycles | 20,676 cycles | 20,676 cycles | same | met |
-| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | same | same | met |
-| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | same | same | met |
-| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76%, 99.15%; 90% of mutants, 100% of control mutants | same | same | met |
-| Setup | 0 ns | -0.365 ns at slow (10 endpoints) | +0.066 ns at slow; typical and fast met | -0.160 ns at slow (1 endpoint); typical and fast met | met on rc_1_1 |
-| One `make signoff` that passes | rc_1_3 (commit b471366), rc_1_4 (commit 3d3bd1f) | rc_1_4: one capacitance pin at 300.8 fF against 300 fF |
-| Hold, both modes | 0 ns | -0.010 ns functional fast; shift -0.257, -0.281, -0.273 ns | functional +0.045 ns at fast; shift +0.127, +0.056, +0.045 ns | functional +0.054 ns at fast; shift +0.157, +0.082, +0.046 ns | met on rc_1_1 |
-| Port budgets at the pins | against = "pin" | timed in both modes at every corner | timed in both modes at every corner | timed in both modes at every corner | met on rc_1_1 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 46 slew, 7 capacitance, 1 fanout pins at slow | 0 pins (worst capacitance 298.7 fF against 300) | 0 pins (worst slew 2.498 ns against 2.507, capacitance 299.5 fF against 300) | met on rc_1_1 |
-| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 268 ps on 6 pins; 0.492, 0.599, 0.513 ns | 112.6 ps; 0.317, 0.357 and 1.056 ns | 104.2 ps; 0.256, 0.333 and 0.982 ns | met on rc_1_1 |
-| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | slow: core_clk 1.285 and 4.078 ns, scan_clk 1.285 and 3.842 ns | slow: core_clk 1.296 and 3.189 ns, conv_clk insertion 2.835 ns, scan_clk 1.422 and 3.070 ns; typical core_clk 0.835 ns; fast met | slow: core_clk 1.277 and 3.162 ns, conv_clk 0.802 and 2.906 ns, scan_clk 1.410 and 3.088 ns; typical core_clk 0.817 ns; fast met | open |
-| Hold buffers (project check) | under 8% of cell area | 3.34% | 3.29% | 3.33% | met |
-| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% | 51.93% | 51.93% | met |
-| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | same | same | met |
-| Idle power (project check) | 15% of loop-pass power | 31.1% (measured after the run, [excerpt](runs/idle_power_release.txt)) | 27.8% (5.141 against 18.486 mW) | 27.5% (4.515 against 16.398 mW) | open |
-| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.034%; 9.2% of the Metal1 limit; no TopMetal2 shape | 0.033%; pass; no TopMetal2 shape | 0.031%; pass; no TopMetal2 shape | met |
-| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean | clean | met |
-| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | pass, 8 chains | pass, 8 chains | met |
-| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | same netlist | same netlist | above plan |
+| Target | Limit | Release 1.0 | rc_1_6 (commit 222ce04) | Status |
+|---|---|---|---|---|
+| One `make signoff` that passes | SIGNOFF PASS | SIGNOFF FAIL, 23 passed | SIGNOFF PASS, 28 passed | met on rc_1_6 |
+| Loop latency | 28,000 core cycles | 20,676 cycles | 20,676 cycles (at most 20,680) | met |
+| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | same RTL, bench 18 of 18 | met |
+| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | bench 18 of 18, gatesim 24 of 24 | met |
+| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76%, 99.15%; 90% of mutants, 100% of control mutants | 99.76%, 99.15%; 90%, 100% of control mutants | met |
+| Setup | 0 ns | -0.365 ns at slow (10 endpoints) | +0.190 ns at slow; +2.053 ns typical, +2.871 ns fast | met |
+| Hold, both modes | 0 ns | -0.010 ns functional fast; shift -0.257, -0.281, -0.273 ns | +0.145, +0.092, +0.037 ns at slow, typical, fast in both modes | met |
+| Port budgets at the pins | against = "pin" | timed in both modes at every corner | timed in both modes at every corner | met |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 46 slew, 7 capacitance, 1 fanout pins at slow | 0 pins (worst capacitance 277.4 fF against 300) | met |
+| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 268 ps on 6 pins; 0.492, 0.599, 0.513 ns | 100.6 ps; 0.328, 0.362 and 0.818 ns | met |
+| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | slow: core_clk 1.285 and 4.078 ns, scan_clk 1.285 and 3.842 ns | slow: core_clk 1.457 and 3.427 ns, conv_clk 0.701 and 2.744 ns, scan_clk 1.457 and 3.168 ns, host_clk met; typical core_clk 0.994 ns; fast core_clk 0.718 ns | open |
+| Hold buffers (project check) | under 8% of cell area | 3.34% | 3.29% (1,830 buffers) | met |
+| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% | 51.93% | met |
+| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | same | met |
+| Idle power (project check) | 15% of loop-pass power | 31.1% (measured after the run, [excerpt](runs/idle_power_release.txt)) | 25.9% (4.115 against 15.873 mW) | open |
+| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.034%; 9.2% of the Metal1 limit; no TopMetal2 shape | 0.030%; pass; no TopMetal2 shape | met |
+| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) | met |
+| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | pass, 8 chains | met |
+| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | same netlist | above plan |
 
-Run rc_1_2 (commit 001ac40 with the ECO rounds of cb9fd92) sizes the leaf clock buffers: sign-off power 11.86 mW
-against 13.25 mW, idle power 27.5%, setup +0.022 ns and hold +0.031 ns, and one clock pin at 261 ps that its ECO
-stage did not yet buffer (SIGNOFF FAIL, 25 passed).
+Sign-off power on rc_1_6 is 11.44 mW and the standard-cell area 907,093 um2 (56.0% of the core with the macros).
 
 ## Documents
 
@@ -97,10 +84,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/rhodesite_vce.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check, and ends with a
-line `N passed, N failed`. `.ci/run` from a fresh clone of commit ccd801d, with only PATH in the environment
+line `N passed, N failed`. `.ci/run` from a fresh clone of commit f476635, with only PATH in the environment
 and an empty HOME, took 25 minutes here and ended with "4 passed, 0 failed" (12 minutes on commit 88076fb, before
-the placement repair's slew margin, which makes its repair take about 9 minutes more). Later commits change
-comments in `flow/config.mk` and the ECO stage, which CI does not run.
+the placement repair's slew margin, which makes its repair take about 9 minutes more).
 
 The level is built and judged with
 
@@ -148,41 +134,40 @@ Closed: RTL of every unit, the reference model, the testbench, constraints for b
 pins, and the whole flow from synthesis to GDS with scan chains, the clock trees, routing, an ECO stage that times
 both modes at every corner, and the hand-off views with a generated pin order.
 
-Open (the project checks' rows stand in `signoff/pending` with their figure and cause; figures from run rc_1_3,
-the one `make signoff` of commit b471366):
-- One `make signoff` that passes: rc_1_3 gave SIGNOFF FAIL on one setup endpoint (-0.160 ns), whose path ran
-  through data slews of up to 2.3 ns, and rc_1_4 on one register output at 300.8 fF against 300 fF, which the ECO
-  stage's timer passed. Commit 1330305 holds slews to 1.0 ns in the placement repair, and commit 19f5eda makes the
-  ECO stage count and buffer such pins; no run of them has reached sign-off yet.
-- Skew and insertion: at the slow corner core_clk skew 1.277 ns and insertion 3.162 ns (limits 0.6 and 3.0), conv_clk
-  skew 0.802 ns and insertion 2.906 ns (limit 2.7), scan_clk skew 1.410 ns and insertion 3.088 ns; at typical
-  core_clk skew 0.817 ns and scan_clk 0.842 ns; fast met. A few setup-limited registers stay early because the clock
-  stage delays no register by more than its launch slack less 0.6 ns (the earliest, two fft_engine registers that
-  read the work store, at 1.9 ns); the first to 99th percentile of the core_clk registers lies within 0.43 ns on
-  trial ct9. Trials ct7 to ct11 (specification, clock structure) cut insertion by 0.10 to 0.15 ns per domain at
-  placement.
-- Idle power: 27.5% of loop-pass power on rc_1_3 (4.515 mW, 31.1% on the release). While the engine waits, the
-  ungated core_clk branch takes 2.41 mW of it: 0.97 mW in its 212 registers and 1.43 mW in its tree, whose buffers
-  are spread over the die and whose delay cells balance it against the gated branches. Trial ct9 reads 26.1% at
-  placement; the rest needs fewer registers that run while the engine waits, in the RTL.
+Open (the project checks' rows stand in `signoff/pending` with their figure and cause; figures from run rc_1_6,
+the one `make signoff` of commit 222ce04, which gives SIGNOFF PASS):
+- Skew and insertion: at the slow corner core_clk skew 1.457 ns and insertion 3.427 ns (limits 0.6 and 3.0),
+  conv_clk skew 0.701 ns and insertion 2.744 ns (limit 2.7), scan_clk skew 1.457 ns and insertion 3.168 ns; at
+  typical core_clk and scan_clk skew 0.994 ns; at fast 0.718 ns. The earliest sinks are a few setup-limited
+  registers that the clock stage delays by no more than their launch slack less 0.6 ns (the fft_engine registers
+  that read the work store, the scheduler's idle flag, the sine table's index) and output registers held 0.45 ns
+  below the percentile for their port budgets; the latest is a `drive_wdata` group behind one enable gate whose
+  subtree spans two stores. Commit f476635 brings insertion within its limits at the clock stage (core_clk 2.832 ns,
+  scan_clk 2.647 ns, trial t2) but leaves skew at 1.056 ns there.
+- Idle power: 25.9% of loop-pass power on rc_1_6 (4.115 against 15.873 mW). While the engine waits, the ungated
+  core_clk branch takes about 2.3 mW of it: 0.97 mW in its 212 registers, the rest in its tree, whose buffers are
+  spread over the die and whose delay cells balance it against the gated branches (166 delay cells took 0.77 mW on
+  rc_1_4). Commit f476635 puts that branch's delay at its root (trial t2: 23.8% at the clock stage); the rest needs
+  fewer registers that run while the engine waits, in the RTL.
 - The logic is 22% over the planned 33,000 cells, mostly in the MAC lane.
 
 Attempts per missed target, each with its reason and figure:
 
 | Target | Attempts | Best figure |
 |---|---|---|
-| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, run rc_1_5) | +0.066 ns (rc_1_1); -0.160 ns in one `make signoff` (rc_1_3) |
+| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6) | met: +0.190 ns in one `make signoff` (rc_1_6) |
 | Hold, both modes | ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1) | see the targets table |
-| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11) | 1.29 and 3.19 ns (rc_1_1); 1.20 and 3.06 ns at placement (ct11) |
-| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | 112 ps (rc_1_1, round 3) |
-| Idle power | RTL change with root gates at the mux and the lane gate (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4) | 27.5% routed (rc_1_2, rc_1_3); 26.1% at placement (ct9) |
+| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, commit f476635) | 1.29 and 3.19 ns routed (rc_1_1); insertion within limits, skew 1.056 ns at placement (t2) |
+| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | met: 100.6 ps (rc_1_6) |
+| Idle power | RTL change with root gates at the mux and the lane gate (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, commit f476635) | 25.9% routed (rc_1_6); 23.8% at placement (t2) |
 
 Weaknesses found on the way, not covered by a check:
 - Until commit 1330305 the placement repair left data slews up to the Liberty limit (2.498 ns against 2.507 on
   rc_1_3), and 665 output pins over 1.0 ns after the clock stage. The paths through them moved most between the
   clock stage's estimate and the routed layout (table_grant to a store read enable: +1.16 ns estimated, -0.97 ns
   routed), and the ECO stage's setup repair moved the last of them between rounds (-0.146, -0.590 and -0.160 ns on
-  rc_1_3). The fix has been judged at global route only (trial pl1).
+  rc_1_3). With the fix, rc_1_5 and rc_1_6 read -0.309 ns on one endpoint routed before the ECO stage (against
+  -0.967 and -1.497 ns on rc_1_3 and rc_1_4), and rc_1_6's ECO stage closed it in its first round.
 - The full-range skew of each domain is held by a few setup-limited registers (six core_clk registers below 2.5 ns
   in trial ct11, against a first percentile of 2.76 ns); closing it needs their launch paths shortened in the RTL.
 - The tree walk of the clock stage judges the trees on placement parasitics. On the release run the latest core
