@@ -246,3 +246,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      -
      - core_clk insertion 3.091 to 2.832 ns, idle estimate 25.8% to 23.8%
      - specification, clock structure
+   * - rc_1_7, twelfth full run: one ``make signoff`` in a fresh clone of f476635 (clock stage of trials t1 and t2)
+     - GDS, ECO (three rounds), full sign-off with ``--record`` and project checks, **SIGNOFF PASS** (28 passed); checks 8 passed, 5 failed (skew, scan_clk insertion, idle power 23.9%)
+     - +0.618 after the clock stage, +0.079 at global route, +0.113 routed, +0.122 after the ECO stage
+     - 0
+     - met in both modes at every corner (+0.059 fast); 1,951 buffers, 3.53%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 902,671 um2 cells, 55.9%
+     - :doc:`clean_runs`

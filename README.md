@@ -25,42 +25,48 @@ and rc_1_4, single commands like rc_1_6, failed on one setup endpoint (-0.160 ns
 300.8 fF against 300 fF; commits 1330305 (data slews held to 1.0 ns in the placement repair) and 19f5eda (the ECO
 stage counts and buffers such pins) fixed those causes, and rc_1_6 carries both.
 
-Commit f476635, after rc_1_6, changes the clock stage (a trunk buffer every 500 um, a tree buffer distance of
-400 um, the ungated core_clk loads on three buffers). At the clock stage of trials t1 and t2 on rc_1_5's placement, which rc_1_6 repeats exactly, it
-brings insertion within its limits in every domain and the idle estimate from 25.8% to 23.8%, with setup on
-global-route parasitics +0.079 ns against +0.060 ns (specification, clock structure). Run rc_1_7 of that commit is
-recorded in runs/clean_runs.rst as far as it got.
+Run rc_1_7, one `make signoff NUM_CORES=6 SIGNOFF_ARGS=--record` in a fresh clone of commit f476635, also gives
+**SIGNOFF PASS** (28 passed). That commit changes the clock stage: a trunk buffer every 500 um, a tree buffer
+distance of 400 um, and the ungated core_clk loads on three buffers, so that the delay which balances them sits at one
+root (trials t1 and t2, specification, clock structure). Against rc_1_6 it brings core_clk insertion from 3.427 to
+2.924 ns and conv_clk's from 2.744 to 2.320 ns at the slow corner, fast-corner skew within 0.6 ns, idle power from
+25.9% to 23.9% and sign-off power from 11.44 to 10.80 mW, with setup +0.122 ns and hold +0.059 ns. Its project
+checks give 8 passed and 5 failed: skew at the slow and typical corners (core_clk 1.378 ns at slow), scan_clk
+insertion (2.799 ns against 2.7) and idle power.
+
+![rc_1_7 layout](runs/rc_1_7.png)
 
 ## Targets and results
 
-The rc_1_6 column gives run rc_1_6: one `make signoff` of commit 222ce04 in a fresh clone
-([runs/clean_runs.rst](runs/clean_runs.rst)). The release column gives the release run (commit 28299cb, fresh clone,
+The rc_1_6 and rc_1_7 columns give runs rc_1_6 and rc_1_7: one `make signoff` of commit 222ce04 and of commit
+f476635, each in a fresh clone ([runs/clean_runs.rst](runs/clean_runs.rst)). The release column gives the release run (commit 28299cb, fresh clone,
 `make signoff`). Rows are judged by `signoff run` unless they name a project check, which ran on the same layout with
 sign-off's parasitics.
 
-| Target | Limit | Release 1.0 | rc_1_6 (commit 222ce04) | Status |
-|---|---|---|---|---|
-| One `make signoff` that passes | SIGNOFF PASS | SIGNOFF FAIL, 23 passed | SIGNOFF PASS, 28 passed | met on rc_1_6 |
-| Loop latency | 28,000 core cycles | 20,676 cycles | 20,676 cycles (at most 20,680) | met |
-| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | same RTL, bench 18 of 18 | met |
-| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | bench 18 of 18, gatesim 24 of 24 | met |
-| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76%, 99.15%; 90% of mutants, 100% of control mutants | 99.76%, 99.15%; 90%, 100% of control mutants | met |
-| Setup | 0 ns | -0.365 ns at slow (10 endpoints) | +0.190 ns at slow; +2.053 ns typical, +2.871 ns fast | met |
-| Hold, both modes | 0 ns | -0.010 ns functional fast; shift -0.257, -0.281, -0.273 ns | +0.145, +0.092, +0.037 ns at slow, typical, fast in both modes | met |
-| Port budgets at the pins | against = "pin" | timed in both modes at every corner | timed in both modes at every corner | met |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 46 slew, 7 capacitance, 1 fanout pins at slow | 0 pins (worst capacitance 277.4 fF against 300) | met |
-| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 268 ps on 6 pins; 0.492, 0.599, 0.513 ns | 100.6 ps; 0.328, 0.362 and 0.818 ns | met |
-| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | slow: core_clk 1.285 and 4.078 ns, scan_clk 1.285 and 3.842 ns | slow: core_clk 1.457 and 3.427 ns, conv_clk 0.701 and 2.744 ns, scan_clk 1.457 and 3.168 ns, host_clk met; typical core_clk 0.994 ns; fast core_clk 0.718 ns | open |
-| Hold buffers (project check) | under 8% of cell area | 3.34% | 3.29% (1,830 buffers) | met |
-| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% | 51.93% | met |
-| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | same | met |
-| Idle power (project check) | 15% of loop-pass power | 31.1% (measured after the run, [excerpt](runs/idle_power_release.txt)) | 25.9% (4.115 against 15.873 mW) | open |
-| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.034%; 9.2% of the Metal1 limit; no TopMetal2 shape | 0.030%; pass; no TopMetal2 shape | met |
-| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) | met |
-| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | pass, 8 chains | met |
-| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | same netlist | above plan |
+| Target | Limit | Release 1.0 | rc_1_6 (commit 222ce04) | rc_1_7 (commit f476635) | Status |
+|---|---|---|---|---|---|
+| One `make signoff` that passes | SIGNOFF PASS | SIGNOFF FAIL, 23 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | met on rc_1_6 and rc_1_7 |
+| Loop latency | 28,000 core cycles | 20,676 cycles | 20,676 cycles (at most 20,680) | same RTL | met |
+| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | same RTL, bench 18 of 18 | same RTL, bench 18 of 18 | met |
+| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | bench 18 of 18, gatesim 24 of 24 | bench 18 of 18, gatesim 24 of 24 | met |
+| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76%, 99.15%; 90% of mutants, 100% of control mutants | 99.76%, 99.15%; 90%, 100% of control mutants | pass, same RTL | met |
+| Setup | 0 ns | -0.365 ns at slow (10 endpoints) | +0.190 ns at slow; +2.053 ns typical, +2.871 ns fast | +0.122 ns at slow; +2.104 ns typical, +2.934 ns fast | met |
+| Hold, both modes | 0 ns | -0.010 ns functional fast; shift -0.257, -0.281, -0.273 ns | +0.145, +0.092, +0.037 ns at slow, typical, fast in both modes | +0.133, +0.092, +0.059 ns in both modes | met |
+| Port budgets at the pins | against = "pin" | timed in both modes at every corner | timed in both modes at every corner | timed in both modes at every corner | met |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 46 slew, 7 capacitance, 1 fanout pins at slow | 0 pins (worst capacitance 277.4 fF against 300) | 0 pins | met |
+| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 268 ps on 6 pins; 0.492, 0.599, 0.513 ns | 100.6 ps; 0.328, 0.362 and 0.818 ns | 98.8 ps; 0.324, 0.314 and 0.888 ns | met |
+| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | slow: core_clk 1.285 and 4.078 ns, scan_clk 1.285 and 3.842 ns | slow: core_clk 1.457 and 3.427 ns, conv_clk 0.701 and 2.744 ns, scan_clk 1.457 and 3.168 ns, host_clk met; typical core_clk 0.994 ns; fast core_clk 0.718 ns | slow: core_clk 1.378 and 2.924 ns, conv_clk 0.712 and 2.320 ns, scan_clk 1.378 and 2.799 ns, host_clk met; typical core_clk 0.845 ns; fast met (0.560 ns) | open |
+| Hold buffers (project check) | under 8% of cell area | 3.34% | 3.29% (1,830 buffers) | 3.53% (1,951 buffers) | met |
+| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% | 51.93% | 51.93% | met |
+| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | same | same | met |
+| Idle power (project check) | 15% of loop-pass power | 31.1% (measured after the run, [excerpt](runs/idle_power_release.txt)) | 25.9% (4.115 against 15.873 mW) | 23.9% (3.605 against 15.097 mW) | open |
+| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.034%; 9.2% of the Metal1 limit; no TopMetal2 shape | 0.030%; pass; no TopMetal2 shape | 0.033%; pass; no TopMetal2 shape | met |
+| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) | clean | met |
+| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | pass, 8 chains | pass, 8 chains | met |
+| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | same netlist | same netlist | above plan |
 
-Sign-off power on rc_1_6 is 11.44 mW and the standard-cell area 907,093 um2 (56.0% of the core with the macros).
+Sign-off power is 11.44 mW on rc_1_6 and 10.80 mW on rc_1_7, the standard-cell area 907,093 and 902,671 um2 (56.0% and
+55.9% of the core with the macros).
 
 ## Documents
 
@@ -134,34 +140,39 @@ Closed: RTL of every unit, the reference model, the testbench, constraints for b
 pins, and the whole flow from synthesis to GDS with scan chains, the clock trees, routing, an ECO stage that times
 both modes at every corner, and the hand-off views with a generated pin order.
 
-Open (the project checks' rows stand in `signoff/pending` with their figure and cause; figures from run rc_1_6,
-the one `make signoff` of commit 222ce04, which gives SIGNOFF PASS):
-- Skew and insertion: at the slow corner core_clk skew 1.457 ns and insertion 3.427 ns (limits 0.6 and 3.0),
-  conv_clk skew 0.701 ns and insertion 2.744 ns (limit 2.7), scan_clk skew 1.457 ns and insertion 3.168 ns; at
-  typical core_clk and scan_clk skew 0.994 ns; at fast 0.718 ns. The earliest sinks are a few setup-limited
+Open (the project checks' rows stand in `signoff/pending` with their figure and cause; figures from runs rc_1_6 and
+rc_1_7, single `make signoff` runs of commits 222ce04 and f476635, both SIGNOFF PASS):
+- Skew and insertion: on rc_1_7 at the slow corner core_clk skew 1.378 ns (insertion 2.924 ns, within 3.0),
+  conv_clk skew 0.712 ns, scan_clk skew 1.378 ns and insertion 2.799 ns (limit 2.7); typical core_clk and scan_clk
+  skew 0.845 ns; fast met (rc_1_6: core_clk 1.457 and 3.427 ns). The earliest sinks are a few setup-limited
   registers that the clock stage delays by no more than their launch slack less 0.6 ns (the fft_engine registers
   that read the work store, the scheduler's idle flag, the sine table's index) and output registers held 0.45 ns
   below the percentile for their port budgets; the latest is a `drive_wdata` group behind one enable gate whose
-  subtree spans two stores. Commit f476635 brings insertion within its limits at the clock stage (core_clk 2.832 ns,
-  scan_clk 2.647 ns, trial t2) but leaves skew at 1.056 ns there.
-- Idle power: 25.9% of loop-pass power on rc_1_6 (4.115 against 15.873 mW). While the engine waits, the ungated
-  core_clk branch takes about 2.3 mW of it: 0.97 mW in its 212 registers, the rest in its tree, whose buffers are
-  spread over the die and whose delay cells balance it against the gated branches (166 delay cells took 0.77 mW on
-  rc_1_4). Commit f476635 puts that branch's delay at its root (trial t2: 23.8% at the clock stage); the rest needs
-  fewer registers that run while the engine waits, in the RTL.
+  subtree spans two stores. Closing skew needs those launch paths shortened in the RTL. scan_clk reaches the shared
+  tree only 0.13 ns sooner than core_clk while its limit is 0.3 ns lower.
+- Idle power: 23.9% of loop-pass power on rc_1_7 (3.605 against 15.097 mW; 25.9% on rc_1_6). While the engine waits,
+  the ungated core_clk branch takes most of it: 0.97 mW in its 212 registers and the rest in its tree, whose buffers
+  are spread over the die. rc_1_7's clock stage put that branch's balancing delay at its root; the rest needs fewer
+  registers that run while the engine waits, in the RTL.
 - The logic is 22% over the planned 33,000 cells, mostly in the MAC lane.
 
 Attempts per missed target, each with its reason and figure:
 
 | Target | Attempts | Best figure |
 |---|---|---|
-| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6) | met: +0.190 ns in one `make signoff` (rc_1_6) |
+| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6) | met: +0.190 ns (rc_1_6) and +0.122 ns (rc_1_7), each in one `make signoff` |
 | Hold, both modes | ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1) | see the targets table |
-| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, commit f476635) | 1.29 and 3.19 ns routed (rc_1_1); insertion within limits, skew 1.056 ns at placement (t2) |
-| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | met: 100.6 ps (rc_1_6) |
-| Idle power | RTL change with root gates at the mux and the lane gate (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, commit f476635) | 25.9% routed (rc_1_6); 23.8% at placement (t2) |
+| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, commit f476635, run rc_1_7) | skew 1.29 ns routed (rc_1_1); insertion 2.924 ns core_clk, 2.799 ns scan_clk, skew 1.378 ns routed (rc_1_7) |
+| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | met: 100.6 ps (rc_1_6), 98.8 ps (rc_1_7) |
+| Idle power | RTL change with root gates at the mux and the lane gate (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, commit f476635, run rc_1_7) | 23.9% routed (rc_1_7) |
 
 Weaknesses found on the way, not covered by a check:
+- On rc_1_7 the ECO stage's second round left one conv_clk tree buffer at a fanout of 12 (limit 8) after the first
+  round had left none; the third round split it. Which step of the second round gave it the loads was not traced,
+  and with `ECO_ROUNDS` at 3 such a pin found in the last round would reach sign-off.
+- The clock stage keeps a launch margin of 0.6 ns because the worst path lost 0.59 ns between the clock stage and the
+  routed layout on rc_1_5 and rc_1_6; a smaller margin, which would move the early registers towards the bulk, was
+  not tried.
 - Until commit 1330305 the placement repair left data slews up to the Liberty limit (2.498 ns against 2.507 on
   rc_1_3), and 665 output pins over 1.0 ns after the clock stage. The paths through them moved most between the
   clock stage's estimate and the routed layout (table_grant to a store read enable: +1.16 ns estimated, -0.97 ns
