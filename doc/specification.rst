@@ -542,7 +542,9 @@ Insertion now meets its limits at this estimate in every domain and in shift mod
 setup-limited registers stay early (core_clk: the two fft_engine registers that read the work store, the scheduler's
 idle flag, the sine table's index, line_start_held and four status output registers, all under 2.25 ns against a
 first percentile of 2.55 ns in t1), and conv_clk's and host_clk's earliest sinks are output registers held 0.45 ns
-below the percentile for their port budgets.
+below the percentile for their port budgets. Routed and extracted on run rc_1_7 (commit f476635), core_clk insertion
+is 2.924 ns and conv_clk's 2.320 ns at the slow corner, within their limits, but scan_clk's is 2.799 ns against 2.7:
+scan_clk reaches the shared tree only 0.13 ns sooner than core_clk does.
 
 The walk's count for ct5 includes the output registers that ct4 left out. The latest core_clk registers of ct5
 (4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two
