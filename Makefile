@@ -175,8 +175,8 @@ checks:
 
 # Sign-off
 # The level is built from the sources to the repaired GDS, judged by the sign-off command and then
-# by the own checks. The configuration reads the repaired variant. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv.
+# by the own checks. The configuration reads the repaired variant. The record item compares the
+# run's figures with runs/signoff.csv, and SIGNOFF_ARGS=--record writes them there in its place.
 SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/eco.done
 	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
