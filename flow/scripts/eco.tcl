@@ -101,32 +101,58 @@ if {$step eq "setup"} {
 
   # Split the clock buffers over the fanout limit
   # repair_design leaves clock nets alone. A copy of the buffer on the same input takes the half of
-  # the loads nearer to it, so both halves keep one buffer level.
-  report_check_types -max_fanout -violators -format end > $work/${step}_${mode}_fanout.rpt
-  set lines [open $work/${step}_${mode}_fanout.rpt]
+  # the loads nearer to it, so both halves keep one buffer level. Each antenna diode moves with the
+  # nearest load, which is the gate that the router placed it for.
   set split 0
-  foreach line [split [read $lines] \n] {
-    if {![regexp {^(\S+)/X\s+\d+\s+\d+\s+-\d+\s+\(VIOLATED\)} $line -> name]} {
+  foreach violator [fanout_violators] {
+    set pin [get_pins -quiet [lindex $violator 0]]
+    if {[llength $pin] != 1} {
       continue
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
+    set name [$inst getName]
+    set driven [[$inst findITerm X] getNet]
     set loads [list]
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lassign [[$iterm getInst] getLocation] x y
+    set diodes [list]
+    foreach iterm [$driven getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes [list $x $y $iterm]
+      } else {
         lappend loads [list $x $y $iterm]
       }
     }
+    if {[llength $loads] < 2} {
+      continue
+    }
     set loads [lsort -integer -index 0 $loads]
-    set moved [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    set count [expr {[llength $loads] / 2}]
+    set moved [lrange $loads 0 [expr {$count - 1}]]
     set x_sum 0
     set y_sum 0
     foreach load $moved {
       incr x_sum [lindex $load 0]
       incr y_sum [lindex $load 1]
+    }
+    foreach diode $diodes {
+      lassign $diode x y
+      set nearest ""
+      foreach load $loads {
+        set distance [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $load
+          set best $distance
+        }
+      }
+      if {$nearest in $moved} {
+        lappend moved $diode
+      }
     }
     set copy_name ${name}_split
     while {[$block findInst $copy_name] ne "NULL" || [$block findNet ${copy_name}_net] ne "NULL"} {
@@ -135,18 +161,18 @@ if {$step eq "setup"} {
     set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     set net [odb::dbNet_create $block ${copy_name}_net]
-    $net setSigType CLOCK
+    $net setSigType [$driven getSigType]
     [$copy findITerm X] connect $net
     foreach load $moved {
       set iterm [lindex $load 2]
       $iterm disconnect
       $iterm connect $net
     }
-    $copy setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
+    $copy setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
     $copy setPlacementStatus PLACED
+    puts "eco: clock buffer $name split, $count of [llength $loads] loads and [expr {[llength $moved] - $count}] of [llength $diodes] antenna diodes moved"
     incr split
   }
-  close $lines
   global_connect
   puts "eco: $split clock buffers over the fanout limit split"
   estimate_unrouted

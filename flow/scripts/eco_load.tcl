@@ -100,6 +100,39 @@ proc near_limit_drivers {fraction} {
   return $found
 }
 
+# Find the drivers over their fanout limit
+# Sign-off counts antenna diodes as capacitance and not as fanout, while report_check_types counts
+# them as loads (run rc_1_7: eight diodes took a conv_clk tree buffer with four loads to twelve).
+# Each violator's diodes are taken off its count here. The report leaves a slack of -1 blank, so the
+# pattern takes the slack as optional.
+proc fanout_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators -format end -no_line_splits
+  set text [sta::redirect_string_end]
+  set found [list]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-?\d+)?\s*\(VIOLATED\)} $line -> name limit fanout]} {
+      if {[string match *(VIOLATED)* $line]} {
+        error "eco: cannot read the fanout violation '[string trim $line]'"
+      }
+      continue
+    }
+    set diodes 0
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          incr diodes
+        }
+      }
+    }
+    if {$fanout - $diodes > $limit} {
+      lappend found [list $name $limit [expr {$fanout - $diodes}] $diodes]
+    }
+  }
+  return $found
+}
+
 # Estimate the nets without wires
 # A net changed by an earlier step has no routing yet, and its parasitics entry predates the change.
 proc estimate_unrouted {} {
@@ -134,11 +167,13 @@ proc slack_summary {side} {
   set wns 1e30
   set tns 0.0
   set violators 0
+  set ::failing($side) [list]
   dict for {pin slack} $worst {
     set wns [expr {min($wns, $slack)}]
     if {$slack < 0} {
       set tns [expr {$tns + $slack}]
       incr violators
+      lappend ::failing($side) [list $pin [format %.3f $slack]]
     }
   }
   return [list [format %.3f $wns] [format %.3f $tns] $violators [dict size $worst]]
