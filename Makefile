@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(abspath $(WORK_HOME)) NUM_CORES=$(NUM_CORES) PLACE_REPAIR=$(PLACE_REPAIR) \
        RTL_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place cts route final gds eco views checks signoff early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco eco-selftest views checks signoff early check-floorplan ci clean FORCE
 all: place
 
 # Stage inputs
@@ -103,7 +103,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 # Each step is an OpenROAD session with one corner and one mode loaded, on the parasitics that
 # sign-off extracts: slew, capacitance, fanout and setup at the slow corner in functional mode, then
 # hold in both modes from the fast corner to the slow one, then detailed routing of the changed nets.
-# Later rounds repair what the round before leaves, on its extracted wires. Both modes are timed at
+# Later rounds repair what the round before leaves, on its extracted wires, and the stage fails when
+# the last round still leaves a miss. Both modes are timed at
 # every corner before and after, in eco_report.txt. The stage starts from the
 # filled layout ahead of the final report, whose extracted RC stops the estimator (EST-0104). The
 # result is finished and streamed as a variant of its own.
@@ -125,6 +126,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	touch $@
+
+# ECO stage selftest
+# The round check must pass on a repaired layout and fail on a copy of it with one clock net
+# given loads past its fanout limit.
+ECO_SELFTEST_INPUT ?= $(ECO_RESULTS)/6_1_fill.odb
+ECO_SELFTEST = build/eco_selftest
+eco-selftest:
+	rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
+	$(ECO_ENV) ECO_INPUT=$(ECO_SELFTEST_INPUT) ECO_RESULTS=$(ECO_SELFTEST) ECO_LOGS=$(ECO_SELFTEST)/logs \
+	  flow/scripts/eco_run.sh --selftest 2>&1 | tee $(ECO_SELFTEST)/eco_selftest.log
+	grep -q "^eco: selftest PASS" $(ECO_SELFTEST)/eco_selftest.log
 
 # Hand-off views
 # One session writes the abstract, the netlists, the parasitics and the constraints, and each

@@ -4,6 +4,13 @@
 # Read the whole script before running it, so that an edit during a run reaches no later step
 {
 set -u
+selftest=0
+if [ "${1:-}" = "--selftest" ]; then
+  selftest=1
+elif [ $# -gt 0 ]; then
+  echo "eco: unknown argument $1"
+  exit 1
+fi
 input=${ECO_INPUT:?}
 results=${ECO_RESULTS:?}
 logs=${ECO_LOGS:?}
@@ -39,6 +46,9 @@ scripts=$work/scripts
 mkdir -p "$scripts"
 cp "$(dirname "$0")"/eco.tcl "$(dirname "$0")"/eco_load.tcl "$(dirname "$0")"/eco_timing.tcl \
   "$(dirname "$0")"/eco_route.tcl "$(dirname "$0")"/route_setup.tcl "$scripts"/ || fail "cannot copy the scripts"
+if [ $selftest -eq 1 ]; then
+  cp "$(dirname "$0")"/eco_spoil.tcl "$scripts"/ || fail "cannot copy the scripts"
+fi
 
 # Run one timed session
 session() {
@@ -97,6 +107,87 @@ time_all() {
   return $status
 }
 
+# Count the misses of a timed step and list them
+# A step's misses are its failing register and macro endpoints in both modes at every corner, and
+# its slew, capacitance, fanout and clock pin slew violators. Each miss stands in a list of its
+# session, and a count without its lists counts as a miss too.
+misses_of() {
+  local step=$1 list=0
+  local count=$(awk -F'\t' -v step=$step '$1 == step { fails += $6 + $10 } END { print fails + 0 }' \
+    "$work/slacks.txt" 2>/dev/null)
+  local violators=$(awk -F'\t' -v step=$step '$1 == step { count += $4 } END { print count + 0 }' \
+    "$work/electrical.txt" 2>/dev/null)
+  for mode in $modes; do
+    for corner in $corners; do
+      if [ -f "$work/${step}_${mode}_${corner}_misses.txt" ]; then
+        list=$((list + $(wc -l < "$work/${step}_${mode}_${corner}_misses.txt")))
+      else
+        list=$((list + 1))
+      fi
+    done
+  done
+  echo "eco: $count endpoints miss and $violators pins break a slew, capacitance, fanout or clock slew limit after $step" >&2
+  test $list -eq $((count + violators)) ||
+    echo "eco: the lists of $step hold $list misses against $((count + violators)) counted" >&2
+  echo $(( list > count + violators ? list : count + violators ))
+}
+check_sessions() {
+  local step=$1
+  local sessions=$(awk -F'\t' -v step=$step '$1 == step' "$work/electrical.txt" 2>/dev/null | wc -l)
+  test "$sessions" -eq $(( $(echo $modes | wc -w) * $(echo $corners | wc -w) )) ||
+    fail "$step has electrical counts from $sessions sessions"
+}
+
+# Judge the last round
+# No later round repairs a miss of the last one, and sign-off would judge the layout with it, so
+# each miss is printed and the stage fails.
+last_round_check() {
+  local step=$1 misses=$2
+  if [ "$misses" -eq 0 ]; then
+    echo "eco: no misses after $step"
+    return 0
+  fi
+  for mode in $modes; do
+    for corner in $corners; do
+      if [ -f "$work/${step}_${mode}_${corner}_misses.txt" ]; then
+        sed "s/^/eco: miss /" "$work/${step}_${mode}_${corner}_misses.txt"
+      else
+        echo "eco: miss $mode $corner, no list of misses"
+      fi
+    done
+  done
+  echo "eco: $misses misses remain after $step"
+  return 1
+}
+
+# Check the round check on a spoiled copy
+# The copy of the input gets extra loads on one clock net, past its fanout limit, and the check
+# must pass on the input and fail on the copy.
+if [ $selftest -eq 1 ]; then
+  rm -f "$work/slacks.txt" "$work/electrical.txt" "$work"/*_misses.txt
+  cp "$input" "$work/layout.odb" || fail "cannot copy $input"
+  echo "eco: selftest on a copy of $input"
+  extract "$work/layout.odb" "$work/layout" || fail "no parasitics of $input"
+  session 7_selftest_spoil eco_spoil.tcl ECO_INPUT="$work/layout.odb" ECO_OUTPUT="$work/spoiled.odb" ||
+    fail "cannot spoil the copy"
+  grep "^eco:" "$logs/7_selftest_spoil.log"
+  buffer=$(sed -n 's/^eco: spoiled \([^ ]*\) .*/\1/p' "$logs/7_selftest_spoil.log")
+  test -n "$buffer" || fail "the spoil names no buffer"
+  time_all clean "$work/layout.odb" "$work/layout/parasitics" || fail "timing of the copy failed"
+  time_all spoiled "$work/spoiled.odb" "$work/layout/parasitics" || fail "timing of the spoiled copy failed"
+  check_sessions clean
+  check_sessions spoiled
+  last_round_check clean $(misses_of clean) || fail "selftest: the check fails on the input"
+  if last_round_check spoiled $(misses_of spoiled); then
+    fail "selftest: the check passes on the spoiled copy"
+  fi
+  awk -v pin="$buffer/X" '$1 == "fanout" && $4 == pin' "$work"/spoiled_*_misses.txt | grep -q . ||
+    fail "selftest: no fanout miss on $buffer"
+  echo "eco: selftest PASS, the check passed on the input and failed on the spoiled copy"
+  echo "eco: took $(( $(date +%s) - started )) s"
+  exit 0
+fi
+
 # Time the layout before the change
 # ECO_RESUME=roundN starts at round N of a stage that stopped there, from the layout, parasitics
 # and slack table of the round before.
@@ -110,7 +201,7 @@ if [[ "$resume" =~ ^round([2-9])$ ]]; then
 elif [ -n "$resume" ]; then
   fail "unknown ECO_RESUME $resume"
 else
-  rm -f "$work/slacks.txt" "$work/electrical.txt"
+  rm -f "$work/slacks.txt" "$work/electrical.txt" "$work"/*_misses.txt
   extract "$input" "$work/before" || fail "no parasitics of $input"
   time_all before "$input" "$work/before/parasitics" || fail "timing before the change failed"
 fi
@@ -169,15 +260,8 @@ else
 fi
 while :; do
   round round$number "$parasitics"
-  misses=$(awk -F'\t' -v round=round$number '$1 == round { fails += $6 + $10 } END { print fails + 0 }' \
-    "$work/slacks.txt")
-  sessions=$(awk -F'\t' -v round=round$number '$1 == round' "$work/electrical.txt" 2>/dev/null | wc -l)
-  test "$sessions" -eq $(( $(echo $modes | wc -w) * $(echo $corners | wc -w) )) ||
-    fail "round $number has electrical counts from $sessions sessions"
-  violators=$(awk -F'\t' -v round=round$number '$1 == round { count += $4 } END { print count + 0 }' \
-    "$work/electrical.txt")
-  echo "eco: $misses endpoints miss and $violators pins break a slew, capacitance or fanout limit after round $number"
-  misses=$((misses + violators))
+  check_sessions round$number
+  misses=$(misses_of round$number)
   if [ "$misses" -eq 0 ] || [ "$number" -ge "$rounds" ]; then
     break
   fi
@@ -185,7 +269,6 @@ while :; do
   number=$((number + 1))
 done
 final=round$number
-cp "$layout" "$results/6_1_fill.odb" || fail "cannot copy the layout of $final"
 awk -F'\t' -v OFS='\t' -v final=$final '{ print } $1 == final { $1 = "after"; print }' "$work/slacks.txt" \
   > "$work/slacks.tmp" && mv "$work/slacks.tmp" "$work/slacks.txt" || fail "cannot label the final round"
 
@@ -220,6 +303,8 @@ awk -F'\t' -v modes="$modes" -v corners="$corners" '
   }' "$work/slacks.txt" > "$report" || fail "the slack table lacks a mode or corner"
 cat "$report"
 echo "eco: took $(( $(date +%s) - started )) s"
+last_round_check $final $misses || fail "the last round leaves its layout $results/eco_$final.odb with misses"
+cp "$layout" "$results/6_1_fill.odb" || fail "cannot copy the layout of $final"
 echo "eco: PASS, wrote $results/6_1_fill.odb and $report"
 exit 0
 }
