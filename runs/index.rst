@@ -255,3 +255,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 902,671 um2 cells, 55.9%
      - :doc:`clean_runs`
+   * - rc_1_7's ECO stage resumed at round 2 on a copy, with the fanout count of commit 1fe0e92 (commit 227809b)
+     - ECO round 2 (stops with no misses), sign-off's electrical, slack and clocks checks (3 passed)
+     - +0.123 after the ECO stage
+     - 0
+     - met in both modes at every corner (+0.047 fast)
+     -
+     - not run
+     - not measured
+     - :doc:`eco_fanout_trace`

@@ -104,7 +104,10 @@ which builds from the sources to the GDS (`make gds`), repairs the routed design
 its inputs changes. The ECO stage extracts parasitics as sign-off does, times both modes at the slow, typical and
 fast corners one session each, repairs slew, capacitance, fanout and setup at the slow corner and hold in both
 modes (each hold session loads the slow corner beside its own as the setup guard), routes the changed nets,
-extracts and times again, and repeats that round while misses remain, up to three rounds (`ECO_ROUNDS`). The setup
+extracts and times again, and repeats that round while misses remain, up to three rounds (`ECO_ROUNDS`). As in
+sign-off, a miss includes a register clock pin over 150 ps at the typical corner, and fanout is counted with antenna
+diodes aside. The stage fails when the last round still leaves a miss and prints each one (`make eco-selftest` shows
+this on a spoiled copy of the repaired layout). The setup
 step also delays early port registers towards their domain's mean clock arrival and buffers register clock pins over
 170 ps at the slow corner. `ECO_RESUME=roundN` starts a stopped stage at round N. The stage writes `eco_report.txt`
 with the slack before and after. Release 1.0 was built with the ECO stage of its own commit,
