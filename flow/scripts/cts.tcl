@@ -12,43 +12,84 @@ proc instance {name} {
   return $inst
 }
 
-# Average the clock pins of the core_clk registers and macros
-set x_sum 0.0
-set y_sum 0.0
-set sinks 0
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set box [$inst getBBox]
-  set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
-  set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
-  incr sinks
-}
-if {$sinks == 0} {
-  error "cts: core_clk reaches no register"
-}
-set x [expr {round($x_sum / $sinks)}]
-set y [expr {round($y_sum / $sinks)}]
-puts [format "cts: %d core_clk sinks, centroid at %.1f %.1f um" $sinks \
-  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-
-# Move the point off any macro and its halo
-# The centroid can fall on a macro row, so the roots go to the nearer row edge of the logic band.
-set halo [expr {round(25.0 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+# Find the root point of the clock muxes
+# Placement stores the point beside which it gathered the always-on registers. Without it the
+# roots go to the centroid of the core_clk registers and macros, off any macro and its halo.
+set stored_x [odb::dbIntProperty_find $block clock_root_x]
+set stored_y [odb::dbIntProperty_find $block clock_root_y]
+if {$stored_x ne "NULL" && $stored_y ne "NULL"} {
+  set x [$stored_x getValue]
+  set y [$stored_y getValue]
+  puts [format "cts: clock roots at %.1f %.1f um, beside the always-on registers" \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+} else {
+  set x_sum 0.0
+  set y_sum 0.0
+  set sinks 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
   }
-  set box [$inst getBBox]
-  if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
-      $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - $halo}]
-    } else {
-      set y [expr {[$box yMax] + $halo}]
+  if {$sinks == 0} {
+    error "cts: core_clk reaches no register"
+  }
+  set x [expr {round($x_sum / $sinks)}]
+  set y [expr {round($y_sum / $sinks)}]
+  puts [format "cts: %d core_clk sinks, centroid at %.1f %.1f um" $sinks \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set halo [expr {round(25.0 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
+        $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $halo}]
+      } else {
+        set y [expr {[$box yMax] + $halo}]
+      }
     }
   }
+  puts [format "cts: clock roots at %.1f %.1f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-puts [format "cts: clock roots at %.1f %.1f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+# Find the root gates
+# A root gate is a clock gate instantiated in the RTL, which keeps its instance path as its name
+# (synthesis numbers the inferred enable gates), and whose clock comes from the core mux through
+# buffers only.
+proc buffered_loads {net} {
+  set loads [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && [$inst getFirstOutput] ne "NULL" &&
+        [[$inst getFirstOutput] getNet] ne "NULL"} {
+      lappend loads {*}[buffered_loads [[$inst getFirstOutput] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set core_net [[$block findInst u_clock_reset.u_core_mux.root_mux] findITerm X]
+set ::root_gates [dict create]
+foreach iterm [buffered_loads [$core_net getNet]] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" &&
+      [string first . [$inst getName]] >= 0} {
+    dict set ::root_gates [$inst getName] $inst
+  }
+}
+if {[dict size $::root_gates] == 0} {
+  error "cts: no instantiated clock gate on the core mux"
+}
 
 # Move each enable gate to the centre of the registers and gates that it clocks
 # The placer leaves a gate beside its enable logic, which can be far from its registers, and the
@@ -57,8 +98,7 @@ puts [format "cts: clock roots at %.1f %.1f um" [expr {$x / double($dbu)}] [expr
 set halo_gate [expr {round(15.0 * $dbu)}]
 set moves [list]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] ||
-      [string match *.latch_gate [$inst getName]]} {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [dict exists $::root_gates [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
@@ -116,26 +156,20 @@ foreach name {u_clock_reset.u_core_mux.root_mux u_clock_reset.u_conv_mux.root_mu
   incr offset $step
 }
 
-# Place the root gates in a column beside the core mux
-# The root gates are the instantiated clock_gate cells, five in clock_reset and the lane's gate.
-set roots [list]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] &&
-      [string match *.latch_gate [$inst getName]]} {
-    lappend roots $inst
-  }
-}
-if {[llength $roots] != 6} {
-  error "cts: expected six root gates, found [llength $roots]"
-}
+# Place the root gates in columns beside the core mux
+# Each column holds eight gates, two rows apart, and further columns stand to its west.
 set row_step [expr {round(3.78 * $dbu)}]
 set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots] {
-  $inst setLocation [expr {$x - 2 * $step}] [expr {$y + ($index - 2) * 2 * $row_step}]
+foreach name [lsort [dict keys $::root_gates]] {
+  set inst [dict get $::root_gates $name]
+  set column [expr {$index / 8}]
+  set row [expr {$index % 8}]
+  $inst setLocation [expr {$x - (2 + $column) * $step}] [expr {$y + ($row - 3) * 2 * $row_step}]
   $inst setPlacementStatus PLACED
-  puts [format "cts: root gate %s beside the core mux" [$inst getName]]
+  puts [format "cts: root gate %s beside the core mux" $name]
   incr index
 }
+set roots [dict values $::root_gates]
 
 # Put the root gates alone on the core mux, and the other core_clk loads behind three buffers
 # The ungated loads then get trees of their own from the buffers. The tree builder leaves alone any
@@ -158,7 +192,7 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.
                -filter "direction==input"] {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
-  if {[string match *.latch_gate $name]} {
+  if {[dict exists $::root_gates $name]} {
     continue
   }
   if {[string match sg13g2_slgcp_* [get_property $cell ref_name]]} {
@@ -181,7 +215,8 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.
 set level -2
 foreach group {free gate early} {
   if {[llength [dict get $groups $group]] == 0} {
-    error "cts: no ungated core_clk load in the $group group"
+    puts "cts: no ungated core_clk load in the $group group"
+    continue
   }
   insert_buffer -load_pins [dict get $groups $group] -buffer_cell sg13g2_buf_8 \
     -location [list [expr {$x / double($dbu)}] [expr {($y + $level * $row_step) / double($dbu)}]] \

@@ -4,6 +4,16 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+if {![info exists ::root_gates]} {
+  error "cts: the root gates were not found before the tree was built"
+}
+
+# Estimate clock wires on Metal4
+# On the platform's clock wire (2.49 ohm and 0.145 fF a micron) the clock stage of run rc_1_7 read
+# its core_clk sinks 0.16 ns later than the routed layout did, and 0.35 ns apart from it. Timed on
+# Metal4's resistance and capacitance, the same tree came within 0.03 ns of the route and within
+# 0.18 ns of each other.
+set_wire_rc -clock -layer Metal4
 
 # Drive each enable gate's output from a buffer beside it
 # The tree builder puts the first buffer below a gate at the centre of its subtree, so the gate's
@@ -89,6 +99,54 @@ set box [$root_net getTermBBox]
 puts [format "cts: %d middle buffers taken out below %s, which now drives %d loads over %.0f um" \
   [llength $middle] [$root_buffer getName] [expr {[llength [$root_net getITerms]] - 1}] \
   [expr {([$box dx] + [$box dy]) / $dbu}]]
+
+# Split the tree buffers over the fanout limit
+# The tree builder left three sg13g2_buf_16 with 16 loads below inferred enable gates on run
+# rc_1_7. The ECO stage split them with a copy at the centre of half the loads, so each gate's weak
+# output drove a second long wire, which made 95 core_clk registers 0.14 to 0.27 ns later after the
+# ECO stage and put them outside the window. A copy beside the original now takes each further
+# group of eight loads, so the gate sees only the inputs, and the walk below sees the split tree.
+set split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      lappend loads [list $load_x $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  lassign [$inst getLocation] x y
+  for {set group 1} {$group < $groups} {incr group} {
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split_$group]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block [$inst getName]_split_net_$group]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+}
+global_connect
+puts "cts: $split copies of tree buffers over the fanout limit"
 
 # Move each leaf buffer to its registers
 # The tree builder places a buffer at its branch point, which left some leaf buffers over 300 um
@@ -177,7 +235,7 @@ proc leads_to_root_gate {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_slgcp_* $master]} {
-      if {[string match *_gate.latch_gate [$inst getName]]} {
+      if {[dict exists $::root_gates [$inst getName]]} {
         return 1
       }
       continue
@@ -228,39 +286,77 @@ foreach inst $ungated {
 puts "cts: [llength $ungated] ungated tree buffers, $kept ahead of root gates kept, [dict get $resized sg13g2_buf_8] made sg13g2_buf_8 and [dict get $resized sg13g2_buf_4] sg13g2_buf_4"
 estimate_parasitics -placement
 
-# Balance each tree at the slow corner
+# Balance each tree into the skew window at the slow corner
 # The tree builder's own latency balancing is off, because it padded every branch up to the deepest
-# one with chains of buffers. Registers behind an inferred enable gate arrive about 0.55 ns after the
-# ungated registers of their branch, since the gate and its subtree add levels. From each clock mux
-# down, a tree cell whose sinks all arrive at least 0.2 ns ahead of the domain's 99th percentile, and
-# within 0.35 ns of each other, gets delay cells ahead of its input. Any other cell gets what all of
-# its sinks lack, when that is 0.3 ns or more, and passes the rest to the cells that it drives, so
-# that a wide ungated subtree is not padded leaf by leaf. A register on such a cell's output that is still 0.35 ns
-# early gets a delay cell of its own. A register that drives an output is brought only to 0.45 ns
-# below the percentile, because its port budget counts from the clock pin. No other register is
-# delayed by more than its launch slack less 0.6 ns, the setup that routing took from the estimate
-# on the release. Macro clock pins count in the spread, and the next step brings the early ones to the
-# registers.
+# one with chains of buffers. Every sink of a domain, macro clock pins included, must come within
+# 0.42 ns, which is the specification's 0.6 ns less the 0.18 ns by which routing moved sinks apart
+# on run rc_1_7. The window ends at the latest sink, or at the tree's insertion budget less 0.1 ns
+# where that is earlier. From each clock mux down, a tree cell whose sinks fit the window and start
+# below it gets the delay that centres them on it. A wider subtree gets what its latest sink
+# allows, less 0.06 ns for the spread of the delay cells around their nominal delay, and passes the
+# rest to the cells that it drives. A register below the window on a leaf net is brought to the
+# window's centre, and a macro clock pin to its first quarter, because an SRAM's read path is the
+# longer one. No register is held early for its launch paths. Arrivals are the late ones less the
+# 5% derate, so that they compare with the clock tree check.
+set ::late_derate 1.05
+set ::skew_window 0.42
+set ::tree_budgets {core 2.10 conv 1.90 host 1.90}
+set ::budget_margin 0.10
+set ::pad_guard 0.06
+proc clock_arrival {pin} {
+  return [expr {[get_property $pin arrival_max_rise] / $::late_derate}]
+}
+
+# Name the clock mux above a clock net
+# all_registers lists every clock pin of a macro that one of its pins' clocks reaches, so the two
+# ports of a ring store are told apart by the tree above them.
+set ::net_domains [dict create]
+proc net_domain {net} {
+  if {[dict exists $::net_domains $net]} {
+    return [dict get $::net_domains $net]
+  }
+  set domain ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^u_clock_reset\.u_(\w+)_mux\.root_mux$} [$inst getName] -> name]} {
+      set domain $name
+    } else {
+      set input [expr {[string match sg13g2_slgcp_* $master] ? "CLK" : "A"}]
+      set iterm [$inst findITerm $input]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set domain [net_domain [$iterm getNet]]
+      }
+    }
+  }
+  dict set ::net_domains $net $domain
+  return $domain
+}
+proc domain_pins {domain} {
+  set pins [list]
+  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [net_domain $net] eq $domain} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 proc clock_subtree {net sinks stats_name children_name direct_name} {
   upvar $stats_name stats
   upvar $children_name children
   upvar $direct_name direct
   set low 1e30
   set high -1e30
-  set ports 0
-  set room 1e30
-  set reach -1e30
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     if {[dict exists $sinks $iterm]} {
-      lassign [dict get $sinks $iterm] arrival pin macro output_register launch_room
+      set arrival [lindex [dict get $sinks $iterm] 0]
       set low [expr {min($low, $arrival)}]
       set high [expr {max($high, $arrival)}]
-      set ports [expr {$ports || $output_register}]
-      set room [expr {min($room, $launch_room)}]
-      set reach [expr {max($reach, $output_register ? $arrival + 0.35 : $arrival)}]
       dict lappend direct [$net getName] $iterm
       continue
     }
@@ -277,30 +373,77 @@ proc clock_subtree {net sinks stats_name children_name direct_name} {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    lassign [clock_subtree [$output getNet] $sinks stats children direct] \
-      child_low child_high child_ports child_room child_reach
+    lassign [clock_subtree [$output getNet] $sinks stats children direct] child_low child_high
     if {$child_high < 0} {
       continue
     }
     set name "[$inst getName]/$pin"
-    dict set stats $name [list $child_low $child_high [[$output getNet] getName] $child_ports $child_room $child_reach]
+    dict set stats $name [list $child_low $child_high [[$output getNet] getName]]
     dict lappend children [$net getName] $name
     set low [expr {min($low, $child_low)}]
     set high [expr {max($high, $child_high)}]
-    set ports [expr {$ports || $child_ports}]
-    set room [expr {min($room, $child_room)}]
-    set reach [expr {max($reach, $child_reach)}]
   }
-  return [list $low $high $ports $room $reach]
+  return [list $low $high]
 }
-set ::branch_cell_delays {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.30}
+proc choose_pads {net window sinks stats children direct pads_name {shift 0.0}} {
+  upvar $pads_name pads
+  lassign $window low high centre
+  if {[dict exists $direct $net]} {
+    foreach iterm [dict get $direct $net] {
+      lassign [dict get $sinks $iterm] arrival pin macro
+      set arrival [expr {$arrival + $shift}]
+      if {$arrival < $low} {
+        set goal [expr {$macro ? $low + ($high - $low) / 4.0 : $centre}]
+        dict set pads $pin [list [expr {$goal - $arrival}] $shift]
+      }
+    }
+  }
+  if {![dict exists $children $net]} {
+    return
+  }
+  foreach name [dict get $children $net] {
+    lassign [dict get $stats $name] first last output
+    set first [expr {$first + $shift}]
+    set last [expr {$last + $shift}]
+    if {$first >= $low} {
+      continue
+    }
+    set whole [expr {$centre - ($first + $last) / 2.0}]
+    if {$last - $first <= $high - $low && $whole >= 0.1} {
+      dict set pads [get_pins $name] [list $whole $shift]
+      continue
+    }
+    set common [expr {min($high - $last - $::pad_guard, $centre - $first)}]
+    if {$common >= 0.25} {
+      dict set pads [get_pins $name] [list $common $shift]
+      choose_pads $output $window $sinks $stats $children $direct pads [expr {$shift + $common}]
+    } else {
+      choose_pads $output $window $sinks $stats $children $direct pads $shift
+    }
+  }
+}
+
+# Choose delay cells for a gap
+# Delays are those at the slow corner without the derate. An sg13g2_buf_2 serves the last tenth
+# of a nanosecond, which the smallest delay cell would overshoot.
+set ::branch_cell_delays {sg13g2_dlygate4sd3_1 0.63 sg13g2_dlygate4sd2_1 0.43 sg13g2_dlygate4sd1_1 0.29 sg13g2_buf_2 0.13}
+proc delay_cell {gap} {
+  if {$gap > 0.53} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.37} {
+    return sg13g2_dlygate4sd2_1
+  } elseif {$gap > 0.2} {
+    return sg13g2_dlygate4sd1_1
+  }
+  return sg13g2_buf_2
+}
 proc pad_pins {pins gap index_name} {
   upvar $index_name padded
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   lassign [pins_centre $pins] x y
   set cells 0
-  while {$gap > 0.15 && $cells < 6} {
-    set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+  while {$gap > 0.07 && $cells < 6} {
+    set cell [delay_cell $gap]
     insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name tree_delay_$padded -net_name tree_delay_net_$padded
     incr padded
@@ -316,7 +459,7 @@ proc pins_centre {pins} {
   set x 0.0
   set y 0.0
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
     set x [expr {$x + $pin_x}]
     set y [expr {$y + $pin_y}]
   }
@@ -398,91 +541,65 @@ proc share_groups {pads} {
   }
   return $groups
 }
-proc choose_pads {net target sinks stats children direct pads_name {shift 0.0}} {
-  upvar $pads_name pads
-  if {[dict exists $direct $net]} {
-    foreach iterm [dict get $direct $net] {
-      lassign [dict get $sinks $iterm] arrival pin macro output_register launch_room
-      set arrival [expr {$arrival + $shift}]
-      set goal [expr {$output_register ? $target - 0.45 : $target - 0.1}]
-      set gap [expr {$output_register ? $goal - $arrival : min($goal - $arrival, $launch_room - $shift)}]
-      if {!$macro && $gap > 0.25} {
-        dict set pads $pin [list $gap $shift]
-      }
-    }
-  }
-  if {![dict exists $children $net]} {
-    return
-  }
-  foreach name [dict get $children $net] {
-    lassign [dict get $stats $name] low high output ports room reach
-    set low [expr {$low + $shift}]
-    set high [expr {$high + $shift}]
-    set room [expr {$room - $shift}]
-    set reach [expr {$reach + $shift}]
-    if {!$ports && $high < $target - 0.2 && $high - $low <= 0.35 && $target - $high <= $room} {
-      dict set pads [get_pins $name] [list [expr {$target - $high}] $shift]
-      continue
-    }
 
-    # Delay a wide subtree by what all of its sinks lack, and its parts by the rest
-    # An output register lacks 0.35 ns less than another register at the same arrival.
-    set common [expr {min($target - 0.1 - $reach, $room)}]
-    if {$common >= 0.3} {
-      dict set pads [get_pins $name] [list $common $shift]
-      choose_pads $output $target $sinks $stats $children $direct pads [expr {$shift + $common}]
-    } else {
-      choose_pads $output $target $sinks $stats $children $direct pads $shift
+# Measure the sinks of a domain
+# Returns a dictionary of pin name to arrival, and the arrival at the domain's mux.
+proc domain_arrivals {domain} {
+  set arrivals [dict create]
+  foreach pin [domain_pins $domain] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne "" && $arrival < 1e9} {
+      dict set arrivals [get_full_name $pin] $arrival
     }
   }
+  return $arrivals
 }
+
+# Walk each tree
 estimate_parasitics -placement
-set ::launch_margin 0.6
 set tree_padded 0
-set port_registers [dict create]
+set ::windows [dict create]
+set ::walk_before [dict create]
 foreach domain {core conv host} {
+  set mux [clock_arrival [get_pins u_clock_reset.u_${domain}_mux.root_mux/X]]
   set sinks [dict create]
-  set arrivals [list]
-  set output_registers [dict create]
-  foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 \
-                       -endpoint_path_count 20 -unique_paths_to_endpoint] {
-    set start [get_property [get_property $path_end startpoint] full_name]
-    dict set output_registers [file dirname $start] 1
-    dict set port_registers [file dirname $start] 1
-  }
-  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
+  set latest -1e30
+  foreach pin [domain_pins $domain] {
+    set arrival [clock_arrival $pin]
     set macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
-    set output_register [dict exists $output_registers [get_full_name [$pin instance]]]
-    set launch_room 1e30
-    foreach output [get_pins -of_objects [$pin instance] -filter "direction==output"] {
-      set slack [get_property $output slack_max]
-      if {$slack ne "" && $slack < 1e10} {
-        set launch_room [expr {min($launch_room, $slack - $::launch_margin)}]
+    dict set sinks [sta::sta_to_db_pin $pin] [list $arrival $pin $macro]
+    dict set ::walk_before [get_full_name $pin] $arrival
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set budget [expr {$mux + [dict get $::tree_budgets $domain] - $::budget_margin}]
+  set high [expr {min($latest, $budget)}]
+  set low [expr {$high - $::skew_window}]
+  set window [list $low $high [expr {$high - $::skew_window / 2.0}]]
+  dict set ::windows $domain $window
+  puts [format "cts: %s tree, sinks %.3f to %.3f ns at the slow corner, mux %.3f ns, budget %.3f ns, window %.3f to %.3f ns" \
+    $domain [tcl::mathfunc::min {*}[lmap item [dict values $sinks] {lindex $item 0}]] $latest $mux $budget $low $high]
+  if {$latest > $budget} {
+    foreach {iterm item} $sinks {
+      lassign $item arrival pin
+      if {$arrival > $high} {
+        puts [format "cts: %s late at %.3f ns, over the insertion budget" [get_full_name $pin] $arrival]
       }
     }
-    dict set sinks [sta::sta_to_db_pin $pin] [list $arrival $pin $macro $output_register $launch_room]
-    if {!$macro} {
-      lappend arrivals $arrival
-    }
   }
-  set arrivals [lsort -real $arrivals]
-  set count [llength $arrivals]
-  set target [lindex $arrivals [expr {min($count - 1, $count * 99 / 100)}]]
   set root [[[sta::sta_to_db_inst [get_cells u_clock_reset.u_${domain}_mux.root_mux]] findITerm X] getNet]
   set stats [dict create]
   set children [dict create]
   set direct [dict create]
   clock_subtree $root $sinks stats children direct
   set pads [dict create]
-  choose_pads [$root getName] $target $sinks $stats $children $direct pads
+  choose_pads [$root getName] $window $sinks $stats $children $direct pads
 
   # Pad from nominal delays, then measure once and top up once
   # A pin below a delayed subtree must gain its own gap and the delay above it.
   set start $tree_padded
   set before [dict create]
   dict for {pin pad} $pads {
-    dict set before $pin [get_property $pin arrival_max_rise]
+    dict set before $pin [clock_arrival $pin]
   }
   foreach group [share_groups $pads] {
     pad_shared $group tree_padded
@@ -490,116 +607,68 @@ foreach domain {core conv host} {
   estimate_parasitics -placement
   dict for {pin pad} $pads {
     lassign $pad gap shift
-    set added [expr {[get_property $pin arrival_max_rise] - [dict get $before $pin]}]
+    set added [expr {[clock_arrival $pin] - [dict get $before $pin]}]
     pad_pin $pin [expr {$gap + $shift - $added}] tree_padded
   }
   estimate_parasitics -placement
 
-  # Report the registers' range
-  set low 1e30
-  set high -1e30
-  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      set arrival [get_property $pin arrival_max_rise]
-      set low [expr {min($low, $arrival)}]
-      set high [expr {max($high, $arrival)}]
+  # Bring up the sinks that the padding left behind
+  # Padding can make a sink that it does not touch later, since a delay cell changes the wire of the
+  # net that it joins. A sink more than the window below the domain's latest then gets cells of its
+  # own, up to the middle of the window, unless the latest is over the budget.
+  set arrivals [domain_arrivals $domain]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set behind 0
+  if {$latest <= $budget} {
+    dict for {name arrival} $arrivals {
+      if {$arrival < $latest - $::skew_window} {
+        pad_pin [get_pins $name] [expr {$latest - $::skew_window / 2.0 - $arrival}] tree_padded
+        incr behind
+      }
     }
-  }
-  puts [format "cts: %s tree, 99th percentile %.3f ns (range %.3f to %.3f before), %d pins padded with %d delay cells, registers now %.3f to %.3f ns" \
-    $domain $target [lindex $arrivals 0] [lindex $arrivals end] [dict size $pads] \
-    [expr {$tree_padded - $start}] $low $high]
-}
-
-# Measure each tree below its clock mux at the slow corner
-# The tree delay is the mean clock arrival at the domain's registers and macros, less the arrival
-# at the mux output.
-estimate_parasitics -placement
-proc tree_delay {domain} {
-  set mux [get_pins u_clock_reset.u_${domain}_mux.root_mux/X]
-  set start [get_property $mux arrival_max_rise]
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival > 1e10} {
-      continue
-    }
-    set sum [expr {$sum + $arrival - $start}]
-    incr count
-  }
-  if {$count == 0} {
-    error "cts: no clock pin of $domain reached"
-  }
-  return [expr {$sum / $count}]
-}
-set trees [dict create]
-foreach domain {core conv host} {
-  dict set trees $domain [tree_delay $domain]
-  puts [format "cts: %s tree %.3f ns below its mux" $domain [dict get $trees $domain]]
-}
-
-# Delay the macro clock pins that the tree reaches early
-# The tree builder clocks the ring macros' core ports about 1.6 ns ahead of the core registers,
-# which costs hold buffers at every macro input. Delay cells bring each such pin to within 0.3 ns
-# of the median register arrival of its clock.
-set block [ord::get_db_block]
-set medians [dict create]
-set domains [dict create]
-foreach clock {core_clk conv_clk host_clk} {
-  set arrivals [list]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      dict set domains [get_full_name $pin] $clock
-    } else {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  dict set medians $clock [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-set padded 0
-dict for {name clock} $domains {
-  set target [expr {[dict get $medians $clock] - 0.3}]
-  set before [get_property [get_pins $name] arrival_max_rise]
-  set arrival $before
-  set cells 0
-  while {$arrival < $target && $cells < 6} {
-    set gap [expr {$target + 0.3 - $arrival}]
-    set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-      -buffer_name macro_clock_delay_$padded -net_name macro_clock_delay_net_$padded
-    incr padded
-    incr cells
     estimate_parasitics -placement
-    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set arrivals [domain_arrivals $domain]
   }
-  if {$cells > 0} {
-    puts [format "cts: %s of %s from %.3f to %.3f ns with %d delay cells, median %.3f ns" \
-      $name $clock $before $arrival $cells [dict get $medians $clock]]
-  }
+  set values [dict values $arrivals]
+  set first [tcl::mathfunc::min {*}$values]
+  set last [tcl::mathfunc::max {*}$values]
+  dict set ::windows $domain [list $first $last [expr {($first + $last) / 2.0}]]
+  puts [format "cts: %s tree, %d pins padded with %d cells (%d behind the latest), sinks now %.3f to %.3f ns" \
+    $domain [dict size $pads] [expr {$tree_padded - $start}] $behind $first $last]
 }
 
-# Delay scan_clk into the shorter trees
+# Delay scan_clk into the other trees
 # In shift mode scan_clk drives all three trees, so delay cells on its branches into the conv and
-# host muxes bring those trees to the core tree's arrival. The functional clocks don't pass them.
+# host muxes put the middle of those trees' sinks on the middle of the core tree's. The functional
+# clocks don't pass them.
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set reference [get_property [get_pins u_clock_reset.u_core_mux.root_mux/A1] arrival_max_rise]
+# Each mux's own delay is taken from its functional input, since the functional constraints stop
+# scan_clk at the mux. The muxes drive different loads, and on trial t3 their delays differed by
+# 0.05 ns.
+proc window_below_mux {domain} {
+  set mux [clock_arrival [get_pins u_clock_reset.u_${domain}_mux.root_mux/X]]
+  return [expr {[lindex [dict get $::windows $domain] 2] - $mux}]
+}
+proc scan_at_mux {domain} {
+  set mux u_clock_reset.u_${domain}_mux.root_mux
+  set delay [expr {[clock_arrival [get_pins $mux/X]] - [clock_arrival [get_pins $mux/A0]]}]
+  return [expr {[clock_arrival [get_pins $mux/A1]] + $delay}]
+}
+set reference [scan_at_mux core]
 foreach domain {conv host} {
-  set target [expr {[dict get $trees core] - [dict get $trees $domain]}]
+  set target [expr {[window_below_mux core] - [window_below_mux $domain]}]
   set pin u_clock_reset.u_${domain}_mux.root_mux/A1
   set location [[sta::sta_to_db_inst [get_cells u_clock_reset.u_${domain}_mux.root_mux]] getLocation]
-  set added [expr {[get_property [get_pins $pin] arrival_max_rise] - $reference}]
+  set added [expr {[scan_at_mux $domain] - $reference}]
   set cells 0
-  while {$added < $target - 0.15 && $cells < 12} {
-    set gap [expr {$target - $added}]
-    set cell [expr {$gap > 0.55 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.4 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+  while {$added < $target - 0.04 && $cells < 12} {
+    set cell [delay_cell [expr {$target - $added}]]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
       -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
       -buffer_name scan_clk_${domain}_delay_$cells -net_name scan_clk_${domain}_delay
     incr cells
     estimate_parasitics -placement
-    set added [expr {[get_property [get_pins $pin] arrival_max_rise] - $reference}]
+    set added [expr {[scan_at_mux $domain] - $reference}]
   }
   puts [format "cts: %d delay cells on the scan_clk branch into the %s mux, %.3f ns for %.3f ns" \
     $cells $domain $added $target]
@@ -609,120 +678,51 @@ foreach domain {conv host} {
 estimate_parasitics -placement
 repair_timing_helper
 
-# Take the hold buffers off the outputs of the registers still early
-# A register that the walk left early can get a hold buffer on its own output in the repair, since
-# it launches ahead of the registers that it feeds, and that buffer then delays its long paths too:
-# the fft_engine register that reads the work store carried a 0.63 ns delay cell ahead of a
-# 25-level path, which held its launch slack at 0.81 ns (trial ct9). Such a chain goes before the
-# register's launch slack is judged below, and the hold repair after the delay puts back what is
-# still needed.
-proc output_hold_chain {inst} {
-  set chain [list]
-  set net [[$inst getFirstOutput] getNet]
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set loads [list]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    set load [lindex $loads 0]
-    if {[llength $loads] != 1 || ![string match hold* [$load getName]] ||
-        ![string match sg13g2_dlygate* [[$load getMaster] getName]]} {
-      break
-    }
-    lappend chain $load
-    set net [[$load getFirstOutput] getNet]
-  }
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return [list]
-  }
-  return $chain
-}
-set unheld 0
-set unheld_registers 0
-foreach domain {core conv host} {
-  set arrivals [list]
-  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {min([llength $arrivals] - 1, [llength $arrivals] * 99 / 100)}]]
-  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || [get_property $pin arrival_max_rise] >= $target - 0.45 ||
-        [dict exists $port_registers [get_full_name [$pin instance]]]} {
-      continue
-    }
-    set chain [output_hold_chain $inst]
-    foreach cell $chain {
-      set input_net [[$cell findITerm A] getNet]
-      set output_net [[$cell getFirstOutput] getNet]
-      foreach iterm [$output_net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-          $iterm disconnect
-          $iterm connect $input_net
-        }
-      }
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $output_net
-      incr unheld
-    }
-    if {[llength $chain] > 0} {
-      incr unheld_registers
-    }
-  }
-}
-puts "cts: $unheld hold buffers taken off the outputs of $unheld_registers early registers"
-estimate_parasitics -placement
-
-# Delay the registers still early, as far as their repaired launch slack allows
-# The walk judged launch slack before repair, which gave some registers up to 1 ns less room than
-# they have after it. Hold is repaired again afterwards.
-set topped 0
-foreach domain {core conv host} {
-  set arrivals [list]
-  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {min([llength $arrivals] - 1, [llength $arrivals] * 99 / 100)}]]
-  foreach pin [all_registers -clock ${domain}_clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival >= $target - 0.45} {
-      continue
-    }
-    set room 1e30
-    foreach output [get_pins -of_objects [$pin instance] -filter "direction==output"] {
-      set slack [get_property $output slack_max]
-      if {$slack ne "" && $slack < 1e10} {
-        set room [expr {min($room, $slack - $::launch_margin)}]
-      }
-    }
-    set gap [expr {min($target - 0.1 - $arrival, $room)}]
-    if {$gap > 0.25 && ![dict exists $port_registers [get_full_name [$pin instance]]]} {
-      pad_pin $pin $gap tree_padded
-      incr topped
-    }
-  }
-}
-puts "cts: $topped early registers delayed after the repair"
-if {$topped > 0} {
-  estimate_parasitics -placement
-  repair_timing_helper
-}
-
 # Legalize the repair buffers
 detailed_placement
 check_placement -verbose
+
+# Report the sinks outside the window and the registers whose launch it breaks
+# After the repair each domain's sinks must still lie within the window of the latest, and the
+# latest within the budget. The walk delays a register whatever its launch slack, so a register
+# that the window costs setup is named here with its slack after the repair.
+estimate_parasitics -placement
+set limited 0
+foreach domain {core conv host} {
+  set mux [clock_arrival [get_pins u_clock_reset.u_${domain}_mux.root_mux/X]]
+  set budget [expr {$mux + [dict get $::tree_budgets $domain] - $::budget_margin}]
+  set arrivals [lsort -stride 2 -index 1 -real [domain_arrivals $domain]]
+  set latest [lindex $arrivals end]
+  set low [expr {min($latest, $budget) - $::skew_window}]
+  set outside 0
+  dict for {name arrival} $arrivals {
+    if {$arrival < $low || $arrival > $budget} {
+      puts [format "cts: %s of %s at %.3f ns, outside the window %.3f to %.3f ns" $name $domain $arrival \
+        $low [expr {$low + $::skew_window}]]
+      incr outside
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    if {[[$inst getMaster] isBlock] || ![dict exists $::walk_before $name]} {
+      continue
+    }
+    set delay [expr {$arrival - [dict get $::walk_before $name]}]
+    set slack 1e30
+    foreach output [get_pins -of_objects [get_cells -of_objects [get_pins $name]] -filter "direction==output"] {
+      set value [get_property $output slack_max]
+      if {$value ne "" && $value < $slack} {
+        set slack $value
+      }
+    }
+    if {$delay > 0.05 && $slack < 0.0} {
+      puts [format "cts: setup-limited register %s of %s delayed %.3f ns into the window, launch slack %.3f ns" \
+        [$inst getName] $domain $delay $slack]
+      incr limited
+    }
+  }
+  puts [format "cts: %s tree after the repair, sinks %.3f to %.3f ns (budget %.3f ns), %d outside the window" \
+    $domain [lindex $arrivals 1] $latest $budget $outside]
+}
+puts "cts: $limited setup-limited registers"
 
 # Report slack per corner
 foreach corner {slow fast} {
