@@ -296,37 +296,103 @@ scan_en = 1) a clock mux at the root of each domain selects scan_clk, so scan_cl
 clock pin. Every clock gate is an sg13g2_slgcp_1 whose test enable is scan_en. Capture is not a signed-off mode.
 
 Insertion delay is measured from the clock port to each sink, and skew across all sinks of a domain, macro clock pins
-included. The limits are 0.6 ns of skew in every domain, and 3.0 ns of insertion on core_clk and 2.7 ns on the
-others. In shift mode scan_clk is one domain over all three trees. The three clock muxes are therefore placed
-together at the core_clk sink centroid, scan_clk enters at the middle of the north edge, and the scan_clk branches
-into the conv and host muxes carry delay cells that bring those trees to the core tree's arrival in shift mode only.
-With about 0.5 ns a millimetre on the buffered wire from each clock pin to its mux at the slow corner, the core_clk
-tree below its mux must stay within about 1.9 ns. The tree builder leaves a net with one sink alone, so the clock
-stage buffers each trunk from its pin to its mux with an sg13g2_buf_16 every 500 um (trial t1). The muxes, the root gates and the
-trunk buffers are fixed once legalized, because the tree builder otherwise moves clock cells towards their fanout.
+included. The limits are 0.6 ns of skew in every domain at every corner and in both modes, and 3.0 ns of insertion
+on core_clk and 2.7 ns on the others. In shift mode scan_clk is one domain over all three trees. The three clock
+muxes are therefore placed together, scan_clk enters at the middle of the north edge, and the scan_clk branches into
+the conv and host muxes carry delay cells that put those trees' windows on the core tree's window in shift mode
+only. The tree builder leaves a net with one sink alone, so the clock stage buffers each trunk from its pin to its
+mux with an sg13g2_buf_16 every 500 um (trial t1). The muxes, the root gates and the trunk buffers are fixed once
+legalized, because the tree builder otherwise moves clock cells towards their fanout.
 
-The core mux drives only the six root gates and three buffers, which take every other core_clk load: one the enable
-gates, one the registers that drive an output or launch with under 1.0 ns of slack at ideal clocks, and one the other
-registers (trial t2). The tree builder
+Each clock's insertion is shared out between the segments below. The budget is set at the slow corner, which binds:
+on rc_1_7 the typical corner's insertion was 0.63 times the slow corner's and the fast corner's 0.43 times. The
+figures of rc_1_7 are routed, on sign-off's slow parasitics.
+
+.. list-table:: Insertion budget per segment, slow corner
+   :header-rows: 1
+
+   * - Segment
+     - rc_1_7
+     - Budget
+   * - core_clk pin to the core mux input
+     - 0.402 ns
+     - 0.45 ns
+   * - conv_clk pin to the conv mux input
+     - 0.445 ns
+     - 0.45 ns
+   * - host_clk pin to the host mux input
+     - 0.442 ns
+     - 0.45 ns
+   * - scan_clk pin to the core mux input
+     - 0.274 ns
+     - 0.30 ns
+   * - Clock mux, input to output
+     - 0.203 to 0.212 ns
+     - 0.22 ns
+   * - Core mux output to the core_clk sinks
+     - 0.941 to 2.319 ns
+     - 1.50 to 2.10 ns
+   * - Conv mux output to the conv_clk sinks
+     - 0.959 to 1.671 ns
+     - at most 1.90 ns
+   * - Host mux output to the host_clk sinks
+     - 0.711 to 1.135 ns
+     - at most 1.90 ns
+   * - scan_clk pin to the conv and host mux inputs
+     - 0.498 and 0.852 ns
+     - set by the window alignment
+
+core_clk then takes at most 0.45 + 0.22 + 2.10 = 2.77 ns against its 3.0 ns, and scan_clk over the core tree
+0.30 + 0.22 + 2.10 = 2.62 ns against 2.7 ns. conv_clk and host_clk take at most 0.45 + 0.22 + 1.90 = 2.57 ns. In
+shift mode the conv and host trees stand on the core tree's window, so scan_clk's insertion over them is the core
+tree's figure within the alignment's 0.06 ns. The core tree is the binding segment, because scan_clk's limit is
+0.3 ns lower than core_clk's while scan_clk reaches the core mux only 0.13 ns sooner. The 0.08 ns left below
+2.7 ns is for the ECO stage's clock edits.
+
+The clock stage keeps the sinks of each domain within 0.42 ns on its own estimate at the slow corner. This is the
+0.6 ns limit less the routing spread, 0.18 ns on rc_1_7's core_clk: sink by sink, the route moved the clock stage's
+estimate by -0.08 to +0.10 ns about a common shift of -0.03 ns, with clock wires estimated on Metal4 (conv_clk 0.10
+ns, host_clk 0.03 ns). The platform's clock wire (2.49 ohm and 0.145 fF a micron) gave a spread of 0.35 ns, so the
+stage times its clock wires on Metal4. The window ends at the domain's latest sink, or where the tree's budget less
+0.10 ns ends if that is earlier, because the largest move of a sink from the estimate to the route was +0.10 ns.
+The figures are in the run record "Skew analysis of rc_1_7", sections Window and Routing spread.
+
+The core mux drives only the root gates and three buffers. A root gate is a clock gate instantiated in the RTL,
+which the stage finds as an sg13g2_slgcp_1 that keeps its instance path (synthesis numbers the inferred ones) and
+whose clock comes from the core mux through buffers only. The root gates stand in columns of eight beside the core
+mux. The three buffers take every other core_clk load: one the enable gates, one the registers that drive an output
+or launch with under 1.0 ns of slack at ideal clocks, and one the other registers (trial t2). The tree builder
 builds each branch below them without latency balancing (``-no_insertion_delay``), because that balancing padded
 every branch up to the deepest with chains of buffers.
 
+The always-on core_clk registers, whose clock pin reaches the core mux through buffers only, are placed together
+beside the clock muxes. Before global placement the placement step finds them by tracing the core mux output and
+takes the clock roots at the centroid of the core_clk registers of the first placement, off any macro and its
+halo. It puts the registers in a fence region (group ``always_on``), square and sized for them at half density, on
+the first side of the roots that is clear of macros (east, west, north, south), and stores the root point in the
+block, where the clock stage finds it. A database placed without the region gets its roots at the centroid of its
+placed core_clk registers.
+
 The clock stage balances each tree afterwards at the slow corner. Registers behind an inferred enable gate arrive
 about 0.55 ns after the ungated registers of their branch, because the gate and its subtree add levels. The stage
-walks each tree down from its mux. A tree cell whose sinks all arrive at least 0.2 ns ahead of the domain's 99th
-percentile, and within 0.35 ns of each other, gets delay cells ahead of its input, and a register that is still
-0.35 ns early gets a delay cell of its own. A register that drives an output is brought only to 0.45 ns below the
-percentile, because its port budget counts from the clock pin and sign-off holds port registers within 0.5 ns of
-the domain's mean. No other register is delayed by more than its launch slack less 0.6 ns, because routing took that much
-setup from the estimate on the release (its worst path started at a register that the walk had delayed by 1.85 ns).
-Balancing at the roots by branch medians, as the third and fourth runs did, padded every branch by up to 1.1 ns to
-the latest median and left the gated registers 0.55 ns behind.
+walks each tree down from its mux. A tree cell whose sinks fit the window and start below it gets the delay cells
+that centre them on it. A wider subtree gets what its latest sink allows, less 0.06 ns for the spread of the delay
+cells about their nominal delay, and passes the rest to the cells that it drives. A register below the window on a
+leaf net is brought to the window's centre, and a macro clock pin to its first quarter, because an SRAM's read path
+is the longer one. The delay cells are sg13g2_dlygate4sd1_1 to sd3_1, and an sg13g2_buf_2 for the last 0.1 ns.
+Output registers and registers with little launch slack are delayed like the others, since a path that needs an
+earlier launch clock is pipelined or replicated in the RTL. After its timing repair the stage names every sink that
+is still outside the window and every register that the walk delayed whose launch slack is then negative, with the
+slack. Balancing at the roots by branch medians, as the third and fourth runs did, padded every branch by up to
+1.1 ns to the latest median and left the gated registers 0.55 ns behind.
 
-Before the walk, the first tree buffer below each enable gate is moved next to the gate, and a leaf buffer more than
-80 um from the centre of its registers is moved there. The tree builder puts both at branch points of its own. On the
-routed release the gates' weak outputs drove wires of up to 1 mm, whose routed capacitance was twice the estimate
-(0.86 ns for one gate at the slow corner), and one leaf buffer 350 um from its registers gave them 263 ps of clock
-slew.
+Before the walk, the first tree buffer below each enable gate is moved next to the gate, a tree buffer over the
+fanout limit of 8 gets copies beside it for each further group of eight loads, and a leaf buffer more than 80 um
+from the centre of its registers is moved there. The tree builder puts the first and last at branch points of its
+own. On the routed release the gates' weak outputs drove wires of up to 1 mm, whose routed capacitance was twice the
+estimate (0.86 ns for one gate at the slow corner), and one leaf buffer 350 um from its registers gave them 263 ps of
+clock slew. On rc_1_7 the tree builder left three sg13g2_buf_16 with 16 loads below inferred enable gates, and the
+ECO stage split them with a copy among the loads, which made 95 core_clk registers up to 0.27 ns later.
 
 .. list-table:: Clock trials on the fourth run's placement, slow corner, placement parasitics
    :header-rows: 1
@@ -546,13 +612,20 @@ below the percentile for their port budgets. Routed and extracted on run rc_1_7 
 is 2.924 ns and conv_clk's 2.320 ns at the slow corner, within their limits, but scan_clk's is 2.799 ns against 2.7:
 scan_clk reaches the shared tree only 0.13 ns sooner than core_clk does.
 
+Trial t3 runs the clock stage described above on rc_1_7's placement and netlist. On the Metal4 estimate every
+domain lies within its window and budget at the slow corner (core_clk 2.108 to 2.505 ns, conv_clk 1.832 to
+2.228 ns, host_clk 1.444 to 1.755 ns, scan_clk 1.885 to 2.374 ns in shift mode), with setup +0.030 ns after the
+stage's repair. The registers that rc_1_7 held early still meet setup at this estimate, three of them by less than
+routing took on rc_1_7, so the RTL changes for their launch paths remain needed. The run record "Skew analysis of
+rc_1_7", section Trial t3, has the figures.
+
 The walk's count for ct5 includes the output registers that ct4 left out. The latest core_clk registers of ct5
 (4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two
 stores, where global routing gives a buffer 354 fF.
 
 The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are enabled by the
-sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree
-builder balances them against the gated branches. The root gates stand beside the core clock mux and drive their
+sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the clock
+stage balances them against the gated branches. The root gates stand beside the core clock mux and drive their
 branches, so the whole branch below a gate stops while the engine waits. Every other clock gate is placed at the
 centre of the registers and gates that it clocks before the tree is built, because an sg13g2_slgcp_1 left elsewhere
 drives its whole trunk with its weak output.

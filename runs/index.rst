@@ -255,3 +255,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 902,671 um2 cells, 55.9%
      - :doc:`clean_runs`
+   * - skew analysis of rc_1_7 and trial t3, the clock stage with a 0.42 ns window on rc_1_7's placement
+     - clock stage; no global route
+     - +0.030 after the clock stage
+     - 0 after the clock stage
+     - +0.013 slow, +0.001 fast after the clock stage
+     - not run
+     -
+     - core_clk 2.108 to 2.505 ns, skew 0.397 ns on the Metal4 estimate
+     - :doc:`skew_analysis`

@@ -231,9 +231,82 @@ times their slow figure at the typical corner and 0.47 times at the fast corner 
 conv_clk, 0.61 and 0.39 on host_clk). The full skew was 1.378, 0.845 and 0.560 ns at the slow, typical and fast
 corner. A tree that meets the window at the slow corner therefore meets it at the other two.
 
+Trial t3 on rc_1_7's placement
+------------------------------
+
+The changed clock stage ran on a copy of rc_1_7's ``3_place.odb`` with four threads (``do-cts`` of the
+flow, 509 s), with the netlist of rc_1_7, so the setup-limited launch paths are still in the RTL. The stage's log
+gives:
+
+.. code-block:: text
+
+   cts: core tree, sinks 1.261 to 2.485 ns at the slow corner, mux 0.660 ns, budget 2.660 ns, window 2.065 to 2.485 ns
+   cts: core tree, 233 pins padded with 379 cells (0 behind the latest), sinks now 2.066 to 2.466 ns
+   cts: conv tree, 18 pins padded with 28 cells (4 behind the latest), sinks now 1.822 to 2.216 ns
+   cts: host tree, 21 pins padded with 23 cells (0 behind the latest), sinks now 1.416 to 1.701 ns
+   cts: core tree after the repair, sinks 2.113 to 2.510 ns (budget 2.679 ns), 0 outside the window
+   cts: 0 setup-limited registers
+   cts: slow corner worst setup slack 0.030 ns
+
+Every sink came within the window, and no register needed a launch slack below zero after the repair. The
+registers that rc_1_7 held early now launch with little to spare at this estimate: u_mac_array.u_scheduler.idle
+with +0.030 ns, u_mac_array.line_start_held with +0.105 ns and u_fft_engine.real_from_store with +0.294 ns. Routing
+took about 0.5 ns of setup from the clock stage's figure on rc_1_7, so these paths will miss once routed unless
+the RTL changes for them land. The stage now names such registers (launch slack under 0.5 ns) after its repair,
+which this trial's database was built without.
+
+.. list-table:: Clock stage of rc_1_7 against trial t3, slow corner unless stated, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - rc_1_7
+     - t3
+   * - Insertion and skew on the Metal4 estimate (``clock_sinks.tcl``), core_clk
+     - 2.709 and 1.155 ns
+     - 2.505 and 0.397 ns
+   * - Same, conv_clk and host_clk
+     - 2.270 and 0.623 ns, 1.795 and 0.702 ns
+     - 2.228 and 0.396 ns, 1.755 and 0.311 ns
+   * - Same, scan_clk in shift mode over all three trees
+     - not measured
+     - 2.374 and 0.489 ns
+   * - Skew on the Metal4 estimate at the typical and fast corners, core_clk (scan_clk)
+     - not measured
+     - 0.273 and 0.206 ns (0.293 and 0.253 ns)
+   * - Clock tree check on the platform's clock wire: core_clk insertion and skew
+     - 2.832 and 1.056 ns
+     - 2.787 and 0.591 ns
+   * - Same, conv_clk insertion and skew, host_clk skew
+     - 2.641 and 0.637 ns, 0.699 ns
+     - 2.830 and 0.542 ns, 0.503 ns
+   * - Same, scan_clk insertion and skew in shift mode
+     - 2.647 and 1.056 ns
+     - 2.800 and 0.789 ns
+   * - Walk delay cells, core, conv, host
+     - 514, 31, 25
+     - 379, 28, 23
+   * - Setup endpoints before the stage's repair, hold buffers inserted
+     - 139, 1,364 (and a second repair)
+     - 2, 1,048
+   * - Worst setup and hold after the stage, slow corner
+     - +0.618 and +0.053 ns
+     - +0.030 and +0.013 ns
+   * - Worst setup and hold after the stage, fast corner
+     - +2.770 and +0.050 ns
+     - +2.682 and +0.001 ns
+
+The clock tree check reads the platform's clock wire, which on rc_1_7 read conv_clk 0.47 ns and core_clk 0.16 ns
+later than the route. Its conv_clk and scan_clk insertions over 2.7 ns are that estimate's. On the Metal4 estimate,
+which came within 0.09 ns of rc_1_7's route, every domain is within its budget. In shift mode the conv tree stood
+0.09 ns early on the core tree in t3, because the conv and core muxes drive different loads. The stage now takes
+each mux's delay from its functional input when it aligns the scan_clk branches, which this trial's database was
+also built without. Hold after the stage met zero but not the flow's 0.05 ns margin, at the fast corner.
+
 Not done
 --------
 
 - The spread was measured on one run. The Metal4 estimate was fitted to rc_1_7's own route, so the walk's margin
   rests on that run alone until a run built with it is routed.
 - The typical and fast corners were not measured routed before the ECO stage, only after it.
+- Trial t3 was not routed, so its window is judged on the estimate only, and the idle power estimate is in the
+  next section.
