@@ -17,8 +17,8 @@ LARGE = 1 << 21
 
 # Schedule, counted from the fft_start cycle
 SLOT = 4
-SLOTS_PER_STAGE = 257
-DONE_CYCLE = 1 + SLOT * (SLOTS_PER_STAGE * (STAGES - 1) + 255) + 10
+SLOTS_PER_STAGE = 258
+DONE_CYCLE = 1 + SLOT * (SLOTS_PER_STAGE * (STAGES - 1) + 255) + 11
 
 
 def bitrev9(value):
@@ -131,10 +131,10 @@ def schedule(inverse):
             issue = 1 + SLOT * (SLOTS_PER_STAGE * stage + index)
             for offset, phase in zip((1, 2, 3), phases(k, inverse)):
                 events.append((issue + offset, "phase", stage, index, phase))
-            events.append((issue + 2, "read", stage, index, bottom))
+            events.append((issue + 1, "read", stage, index, bottom))
             events.append((issue + 3, "read", stage, index, top))
-            events.append((issue + 8, "write", stage, index, top))
-            events.append((issue + 9, "write", stage, index, bottom))
+            events.append((issue + 8, "write", stage, index, bottom))
+            events.append((issue + 10, "write", stage, index, top))
     return sorted(events)
 
 

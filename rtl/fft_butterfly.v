@@ -1,65 +1,80 @@
 // Radix-2 butterfly datapath
 module fft_butterfly (
   input  wire        clk,
-  input  wire        real_from_store,
-  input  wire        imaginary_from_store,
+  input  wire        load_operand,
   input  wire        sum_from_store,
+  input  wire        round_scale,
+  input  wire        real_result,
+  input  wire        imaginary_result,
+  input  wire        writing_top,
   input  wire        scale,
   input  wire [63:0] work_rdata,
   input  wire [17:0] table_value,
-  input  wire        write_bottom,
   output wire [23:0] write_re,
   output wire [23:0] write_im
 );
 
-  reg  [17:0] twiddle_first;
-  reg  [17:0] twiddle_second;
-  reg  [23:0] held_re;
-  reg  [23:0] held_im;
+  reg  [23:0] operand_re;
+  reg  [23:0] operand_im;
+  reg  [8:0]  one_first;
+  reg  [8:0]  two_first;
+  reg  [8:0]  negative_first;
+  reg  [8:0]  one_second;
+  reg  [8:0]  two_second;
+  reg  [8:0]  negative_second;
   reg  [41:0] partial_sum;
   reg  [41:0] partial_carry;
 
-  wire [23:0] read_re;
-  wire [23:0] read_im;
-  wire [23:0] multiplicand_first;
-  wire [23:0] multiplicand_second;
+  wire [8:0]  arriving_one;
+  wire [8:0]  arriving_two;
+  wire [8:0]  arriving_negative;
   wire [377:0] rows_first;
   wire [377:0] rows_second;
-  wire        negative_first;
-  wire        negative_second;
 
-  assign read_re = work_rdata[55:32];
-  assign read_im = work_rdata[23:0];
+  // Hold B for both passes
+  // B stays on work_rdata for two cycles, and this register takes it in the first, so that the Booth rows
+  // start from a register of their own and not from the store's read register.
+  always @(posedge clk) begin
+    if (load_operand) begin
+      operand_re <= work_rdata[55:32];
+      operand_im <= work_rdata[23:0];
+    end
+  end
 
+  // Recode each twiddle on its way in
   // The table gives wn, wr and wi in consecutive cycles, so a two-stage shift presents (wr, wn) to the real
   // pass and (wi, wr) to the imaginary pass.
+  booth_recoder #(.WIDTH(18), .SIGNED(1)) u_recoder (
+    .coefficient    (table_value),
+    .digit_one      (arriving_one),
+    .digit_two      (arriving_two),
+    .digit_negative (arriving_negative)
+  );
+
   always @(posedge clk) begin
-    twiddle_first <= table_value;
-    twiddle_second <= twiddle_first;
+    one_first <= arriving_one;
+    two_first <= arriving_two;
+    negative_first <= arriving_negative;
+    one_second <= one_first;
+    two_second <= two_first;
+    negative_second <= negative_first;
   end
 
-  // keep B for the imaginary pass, then A's imaginary part for the second sum
-  always @(posedge clk) begin
-    held_re <= read_re;
-    held_im <= read_im;
-  end
-
-  // products of the real pass from the store, of the imaginary pass from the register
-  assign multiplicand_first = real_from_store ? read_re : held_re;
-  assign multiplicand_second = imaginary_from_store ? read_im : held_im;
-
+  // form Br wr + Bi wn in the real pass and Br wi + Bi wr in the imaginary pass
   fft_partial_products u_first (
-    .multiplicand (multiplicand_first),
-    .multiplier   (twiddle_first),
-    .rows         (rows_first),
-    .top_negative (negative_first)
+    .multiplicand   (operand_re),
+    .digit_one      (one_first),
+    .digit_two      (two_first),
+    .digit_negative (negative_first),
+    .rows           (rows_first)
   );
 
   fft_partial_products u_second (
-    .multiplicand (multiplicand_second),
-    .multiplier   (twiddle_second),
-    .rows         (rows_second),
-    .top_negative (negative_second)
+    .multiplicand   (operand_im),
+    .digit_one      (one_second),
+    .digit_two      (two_second),
+    .digit_negative (negative_second),
+    .rows           (rows_second)
   );
 
   // reduce 19 rows to two
@@ -75,7 +90,7 @@ module fft_butterfly (
   assign level0[755:378] = rows_second;
 
   // the last rows' +1 at 2^16, less one for the rounding below
-  assign level0[797:756] = {24'd0, negative_first & negative_second, negative_first ^ negative_second, 16'd0} - 42'd1;
+  assign level0[797:756] = {24'd0, negative_first[8] & negative_second[8], negative_first[8] ^ negative_second[8], 16'd0} - 42'd1;
 
   genvar g;
   generate
@@ -152,16 +167,16 @@ module fft_butterfly (
   wire [41:0] bottom_sum;
   wire [41:0] bottom_carry;
   wire [41:0] bottom_total;
-  reg  [25:0] top_result;
-  reg  [25:0] top_previous;
-  reg  [25:0] bottom_result;
-  reg  [25:0] bottom_previous;
-  reg  [25:0] bottom_oldest;
+  reg  [25:0] top_re;
+  reg  [25:0] top_im;
+  reg  [25:0] bottom_re;
+  reg  [25:0] bottom_im;
 
-  // The product words carry -1, so A + BW and A - BW both need 2^(15+scale) + 1 more. Bits 15 to 0 of A hold
-  // scale * 2^15 + 2^15 - 1, and the free carry bit 0 and the carry in add the other 2.
-  assign a_value = sum_from_store ? read_re : held_im;
-  assign a_operand = {{2{a_value[23]}}, a_value, scale, 15'h7fff};
+  // A stays on work_rdata for the real and the imaginary sum. The product words carry -1, so A + BW and A - BW
+  // both need 2^(15+scale) + 1 more. Bits 15 to 0 of A hold scale * 2^15 + 2^15 - 1, and the free carry bit 0 and
+  // the carry in add the other 2.
+  assign a_value = sum_from_store ? work_rdata[55:32] : work_rdata[23:0];
+  assign a_operand = {{2{a_value[23]}}, a_value, round_scale, 15'h7fff};
 
   fft_compressor u_top (
     .a     (a_operand),
@@ -193,24 +208,28 @@ module fft_butterfly (
     .sum      (bottom_total)
   );
 
-  // real parts come out one cycle before imaginary parts, and B' is written one cycle after A'
+  // Hold the results until write-back
+  // B' is written in the cycle after its imaginary sum and A' two cycles later.
   always @(posedge clk) begin
-    top_result <= top_total[41:16];
-    top_previous <= top_result;
-    bottom_result <= bottom_total[41:16];
-    bottom_previous <= bottom_result;
-    bottom_oldest <= bottom_previous;
+    if (real_result) begin
+      top_re <= top_total[41:16];
+      bottom_re <= bottom_total[41:16];
+    end
+    if (imaginary_result) begin
+      top_im <= top_total[41:16];
+      bottom_im <= bottom_total[41:16];
+    end
   end
 
   // scale and saturate the result
   fft_saturate u_re_saturate (
-    .total  (write_bottom ? bottom_oldest : top_previous),
+    .total  (writing_top ? top_re : bottom_re),
     .scale  (scale),
     .result (write_re)
   );
 
   fft_saturate u_im_saturate (
-    .total  (write_bottom ? bottom_previous : top_result),
+    .total  (writing_top ? top_im : bottom_im),
     .scale  (scale),
     .result (write_im)
   );

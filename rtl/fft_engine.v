@@ -17,7 +17,7 @@ module fft_engine (
 
   reg        running;
   reg        busy;
-  reg        gap;
+  reg [1:0]  gap;
   reg        inverse;
   reg [3:0]  slot_phase;
   reg [3:0]  stage;
@@ -25,10 +25,10 @@ module fft_engine (
   reg [8:0]  top;
   reg [7:0]  twiddle_index;
   reg        scale;
+  reg        round_scale;
   reg        peak;
-  reg        real_from_store;
-  reg        imaginary_from_store;
   reg        sum_from_store;
+  reg        writing_top;
 
   reg        next_valid;
   reg        next_last;
@@ -36,7 +36,7 @@ module fft_engine (
   reg [8:0]  next_bottom;
   reg        write_valid;
   reg        write_last;
-  reg [8:0]  write_bottom;
+  reg [8:0]  write_top;
 
   wire        start;
   wire        issuing;
@@ -49,11 +49,11 @@ module fft_engine (
   wire [23:0] write_im;
 
   assign start = fft_start & ~running;
-  assign issuing = busy & ~gap;
+  assign issuing = busy & (gap == 2'b00);
   assign bottom = top | half;
   assign stage_end = &bottom;
   assign stage_first = issuing & (top == 9'd0);
-  assign last_write = slot_phase[1] & write_valid & write_last;
+  assign last_write = slot_phase[2] & write_valid & write_last;
 
   // run from an accepted start to the last write
   always @(posedge clk or negedge rst_n) begin
@@ -67,8 +67,8 @@ module fft_engine (
   end
 
   // Step the slot phase
-  // Every butterfly takes one slot of four cycles. Phases 0 and 1 write A' and B' of the butterfly issued two
-  // slots before, and phases 2 and 3 read B and A of the butterfly issued in this slot.
+  // Every butterfly takes one slot of four cycles. Phases 1 and 3 read B and A of the butterfly issued in this
+  // slot, and phases 0 and 2 write B' and A' of the butterfly issued two slots before.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_phase <= 4'b0000;
@@ -81,11 +81,11 @@ module fft_engine (
     end
   end
 
-  // step through 256 butterflies and one idle slot a stage
+  // step through 256 butterflies and two idle slots a stage
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      gap <= 1'b0;
+      gap <= 2'b00;
       inverse <= 1'b0;
       stage <= 4'd0;
       half <= 9'd1;
@@ -93,15 +93,15 @@ module fft_engine (
       twiddle_index <= 8'd0;
     end else if (start) begin
       busy <= 1'b1;
-      gap <= 1'b0;
+      gap <= 2'b00;
       inverse <= fft_inverse;
       stage <= 4'd0;
       half <= 9'd1;
       top <= 9'd0;
       twiddle_index <= 8'd0;
     end else if (slot_phase[3] & busy) begin
-      if (gap) begin
-        gap <= 1'b0;
+      if (gap[1]) begin
+        gap <= 2'b00;
         top <= 9'd0;
         twiddle_index <= 8'd0;
         if (stage == 4'd8) begin
@@ -110,8 +110,10 @@ module fft_engine (
           stage <= stage + 4'd1;
           half <= {half[7:0], 1'b0};
         end
+      end else if (gap[0]) begin
+        gap <= 2'b10;
       end else begin
-        gap <= stage_end;
+        gap <= {1'b0, stage_end};
         // carry across the bit of the stage when the count below it wraps
         top <= (bottom + 9'd1) & ~half;
         // step the twiddle by 256 >> stage
@@ -142,7 +144,7 @@ module fft_engine (
     if (slot_phase[3]) begin
       next_top <= top;
       next_bottom <= bottom;
-      write_bottom <= next_bottom;
+      write_top <= next_top;
     end
   end
 
@@ -153,10 +155,10 @@ module fft_engine (
       fft_work_we <= 1'b0;
       fft_work_addr <= 9'd0;
     end else begin
-      fft_work_en <= (slot_phase[3] & next_valid) | (slot_phase[0] & write_valid)
-                   | ((slot_phase[1] | slot_phase[2]) & issuing);
-      fft_work_we <= slot_phase[3] | slot_phase[0];
-      fft_work_addr <= slot_phase[3] ? next_top : slot_phase[0] ? write_bottom : slot_phase[1] ? bottom : top;
+      fft_work_en <= (slot_phase[3] & next_valid) | (slot_phase[1] & write_valid)
+                   | ((slot_phase[0] | slot_phase[2]) & issuing);
+      fft_work_we <= slot_phase[3] | slot_phase[1];
+      fft_work_addr <= slot_phase[3] ? next_bottom : slot_phase[1] ? write_top : slot_phase[0] ? bottom : top;
     end
   end
 
@@ -174,48 +176,55 @@ module fft_engine (
     end
   end
 
-  // Select B from the store in slot phase 1 (real product) and A in slot phase 2 (real sum)
-  // The product select drives 48 operand bits, so it comes from two registers built apart, one for each half of B.
+  // Select A's real part for the sum and A' for the store in slot phase 2
+  // Each select drives 24 or 52 multiplexer bits, so each has its own register. The keep attribute stops synthesis
+  // from merging the two, which have the same input.
+  (* keep *)
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      real_from_store <= 1'b0;
-      imaginary_from_store <= 1'b0;
       sum_from_store <= 1'b0;
+      writing_top <= 1'b0;
     end else begin
-      real_from_store <= slot_phase[0];
-      imaginary_from_store <= busy & slot_phase[0];
       sum_from_store <= slot_phase[1];
+      writing_top <= slot_phase[1];
     end
   end
 
+  // B arrives in phase 0, the real and imaginary sums end in phases 2 and 3
   fft_butterfly u_butterfly (
-    .clk                  (clk),
-    .real_from_store      (real_from_store),
-    .imaginary_from_store (imaginary_from_store),
-    .sum_from_store       (sum_from_store),
-    .scale                (scale),
-    .work_rdata           (work_rdata),
-    .table_value          (table_a_value),
-    .write_bottom         (slot_phase[1]),
-    .write_re             (write_re),
-    .write_im             (write_im)
+    .clk              (clk),
+    .load_operand     (slot_phase[0]),
+    .sum_from_store   (sum_from_store),
+    .round_scale      (round_scale),
+    .real_result      (slot_phase[2]),
+    .imaginary_result (slot_phase[3]),
+    .writing_top      (writing_top),
+    .scale            (scale),
+    .work_rdata       (work_rdata),
+    .table_value      (table_a_value),
+    .write_re         (write_re),
+    .write_im         (write_im)
   );
 
   assign fft_work_wdata = {{8{write_re[23]}}, write_re, {8{write_im[23]}}, write_im};
 
   // Scale a stage by 1/2 when the stage before wrote a word outside [-2^21, 2^21 - 1]
-  // The first stage has no stage before, so it is always scaled.
+  // The first stage has no stage before, so it is always scaled. The sums take the scale bit from a copy, because
+  // the saturation's 52 loads would otherwise slow the rounding bit, and the keep attribute holds the copy apart.
   assign new_scale = (stage == 4'd0) | peak;
 
+  (* keep *)
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale <= 1'b0;
+      round_scale <= 1'b0;
       peak <= 1'b0;
       fft_exponent <= 4'd0;
     end else if (start) begin
       fft_exponent <= 4'd0;
     end else if (slot_phase[3] & stage_first) begin
       scale <= new_scale;
+      round_scale <= new_scale;
       peak <= 1'b0;
       fft_exponent <= fft_exponent + {3'd0, new_scale};
     end else if (fft_work_en & fft_work_we) begin
@@ -240,37 +249,60 @@ module fft_engine (
   endfunction
 
   // Check read to write-back of every butterfly
-  // A written address must have been read at most 9 cycles before, counting from the read before it when the two
-  // reads were a pair, so a longer pipeline fails here.
-  reg [10:1] read_seen;
-  reg [8:0]  read_address [1:10];
+  // Reads come in pairs from the start of a transform, B and then A of one butterfly. A written address must have
+  // been read at most 9 cycles before, counted from the first read of its pair, so a longer pipeline fails here.
+  reg [14:1] read_seen;
+  reg [14:1] read_second;
+  reg [8:0]  read_address [1:14];
+  reg        pair_open;
   reg [4:0]  write_back_age;
   reg        armed = 1'b0;
   integer    shift;
   integer    age;
+  integer    matched;
+  integer    first;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_seen <= 10'd0;
+      read_seen <= 14'd0;
+      read_second <= 14'd0;
+      pair_open <= 1'b0;
     end else begin
-      read_seen <= {read_seen[9:1], fft_work_en & ~fft_work_we};
+      read_seen <= {read_seen[13:1], fft_work_en & ~fft_work_we};
+      read_second <= {read_second[13:1], fft_work_en & ~fft_work_we & pair_open};
+      if (start) begin
+        pair_open <= 1'b0;
+      end else if (fft_work_en & ~fft_work_we) begin
+        pair_open <= ~pair_open;
+      end
     end
   end
 
   always @(posedge clk) begin
     read_address[1] <= fft_work_addr;
-    for (shift = 2; shift <= 10; shift = shift + 1) begin
+    for (shift = 2; shift <= 14; shift = shift + 1) begin
       read_address[shift] <= read_address[shift-1];
     end
   end
 
+  // find the latest read of the address, then the first read of its pair
   always @(*) begin
-    write_back_age = 5'd31;
-    for (age = 9; age >= 1; age = age - 1) begin
+    matched = 0;
+    for (age = 12; age >= 1; age = age - 1) begin
       if (read_seen[age] & (read_address[age] == fft_work_addr)) begin
-        write_back_age = age[4:0] + {4'd0, read_seen[age+1]};
+        matched = age;
       end
     end
+    first = matched;
+    if ((matched != 0) && read_second[matched]) begin
+      first = 0;
+      for (age = 14; age >= 2; age = age - 1) begin
+        if ((age > matched) && read_seen[age]) begin
+          first = age;
+        end
+      end
+    end
+    write_back_age = (first == 0) ? 5'd31 : first[4:0];
   end
 
   always @(posedge clk) begin

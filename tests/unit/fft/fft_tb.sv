@@ -3,7 +3,7 @@
 
 module fft_tb;
 
-  localparam DONE_CYCLE = 9255;
+  localparam DONE_CYCLE = 9288;
   localparam MAX_CASES = 32;
 
   reg         clk = 1'b0;

@@ -6,7 +6,7 @@ cd "$root"
 out=build/unit/fft
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-units="rtl/fft_butterfly.v rtl/fft_partial_products.v rtl/fft_compressor.v rtl/fft_adder.v rtl/fft_saturate.v
+units="rtl/fft_butterfly.v rtl/booth_recoder.v rtl/fft_partial_products.v rtl/fft_compressor.v rtl/fft_adder.v rtl/fft_saturate.v
        rtl/work_store.v rtl/sram_1p.v rtl/sine_table.v rtl/sine_port.v rtl/sine_rom.v
        $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 passed=0
