@@ -7,24 +7,27 @@ module sine_port (
   output reg  [17:0] value
 );
 
-  reg  [9:0]  phase_held;
-  wire [8:0]  index;
-  wire        negative;
+  reg  [8:0]  index;
+  reg         negative;
+  wire [8:0]  folded;
   wire [16:0] magnitude;
+
+  // Fold the phase into the first quadrant, counting back from a quarter turn in odd quadrants
+  // The fold comes ahead of the index register, so that the ROM read and the sign have the next cycle to
+  // themselves.
+  assign folded = phase[8] ? 9'd256 - {1'b0, phase[7:0]} : {1'b0, phase[7:0]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_held <= 10'd0;
+      index <= 9'd0;
+      negative <= 1'b0;
       value <= 18'd0;
     end else if (enable) begin
-      phase_held <= phase;
+      index <= folded;
+      negative <= phase[9] ^ phase[8];
       value <= negative ? -{1'b0, magnitude} : {1'b0, magnitude};
     end
   end
-
-  // fold the phase into the first quadrant, counting back from a quarter turn in odd quadrants
-  assign index = phase_held[8] ? 9'd256 - {1'b0, phase_held[7:0]} : {1'b0, phase_held[7:0]};
-  assign negative = phase_held[9] ^ phase_held[8];
 
   sine_rom u_rom (
     .index     (index),
