@@ -59,7 +59,6 @@ module line_scheduler (
   reg        update_averages;
   reg  [1:0] mode_next;
   reg  [1:0] slot_next;
-  reg  [8:0] count_next;
   reg        update_drive_next;
   reg        update_averages_next;
   reg  [3:0] shift_next;
@@ -70,6 +69,11 @@ module line_scheduler (
   wire       clearing;
   wire       last_slot;
   wire       pass_end;
+  wire       clear_begin;
+  wire       clear_next;
+  wire       restart;
+  wire       step;
+  wire [8:0] count_next;
 
   assign idle      = (mode == IDLE);
   assign lp        = (mode == LINE);
@@ -80,21 +84,46 @@ module line_scheduler (
 
   assign line_begin  = idle & line_start;
   assign synth_begin = idle & synth_start & ~line_start;
+  assign clear_begin = idle & drive_clear_start & ~line_start & ~synth_start;
   assign advance     = (lp | sy) & last_slot;
   assign replace     = (shift == 4'd0);
 
-  // find the next state, which registers every output below
+  // zero the count at a begin, and step it after the last slot of a line or every cycle of a clear
+  assign restart = line_begin | synth_begin | clear_begin;
+  assign step    = ~pass_end & (clearing | advance);
+
+  // Find the next state, which registers every output below
+  // Each next-state signal is one flat term of the state registers and the start inputs, because the idle flag
+  // and the starts fan out to every request register and lane strobe. The slot is zero outside a line or synthesis
+  // pass, so a begin needs no term of its own in slot_next.
+  assign next_line_mode  = line_begin | (lp & ~pass_end);
+  assign next_synth_mode = synth_begin | (sy & ~pass_end);
+  assign clear_next      = clear_begin | (clearing & (count != 9'd255));
+  assign next_phase      = 4'b0001 << slot_next;
+
   always @(*) begin
-    mode_next            = mode;
-    slot_next            = slot;
-    count_next           = count;
+    if (next_line_mode) begin
+      mode_next = LINE;
+    end else if (next_synth_mode) begin
+      mode_next = SYNTH;
+    end else if (clear_next) begin
+      mode_next = CLEAR;
+    end else begin
+      mode_next = IDLE;
+    end
+    if ((lp | sy) & ~pass_end & ~last_slot) begin
+      slot_next = slot + 2'd1;
+    end else begin
+      slot_next = 2'd0;
+    end
+  end
+
+  // take the pass settings at a line begin
+  always @(*) begin
     update_drive_next    = update_drive;
     update_averages_next = update_averages;
     shift_next           = shift;
     if (line_begin) begin
-      mode_next            = LINE;
-      slot_next            = 2'd0;
-      count_next           = 9'd0;
       update_drive_next    = ~hold & ~aborted;
       update_averages_next = ~aborted;
 
@@ -108,32 +137,8 @@ module line_scheduler (
           default: shift_next = 4'd0;
         endcase
       end
-    end else if (synth_begin) begin
-      mode_next  = SYNTH;
-      slot_next  = 2'd0;
-      count_next = 9'd0;
-    end else if (idle & drive_clear_start) begin
-      mode_next  = CLEAR;
-      count_next = 9'd0;
-    end else if (pass_end) begin
-      mode_next = IDLE;
-      slot_next = 2'd0;
-    end else if (clearing) begin
-      count_next = count + 9'd1;
-      if (count == 9'd255) begin
-        mode_next = IDLE;
-      end
-    end else if (lp | sy) begin
-      slot_next = last_slot ? 2'd0 : slot + 2'd1;
-      if (last_slot) begin
-        count_next = count + 9'd1;
-      end
     end
   end
-
-  assign next_line_mode  = (mode_next == LINE);
-  assign next_synth_mode = (mode_next == SYNTH);
-  assign next_phase      = 4'b0001 << slot_next;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,6 +164,37 @@ module line_scheduler (
     end
   end
 
+  // Form the lines of each next count
+  // The next count is zero at a begin, count + 1 at a step and count otherwise. The lines and mirrored elements
+  // of all three are formed from the count register alone, and restart and step only pick one set, so that the
+  // mode decode does not run through the subtractors.
+  wire [8:0]  candidate [0:2];
+  wire [72:0] derived [0:2];
+  wire [72:0] chosen;
+
+  assign candidate[0] = 9'd0;
+  assign candidate[1] = count;
+  assign candidate[2] = count + 9'd1;
+
+  genvar c;
+  generate
+    for (c = 0; c < 3; c = c + 1) begin : from_count
+      wire [8:0] line4;
+      wire [8:0] line5;
+      wire [8:0] mirror;
+      wire [8:0] element;
+
+      assign line4   = candidate[c] - 9'd4;
+      assign line5   = candidate[c] - 9'd5;
+      assign mirror  = 9'd0 - {1'b0, candidate[c][7:0]};
+      assign element = (line5[7:0] == 8'd0) ? 9'd256 : 9'd0 - {1'b0, line5[7:0]};
+      assign derived[c] = {line4[7:0] == 8'd0, element, mirror, candidate[c] - 9'd6, line5, line4,
+                           candidate[c] - 9'd3, candidate[c] - 9'd2, candidate[c]};
+    end
+  endgenerate
+
+  assign chosen = restart ? derived[0] : step ? derived[2] : derived[1];
+
   // find each stage's line
   wire [8:0] line0;
   wire [8:0] line2;
@@ -166,6 +202,9 @@ module line_scheduler (
   wire [8:0] line4;
   wire [8:0] line5;
   wire [8:0] line6;
+  wire [8:0] mirror;
+  wire [8:0] mirror5;
+  wire       zero4;
   wire       valid0;
   wire       valid2;
   wire       valid3;
@@ -173,18 +212,22 @@ module line_scheduler (
   wire       valid5;
   wire       valid6;
 
-  assign line0  = count_next;
-  assign line2  = count_next - 9'd2;
-  assign line3  = count_next - 9'd3;
-  assign line4  = count_next - 9'd4;
-  assign line5  = count_next - 9'd5;
-  assign line6  = count_next - 9'd6;
-  assign valid0 = ~line0[8];
-  assign valid2 = ~line2[8];
-  assign valid3 = ~line3[8];
-  assign valid4 = ~line4[8];
-  assign valid5 = ~line5[8];
-  assign valid6 = ~line6[8];
+  assign line0      = chosen[8:0];
+  assign line2      = chosen[17:9];
+  assign line3      = chosen[26:18];
+  assign line4      = chosen[35:27];
+  assign line5      = chosen[44:36];
+  assign line6      = chosen[53:45];
+  assign mirror     = chosen[62:54];
+  assign mirror5    = chosen[71:63];
+  assign zero4      = chosen[72];
+  assign count_next = line0;
+  assign valid0     = ~line0[8];
+  assign valid2     = ~line2[8];
+  assign valid3     = ~line3[8];
+  assign valid4     = ~line4[8];
+  assign valid5     = ~line5[8];
+  assign valid6     = ~line6[8];
 
   wire       lp_slot0;
   wire       lp_slot1;
@@ -192,7 +235,6 @@ module line_scheduler (
   wire       lp_slot3;
   wire       sy_slot0;
   wire       sy_slot1;
-  wire       clear_next;
   wire       replace_next;
 
   assign lp_slot0     = next_line_mode & (slot_next == 2'd0);
@@ -201,16 +243,13 @@ module line_scheduler (
   assign lp_slot3     = next_line_mode & (slot_next == 2'd3);
   assign sy_slot0     = next_synth_mode & ~slot_next[0];
   assign sy_slot1     = next_synth_mode & slot_next[0];
-  assign clear_next   = (mode_next == CLEAR);
   assign replace_next = (shift_next == 4'd0);
 
   // address the work store
-  wire [8:0] mirror;
   wire [8:0] synth_element;
   wire [8:0] synth_address;
 
-  assign mirror        = 9'd0 - {1'b0, line0[7:0]};
-  assign synth_element = sy_slot1 ? {1'b0, line4[7:0]} : ((line5[7:0] == 8'd0) ? 9'd256 : 9'd0 - {1'b0, line5[7:0]});
+  assign synth_element = sy_slot1 ? {1'b0, line4[7:0]} : mirror5;
   assign synth_address = {synth_element[0], synth_element[1], synth_element[2], synth_element[3], synth_element[4],
                           synth_element[5], synth_element[6], synth_element[7], synth_element[8]};
 
@@ -240,7 +279,7 @@ module line_scheduler (
       drive_addr          <= 8'd0;
     end else begin
       sine_select         <= lp_slot3 | sy_slot1;
-      line_zero           <= (line4[7:0] == 8'd0);
+      line_zero           <= zero4;
       accumulate_channels <= lp_slot1 & valid3;
       accumulate_drive    <= sy_slot1 & valid3;
       work_en             <= ((lp_slot0 | lp_slot1) & valid0) | (sy_slot1 & valid4) | (sy_slot0 & valid5);
