@@ -69,6 +69,7 @@ module mac_lane (
   reg  [3:1] value_slot;
   reg  [3:1] stored_slot;
   reg  [3:0] write_slot;
+  reg  [3:0] drive_write_slot;
   reg  [2:0] drive_slot;
 
   // one select set for each operand word, because a shared select would drive about 200 loads
@@ -118,6 +119,7 @@ module mac_lane (
       value_slot        <= 3'd0;
       stored_slot       <= 3'd0;
       write_slot        <= 4'd0;
+      drive_write_slot  <= 4'd0;
       drive_slot        <= 3'd0;
       select_first_u    <= 5'd0;
       select_second_u   <= 5'd0;
@@ -146,6 +148,7 @@ module mac_lane (
       value_slot        <= next_phase[3:1];
       stored_slot       <= next_phase[3:1];
       write_slot        <= next_phase;
+      drive_write_slot  <= next_phase;
       drive_slot        <= next_phase[2:0];
       select_first_u    <= {next_synth_mode, line_frf1, line_frf0, line_spectra, line_x0};
       select_second_u   <= {next_synth_mode, line_frf1, line_frf0, line_spectra, line_x0};
@@ -544,17 +547,19 @@ module mac_lane (
   assign drive_overflow = (drive_total[22:16] != {7{drive_total[22]}});
   assign updated        = drive_overflow ? {drive_total[22], {15{~drive_total[22]}}} : drive_total[16:1];
 
+  // The drive words take their enables from their own copy of the write slots, so that the clock gate that
+  // synthesis infers for an enable clocks the registers of one store only.
   always @(posedge clk) begin
-    if (write_slot[2]) begin
+    if (drive_write_slot[2]) begin
       new_drive0_re <= updated;
     end
-    if (write_slot[3]) begin
+    if (drive_write_slot[3]) begin
       new_drive0_im <= updated;
     end
-    if (write_slot[0]) begin
+    if (drive_write_slot[0]) begin
       new_drive1_re <= updated;
     end
-    if (write_slot[1]) begin
+    if (drive_write_slot[1]) begin
       new_drive1_im <= updated;
     end
   end
