@@ -2,9 +2,13 @@
 module dot_product (
   input  wire               clk,
   input  wire signed [15:0] a0,
-  input  wire signed [15:0] b0,
+  input  wire        [7:0]  one0,
+  input  wire        [7:0]  two0,
+  input  wire        [7:0]  negative0,
   input  wire signed [15:0] a1,
-  input  wire signed [15:0] b1,
+  input  wire        [7:0]  one1,
+  input  wire        [7:0]  two1,
+  input  wire        [7:0]  negative1,
   input  wire               subtract,
   input  wire        [13:0] rounding,
   output reg  signed [32:0] sum
@@ -13,29 +17,8 @@ module dot_product (
   // Replaces the sign extension of the sixteen partial products (2^33 - 2 * 21845 * 2^16)
   localparam [32:0] SIGN_CORRECTION = 33'h155560000;
 
-  wire [7:0]  one0;
-  wire [7:0]  two0;
-  wire [7:0]  negative0;
-  wire [7:0]  one1;
-  wire [7:0]  two1;
-  wire [7:0]  negative1;
   wire [7:0]  flip1;
   wire [32:0] row [0:16];
-
-  // Recode multipliers in radix 4
-  booth_recoder #(.WIDTH(16), .SIGNED(1)) u_recoder0 (
-    .coefficient    (b0),
-    .digit_one      (one0),
-    .digit_two      (two0),
-    .digit_negative (negative0)
-  );
-
-  booth_recoder #(.WIDTH(16), .SIGNED(1)) u_recoder1 (
-    .coefficient    (b1),
-    .digit_one      (one1),
-    .digit_two      (two1),
-    .digit_negative (negative1)
-  );
 
   // Subtract by negating the digits
   assign flip1 = negative1 ^ {8{subtract}};

@@ -66,7 +66,7 @@ module mac_lane (
   reg        capture_error;
   reg        capture_cross;
   reg        element_first;
-  reg  [3:1] value_slot;
+  reg  [3:0] value_slot;
   reg  [3:1] stored_slot;
   reg  [3:0] write_slot;
   reg  [3:0] drive_write_slot;
@@ -116,7 +116,7 @@ module mac_lane (
       capture_error     <= 1'b0;
       capture_cross     <= 1'b0;
       element_first     <= 1'b0;
-      value_slot        <= 3'd0;
+      value_slot        <= 4'd0;
       stored_slot       <= 3'd0;
       write_slot        <= 4'd0;
       drive_write_slot  <= 4'd0;
@@ -145,7 +145,7 @@ module mac_lane (
       capture_error     <= next_line_mode & next_phase[1];
       capture_cross     <= next_line_mode & next_phase[1];
       element_first     <= next_phase[0];
-      value_slot        <= next_phase[3:1];
+      value_slot        <= next_phase;
       stored_slot       <= next_phase[3:1];
       write_slot        <= next_phase;
       drive_write_slot  <= next_phase;
@@ -243,18 +243,25 @@ module mac_lane (
   end
 
   // Select and register the multiplier operands
-  // The select and the Booth recoding then fall in different cycles. These registers also take the values
+  // The select and the partial products then fall in different cycles. These registers also take the values
   // that come down from the back-end stores and errors.
   reg  signed [15:0] error0_re;
   reg  signed [15:0] error0_im;
   reg  signed [15:0] error1_re;
   reg  signed [15:0] error1_im;
   reg         [31:0] first_u;
+  reg         [31:0] first_u_imag;
   reg         [31:0] second_u;
   reg         [31:0] imag_u;
-  reg         [31:0] first_v;
-  reg         [31:0] second_v;
-  reg         [31:0] imag_v;
+  reg         [15:0] first_v_one;
+  reg         [15:0] first_v_two;
+  reg         [15:0] first_v_negative;
+  reg         [15:0] second_v_one;
+  reg         [15:0] second_v_two;
+  reg         [15:0] second_v_negative;
+  reg         [15:0] imag_v_one;
+  reg         [15:0] imag_v_two;
+  reg         [15:0] imag_v_negative;
   reg                subtract_real;
   reg                subtract_imag;
   reg                round_rotation;
@@ -263,42 +270,102 @@ module mac_lane (
 
   wire        [13:0] rounding;
   wire        [13:0] rounding_first;
+  wire        [31:0] first_u_next;
+  wire        [31:0] first_v;
+  wire        [31:0] second_v;
+  wire        [31:0] imag_v;
+  wire        [15:0] first_v_one_next;
+  wire        [15:0] first_v_two_next;
+  wire        [15:0] first_v_negative_next;
+  wire        [15:0] second_v_one_next;
+  wire        [15:0] second_v_two_next;
+  wire        [15:0] second_v_negative_next;
+  wire        [15:0] imag_v_one_next;
+  wire        [15:0] imag_v_two_next;
+  wire        [15:0] imag_v_negative_next;
 
   assign rounding       = {round_rotation, 5'd0, round_spectra, 7'd0};
   assign rounding_first = {round_rotation, 5'd0, round_first, 7'd0};
 
+  assign first_u_next = ({32{select_first_u[0]}} & {x0_im, x0_re}) |
+                        ({32{select_first_u[1]}} & {x1_im, x1_re}) |
+                        ({32{select_first_u[2]}} & frf0_rdata[31:0]) |
+                        ({32{select_first_u[3]}} & frf1_rdata[31:0]) |
+                        ({32{select_first_u[4]}} & drive_rdata[31:0]);
+  assign first_v      = ({32{select_first_v[0]}} & {sin_q, cos_q}) |
+                        ({32{select_first_v[1]}} & {x0_im, x0_re}) |
+                        ({32{select_first_v[2]}} & {error0_im, error0_re}) |
+                        ({32{select_first_v[3]}} & drive_rdata[31:0]);
+  assign second_v     = ({32{select_second_v[0]}} & {sin_q, cos_q}) |
+                        ({32{select_second_v[1]}} & {x0_im, x0_re}) |
+                        ({32{select_second_v[2]}} & {error1_im, error1_re}) |
+                        ({32{select_second_v[3]}} & drive_rdata[63:32]);
+  assign imag_v       = ({32{select_imag_v[0]}} & {sin_q, cos_q}) |
+                        ({32{select_imag_v[1]}} & {x1_re, x1_im}) |
+                        ({32{select_imag_v[2]}} & {error1_im, error1_re}) |
+                        ({32{select_imag_v[3]}} & drive_rdata[63:32]);
+
+  // Recode each multiplier half into its Booth digits before the register
+  // Digits 7 to 0 belong to bits 15 to 0 of the operand and digits 15 to 8 to bits 31 to 16. Each half feeds two
+  // dot products, so it is recoded once here and the product cycle starts from the digit registers.
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : recode
+      booth_recoder #(.WIDTH(16), .SIGNED(1)) u_first_v (
+        .coefficient    (first_v[16*half+15:16*half]),
+        .digit_one      (first_v_one_next[8*half+7:8*half]),
+        .digit_two      (first_v_two_next[8*half+7:8*half]),
+        .digit_negative (first_v_negative_next[8*half+7:8*half])
+      );
+
+      booth_recoder #(.WIDTH(16), .SIGNED(1)) u_second_v (
+        .coefficient    (second_v[16*half+15:16*half]),
+        .digit_one      (second_v_one_next[8*half+7:8*half]),
+        .digit_two      (second_v_two_next[8*half+7:8*half]),
+        .digit_negative (second_v_negative_next[8*half+7:8*half])
+      );
+
+      booth_recoder #(.WIDTH(16), .SIGNED(1)) u_imag_v (
+        .coefficient    (imag_v[16*half+15:16*half]),
+        .digit_one      (imag_v_one_next[8*half+7:8*half]),
+        .digit_two      (imag_v_two_next[8*half+7:8*half]),
+        .digit_negative (imag_v_negative_next[8*half+7:8*half])
+      );
+    end
+  endgenerate
+
+  // The imaginary first product reads its own copy of first_u, so that one register does not drive the rows of
+  // two dot products. The keep attribute stops synthesis from merging the copies, which have the same input.
+  (* keep *)
   always @(posedge clk) begin
-    first_u        <= ({32{select_first_u[0]}} & {x0_im, x0_re}) |
-                      ({32{select_first_u[1]}} & {x1_im, x1_re}) |
-                      ({32{select_first_u[2]}} & frf0_rdata[31:0]) |
-                      ({32{select_first_u[3]}} & frf1_rdata[31:0]) |
-                      ({32{select_first_u[4]}} & drive_rdata[31:0]);
-    second_u       <= ({32{select_second_u[0]}} & {x1_im, x1_re}) |
-                      ({32{select_second_u[1]}} & {x0_im, x0_re}) |
-                      ({32{select_second_u[2]}} & frf0_rdata[63:32]) |
-                      ({32{select_second_u[3]}} & frf1_rdata[63:32]) |
-                      ({32{select_second_u[4]}} & drive_rdata[63:32]);
-    imag_u         <= ({32{select_imag_u[0]}} & {x1_im, x1_re}) |
-                      ({32{select_imag_u[1]}} & frf0_rdata[63:32]) |
-                      ({32{select_imag_u[2]}} & frf1_rdata[63:32]) |
-                      ({32{select_imag_u[3]}} & drive_rdata[63:32]);
-    first_v        <= ({32{select_first_v[0]}} & {sin_q, cos_q}) |
-                      ({32{select_first_v[1]}} & {x0_im, x0_re}) |
-                      ({32{select_first_v[2]}} & {error0_im, error0_re}) |
-                      ({32{select_first_v[3]}} & drive_rdata[31:0]);
-    second_v       <= ({32{select_second_v[0]}} & {sin_q, cos_q}) |
-                      ({32{select_second_v[1]}} & {x0_im, x0_re}) |
-                      ({32{select_second_v[2]}} & {error1_im, error1_re}) |
-                      ({32{select_second_v[3]}} & drive_rdata[63:32]);
-    imag_v         <= ({32{select_imag_v[0]}} & {sin_q, cos_q}) |
-                      ({32{select_imag_v[1]}} & {x1_re, x1_im}) |
-                      ({32{select_imag_v[2]}} & {error1_im, error1_re}) |
-                      ({32{select_imag_v[3]}} & drive_rdata[63:32]);
-    subtract_real  <= ~use_spectra & ~use_power;
-    subtract_imag  <= use_spectra;
-    round_rotation <= use_phasor;
-    round_spectra  <= use_spectra;
-    round_first    <= use_spectra | use_power;
+    first_u      <= first_u_next;
+    first_u_imag <= first_u_next;
+  end
+
+  always @(posedge clk) begin
+    second_u          <= ({32{select_second_u[0]}} & {x1_im, x1_re}) |
+                         ({32{select_second_u[1]}} & {x0_im, x0_re}) |
+                         ({32{select_second_u[2]}} & frf0_rdata[63:32]) |
+                         ({32{select_second_u[3]}} & frf1_rdata[63:32]) |
+                         ({32{select_second_u[4]}} & drive_rdata[63:32]);
+    imag_u            <= ({32{select_imag_u[0]}} & {x1_im, x1_re}) |
+                         ({32{select_imag_u[1]}} & frf0_rdata[63:32]) |
+                         ({32{select_imag_u[2]}} & frf1_rdata[63:32]) |
+                         ({32{select_imag_u[3]}} & drive_rdata[63:32]);
+    first_v_one       <= first_v_one_next;
+    first_v_two       <= first_v_two_next;
+    first_v_negative  <= first_v_negative_next;
+    second_v_one      <= second_v_one_next;
+    second_v_two      <= second_v_two_next;
+    second_v_negative <= second_v_negative_next;
+    imag_v_one        <= imag_v_one_next;
+    imag_v_two        <= imag_v_two_next;
+    imag_v_negative   <= imag_v_negative_next;
+    subtract_real     <= ~use_spectra & ~use_power;
+    subtract_imag     <= use_spectra;
+    round_rotation    <= use_phasor;
+    round_spectra     <= use_spectra;
+    round_first       <= use_spectra | use_power;
   end
 
   // Form the products
@@ -311,47 +378,63 @@ module mac_lane (
   wire signed [32:0] second_imag;
 
   dot_product u_first_real (
-    .clk      (clk),
-    .a0       (first_u[15:0]),
-    .b0       (first_v[15:0]),
-    .a1       (first_u[31:16]),
-    .b1       (first_v[31:16]),
-    .subtract (subtract_real),
-    .rounding (rounding_first),
-    .sum      (first_real)
+    .clk       (clk),
+    .a0        (first_u[15:0]),
+    .one0      (first_v_one[7:0]),
+    .two0      (first_v_two[7:0]),
+    .negative0 (first_v_negative[7:0]),
+    .a1        (first_u[31:16]),
+    .one1      (first_v_one[15:8]),
+    .two1      (first_v_two[15:8]),
+    .negative1 (first_v_negative[15:8]),
+    .subtract  (subtract_real),
+    .rounding  (rounding_first),
+    .sum       (first_real)
   );
 
   dot_product u_first_imag (
-    .clk      (clk),
-    .a0       (first_u[15:0]),
-    .b0       (first_v[31:16]),
-    .a1       (first_u[31:16]),
-    .b1       (first_v[15:0]),
-    .subtract (subtract_imag),
-    .rounding (rounding),
-    .sum      (first_imag)
+    .clk       (clk),
+    .a0        (first_u_imag[15:0]),
+    .one0      (first_v_one[15:8]),
+    .two0      (first_v_two[15:8]),
+    .negative0 (first_v_negative[15:8]),
+    .a1        (first_u_imag[31:16]),
+    .one1      (first_v_one[7:0]),
+    .two1      (first_v_two[7:0]),
+    .negative1 (first_v_negative[7:0]),
+    .subtract  (subtract_imag),
+    .rounding  (rounding),
+    .sum       (first_imag)
   );
 
   dot_product u_second_real (
-    .clk      (clk),
-    .a0       (second_u[15:0]),
-    .b0       (second_v[15:0]),
-    .a1       (second_u[31:16]),
-    .b1       (second_v[31:16]),
-    .subtract (subtract_real),
-    .rounding (rounding),
-    .sum      (second_real)
+    .clk       (clk),
+    .a0        (second_u[15:0]),
+    .one0      (second_v_one[7:0]),
+    .two0      (second_v_two[7:0]),
+    .negative0 (second_v_negative[7:0]),
+    .a1        (second_u[31:16]),
+    .one1      (second_v_one[15:8]),
+    .two1      (second_v_two[15:8]),
+    .negative1 (second_v_negative[15:8]),
+    .subtract  (subtract_real),
+    .rounding  (rounding),
+    .sum       (second_real)
   );
 
   dot_product u_second_imag (
-    .clk      (clk),
-    .a0       (imag_u[15:0]),
-    .b0       (imag_v[31:16]),
-    .a1       (imag_u[31:16]),
-    .b1       (imag_v[15:0]),
-    .subtract (1'b0),
-    .rounding (rounding),
-    .sum      (second_imag)
+    .clk       (clk),
+    .a0        (imag_u[15:0]),
+    .one0      (imag_v_one[15:8]),
+    .two0      (imag_v_two[15:8]),
+    .negative0 (imag_v_negative[15:8]),
+    .a1        (imag_u[31:16]),
+    .one1      (imag_v_one[7:0]),
+    .two1      (imag_v_two[7:0]),
+    .negative1 (imag_v_negative[7:0]),
+    .subtract  (1'b0),
+    .rounding  (rounding),
+    .sum       (second_imag)
   );
 
   // take the rotations
@@ -433,16 +516,12 @@ module mac_lane (
   wire signed [26:0] average_total;
   wire        [23:0] averaged;
 
+  // The slots are one-hot, so the values are selected through one AND-OR and not a chain of priorities.
   always @(*) begin
-    if (value_slot[1]) begin
-      line_value = {1'b0, auto0};
-    end else if (value_slot[2]) begin
-      line_value = {1'b0, auto1};
-    end else if (value_slot[3]) begin
-      line_value = {cross_re[23], cross_re};
-    end else begin
-      line_value = {cross_im[23], cross_im};
-    end
+    line_value = ({25{value_slot[1]}} & {1'b0, auto0}) |
+                 ({25{value_slot[2]}} & {1'b0, auto1}) |
+                 ({25{value_slot[3]}} & {cross_re[23], cross_re}) |
+                 ({25{value_slot[0]}} & {cross_im[23], cross_im});
   end
 
   always @(*) begin
