@@ -9,7 +9,6 @@ module dot_product (
   input  wire        [7:0]  one1,
   input  wire        [7:0]  two1,
   input  wire        [7:0]  negative1,
-  input  wire               subtract,
   input  wire        [13:0] rounding,
   output reg  signed [32:0] sum
 );
@@ -17,11 +16,7 @@ module dot_product (
   // Replaces the sign extension of the sixteen partial products (2^33 - 2 * 21845 * 2^16)
   localparam [32:0] SIGN_CORRECTION = 33'h155560000;
 
-  wire [7:0]  flip1;
   wire [32:0] row [0:16];
-
-  // Subtract by negating the digits
-  assign flip1 = negative1 ^ {8{subtract}};
 
   // Form the partial products
   genvar i;
@@ -37,7 +32,7 @@ module dot_product (
       assign magnitude0 = ({17{one0[i]}} & {a0[15], a0}) | ({17{two0[i]}} & {a0, 1'b0});
       assign magnitude1 = ({17{one1[i]}} & {a1[15], a1}) | ({17{two1[i]}} & {a1, 1'b0});
       assign part0      = magnitude0 ^ {17{negative0[i]}};
-      assign part1      = magnitude1 ^ {17{flip1[i]}};
+      assign part1      = magnitude1 ^ {17{negative1[i]}};
 
       // Invert the sign bit and let SIGN_CORRECTION stand for the extension
       assign placed0 = {16'd0, ~part0[16], part0[15:0]} << (2 * i);
@@ -49,13 +44,13 @@ module dot_product (
         assign row[1] = placed1;
       end else begin : other
         assign row[2 * i]     = placed0 | ({32'd0, negative0[i - 1]} << (2 * i - 2));
-        assign row[2 * i + 1] = placed1 | ({32'd0, flip1[i - 1]} << (2 * i - 2));
+        assign row[2 * i + 1] = placed1 | ({32'd0, negative1[i - 1]} << (2 * i - 2));
       end
     end
   endgenerate
 
   // The ones of both top digits meet at bit 14, so their sum takes bits 15 and 14
-  assign row[16] = SIGN_CORRECTION | {17'd0, negative0[7] & flip1[7], negative0[7] ^ flip1[7], rounding};
+  assign row[16] = SIGN_CORRECTION | {17'd0, negative0[7] & negative1[7], negative0[7] ^ negative1[7], rounding};
 
   // Reduce 17 rows to two
   wire [32:0] sum_a;

@@ -67,6 +67,7 @@ module mac_lane (
   reg        capture_cross;
   reg        element_first;
   reg  [3:0] value_slot;
+  reg  [3:0] value_slot_low;
   reg  [3:1] stored_slot;
   reg  [3:0] write_slot;
   reg  [3:0] drive_write_slot;
@@ -117,6 +118,7 @@ module mac_lane (
       capture_cross     <= 1'b0;
       element_first     <= 1'b0;
       value_slot        <= 4'd0;
+      value_slot_low    <= 4'd0;
       stored_slot       <= 3'd0;
       write_slot        <= 4'd0;
       drive_write_slot  <= 4'd0;
@@ -146,6 +148,7 @@ module mac_lane (
       capture_cross     <= next_line_mode & next_phase[1];
       element_first     <= next_phase[0];
       value_slot        <= next_phase;
+      value_slot_low    <= next_phase;
       stored_slot       <= next_phase[3:1];
       write_slot        <= next_phase;
       drive_write_slot  <= next_phase;
@@ -256,20 +259,22 @@ module mac_lane (
   reg         [15:0] first_v_one;
   reg         [15:0] first_v_two;
   reg         [15:0] first_v_negative;
+  reg         [7:0]  first_real_negative;
+  reg         [7:0]  first_imag_negative;
   reg         [15:0] second_v_one;
   reg         [15:0] second_v_two;
   reg         [15:0] second_v_negative;
   reg         [15:0] imag_v_one;
   reg         [15:0] imag_v_two;
   reg         [15:0] imag_v_negative;
-  reg                subtract_real;
-  reg                subtract_imag;
   reg                round_rotation;
   reg                round_spectra;
   reg                round_first;
 
   wire        [13:0] rounding;
   wire        [13:0] rounding_first;
+  wire               subtract_real;
+  wire               subtract_imag;
   wire        [31:0] first_u_next;
   wire        [31:0] first_v;
   wire        [31:0] second_v;
@@ -286,6 +291,8 @@ module mac_lane (
 
   assign rounding       = {round_rotation, 5'd0, round_spectra, 7'd0};
   assign rounding_first = {round_rotation, 5'd0, round_first, 7'd0};
+  assign subtract_real  = ~use_spectra & ~use_power;
+  assign subtract_imag  = use_spectra;
 
   assign first_u_next = ({32{select_first_u[0]}} & {x0_im, x0_re}) |
                         ({32{select_first_u[1]}} & {x1_im, x1_re}) |
@@ -334,6 +341,15 @@ module mac_lane (
     end
   endgenerate
 
+  // Subtract by negating the digits of the second multiplier
+  // Both halves of first_v are read unchanged by one dot product and negated by the other, so the negated digit
+  // signs of first_v have registers of their own. The upper half of second_v is read by u_second_real alone, so its
+  // register holds the negated signs.
+  always @(posedge clk) begin
+    first_real_negative <= first_v_negative_next[15:8] ^ {8{subtract_real}};
+    first_imag_negative <= first_v_negative_next[7:0] ^ {8{subtract_imag}};
+  end
+
   // The imaginary first product reads its own copy of first_u, so that one register does not drive the rows of
   // two dot products. The keep attribute stops synthesis from merging the copies, which have the same input.
   (* keep *)
@@ -357,12 +373,10 @@ module mac_lane (
     first_v_negative  <= first_v_negative_next;
     second_v_one      <= second_v_one_next;
     second_v_two      <= second_v_two_next;
-    second_v_negative <= second_v_negative_next;
+    second_v_negative <= {second_v_negative_next[15:8] ^ {8{subtract_real}}, second_v_negative_next[7:0]};
     imag_v_one        <= imag_v_one_next;
     imag_v_two        <= imag_v_two_next;
     imag_v_negative   <= imag_v_negative_next;
-    subtract_real     <= ~use_spectra & ~use_power;
-    subtract_imag     <= use_spectra;
     round_rotation    <= use_phasor;
     round_spectra     <= use_spectra;
     round_first       <= use_spectra | use_power;
@@ -386,8 +400,7 @@ module mac_lane (
     .a1        (first_u[31:16]),
     .one1      (first_v_one[15:8]),
     .two1      (first_v_two[15:8]),
-    .negative1 (first_v_negative[15:8]),
-    .subtract  (subtract_real),
+    .negative1 (first_real_negative),
     .rounding  (rounding_first),
     .sum       (first_real)
   );
@@ -401,8 +414,7 @@ module mac_lane (
     .a1        (first_u_imag[31:16]),
     .one1      (first_v_one[7:0]),
     .two1      (first_v_two[7:0]),
-    .negative1 (first_v_negative[7:0]),
-    .subtract  (subtract_imag),
+    .negative1 (first_imag_negative),
     .rounding  (rounding),
     .sum       (first_imag)
   );
@@ -417,7 +429,6 @@ module mac_lane (
     .one1      (second_v_one[15:8]),
     .two1      (second_v_two[15:8]),
     .negative1 (second_v_negative[15:8]),
-    .subtract  (subtract_real),
     .rounding  (rounding),
     .sum       (second_real)
   );
@@ -432,7 +443,6 @@ module mac_lane (
     .one1      (imag_v_one[7:0]),
     .two1      (imag_v_two[7:0]),
     .negative1 (imag_v_negative[7:0]),
-    .subtract  (1'b0),
     .rounding  (rounding),
     .sum       (second_imag)
   );
@@ -516,12 +526,17 @@ module mac_lane (
   wire signed [26:0] average_total;
   wire        [23:0] averaged;
 
-  // The slots are one-hot, so the values are selected through one AND-OR and not a chain of priorities.
+  // The slots are one-hot, so the values are selected through one AND-OR and not a chain of priorities. The low
+  // bits take their selects from a copy, which halves the load on each select.
   always @(*) begin
-    line_value = ({25{value_slot[1]}} & {1'b0, auto0}) |
-                 ({25{value_slot[2]}} & {1'b0, auto1}) |
-                 ({25{value_slot[3]}} & {cross_re[23], cross_re}) |
-                 ({25{value_slot[0]}} & {cross_im[23], cross_im});
+    line_value[24:12] = ({13{value_slot[1]}} & {1'b0, auto0[23:12]}) |
+                        ({13{value_slot[2]}} & {1'b0, auto1[23:12]}) |
+                        ({13{value_slot[3]}} & {cross_re[23], cross_re[23:12]}) |
+                        ({13{value_slot[0]}} & {cross_im[23], cross_im[23:12]});
+    line_value[11:0]  = ({12{value_slot_low[1]}} & auto0[11:0]) |
+                        ({12{value_slot_low[2]}} & auto1[11:0]) |
+                        ({12{value_slot_low[3]}} & cross_re[11:0]) |
+                        ({12{value_slot_low[0]}} & cross_im[11:0]);
   end
 
   always @(*) begin
