@@ -1,0 +1,170 @@
+Idle power analysis of rc_1_7
+=============================
+
+On run rc_1_7 (one ``make signoff`` of commit f476635) the idle power check gives 3.605 mW of standard-cell power in
+the idle window against 15.097 mW in the loop-pass window, 23.9% against the specification's 15%. This record splits
+the idle figure by clock branch and by register, and names what must run while the engine waits. It was made from
+that run's idle power output (the branch table, the power of every instance and the activity of every clock pin in
+both windows) and its routed netlist, with the check's own netlist reader.
+
+The idle window
+---------------
+
+The workload run opens the window 2,000 core cycles after the third pass's drive ready and closes it four samples
+before that pass's tail is due, from 1,373,242 to 1,428,110 ns (54.9 us). The converters stream and the sequencer
+waits. The host reads four registers (CHANNEL_POWER0 to EXPONENTS) and then the auto spectrum, one table read of 256
+lines that sends 522 words on m_axis. The parser clock therefore runs for about 16% of the window and mac_clk for
+about 20%, and 1,613 of the 6,276 registers are clocked in it.
+
+.. list-table:: rc_1_7, idle window by branch, from the check's branch table
+   :header-rows: 1
+
+   * - Domain
+     - Branch
+     - Registers clocked
+     - Power (mW)
+   * - core_clk
+     - ungated
+     - 212 of 212
+     - 2.176 (0.973 registers, 1.203 tree)
+   * - core_clk
+     - enable gates on the ungated trunk
+     - 694 of 3,063
+     - 0.574
+   * - core_clk
+     - root mac
+     - 147 of 795
+     - 0.166
+   * - core_clk
+     - root parser
+     - 52 of 116
+     - 0.065
+   * - core_clk
+     - root frame_io, fft, work
+     - 0 of 1,210
+     - 0.027
+   * - host_clk
+     - ungated and enable gates
+     - 288 of 651
+     - 0.392
+   * - conv_clk
+     - ungated and enable gates
+     - 219 of 227
+     - 0.114
+
+The check splits the power of a tree buffer among the branches by the sinks below it, and it counts a sink that hangs
+directly below a root gate as ungated. Kept with their gate, those sinks leave 1.074 mW to the ungated branch's own
+tree in both windows. The other 0.129 mW of its idle figure is in buffers below the mac and parser gates during the
+readback, and in the pass window the branch table's 3.773 mW holds 2.699 mW of buffers below the engine's gates. The
+ratio does not depend on this split, because the check takes the total of all standard cells.
+
+The ungated tree
+----------------
+
+The core mux drives one sg13g2_buf_16. That buffer drives the five root gates of clock_reset and the lane's gate, a
+gate buffer whose 29 cells (0.367 mW) feed 46 inferred enable gates all over the die, and, behind a delay cell, the
+buffers of the 212 ungated registers and the parser's root gate (94 cells, 1.061 mW). These 128 cells draw 1.535 mW in either window, because
+their clock never stops.
+
+.. list-table:: rc_1_7, ungated core_clk tree cells
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Power (mW)
+   * - sg13g2_buf_16
+     - 22
+     - 0.696
+   * - sg13g2_buf_8
+     - 38
+     - 0.576
+   * - sg13g2_buf_4
+     - 11
+     - 0.084
+   * - sg13g2_dlygate4sd1_1 to sd3_1
+     - 31
+     - 0.145
+   * - inverters (tree loads)
+     - 25
+     - 0.028
+   * - clock mux
+     - 1
+     - 0.006
+
+The ungated registers
+---------------------
+
+Every one of the 212 ungated registers is clocked in every cycle, at about 4.6 uW each. A closed inferred gate
+draws about 1 uW on its own clock pin. The table gives them by the module of the RTL that holds them (the netlist
+names some of them after the net that they drive in the parent) and says which must run while the engine waits.
+
+.. list-table:: rc_1_7, the 212 ungated core_clk registers
+   :header-rows: 1
+
+   * - Module
+     - Registers
+     - Contents
+     - While the engine waits
+   * - frame_detect
+     - 65
+     - sample count synchronizer (24), the three count stages (36), settle (3), view_valid, frame_end
+     - must run, but the count stages change once a sample (every 2,246 cycles)
+   * - sequencer
+     - 63
+     - step (4), phase (4), drain (2), elapsed (12), the six root gate enables, table_grant, the owners and
+       fft_inverse (4), eight start pulses, status (4), dac_mute, the start, break, clear, tail and frame requests,
+       pass_frozen, first_pass, ola_overwrite, timing_pass, seed_stepping, seed_now[0], fault_overrun, fault_late,
+       head_late, tail_due
+     - the step, the requests, the enables, status and the tail due check must run; the phases, owners, start pulses,
+       frame and seed registers change only in a pass, at a frame end or at a start
+   * - async_fifo, input read side
+     - 30
+     - write pointer synchronizer (10), its two further stages (10), read pointer (9), settle
+     - must run
+   * - async_fifo, output write side
+     - 24
+     - read pointer synchronizer (10), write pointer (9), count of the words held (5)
+     - must run
+   * - register_file
+     - 10
+     - FAULT (8), the staged write, the abort clear pulse
+     - FAULT must run; the other two change only after a register write
+   * - abort_monitor
+     - 10
+     - abort_req synchronizer (2), request record, aborted, abort_start, judge, four fault pulses
+     - the synchronizer, the request record and aborted must run; the rest change only at the line pass
+   * - clock_reset
+     - 6
+     - core reset synchronizer, conv and host reset pin synchronizers
+     - must run
+   * - table_master
+     - 3
+     - table_req, ack_seen, ack_last
+     - change only with a table request
+   * - host_if
+     - 1
+     - the response stage's write flag
+     - changes only with a response
+
+The enable gates on the trunk
+-----------------------------
+
+The check's group of enable gates on the trunk holds 66 gates and 3,063 registers: 46 inferred gates on the
+ungated trunk with 1,144 registers of the sequencer, the sine table and host_if, and the lane's gate with the 19
+inferred gates below it and 1,919 registers, which the check does not count as a root gate. 694 of these registers
+are clocked in the idle window, all for the readback: the 16 word registers of the output FIFO (528), the table read data (64), the response
+stage word (33), the input FIFO's read word (33), the one-hot selects of both FIFO pointers (32) and the table
+request fields (4). The other 2,369 registers (the lane, the seeds, the control registers, the cycle and pass counts,
+the sine table ports, the fill counter and the abort counters) stay behind closed gates, whose clock pins and share
+of the gate buffer's tree still draw power, because the trunk above them runs.
+
+What must run
+-------------
+
+While the engine waits, a core_clk register needs its clock only if it watches another domain or the pins, or keeps
+the wait state: the reset and far reset synchronizers, the frame end detection, the abort request synchronizer with
+its record and the aborted level, the core side of the FIFO pointers, FAULT and the status outputs, and the
+sequencer's step, requests, tail due check and root gate enables. Every other register changes only in a pass or
+task, at a frame end or a start, or with host traffic, so a root gate that opens for those events can clock it. The
+branch of those registers then needs no buffers across the die, and the enable gates of the lane, the sine table,
+the sequencer and host_if stop with their root gate.
