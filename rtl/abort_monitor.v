@@ -1,6 +1,7 @@
 // Abort limits
 module abort_monitor (
   input  wire        clk,
+  input  wire        pass_clk,
   input  wire        rst_n,
   input  wire        abort_req,
   input  wire        enable,
@@ -67,7 +68,7 @@ module abort_monitor (
   end
 
   // Compare sums with limits
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       judge       <= 1'b0;
       request_now <= 1'b0;
@@ -97,7 +98,7 @@ module abort_monitor (
   assign low_trip     = low_now & (low_next >= abort_frames);
   assign drive_trip   = drive_now & (drive_next >= abort_frames);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_passes <= 4'd0;
       high_passes    <= 4'd0;
@@ -117,9 +118,8 @@ module abort_monitor (
   end
 
   // Trip and hold until cleared
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
-      aborted          <= 1'b0;
       abort_start      <= 1'b0;
       fault_abort_req  <= 1'b0;
       fault_power_high <= 1'b0;
@@ -131,11 +131,17 @@ module abort_monitor (
       fault_power_high <= judge & high_trip;
       fault_power_low  <= judge & low_trip;
       fault_drive_high <= judge & drive_trip;
-      if (judge && (request_trip || high_trip || low_trip || drive_trip)) begin
-        aborted <= 1'b1;
-      end else if (abort_clear) begin
-        aborted <= 1'b0;
-      end
+    end
+  end
+
+  // Keep the aborted level on the ungated clock, because ABORT_CLEAR arrives while the engine waits
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aborted <= 1'b0;
+    end else if (judge && (request_trip || high_trip || low_trip || drive_trip)) begin
+      aborted <= 1'b1;
+    end else if (abort_clear) begin
+      aborted <= 1'b0;
     end
   end
 

@@ -3,6 +3,7 @@ module async_fifo #(
   parameter READ_REGISTER = 0
 ) (
   input  wire        write_clk,
+  input  wire        memory_clk,
   input  wire        write_rst_n,
   input  wire        write_clear,
   input  wire        write_enable,
@@ -10,10 +11,12 @@ module async_fifo #(
   output reg         write_ready,
   output reg  [4:0]  write_count,
   input  wire        read_clk,
+  input  wire        word_clk,
   input  wire        read_rst_n,
   input  wire        read_clear,
   input  wire        read_enable,
   output wire        read_valid,
+  output wire        read_pending,
   output wire [32:0] read_data
 );
 
@@ -48,7 +51,8 @@ module async_fifo #(
   assign full_next         = (write_gray_next == {~read_gray_sync[4:3], read_gray_sync[2:0]});
 
   // Choose entries by one-hot selects that step with the pointers, to keep the select fanout low
-  always @(posedge write_clk) begin
+  // The words may take a gated copy of write_clk that runs in every cycle with write_enable high.
+  always @(posedge memory_clk) begin
     for (write_entry = 0; write_entry < 16; write_entry = write_entry + 1) begin
       if (write_accept && write_select[write_entry]) begin
         memory[write_entry] <= write_data;
@@ -132,15 +136,21 @@ module async_fifo #(
 
       always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
-          word   <= 33'd0;
           settle <= 1'b0;
         end else if (read_clear) begin
           settle <= 1'b0;
         end else begin
           settle <= read_accept;
-          if (shown) begin
-            word <= read_word;
-          end
+        end
+      end
+
+      // The word may take a gated copy of read_clk that runs in every cycle after one with read_pending or
+      // read_enable high.
+      always @(posedge word_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+          word <= 33'd0;
+        end else if (shown && !read_clear) begin
+          word <= read_word;
         end
       end
 
@@ -151,6 +161,9 @@ module async_fifo #(
       assign read_data  = read_word;
     end
   endgenerate
+
+  // Flag a word written or on its way to the read side
+  assign read_pending = (read_gray != write_gray_sync);
 
   bus_sync #(
     .WIDTH (5)

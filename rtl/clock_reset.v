@@ -12,8 +12,12 @@ module clock_reset (
   input  wire fft_en,
   input  wire work_en,
   input  wire mac_en,
+  input  wire lane_en,
   input  wire fio_en,
   input  wire parser_en,
+  input  wire host_en,
+  input  wire pass_en,
+  input  wire sine_en,
   output wire core_clk_i,
   output wire conv_clk_i,
   output wire host_clk_i,
@@ -23,8 +27,12 @@ module clock_reset (
   output wire fft_clk,
   output wire work_clk,
   output wire mac_clk,
+  output wire lane_clk,
   output wire fio_clk,
   output wire parser_clk,
+  output wire host_core_clk,
+  output wire pass_clk,
+  output wire sine_clk,
   output wire conv_rst_core,
   output wire host_rst_core,
   output wire core_rst_host,
@@ -102,6 +110,15 @@ module clock_reset (
     .gated_clk   (mac_clk)
   );
 
+  // The lane takes the ungated clock like the other roots, so its branch is one gate deep. lane_en is never high
+  // without mac_en, so the lane sees the same edges as mac_array behind mac_clk.
+  clock_gate u_lane_gate (
+    .clk         (core_clk_i),
+    .enable      (lane_en),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   clock_gate u_fio_gate (
     .clk         (core_clk_i),
     .enable      (fio_en),
@@ -114,6 +131,28 @@ module clock_reset (
     .enable      (parser_en),
     .test_enable (scan_en),
     .gated_clk   (parser_clk)
+  );
+
+  // Control branch root gates
+  clock_gate u_host_gate (
+    .clk         (core_clk_i),
+    .enable      (host_en),
+    .test_enable (scan_en),
+    .gated_clk   (host_core_clk)
+  );
+
+  clock_gate u_pass_gate (
+    .clk         (core_clk_i),
+    .enable      (pass_en),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  clock_gate u_sine_gate (
+    .clk         (core_clk_i),
+    .enable      (sine_en),
+    .test_enable (scan_en),
+    .gated_clk   (sine_clk)
   );
 
   // Synchronize the far reset pins

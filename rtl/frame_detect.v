@@ -6,13 +6,14 @@ module frame_detect (
   input  wire        conv_rst_core,
   input  wire        restart,
   output reg  [11:0] sample_count,
+  output reg         count_changed,
   output reg         view_valid,
+  output wire        frame_next,
   output reg         frame_end
 );
 
   wire [11:0] gray_sync;
   reg  [11:0] count_decoded;
-  reg  [11:0] count_last;
   reg  [2:0]  settle;
   reg  [9:0]  fill;
   reg  [11:0] binary;
@@ -38,15 +39,24 @@ module frame_detect (
   end
 
   // Delay the count by one more stage than conv_rst_core, so a pointer torn by a converter reset is never used
+  // Load each stage only when its input differs, so that its clock stops between samples.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_decoded <= 12'd0;
-      sample_count  <= 12'd0;
-      count_last    <= 12'd0;
-    end else begin
+    end else if (binary != count_decoded) begin
       count_decoded <= binary;
-      sample_count  <= count_decoded;
-      count_last    <= sample_count;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count  <= 12'd0;
+      count_changed <= 1'b0;
+    end else begin
+      count_changed <= (count_decoded != sample_count);
+      if (count_decoded != sample_count) begin
+        sample_count <= count_decoded;
+      end
     end
   end
 
@@ -66,7 +76,7 @@ module frame_detect (
     end
   end
 
-  assign sample_step = view_valid & (sample_count != count_last);
+  assign sample_step = view_valid & count_changed;
   assign frame_full  = fill[9] | (fill == 10'd511);
 
   // Count samples up to one frame
@@ -81,11 +91,13 @@ module frame_detect (
   end
 
   // Flag the frame end
+  assign frame_next = sample_step & ~restart & frame_full & (sample_count[7:0] == 8'd0);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_end <= 1'b0;
     end else begin
-      frame_end <= sample_step & ~restart & frame_full & (sample_count[7:0] == 8'd0);
+      frame_end <= frame_next;
     end
   end
 

@@ -9,6 +9,10 @@ module host_if (
   input  wire        parser_clk,
   input  wire        parser_en,
   output wire        parser_pending,
+  input  wire        host_core_clk,
+  input  wire        host_en,
+  output wire        host_busy,
+  output wire        register_update,
   input  wire [31:0] s_axis_tdata,
   input  wire        s_axis_tvalid,
   input  wire        s_axis_tlast,
@@ -66,6 +70,7 @@ module host_if (
   wire        input_valid;
   wire [32:0] input_word;
   wire        input_take;
+  wire        input_pending;
 
   wire        output_write;
   wire [32:0] output_word;
@@ -82,6 +87,8 @@ module host_if (
   wire        register_write;
   wire [31:0] register_value;
   wire        packet_fault;
+
+  wire        write_pending;
 
   wire        table_issue;
   wire        table_write;
@@ -115,6 +122,7 @@ module host_if (
     .READ_REGISTER (1)
   ) u_input_fifo (
     .write_clk    (host_clk),
+    .memory_clk   (host_clk),
     .write_rst_n  (host_rst_n),
     .write_clear  (core_rst_host),
     .write_enable (input_write),
@@ -122,16 +130,19 @@ module host_if (
     .write_ready  (input_ready),
     .write_count  (),
     .read_clk     (core_clk),
+    .word_clk     (host_core_clk),
     .read_rst_n   (core_rst_n),
     .read_clear   (host_rst_core),
     .read_enable  (input_take),
     .read_valid   (input_valid),
+    .read_pending (input_pending),
     .read_data    (input_word)
   );
 
   // Carry words from core to host
   async_fifo u_output_fifo (
     .write_clk    (core_clk),
+    .memory_clk   (host_core_clk),
     .write_rst_n  (core_rst_n),
     .write_clear  (host_rst_core),
     .write_enable (output_stage_write),
@@ -139,10 +150,12 @@ module host_if (
     .write_ready  (),
     .write_count  (output_count),
     .read_clk     (host_clk),
+    .word_clk     (host_clk),
     .read_rst_n   (host_rst_n),
     .read_clear   (core_rst_host),
     .read_enable  (output_take),
     .read_valid   (output_valid),
+    .read_pending (),
     .read_data    (output_data)
   );
 
@@ -183,7 +196,7 @@ module host_if (
   );
 
   // Stage each response word ahead of the output FIFO, and count a staged word as held
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge host_core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       output_stage_write <= 1'b0;
       output_stage_word  <= 33'd0;
@@ -201,7 +214,7 @@ module host_if (
 
   // Drive the table port into mac_array
   table_master u_table (
-    .core_clk     (core_clk),
+    .clk          (host_core_clk),
     .core_rst_n   (core_rst_n),
     .issue        (table_issue),
     .issue_write  (table_write),
@@ -218,6 +231,7 @@ module host_if (
   // Hold the registers
   register_file u_registers (
     .core_clk           (core_clk),
+    .host_core_clk      (host_core_clk),
     .core_rst_n         (core_rst_n),
     .write_enable       (register_write),
     .write_address      (header[23:16]),
@@ -225,6 +239,8 @@ module host_if (
     .read_address       (header[23:16]),
     .read_data          (register_value),
     .packet_fault       (packet_fault),
+    .register_update    (register_update),
+    .write_pending      (write_pending),
     .ctrl_run           (ctrl_run),
     .ctrl_profile       (ctrl_profile),
     .ctrl_hold          (ctrl_hold),
@@ -259,5 +275,28 @@ module host_if (
     .fault_power_low    (fault_power_low),
     .fault_drive_high   (fault_drive_high)
   );
+
+  // Open the host side clock
+  // host_core_clk must run in every cycle after one that has parser_clk running or about to run, a register write
+  // applied, a table request open, or an input word written or arriving, because those move its registers next.
+  assign host_busy = parser_pending | parser_en | write_pending | table_req | input_pending;
+
+  // Check the host side clock
+  // The check is armed at the first edge in reset, which clears its random start.
+  reg host_check_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      host_check_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (host_check_armed & core_rst_n) begin
+      assert (host_en | ~(output_write | output_stage_write | register_write | register_update | table_issue |
+                          table_req | input_valid))
+        else $error("host_if: a host side register moves while host_core_clk is stopped");
+    end
+  end
 
 endmodule

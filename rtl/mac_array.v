@@ -3,10 +3,8 @@ module mac_array #(
   parameter MAC_LANES = 1
 ) (
   input  wire        clk,
-  input  wire        root_clk,
+  input  wire        lane_clk,
   input  wire        rst_n,
-  input  wire        lane_en,
-  input  wire        scan_en,
 
   input  wire        line_start,
   input  wire        synth_start,
@@ -36,7 +34,7 @@ module mac_array #(
   output wire [9:0]  mac_phase,
   input  wire [17:0] table_b_value,
 
-  input  wire        table_grant,
+  input  wire [5:0]  table_grant,
   input  wire        table_req,
   input  wire        table_we,
   input  wire [2:0]  table_sel,
@@ -82,19 +80,7 @@ module mac_array #(
   reg  [31:0] seed_old_held;
   reg  [3:0]  fft_exponent_held;
 
-  wire        lane_clk;
-
-  // Gate the lane apart from the stores
-  // The stores also serve host table accesses between passes. The lane's gate takes the ungated core clock to keep
-  // its branch one gate deep like the others. Because lane_en is never high without mac_en, the lane sees the same
-  // edges as behind mac_clk.
-  clock_gate u_lane_gate (
-    .clk         (root_clk),
-    .enable      (lane_en),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
-
+  // Clock the lane from its own root gate, because the stores also serve host table accesses between passes
   always @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_start_held        <= 1'b0;
@@ -253,8 +239,10 @@ module mac_array #(
   // Take one request at each rising edge
   // The host holds table_req until the acknowledge, so only a rising edge of table_req and table_grant is a
   // new request. The sequencer runs mac_clk for a cycle after table_req falls, so request_last is clear
-  // before the next request.
+  // before the next request. table_grant holds one equal copy for each store, and the request edge and the
+  // acknowledge take the drive store's.
   reg  request_last;
+  wire host_new;
   wire host_valid;
   wire host_drive;
   wire host_ref;
@@ -267,27 +255,28 @@ module mac_array #(
     if (!rst_n) begin
       request_last <= 1'b0;
     end else begin
-      request_last <= table_req & table_grant;
+      request_last <= table_req & table_grant[SELECT_DRIVE];
     end
   end
 
-  assign host_valid = table_req & table_grant & ~request_last;
-  assign host_drive = host_valid & (table_sel == SELECT_DRIVE);
-  assign host_ref   = host_valid & (table_sel == SELECT_REF);
-  assign host_frf0  = host_valid & (table_sel == SELECT_FRF0);
-  assign host_frf1  = host_valid & (table_sel == SELECT_FRF1);
-  assign host_auto  = host_valid & (table_sel == SELECT_AUTO) & ~table_we;
-  assign host_cross = host_valid & (table_sel == SELECT_CROSS) & ~table_we;
+  assign host_new   = table_req & ~request_last;
+  assign host_valid = host_new & table_grant[SELECT_DRIVE];
+  assign host_drive = host_new & table_grant[SELECT_DRIVE] & (table_sel == SELECT_DRIVE);
+  assign host_ref   = host_new & table_grant[SELECT_REF] & (table_sel == SELECT_REF);
+  assign host_frf0  = host_new & table_grant[SELECT_FRF0] & (table_sel == SELECT_FRF0);
+  assign host_frf1  = host_new & table_grant[SELECT_FRF1] & (table_sel == SELECT_FRF1);
+  assign host_auto  = host_new & table_grant[SELECT_AUTO] & (table_sel == SELECT_AUTO) & ~table_we;
+  assign host_cross = host_new & table_grant[SELECT_CROSS] & (table_sel == SELECT_CROSS) & ~table_we;
 
-  // The host takes a store in the cycle of its request. Its address and data are selected by
-  // table_grant alone, because no pass runs while the grant is held.
+  // The host takes a store in the cycle of its request. Its address and data are selected by the
+  // store's own grant alone, because no pass runs while the grant is held.
   sram_1p #(.DEPTH(256), .WIDTH(64)) u_drive (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_drive | drive_en),
-    .we    (table_grant ? table_we : drive_we),
-    .addr  (table_grant ? table_line : drive_addr),
-    .wdata (table_grant ? table_wdata : (drive_zero ? 64'd0 : drive_wdata)),
+    .we    (table_grant[SELECT_DRIVE] ? table_we : drive_we),
+    .addr  (table_grant[SELECT_DRIVE] ? table_line : drive_addr),
+    .wdata (table_grant[SELECT_DRIVE] ? table_wdata : (drive_zero ? 64'd0 : drive_wdata)),
     .rdata (drive_rdata)
   );
 
@@ -295,8 +284,8 @@ module mac_array #(
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_ref | ref_en),
-    .we    (table_grant & table_we),
-    .addr  (table_grant ? table_line : ref_addr),
+    .we    (table_grant[SELECT_REF] & table_we),
+    .addr  (table_grant[SELECT_REF] ? table_line : ref_addr),
     .wdata (table_wdata),
     .rdata (ref_rdata)
   );
@@ -305,8 +294,8 @@ module mac_array #(
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_frf0 | frf_en),
-    .we    (table_grant & table_we),
-    .addr  (table_grant ? table_line : frf_addr),
+    .we    (table_grant[SELECT_FRF0] & table_we),
+    .addr  (table_grant[SELECT_FRF0] ? table_line : frf_addr),
     .wdata (table_wdata),
     .rdata (frf0_rdata)
   );
@@ -315,8 +304,8 @@ module mac_array #(
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_frf1 | frf_en),
-    .we    (table_grant & table_we),
-    .addr  (table_grant ? table_line : frf_addr),
+    .we    (table_grant[SELECT_FRF1] & table_we),
+    .addr  (table_grant[SELECT_FRF1] ? table_line : frf_addr),
     .wdata (table_wdata),
     .rdata (frf1_rdata)
   );
@@ -325,8 +314,8 @@ module mac_array #(
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_auto | auto_en),
-    .we    (~table_grant & auto_we),
-    .addr  (table_grant ? table_line : auto_addr),
+    .we    (~table_grant[SELECT_AUTO] & auto_we),
+    .addr  (table_grant[SELECT_AUTO] ? table_line : auto_addr),
     .wdata (auto_wdata),
     .rdata (auto_rdata)
   );
@@ -335,8 +324,8 @@ module mac_array #(
     .clk   (clk),
     .rst_n (rst_n),
     .en    (host_cross | cross_en),
-    .we    (~table_grant & cross_we),
-    .addr  (table_grant ? table_line : cross_addr),
+    .we    (~table_grant[SELECT_CROSS] & cross_we),
+    .addr  (table_grant[SELECT_CROSS] ? table_line : cross_addr),
     .wdata (cross_wdata),
     .rdata (cross_rdata)
   );

@@ -1,6 +1,7 @@
 // Host register file
 module register_file (
   input  wire        core_clk,
+  input  wire        host_core_clk,
   input  wire        core_rst_n,
   input  wire        write_enable,
   input  wire [7:0]  write_address,
@@ -8,6 +9,8 @@ module register_file (
   input  wire [7:0]  read_address,
   output reg  [31:0] read_data,
   input  wire        packet_fault,
+  output wire        register_update,
+  output reg         write_pending,
   output reg         ctrl_run,
   output reg  [1:0]  ctrl_profile,
   output reg         ctrl_hold,
@@ -61,7 +64,6 @@ module register_file (
   localparam [7:0] DRIVE_POWER    = 8'h16;
   localparam [7:0] EXPONENTS      = 8'h17;
 
-  reg         write_pending;
   reg  [7:0]  address;
   reg  [31:0] value;
   reg  [7:0]  fault;
@@ -73,7 +75,7 @@ module register_file (
 
   // Stage each write, so the refusal rules and the register enables start from registers
   // The address and value load only with a write, which lets their clock stop between writes.
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge host_core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pending <= 1'b0;
       address       <= 8'd0;
@@ -110,7 +112,7 @@ module register_file (
   assign accepted = write_pending & ~refused;
 
   // Update the writable registers
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge host_core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ctrl_run          <= 1'b0;
       ctrl_profile      <= 2'd0;
@@ -168,7 +170,11 @@ module register_file (
     end
   end
 
+  // Announce a write that can start the loop, to open the sequencer's pass clock a cycle ahead
+  assign register_update = write_pending | abort_clear;
+
   // Keep faults sticky, and let a set win over a clear in the same cycle
+  // The fault sources pulse while the engine waits, so FAULT stays on the ungated clock.
   assign fault_clear = (accepted && (address == FAULT)) ? value[7:0] : 8'd0;
   assign fault_set   = {fault_drive_high, fault_power_low, fault_power_high, fault_abort_req,
                         packet_fault, write_pending & refused, fault_late, fault_overrun};
@@ -176,7 +182,7 @@ module register_file (
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fault <= 8'd0;
-    end else begin
+    end else if ((fault_set != 8'd0) || (fault_clear != 8'd0)) begin
       fault <= (fault & ~fault_clear) | fault_set;
     end
   end

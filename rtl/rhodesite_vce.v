@@ -42,8 +42,12 @@ module rhodesite_vce (
   wire        fft_clk;
   wire        work_clk;
   wire        mac_clk;
+  wire        lane_clk;
   wire        fio_clk;
   wire        parser_clk;
+  wire        host_core_clk;
+  wire        pass_clk;
+  wire        sine_clk;
   wire        conv_rst_core;
   wire        host_rst_core;
   wire        core_rst_host;
@@ -54,6 +58,9 @@ module rhodesite_vce (
   wire        lane_en;
   wire        fio_en;
   wire        parser_en;
+  wire        host_en;
+  wire        pass_en;
+  wire        sine_en;
 
   // Registers and status
   wire        ctrl_run;
@@ -72,6 +79,9 @@ module rhodesite_vce (
   wire        abort_clear;
   wire        fault_any;
   wire        parser_pending;
+  wire        host_busy;
+  wire        register_update;
+  wire        drive_ready;
   wire [3:0]  pass_step;
   wire [15:0] pass_count;
   wire [31:0] pass_cycles;
@@ -92,6 +102,7 @@ module rhodesite_vce (
   wire [1:0]  work_owner;
   wire        table_owner;
   wire        table_grant;
+  wire [5:0]  store_grant;
   wire        window_start;
   wire        window_done;
   wire        ola_head_start;
@@ -196,8 +207,12 @@ module rhodesite_vce (
     .fft_en        (fft_en),
     .work_en       (work_en),
     .mac_en        (mac_en),
+    .lane_en       (lane_en),
     .fio_en        (fio_en),
     .parser_en     (parser_en),
+    .host_en       (host_en),
+    .pass_en       (pass_en),
+    .sine_en       (sine_en),
     .core_clk_i    (core_clk_i),
     .conv_clk_i    (conv_clk_i),
     .host_clk_i    (host_clk_i),
@@ -207,8 +222,12 @@ module rhodesite_vce (
     .fft_clk       (fft_clk),
     .work_clk      (work_clk),
     .mac_clk       (mac_clk),
+    .lane_clk      (lane_clk),
     .fio_clk       (fio_clk),
     .parser_clk    (parser_clk),
+    .host_core_clk (host_core_clk),
+    .pass_clk      (pass_clk),
+    .sine_clk      (sine_clk),
     .conv_rst_core (conv_rst_core),
     .host_rst_core (host_rst_core),
     .core_rst_host (core_rst_host),
@@ -254,6 +273,10 @@ module rhodesite_vce (
     .parser_clk         (parser_clk),
     .parser_en          (parser_en),
     .parser_pending     (parser_pending),
+    .host_core_clk      (host_core_clk),
+    .host_en            (host_en),
+    .host_busy          (host_busy),
+    .register_update    (register_update),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tlast       (s_axis_tlast),
@@ -286,7 +309,7 @@ module rhodesite_vce (
     .abort_clear        (abort_clear),
     .fault_any          (fault_any),
     .status_running     (status_running),
-    .status_drive_ready (status_drive_ready),
+    .status_drive_ready (drive_ready),
     .status_aborted     (status_aborted),
     .status_fault       (status_fault),
     .pass_step          (pass_step),
@@ -307,6 +330,7 @@ module rhodesite_vce (
 
   sequencer u_sequencer (
     .core_clk_i         (core_clk_i),
+    .pass_clk           (pass_clk),
     .core_rst_i_n       (core_rst_i_n),
     .sample_gray        (sample_gray),
     .conv_rst_core      (conv_rst_core),
@@ -322,6 +346,8 @@ module rhodesite_vce (
     .abort_req          (abort_req),
     .fault_any          (fault_any),
     .parser_pending     (parser_pending),
+    .host_busy          (host_busy),
+    .register_update    (register_update),
     .table_req          (table_req),
     .window_done        (window_done),
     .ola_head_done      (ola_head_done),
@@ -342,9 +368,13 @@ module rhodesite_vce (
     .lane_en            (lane_en),
     .fio_en             (fio_en),
     .parser_en          (parser_en),
+    .host_en            (host_en),
+    .pass_en            (pass_en),
+    .sine_en            (sine_en),
     .work_owner         (work_owner),
     .table_owner        (table_owner),
     .table_grant        (table_grant),
+    .store_grant        (store_grant),
     .window_start       (window_start),
     .ola_head_start     (ola_head_start),
     .ola_overwrite      (ola_overwrite),
@@ -372,6 +402,7 @@ module rhodesite_vce (
     .fault_drive_high   (fault_drive_high),
     .status_running     (status_running),
     .status_drive_ready (status_drive_ready),
+    .drive_ready        (drive_ready),
     .status_aborted     (status_aborted),
     .status_fault       (status_fault),
     .pass_count         (pass_count),
@@ -462,7 +493,7 @@ module rhodesite_vce (
   assign table_a_phase = table_owner ? fft_phase : fio_phase;
 
   sine_table u_sine_table (
-    .clk      (core_clk_i),
+    .clk      (sine_clk),
     .rst_n    (core_rst_i_n),
     .a_enable (fft_en | fio_en),
     .a_phase  (table_a_phase),
@@ -474,10 +505,8 @@ module rhodesite_vce (
 
   mac_array u_mac_array (
     .clk               (mac_clk),
-    .root_clk          (core_clk_i),
+    .lane_clk          (lane_clk),
     .rst_n             (core_rst_i_n),
-    .lane_en           (lane_en),
-    .scan_en           (scan_en),
     .line_start        (line_start),
     .synth_start       (synth_start),
     .drive_clear_start (drive_clear_start),
@@ -502,7 +531,7 @@ module rhodesite_vce (
     .work_rdata        (work_rdata),
     .mac_phase         (mac_phase),
     .table_b_value     (table_b_value),
-    .table_grant       (table_grant),
+    .table_grant       (store_grant),
     .table_req         (table_req),
     .table_we          (table_we),
     .table_sel         (table_sel),
@@ -517,11 +546,15 @@ module rhodesite_vce (
 
   // Check the root gate enables
   // A unit may reach a store only while its branch is open. Once the sequencer has been idle for a cycle, the engine
-  // branches must be shut, and mac_clk and parser_clk may only run for the host request that opened them.
+  // branches and the sine table must be shut, and mac_clk, parser_clk and host_core_clk may only run for the host
+  // traffic that opened them. The pass clock may stay open while waiting only for the short events that open it.
   reg  [1:0]  idle_age;
   wire        waiting;
   reg         table_req_last;
   reg         parser_pending_last;
+  reg  [2:0]  host_quiet;
+  reg  [1:0]  host_open_waiting;
+  reg  [8:0]  pass_open_waiting;
   reg         gate_check_settled;
   reg         gate_check_armed = 1'b0;
 
@@ -530,11 +563,18 @@ module rhodesite_vce (
       idle_age            <= 2'd0;
       table_req_last      <= 1'b0;
       parser_pending_last <= 1'b0;
+      host_quiet          <= 3'd0;
+      host_open_waiting   <= 2'd0;
+      pass_open_waiting   <= 9'd0;
       gate_check_settled  <= 1'b0;
     end else begin
       idle_age            <= (pass_step != 4'd0) ? 2'd0 : ((idle_age == 2'd3) ? 2'd3 : idle_age + 2'd1);
       table_req_last      <= table_req;
       parser_pending_last <= parser_pending;
+      host_quiet          <= (parser_pending | parser_en | table_req | host_rst_core) ? 3'd0 :
+                             ((host_quiet == 3'd7) ? 3'd7 : host_quiet + 3'd1);
+      host_open_waiting   <= {host_open_waiting[0], waiting & host_en};
+      pass_open_waiting   <= (waiting & pass_en) ? pass_open_waiting + {8'd0, pass_open_waiting != 9'd511} : 9'd0;
       gate_check_settled  <= 1'b1;
     end
   end
@@ -552,13 +592,27 @@ module rhodesite_vce (
                     lane_en, mac_en, work_en);
       assert (~(ring_adc0_b_en | ring_adc1_b_en | ring_dac_b_en) | fio_en)
         else $error("rhodesite_vce: a ring port B access with fio_en low");
-      assert (~waiting | ~(fft_en | work_en | fio_en | lane_en))
-        else $error("rhodesite_vce: engine branch open while the sequencer waits (fft %b, work %b, fio %b, lane %b)",
-                    fft_en, work_en, fio_en, lane_en);
+      assert (~lane_en | mac_en)
+        else $error("rhodesite_vce: lane_clk runs without mac_clk");
+      assert (~(fft_en | fio_en | lane_en) | sine_en)
+        else $error("rhodesite_vce: a sine table port loads with sine_en low (fft %b, fio %b, lane %b)",
+                    fft_en, fio_en, lane_en);
+      assert (~(parser_en | table_req | register_update) | host_en)
+        else $error("rhodesite_vce: a host side strobe with host_en low (parser %b, table %b, register %b)",
+                    parser_en, table_req, register_update);
+      assert (~waiting | ~(fft_en | work_en | fio_en | lane_en | sine_en))
+        else $error("rhodesite_vce: engine branch open while the sequencer waits (fft %b, work %b, fio %b, lane %b, sine %b)",
+                    fft_en, work_en, fio_en, lane_en, sine_en);
       assert (~waiting | ~mac_en | table_req_last)
         else $error("rhodesite_vce: mac_en high while the sequencer waits without a table request");
       assert (~parser_en | parser_pending_last)
         else $error("rhodesite_vce: parser_en high without a pending packet");
+      // An input word opens host_core_clk two cycles before the parser sees it, so the check looks back that far.
+      // A host reset that tears the write pointer can open it for a few cycles without a word.
+      assert (~host_open_waiting[1] | (host_quiet < 3'd5))
+        else $error("rhodesite_vce: host_core_clk open while the sequencer waits without host traffic");
+      assert (pass_open_waiting < 9'd300)
+        else $error("rhodesite_vce: pass_clk open for 300 cycles while the sequencer waits");
     end
   end
 

@@ -1,6 +1,7 @@
 // Pass sequencer
 module sequencer (
   input  wire        core_clk_i,
+  input  wire        pass_clk,
   input  wire        core_rst_i_n,
   input  wire [11:0] sample_gray,
   input  wire        conv_rst_core,
@@ -16,6 +17,8 @@ module sequencer (
   input  wire        abort_req,
   input  wire        fault_any,
   input  wire        parser_pending,
+  input  wire        host_busy,
+  input  wire        register_update,
   input  wire        table_req,
   input  wire        window_done,
   input  wire        ola_head_done,
@@ -36,9 +39,13 @@ module sequencer (
   output reg         lane_en,
   output reg         fio_en,
   output reg         parser_en,
+  output reg         host_en,
+  output reg         pass_en,
+  output reg         sine_en,
   output reg  [1:0]  work_owner,
   output reg         table_owner,
   output reg         table_grant,
+  output wire [5:0]  store_grant,
   output reg         window_start,
   output reg         ola_head_start,
   output reg         ola_overwrite,
@@ -66,6 +73,7 @@ module sequencer (
   output wire        fault_drive_high,
   output reg         status_running,
   output reg         status_drive_ready,
+  output reg         drive_ready,
   output reg         status_aborted,
   output reg         status_fault,
   output reg  [15:0] pass_count,
@@ -102,7 +110,9 @@ module sequencer (
   wire        keeps_grant;
 
   wire [11:0] sample_count;
+  wire        count_changed;
   wire        view_valid;
+  wire        frame_next;
   wire        frame_end;
   reg  [11:0] frame_count;
   reg  [11:0] elapsed;
@@ -139,6 +149,17 @@ module sequencer (
   reg  [7:0]  seed_steps;
 
   wire        starting;
+  wire        fft_steps;
+  wire        fio_steps;
+  wire        lane_steps;
+  wire        grant_steps;
+  wire        drive_ready_next;
+  reg         grant_drive;
+  reg         grant_ref;
+  reg         grant_frf0;
+  reg         grant_frf1;
+  reg         grant_auto;
+  reg         grant_cross;
 
   // Follow the sample count
   frame_detect u_frame_detect (
@@ -148,13 +169,16 @@ module sequencer (
     .conv_rst_core (conv_rst_core),
     .restart       (loop_start),
     .sample_count  (sample_count),
+    .count_changed (count_changed),
     .view_valid    (view_valid),
+    .frame_next    (frame_next),
     .frame_end     (frame_end)
   );
 
   // Judge the abort limits
   abort_monitor u_abort_monitor (
     .clk              (core_clk_i),
+    .pass_clk         (pass_clk),
     .rst_n            (core_rst_i_n),
     .abort_req        (abort_req),
     .enable           (loop_on),
@@ -193,15 +217,26 @@ module sequencer (
   end
 
   // Count samples since frame end
+  // elapsed loads only with a new sample, so its clock stops between samples. It is read only from the head on, and
+  // by then several samples have moved it since the frame end.
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
-      elapsed   <= 12'd0;
-      tail_due  <= 1'b0;
+      elapsed  <= 12'd0;
+      tail_due <= 1'b0;
+    end else begin
+      if (count_changed) begin
+        elapsed <= sample_count - frame_count;
+      end
+      tail_due <= view_valid & (elapsed >= {4'd0, drive_offset});
+    end
+  end
+
+  // Judge a late head only in the head step, so the register holds 0 while its clock stops
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
       head_late <= 1'b0;
     end else begin
-      elapsed   <= sample_count - frame_count;
-      tail_due  <= view_valid & (elapsed >= {4'd0, drive_offset});
-      head_late <= view_valid & (elapsed > {4'd0, drive_offset});
+      head_late <= (step_next == STEP_HEAD) & view_valid & (elapsed > {4'd0, drive_offset});
     end
   end
 
@@ -286,11 +321,18 @@ module sequencer (
   // Hold the enables four cycles after done, so a unit's last store reaches its macro and its done clears
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
-      step  <= STEP_IDLE;
+      step <= STEP_IDLE;
+    end else begin
+      step <= step_next;
+    end
+  end
+
+  // Step the phases on the pass clock, because they rest at setup and 0 while the sequencer waits
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
       phase <= PHASE_SETUP;
       drain <= 2'd0;
     end else begin
-      step  <= step_next;
       phase <= phase_next;
       if (phase == PHASE_DRAIN) begin
         drain <= drain + 2'd1;
@@ -309,12 +351,11 @@ module sequencer (
   assign frame_skip   = frame_end & ctrl_run & pass_busy;
   assign pass_end     = in_pass & (phase == PHASE_DRAIN) & (drain == 2'd3) & (step_follow == STEP_IDLE);
 
-  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
       frame_count   <= 12'd0;
       frame_parity  <= 1'b0;
       frame_base    <= 9'd0;
-      frame_pending <= 1'b0;
       fault_overrun <= 1'b0;
     end else begin
       fault_overrun <= frame_skip;
@@ -323,18 +364,23 @@ module sequencer (
         frame_parity <= ~sample_count[8];
         frame_base   <= {sample_count[8], 8'd0};
       end
-      if (loop_break || loop_start || (step_next == STEP_WINDOW)) begin
-        frame_pending <= 1'b0;
-      end else if (frame_accept) begin
-        frame_pending <= 1'b1;
-      end
+    end
+  end
+
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      frame_pending <= 1'b0;
+    end else if (loop_break || loop_start || (step_next == STEP_WINDOW)) begin
+      frame_pending <= 1'b0;
+    end else if (frame_accept) begin
+      frame_pending <= 1'b1;
     end
   end
 
   // Freeze a pass that started while aborted, or that a start overtook
   // Such a pass belongs to the run before the start, so it ends after its line pass, changes neither D nor the
   // averages and is not judged, even if ABORT_CLEAR comes while it runs.
-  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
       pass_frozen <= 1'b0;
     end else if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
@@ -350,7 +396,7 @@ module sequencer (
 
   // Mark the first line pass of a run, which replaces the averages
   // A frozen or aborted line pass leaves the averages alone, so the mark stays for the next pass.
-  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
       first_pass <= 1'b0;
     end else if (loop_start) begin
@@ -382,9 +428,8 @@ module sequencer (
   // Track the tail and head mode
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
-      tail_pending  <= 1'b0;
-      tail_follows  <= 1'b0;
-      ola_overwrite <= 1'b1;
+      tail_pending <= 1'b0;
+      tail_follows <= 1'b0;
     end else begin
       if (loop_break) begin
         tail_pending <= 1'b0;
@@ -400,29 +445,70 @@ module sequencer (
       end else if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
         tail_follows <= 1'b0;
       end
-      if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
-        ola_overwrite <= ~tail_follows;
-      end
     end
   end
 
-  // Register the enables, owners and start pulses with the step state
-  // A host table access opens mac_clk for the stores alone, so lane_en keeps the lane's branch shut then.
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      ola_overwrite <= 1'b1;
+    end else if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
+      ola_overwrite <= ~tail_follows;
+    end
+  end
+
   assign starting = (phase == PHASE_SETUP) & (phase_next == PHASE_START);
 
-  // Open every root gate while core reset is held, so each gated register also clears at a clock edge. A
-  // simulation that starts with the reset pin already low sees no falling edge, and would otherwise leave them random.
+  // Decode the next step for the enables
+  assign fft_steps   = (step_next == STEP_FORWARD) | (step_next == STEP_INVERSE);
+  assign fio_steps   = (step_next == STEP_WINDOW) | (step_next == STEP_HEAD) | (step_next == STEP_TAIL) |
+                       (step_next == STEP_CLEAR);
+  assign lane_steps  = (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO);
+  assign grant_steps = (step_next == STEP_IDLE) | (step_next == STEP_TAIL) | (step_next == STEP_CLEAR);
+
+  // Register the root gate enables with the step state
+  // A host table access opens mac_clk for the stores alone, so lane_en keeps the lane's branch shut then. Open every
+  // root gate while core reset is held, so each gated register also clears at a clock edge. A simulation that starts
+  // with the reset pin already low sees no falling edge, and would otherwise leave them random.
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
-      fft_en            <= 1'b1;
-      work_en           <= 1'b1;
-      mac_en            <= 1'b1;
-      lane_en           <= 1'b1;
-      fio_en            <= 1'b1;
-      parser_en         <= 1'b1;
+      fft_en    <= 1'b1;
+      work_en   <= 1'b1;
+      mac_en    <= 1'b1;
+      lane_en   <= 1'b1;
+      fio_en    <= 1'b1;
+      parser_en <= 1'b1;
+      host_en   <= 1'b1;
+      sine_en   <= 1'b1;
+    end else begin
+      fft_en    <= fft_steps;
+      work_en   <= ((step_next >= STEP_WINDOW) & (step_next <= STEP_HEAD)) | (step_next == STEP_TAIL);
+      lane_en   <= lane_steps;
+      mac_en    <= lane_steps | table_req;
+      fio_en    <= fio_steps;
+      parser_en <= parser_pending;
+      host_en   <= host_busy;
+      sine_en   <= fft_steps | fio_steps | lane_steps;
+    end
+  end
+
+  // Open the pass clock a cycle ahead of every event that moves its registers
+  // A pass or task opens it through step_next, a frame end through frame_next, a start through the register write
+  // or ABORT_CLEAR that causes it, and a drive clear through zero_needed. The window load leaves the wait state only
+  // after an accepted frame end, and timing_pass stays high from that frame end on.
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      pass_en <= 1'b1;
+    end else begin
+      pass_en <= (step_next != STEP_IDLE) | seed_stepping | timing_pass | zero_needed | register_update |
+                 (ctrl_run & (frame_next | frame_end));
+    end
+  end
+
+  // Register the owners and start pulses on the pass clock
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
       work_owner        <= 2'd0;
       table_owner       <= 1'b0;
-      table_grant       <= 1'b0;
       fft_inverse       <= 1'b0;
       window_start      <= 1'b0;
       fft_start         <= 1'b0;
@@ -433,16 +519,8 @@ module sequencer (
       ring_clear_start  <= 1'b0;
       drive_clear_start <= 1'b0;
     end else begin
-      fft_en      <= (step_next == STEP_FORWARD) | (step_next == STEP_INVERSE);
-      work_en     <= ((step_next >= STEP_WINDOW) & (step_next <= STEP_HEAD)) | (step_next == STEP_TAIL);
-      lane_en     <= (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO);
-      mac_en      <= (step_next == STEP_LINE) | (step_next == STEP_SYNTH) | (step_next == STEP_ZERO) | table_req;
-      fio_en      <= (step_next == STEP_WINDOW) | (step_next == STEP_HEAD) | (step_next == STEP_TAIL) |
-                     (step_next == STEP_CLEAR);
-      parser_en   <= parser_pending;
-      table_grant <= (step_next == STEP_IDLE) | (step_next == STEP_TAIL) | (step_next == STEP_CLEAR);
       fft_inverse <= (step_next == STEP_INVERSE);
-      table_owner <= (step_next == STEP_FORWARD) | (step_next == STEP_INVERSE);
+      table_owner <= fft_steps;
       case (step_next)
         STEP_FORWARD: work_owner <= 2'd1;
         STEP_INVERSE: work_owner <= 2'd1;
@@ -461,9 +539,35 @@ module sequencer (
     end
   end
 
+  // Register one grant for each store and one for the parser
+  // Each copy is placed beside its store, so that no one register drives six stores. The keep attribute stops
+  // synthesis from merging the copies.
+  (* keep *)
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      table_grant <= 1'b0;
+      grant_drive <= 1'b0;
+      grant_ref   <= 1'b0;
+      grant_frf0  <= 1'b0;
+      grant_frf1  <= 1'b0;
+      grant_auto  <= 1'b0;
+      grant_cross <= 1'b0;
+    end else begin
+      table_grant <= grant_steps;
+      grant_drive <= grant_steps;
+      grant_ref   <= grant_steps;
+      grant_frf0  <= grant_steps;
+      grant_frf1  <= grant_steps;
+      grant_auto  <= grant_steps;
+      grant_cross <= grant_steps;
+    end
+  end
+
+  assign store_grant = {grant_cross, grant_auto, grant_frf1, grant_frf0, grant_ref, grant_drive};
+
   // Keep the seeds of frames f, f-1 and f-2
   // After the synthesis load the seeds move back a frame, and the next seed takes 256 LFSR steps, one a cycle.
-  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
       seed_now      <= 32'd0;
       seed_prev     <= 32'd0;
@@ -491,7 +595,7 @@ module sequencer (
   end
 
   // Keep the last block exponents
-  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
       fwd_exponent <= 4'd0;
       inv_exponent <= 4'd0;
@@ -506,7 +610,7 @@ module sequencer (
   end
 
   // Count pass cycles from the accepted frame end to head done
-  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
       timing_pass <= 1'b0;
       cycles_run  <= 16'd0;
@@ -529,30 +633,65 @@ module sequencer (
 
   assign pass_cycles = {16'd0, cycles_last};
 
-  // Pass count, late drive and status
+  // Count the passes
+  always @(posedge pass_clk or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      pass_count <= 16'd0;
+    end else if (pass_end) begin
+      pass_count <= pass_count + 16'd1;
+    end
+  end
+
+  // Late drive and status
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
-      pass_count         <= 16'd0;
-      fault_late         <= 1'b0;
-      dac_mute           <= 1'b1;
-      status_running     <= 1'b0;
-      status_drive_ready <= 1'b0;
-      status_aborted     <= 1'b0;
-      status_fault       <= 1'b0;
+      fault_late     <= 1'b0;
+      dac_mute       <= 1'b1;
+      status_running <= 1'b0;
+      status_aborted <= 1'b0;
+      status_fault   <= 1'b0;
     end else begin
-      if (pass_end) begin
-        pass_count <= pass_count + 16'd1;
-      end
       fault_late     <= (step == STEP_HEAD) & head_first_write & head_late;
       dac_mute       <= clear_needed | (step == STEP_CLEAR) | ~ctrl_run | abort_state | conv_rst_core;
       status_running <= ctrl_run & ~abort_state & ~conv_rst_core;
       status_aborted <= abort_state;
       status_fault   <= fault_any;
-      if (loop_break || window_start) begin
-        status_drive_ready <= 1'b0;
-      end else if ((step == STEP_HEAD) && head_first_write) begin
-        status_drive_ready <= 1'b1;
-      end
+    end
+  end
+
+  // Keep status_drive_ready for the pin alone, with a copy for the STATUS register
+  // The pin has a 4.0 ns output budget, so its register drives nothing else.
+  assign drive_ready_next = (loop_break | window_start) ? 1'b0 :
+                            (((step == STEP_HEAD) & head_first_write) ? 1'b1 : drive_ready);
+
+  (* keep *)
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      status_drive_ready <= 1'b0;
+      drive_ready        <= 1'b0;
+    end else begin
+      status_drive_ready <= drive_ready_next;
+      drive_ready        <= drive_ready_next;
+    end
+  end
+
+  // Check the pass clock
+  // Every register on pass_clk keeps its value in a cycle whose edge the gate stops, because none of the events that
+  // move them comes in such a cycle. The check is armed at the first edge in reset, which clears its random start.
+  reg pass_check_armed = 1'b0;
+
+  always @(posedge core_clk_i) begin
+    if (!core_rst_i_n) begin
+      pass_check_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk_i) begin
+    if (pass_check_armed & core_rst_i_n) begin
+      assert (pass_en | ((step == STEP_IDLE) & (step_next != STEP_WINDOW) & (step_next != STEP_ZERO) &
+                         ~seed_stepping & ~timing_pass & ~frame_accept & ~frame_skip & ~fault_overrun &
+                         ~loop_start & ~(loop_last & ~loop_on)))
+        else $error("sequencer: a pass clock register moves while pass_clk is stopped (step %0d)", step);
     end
   end
 

@@ -1,6 +1,6 @@
 // Table port master
 module table_master (
-  input  wire        core_clk,
+  input  wire        clk,
   input  wire        core_rst_n,
   input  wire        issue,
   input  wire        issue_write,
@@ -20,7 +20,7 @@ module table_master (
   // Take only a rising acknowledge, because an acknowledge register on a stopped mac_clk can stay high
   assign completed = table_req & table_ack & ~ack_last;
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ack_last <= 1'b0;
     end else begin
@@ -30,7 +30,7 @@ module table_master (
 
   // Hold the request until its acknowledge
   // Only core reset drops an open request, so an issued line is always finished.
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       table_req   <= 1'b0;
       table_we    <= 1'b0;
@@ -48,7 +48,7 @@ module table_master (
   end
 
   // Capture read data in the acknowledge cycle
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       line_data <= 64'd0;
     end else if (completed && !table_we) begin

@@ -63,6 +63,7 @@ module host_if_tb;
   logic host_rst_n = 1'b0;
   logic conv_rst_n = 1'b0;
   logic parser_en;
+  logic host_en;
   logic mac_en;
   wire  core_clk_i;
   wire  conv_clk_i;
@@ -73,8 +74,12 @@ module host_if_tb;
   wire  fft_clk;
   wire  work_clk;
   wire  mac_clk;
+  wire  lane_clk;
   wire  fio_clk;
   wire  parser_clk;
+  wire  host_core_clk;
+  wire  pass_clk;
+  wire  sine_clk;
   wire  conv_rst_core;
   wire  host_rst_core;
   wire  core_rst_host;
@@ -95,8 +100,12 @@ module host_if_tb;
     .fft_en        (1'b0),
     .work_en       (1'b0),
     .mac_en        (mac_en),
+    .lane_en       (1'b0),
     .fio_en        (1'b0),
     .parser_en     (parser_en),
+    .host_en       (host_en),
+    .pass_en       (1'b0),
+    .sine_en       (1'b0),
     .core_clk_i    (core_clk_i),
     .conv_clk_i    (conv_clk_i),
     .host_clk_i    (host_clk_i),
@@ -106,8 +115,12 @@ module host_if_tb;
     .fft_clk       (fft_clk),
     .work_clk      (work_clk),
     .mac_clk       (mac_clk),
+    .lane_clk      (lane_clk),
     .fio_clk       (fio_clk),
     .parser_clk    (parser_clk),
+    .host_core_clk (host_core_clk),
+    .pass_clk      (pass_clk),
+    .sine_clk      (sine_clk),
     .conv_rst_core (conv_rst_core),
     .host_rst_core (host_rst_seen_core),
     .core_rst_host (core_rst_seen_host),
@@ -185,6 +198,7 @@ module host_if_tb;
   wire         abort_clear;
   wire         fault_any;
   wire         parser_pending;
+  wire         host_busy;
 
   logic        status_running = 1'b1;
   logic        status_drive_ready = 1'b0;
@@ -215,6 +229,10 @@ module host_if_tb;
     .parser_clk         (parser_clk),
     .parser_en          (parser_en),
     .parser_pending     (parser_pending),
+    .host_core_clk      (host_core_clk),
+    .host_en            (host_en),
+    .host_busy          (host_busy),
+    .register_update    (),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tlast       (s_axis_tlast),
@@ -289,6 +307,7 @@ module host_if_tb;
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
       parser_en    <= 1'b0;
+      host_en      <= 1'b1;
       mac_en       <= 1'b0;
       mac_hold     <= 3'd0;
       table_grant  <= 1'b0;
@@ -297,6 +316,7 @@ module host_if_tb;
       pass_running <= 1'b0;
     end else begin
       parser_en <= parser_pending;
+      host_en   <= host_busy;
       mac_en    <= (table_grant & table_req) | (mac_hold != 3'd0);
       if (table_grant && table_req) begin
         mac_hold <= 3'd7;
@@ -631,6 +651,7 @@ module host_if_tb;
   integer offset_toggles = 0;
   integer abort_clears = 0;
   integer parser_edges = 0;
+  integer host_edges = 0;
 
   always @(posedge core_clk_i) begin
     if (core_rst_i_n && abort_clear) begin
@@ -646,6 +667,10 @@ module host_if_tb;
 
   always @(posedge parser_clk) begin
     parser_edges = parser_edges + 1;
+  end
+
+  always @(posedge host_core_clk) begin
+    host_edges = host_edges + 1;
   end
 
   // Register model
@@ -897,6 +922,7 @@ module host_if_tb;
     integer round;
     integer address;
     integer idle_edges;
+    integer idle_host_edges;
     $display("test: register writes and reads");
     for (round = 0; round < 6; round = round + 1) begin
       register_write(CONTROL, random_word() & 32'hFFFFFFF8);
@@ -1002,10 +1028,12 @@ module host_if_tb;
     check_streams("faults and status");
     check_registers("faults and status");
 
-    $display("test: parser clock gated while idle");
+    $display("test: parser and host side clocks gated while idle");
     idle_edges = parser_edges;
+    idle_host_edges = host_edges;
     repeat (200) @(posedge core_clk_i);
     check((parser_edges == idle_edges) && !parser_en, "idle: parser clock stopped");
+    check((host_edges == idle_host_edges) && !host_en, "idle: host side clock stopped");
   endtask
 
   task automatic test_tables();

@@ -55,10 +55,8 @@ module mac_array_tb;
 
   mac_array dut (
     .clk               (clk),
-    .root_clk          (clk),
+    .lane_clk          (clk),
     .rst_n             (rst_n),
-    .lane_en           (1'b1),
-    .scan_en           (1'b0),
     .line_start        (line_start),
     .synth_start       (synth_start),
     .drive_clear_start (drive_clear_start),
@@ -82,7 +80,7 @@ module mac_array_tb;
     .work_rdata        (work_rdata),
     .mac_phase         (mac_phase),
     .table_b_value     (table_b_value),
-    .table_grant       (table_grant),
+    .table_grant       ({6{table_grant}}),
     .table_req         (table_req),
     .table_we          (table_we),
     .table_sel         (table_sel),

@@ -17,7 +17,7 @@ fi
 echo "run: compiling"
 if ! iverilog -g2012 -DFUNCTIONAL -I "$out" -o "$out/mac_array_tb.vvp" \
     tests/unit/mac/mac_array_tb.v \
-    rtl/mac_array.v rtl/clock_gate.v tests/unit/host/sg13g2_slgcp_1.v rtl/line_scheduler.v rtl/phase_generator.v rtl/mac_lane.v \
+    rtl/mac_array.v rtl/line_scheduler.v rtl/phase_generator.v rtl/mac_lane.v \
     rtl/dot_product.v rtl/booth_recoder.v rtl/fft_compressor.v rtl/line_align.v rtl/error_saturate.v \
     rtl/sram_1p.v \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \

@@ -8,7 +8,9 @@ Two mutants of the bench's draw pass every bench run, and these proofs show that
 | `mutant18` | `phase_generator`, bit 0 of `increment` | the mutant's `mac_phase` equals the design's with `line_scheduler` driving both | abc pdr, aigsmt z3 |
 
 `sequencer_probe.v` and `phase_generator_mutant.v` are copies of the design's modules with the mutation and a probe
-output added. Run `./run.sh`; it prints PASS when both proofs pass.
+output added. The probe ties pass_clk to the ungated clock, which gives the sequencer the same register values in
+every cycle, because pass_en is high for every edge that a pass clock register needs (the sequencer asserts this in
+simulation). Run `./run.sh`; it prints PASS when both proofs pass.
 
 `./run.sh --selftest` runs both proofs on spoiled copies in `build/mutant_proofs_selftest`, in which each mutant
 does change an output, and prints PASS only when both give a counterexample. Every sby run there is limited to
