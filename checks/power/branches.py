@@ -12,6 +12,10 @@ ROOT_GATES = {
     "u_clock_reset.u_mac_gate.latch_gate": "mac",
     "u_clock_reset.u_fio_gate.latch_gate": "frame_io",
     "u_clock_reset.u_parser_gate.latch_gate": "parser",
+    "u_clock_reset.u_lane_gate.latch_gate": "lane",
+    "u_clock_reset.u_host_gate.latch_gate": "host",
+    "u_clock_reset.u_pass_gate.latch_gate": "pass",
+    "u_clock_reset.u_sine_gate.latch_gate": "sine",
 }
 # Clock pass-through pins
 THROUGH = (
