@@ -370,8 +370,10 @@ beside the clock muxes. Before global placement the placement step finds them by
 takes the clock roots at the centroid of the core_clk registers of the first placement, off any macro and its
 halo. It puts the registers in a fence region (group ``always_on``), square and sized for them at half density, on
 the first side of the roots that is clear of macros (east, west, north, south), and stores the root point in the
-block, where the clock stage finds it. A database placed without the region gets its roots at the centroid of its
-placed core_clk registers.
+block, where the clock stage finds it. The region is released after global placement, and the legalizer keeps the
+registers where global placement put them. Kept as a fence, it failed the legalizer's region check for every
+member (DPL-0008), and it would keep the clock stage's buffers and the hold buffers out. A database placed without
+the region gets its roots at the centroid of its placed core_clk registers.
 
 The clock stage balances each tree afterwards at the slow corner. Registers behind an inferred enable gate arrive
 about 0.55 ns after the ungated registers of their branch, because the gate and its subtree add levels. The stage
@@ -617,7 +619,9 @@ domain lies within its window and budget at the slow corner (core_clk 2.108 to 2
 2.228 ns, host_clk 1.444 to 1.755 ns, scan_clk 1.885 to 2.374 ns in shift mode), with setup +0.030 ns after the
 stage's repair. The registers that rc_1_7 held early still meet setup at this estimate, three of them by less than
 routing took on rc_1_7, so the RTL changes for their launch paths remain needed. The run record "Skew analysis of
-rc_1_7", section Trial t3, has the figures.
+rc_1_7", section Trial t3, has the figures. Trial t4 places the same netlist again with the always-on registers
+gathered, and its clock stage meets the window in shift mode too (scan_clk 1.898 to 2.295 ns), with an idle
+estimate of 22.3% against 24.1% for t3.
 
 The walk's count for ct5 includes the output registers that ct4 left out. The latest core_clk registers of ct5
 (4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two

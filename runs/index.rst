@@ -264,3 +264,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      -
      - core_clk 2.108 to 2.505 ns, skew 0.397 ns on the Metal4 estimate
      - :doc:`skew_analysis`
+   * - trial t4, always-on region in global placement and the clock stage, rc_1_7's netlist
+     - detailed placement (region released after the legalizer's check failed), clock stage
+     - +0.004 after placement, +0.007 after the clock stage
+     - 0 after the clock stage
+     - +0.003 slow, +0.017 fast after the clock stage
+     - not run
+     -
+     - core_clk skew 0.387 ns, scan_clk 0.397 ns on the Metal4 estimate; idle estimate 22.3%
+     - :doc:`skew_analysis`

@@ -302,11 +302,68 @@ which came within 0.09 ns of rc_1_7's route, every domain is within its budget. 
 each mux's delay from its functional input when it aligns the scan_clk branches, which this trial's database was
 also built without. Hold after the stage met zero but not the flow's 0.05 ns margin, at the fast corner.
 
+Idle power of trial t3 (``checks/idle_power.py --estimate`` on its clock stage database, placement parasitics,
+the locked bench's workload) is 3.553 mW against 14.731 mW in the loop pass, 24.1%, against 23.8% for trial t2, the
+clock stage of rc_1_7. The walk's smaller window costs no power here: it uses fewer delay cells, and the idle clock
+power fell from 2.235 to 2.190 mW.
+
+Trial t4: always-on registers beside the muxes
+----------------------------------------------
+
+Trial t4 places rc_1_7's netlist again from its ``3_2_place_iop.odb`` with the placement step that gathers the
+always-on registers, and then runs the clock stage, four threads. The placement step found them by tracing the
+core mux:
+
+.. code-block:: text
+
+   place: 212 always-on core_clk registers in a region of 164 um at 1216.0 859.3 um, clock roots at 1176.0 941.4 um
+   [WARNING DPL-0008] Region placement check failed (212).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Global placement put 205 of the 212 inside the region, but the legalizer's check failed every member, on the
+region as created and again with its edges on the site and row grid. The flow therefore releases the region after
+global placement (``pin_registers.tcl``), and t4 went on from its resize step's database with the region taken
+off, which differs from the flow only in that the resize step still saw the region. Setup after placement was
++0.004 ns (rc_1_7 +0.019 ns). The clock stage put the roots at the stored point, and it also carries the mux
+delays in the scan_clk alignment and the report of registers with under 0.5 ns of launch slack.
+
+.. list-table:: Trials t3 and t4, clock stage, slow corner, Metal4 estimate
+   :header-rows: 1
+
+   * - Figure
+     - t3 (rc_1_7's placement)
+     - t4 (always-on region)
+   * - core_clk insertion and skew
+     - 2.505 and 0.397 ns
+     - 2.428 and 0.387 ns
+   * - conv_clk, host_clk insertion and skew
+     - 2.228 and 0.396 ns, 1.755 and 0.311 ns
+     - 2.112 and 0.373 ns, 1.627 and 0.227 ns
+   * - scan_clk in shift mode, insertion and skew
+     - 2.374 and 0.489 ns
+     - 2.295 and 0.397 ns
+   * - Setup and hold after the stage, slow and fast corner
+     - +0.030, +0.013 ns; +2.682, +0.001 ns
+     - +0.007, +0.003 ns; +2.583, +0.017 ns
+   * - Registers with launch slack under 0.5 ns after the walk delayed them
+     - not reported by that version
+     - 23, none negative
+   * - Idle power against loop-pass power (estimate)
+     - 24.1% (3.553 and 14.731 mW)
+     - 22.3% (3.287 and 14.731 mW)
+
+With the mux delays counted, the three trees stand within 0.01 ns of each other in shift mode, and scan_clk's skew
+over all three is the core tree's. Gathering the always-on registers took the idle clock power from 2.190 to
+1.921 mW. The 23 registers include the ones rc_1_7 held early (u_fft_engine.real_from_store at +0.007 ns,
+u_mac_array.u_scheduler.idle at +0.096 ns, the work_rdata register at +0.134 ns) and lane registers such as
+value_slot and first_v, so a routed run of this netlist is expected to miss setup on them.
+
 Not done
 --------
 
 - The spread was measured on one run. The Metal4 estimate was fitted to rc_1_7's own route, so the walk's margin
   rests on that run alone until a run built with it is routed.
 - The typical and fast corners were not measured routed before the ECO stage, only after it.
-- Trial t3 was not routed, so its window is judged on the estimate only, and the idle power estimate is in the
-  next section.
+- Trials t3 and t4 were not routed, so their windows are judged on the estimate only. Global routing was not run.
+- The setup margin of the registers named above rests on rc_1_7's loss of 0.5 ns from the clock stage to the
+  route, not on a route of the trials.

@@ -58,3 +58,21 @@ foreach macro [$block getInsts] {
   }
 }
 puts "place: $moved registers moved to their macro pins, $shared left that serve more than one macro"
+
+# Release the always-on region
+# Global placement has gathered the always-on registers beside the clock muxes, and the legalizer
+# keeps them there. The legalizer's own region check failed every member of the fence (DPL-0008,
+# trial t4), and a fence would also keep the clock stage's buffers and the hold buffers out.
+set region [$block findRegion always_on]
+if {$region ne "NULL"} {
+  set members 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr members
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  puts "place: always-on region released after global placement, $members registers"
+}

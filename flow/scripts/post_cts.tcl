@@ -685,9 +685,12 @@ check_placement -verbose
 # Report the sinks outside the window and the registers whose launch it breaks
 # After the repair each domain's sinks must still lie within the window of the latest, and the
 # latest within the budget. The walk delays a register whatever its launch slack, so a register
-# that the window costs setup is named here with its slack after the repair.
+# that the window costs setup is named here with its slack after the repair, and so is one with
+# less than 0.5 ns left, because routing took 0.5 ns of setup from this stage's figure on rc_1_7.
 estimate_parasitics -placement
+set ::routing_setup_loss 0.5
 set limited 0
+set at_risk 0
 foreach domain {core conv host} {
   set mux [clock_arrival [get_pins u_clock_reset.u_${domain}_mux.root_mux/X]]
   set budget [expr {$mux + [dict get $::tree_budgets $domain] - $::budget_margin}]
@@ -717,12 +720,16 @@ foreach domain {core conv host} {
       puts [format "cts: setup-limited register %s of %s delayed %.3f ns into the window, launch slack %.3f ns" \
         [$inst getName] $domain $delay $slack]
       incr limited
+    } elseif {$delay > 0.05 && $slack < $::routing_setup_loss} {
+      puts [format "cts: register %s of %s delayed %.3f ns into the window, launch slack %.3f ns, under what routing takes" \
+        [$inst getName] $domain $delay $slack]
+      incr at_risk
     }
   }
   puts [format "cts: %s tree after the repair, sinks %.3f to %.3f ns (budget %.3f ns), %d outside the window" \
     $domain [lindex $arrivals 1] $latest $budget $outside]
 }
-puts "cts: $limited setup-limited registers"
+puts "cts: $limited setup-limited registers, $at_risk more with launch slack under $::routing_setup_loss ns"
 
 # Report slack per corner
 foreach corner {slow fast} {
