@@ -277,9 +277,10 @@ module host_if (
   );
 
   // Open the host side clock
-  // host_core_clk must run in every cycle after one that has parser_clk running or about to run, a register write
-  // applied, a table request open, or an input word written or arriving, because those move its registers next.
-  assign host_busy = parser_pending | parser_en | write_pending | table_req | input_pending;
+  // host_core_clk must run in every cycle after one with the parser active, a register write applied, a table request
+  // open, or an input word written or arriving, because those move its registers next. The parser acts only in a
+  // cycle with parser_pending high.
+  assign host_busy = parser_pending | write_pending | table_req | input_pending;
 
   // Check the host side clock
   // The check is armed at the first edge in reset, which clears its random start.

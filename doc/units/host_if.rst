@@ -20,13 +20,13 @@ Structure
      - s_axis into the input FIFO, output FIFO into the m_axis register, the open-packet records of both streams, the
        discard after a core reset and the cut-packet marker
    * - async_fifo (u_input_fifo)
-     - host_clk writes, core_clk reads
+     - host_clk writes, core_clk reads, host_core_clk for the read word register
      - 16 x 33 storage, Gray pointers, pointer synchronizers, read word register (READ_REGISTER = 1)
    * - async_fifo (u_output_fifo)
-     - core_clk writes, host_clk reads
+     - core_clk writes, host_core_clk for the storage, host_clk reads
      - as above, without the read word register, and with a registered count of the words held
    * - host_if
-     - core_clk
+     - host_core_clk
      - the stage register of the response word ahead of the output FIFO
    * - packet_parser
      - parser_clk
@@ -35,15 +35,15 @@ Structure
      - none (logic only)
      - the response word for each response step
    * - table_master
-     - core_clk
+     - host_core_clk
      - table_req and its fields, acknowledge capture, read data register
    * - register_file
-     - core_clk
+     - host_core_clk, core_clk for FAULT
      - staged register write, refusal rules, control registers, FAULT, read multiplexer
 
-core_clk here is core_clk_i, the ungated root below the clock mux. parser_clk is the root gate of the parser, enabled
-by the sequencer. The FIFO pointers, the table port registers and the registers stay on the ungated clock, as the
-specification requires for pointers and status registers.
+core_clk here is core_clk_i, the ungated root below the clock mux. parser_clk and host_core_clk are root gates of
+core_clk_i that the sequencer enables. Only the core side of the FIFO pointers and FAULT stay on the ungated clock,
+because they change while the engine waits without any host traffic.
 
 Ports
 -----
@@ -85,6 +85,22 @@ Besides the host streams, host_if has these ports. Every signal on the core side
      - out
      - 1
      - the parser has work (see Parser clock)
+   * - host_core_clk
+     - in
+     - 1
+     - root gate of core_clk_i for the host side registers
+   * - host_en
+     - in
+     - 1
+     - the enable of that gate, as the sequencer registers it (read only by an assertion)
+   * - host_busy
+     - out
+     - 1
+     - the host side registers may change in the next cycle (see Host side clock)
+   * - register_update
+     - out
+     - 1
+     - a register write is applied or ABORT_CLEAR pulses, for the sequencer's pass clock
    * - table_grant
      - in
      - 1
@@ -134,8 +150,8 @@ Besides the host streams, host_if has these ports. Every signal on the core side
      - 1
      - one-cycle fault events from the sequencer
 
-Every output to the core comes straight from a register, except fault_any and parser_pending, which are
-combinational from registers of the same clock root.
+Every output to the core comes straight from a register, except fault_any, parser_pending, host_busy and
+register_update, which are combinational from registers of the same clock root.
 
 Input and output words
 ----------------------
@@ -147,7 +163,7 @@ holds the old word for one cycle, so read_valid is low in that cycle and the par
 other core_clk cycle (57.5 million words per second, more than the 50 million that s_axis can deliver). The FIFO
 still holds 16 words, and a word reaches the parser in the same cycle as through an unregistered read.
 
-Each response word passes a stage register on core_clk before it is written into the output FIFO. The count of the
+Each response word passes a stage register on host_core_clk before it is written into the output FIFO. The count of the
 words held in the FIFO is registered, and includes the write of the cycle in which it is formed. The parser compares the
 room with that count plus the staged word, so the room check is exact on writes and only lags on reads, which the
 synchronized read pointer already shows late.
@@ -160,11 +176,24 @@ state). The sequencer must set parser_en in every cycle that follows a cycle wit
 more often. The sequencer registers parser_en from parser_pending, which meets this.
 
 The clock gate passes the rising edge at the end of a cycle when, and only when, parser_en is high in that cycle. Every
-strobe that the parser sends into ungated logic (FIFO pop and push, register write, packet fault, table request) is
-therefore ANDed with parser_en, so the ungated side acts only in cycles that also clock the parser. An idle parser
+strobe that the parser sends into logic outside it (FIFO pop and push, register write, packet fault, table request)
+is therefore ANDed with parser_en, so that logic acts only in cycles that also clock the parser. An idle parser
 with an empty FIFO has nothing to do, so one extra or missing edge while parser_pending is low changes nothing. Once
 parser_pending rises, the parser keeps its clock through the whole packet, so it sees the grant and the acknowledge
 record without further handshakes.
+
+Host side clock
+---------------
+
+host_core_clk clocks every core side register of host_if but the FIFO pointers and FAULT. Each of them changes only
+in the cycle after the parser ran (a staged response word, the FIFO word it fills, a staged register write and the
+abort clear pulse after it), while a table request is open (its acknowledge and read data), or after an input word
+was written or is on its way through the pointer synchronizer (the read word register, which must hold the word
+before read_valid rises). The parser acts only in a cycle with parser_pending high, so host_busy is the OR of
+parser_pending, the staged register write, table_req and that input condition. The sequencer registers host_en from
+it, so the clock runs in every cycle that follows one with host_busy high. A host reset that clears the writer can raise the input condition for a few cycles without
+a word. An assertion in host_if checks that host_en is high in every cycle with a response, a register write, a
+table request or a valid input word.
 
 Table port
 ----------
@@ -343,18 +372,18 @@ with the far reset pins reaching the synchronizers 12 ns late (a synchronizer th
 skew), seed 5 with a table port that works as that of mac_array, and seed 6 with both. Icarus cannot read the kit's
 cell models, so the bench uses small behavioural models of the two kit cells in the clock wrappers, and run.sh
 compiles copies of those wrappers whose instance name cell, a word that Icarus reserves, is renamed. The bench
-instantiates clock_reset and host_if. A model of the sequencer drives parser_en, mac_en and the grant as the
+instantiates clock_reset and host_if. A model of the sequencer drives parser_en, host_en, mac_en and the grant as the
 sequencer does, and a responder on mac_clk answers table requests either one at a time, after a random delay and
 sometimes with a held acknowledge, or pipelined as mac_array does. host_clk and core_clk are asynchronous, and the
 core clock's phase follows the seed.
 
 It checks reset values, writes and reads of every register, each refusal rule, FAULT set and clear in the same cycle,
-the abort clear pulse and offset_toggle, the parser clock stopping when idle, full table loads, random table traffic
+the abort clear pulse and offset_toggle, the parser and host side clocks stopping when idle, full table loads, random table traffic
 with and without random passes, a readback split by a pass, both FIFOs full, every malformed packet case, host and
 core resets in the middle of input and output packets, and resets of the minimum length at 40 phases of traffic (host,
 core) and 24 phases (both). A monitor checks s_axis_tready and m_axis_tvalid against the edge bounds of the interface
 description at every host_clk edge, and another checks that requests rise only under the grant and hold their fields.
-Each of the six runs ends with 1,133 passed and 0 failed, 6,798 checks in all, in about 30 s. Faults put into the
+Each of the six runs ends with 1,134 passed and 0 failed, 6,804 checks in all, in about 30 s. Faults put into the
 RTL by hand were each caught: no discard after a core reset, no marker, strobes not qualified by parser_en, one
 extra pointer register instead of two (in the runs with late reset pins), a level acknowledge instead of a rising one
 (including the pipelined port), a clear that wins over a fault set, the DRIVE_OFFSET limit, the response mask of the
