@@ -45,7 +45,7 @@ and before the next window load overwrites the working store.
      - ADC capture, input ring writes, DAC ring reads, DAC outputs, Gray sample count
      - :doc:`units/conv_if`
    * - host_if
-     - host_clk, core_clk
+     - host_clk, core_clk, gated in part
      - AXI4-Stream ports, two asynchronous FIFOs, packet parser, registers, response builder
      - :doc:`units/host_if`
    * - frame_io
@@ -65,11 +65,11 @@ and before the next window load overwrites the working store.
      - Line pass, synthesis load, the six spectral stores and the host table port
      - :doc:`units/mac_array`
    * - sine_table
-     - core_clk
+     - core_clk, gated
      - Quarter-wave cosine table for twiddles, windows and line phases
      - :doc:`units/sine_table`
    * - sequencer
-     - core_clk
+     - core_clk, gated in part
      - Pass state machine, tail task, abort monitor, status, clock gate enables
      - :doc:`units/sequencer`
    * - clock_reset
@@ -550,12 +550,14 @@ The walk's count for ct5 includes the output registers that ct4 left out. The la
 (4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two
 stores, where global routing gives a buffer 354 fF.
 
-The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are enabled by the
-sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree
-builder balances them against the gated branches. The root gates stand beside the core clock mux and drive their
-branches, so the whole branch below a gate stops while the engine waits. Every other clock gate is placed at the
-centre of the registers and gates that it clocks before the tree is built, because an sg13g2_slgcp_1 left elsewhere
-drives its whole trunk with its weak output.
+The root clock gates (section Scan and clock gating) stand beside the core clock mux and drive their branches, so
+the whole branch below a gate stops while the engine waits. Every other clock gate is placed at the centre of the
+registers and gates that it clocks before the tree is built, because an sg13g2_slgcp_1 left elsewhere drives its
+whole trunk with its weak output.
+
+table_grant is registered once for each of the six stores of mac_array and once for the parser, and
+status_drive_ready drives its pin alone, with a second register for STATUS. Each copy can then be placed beside its
+load, so neither needs an early clock for its launch path.
 
 Memories
 --------
@@ -703,6 +705,89 @@ a lockup latch (sg13g2_dllrq_1), and no chain ends on a synchronizer's first sta
 scanned, and they pass the raw reset pin through when scan_mode is 1, so shifted data cannot reset a domain. Clock
 gates for register enables are inferred in synthesis with sg13g2_slgcp_1. Each scan_out is gated by scan_mode, so it
 is constant in functional mode.
+
+The engine idles most of each frame and the idle power limit is 15% of the loop-pass power, so every core_clk
+register that need not run while the engine waits hangs below one of nine root clock gates, together with the enable
+gates that synthesis infers for its unit. The root gates are instantiated in clock_reset on core_clk_i, and each
+enable is a register of the sequencer that resets to 1. An enable must be high in every cycle whose closing edge a
+register behind the gate needs, and an assertion in the unit that owns those registers checks this in simulation.
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Branch
+     - Open
+   * - u_fft_gate
+     - fft_en
+     - fft_engine
+     - forward and inverse FFT
+   * - u_work_gate
+     - work_en
+     - work_store
+     - window load to head, tail
+   * - u_fio_gate
+     - fio_en
+     - frame_io, ring port B
+     - window load, head, tail, ring clear
+   * - u_mac_gate
+     - mac_en
+     - mac_array stores and host table port
+     - line pass, synthesis load, drive clear, and the cycle after each cycle with table_req
+   * - u_lane_gate
+     - lane_en
+     - MAC lane
+     - line pass, synthesis load, drive clear
+   * - u_sine_gate
+     - sine_en
+     - sine_table
+     - while fft_en, fio_en or lane_en is high
+   * - u_parser_gate
+     - parser_en
+     - packet parser
+     - the cycle after each cycle with parser_pending
+   * - u_host_gate
+     - host_en
+     - host_if core side but the FIFO pointers and FAULT
+     - the cycle after each cycle with parser activity, a register write, a table request or an input word
+   * - u_pass_gate
+     - pass_en
+     - sequencer pass logic, abort judgement
+     - any step or task, the cycle of a frame end, a start or a drive clear request, and the seed steps
+
+Only the registers that must run while the engine waits stay on the ungated branch: the reset synchronizers and the
+far reset synchronizers, the frame end detection, the abort request synchronizer with the aborted level, the core
+side of both FIFO pointers, FAULT and the status outputs, and the sequencer's wait state with the nine enables.
+Those that change rarely load through enable gates of their own, which stay closed between changes. The synthesized
+netlist has 123 registers that are clocked in every cycle and 86 behind seven such gates:
+
+.. list-table:: Registers on the ungated core_clk branch
+   :header-rows: 1
+
+   * - Unit
+     - Clocked in every cycle
+     - Behind their own enable gates
+   * - clock_reset
+     - 6: core reset synchronizer, conv and host reset pin synchronizers
+     -
+   * - frame_detect
+     - 30: sample count synchronizer (24), settle (3), view_valid, count_changed, frame_end
+     - 34: the two count stages (24), fill (10)
+   * - abort_monitor
+     - 4: abort_req synchronizer (2), request record, aborted
+     -
+   * - sequencer
+     - 29: step (4), start and break detection (3), frame_pending, the clear, drive clear and tail requests (4),
+       tail_due, fault_late, the nine enables, the status outputs with drive_ready and dac_mute (6)
+     - 12: samples since the frame end
+   * - host_if FIFOs, core side
+     - 54: pointer synchronizers (20), the two further stages of the write pointer (10), read and write pointers (18),
+       words held (5), settle
+     - 32: one-hot selects
+   * - register_file
+     -
+     - 8: FAULT
 
 Size
 ----

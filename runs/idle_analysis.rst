@@ -168,3 +168,63 @@ sequencer's step, requests, tail due check and root gate enables. Every other re
 task, at a frame end or a start, or with host traffic, so a root gate that opens for those events can clock it. The
 branch of those registers then needs no buffers across the die, and the enable gates of the lane, the sine table,
 the sequencer and host_if stop with their root gate.
+
+Change and estimate
+-------------------
+
+The change puts those other registers below four new root gates in clock_reset, for the sequencer's pass logic, the
+host side of host_if, the sine table and the MAC lane, whose gate moves there from mac_array (specification, Scan
+and clock gating). The count stages of frame_detect, the samples since the frame end and FAULT load only on a
+change, so enable gates that synthesis infers stop them between samples.
+
+Synthesis of the change gives 40,679 logic cells, 6,260 flip-flops and 140 clock gates, against 40,247, 6,261
+and 133 for rc_1_7. The seven copies of table_grant and the two of status_drive_ready come through as separate
+flip-flops.
+
+No routed database of the change exists yet, so its idle power was not measured. The count below comes from a
+simulation of the workload run on the synthesized netlist of each version (1_2_yosys.v of ``make synth``, with the
+kit's typical cell models and a counter of clock edges in each flip-flop model, outside the project), in the same
+idle window. rc_1_7 gives the same windows on its own synthesized netlist (1,176,035 to 1,355,841 ns and 1,373,242
+to 1,428,110 ns) and so does the change, whose loop latency stays at 20,676 cycles.
+
+.. list-table:: core_clk registers clocked in the idle window, synthesized netlists, workload run
+   :header-rows: 1
+
+   * - Branch
+     - rc_1_7
+     - Change
+   * - ungated, clocked in every cycle
+     - 212
+     - 123
+   * - inferred enable gates on the ungated trunk
+     - 46 gates, 694 of 1,144 registers clocked
+     - 7 gates, 68 of 86 registers clocked
+   * - root host (register file, table master, response stage, FIFO words)
+     -
+     - 668 of 862
+   * - root mac, root parser
+     - 141 of 789, 52 of 116
+     - 141 of 789, 52 of 116
+   * - lane, pass, sine, fft, frame_io, work
+     - 0 of 3,125 (the lane gate in mac_array, the others in clock_reset)
+     - 0 of 3,409
+   * - register clock edges per cycle, idle window
+     - 234.7
+     - 148.2
+   * - register clock edges per cycle, pass window
+     - 786.3
+     - 734.6
+
+The register clock edges are the clock edges that all core_clk flip-flops see in the window, divided by its core_clk
+cycles. Most of the registers that are clocked in the idle window in both versions serve the readback, so their count
+hardly changes. The edges show the change: the ungated registers fall from 212 to 123 and the edges in the idle
+window by 37%. In the pass window they fall by 7%, so the change does not raise loop-pass power to lower the ratio. At
+rc_1_7's 4.6 uW for each register clocked in every cycle, the ungated registers fall from 0.973 to about 0.57 mW. The
+ungated branch then has 123 registers, 7 enable gates and 9 root gates to reach, instead of 212 registers, 46 enable
+gates and 6 root gates, but its tree power depends on where the clock stage places the always-on set, so it is not
+estimated here.
+
+Of the six terms of pass_en, removing the timing_pass, register_update, frame_next or frame_end term makes the
+sequencer's assertion fail in at least two runs of the testbench. Removing seed_stepping or zero_needed fails no
+run, because no run breaks a pass during its synthesis load or asks for a drive clear while a ring clear or a table
+access is still running. Those two terms are kept for those cases, which no test covers.

@@ -255,3 +255,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 902,671 um2 cells, 55.9%
      - :doc:`clean_runs`
+   * - rc_1_7 idle window analysis, and the RTL of the always-on set (commit 19ded2f), synthesized netlists
+     - synthesis, and the workload run on the synthesized netlists of rc_1_7 and of the change
+     - not timed
+     -
+     - not judged
+     -
+     -
+     - 40,679 logic cells (rc_1_7: 40,247); core_clk registers clocked in every idle cycle 212 to 123
+     - :doc:`idle_analysis`

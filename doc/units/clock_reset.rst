@@ -2,7 +2,7 @@ clock_reset
 ===========
 
 clock_reset holds every clock and reset structure of the block: a clock mux at the root of each domain, a reset
-synchronizer for each domain, the five root clock gates of the engine, and the synchronizers through which a running
+synchronizer for each domain, the nine root clock gates of core_clk, and the synchronizers through which a running
 domain learns of another domain's reset. It contains no other logic, so the clock tree scripts can find each root by
 its instance name.
 
@@ -22,7 +22,7 @@ scan_clk, so scan_clk reaches every register and macro clock pin of all three do
    * - u_core_mux
      - core_clk
      - core_clk_i
-     - sequencer, sine_table, host_if core side, the five root gates
+     - the nine root gates, and the registers that run while the engine waits
    * - u_conv_mux
      - conv_clk
      - conv_clk_i
@@ -32,7 +32,7 @@ scan_clk, so scan_clk reaches every register and macro clock pin of all three do
      - host_clk_i
      - host_if host side
 
-The five root gates are ``clock_gate`` instances (sg13g2_slgcp_1) on core_clk_i. Their enables are registered
+The nine root gates are ``clock_gate`` instances (sg13g2_slgcp_1) on core_clk_i. Their enables are registered
 outputs of the sequencer, and their test enable is scan_en, so every gated register shifts in shift mode. The enables
 reset to 1, so every gated branch is clocked while core reset is held.
 
@@ -54,7 +54,11 @@ reset to 1, so every gated branch is clocked while core reset is held.
    * - u_mac_gate
      - mac_en
      - mac_clk
-     - mac_array and its six macros, with the lane behind a second gate (u_mac_array.u_lane_gate, lane_en)
+     - mac_array, its six macros and their host table port
+   * - u_lane_gate
+     - lane_en
+     - lane_clk
+     - the MAC lane inside mac_array (scheduler, phase generator, lane, pass inputs)
    * - u_fio_gate
      - fio_en
      - fio_clk
@@ -63,11 +67,26 @@ reset to 1, so every gated branch is clocked while core reset is held.
      - parser_en
      - parser_clk
      - host_if packet parser
+   * - u_host_gate
+     - host_en
+     - host_core_clk
+     - host_if core side: register file but FAULT, table master, response stage, output FIFO words, input FIFO word
+       register
+   * - u_pass_gate
+     - pass_en
+     - pass_clk
+     - sequencer pass logic and the judgement of abort_monitor
+   * - u_sine_gate
+     - sine_en
+     - sine_clk
+     - sine_table
 
-The sequencer describes which step raises which enable. The sequencer itself, the synchronizers, the FIFO pointers
-and the status registers stay on the ungated core_clk_i. The register file, the sine table ports and the FIFO
-storage are also on core_clk_i, but behind the enable gates that synthesis infers, which stay closed while the
-engine waits and no host transfer runs.
+lane_en is never high without mac_en, so the lane sees only edges that mac_array also sees. The sequencer describes
+which step or event raises which enable. The registers that must run while the engine waits stay on core_clk_i: the
+synchronizers of this unit, frame_detect, the abort request synchronizer and the aborted level, the core side of
+both FIFO pointers, FAULT, the status outputs and the wait state of the sequencer with the nine enables. The
+registers of those units that change rarely (the sample count stages, the samples since a frame end, FAULT, the
+FIFO selects) load through enable gates that synthesis infers, which stay closed between changes.
 
 Domain resets
 -------------

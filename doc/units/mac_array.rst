@@ -22,9 +22,9 @@ Ports
 Every port is in the ``mac_clk`` domain, the root-gated copy of core_clk. The clock must run from
 the cycle of a start pulse until its done pulse, and as the section Host table port states for
 table requests. The lane, the line scheduler, the phase generator and the registers that hold the
-pass inputs run on lane_clk, which a clock gate in mac_array (u_lane_gate) derives from mac_clk
-with lane_en. The six stores, the table request registers and the acknowledge stay on mac_clk, so
-a host table access between passes clocks them alone.
+pass inputs run on lane_clk, the root gate of clock_reset (u_lane_gate) that lane_en opens, and
+lane_en is never high without mac_en. The six stores, the table request registers and the
+acknowledge stay on mac_clk, so a host table access between passes clocks them alone.
 
 .. list-table::
    :header-rows: 1
@@ -38,14 +38,10 @@ a host table access between passes clocks them alone.
      - in
      - 1
      - mac_clk and the core reset (asynchronous, active low)
-   * - lane_en
+   * - lane_clk
      - in
      - 1
-     - enable of the lane gate, high from the setup of a line pass, synthesis load or drive clear through its drain
-   * - scan_en
-     - in
-     - 1
-     - test enable of the lane gate
+     - the lane's root gate, open from the setup of a line pass, synthesis load or drive clear through its drain
    * - line_start, synth_start, drive_clear_start
      - in
      - 1
@@ -104,8 +100,9 @@ a host table access between passes clocks them alone.
      - cos(2 pi mac_phase/1024), two cycles after the phase, 1.0 = 65536
    * - table_grant
      - in
-     - 1
-     - host table access allowed
+     - 6
+     - host table access allowed, one equal copy for each store (bit i for table select i). Each store's enable,
+       address, data and write select use its own copy, and the request edge and acknowledge use the drive store's.
    * - table_req, table_we, table_sel, table_line, table_wdata
      - in
      - 1, 1, 3, 8, 64
@@ -689,6 +686,7 @@ unit has +1.91 ns. The largest loads are:
      - 73
 
 u_drive.en enables the request registers of the drive store wrapper, which the flow turns into a
-clock gate, and table_grant selects the address of every store. A copy of a lane strobe enables
+clock gate, and table_grant selected the address of every store. It has since become one register
+for each store, so each copy selects one store. A copy of a lane strobe enables
 at most 64 register bits, and it counts more loads here because the script maps each enabled bit
 to a multiplexer.

@@ -4,7 +4,8 @@ sequencer
 The sequencer runs the control loop. It watches the converter's sample count, starts one pass for every hop of 256
 samples, steps the units through the pass one at a time, and between passes runs the overlap-add tail, the output ring
 clear and the drive clear. It also judges the abort limits, keeps the random phase seeds, raises the root clock gate
-enables and drives the status outputs. The sequencer runs on the ungated core_clk_i and is reset by core_rst_i_n.
+enables and drives the status outputs. Its wait state runs on the ungated core_clk_i, and its pass logic on pass_clk,
+a root gate of core_clk_i that it opens itself (see Clocks). It is reset by core_rst_i_n.
 
 It contains two submodules. ``frame_detect`` turns the Gray-coded sample count into frame ends, and
 ``abort_monitor`` judges the abort causes once per pass.
@@ -266,11 +267,13 @@ Clock enables and owners
 ------------------------
 
 The root gate enables are registers that rise with the setup phase of the step and fall after its drain. Between
-passes only parser_en, and mac_en for host table accesses, are high. lane_en is mac_en without the table accesses. It
-enables the gate of the MAC lane inside mac_array, so a host table access clocks the six stores and their arbiter
-but not the lane. Every enable resets to 1, so all five gates are open while core reset is held and each gated register also takes its reset value at a clock edge. A simulation that
-starts from a random state with the reset pin already low sees no falling reset edge, and the gated units would
-otherwise leave reset with random state. The enables fall in the first cycle after the reset ends.
+passes only parser_en and host_en for host packets, mac_en for host table accesses, and pass_en for the short events
+of the Clocks section are high. lane_en is mac_en without the table accesses. It enables the lane's gate in
+clock_reset, so a host table access clocks the six stores and their arbiter but not the lane. Every enable resets to
+1, so all nine gates are open while core reset is held and each gated register also takes its reset value at a
+clock edge. A simulation that starts from a random state with the reset pin already low sees no falling reset edge,
+and the gated units would otherwise leave reset with random state. The enables fall in the first cycle after the
+reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +343,61 @@ otherwise leave reset with random state. The enables fall in the first cycle aft
      - 0
      - 0
 
-parser_en follows the parser_pending level of host_if one cycle later. mac_en is also set in every cycle that
-follows a cycle with table_req high, and table_grant is not lowered while table_req is high. The table port protocol that
-these two rules serve is stated in :doc:`mac_array`, section Host table port. fft_inverse and the owners are
-registered with the enables and hold through the step.
+parser_en follows the parser_pending level of host_if one cycle later, and host_en follows host_busy in the same
+way. mac_en is also set in every cycle that follows a cycle with table_req high, and table_grant is not lowered while
+table_req is high. The table port protocol that these two rules serve is stated in :doc:`mac_array`, section Host
+table port. sine_en is the OR of fft_en, fio_en and lane_en, the enables of the two sine table ports. fft_inverse and
+the owners are registered with the enables and hold through the step.
+
+table_grant is registered seven times from the same next-step decode: once for host_if and once for each of the six
+stores of mac_array (store_grant, bit i for table select i). Each copy can be placed beside its load, so no one
+register drives the address and data selects of every store. The keep attribute stops synthesis from merging the copies.
+
+Clocks
+------
+
+The registers that must run while the engine waits are on core_clk_i. They are the step, the start and break
+detection (run_last, conv_rst_last, loop_last), frame_pending, the clear, drive clear and tail requests
+(clear_needed, zero_needed, tail_pending, tail_follows), the samples since the frame end with tail_due, fault_late,
+the status outputs, the nine root gate enables, frame_detect, and the request synchronizer, request record and
+aborted level of abort_monitor. Everything else is on pass_clk: the phases and drain count, the owners, grants and
+start pulses, the frame count, parity and base, fault_overrun, pass_frozen, first_pass, ola_overwrite, head_late,
+the seeds, the cycle and pass counts, the exponents and the judgement of abort_monitor.
+
+A register on pass_clk changes only while a step or task runs, at a frame end, at a start, when a drive clear is
+requested, or during the seed steps. pass_en is high in the cycle of each such event, because it is registered from
+the event's cause a cycle ahead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Term of pass_en, one cycle earlier
+   * - a step or task runs, or ends
+     - step_next is not idle
+   * - frame end accepted or skipped, fault_overrun pulse, first count of pass_cycles
+     - CONTROL.run and frame_next (the frame end register's input) or frame_end
+   * - cycle count between the frame end and the pass, window load start
+     - timing_pass
+   * - start (seed load, first_pass), CONTROL.run falling (abort counters cleared)
+     - register_update (a register write applied, or the ABORT_CLEAR pulse)
+   * - drive clear start
+     - zero_needed, or register_update for the ABORT_CLEAR that sets it
+   * - seed steps after a synthesis load that a break ended
+     - seed_stepping
+
+A tail or ring clear that starts from the wait state changes no register on pass_clk at its first edge, because the
+grants stay 1 and the owners 0 for both. An assertion in the sequencer checks in every cycle
+that pass_en is high whenever one of these events comes.
+
+frame_detect loads each count stage only when its input differs, and the samples since the frame end (elapsed) load
+only with a new sample, so the enable gates that synthesis infers stop their clocks between samples. elapsed is read
+only from the head of a pass on, when several samples have moved it since the frame end.
 
 Status
 ------
 
-Every status output and counter is a register on core_clk_i.
+Every status output is a register on core_clk_i. The counters and exponents are on pass_clk.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +407,9 @@ Every status output and counter is a register on core_clk_i.
    * - status_running
      - CONTROL.run = 1, not aborted, conv_rst_core = 0
    * - status_drive_ready
-     - set in the cycle after head_first_write, cleared in the cycle after window_start and at every break
+     - set in the cycle after head_first_write, cleared in the cycle after window_start and at every break. The pin
+       register drives the pin alone, and an equal register (drive_ready) feeds STATUS, because the pin has a 4.0 ns
+       output budget.
    * - status_aborted
      - aborted, one cycle after the monitor
    * - status_fault
@@ -383,7 +434,7 @@ Ports
      - Direction
      - Width
      - From or to
-   * - core_clk_i, core_rst_i_n
+   * - core_clk_i, pass_clk, core_rst_i_n
      - in
      - 1
      - clock_reset
@@ -399,7 +450,7 @@ Ports
      - in
      - 1, 1, 8, 32, 32, 32, 32, 4
      - host_if registers
-   * - abort_clear, fault_any, parser_pending, table_req
+   * - abort_clear, fault_any, parser_pending, host_busy, register_update, table_req
      - in
      - 1
      - host_if
@@ -419,18 +470,18 @@ Ports
      - in
      - 1, 1, 1, 32, 32, 32
      - mac_array
-   * - fft_en, work_en, mac_en, fio_en, parser_en
+   * - fft_en, work_en, mac_en, fio_en, parser_en, host_en, pass_en, sine_en
      - out
      - 1
      - clock_reset
    * - lane_en
      - out
      - 1
-     - mac_array lane gate, sine table port B
-   * - work_owner, table_owner, table_grant
+     - clock_reset lane gate, sine table port B
+   * - work_owner, table_owner, table_grant, store_grant
      - out
-     - 2, 1, 1
-     - work_store, sine table port A, host_if and mac_array
+     - 2, 1, 1, 6
+     - work_store, sine table port A, host_if, mac_array (one bit per store)
    * - window_start, ola_head_start, ola_overwrite, ola_tail_start, ring_clear_start, frame_base
      - out
      - 1, 1, 1, 1, 1, 9
@@ -454,7 +505,11 @@ Ports
    * - status_running, status_drive_ready, status_aborted, status_fault
      - out
      - 1
-     - pins and host_if STATUS
+     - pins, and host_if STATUS except status_drive_ready
+   * - drive_ready
+     - out
+     - 1
+     - host_if STATUS
    * - pass_count, pass_cycles, pass_step, fwd_exponent, inv_exponent
      - out
      - 16, 32, 4, 4, 4

@@ -6,8 +6,9 @@ serves the FFT twiddles and the analysis and synthesis windows through port A, a
 through port B. A sine is read as the cosine at phase - 256. The two ports are independent copies (module
 sine_port) of one quarter-wave ROM and its folding logic, and each gives one value every cycle.
 
-The table runs on core_clk_i. Each port loads its registers only while its enable is high, so the clock gate that
-synthesis infers for those registers closes while the engine waits. Port A is enabled by fft_en or fio_en, and port
+The table runs on sine_clk, a root gate of core_clk_i that is open while fft_en, fio_en or lane_en is high. Each
+port loads its registers only while its enable is high, so the clock gate that synthesis infers for those registers
+closes while the other port runs. Port A is enabled by fft_en or fio_en, and port
 B by lane_en, so each port runs when, and only when, the clocks of its users run, and gives the same values to
 them. Port A is
 shared by fft_engine and frame_io through a multiplexer outside the table, selected by table_owner from the sequencer
@@ -27,7 +28,7 @@ Ports
    * - clk
      - in
      - 1
-     - core_clk_i
+     - sine_clk
    * - rst_n
      - in
      - 1
