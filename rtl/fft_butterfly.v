@@ -89,8 +89,11 @@ module fft_butterfly (
   assign level0[377:0] = rows_first;
   assign level0[755:378] = rows_second;
 
-  // the last rows' +1 at 2^16, less one for the rounding below
-  assign level0[797:756] = {24'd0, negative_first[8] & negative_second[8], negative_first[8] ^ negative_second[8], 16'd0} - 42'd1;
+  // Add the last rows' +1 at 2^16, less one for the rounding below
+  // 42'h15556000000 is minus the sum of 2^(24+2i) over the nine rows of both products, modulo 2^42, which the rows'
+  // inverted sign bits leave out.
+  assign level0[797:756] = {24'd0, negative_first[8] & negative_second[8], negative_first[8] ^ negative_second[8], 16'd0}
+                           + 42'h15556000000 - 42'd1;
 
   genvar g;
   generate
