@@ -84,12 +84,15 @@ lassign [sink_centroid core_clk] root_x root_y
 puts [format "io: core_clk sink centroid at %.1f %.1f um" $root_x $root_y]
 
 # Place the converter pins on the south edge
-# Put one ADC bus on each side of conv_clk, so no bus group lands on the clock's slot.
+# Put one ADC bus on each side of conv_clk, so no bus group lands on the clock's slot. adc_drdy and conv_rst_n
+# stand at the two ends of the opening, outside the bus regions, because the pin placer put a free pin inside a
+# bus region once the core grew by 6 um, and the 24 pins then found no run of free slots.
 set adc_middle [expr {($adc_from + $adc_to) / 2.0}]
 clock_pin conv_clk bottom $adc_middle $adc_from $adc_to
-bus bottom:$adc_from-[expr {$adc_middle - 4.0}] adc_data0 24
-bus bottom:[expr {$adc_middle + 4.0}]-$adc_to adc_data1 24
-set_io_pin_constraint -region bottom:$adc_from-$adc_to -pin_names [ports_matching {adc_drdy conv_rst_n}]
+set_io_pin_constraint -region bottom:$adc_from-[expr {$adc_from + 3.0}] -pin_names [ports_matching adc_drdy]
+set_io_pin_constraint -region bottom:[expr {$adc_to - 3.0}]-$adc_to -pin_names [ports_matching conv_rst_n]
+bus bottom:[expr {$adc_from + 4.0}]-[expr {$adc_middle - 4.0}] adc_data0 24
+bus bottom:[expr {$adc_middle + 4.0}]-[expr {$adc_to - 4.0}] adc_data1 24
 bus bottom:$dac_from-$dac_to dac_data0 16
 bus bottom:$dac_from-$dac_to dac_data1 16
 set_io_pin_constraint -region bottom:$dac_from-$dac_to -pin_names [ports_matching {dac_load}]
