@@ -68,7 +68,8 @@ module mac_lane (
   reg        element_first;
   reg  [3:0] value_slot;
   reg  [3:0] value_slot_low;
-  reg  [3:1] stored_slot;
+  reg  [3:0] stored_slot;
+  reg  [3:0] stored_slot_low;
   reg  [3:0] write_slot;
   reg  [3:0] drive_write_slot;
   reg  [2:0] drive_slot;
@@ -119,7 +120,8 @@ module mac_lane (
       element_first     <= 1'b0;
       value_slot        <= 4'd0;
       value_slot_low    <= 4'd0;
-      stored_slot       <= 3'd0;
+      stored_slot       <= 4'd0;
+      stored_slot_low   <= 4'd0;
       write_slot        <= 4'd0;
       drive_write_slot  <= 4'd0;
       drive_slot        <= 3'd0;
@@ -149,7 +151,8 @@ module mac_lane (
       element_first     <= next_phase[0];
       value_slot        <= next_phase;
       value_slot_low    <= next_phase;
-      stored_slot       <= next_phase[3:1];
+      stored_slot       <= next_phase;
+      stored_slot_low   <= next_phase;
       write_slot        <= next_phase;
       drive_write_slot  <= next_phase;
       drive_slot        <= next_phase[2:0];
@@ -526,8 +529,8 @@ module mac_lane (
   wire signed [26:0] average_total;
   wire        [23:0] averaged;
 
-  // The slots are one-hot, so the values are selected through one AND-OR and not a chain of priorities. The low
-  // bits take their selects from a copy, which halves the load on each select.
+  // The slots are one-hot, so the line and stored values are selected through one AND-OR each and not a chain of
+  // priorities. The low bits take their selects from a copy, which halves the load on each select.
   always @(*) begin
     line_value[24:12] = ({13{value_slot[1]}} & {1'b0, auto0[23:12]}) |
                         ({13{value_slot[2]}} & {1'b0, auto1[23:12]}) |
@@ -540,15 +543,14 @@ module mac_lane (
   end
 
   always @(*) begin
-    if (stored_slot[1]) begin
-      stored_value = {1'b0, auto_rdata[23:0]};
-    end else if (stored_slot[2]) begin
-      stored_value = {1'b0, auto_rdata[47:24]};
-    end else if (stored_slot[3]) begin
-      stored_value = {cross_rdata[23], cross_rdata[23:0]};
-    end else begin
-      stored_value = {cross_rdata[47], cross_rdata[47:24]};
-    end
+    stored_value[24:12] = ({13{stored_slot[1]}} & {1'b0, auto_rdata[23:12]}) |
+                          ({13{stored_slot[2]}} & {1'b0, auto_rdata[47:36]}) |
+                          ({13{stored_slot[3]}} & {cross_rdata[23], cross_rdata[23:12]}) |
+                          ({13{stored_slot[0]}} & {cross_rdata[47], cross_rdata[47:36]});
+    stored_value[11:0]  = ({12{stored_slot_low[1]}} & auto_rdata[11:0]) |
+                          ({12{stored_slot_low[2]}} & auto_rdata[35:24]) |
+                          ({12{stored_slot_low[3]}} & cross_rdata[11:0]) |
+                          ({12{stored_slot_low[0]}} & cross_rdata[35:24]);
   end
 
   // A replaced average reads no store, so its old value is taken as zero.
