@@ -170,7 +170,6 @@ module line_scheduler (
   // mode decode does not run through the subtractors.
   wire [8:0]  candidate [0:2];
   wire [72:0] derived [0:2];
-  wire [72:0] chosen;
 
   assign candidate[0] = 9'd0;
   assign candidate[1] = count;
@@ -193,65 +192,94 @@ module line_scheduler (
     end
   endgenerate
 
-  assign chosen = restart ? derived[0] : step ? derived[2] : derived[1];
+  assign count_next = restart ? 9'd0 : step ? count + 9'd1 : count;
 
-  // find each stage's line
-  wire [8:0] line0;
-  wire [8:0] line2;
-  wire [8:0] line3;
-  wire [8:0] line4;
-  wire [8:0] line5;
-  wire [8:0] line6;
-  wire [8:0] mirror;
-  wire [8:0] mirror5;
-  wire       zero4;
-  wire       valid0;
-  wire       valid2;
-  wire       valid3;
-  wire       valid4;
-  wire       valid5;
-  wire       valid6;
+  // Form the requests and strobes of the next cycle
+  // lines holds, from bit 0 up, lines 0, 2, 3, 4, 5 and 6 of the next count, the mirrored element of line 0, the
+  // mirrored synthesis element of line 5 and the line-zero test of line 4.
+  function [63:0] requests;
+    input        line_mode;
+    input        synth_mode;
+    input        clear;
+    input  [1:0] slot;
+    input [72:0] lines;
+    input        update_drive;
+    input        update_averages;
+    input        replace;
+    reg    [8:0] line0;
+    reg    [8:0] line2;
+    reg    [8:0] line3;
+    reg    [8:0] line4;
+    reg    [8:0] line5;
+    reg    [8:0] line6;
+    reg    [8:0] mirror;
+    reg    [8:0] mirror5;
+    reg          lp_slot0;
+    reg          lp_slot1;
+    reg          lp_slot2;
+    reg          lp_slot3;
+    reg          sy_slot0;
+    reg          sy_slot1;
+    reg    [8:0] element;
+    reg    [8:0] address;
+    begin
+      line0    = lines[8:0];
+      line2    = lines[17:9];
+      line3    = lines[26:18];
+      line4    = lines[35:27];
+      line5    = lines[44:36];
+      line6    = lines[53:45];
+      mirror   = lines[62:54];
+      mirror5  = lines[71:63];
+      lp_slot0 = line_mode & (slot == 2'd0);
+      lp_slot1 = line_mode & (slot == 2'd1);
+      lp_slot2 = line_mode & (slot == 2'd2);
+      lp_slot3 = line_mode & (slot == 2'd3);
+      sy_slot0 = synth_mode & ~slot[0];
+      sy_slot1 = synth_mode & slot[0];
 
-  assign line0      = chosen[8:0];
-  assign line2      = chosen[17:9];
-  assign line3      = chosen[26:18];
-  assign line4      = chosen[35:27];
-  assign line5      = chosen[44:36];
-  assign line6      = chosen[53:45];
-  assign mirror     = chosen[62:54];
-  assign mirror5    = chosen[71:63];
-  assign zero4      = chosen[72];
-  assign count_next = line0;
-  assign valid0     = ~line0[8];
-  assign valid2     = ~line2[8];
-  assign valid3     = ~line3[8];
-  assign valid4     = ~line4[8];
-  assign valid5     = ~line5[8];
-  assign valid6     = ~line6[8];
+      // address the work store
+      element = sy_slot1 ? {1'b0, line4[7:0]} : mirror5;
+      address = {element[0], element[1], element[2], element[3], element[4], element[5], element[6], element[7],
+                 element[8]};
 
-  wire       lp_slot0;
-  wire       lp_slot1;
-  wire       lp_slot2;
-  wire       lp_slot3;
-  wire       sy_slot0;
-  wire       sy_slot1;
-  wire       replace_next;
+      requests = {lp_slot3 | sy_slot1,
+                  lines[72],
+                  lp_slot1 & ~line3[8],
+                  sy_slot1 & ~line3[8],
+                  ((lp_slot0 | lp_slot1) & ~line0[8]) | (sy_slot1 & ~line4[8]) | (sy_slot0 & ~line5[8]),
+                  synth_mode,
+                  synth_mode ? address : (lp_slot0 ? {1'b0, line0[7:0]} : mirror),
+                  lp_slot0 & ~line2[8] & update_drive,
+                  line2[7:0],
+                  lp_slot0 & ~line3[8] & update_drive,
+                  line3[7:0],
+                  ((lp_slot1 & ~line2[8] & ~replace) | (lp_slot0 & ~line4[8])) & update_averages,
+                  lp_slot0,
+                  lp_slot0 ? line4[7:0] : line2[7:0],
+                  ((lp_slot3 & ~line2[8] & ~replace) | (lp_slot2 & ~line4[8])) & update_averages,
+                  lp_slot2,
+                  lp_slot2 ? line4[7:0] : line2[7:0],
+                  (((lp_slot0 & ~line4[8]) | (lp_slot2 & ~line6[8])) & update_drive) | (sy_slot0 & ~line0[8]) | clear,
+                  lp_slot2 | clear,
+                  clear,
+                  clear ? line0[7:0] : (synth_mode ? line0[7:0] : (lp_slot2 ? line6[7:0] : line4[7:0]))};
+    end
+  endfunction
 
-  assign lp_slot0     = next_line_mode & (slot_next == 2'd0);
-  assign lp_slot1     = next_line_mode & (slot_next == 2'd1);
-  assign lp_slot2     = next_line_mode & (slot_next == 2'd2);
-  assign lp_slot3     = next_line_mode & (slot_next == 2'd3);
-  assign sy_slot0     = next_synth_mode & ~slot_next[0];
-  assign sy_slot1     = next_synth_mode & slot_next[0];
-  assign replace_next = (shift_next == 4'd0);
+  // Form the requests of a begin and of a running pass apart
+  // A begin's requests come from the constant lines of count zero, and restart picks them just ahead of the
+  // registers, because the idle flag's decode would otherwise reach every register through the line and address
+  // multiplexers and, with the request registers placed at their stores, leave it under 0.3 ns of slack.
+  wire [63:0] begin_requests;
+  wire [63:0] run_requests;
+  wire [63:0] next_requests;
 
-  // address the work store
-  wire [8:0] synth_element;
-  wire [8:0] synth_address;
-
-  assign synth_element = sy_slot1 ? {1'b0, line4[7:0]} : mirror5;
-  assign synth_address = {synth_element[0], synth_element[1], synth_element[2], synth_element[3], synth_element[4],
-                          synth_element[5], synth_element[6], synth_element[7], synth_element[8]};
+  assign begin_requests = requests(line_begin, synth_begin, clear_begin, 2'd0, derived[0], update_drive_next,
+                                   update_averages_next, shift_next == 4'd0);
+  assign run_requests   = requests(lp & ~pass_end, sy & ~pass_end, clearing & (count != 9'd255), slot_next,
+                                   step ? derived[2] : derived[1], update_drive, update_averages, replace);
+  assign next_requests  = restart ? begin_requests : run_requests;
 
   // register requests and strobes
   always @(posedge clk or negedge rst_n) begin
@@ -278,27 +306,9 @@ module line_scheduler (
       drive_zero          <= 1'b0;
       drive_addr          <= 8'd0;
     end else begin
-      sine_select         <= lp_slot3 | sy_slot1;
-      line_zero           <= zero4;
-      accumulate_channels <= lp_slot1 & valid3;
-      accumulate_drive    <= sy_slot1 & valid3;
-      work_en             <= ((lp_slot0 | lp_slot1) & valid0) | (sy_slot1 & valid4) | (sy_slot0 & valid5);
-      work_we             <= next_synth_mode;
-      work_addr           <= next_synth_mode ? synth_address : (lp_slot0 ? {1'b0, line0[7:0]} : mirror);
-      ref_en              <= lp_slot0 & valid2 & update_drive_next;
-      ref_addr            <= line2[7:0];
-      frf_en              <= lp_slot0 & valid3 & update_drive_next;
-      frf_addr            <= line3[7:0];
-      auto_en             <= ((lp_slot1 & valid2 & ~replace_next) | (lp_slot0 & valid4)) & update_averages_next;
-      auto_we             <= lp_slot0;
-      auto_addr           <= lp_slot0 ? line4[7:0] : line2[7:0];
-      cross_en            <= ((lp_slot3 & valid2 & ~replace_next) | (lp_slot2 & valid4)) & update_averages_next;
-      cross_we            <= lp_slot2;
-      cross_addr          <= lp_slot2 ? line4[7:0] : line2[7:0];
-      drive_en            <= (((lp_slot0 & valid4) | (lp_slot2 & valid6)) & update_drive_next) | (sy_slot0 & valid0) | clear_next;
-      drive_we            <= lp_slot2 | clear_next;
-      drive_zero          <= clear_next;
-      drive_addr          <= clear_next ? count_next[7:0] : (next_synth_mode ? line0[7:0] : (lp_slot2 ? line6[7:0] : line4[7:0]));
+      {sine_select, line_zero, accumulate_channels, accumulate_drive, work_en, work_we, work_addr, ref_en, ref_addr,
+       frf_en, frf_addr, auto_en, auto_we, auto_addr, cross_en, cross_we, cross_addr, drive_en, drive_we, drive_zero,
+       drive_addr} <= next_requests;
     end
   end
 
