@@ -44,9 +44,9 @@ module shift_clock_tb;
   logic        conv_clk = 1'b0;
   logic        host_clk = 1'b0;
   logic        scan_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        conv_rst_n = 1'b0;
-  logic        host_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        conv_rst_n = 1'b1;
+  logic        host_rst_n = 1'b1;
   logic        adc_drdy = 1'b0;
   logic [23:0] adc_data0 = '0;
   logic [23:0] adc_data1 = '0;
@@ -385,6 +385,12 @@ module shift_clock_tb;
 
   initial begin
     note("shift clocking: scan_mode 1, scan_en 0, scan_clk alone");
+
+    // Assert the resets with a falling edge, so they act before the first clock edge
+    #1;
+    core_rst_n = 1'b0;
+    conv_rst_n = 1'b0;
+    host_rst_n = 1'b0;
 
     // Hold the resets for more than the minimum of 115 core_clk cycles
     wait_cycles(2);
