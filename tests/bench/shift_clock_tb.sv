@@ -479,9 +479,7 @@ module shift_clock_tb;
 
     // Send the frame and a few samples after its end, then pause the converter
     // The pause keeps the next frame end away from the pass, and fewer than d samples follow the frame end, so the
-    // head is not late. +samples_after_end=0 pauses at the frame end itself, which the interface allows, but the
-    // RTL then flags the head late and writes the tail before its slots are played. That run is a known miss and
-    // stays out of the sign-off list.
+    // head is not late. +samples_after_end=0 pauses at the frame end itself, which the interface allows.
     send_samples_to(256 * first_frame + 256);
     frame_end_cycle = last_pulse;
     send_samples_to(256 * first_frame + 256 + samples_after_end);

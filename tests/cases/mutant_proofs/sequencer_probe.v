@@ -117,6 +117,7 @@ module sequencer_probe (
   wire        frame_end;
   reg  [11:0] frame_count;
   reg  [11:0] elapsed;
+  reg         frame_taken;
   reg         tail_due;
   reg         head_late;
 
@@ -218,14 +219,17 @@ module sequencer_probe (
   end
 
   // Count samples since frame end
-  // The count moves only with a new sample or a new frame end, and timing_pass is high from every accepted frame
-  // end, so elapsed loads at each change and its clock stops between samples while the engine waits.
+  // elapsed loads only with a new sample or a new frame count, so its clock stops between samples. The load after a
+  // frame accept is needed because the converter may pause exactly at the frame end, and elapsed would then keep the
+  // previous frame's count until the next sample.
   always @(posedge core_clk_i or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
-      elapsed  <= 12'd0;
-      tail_due <= 1'b0;
+      elapsed     <= 12'd0;
+      frame_taken <= 1'b0;
+      tail_due    <= 1'b0;
     end else begin
-      if (count_changed || timing_pass) begin
+      frame_taken <= frame_accept;
+      if (count_changed | frame_taken) begin
         elapsed <= sample_count - frame_count;
       end
       tail_due <= view_valid & (elapsed >= {4'd0, drive_offset});
