@@ -3,8 +3,8 @@ fft_engine
 
 fft_engine transforms the 512 complex words of the working store in place, forward or inverse, with radix-2
 decimation in time and block floating point. The store is single-port, so every butterfly takes one slot of four
-cycles. It reads B, then A, and writes A' and B' in the slot after next, 6 and 7 cycles after its first read. A
-stage is 256 butterflies and one idle slot, and the nine stages take 9,255 cycles from fft_start to fft_done.
+cycles. It reads B, then A, and writes B' and A' in the slot after next, 7 and 9 cycles after its first read. A
+stage is 256 butterflies and two idle slots, and the nine stages take 9,288 cycles from fft_start to fft_done.
 
 The unit that fills the store for a transform writes element j at work address bitrev9(j). After fft_done, address k holds
 bin k of a forward transform or sample k of an inverse transform, in natural order, and fft_exponent holds the number
@@ -140,7 +140,7 @@ Schedule
 --------
 
 The cycle of fft_start is cycle 0. Butterfly i of stage s is issued in the slot that begins in cycle
-T = 1 + 4 (257 s + i), and its accesses are:
+T = 1 + 4 (258 s + i), and its accesses are:
 
 .. list-table::
    :header-rows: 1
@@ -150,32 +150,33 @@ T = 1 + 4 (257 s + i), and its accesses are:
      - Work store port
      - sine_table port A
    * - T + 1
-     -
+     - read B (address b)
      - phase of wn
    * - T + 2
-     - read B (address b)
+     -
      - phase of wr
    * - T + 3
      - read A (address a)
      - phase of wi
    * - T + 8
-     - write A' (address a)
-     -
-   * - T + 9
      - write B' (address b)
      -
+   * - T + 10
+     - write A' (address a)
+     -
 
-The slot that begins at T + 4 reads the next butterfly, and its cycles T + 4 and T + 5 carry the writes of the
-butterfly issued two slots before, so the store port is busy in every cycle of a stage. After the 256th butterfly
-of a stage one slot issues nothing. The last write of stage s is in the first slot of stage s + 1, one cycle before
-that stage's first read, so each stage reads only results that the stage before has written. A stage takes 257
-slots (1,028 cycles), of which the boundary costs 4. The last write of the transform is in cycle 9,254 and
-fft_done is in cycle 9,255.
+The slot that begins at T + 4 reads the next butterfly in its odd cycles, and its even cycles T + 4 and T + 6 carry
+the writes of the butterfly issued two slots before, so the store port is busy in every cycle of a stage. After the
+256th butterfly of a stage two slots issue nothing. The last write of stage s is in the second of them, two cycles
+before the first read of stage s + 1, so each stage reads only results that the stage before has written. A stage
+takes 258 slots (1,032 cycles), of which the boundary costs 8. The last write of the transform is in cycle 9,287
+and fft_done is in cycle 9,288.
 
 Pipeline
 --------
 
-The table below follows one butterfly, with its read of B in cycle t (t = T + 2).
+The table below follows one butterfly, with its read of B in cycle t (t = T + 1). The store's read register holds
+each word for two cycles, because the next read comes two cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -183,52 +184,67 @@ The table below follows one butterfly, with its read of B in cycle t (t = T + 2)
 
    * - Cycle
      - Work
-   * - t - 1
-     - phase of wn on fft_phase
    * - t
-     - read B presented, phase of wr
+     - read B presented, phase of wn
    * - t + 1
-     - read A presented, phase of wi, wn arrives from the table
+     - phase of wr
    * - t + 2
-     - wr arrives, wn moves to the second twiddle register
+     - read A presented, phase of wi, wn arrives from the table
    * - t + 3
-     - B arrives on work_rdata. Real product pass: the Booth rows of Br wr and Bi wn are reduced to a carry-save
-       pair (first register stage of the products). B is held.
+     - B arrives on work_rdata and is taken into the operand register. wn is recoded into the first twiddle
+       register.
    * - t + 4
-     - A arrives on work_rdata. Imaginary product pass: Br wi + Bi wr from the held B. Real sum pass: Ar 2^16 plus
-       and minus the real carry-save pair, each through a 3:2 row and a 42-bit prefix adder (second register
-       stage). A is held.
+     - Real product pass: the Booth rows of Br wr and Bi wn are reduced to a carry-save pair (product register).
+       wn moves to the second twiddle register.
    * - t + 5
-     - Imaginary sum pass with the held Ai
+     - A arrives on work_rdata. Imaginary product pass: Br wi + Bi wr from the same operand register. Real sum
+       pass: Ar 2^16 plus and minus the real carry-save pair, each through a 3:2 row and a 42-bit prefix adder
+       (result registers).
    * - t + 6
-     - A' scaled, saturated and presented as the write of address a
+     - Imaginary sum pass, with Ai still on work_rdata
    * - t + 7
-     - B' presented as the write of address b
-   * - t + 8
+     - B' scaled, saturated and presented as the write of address b
+   * - t + 9
+     - A' scaled, saturated and presented as the write of address a
+   * - t + 10
      - fft_done, after the last butterfly of the transform
 
-The read to write-back time is 6 cycles for A' and 7 cycles for B', within the 9 cycles of the requirements. An
-immediate assertion in fft_engine checks it for every write. The written address must have been read at most 9
-cycles before, counted from B's read when A and B were read as a pair. It watches the port itself, so a pipeline
-that is one slot deeper fails it (the unit bench runs such a copy). The check is armed at the first clock edge with
-rst_n low, because a simulation may start every register at random with the reset pin already low, and the first edge
-then still sees that state. Synthesis must read the RTL with its assertions left out (read_slang --ignore-assertions),
-and the registers that only the assertion uses are then removed.
+The read to write-back time is 7 cycles for B' and 9 cycles for A', counted from the butterfly's first read, within
+the 9 cycles of the requirements. Each word is written 7 cycles after its own read. An immediate assertion in
+fft_engine checks every write. Reads are taken in pairs from the start of a transform, and the written address must
+have been read at most 9 cycles before, counted from the first read of its pair. The assertion watches the port
+itself, so a pipeline that is one slot deeper fails it (the unit bench runs such a copy). The check is armed at the
+first clock edge with rst_n low, because a simulation may start every register at random with the reset pin already
+low, and the first edge then still sees that state. Synthesis must read the RTL with its assertions left out
+(read_slang --ignore-assertions), and the registers that only the assertion uses are then removed.
 
 The block exponent follows the writes. Every word that the engine writes updates a sticky flag with its large test.
 In the last cycle of the first slot of a stage (cycle T + 3 of its first butterfly) the engine takes the flag as the new
-scale bit, adds it to fft_exponent and clears the flag. The last write of the stage before is two cycles earlier,
-and the first butterfly of the stage uses the bit three cycles later.
+scale bit, adds it to fft_exponent and clears the flag. The last write of the stage before is five cycles earlier,
+and the first butterfly of the stage uses the bit in its real sum three cycles later.
 
 Datapath
 --------
 
 The butterfly is one complex multiplier used twice per slot. The two real products of a pass come from two radix-4
 Booth multipliers (24-bit data by 18-bit twiddle, 9 rows each), whose 18 rows and one correction row are reduced to a
-carry-save pair in six levels of 3:2 adders, then registered. The real pass takes B straight from work_rdata and the
-imaginary pass from a register. Reading B first lets both passes finish by the time the sums with A need them. The
-second stage forms A 2^16 + P and A 2^16 - P from the same pair (the minus side inverts both words), each with one
-3:2 row and a Kogge-Stone adder, and registers bits [41:16]. Scaling by 2^-e and saturation are applied to the word on its way to the store.
+carry-save pair in six levels of 3:2 adders, then registered. Both passes take B from the operand register, which
+is loaded once a slot, so no select sits in front of the Booth rows. Each twiddle is recoded into its Booth digits
+(one, two and negative for each of the 9 rows) as it arrives from the table, and the digits are registered. The
+product cycle therefore starts from registers that drive only the rows. The second stage forms A 2^16 + P and
+A 2^16 - P from the same pair (the minus side inverts both words), each with one 3:2 row and a Kogge-Stone adder,
+and takes bits [41:16] into the result registers, the real parts in one cycle and the imaginary parts in the next.
+A comes straight from work_rdata in both cycles. Scaling by 2^-e and saturation are applied to the word on its way
+to the store.
+
+The sum stage takes the scale bit from its own copy (round_scale), because the 52 multiplexer bits of the
+saturation load the other one. sum_from_store and writing_top, which select A's real part and A' for the store,
+are separate registers for the same reason. Synthesis keeps these copies (keep attribute).
+
+Each row carries its sign bit inverted and no sign extension. A row r of 25 bits equals its inverted-sign form less
+2^24, so the correction row adds 42'h15556000000, which is minus the sum of 2^(24 + 2i) over the nine rows of both
+products modulo 2^42, and no column above a row's sign repeats it. The correction row also adds the +1 of the
+last rows' negations at 2^16.
 
 The rounding constant needs no separate adder. The correction row carries -1, so both sums need 2^(15 + e) + 1.
 The low 16 bits of the A operand hold e 2^15 + 2^15 - 1, and the free bit 0 of the carry word and the adder's carry
@@ -240,12 +256,14 @@ Size and timing
 flow/unit_timing.sh was run on fft_engine alone and on tests/unit/fft/fft_unit_timing.v, which joins fft_engine,
 work_store and sine_table as in the core, with the table_owner multiplexer in front of port A. Both runs read the RTL
 with --ignore-assertions (slow corner, 1.08 V, 125 C, ideal clock, 8.695 ns, 0.261 ns uncertainty, 5% derate). The
-cell counts include one tie cell for each constant pin, mostly the reset pins of datapath registers.
+cell counts include one tie cell for each constant pin, mostly the reset pins of datapath registers. The script
+inserts no buffers.
 
 .. code-block:: sh
 
+   flow/unit_timing.sh fft_engine --ignore-assertions rtl/fft_*.v rtl/booth_recoder.v
    flow/unit_timing.sh fft_unit_timing --ignore-assertions tests/unit/fft/fft_unit_timing.v rtl/fft_*.v \
-       rtl/work_store.v rtl/sram_1p.v rtl/sine_table.v rtl/sine_port.v rtl/sine_rom.v
+       rtl/booth_recoder.v rtl/work_store.v rtl/sram_1p.v rtl/sine_table.v rtl/sine_port.v rtl/sine_rom.v
 
 .. list-table::
    :header-rows: 1
@@ -254,21 +272,25 @@ cell counts include one tie cell for each constant pin, mostly the reset pins of
      - fft_engine alone
      - With work_store and sine_table
    * - Cells
-     - 5,634
-     - 7,738
+     - 5,710
+     - 7,873
    * - Tie cells among them
-     - 334
-     - 678
+     - 648
+     - 992
    * - Flip-flops
-     - 395
-     - 592
+     - 388
+     - 585
    * - Worst setup slack
-     - +1.08 ns, the butterfly's sum adder
-     - +0.51 ns, from the work_owner select through nets with fanouts of 75 and 113 that the script does not buffer.
-       With those nets buffered it is +1.34 ns, the macro's read access into the wrapper's read data register.
-   * - Worst setup slack into fft_engine registers
-     - +1.08 ns
-     - +2.26 ns
+     - +1.84 ns, from sum_from_store (24 loads, unbuffered) through the sum adder
+     - +1.33 ns, the macro's read access into the wrapper's read data register
+   * - Worst setup slack between registers
+     - +1.84 ns
+     - +2.17 ns
+
+In the placed flow, with placement parasitics and the flow's buffering, every register of the engine launches with
+at least +2.07 ns of slack at ideal clocks (sum_from_store), and the product cycle starts from registers with at least
++2.33 ns. The run record Launch slack of the early core_clk registers gives the figures before and after the
+pipeline change.
 
 The plan allowed about 9,000 cells for fft_engine. Running the real and imaginary passes through the same two
 multipliers halves the four that a one-pass butterfly needs, and costs no throughput, because the single store port
@@ -305,7 +327,7 @@ tests/unit/fft/run.sh generates the cases with tests/unit/fft/make_cases.py into
 tests/unit/fft/fft_tb.sv with Verilator and runs it, in about 30 seconds. The bench drives fft_engine with work_store
 and sine_table. It loads each frame through the frame_io port at bit-reversed addresses, runs the transform, and
 compares every output word and the exponent with model/fft.py. It also checks in every cycle of every transform that
-the store requests and table phases are those of schedule(), that fft_done comes in cycle 9,255, that fft_exponent
+the store requests and table phases are those of schedule(), that fft_done comes in cycle 9,288, that fft_exponent
 holds after done, and that both table ports give cos_value at every phase. The cases are random frames at full and
 low level, a tone on a line, two real channels, a drive-like spectrum, an impulse, a DC frame on the corner, frames
 that saturate upward and downward, noise in the unread bits [63:56] and [31:24], and an all-zero frame. Then it

@@ -69,12 +69,14 @@ module fft_unit_timing (
   );
 
   sine_table u_table (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a_phase (a_phase),
-    .a_value (a_value),
-    .b_phase (b_phase),
-    .b_value (b_value)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .a_enable (1'b1),
+    .a_phase  (a_phase),
+    .a_value  (a_value),
+    .b_enable (1'b1),
+    .b_phase  (b_phase),
+    .b_value  (b_value)
   );
 
 endmodule
