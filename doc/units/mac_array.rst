@@ -331,15 +331,21 @@ the table gives each step's offset from that start.
 
 The four dot-product units take operands in every cycle. Each forms a0 b0 + a1 b1, or
 a0 b0 - a1 b1, with a constant added, as a radix-4 Booth product of two register stages. The
-first stage recodes b0 and b1 into eight digits each, forms the sixteen partial products with
+first stage takes b0 and b1 as eight Booth digits each, forms the sixteen partial products with
 inverted sign bits, and reduces them with a constant row to two rows in six levels of carry-save
 adders. The constant stands for the sign extension and the two top digits' ones, and it carries
 the rounding half of the result (2^13 for a rotation, 2^7 for a line spectrum or the drive power),
 so no result needs a separate adder for rounding. The second stage adds the two rows.
 
 The operands are selected from the lane's registers and the stores' read registers through one
-AND-OR select per operand word and registered, so that the select and the Booth recoding fall in
-different cycles. A result is therefore ready three cycles after its operands are selected. The
+AND-OR select per operand word and registered, so that the select and the partial products fall in
+different cycles. Each 16-bit half of a multiplier word (first_v, second_v and imag_v) is recoded into its
+digits between the select and the register, once for the two dot products that read it, and the registers hold
+the digits (first_v_one, first_v_two and first_v_negative, for example). A dot product that subtracts reads the
+second multiplier's digit signs already inverted, from first_real_negative, first_imag_negative or the upper half
+of second_v_negative, so no select passes through an XOR into the rows. u_first_imag reads its own copy of
+first_u (first_u_imag), so that no multiplicand register drives the rows of two dot products. A result is
+therefore ready three cycles after its operands are selected. The
 rotation operands are selected at offset 8, the spectrum operands at 10, row 0 at 15 and row 1
 at 17, so the four groups use the four cycles of a slot. Both errors are subtracted together at
 offset 12, saturated and captured at 13, and held for the four cycles in which the two rows need
@@ -359,7 +365,19 @@ its wire.
 The lane registers its slot strobes and operand selects one cycle ahead, from the next state of
 the scheduler. Each group of registers that a strobe enables or selects has a separate copy, so that no copy
 serves more than 64 register bits, and the copies carry the keep attribute because synthesis
-would otherwise merge registers that have the same input.
+would otherwise merge registers that have the same input. The four drive words that form drive_wdata take their
+enables from a copy of the write slots of their own (drive_write_slot), and the averages from write_slot. Each clock
+gate that synthesis infers for an enable therefore clocks the registers of one store. The averaging selects its
+line value with one-hot slots through an AND-OR, the upper 13 bits from value_slot and the lower 12 from its copy
+value_slot_low.
+
+The scheduler registers every store request from its next count. That count is zero at the start of a pass, the
+count plus one after the last slot of a line, or the count itself. The scheduler forms the lines, the mirrored
+elements and the line-zero test of all three values from the count register and then picks one set with the start
+and step decode. The decode of the idle state and the start inputs therefore reaches the request registers
+through two multiplexers and not through the subtractors. The next mode and the next slot, which the lane's
+strobes follow, are flat terms of the state registers and the start inputs. The slot is zero outside a line pass
+or a synthesis load, so a start needs no slot term of its own.
 
 .. list-table::
    :header-rows: 1

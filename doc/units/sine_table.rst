@@ -83,8 +83,11 @@ turn (the value at p + 512 is minus the value at p). fft_engine relies on the la
 Pipeline
 --------
 
-The first register holds the phase. In the next cycle the offset is folded (o or 256 - o), the ROM is read, the
-sign is applied, and the result is registered as the value.
+The offset is folded (o or 256 - o) in the cycle that the phase is presented, and the first register holds the
+folded index and the sign, which is negative for u = 1 and 2. In the next cycle the ROM is read, the sign is applied, and the result is
+registered as the value. The fold sits ahead of the index register because the fold, the ROM read and the negation
+in one cycle gave port B's index register a launch slack of -0.40 ns at ideal clocks on the routed run rc_1_7
+(sign-off's slow parasitics), while port B's phase reached that register with about 4.4 ns to spare.
 
 rtl/sine_rom.v is generated. The command ``python3 model/sine_table.py --rom rtl/sine_rom.v`` writes it from the
 same QUARTER list that the model uses. It is a list of 257 constants with no procedural code, so coverage holds it to toggles.
@@ -92,10 +95,10 @@ same QUARTER list that the model uses. It is a list of 257 constants with no pro
 Size and timing
 ---------------
 
-flow/unit_timing.sh on sine_table alone gives 1,335 cells for the two ports and a worst setup slack of +2.35 ns.
-Within the fft_engine, work_store and sine_table run, in which port A is fed through the table_owner multiplexer, the
-worst path of the table is the fold and ROM read, at +1.38 ns. The plan allowed about 1,500 cells for one
-port, so the second port fits within it.
+flow/unit_timing.sh on sine_table alone gives 1,482 cells for the two ports and a worst setup slack of +3.07 ns. In
+the placed flow the index registers launch with at least +1.71 ns of slack at ideal clocks (port B, the ROM read and
+the negation), against -0.40 ns on the routed run rc_1_7 before the fold moved (run record Launch slack of the early
+core_clk registers). The plan allowed about 1,500 cells for one port, so the second port fits within it.
 
 Reference model
 ---------------
