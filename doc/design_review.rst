@@ -37,7 +37,7 @@ severity, the fix carried by the specification, and the test or run that covers 
    * - R4
      - With A read first, a butterfly writes back 10 and 11 cycles after its first read, past the 9-cycle limit.
      - low
-     - B is read first, so A' and B' are written 6 and 7 cycles after the first read.
+     - B is read first, so B' and A' are written 7 and 9 cycles after the first read.
      - RTL assertion on every butterfly in every testbench run. A pipeline-depth mutant must be caught.
    * - R5
      - Frame-end detection takes about 12 to 38 core cycles, not 5.

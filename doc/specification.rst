@@ -176,7 +176,7 @@ between steps, and the testbench measures the whole loop latency.
      - 522
      - both input rings read, work written
    * - Forward FFT, 9 stages
-     - 9,255
+     - 9,288
      - work read, read, write, write for each butterfly
    * - Line pass, 256 lines
      - 1,052
@@ -185,13 +185,13 @@ between steps, and the testbench measures the whole loop latency.
      - 525
      - drive read, work two writes for each line
    * - Inverse FFT, 9 stages
-     - 9,255
+     - 9,288
      - as forward
    * - First corrected drive sample in the ring
      - 11
      -
    * - Total to the first corrected sample
-     - 20,676 measured by the testbench
+     - 20,742 measured by the testbench (at most 20,746 over the runs)
      - against the 28,000-cycle correction deadline (26% margin)
    * - Rest of the overlap-add head
      - 511
@@ -200,9 +200,10 @@ between steps, and the testbench measures the whole loop latency.
      - 267
      - work read, output ring write
 
-A butterfly reads B, then A, and writes A' and B' in the next 4-cycle slot, 6 and 7 cycles after its first read.
-Each stage waits for the previous stage's last write and block exponent, so a stage boundary costs at most 9 cycles.
-The 9-cycle read to write-back limit of the requirements is checked by an assertion on every butterfly.
+A butterfly reads B, then A two cycles later, and writes B' and A' in the slot after next, 7 and 9 cycles after its
+first read. Each stage waits for the previous stage's last write and block exponent, so a stage boundary costs two
+idle slots (8 cycles). The 9-cycle read to write-back limit of the requirements is checked by an assertion on every
+write.
 
 Registers and status packets are served during a pass. A table write or readback that reaches the parser during a
 pass waits in the FIFO until the pass ends, and one that spans a frame end is split across it. You should therefore

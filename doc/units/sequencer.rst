@@ -77,7 +77,7 @@ to 0 before its clock stops. From a done pulse to the start pulse of the next st
      - forward FFT
      - fft_start with fft_inverse = 0, fft_done
      - fft_engine
-     - 9,255
+     - 9,288
    * - 3
      - line pass
      - line_start, line_done
@@ -92,7 +92,7 @@ to 0 before its clock stops. From a done pulse to the start pulse of the next st
      - inverse FFT
      - fft_start with fft_inverse = 1, fft_done
      - fft_engine
-     - 9,255
+     - 9,288
    * - 6
      - overlap-add head
      - ola_head_start with ola_overwrite, ola_head_done
