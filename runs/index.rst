@@ -4,7 +4,9 @@ Runs
 The RTL was frozen at commit c80f3c8, the RTL of the first two full runs. It changed once since, with the idle power
 miss of those runs as the reason (54.6% against 15%): the lane's own root gate, enable loads for registers that ran
 while the engine waited, and one parametrized single-port store wrapper with an equivalence proof (commit 895b08a,
-the lane gate on the ungated clock in 914d7b6).
+the lane gate on the ungated clock in 914d7b6). It changed again after rc_1_7, with the core_clk skew of that run as
+the reason (1.378 ns against 0.6 ns): the launch paths that held registers early were shortened in fft_engine,
+sine_table, line_scheduler and mac_lane, and the drive words got enable gates of their own (:doc:`launch_slack`).
 
 Each row is a run that decided something. Slack is at the slow corner in functional mode unless a cell says
 otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
@@ -255,3 +257,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 902,671 um2 cells, 55.9%
      - :doc:`clean_runs`
+   * - placement of the launch-path RTL (commit c5a9bad), ideal clocks
+     - detailed placement
+     - +1.179
+     - 0
+     - not judged
+     -
+     -
+     - 41,063 logic cells, 51.95% utilization
+     - :doc:`launch_slack`
