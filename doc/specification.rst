@@ -837,7 +837,7 @@ Only the registers that must run while the engine waits stay on the ungated bran
 far reset synchronizers, the frame end detection, the abort request synchronizer with the aborted level, the core
 side of both FIFO pointers, FAULT and the status outputs, and the sequencer's wait state with the nine enables.
 Those that change rarely load through enable gates of their own, which stay closed between changes. The synthesized
-netlist has 123 registers that are clocked in every cycle and 86 behind seven such gates:
+netlist has 124 registers that are clocked in every cycle and 87 behind seven such gates:
 
 .. list-table:: Registers on the ungated core_clk branch
    :header-rows: 1
@@ -849,8 +849,8 @@ netlist has 123 registers that are clocked in every cycle and 86 behind seven su
      - 6: core reset synchronizer, conv and host reset pin synchronizers
      -
    * - frame_detect
-     - 30: sample count synchronizer (24), settle (3), view_valid, count_changed, frame_end
-     - 34: the two count stages (24), fill (10)
+     - 31: sample count synchronizer (24), settle (3), view_valid, held_changed, count_changed, frame_end
+     - 35: the two count stages with the upper parity (25), fill (10)
    * - abort_monitor
      - 4: abort_req synchronizer (2), request record, aborted
      -

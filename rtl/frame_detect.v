@@ -13,10 +13,12 @@ module frame_detect (
 );
 
   wire [11:0] gray_sync;
-  reg  [11:0] count_decoded;
+  reg  [11:0] gray_held;
+  reg         upper_parity;
+  reg         held_changed;
+  reg  [11:0] binary;
   reg  [2:0]  settle;
   reg  [9:0]  fill;
-  reg  [11:0] binary;
   wire        sample_step;
   wire        frame_full;
   integer     i;
@@ -30,32 +32,45 @@ module frame_detect (
     .q     (gray_sync)
   );
 
-  // Decode Gray to binary
-  always @(*) begin
-    binary[11] = gray_sync[11];
-    for (i = 10; i >= 0; i = i - 1) begin
-      binary[i] = binary[i + 1] ^ gray_sync[i];
-    end
-  end
-
   // Delay the count by one more stage than conv_rst_core, so a pointer torn by a converter reset is never used
-  // Load each stage only when its input differs, so that its clock stops between samples.
+  // Compare this stage in Gray code and register the parity of the upper six bits with it, so that no path
+  // crosses more than six XOR gates. Synthesis maps the decode as a chain whatever form it is written in, and the
+  // chain of twelve had no setup margin.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_decoded <= 12'd0;
-    end else if (binary != count_decoded) begin
-      count_decoded <= binary;
+      gray_held    <= 12'd0;
+      upper_parity <= 1'b0;
+      held_changed <= 1'b0;
+    end else begin
+      held_changed <= (gray_sync != gray_held);
+      if (gray_sync != gray_held) begin
+        gray_held    <= gray_sync;
+        upper_parity <= ^gray_sync[11:6];
+      end
     end
   end
 
+  // Decode Gray to binary
+  always @(*) begin
+    binary[11] = gray_held[11];
+    for (i = 10; i >= 6; i = i - 1) begin
+      binary[i] = binary[i + 1] ^ gray_held[i];
+    end
+    binary[5] = upper_parity ^ gray_held[5];
+    for (i = 4; i >= 0; i = i - 1) begin
+      binary[i] = binary[i + 1] ^ gray_held[i];
+    end
+  end
+
+  // Load the count only after a change, so that its clock stops between samples
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count  <= 12'd0;
       count_changed <= 1'b0;
     end else begin
-      count_changed <= (count_decoded != sample_count);
-      if (count_decoded != sample_count) begin
-        sample_count <= count_decoded;
+      count_changed <= held_changed;
+      if (held_changed) begin
+        sample_count <= binary;
       end
     end
   end

@@ -14,10 +14,17 @@ Sample count and frame ends
 ---------------------------
 
 conv_if publishes the number of samples it has stored, n, as a 12-bit Gray code (sample_gray). frame_detect passes
-it through a ``bus_sync``, decodes it in the next register and delays it one more cycle, so the count that the
-sequencer uses (sample_count) is four core_clk edges behind sample_gray. The extra stage is there because a converter
-reset clears the Gray register in one step, and the bus synchronizer can then catch a torn value. conv_rst_core takes
-at most three edges, so the view of the count is dropped before a torn value can reach sample_count.
+it through a ``bus_sync``, holds it in one more register (gray_held) and loads its binary value into sample_count, so
+the count that the sequencer uses is four core_clk edges behind sample_gray. The extra stage is there because a
+converter reset clears the Gray register in one step, and the bus synchronizer can then catch a torn value.
+conv_rst_core takes at most three edges, so the view of the count is dropped before a torn value can reach
+sample_count.
+
+gray_held is compared with the synchronizer in Gray code, and held_changed registers that comparison, so sample_count
+loads in the cycle after gray_held changes and count_changed follows one cycle later. The Gray to binary decode lies
+between gray_held and sample_count, as a prefix XOR of four levels (binary bit i is the XOR of gray_held bits 11 down
+to i). Neither enable gate of the two stages waits for the decode, because an enable gate is clocked about 0.8 ns
+ahead of the registers behind it (run record "Setup of the frame detection and status paths").
 
 The view is valid eight core_clk cycles after core reset or after conv_rst_core falls. From then on, every change of
 sample_count is one new sample, because samples are at least 8 conv_clk cycles apart and the count changes by one bit
@@ -390,7 +397,7 @@ A tail or ring clear that starts from the wait state changes no register on pass
 grants stay 1 and the owners 0 for both. An assertion in the sequencer checks in every cycle
 that pass_en is high whenever one of these events comes.
 
-frame_detect loads each count stage only when its input differs, and the samples since the frame end (elapsed) load
+frame_detect loads each count stage only after its input changes, and the samples since the frame end (elapsed) load
 only with a new sample, so the enable gates that synthesis infers stop their clocks between samples. elapsed is read
 only from the head of a pass on, when several samples have moved it since the frame end.
 
