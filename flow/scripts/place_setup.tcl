@@ -54,7 +54,8 @@ if {$core_mux eq "NULL"} {
 
 # Leave out the registers that drive an output port
 # The status outputs have 4.0 ns at the pin. Gathered beside the muxes, their output buffers drove 177 fF
-# of wire to the west edge and left 0.43 ns of setup after the clock stage, so they are placed by their pins.
+# of wire to the west edge and left 0.43 ns of setup after the clock stage, so they go to their pins after
+# global placement instead.
 set always_on [list]
 set port_registers [list]
 set area 0
@@ -74,7 +75,8 @@ foreach iterm [buffered_sinks [[$core_mux findITerm X] getNet]] {
 if {[llength $always_on] == 0} {
   error "place: no register on the ungated core_clk branch"
 }
-puts "place: [llength $port_registers] always-on registers that drive an output port left outside the region: [lsort $port_registers]"
+set ::port_registers $port_registers
+puts "place: [llength $port_registers] always-on registers that drive an output port left outside the region: [join [lsort $port_registers] {, }]"
 
 # Find the root point at the core_clk centroid, off any macro and its halo
 set x_sum 0.0
