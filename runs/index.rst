@@ -291,3 +291,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      -
      - 40,679 logic cells (rc_1_7: 40,247); core_clk registers clocked in every idle cycle 212 to 123
      - :doc:`idle_analysis`
+   * - trial s1, frame_detect compared in Gray code, status registers at their pins (commit 3dee9fd)
+     - clock stage; global route failed (GRT-0116)
+     - +0.111 after the clock stage
+     - 0 after the clock stage
+     - +0.042 slow, +0.024 fast after the clock stage
+     - 590 at global route
+     -
+     - core_clk 2.107 to 2.528 ns on the Metal4 estimate; 41,533 logic cells, 6,368 flip-flops at synthesis (cand_1: 41,375 and 6,366)
+     - :doc:`setup_fix_trial`
