@@ -22,9 +22,11 @@ sample_count.
 
 gray_held is compared with the synchronizer in Gray code, and held_changed registers that comparison, so sample_count
 loads in the cycle after gray_held changes and count_changed follows one cycle later. The Gray to binary decode lies
-between gray_held and sample_count, as a prefix XOR of four levels (binary bit i is the XOR of gray_held bits 11 down
-to i). Neither enable gate of the two stages waits for the decode, because an enable gate is clocked about 0.8 ns
-ahead of the registers behind it (run record "Setup of the frame detection and status paths").
+between gray_held and sample_count (binary bit i is the XOR of gray_held bits 11 down to i). With gray_held, the
+parity of the upper six synchronized bits is registered (upper_parity), and bits 5 to 0 are decoded from it, so no
+path crosses more than six XOR gates. Neither enable gate of the two stages waits for the decode, because an enable
+gate is clocked about 0.8 ns ahead of the registers behind it (run record "Setup of the frame detection and status
+paths").
 
 The view is valid eight core_clk cycles after core reset or after conv_rst_core falls. From then on, every change of
 sample_count is one new sample, because samples are at least 8 conv_clk cycles apart and the count changes by one bit
