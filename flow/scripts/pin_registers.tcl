@@ -59,42 +59,6 @@ foreach macro [$block getInsts] {
 }
 puts "place: $moved registers moved to their macro pins, $shared left that serve more than one macro"
 
-# Move the always-on port registers to their pins
-# Global placement pulls each of them towards its other loads beside the clock roots. The register and
-# the port buffer that it drives go to the core edge level with the pin, and the repair ahead of
-# detailed placement buffers the long wire to the other loads, which have a whole cycle.
-set core [$block getCoreArea]
-set port_moved 0
-if {[info exists ::port_registers]} {
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set chain [list]
-    set driver [[$bterm getNet] getFirstOutput]
-    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-      set inst [$driver getInst]
-      lappend chain $inst
-      set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    }
-    if {$driver eq "NULL" || [lsearch -exact $::port_registers [[$driver getInst] getName]] < 0} {
-      continue
-    }
-    lappend chain [$driver getInst]
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    foreach inst $chain {
-      set master [$inst getMaster]
-      set x [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - [$master getWidth]))}]
-      set y [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - [$master getHeight]))}]
-      $inst setLocation $x $y
-    }
-    incr port_moved
-    puts [format "place: %s and %d port buffers moved to %s at %.1f %.1f um" [[$driver getInst] getName] \
-      [expr {[llength $chain] - 1}] [$bterm getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
-}
-puts "place: $port_moved always-on port registers moved to their pins"
-
 # Release the always-on region
 # Global placement has gathered the always-on registers beside the clock muxes, and the legalizer
 # keeps them there. The legalizer's own region check failed every member of the fence (DPL-0008,

@@ -28,55 +28,23 @@ proc buffered_sinks {net} {
   }
   return $sinks
 }
-proc drives_port {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    foreach load [$net getITerms] {
-      set next [$load getInst]
-      if {[$load getIoType] eq "INPUT" && [regexp {^sg13g2_(buf|inv)_} [[$next getMaster] getName]] &&
-          [drives_port $next]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
 set core_mux [$block findInst u_clock_reset.u_core_mux.root_mux]
 if {$core_mux eq "NULL"} {
   error "place: no core clock mux"
 }
-
-# Leave out the registers that drive an output port
-# The status outputs have 4.0 ns at the pin. Gathered beside the muxes, their output buffers drove 177 fF
-# of wire to the west edge and left 0.43 ns of setup after the clock stage, so they go to their pins after
-# global placement instead.
 set always_on [list]
-set port_registers [list]
 set area 0
 foreach iterm [buffered_sinks [[$core_mux findITerm X] getNet]] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} {
-    continue
+  if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_slgcp_* [$master getName]]} {
+    lappend always_on $inst
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
   }
-  if {[drives_port $inst]} {
-    lappend port_registers [$inst getName]
-    continue
-  }
-  lappend always_on $inst
-  incr area [expr {[$master getWidth] * [$master getHeight]}]
 }
 if {[llength $always_on] == 0} {
   error "place: no register on the ungated core_clk branch"
 }
-set ::port_registers $port_registers
-puts "place: [llength $port_registers] always-on registers that drive an output port left outside the region: [join [lsort $port_registers] {, }]"
 
 # Find the root point at the core_clk centroid, off any macro and its halo
 set x_sum 0.0
