@@ -45,7 +45,7 @@ and before the next window load overwrites the working store.
      - ADC capture, input ring writes, DAC ring reads, DAC outputs, Gray sample count
      - :doc:`units/conv_if`
    * - host_if
-     - host_clk, core_clk
+     - host_clk, core_clk, gated in part
      - AXI4-Stream ports, two asynchronous FIFOs, packet parser, registers, response builder
      - :doc:`units/host_if`
    * - frame_io
@@ -65,11 +65,11 @@ and before the next window load overwrites the working store.
      - Line pass, synthesis load, the six spectral stores and the host table port
      - :doc:`units/mac_array`
    * - sine_table
-     - core_clk
+     - core_clk, gated
      - Quarter-wave cosine table for twiddles, windows and line phases
      - :doc:`units/sine_table`
    * - sequencer
-     - core_clk
+     - core_clk, gated in part
      - Pass state machine, tail task, abort monitor, status, clock gate enables
      - :doc:`units/sequencer`
    * - clock_reset
@@ -176,7 +176,7 @@ between steps, and the testbench measures the whole loop latency.
      - 522
      - both input rings read, work written
    * - Forward FFT, 9 stages
-     - 9,255
+     - 9,288
      - work read, read, write, write for each butterfly
    * - Line pass, 256 lines
      - 1,052
@@ -185,13 +185,13 @@ between steps, and the testbench measures the whole loop latency.
      - 525
      - drive read, work two writes for each line
    * - Inverse FFT, 9 stages
-     - 9,255
+     - 9,288
      - as forward
    * - First corrected drive sample in the ring
      - 11
      -
    * - Total to the first corrected sample
-     - 20,676 measured by the testbench
+     - 20,742 measured by the testbench (at most 20,746 over the runs)
      - against the 28,000-cycle correction deadline (26% margin)
    * - Rest of the overlap-add head
      - 511
@@ -200,9 +200,10 @@ between steps, and the testbench measures the whole loop latency.
      - 267
      - work read, output ring write
 
-A butterfly reads B, then A, and writes A' and B' in the next 4-cycle slot, 6 and 7 cycles after its first read.
-Each stage waits for the previous stage's last write and block exponent, so a stage boundary costs at most 9 cycles.
-The 9-cycle read to write-back limit of the requirements is checked by an assertion on every butterfly.
+A butterfly reads B, then A two cycles later, and writes B' and A' in the slot after next, 7 and 9 cycles after its
+first read. Each stage waits for the previous stage's last write and block exponent, so a stage boundary costs two
+idle slots (8 cycles). The 9-cycle read to write-back limit of the requirements is checked by an assertion on every
+write.
 
 Registers and status packets are served during a pass. A table write or readback that reaches the parser during a
 pass waits in the FIFO until the pass ends, and one that spans a frame end is split across it. You should therefore
@@ -296,37 +297,105 @@ scan_en = 1) a clock mux at the root of each domain selects scan_clk, so scan_cl
 clock pin. Every clock gate is an sg13g2_slgcp_1 whose test enable is scan_en. Capture is not a signed-off mode.
 
 Insertion delay is measured from the clock port to each sink, and skew across all sinks of a domain, macro clock pins
-included. The limits are 0.6 ns of skew in every domain, and 3.0 ns of insertion on core_clk and 2.7 ns on the
-others. In shift mode scan_clk is one domain over all three trees. The three clock muxes are therefore placed
-together at the core_clk sink centroid, scan_clk enters at the middle of the north edge, and the scan_clk branches
-into the conv and host muxes carry delay cells that bring those trees to the core tree's arrival in shift mode only.
-With about 0.5 ns a millimetre on the buffered wire from each clock pin to its mux at the slow corner, the core_clk
-tree below its mux must stay within about 1.9 ns. The tree builder leaves a net with one sink alone, so the clock
-stage buffers each trunk from its pin to its mux with an sg13g2_buf_16 every 500 um (trial t1). The muxes, the root gates and the
-trunk buffers are fixed once legalized, because the tree builder otherwise moves clock cells towards their fanout.
+included. The limits are 0.6 ns of skew in every domain at every corner and in both modes, and 3.0 ns of insertion
+on core_clk and 2.7 ns on the others. In shift mode scan_clk is one domain over all three trees. The three clock
+muxes are therefore placed together, scan_clk enters at the middle of the north edge, and the scan_clk branches into
+the conv and host muxes carry delay cells that put those trees' windows on the core tree's window in shift mode
+only. The tree builder leaves a net with one sink alone, so the clock stage buffers each trunk from its pin to its
+mux with an sg13g2_buf_16 every 500 um (trial t1). The muxes, the root gates and the trunk buffers are fixed once
+legalized, because the tree builder otherwise moves clock cells towards their fanout.
 
-The core mux drives only the six root gates and three buffers, which take every other core_clk load: one the enable
-gates, one the registers that drive an output or launch with under 1.0 ns of slack at ideal clocks, and one the other
-registers (trial t2). The tree builder
+Each clock's insertion is shared out between the segments below. The budget is set at the slow corner, which binds:
+on rc_1_7 the typical corner's insertion was 0.63 times the slow corner's and the fast corner's 0.43 times. The
+figures of rc_1_7 are routed, on sign-off's slow parasitics.
+
+.. list-table:: Insertion budget per segment, slow corner
+   :header-rows: 1
+
+   * - Segment
+     - rc_1_7
+     - Budget
+   * - core_clk pin to the core mux input
+     - 0.402 ns
+     - 0.45 ns
+   * - conv_clk pin to the conv mux input
+     - 0.445 ns
+     - 0.45 ns
+   * - host_clk pin to the host mux input
+     - 0.442 ns
+     - 0.45 ns
+   * - scan_clk pin to the core mux input
+     - 0.274 ns
+     - 0.30 ns
+   * - Clock mux, input to output
+     - 0.203 to 0.212 ns
+     - 0.22 ns
+   * - Core mux output to the core_clk sinks
+     - 0.941 to 2.319 ns
+     - 1.50 to 2.10 ns
+   * - Conv mux output to the conv_clk sinks
+     - 0.959 to 1.671 ns
+     - at most 1.90 ns
+   * - Host mux output to the host_clk sinks
+     - 0.711 to 1.135 ns
+     - at most 1.90 ns
+   * - scan_clk pin to the conv and host mux inputs
+     - 0.498 and 0.852 ns
+     - set by the window alignment
+
+core_clk then takes at most 0.45 + 0.22 + 2.10 = 2.77 ns against its 3.0 ns, and scan_clk over the core tree
+0.30 + 0.22 + 2.10 = 2.62 ns against 2.7 ns. conv_clk and host_clk take at most 0.45 + 0.22 + 1.90 = 2.57 ns. In
+shift mode the conv and host trees stand on the core tree's window, so scan_clk's insertion over them is the core
+tree's figure within the alignment's 0.06 ns. The core tree is the binding segment, because scan_clk's limit is
+0.3 ns lower than core_clk's while scan_clk reaches the core mux only 0.13 ns sooner. The 0.08 ns left below
+2.7 ns is for the ECO stage's clock edits.
+
+The clock stage keeps the sinks of each domain within 0.42 ns on its own estimate at the slow corner. This is the
+0.6 ns limit less the routing spread, 0.18 ns on rc_1_7's core_clk: sink by sink, the route moved the clock stage's
+estimate by -0.08 to +0.10 ns about a common shift of -0.03 ns, with clock wires estimated on Metal4 (conv_clk 0.10
+ns, host_clk 0.03 ns). The platform's clock wire (2.49 ohm and 0.145 fF a micron) gave a spread of 0.35 ns, so the
+stage times its clock wires on Metal4. The window ends at the domain's latest sink, or where the tree's budget less
+0.10 ns ends if that is earlier, because the largest move of a sink from the estimate to the route was +0.10 ns.
+The figures are in the run record "Skew analysis of rc_1_7", sections Window and Routing spread.
+
+The core mux drives only the root gates and three buffers. A root gate is a clock gate instantiated in the RTL,
+which the stage finds as an sg13g2_slgcp_1 that keeps its instance path (synthesis numbers the inferred ones) and
+whose clock comes from the core mux through buffers only. The root gates stand in columns of eight beside the core
+mux. The three buffers take every other core_clk load: one the enable gates, one the registers that drive an output
+or launch with under 1.0 ns of slack at ideal clocks, and one the other registers (trial t2). The tree builder
 builds each branch below them without latency balancing (``-no_insertion_delay``), because that balancing padded
 every branch up to the deepest with chains of buffers.
 
+The always-on core_clk registers, whose clock pin reaches the core mux through buffers only, are placed together
+beside the clock muxes. Before global placement the placement step finds them by tracing the core mux output and
+takes the clock roots at the centroid of the core_clk registers of the first placement, off any macro and its
+halo. It puts the registers in a fence region (group ``always_on``), square and sized for them at half density, on
+the first side of the roots that is clear of macros (east, west, north, south), and stores the root point in the
+block, where the clock stage finds it. The region is released after global placement, and the legalizer keeps the
+registers where global placement put them. Kept as a fence, it failed the legalizer's region check for every
+member (DPL-0008), and it would keep the clock stage's buffers and the hold buffers out. A database placed without
+the region gets its roots at the centroid of its placed core_clk registers.
+
 The clock stage balances each tree afterwards at the slow corner. Registers behind an inferred enable gate arrive
 about 0.55 ns after the ungated registers of their branch, because the gate and its subtree add levels. The stage
-walks each tree down from its mux. A tree cell whose sinks all arrive at least 0.2 ns ahead of the domain's 99th
-percentile, and within 0.35 ns of each other, gets delay cells ahead of its input, and a register that is still
-0.35 ns early gets a delay cell of its own. A register that drives an output is brought only to 0.45 ns below the
-percentile, because its port budget counts from the clock pin and sign-off holds port registers within 0.5 ns of
-the domain's mean. No other register is delayed by more than its launch slack less 0.6 ns, because routing took that much
-setup from the estimate on the release (its worst path started at a register that the walk had delayed by 1.85 ns).
-Balancing at the roots by branch medians, as the third and fourth runs did, padded every branch by up to 1.1 ns to
-the latest median and left the gated registers 0.55 ns behind.
+walks each tree down from its mux. A tree cell whose sinks fit the window and start below it gets the delay cells
+that centre them on it. A wider subtree gets what its latest sink allows, less 0.06 ns for the spread of the delay
+cells about their nominal delay, and passes the rest to the cells that it drives. A register below the window on a
+leaf net is brought to the window's centre, and a macro clock pin to its first quarter, because an SRAM's read path
+is the longer one. The delay cells are sg13g2_dlygate4sd1_1 to sd3_1, and an sg13g2_buf_2 for the last 0.1 ns.
+Output registers and registers with little launch slack are delayed like the others, since a path that needs an
+earlier launch clock is pipelined or replicated in the RTL. After its timing repair the stage names every sink that
+is still outside the window and every register that the walk delayed whose launch slack is then negative, with the
+slack. Balancing at the roots by branch medians, as the third and fourth runs did, padded every branch by up to
+1.1 ns to the latest median and left the gated registers 0.55 ns behind.
 
-Before the walk, the first tree buffer below each enable gate is moved next to the gate, and a leaf buffer more than
-80 um from the centre of its registers is moved there. The tree builder puts both at branch points of its own. On the
-routed release the gates' weak outputs drove wires of up to 1 mm, whose routed capacitance was twice the estimate
-(0.86 ns for one gate at the slow corner), and one leaf buffer 350 um from its registers gave them 263 ps of clock
-slew.
+Before the walk, the first tree buffer below each enable gate is moved next to the gate, a tree buffer over the
+fanout limit of 8 gets copies beside it for each further group of eight loads, and a leaf buffer more than 80 um
+from the centre of its registers is moved there. The tree builder puts the first and last at branch points of its
+own. On the routed release the gates' weak outputs drove wires of up to 1 mm, whose routed capacitance was twice the
+estimate (0.86 ns for one gate at the slow corner), and one leaf buffer 350 um from its registers gave them 263 ps of
+clock slew. On rc_1_7 the tree builder left three sg13g2_buf_16 with 16 loads below inferred enable gates, and the
+ECO stage split them with a copy among the loads, which made 95 core_clk registers up to 0.27 ns later.
 
 .. list-table:: Clock trials on the fourth run's placement, slow corner, placement parasitics
    :header-rows: 1
@@ -546,16 +615,27 @@ below the percentile for their port budgets. Routed and extracted on run rc_1_7 
 is 2.924 ns and conv_clk's 2.320 ns at the slow corner, within their limits, but scan_clk's is 2.799 ns against 2.7:
 scan_clk reaches the shared tree only 0.13 ns sooner than core_clk does.
 
+Trial t3 runs the clock stage described above on rc_1_7's placement and netlist. On the Metal4 estimate every
+domain lies within its window and budget at the slow corner (core_clk 2.108 to 2.505 ns, conv_clk 1.832 to
+2.228 ns, host_clk 1.444 to 1.755 ns, scan_clk 1.885 to 2.374 ns in shift mode), with setup +0.030 ns after the
+stage's repair. The registers that rc_1_7 held early still meet setup at this estimate, three of them by less than
+routing took on rc_1_7, so the RTL changes for their launch paths remain needed. The run record "Skew analysis of
+rc_1_7", section Trial t3, has the figures. Trial t4 places the same netlist again with the always-on registers
+gathered, and its clock stage meets the window in shift mode too (scan_clk 1.898 to 2.295 ns), with an idle
+estimate of 22.3% against 24.1% for t3.
+
 The walk's count for ct5 includes the output registers that ct4 left out. The latest core_clk registers of ct5
 (4.09 ns at global route) are 16 drive_wdata registers behind one inferred enable gate whose subtree spans two
 stores, where global routing gives a buffer 354 fF.
 
-The root clock gates of fft_engine, work_store, mac_array, frame_io and the host parser are enabled by the
-sequencer, because the engine idles most of each frame and the idle power limit is 15% of the loop pass power. The sequencer, the synchronizers, the FIFO pointers and the status registers stay ungated, and the tree
-builder balances them against the gated branches. The root gates stand beside the core clock mux and drive their
-branches, so the whole branch below a gate stops while the engine waits. Every other clock gate is placed at the
-centre of the registers and gates that it clocks before the tree is built, because an sg13g2_slgcp_1 left elsewhere
-drives its whole trunk with its weak output.
+The root clock gates (section Scan and clock gating) stand beside the core clock mux and drive their branches, so
+the whole branch below a gate stops while the engine waits. Every other clock gate is placed at the centre of the
+registers and gates that it clocks before the tree is built, because an sg13g2_slgcp_1 left elsewhere drives its
+whole trunk with its weak output.
+
+table_grant is registered once for each of the six stores of mac_array and once for the parser, and
+status_drive_ready drives its pin alone, with a second register for STATUS. Each copy can then be placed beside its
+load, so neither needs an early clock for its launch path.
 
 Memories
 --------
@@ -703,6 +783,89 @@ a lockup latch (sg13g2_dllrq_1), and no chain ends on a synchronizer's first sta
 scanned, and they pass the raw reset pin through when scan_mode is 1, so shifted data cannot reset a domain. Clock
 gates for register enables are inferred in synthesis with sg13g2_slgcp_1. Each scan_out is gated by scan_mode, so it
 is constant in functional mode.
+
+The engine idles most of each frame and the idle power limit is 15% of the loop-pass power, so every core_clk
+register that need not run while the engine waits hangs below one of nine root clock gates, together with the enable
+gates that synthesis infers for its unit. The root gates are instantiated in clock_reset on core_clk_i, and each
+enable is a register of the sequencer that resets to 1. An enable must be high in every cycle whose closing edge a
+register behind the gate needs, and an assertion in the unit that owns those registers checks this in simulation.
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Branch
+     - Open
+   * - u_fft_gate
+     - fft_en
+     - fft_engine
+     - forward and inverse FFT
+   * - u_work_gate
+     - work_en
+     - work_store
+     - window load to head, tail
+   * - u_fio_gate
+     - fio_en
+     - frame_io, ring port B
+     - window load, head, tail, ring clear
+   * - u_mac_gate
+     - mac_en
+     - mac_array stores and host table port
+     - line pass, synthesis load, drive clear, and the cycle after each cycle with table_req
+   * - u_lane_gate
+     - lane_en
+     - MAC lane
+     - line pass, synthesis load, drive clear
+   * - u_sine_gate
+     - sine_en
+     - sine_table
+     - while fft_en, fio_en or lane_en is high
+   * - u_parser_gate
+     - parser_en
+     - packet parser
+     - the cycle after each cycle with parser_pending
+   * - u_host_gate
+     - host_en
+     - host_if core side but the FIFO pointers and FAULT
+     - the cycle after each cycle with parser activity, a register write, a table request or an input word
+   * - u_pass_gate
+     - pass_en
+     - sequencer pass logic, abort judgement
+     - any step or task, the cycle of a frame end, a start or a drive clear request, and the seed steps
+
+Only the registers that must run while the engine waits stay on the ungated branch: the reset synchronizers and the
+far reset synchronizers, the frame end detection, the abort request synchronizer with the aborted level, the core
+side of both FIFO pointers, FAULT and the status outputs, and the sequencer's wait state with the nine enables.
+Those that change rarely load through enable gates of their own, which stay closed between changes. The synthesized
+netlist has 124 registers that are clocked in every cycle and 87 behind seven such gates:
+
+.. list-table:: Registers on the ungated core_clk branch
+   :header-rows: 1
+
+   * - Unit
+     - Clocked in every cycle
+     - Behind their own enable gates
+   * - clock_reset
+     - 6: core reset synchronizer, conv and host reset pin synchronizers
+     -
+   * - frame_detect
+     - 31: sample count synchronizer (24), settle (3), view_valid, held_changed, count_changed, frame_end
+     - 35: the two count stages with the upper parity (25), fill (10)
+   * - abort_monitor
+     - 4: abort_req synchronizer (2), request record, aborted
+     -
+   * - sequencer
+     - 29: step (4), start and break detection (3), frame_pending, the clear, drive clear and tail requests (4),
+       tail_due, fault_late, the nine enables, the status outputs with drive_ready and dac_mute (6)
+     - 12: samples since the frame end
+   * - host_if FIFOs, core side
+     - 54: pointer synchronizers (20), the two further stages of the write pointer (10), read and write pointers (18),
+       words held (5), settle
+     - 32: one-hot selects
+   * - register_file
+     -
+     - 8: FAULT
 
 Size
 ----

@@ -4,7 +4,9 @@ Runs
 The RTL was frozen at commit c80f3c8, the RTL of the first two full runs. It changed once since, with the idle power
 miss of those runs as the reason (54.6% against 15%): the lane's own root gate, enable loads for registers that ran
 while the engine waited, and one parametrized single-port store wrapper with an equivalence proof (commit 895b08a,
-the lane gate on the ungated clock in 914d7b6).
+the lane gate on the ungated clock in 914d7b6). It changed again after rc_1_7, with the core_clk skew of that run as
+the reason (1.378 ns against 0.6 ns): the launch paths that held registers early were shortened in fft_engine,
+sine_table, line_scheduler and mac_lane, and the drive words got enable gates of their own (:doc:`launch_slack`).
 
 Each row is a run that decided something. Slack is at the slow corner in functional mode unless a cell says
 otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
@@ -255,3 +257,57 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 902,671 um2 cells, 55.9%
      - :doc:`clean_runs`
+   * - rc_1_7's ECO stage resumed at round 2 on a copy, with the fanout count of commit 1fe0e92 (commit 227809b)
+     - ECO round 2 (stops with no misses), sign-off's electrical, slack and clocks checks (3 passed)
+     - +0.123 after the ECO stage
+     - 0
+     - met in both modes at every corner (+0.047 fast)
+     -
+     - not run
+     - not measured
+     - :doc:`eco_fanout_trace`
+   * - skew analysis of rc_1_7 and trial t3, the clock stage with a 0.42 ns window on rc_1_7's placement
+     - clock stage; no global route
+     - +0.030 after the clock stage
+     - 0 after the clock stage
+     - +0.013 slow, +0.001 fast after the clock stage
+     - not run
+     -
+     - core_clk 2.108 to 2.505 ns, skew 0.397 ns on the Metal4 estimate
+     - :doc:`skew_analysis`
+   * - trial t4, always-on region in global placement and the clock stage, rc_1_7's netlist
+     - detailed placement (region released after the legalizer's check failed), clock stage
+     - +0.004 after placement, +0.007 after the clock stage
+     - 0 after the clock stage
+     - +0.003 slow, +0.017 fast after the clock stage
+     - not run
+     -
+     - core_clk skew 0.387 ns, scan_clk 0.397 ns on the Metal4 estimate; idle estimate 22.3%
+     - :doc:`skew_analysis`
+   * - rc_1_7 idle window analysis, and the RTL of the always-on set (commit 19ded2f), synthesized netlists
+     - synthesis, and the workload run on the synthesized netlists of rc_1_7 and of the change
+     - not timed
+     -
+     - not judged
+     -
+     -
+     - 40,679 logic cells (rc_1_7: 40,247); core_clk registers clocked in every idle cycle 212 to 123
+     - :doc:`idle_analysis`
+   * - placement of the launch-path RTL (commit c5a9bad), ideal clocks
+     - detailed placement
+     - +1.179
+     - 0
+     - not judged
+     -
+     -
+     - 41,063 logic cells, 51.95% utilization
+     - :doc:`launch_slack`
+   * - trial s1, frame_detect compared in Gray code, status registers at their pins (commit 3dee9fd)
+     - clock stage; global route failed (GRT-0116)
+     - +0.111 after the clock stage
+     - 0 after the clock stage
+     - +0.042 slow, +0.024 fast after the clock stage
+     - 590 at global route
+     -
+     - core_clk 2.107 to 2.528 ns on the Metal4 estimate; 41,533 logic cells, 6,368 flip-flops at synthesis (cand_1: 41,375 and 6,366)
+     - :doc:`setup_fix_trial`
