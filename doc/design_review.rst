@@ -273,3 +273,69 @@ corner on placement parasitics.
      - low
      - Each bus is placed as an ordered group.
      - Pin order table in the integration notes.
+
+Findings on the signed-off runs
+-------------------------------
+
+These cases were worked on rc_1_7 and on a plain ``make signoff`` of its flow from a clean checkout. The change that
+answers R31 to R34 is on the head and has not yet been built by one full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R30
+     - The hand-off views and pin order were built on release 1.0's database, which gave SIGNOFF FAIL, and the
+       signed-off runs stood outside the project folder, so sign-off never judged the lock.
+     - high
+     - A release is one ``make signoff`` of its commit in a clean checkout beside the project, then
+       ``signoff run --release``, ``make views`` and the generated pin order on that database.
+     - Run release_1_1 (runs/release_1_1.rst).
+   * - R31
+     - Skew 1.378 ns at slow on rc_1_7: the walk used the launch slack of setup-limited registers as useful skew
+       (the butterfly's store selects, the sine table index, the scheduler's idle flag, table_grant, the status
+       outputs), and the latest sinks sat below two enable gates whose tree buffers the ECO stage split.
+     - high
+     - Those launch paths are pipelined or copied in the RTL, table_grant is one register per store, the drive
+       words have one enable gate per store, and the walk brings every sink into a 0.42 ns window with no useful
+       skew.
+     - Skew and insertion check at every corner and mode; runs/launch_slack.rst and runs/skew_analysis.rst.
+   * - R32
+     - Idle power 23.9% on rc_1_7: 212 ungated core_clk registers spread over the die, their tree, and the trunk of
+       the inferred enable gates kept running while the engine waited.
+     - high
+     - Only the wait state, synchronizers, FIFO pointers and status stay ungated (124 registers), gathered beside
+       the clock roots; every other register hangs below one of nine root gates, each with an assertion.
+     - Idle power check; root gate assertions in the RTL; runs/idle_analysis.rst.
+   * - R33
+     - The ECO stage's second round on rc_1_7 read a conv_clk tree buffer at a fanout of 12, and a miss in the last
+       round would have passed the stage.
+     - medium
+     - The loads were antenna diodes, which sign-off does not count as fanout, so the stage counts them aside and
+       moves each with its gate when it splits. The stage fails when its last round leaves a miss.
+     - ``make eco-selftest``; runs/eco_fanout_trace.rst.
+   * - R34
+     - scan_clk insertion 2.799 ns at slow against 2.7 ns, because scan_clk reaches the shared tree only 0.13 ns
+       sooner than core_clk, whose limit is 0.3 ns higher.
+     - medium
+     - The specification's clock section gives an insertion budget per segment, and the clock stage caps the window
+       by it.
+     - Insertion check in shift mode at every corner.
+   * - R35
+     - A plain ``make signoff`` of rc_1_7's flow failed the record item, because runs/signoff.csv held rc_1_1's
+       figures, and the README's command carried ``--record``, which skips that comparison.
+     - high
+     - runs/signoff.csv holds the figures of the run that the release repeats, and the README's command is a plain
+       ``make signoff``.
+     - Run release_1_1, record item.
+   * - R36
+     - With the change of R32, a converter that pauses exactly at a frame end left the sequencer's sample count
+       since the frame end at the previous frame's value, so the head was flagged late and the tail written early.
+     - high
+     - The count loads again in the cycle after a frame accept.
+     - Shift clocking bench, run with ``+samples_after_end=0``.
