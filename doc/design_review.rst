@@ -309,7 +309,7 @@ answers R31 to R34 is on the head and has not yet been built by one full run.
      - Idle power 23.9% on rc_1_7: 212 ungated core_clk registers spread over the die, their tree, and the trunk of
        the inferred enable gates kept running while the engine waited.
      - high
-     - Only the wait state, synchronizers, FIFO pointers and status stay ungated (124 registers), gathered beside
+     - Only the wait state, synchronizers, FIFO pointers and status stay ungated (125 registers), gathered beside
        the clock roots; every other register hangs below one of nine root gates, each with an assertion.
      - Idle power check; root gate assertions in the RTL; runs/idle_analysis.rst.
    * - R33

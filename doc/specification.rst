@@ -838,7 +838,7 @@ Only the registers that must run while the engine waits stay on the ungated bran
 far reset synchronizers, the frame end detection, the abort request synchronizer with the aborted level, the core
 side of both FIFO pointers, FAULT and the status outputs, and the sequencer's wait state with the nine enables.
 Those that change rarely load through enable gates of their own, which stay closed between changes. The synthesized
-netlist has 124 registers that are clocked in every cycle and 87 behind seven such gates:
+netlist has 125 registers that are clocked in every cycle and 87 behind seven such gates:
 
 .. list-table:: Registers on the ungated core_clk branch
    :header-rows: 1
@@ -856,8 +856,8 @@ netlist has 124 registers that are clocked in every cycle and 87 behind seven su
      - 4: abort_req synchronizer (2), request record, aborted
      -
    * - sequencer
-     - 29: step (4), start and break detection (3), frame_pending, the clear, drive clear and tail requests (4),
-       tail_due, fault_late, the nine enables, the status outputs with drive_ready and dac_mute (6)
+     - 30: step (4), start and break detection (3), frame_pending, frame_taken, the clear, drive clear and tail
+       requests (4), tail_due, fault_late, the nine enables, the status outputs with drive_ready and dac_mute (6)
      - 12: samples since the frame end
    * - host_if FIFOs, core side
      - 54: pointer synchronizers (20), the two further stages of the write pointer (10), read and write pointers (18),

@@ -257,6 +257,15 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 (DRC and LVS pass)
      - 902,671 um2 cells, 55.9%
      - :doc:`clean_runs`
+   * - release_1_1, release 1.1: one plain ``make signoff`` of 3351603 in a clean checkout beside the project (8 threads), then ``signoff run --release``
+     - GDS, ECO (three rounds), full sign-off with the lock and record items, **SIGNOFF PASS** (30 passed); ``--release`` SIGNOFF PASS (30 passed); views read back; checks 8 passed, 5 failed
+     - +0.122 after the ECO stage (repeats rc_1_7 exactly)
+     - 0
+     - met in both modes at every corner (+0.059 fast); 1,951 buffers, 3.53%
+     - 0
+     - 0 (DRC and LVS pass)
+     - 902,671 um2 cells, 55.9%
+     - :doc:`release_1_1`
    * - rc_1_7's ECO stage resumed at round 2 on a copy, with the fanout count of commit 1fe0e92 (commit 227809b)
      - ECO round 2 (stops with no misses), sign-off's electrical, slack and clocks checks (3 passed)
      - +0.123 after the ECO stage
@@ -310,4 +319,13 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 590 at global route
      -
      - core_clk 2.107 to 2.528 ns on the Metal4 estimate; 41,533 logic cells, 6,368 flip-flops at synthesis (cand_1: 41,375 and 6,366)
+     - :doc:`setup_fix_trial`
+   * - cand_1: ``make signoff NUM_CORES=6`` of the merged post-release change (commit 29e7034), stopped in detailed routing for time
+     - clock stage, global route, detailed route (0 violations after its first routing), stopped in the antenna repair's reroute
+     - +0.007 after the clock stage, -0.513 at global route (frame_detect Gray decode into an enable gate)
+     -
+     - +0.002 slow, +0.023 fast after the clock stage
+     - 0
+     - not reached
+     - every sink in the window at the clock stage: core_clk 2.151 to 2.563 ns, conv_clk 1.882 to 2.157 ns, host_clk 1.457 to 1.702 ns
      - :doc:`setup_fix_trial`

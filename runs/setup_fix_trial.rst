@@ -12,6 +12,13 @@ the window with little launch slack left:
    cts: register status_aborted$_DFF_PN0_ of core delayed 1.182 ns into the window, launch slack 0.436 ns, under what routing takes
    cts: register status_fault$_DFF_PN0_ of core delayed 1.182 ns into the window, launch slack 0.439 ns, under what routing takes
 
+cand_1 was one ``make signoff NUM_CORES=6`` in a clean checkout of commit 29e7034, started at 02:36. At the clock
+stage every sink stood inside the window at the slow corner (core_clk 2.151 to 2.563 ns, conv_clk 1.882 to
+2.157 ns, host_clk 1.457 to 1.702 ns, each within its insertion budget), with 524 delay cells on core_clk and hold
++0.002 ns at slow and +0.023 ns at fast. Global route had no overflow. Detailed routing reached 0 violations after
+its first routing, and the run was stopped at 04:35, in the reroute after antenna repair (22 antenna violations,
+32 diodes), to free the machine for the release run's sign-off. It has no routed timing and no ECO stage.
+
 Trial s1 ran the same flow on commit 3dee9fd, with 4 threads, through the clock stage and global route.
 
 Cause

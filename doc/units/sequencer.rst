@@ -400,8 +400,9 @@ grants stay 1 and the owners 0 for both. An assertion in the sequencer checks in
 that pass_en is high whenever one of these events comes.
 
 frame_detect loads each count stage only after its input changes, and the samples since the frame end (elapsed) load
-only with a new sample, so the enable gates that synthesis infers stop their clocks between samples. elapsed is read
-only from the head of a pass on, when several samples have moved it since the frame end.
+only with a new sample and in the cycle after a frame accept (frame_taken), so the enable gates that synthesis infers
+stop their clocks between samples. The load after a frame accept is needed because the converter may pause exactly
+at the frame end, and elapsed would otherwise keep the previous frame's count.
 
 Status
 ------

@@ -7,66 +7,52 @@ the drive spectrum through each line's inverse 2x2 frequency response, synthesiz
 overlap-adds it into the DAC ring. The block is one flat level, `rhodesite_vce`, with about 40,000 logic cells and ten
 SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
-**Run rc_1_6 gives SIGNOFF PASS from one `make signoff`.** It is one `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` in a fresh clone of commit 222ce04, with no step run by hand: synthesis to GDS in 79 minutes,
-the ECO stage in two rounds, and `signoff run` with 28 checks passed (lock, frozen, rebuilt, levels, faults and
-record not applicable in the clone) ([runs/clean_runs.rst](runs/clean_runs.rst)). Setup is +0.190 ns at the slow
-corner and hold +0.037 ns at the fast corner in both modes; DRC and LVS are clean. Two targets that the sign-off
-command does not measure still miss, as project checks: skew and insertion delay (core_clk skew 1.457 ns and
-insertion 3.427 ns at the slow corner, limits 0.6 and 3.0 ns) and idle power (25.9% against 15%). `make signoff`
-therefore exits with a failure after its `SIGNOFF PASS` line. Both misses stand in `signoff/pending` with their cause.
+**Release 1.1 is commit 3351603, and it is signed off.** One plain `make signoff` of that commit, in a clean checkout
+placed beside the project checkout and run with no argument and no step by hand (run release_1_1), gives
+**SIGNOFF PASS** with 30 checks passed, the lock and record items among them
+([runs/release_1_1.rst](runs/release_1_1.rst)). Every item of the sign-off command passes. Two targets that the
+command does not measure still miss as project checks, skew with insertion delay and idle power, so `make signoff`
+exits with a failure after its `SIGNOFF PASS` line. `signoff run --release` on the same build gives
+**SIGNOFF PASS** as well, with the same 30 checks passed and nothing open. The hand-off views (`make views`) were built from this run's database and read back.
 
-![rc_1_6 layout](runs/rc_1_6.png)
-
-Release 1.0 is commit 28299cb, built once from a fresh clone with `make signoff`
-([runs/release_1_0.rst](runs/release_1_0.rst)); it gave SIGNOFF FAIL with 23 checks passed. Run rc_1_1 passed
-sign-off only with its ECO stage resumed by hand ([runs/clock_eco_runs.rst](runs/clock_eco_runs.rst)). Runs rc_1_3
-and rc_1_4, single commands like rc_1_6, failed on one setup endpoint (-0.160 ns) and on one register output at
-300.8 fF against 300 fF; commits 1330305 (data slews held to 1.0 ns in the placement repair) and 19f5eda (the ECO
-stage counts and buffers such pins) fixed those causes, and rc_1_6 carries both.
-
-Run rc_1_7, one `make signoff NUM_CORES=6 SIGNOFF_ARGS=--record` in a fresh clone of commit f476635, also gives
-**SIGNOFF PASS** (28 passed). That commit changes the clock stage: a trunk buffer every 500 um, a tree buffer
-distance of 400 um, and the ungated core_clk loads on three buffers, so that the delay which balances them sits at one
-root (trials t1 and t2, specification, clock structure). Against rc_1_6 it brings core_clk insertion from 3.427 to
-2.924 ns and conv_clk's from 2.744 to 2.320 ns at the slow corner, fast-corner skew within 0.6 ns, idle power from
-25.9% to 23.9% and sign-off power from 11.44 to 10.80 mW, with setup +0.122 ns and hold +0.059 ns. Its project
-checks give 8 passed and 5 failed: skew at the slow and typical corners (core_clk 1.378 ns at slow), scan_clk
-insertion (2.799 ns against 2.7) and idle power.
-
-![rc_1_7 layout](runs/rc_1_7.png)
+![release 1.1 layout](runs/release_1_1.png)
 
 ## Targets and results
 
-The rc_1_6 and rc_1_7 columns give runs rc_1_6 and rc_1_7: one `make signoff` of commit 222ce04 and of commit
-f476635, each in a fresh clone ([runs/clean_runs.rst](runs/clean_runs.rst)). The release column gives the release run (commit 28299cb, fresh clone,
-`make signoff`). Rows are judged by `signoff run` unless they name a project check, which ran on the same layout with
-sign-off's parasitics.
+Every figure is from run release_1_1, one `make signoff` of commit 3351603 in a clean checkout beside the project
+([runs/release_1_1.rst](runs/release_1_1.rst)). Rows are judged by `signoff run` unless they name a project check,
+which ran on the same layout with sign-off's parasitics. Earlier runs are in [runs/index.rst](runs/index.rst).
 
-| Target | Limit | Release 1.0 | rc_1_6 (commit 222ce04) | rc_1_7 (commit f476635) | Status |
-|---|---|---|---|---|---|
-| One `make signoff` that passes | SIGNOFF PASS | SIGNOFF FAIL, 23 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | met on rc_1_6 and rc_1_7 |
-| Loop latency | 28,000 core cycles | 20,676 cycles | 20,676 cycles (at most 20,680) | same RTL | met |
-| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly | same RTL, bench 18 of 18 | same RTL, bench 18 of 18 | met |
-| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | bench 18 of 18, gatesim 24 of 24 | bench 18 of 18, gatesim 24 of 24 | met |
-| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76%, 99.15%; 90% of mutants, 100% of control mutants | 99.76%, 99.15%; 90%, 100% of control mutants | pass, same RTL | met |
-| Setup | 0 ns | -0.365 ns at slow (10 endpoints) | +0.190 ns at slow; +2.053 ns typical, +2.871 ns fast | +0.122 ns at slow; +2.104 ns typical, +2.934 ns fast | met |
-| Hold, both modes | 0 ns | -0.010 ns functional fast; shift -0.257, -0.281, -0.273 ns | +0.145, +0.092, +0.037 ns at slow, typical, fast in both modes | +0.133, +0.092, +0.059 ns in both modes | met |
-| Port budgets at the pins | against = "pin" | timed in both modes at every corner | timed in both modes at every corner | timed in both modes at every corner | met |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 46 slew, 7 capacitance, 1 fanout pins at slow | 0 pins (worst capacitance 277.4 fF against 300) | 0 pins | met |
-| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 268 ps on 6 pins; 0.492, 0.599, 0.513 ns | 100.6 ps; 0.328, 0.362 and 0.818 ns | 98.8 ps; 0.324, 0.314 and 0.888 ns | met |
-| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | slow: core_clk 1.285 and 4.078 ns, scan_clk 1.285 and 3.842 ns | slow: core_clk 1.457 and 3.427 ns, conv_clk 0.701 and 2.744 ns, scan_clk 1.457 and 3.168 ns, host_clk met; typical core_clk 0.994 ns; fast core_clk 0.718 ns | slow: core_clk 1.378 and 2.924 ns, conv_clk 0.712 and 2.320 ns, scan_clk 1.378 and 2.799 ns, host_clk met; typical core_clk 0.845 ns; fast met (0.560 ns) | open |
-| Hold buffers (project check) | under 8% of cell area | 3.34% | 3.29% (1,830 buffers) | 3.53% (1,951 buffers) | met |
-| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% | 51.93% | 51.93% | met |
-| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | same | same | met |
-| Idle power (project check) | 15% of loop-pass power | 31.1% (measured after the run, [excerpt](runs/idle_power_release.txt)) | 25.9% (4.115 against 15.873 mW) | 23.9% (3.605 against 15.097 mW) | open |
-| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.034%; 9.2% of the Metal1 limit; no TopMetal2 shape | 0.030%; pass; no TopMetal2 shape | 0.033%; pass; no TopMetal2 shape | met |
-| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) | clean | met |
-| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | pass, 8 chains | pass, 8 chains | met |
-| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | same netlist | same netlist | above plan |
+| Target | Limit | Release 1.1 (run release_1_1, commit 3351603) | Status |
+|---|---|---|---|
+| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 30 passed (lock and record passed; frozen, rebuilt, levels and faults not applicable); `--release` SIGNOFF PASS | met |
+| Loop latency | 28,000 core cycles | 20,676 cycles | met |
+| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly; bench 18 of 18 | met |
+| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | met |
+| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76% lines, 99.15% branches; 90% of mutants, 100% of control mutants | met |
+| Setup | 0 ns | +0.122 ns at slow; +2.104 ns typical, +2.934 ns fast (output ports included) | met |
+| Hold, both modes | 0 ns | +0.133, +0.092 and +0.059 ns at slow, typical and fast, in both modes | met |
+| Port budgets at the pins | against = "pin" | timed in both modes at every corner | met |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 0 pins over | met |
+| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 98.8 ps; 0.324, 0.314 and 0.888 ns at slow | met |
+| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | slow: core_clk skew 1.378 ns (insertion 2.924), conv_clk skew 0.712 ns, scan_clk skew 1.378 ns and insertion 2.799 ns; typical core_clk skew 0.845 ns; fast met (0.560 ns); host_clk met | open |
+| Hold buffers (project check) | under 8% of cell area | 3.53% (1,951 buffers) | met |
+| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% | met |
+| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | met |
+| Idle power (project check) | 15% of loop-pass power | 23.9% (3.605 against 15.097 mW) | open |
+| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.033% (0.39 mV); pass; no TopMetal2 shape | met |
+| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | met |
+| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | met |
+| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | above plan |
 
-Sign-off power is 11.44 mW on rc_1_6 and 10.80 mW on rc_1_7, the standard-cell area 907,093 and 902,671 um2 (56.0% and
-55.9% of the core with the macros).
+Sign-off power is 10.80 mW and the standard-cell area 902,671 um2 (55.9% of the core with the macros).
+
+Signed off: every item of `signoff run`, as the table gives. Open, and listed in `signoff/pending` with figure and
+cause: skew and insertion delay (the earliest sinks are setup-limited registers that the clock stage may not delay
+past their launch slack, and scan_clk reaches the shared tree only 0.13 ns sooner than core_clk while its limit is
+0.3 ns lower), and idle power (the ungated core_clk branch, 212 registers and their tree spread over the die, takes
+2.18 of the 3.61 mW while the engine waits). The RTL and clock-stage work after the release that addresses both is
+described under Status.
 
 ## Documents
 
@@ -117,7 +103,8 @@ typical and fast corners (one OpenROAD session a corner), netlists with and with
 constraints of each mode and the pin order, then reads every view back and checks the pin order table in
 `doc/integration.rst` against the database. `make early` and `make check-floorplan` judge the placed database; the
 floorplan check also runs a self-test on a spoiled copy. Unit benches are in `tests/unit/*/run.sh`, the store
-wrapper's equivalence proof in `tests/equiv/run.sh`. The testbench's cases in `tests/cases` are generated by
+wrapper's equivalence proof in `tests/equiv/run.sh`. The shift clocking bench, `tests/bench/shift_clock_tb.sv`, is an
+extra bench of the sign-off configuration, so it counts for coverage and mutants but not at a release. The testbench's cases in `tests/cases` are generated by
 `python3 tests/gen_cases.py` from the reference model in `model/`.
 
 The own checks cover what the sign-off command does not measure. Each prints a PASS or FAIL line, exits non-zero on
@@ -141,42 +128,82 @@ check judges clock slew).
 
 Closed: RTL of every unit, the reference model, the testbench, constraints for both modes with port budgets at the
 pins, and the whole flow from synthesis to GDS with scan chains, the clock trees, routing, an ECO stage that times
-both modes at every corner, and the hand-off views with a generated pin order.
+both modes at every corner, and the hand-off views with a generated pin order. Release 1.1 is signed off.
 
-Open (the project checks' rows stand in `signoff/pending` with their figure and cause; figures from runs rc_1_6 and
-rc_1_7, single `make signoff` runs of commits 222ce04 and f476635, both SIGNOFF PASS):
-- Skew and insertion: on rc_1_7 at the slow corner core_clk skew 1.378 ns (insertion 2.924 ns, within 3.0),
-  conv_clk skew 0.712 ns, scan_clk skew 1.378 ns and insertion 2.799 ns (limit 2.7); typical core_clk and scan_clk
-  skew 0.845 ns; fast met (rc_1_6: core_clk 1.457 and 3.427 ns). The earliest sinks are a few setup-limited
-  registers that the clock stage delays by no more than their launch slack less 0.6 ns (the fft_engine registers
-  that read the work store, the scheduler's idle flag, the sine table's index) and output registers held 0.45 ns
-  below the percentile for their port budgets; the latest is a `drive_wdata` group behind one enable gate whose
-  subtree spans two stores. Closing skew needs those launch paths shortened in the RTL. scan_clk reaches the shared
-  tree only 0.13 ns sooner than core_clk while its limit is 0.3 ns lower.
-- Idle power: 23.9% of loop-pass power on rc_1_7 (3.605 against 15.097 mW; 25.9% on rc_1_6). While the engine waits,
-  the ungated core_clk branch takes most of it: 0.97 mW in its 212 registers and the rest in its tree, whose buffers
-  are spread over the die. rc_1_7's clock stage put that branch's balancing delay at its root; the rest needs fewer
-  registers that run while the engine waits, in the RTL.
+Open on release 1.1 (the project checks' rows stand in `signoff/pending` with their figure and cause):
+- Skew and insertion: at the slow corner core_clk skew 1.378 ns (insertion 2.924 ns, within 3.0), conv_clk skew
+  0.712 ns, scan_clk skew 1.378 ns and insertion 2.799 ns (limit 2.7); typical core_clk and scan_clk skew 0.845 ns;
+  fast met. The earliest sinks are setup-limited registers that the clock stage delays by no more than their launch
+  slack less 0.6 ns (the fft_engine registers that read the work store, the scheduler's idle flag, the sine table's
+  index) and output registers held 0.45 ns below the percentile for their port budgets. The latest are lane
+  registers behind two inferred enable gates whose tree buffers the ECO stage split (runs/skew_analysis.rst).
+- Idle power: 23.9% of loop-pass power (3.605 against 15.097 mW). The ungated core_clk branch takes 2.18 mW, 0.97 mW
+  in its 212 registers and the rest in its tree, whose buffers are spread over the die (runs/idle_analysis.rst).
 - The logic is 22% over the planned 33,000 cells, mostly in the MAC lane.
 
-Attempts per missed target, each with its reason and figure:
+### After release 1.1: the RTL and clock stage for skew and idle power
 
-| Target | Attempts | Best figure |
-|---|---|---|
-| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6) | met: +0.190 ns (rc_1_6) and +0.122 ns (rc_1_7), each in one `make signoff` |
-| Hold, both modes | ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1) | see the targets table |
-| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, commit f476635, run rc_1_7) | skew 1.29 ns routed (rc_1_1); insertion 2.924 ns core_clk, 2.799 ns scan_clk, skew 1.378 ns routed (rc_1_7) |
-| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | met: 100.6 ps (rc_1_6), 98.8 ps (rc_1_7) |
-| Idle power | RTL change with root gates at the mux and the lane gate (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, commit f476635, run rc_1_7) | 23.9% routed (rc_1_7) |
+The head of `main` carries a post-release change aimed at both open targets. It has passed the function checks but
+has not yet been built by one full `make signoff`, so none of its figures below is a sign-off figure. Its RTL
+changes the layout, so `runs/signoff.csv` (release 1.1's figures) will not match it until its own run is recorded.
+
+- Launch paths (runs/launch_slack.rst): the butterfly takes its operand from the work store into a register and
+  registers the twiddle's Booth digits, so the store selects are gone (write-back now 7 and 9 cycles after the
+  first read, at the 9-cycle limit); the sine table folds the phase ahead of its index register; the line scheduler
+  forms its next state from registers; the MAC lane's operands and selects have copies. Every register that the
+  walk held early on rc_1_7 now launches with about 1.5 ns of slack or more at ideal clocks after placement (the scheduler's idle
+  flag from -0.355 to +3.038 ns). The drive words have four enable gates of their own, one per store.
+- Always-on set (runs/idle_analysis.rst): root gates for the sequencer's pass logic, the host side and the sine
+  table join the five engine gates, and the lane gate moves into clock_reset. 125 core_clk registers stay clocked in
+  every cycle, against 212, and 87 more load through enable gates of their own. table_grant is one register per store and one for the parser, and status_drive_ready
+  drives its pin alone. Counted on the synthesized netlists, the clock edges per cycle in the idle window fall from
+  234.7 to 148.2.
+- Clock stage (runs/skew_analysis.rst): clock wires are estimated on Metal4, which brings the estimate within
+  0.03 ns of the route; the walk brings every sink, macro pins included, into a 0.42 ns window (0.6 ns less the
+  0.18 ns routing spread measured on rc_1_7) within the insertion budget per segment that the specification's clock
+  section now gives, and delays no register outside it for setup. Tree buffers over fanout 8 are split at the tree
+  stage. The always-on registers are gathered beside the clock roots in global placement.
+- ECO stage (runs/eco_fanout_trace.rst): the fanout count leaves antenna diodes aside, as sign-off does, and the
+  stage fails when its last round leaves any miss, shown by `make eco-selftest`.
+- A second bench, `tests/bench/shift_clock_tb.sv`, runs every domain from scan_clk in shift mode and pauses the
+  converter exactly at a frame end. It found a fault of the change (the sequencer kept the previous frame's count
+  after such a pause, flagged the head late and wrote the tail early), which is fixed.
+
+Run cand_1, one `make signoff NUM_CORES=6` of the merged change (commit 29e7034, before the frame-end fix above and the decode change below), was
+stopped during detailed routing for the session's time (runs/index.rst). At the clock stage every sink stood in the
+window at the slow corner on the Metal4 estimate (core_clk 2.151 to 2.563 ns, conv_clk 1.882 to 2.157 ns, host_clk
+1.457 to 1.702 ns) with setup +0.007 ns. Global route had no overflow, with setup -0.513 ns on its parasitics (5.9%
+of the period, over the 5% that a full run should start from), set by the frame_detect Gray decode into an enable
+gate. Detailed routing reached 0 violations before the stop. Trial s1 (runs/setup_fix_trial.rst) registers part of
+that decode: the path gains 5.4 ns, and the worst path read in the same way is -0.01 ns (a MAC lane path). Its move
+of the status registers to their pins gained nothing at global route and was taken out again. Not yet done for the
+head: the idle estimate at the clock stage, one full run, and release 1.2.
+
+Attempts per missed target, each with its reason and figure. Clock-stage and RTL attempts are counted apart.
+
+| Target | Clock-stage and flow attempts | RTL attempts | Best figure |
+|---|---|---|---|
+| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6) | | met: +0.122 ns (release_1_1) |
+| Hold, both modes | ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1) | | met: +0.059 ns fast (release_1_1) |
+| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release 1.0), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, run rc_1_7), 0.42 ns window with no useful skew on a Metal4 estimate (trials t3, t4, run cand_1) | setup-limited launch paths pipelined or copied, drive_wdata gate per store, table_grant per store (head, first attempt, not yet built in full) | routed: skew 1.378 ns, insertion 2.799 ns scan_clk (release_1_1); clock stage estimate on the head: every sink in the window (cand_1) |
+| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | | met: 98.8 ps (release_1_1) |
+| Idle power | root gates at the mux (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, run rc_1_7), always-on region beside the clock roots (trial t4) | lane gate and enable loads (third run); always-on set cut from 212 to 125 registers behind nine root gates (head, first attempt, not yet built in full) | 23.9% routed (release_1_1); 22.3% estimated at the clock stage with rc_1_7's RTL (trial t4) |
 
 Weaknesses found on the way, not covered by a check:
-- On rc_1_7 the ECO stage's second round left one conv_clk tree buffer at a fanout of 12 (limit 8) after the first
-  round had left none; the third round split it. Which step of the second round gave it the loads was not traced,
-  and with `ECO_ROUNDS` at 3 such a pin found in the last round would reach sign-off.
-- The clock stage keeps a launch margin of 0.6 ns because the worst path lost 0.59 ns between the clock stage and the
-  routed layout on rc_1_5 and rc_1_6; a smaller margin, which would move the early registers towards the bulk, was
-  not tried.
-- Until commit 1330305 the placement repair left data slews up to the Liberty limit (2.498 ns against 2.507 on
+- On the head's RTL the locked testbench alone catches 25 of 30 drawn mutants, under the bar of 26. The shift
+  clocking bench catches a 26th (scan_mode stuck at 0 at the core clock mux), but an extra bench does not count at a
+  release, so `signoff run --release` of the head would fail the mutants item. The other new survivor (the sine
+  table's index register without its reset) changes no port by reading of the RTL; no proof was written.
+- The butterfly's write-back now sits exactly at the 9-cycle limit.
+- Two terms of the pass gate's enable (`seed_stepping`, `zero_needed`) are not exercised by the bench: removing either
+  still passes every run. The host gate's `write_pending` term was not exercised in the one seed tried.
+- The 0.18 ns routing margin of the clock stage and its Metal4 wire estimate are fitted to one run, rc_1_7.
+- 54 core-side FIFO pointer registers stay clocked in every cycle; about 30 of them change only with host traffic.
+- `checks/power/branches.py` counts the tree buffers that feed registers directly below a root gate as ungated. The
+  idle ratio is unaffected, but the pass window's ungated tree figure is too high (2.70 of rc_1_7's 3.77 mW belong
+  to gated branches).
+- The ECO stage's hold steps still free clock cells for the legalizer, so a hold round can reroute a clock net and
+  give it antenna diodes. These now add capacitance only.
   rc_1_3), and 665 output pins over 1.0 ns after the clock stage. The paths through them moved most between the
   clock stage's estimate and the routed layout (table_grant to a store read enable: +1.16 ns estimated, -0.97 ns
   routed), and the ECO stage's setup repair moved the last of them between rounds (-0.146, -0.590 and -0.160 ns on
