@@ -23,7 +23,7 @@ Sign-off
    SIGNOFF PASS rhodesite_vce: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Sign-off ended at 04:58 (DRC took 6,104 s, its longest check, with the kit's extra rules run). The lock item
-compared the five locked files with the copies beside the project and passed. The record item compared the run's 20
+compared the five locked files with the copies beside the project and passed. The record item compared the run's 18
 main figures with runs/signoff.csv, rc_1_7's record, and each was equal. No item was turned off and nothing stood
 open.
 
@@ -167,5 +167,7 @@ SPEF scale one typical extraction.
 Not run or not checked
 ----------------------
 
+- ``make signoff`` itself started the project checks at 04:58, after sign-off, and they had not ended when this
+  record was written; the figures above come from the same checks run in the second checkout on the same files.
 - The release run and ``signoff run --release`` ran beside other work on the machine (a trial of the next RTL and
   flow at 6 threads), so their times are longer than an idle machine's.
