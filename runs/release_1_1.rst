@@ -5,7 +5,7 @@ Release 1.1 is commit 3351603: the flow of commit f476635, which run rc_1_7 buil
 rc_1_7's figures. It was built once, as run release_1_1, by a plain ``make signoff`` in a clean checkout placed
 beside the project checkout, so that sign-off found the locked files and judged the lock item. No argument was
 given, so the thread count was the Makefile's default of 8, and no step was run by hand. The run started at
-23:43:42 and reached the GDS at 01:16 (92 minutes). The ECO stage took 6,897 s in three rounds, and sign-off started
+23:43:42, reached the GDS at 01:16 (92 minutes) and ended at 05:15. The ECO stage took 6,897 s in three rounds, and sign-off started
 at 03:16.
 
 .. image:: release_1_1.png
@@ -99,10 +99,10 @@ release bars was left unjudged on this layout.
 Project checks
 --------------
 
-``make signoff`` runs the project checks after sign-off. To have them before the session ended, the same
-``make checks`` was also run from 04:39 in a second checkout of commit 3351603 whose build folder links to this
-run's flow and sign-off folders, so it read the same database and the same parasitics and IR results. That run gave
-8 passed and 5 failed, the verdicts of rc_1_7, with the same figures:
+``make signoff`` ran the project checks after sign-off, from 04:58 to 05:15, and ended with "8 passed, 5 failed"
+and exit status 2, after its ``SIGNOFF PASS`` line. The same ``make checks`` had also been run from 04:39 in a second
+checkout of commit 3351603 whose build folder links to this run's flow and sign-off folders, and both gave the same
+verdict and figure lines, those of rc_1_7:
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,5 @@ SPEF scale one typical extraction.
 Not run or not checked
 ----------------------
 
-- ``make signoff`` itself started the project checks at 04:58, after sign-off, and they had not ended when this
-  record was written; the figures above come from the same checks run in the second checkout on the same files.
 - The release run and ``signoff run --release`` ran beside other work on the machine (a trial of the next RTL and
   flow at 6 threads), so their times are longer than an idle machine's.

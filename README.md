@@ -21,8 +21,7 @@ exits with a failure after its `SIGNOFF PASS` line. `signoff run --release` on t
 
 Every figure is from run release_1_1, one `make signoff` of commit 3351603 in a clean checkout beside the project
 ([runs/release_1_1.rst](runs/release_1_1.rst)). Rows are judged by `signoff run` unless they name a project check.
-The project checks ran by `make checks` in a second checkout whose build folder links to this run's layout and
-sign-off results, because the run's own checks had not ended when these figures were written. Earlier runs are in [runs/index.rst](runs/index.rst).
+The project checks are those that the run's `make signoff` ran on its layout with sign-off's parasitics. Earlier runs are in [runs/index.rst](runs/index.rst).
 
 | Target | Limit | Release 1.1 (run release_1_1, commit 3351603) | Status |
 |---|---|---|---|
