@@ -125,9 +125,11 @@ def breakdown(instances, tree, sinks, power, activity):
             info = tree[cell]
             if info["gate"]:
                 continue
+            # The cell's share goes to the branch of the next gate below it on the sink's path, or to the
+            # gate above it when the sink hangs straight below that gate (None: the ungated branch)
             parent = info["parent"]
             index = chain.index(parent) + 1 if parent else 0
-            child = chain[index] if index < len(chain) else None
+            child = chain[index] if index < len(chain) else parent
             below[cell][(sink["domain"], child)] += 1
         branch(sink["domain"], chain[-1] if chain else None)
 
