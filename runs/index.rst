@@ -356,12 +356,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - not reached
      - 66 always-on core_clk registers; idle 1.571 mW, 13.0% of 12.096 mW on placement parasitics; core_clk 2.070 to 2.424 ns at the clock stage
      - :doc:`cand_3`
-   * - cand_4: one plain ``make signoff`` of commit 1e84caa, the release candidate, under way at the end of the session
-     - placement and clock stage identical to cand_3's (database checksums equal), global route, detailed route (0 violations in 50 minutes), ECO stage PASS after two rounds; sign-off not reached
+   * - cand_4: one plain ``make signoff`` of commit 1e84caa, the run that release 1.2 repeats
+     - placement and clock stage identical to cand_3's (database checksums equal), global route, detailed route (0 violations in 50 minutes), ECO stage PASS after two rounds (run again after a stop cut its last step, same report); figures recorded; clock tree checks PASS at every corner in both modes (core_clk skew 0.365 ns, scan_clk insertion 2.306 ns at slow), idle power 13.1%, hold buffers 2.98%
      - +0.033 after the clock stage, -0.188 at global route, +0.114 on the routed layout before the ECO stage, +0.106 after it
      - 0 after the clock stage
      - +0.051 slow, +0.029 fast after the clock stage; -0.023 fast (7 endpoints) and -1.831 slow in shift mode before the ECO stage; +0.080 slow, +0.027 fast, both modes, after it
      - 0
      - 0 after detailed route
-     - as cand_3's second pass
-     - :doc:`cand_3`
+     - 896,215 um2 (57,707 cells), power 8.14 mW
+     - :doc:`cand_4`

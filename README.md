@@ -15,6 +15,15 @@ command does not measure still miss as project checks, skew with insertion delay
 exits with a failure after its `SIGNOFF PASS` line. `signoff run --release` on the same build gives
 **SIGNOFF PASS** as well, with the same 30 checks passed and nothing open. The hand-off views (`make views`) were built from this run's database and read back.
 
+**Release 1.2 is built from this commit.** It carries the RTL and layout of run cand_4 (one plain `make signoff` of
+commit 1e84caa; the flow since then differs only in a placement procedure that gives the same databases), and
+`runs/signoff.csv` holds cand_4's figures, so that a plain `make signoff` of this commit judges its record item
+against the run that it repeats. On cand_4's repaired layout every project target now holds by the project checks
+run on it: core_clk skew 0.365 ns at slow (insertion 2.402 ns), scan_clk insertion 2.306 ns, every domain's skew at
+most 0.407 ns at every corner in both modes, and idle power 13.1% of loop-pass power ([runs/cand_4.rst](runs/cand_4.rst)).
+`signoff/pending` is therefore empty. The release run and its verdict are recorded in `runs/` when it ends; until
+then the targets table below is release 1.1's.
+
 ![release 1.1 layout](runs/release_1_1.png)
 
 ## Targets and results
@@ -144,10 +153,10 @@ Open on release 1.1 (the project checks' rows stand in `signoff/pending` with th
 
 ### After release 1.1: the RTL and clock stage for skew and idle power
 
-The head of `main` carries a post-release change aimed at both open targets. It has passed the function checks
-and has been built up to global route (trial cand_3); its first full `make signoff` (run cand_4) is under way, so
-none of its figures below is a sign-off figure. Its RTL changes the layout, so `runs/signoff.csv` (release 1.1's
-figures) will not match it until its own run is recorded.
+The head of `main` carries a post-release change aimed at both open targets. It has passed the function checks,
+and its full run cand_4 has routed, passed its ECO stage and recorded its figures in `runs/signoff.csv`; cand_4's
+plain sign-off was under way when this was written. The project checks run by hand on cand_4's repaired layout
+are in the table below.
 
 - Launch paths (runs/launch_slack.rst): the butterfly takes its operand from the work store into a register and
   registers the twiddle's Booth digits, so the store selects are gone (write-back now 7 and 9 cycles after the
@@ -187,21 +196,20 @@ run, and 20 of 20 control mutants. The survivors are frame_io's issuing flag wit
 without reset, the phase generator's increment bit 0 and work store data bit 30; the second, third and fourth are
 shown by the project's own proofs or by reading to change no output (tests/cases/mutant_proofs).
 
-| Figure | release_1_1 | cand_2 (first RTL attempt) | cand_3 (second RTL attempt, merged clock stage) |
+| Figure | release_1_1 | cand_2 (first RTL attempt) | cand_3 and cand_4 (second RTL attempt, merged clock stage) |
 |---|---|---|---|
 | Always-on core_clk registers | 212 | 125 | 66 |
-| Idle power | 23.9% routed | 18.5% estimated at the clock stage, 18.7% routed | 13.0% estimated at the clock stage |
+| Idle power | 23.9% routed | 18.5% estimated at the clock stage, 18.7% routed | 13.0% estimated at the clock stage (cand_3), 13.1% routed (cand_4) |
 | core_clk sinks at the clock stage, slow | (walk with launch-slack limit) | 2.055 to 2.485 ns | 2.070 to 2.424 ns |
 | Global route | 0 overflow | 0 overflow after the tie fix, setup +0.117 ns | 0 overflow, setup -0.188 ns |
-| Skew and insertion, routed, slow | core_clk skew 1.378 ns, scan_clk insertion 2.799 ns | core_clk skew 0.476 ns (typical 0.325, fast 0.232), insertion 2.497 ns; scan_clk 2.384 ns; every clock tree check of `make signoff` passes (12 passed, 1 failed: idle power) | not routed |
-| Routed | SIGNOFF PASS | every sign-off item passed but the record (release 1.1's figures), 29 passed; setup +0.228 ns, hold +0.012 ns, power 9.30 mW | not routed (cand_4 is the full run) |
+| Skew and insertion, routed, slow | core_clk skew 1.378 ns, scan_clk insertion 2.799 ns | core_clk skew 0.476 ns (typical 0.325, fast 0.232), insertion 2.497 ns; scan_clk 2.384 ns; every clock tree check of `make signoff` passes (12 passed, 1 failed: idle power) | cand_4: core_clk skew 0.365 ns (typical 0.239, fast 0.175), insertion 2.402 ns; conv_clk 0.407 ns; scan_clk 1.899 to 2.306 ns; every clock tree check passes, run by hand |
+| Routed | SIGNOFF PASS | every sign-off item passed but the record (release 1.1's figures), 29 passed; setup +0.228 ns, hold +0.012 ns, power 9.30 mW | cand_4: detailed route 0 violations, ECO stage PASS in two rounds, setup +0.106 ns, hold +0.027 ns, power 8.14 mW; hold buffers 2.98%; its plain sign-off under way |
 
 Run cand_1 (commit 29e7034) was stopped in detailed routing; its global route set the frame_detect decode that
 trial s1 then registered (runs/setup_fix_trial.rst). Run cand_4, one plain `make signoff` of commit 1e84caa in a
-clean checkout beside the project, started on 2026-12-27 at 10:09 UTC and had finished its ECO stage when this was written
-(detailed route 0 violations; the ECO stage closed every miss in two rounds, setup +0.106 ns, hold +0.027 ns fast,
-both modes); its sign-off had not started; its placement and clock-stage databases equal cand_3's. Its stages are keyed by content, so a later
-`make signoff` in the same checkout goes on from the last finished stage.
+clean checkout beside the project, started on 2026-12-27 at 10:09 UTC. A session stop cut its ECO stage's last
+step, so the next `make signoff` there ran the ECO stage again (same report), recorded the figures with
+`signoff run --only ... --record` and started the plain sign-off again (runs/cand_4.rst).
 
 Attempts per missed target, each with its reason and figure. Clock-stage and RTL attempts are counted apart.
 
@@ -209,19 +217,19 @@ Attempts per missed target, each with its reason and figure. Clock-stage and RTL
 |---|---|---|---|
 | Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6) | | met: +0.122 ns (release_1_1) |
 | Hold, both modes | ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1) | | met: +0.059 ns fast (release_1_1) |
-| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release 1.0), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, run rc_1_7), 0.42 ns window with no useful skew on a Metal4 estimate (trials t3, t4, run cand_1) | first attempt: setup-limited launch paths pipelined or copied, drive_wdata gate per store, table_grant per store (run cand_2, signed off but for the record item) | routed: skew 0.476 ns at slow, insertion 2.497 ns core_clk and 2.384 ns scan_clk (cand_2, within every limit); release_1_1: skew 1.378 ns, scan_clk insertion 2.799 ns |
+| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release 1.0), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, run rc_1_7), 0.42 ns window with no useful skew on a Metal4 estimate (trials t3, t4, run cand_1) | first attempt: setup-limited launch paths pipelined or copied, drive_wdata gate per store, table_grant per store (run cand_2, signed off but for the record item); second attempt's always-on set (run cand_4) | met: skew 0.365 ns at slow, insertion 2.402 ns core_clk and 2.306 ns scan_clk (cand_4); 0.476 ns (cand_2); release_1_1: skew 1.378 ns, scan_clk insertion 2.799 ns |
 | Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | | met: 98.8 ps (release_1_1) |
-| Idle power | root gates at the mux (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, run rc_1_7), always-on region beside the clock roots (trial t4), always-on branches rebuilt at fanout 8 with sized buffers and the delays below the gates (trials t0 to t8) | lane gate and enable loads (third run); first attempt: always-on set cut from 212 to 125 registers behind nine root gates (run cand_2); second attempt: event-driven registers behind enable gates, 125 to 66 (trial cand_3, run cand_4 under way) | 23.9% routed (release_1_1); 18.7% routed with the first attempt (cand_2); 13.0% estimated at the clock stage on the head (cand_3) |
+| Idle power | root gates at the mux (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, run rc_1_7), always-on region beside the clock roots (trial t4), always-on branches rebuilt at fanout 8 with sized buffers and the delays below the gates (trials t0 to t8) | lane gate and enable loads (third run); first attempt: always-on set cut from 212 to 125 registers behind nine root gates (run cand_2); second attempt: event-driven registers behind enable gates, 125 to 66 (trial cand_3, run cand_4) | met: 13.1% routed (cand_4); 18.7% routed with the first attempt (cand_2); 23.9% routed (release_1_1) |
 
 Weaknesses found on the way, not covered by a check:
 - The mutant draw on the head's RTL sits exactly at the bar (26 of 30). The draw follows the text of every RTL
   file, so any later RTL change may move it under the bar again.
-- The second always-on attempt's new enable paths were timed only at the clock stage and global route (trial
-  cand_3). Its inferred gates are checked by assertions inside their modules, not by the root-gate assertion block
-  of `rhodesite_vce`, and the sequencer's requests are written as set and clear terms so that synthesis puts them
-  under one gate; a rewrite as held branches would take them out of it without failing a test.
+- The second always-on attempt's inferred gates are checked by assertions inside their modules, not by the
+  root-gate assertion block of `rhodesite_vce`, and the sequencer's requests are written as set and clear terms so
+  that synthesis puts them under one gate; a rewrite as held branches would take them out of it without failing a
+  test. Its enable paths are timed on the routed layout of cand_4 (setup +0.106 ns after the ECO stage).
 - Gate-level simulation of the second attempt's synthesized netlist ran 33 of its 48 runs before the full run
-  (all passed); the full run's sign-off runs all of them.
+  (all passed); cand_4's plain sign-off runs all of them.
 - In this OpenROAD build `estimate_parasitics -placement` leaves nets that the same session has just created
   without wire until the database is read again. The clock stage now counts wire load from the pins' half
   perimeter; other steps that read net capacitance in the same session were not checked.
@@ -229,9 +237,10 @@ Weaknesses found on the way, not covered by a check:
 - Two terms of the pass gate's enable (`seed_stepping`, `zero_needed`) are not exercised by the bench: removing either
   still passes every run. The host gate's `write_pending` term was not exercised in the one seed tried.
 - The 0.18 ns routing margin of the clock stage and its Metal4 wire estimate are fitted to one run, rc_1_7.
-- `checks/power/branches.py` counts the tree buffers that feed registers directly below a root gate as ungated. The
-  idle ratio is unaffected, but the pass window's ungated tree figure is too high (2.70 of rc_1_7's 3.77 mW belong
-  to gated branches).
+- Until commit ee7885c `checks/power/branches.py` counted the tree buffers that feed registers directly below a
+  root gate as ungated, so the pass window's ungated tree figure was too high (2.70 of rc_1_7's 3.77 mW belong to
+  gated branches; on cand_4 2.42 mW read for 0.11). The idle ratio was unaffected. The branch tables of earlier run
+  records keep the old split; tests/cases/branch_split shows the fix, and fails with the old copy.
 - The ECO stage's hold steps still free clock cells for the legalizer, so a hold round can reroute a clock net and
   give it antenna diodes. These now add capacitance only.
 - Until commit 1330305 the placement repair left data slews up to the Liberty limit (2.498 ns against 2.507 on
