@@ -21,8 +21,11 @@ commit 1e84caa; the flow since then differs only in a placement procedure that g
 against the run that it repeats. On cand_4's repaired layout every project target now holds by the project checks
 run on it: core_clk skew 0.365 ns at slow (insertion 2.402 ns), scan_clk insertion 2.306 ns, every domain's skew at
 most 0.407 ns at every corner in both modes, and idle power 13.1% of loop-pass power ([runs/cand_4.rst](runs/cand_4.rst)).
-`signoff/pending` is therefore empty. The release run and its verdict are recorded in `runs/` when it ends; until
-then the targets table below is release 1.1's.
+cand_4's own plain `make signoff`, with that record in place, gave **SIGNOFF PASS** with 30 checks passed (the lock
+and record among them), and its project checks ended with "13 passed, 0 failed". `signoff/pending` is therefore
+empty. The release run (one plain `make signoff` of this commit in a clean checkout beside the project) was under
+way when this was written; its record is added to `runs/` when it ends. Until then the targets table below is
+release 1.1's.
 
 ![release 1.1 layout](runs/release_1_1.png)
 
@@ -85,10 +88,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/rhodesite_vce.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check, and ends with a
-line `N passed, N failed`. `.ci/run` from a fresh clone of commit 6996521 (the head's RTL and flow; later commits change documents only),
-with only PATH in the environment and an empty HOME, ended with "4 passed, 0 failed" on a machine shared with two
-layout runs (46 minutes for commit 1e84caa, the commit of run cand_4; 25 minutes on commit f476635 on a quieter
-machine).
+line `N passed, N failed`. `.ci/run` from a fresh clone of commit d0a05c5 (the release 1.2 commit), with only PATH
+in the environment and an empty HOME, ended with "4 passed, 0 failed" in 21 minutes, beside a layout run and a
+sign-off run on the same machine.
 
 The level is built and judged with
 
@@ -154,9 +156,8 @@ Open on release 1.1 (the project checks' rows stand in `signoff/pending` with th
 ### After release 1.1: the RTL and clock stage for skew and idle power
 
 The head of `main` carries a post-release change aimed at both open targets. It has passed the function checks,
-and its full run cand_4 has routed, passed its ECO stage and recorded its figures in `runs/signoff.csv`; cand_4's
-plain sign-off was under way when this was written. The project checks run by hand on cand_4's repaired layout
-are in the table below.
+and its full run cand_4 has routed, passed its ECO stage, recorded its figures in `runs/signoff.csv` and then
+given SIGNOFF PASS with every project check passed.
 
 - Launch paths (runs/launch_slack.rst): the butterfly takes its operand from the work store into a register and
   registers the twiddle's Booth digits, so the store selects are gone (write-back now 7 and 9 cycles after the
@@ -203,7 +204,7 @@ shown by the project's own proofs or by reading to change no output (tests/cases
 | core_clk sinks at the clock stage, slow | (walk with launch-slack limit) | 2.055 to 2.485 ns | 2.070 to 2.424 ns |
 | Global route | 0 overflow | 0 overflow after the tie fix, setup +0.117 ns | 0 overflow, setup -0.188 ns |
 | Skew and insertion, routed, slow | core_clk skew 1.378 ns, scan_clk insertion 2.799 ns | core_clk skew 0.476 ns (typical 0.325, fast 0.232), insertion 2.497 ns; scan_clk 2.384 ns; every clock tree check of `make signoff` passes (12 passed, 1 failed: idle power) | cand_4: core_clk skew 0.365 ns (typical 0.239, fast 0.175), insertion 2.402 ns; conv_clk 0.407 ns; scan_clk 1.899 to 2.306 ns; every clock tree check passes, run by hand |
-| Routed | SIGNOFF PASS | every sign-off item passed but the record (release 1.1's figures), 29 passed; setup +0.228 ns, hold +0.012 ns, power 9.30 mW | cand_4: detailed route 0 violations, ECO stage PASS in two rounds, setup +0.106 ns, hold +0.027 ns, power 8.14 mW; hold buffers 2.98%; its plain sign-off under way |
+| Routed | SIGNOFF PASS | every sign-off item passed but the record (release 1.1's figures), 29 passed; setup +0.228 ns, hold +0.012 ns, power 9.30 mW | cand_4: detailed route 0 violations, ECO stage PASS in two rounds; SIGNOFF PASS, 30 passed (record passed against its own record); project checks 13 passed, 0 failed; setup +0.106 ns, hold +0.027 ns, power 8.14 mW; hold buffers 2.98% |
 
 Run cand_1 (commit 29e7034) was stopped in detailed routing; its global route set the frame_detect decode that
 trial s1 then registered (runs/setup_fix_trial.rst). Run cand_4, one plain `make signoff` of commit 1e84caa in a
@@ -236,7 +237,9 @@ Weaknesses found on the way, not covered by a check:
 - The butterfly's write-back now sits exactly at the 9-cycle limit.
 - Two terms of the pass gate's enable (`seed_stepping`, `zero_needed`) are not exercised by the bench: removing either
   still passes every run. The host gate's `write_pending` term was not exercised in the one seed tried.
-- The 0.18 ns routing margin of the clock stage and its Metal4 wire estimate are fitted to one run, rc_1_7.
+- The 0.18 ns routing margin of the clock stage and its Metal4 wire estimate were fitted to one run, rc_1_7. On
+  the two routed runs since, the core tree's spread grew by 0.046 ns (cand_2) and 0.011 ns (cand_4) from the clock
+  stage to the routed layout, so the margin held, but it is still a fit to three runs of one floorplan.
 - Until commit ee7885c `checks/power/branches.py` counted the tree buffers that feed registers directly below a
   root gate as ungated, so the pass window's ungated tree figure was too high (2.70 of rc_1_7's 3.77 mW belong to
   gated branches; on cand_4 2.42 mW read for 0.11). The idle ratio was unaffected. The branch tables of earlier run
