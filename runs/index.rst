@@ -6,7 +6,10 @@ miss of those runs as the reason (54.6% against 15%): the lane's own root gate, 
 while the engine waited, and one parametrized single-port store wrapper with an equivalence proof (commit 895b08a,
 the lane gate on the ungated clock in 914d7b6). It changed again after rc_1_7, with the core_clk skew of that run as
 the reason (1.378 ns against 0.6 ns): the launch paths that held registers early were shortened in fft_engine,
-sine_table, line_scheduler and mac_lane, and the drive words got enable gates of their own (:doc:`launch_slack`).
+sine_table, line_scheduler and mac_lane, and the drive words got enable gates of their own (:doc:`launch_slack`). With the idle power of release 1.1 as the
+reason (23.9% against 15%) the always-on core_clk set was then cut to 125 registers behind nine root gates (first
+attempt, run cand_2) and to 66, the event-driven registers loading under enables (second attempt, runs cand_4 and
+release_1_2, :doc:`idle_analysis`).
 
 Each row is a run that decided something. Slack is at the slow corner in functional mode unless a cell says
 otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
@@ -365,3 +368,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 after detailed route
      - 896,215 um2 (57,707 cells), power 8.14 mW
      - :doc:`cand_4`
+   * - release_1_2: one plain ``make signoff`` of commit d0a05c5 in a clean checkout beside the project (release 1.2)
+     - every database as cand_4's (the global route database differs only in order), repaired DEF byte for byte the same; SIGNOFF PASS, 30 passed, lock and record passed; ``--release`` SIGNOFF PASS; project checks 13 passed, 0 failed (skew at most 0.407 ns, core_clk insertion 2.402 ns, scan_clk 2.306 ns, idle power 13.1%); views read back
+     - +0.106
+     - 0
+     - +0.080 slow, +0.072 typical, +0.027 fast, both modes
+     - 0
+     - 0
+     - 896,216 um2 (57,707 cells), power 8.14 mW
+     - :doc:`release_1_2`

@@ -7,64 +7,51 @@ the drive spectrum through each line's inverse 2x2 frequency response, synthesiz
 overlap-adds it into the DAC ring. The block is one flat level, `rhodesite_vce`, with about 40,000 logic cells and ten
 SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
-**Release 1.1 is commit 3351603, and it is signed off.** One plain `make signoff` of that commit, in a clean checkout
-placed beside the project checkout and run with no argument and no step by hand (run release_1_1), gives
-**SIGNOFF PASS** with 30 checks passed, the lock and record items among them
-([runs/release_1_1.rst](runs/release_1_1.rst)). Every item of the sign-off command passes. Two targets that the
-command does not measure still miss as project checks, skew with insertion delay and idle power, so `make signoff`
-exits with a failure after its `SIGNOFF PASS` line. `signoff run --release` on the same build gives
-**SIGNOFF PASS** as well, with the same 30 checks passed and nothing open. The hand-off views (`make views`) were built from this run's database and read back.
+**Release 1.2 is commit d0a05c5, and it is signed off.** One plain `make signoff` of that commit, in a clean checkout
+placed beside the project checkout and run with no argument and no step by hand (run release_1_2), gives
+**SIGNOFF PASS** with 30 checks passed, the lock and record items among them, and its project checks then end
+with "13 passed, 0 failed" ([runs/release_1_2.rst](runs/release_1_2.rst)). Every target of the specification is
+met, the two that release 1.1 left open included: skew and insertion delay, and idle power. `signoff/pending` is
+empty. `signoff run --release` on the same build gives **SIGNOFF PASS** as well, with nothing open. The hand-off
+views (`make views`) were built from this run's database and read back.
 
-**Release 1.2 is built from this commit.** It carries the RTL and layout of run cand_4 (one plain `make signoff` of
-commit 1e84caa; the flow since then differs only in a placement procedure that gives the same databases), and
-`runs/signoff.csv` holds cand_4's figures, so that a plain `make signoff` of this commit judges its record item
-against the run that it repeats. On cand_4's repaired layout every project target now holds by the project checks
-run on it: core_clk skew 0.365 ns at slow (insertion 2.402 ns), scan_clk insertion 2.306 ns, every domain's skew at
-most 0.407 ns at every corner in both modes, and idle power 13.1% of loop-pass power ([runs/cand_4.rst](runs/cand_4.rst)).
-cand_4's own plain `make signoff`, with that record in place, gave **SIGNOFF PASS** with 30 checks passed (the lock
-and record among them), and its project checks ended with "13 passed, 0 failed". `signoff/pending` is therefore
-empty. The release run (one plain `make signoff` of this commit in a clean checkout beside the project) was under
-way when this was written; its record is added to `runs/` when it ends. Until then the targets table below is
-release 1.1's.
-
-![release 1.1 layout](runs/release_1_1.png)
+![release 1.2 layout](runs/release_1_2.png)
 
 ## Targets and results
 
-Every figure is from run release_1_1, one `make signoff` of commit 3351603 in a clean checkout beside the project
-([runs/release_1_1.rst](runs/release_1_1.rst)). Rows are judged by `signoff run` unless they name a project check.
-The project checks are those that the run's `make signoff` ran on its layout with sign-off's parasitics. Earlier runs are in [runs/index.rst](runs/index.rst).
+Every figure is from run release_1_2, one `make signoff` of commit d0a05c5 in a clean checkout beside the project
+([runs/release_1_2.rst](runs/release_1_2.rst)). Rows are judged by `signoff run` unless they name a project check.
+The project checks are those that the run's `make signoff` ran on its layout with sign-off's parasitics. The run
+repeats run cand_4, whose figures `runs/signoff.csv` holds. Earlier runs are in [runs/index.rst](runs/index.rst).
 
-| Target | Limit | Release 1.1 (run release_1_1, commit 3351603) | Status |
-|---|---|---|---|
-| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 30 passed (lock and record passed; frozen, rebuilt, levels and faults not applicable); `--release` SIGNOFF PASS | met |
-| Loop latency | 28,000 core cycles | 20,676 cycles | met |
-| Butterfly read to write-back | 9 cycles | 6 and 7 cycles, assertion on every butterfly; bench 18 of 18 | met |
-| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | met |
-| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.76% lines, 99.15% branches; 90% of mutants, 100% of control mutants | met |
-| Setup | 0 ns | +0.122 ns at slow; +2.104 ns typical, +2.934 ns fast (output ports included) | met |
-| Hold, both modes | 0 ns | +0.133, +0.092 and +0.059 ns at slow, typical and fast, in both modes | met |
-| Port budgets at the pins | against = "pin" | timed in both modes at every corner | met |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 0 pins over | met |
-| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 98.8 ps; 0.324, 0.314 and 0.888 ns at slow | met |
-| Skew, insertion delay (project check) | 0.6 ns; 3.0 ns core_clk, 2.7 ns others | slow: core_clk skew 1.378 ns (insertion 2.924), conv_clk skew 0.712 ns, scan_clk skew 1.378 ns and insertion 2.799 ns; typical core_clk skew 0.845 ns; fast met (0.560 ns); host_clk met | open |
-| Hold buffers (project check) | under 8% of cell area | 3.53% (1,951 buffers) | met |
-| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.93% | met |
-| Die area | 3.60 to 3.725 mm2 | 2,268.0 x 1,629.2 um, 3.695 mm2 | met |
-| Idle power (project check) | 15% of loop-pass power | 23.9% (3.605 against 15.097 mW) | open |
-| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.033% (0.39 mV); pass; no TopMetal2 shape | met |
-| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | met |
-| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | met |
-| Cells | about 33,000 planned, 66,000 ceiling | 40,245 logic cells, 6,261 flip-flops | above plan |
+| Target | Limit | Release 1.2 (run release_1_2, commit d0a05c5) | Release 1.1 | Status |
+|---|---|---|---|---|
+| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 30 passed (lock and record passed; frozen, rebuilt, levels and faults not applicable); `--release` SIGNOFF PASS | SIGNOFF PASS | met |
+| Loop latency | 28,000 core cycles | 20,742 cycles (at most 20,746 over the runs) | 20,676 | met |
+| Butterfly read to write-back | 9 cycles | 7 and 9 cycles, assertion on every butterfly; bench 18 of 18 | 6 and 7 | met |
+| Testbench, gate-level simulation | every run passes | bench 18 of 18, gatesim 24 of 24 | same | met |
+| Coverage, mutants | 90% lines and branches; 85% of mutants | 99.83% lines, 99.34% branches (99.8% and 99.2% by the locked bench alone); 86.7% of mutants (26 of 30), 100% of control mutants | 99.76%, 99.15%; 90% | met |
+| Setup | 0 ns | +0.106 ns at slow; +3.438 ns typical, +3.689 ns fast; output ports +0.467, +1.993, +2.846 ns | +0.122 ns | met |
+| Hold, both modes | 0 ns | +0.080, +0.072 and +0.027 ns at slow, typical and fast, in both modes | +0.059 ns fast | met |
+| Port budgets at the pins | against = "pin" | timed in both modes at every corner | same | met |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 0 pins over | same | met |
+| Clock slew, port register spread | 150 ps; 0.5 ns core_clk, 0.6 ns host_clk, 1.2 ns scan_clk | 96.8 ps; 0.099, 0.212 and 0.216 ns at slow | 98.8 ps; 0.324, 0.314, 0.888 ns | met |
+| Skew (project check) | 0.6 ns per domain, every corner, both modes | slow: core_clk 0.365, conv_clk 0.407, host_clk 0.259, scan_clk 0.407 ns; typical at most 0.292 ns; fast at most 0.237 ns | 1.378 ns at slow | met |
+| Insertion delay (project check) | 3.0 ns core_clk; 2.7 ns conv_clk, host_clk, scan_clk over all trees in shift mode | slow: core_clk 2.402, conv_clk 2.133, host_clk 1.767, scan_clk 2.306 ns | scan_clk 2.799 ns | met |
+| Hold buffers (project check) | under 8% of cell area | 2.98% (1,634 buffers) | 3.53% | met |
+| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.98% | 51.93% | met |
+| Die area | 3.60 to 3.725 mm2 | 2,274.72 x 1,632.96 um, 3.715 mm2 | 3.695 mm2 | met |
+| Idle power (project check) | 15% of loop-pass power | 13.1% (1.560 against 11.916 mW) | 23.9% | met |
+| Static IR drop, current density, TopMetal2 | 3% per rail; LEF DC limits; TM2.bR | 0.024% (0.29 mV); pass; no TopMetal2 shape | 0.033% | met |
+| Placement, antenna, DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean | met |
+| Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains | pass | met |
+| Cells | about 33,000 planned, 66,000 ceiling | 41,307 logic cells, 6,369 flip-flops | 40,245 | above plan |
 
-Sign-off power is 10.80 mW and the standard-cell area 902,671 um2 (55.9% of the core with the macros).
+Sign-off power is 8.14 mW (release 1.1: 10.80 mW) and the standard-cell area 896,216 um2 (55.4% of the core with
+the macros).
 
-Signed off: every item of `signoff run`, as the table gives. Open, and listed in `signoff/pending` with figure and
-cause: skew and insertion delay (the earliest sinks are setup-limited registers that the clock stage may not delay
-past their launch slack, and scan_clk reaches the shared tree only 0.13 ns sooner than core_clk while its limit is
-0.3 ns lower), and idle power (the ungated core_clk branch, 212 registers and their tree spread over the die, takes
-2.18 of the 3.61 mW while the engine waits). The RTL and clock-stage work after the release that addresses both is
-described under Status.
+Signed off: every item of `signoff run` and every project check, as the table gives. Nothing is open; the
+weaknesses that no check covers are listed under Status.
 
 ## Documents
 
@@ -140,24 +127,22 @@ check judges clock slew).
 
 Closed: RTL of every unit, the reference model, the testbench, constraints for both modes with port budgets at the
 pins, and the whole flow from synthesis to GDS with scan chains, the clock trees, routing, an ECO stage that times
-both modes at every corner, and the hand-off views with a generated pin order. Release 1.1 is signed off.
+both modes at every corner, and the hand-off views with a generated pin order. Release 1.2 is signed off, with every
+target of the specification met and nothing pending. The logic is 25% over the planned 33,000 cells (41,307),
+mostly in the MAC lane, within the 66,000 ceiling.
 
-Open on release 1.1 (the project checks' rows stand in `signoff/pending` with their figure and cause):
-- Skew and insertion: at the slow corner core_clk skew 1.378 ns (insertion 2.924 ns, within 3.0), conv_clk skew
-  0.712 ns, scan_clk skew 1.378 ns and insertion 2.799 ns (limit 2.7); typical core_clk and scan_clk skew 0.845 ns;
-  fast met. The earliest sinks are setup-limited registers that the clock stage delays by no more than their launch
-  slack less 0.6 ns (the fft_engine registers that read the work store, the scheduler's idle flag, the sine table's
-  index) and output registers held 0.45 ns below the percentile for their port budgets. The latest are lane
-  registers behind two inferred enable gates whose tree buffers the ECO stage split (runs/skew_analysis.rst).
-- Idle power: 23.9% of loop-pass power (3.605 against 15.097 mW). The ungated core_clk branch takes 2.18 mW, 0.97 mW
-  in its 212 registers and the rest in its tree, whose buffers are spread over the die (runs/idle_analysis.rst).
-- The logic is 22% over the planned 33,000 cells, mostly in the MAC lane.
+Release 1.1 (commit 3351603, run release_1_1, [runs/release_1_1.rst](runs/release_1_1.rst)) was signed off with
+two project targets open: skew and insertion (core_clk skew 1.378 ns at slow, scan_clk insertion 2.799 ns) and idle
+power (23.9%). Their causes were in the RTL: setup-limited launch paths that the clock stage used as useful skew,
+and an ungated core_clk branch of 212 registers spread over the die (runs/skew_analysis.rst,
+runs/idle_analysis.rst). Release 1.2 changes the RTL and the clock stage at those causes, as below.
 
-### After release 1.1: the RTL and clock stage for skew and idle power
+### From release 1.1 to release 1.2: the RTL and clock stage for skew and idle power
 
-The head of `main` carries a post-release change aimed at both open targets. It has passed the function checks,
-and its full run cand_4 has routed, passed its ECO stage, recorded its figures in `runs/signoff.csv` and then
-given SIGNOFF PASS with every project check passed.
+Release 1.2 carries a post-release change to the RTL and the clock stage at the causes of both targets that
+release 1.1 left open. Its first full run, cand_4, routed, passed its ECO stage,
+recorded its figures in `runs/signoff.csv` and gave SIGNOFF PASS with every project check passed; the release run
+repeats it (runs/cand_4.rst, runs/release_1_2.rst).
 
 - Launch paths (runs/launch_slack.rst): the butterfly takes its operand from the work store into a register and
   registers the twiddle's Booth digits, so the store selects are gone (write-back now 7 and 9 cycles after the
@@ -192,7 +177,7 @@ given SIGNOFF PASS with every project check passed.
   converter exactly at a frame end. It found a fault of the change (the sequencer kept the previous frame's count
   after such a pause, flagged the head late and wrote the tail early), which is fixed.
 
-On the head's RTL the locked testbench catches 26 of 30 drawn mutants (the release bar), every catch by a locked
+On release 1.2's RTL the locked testbench catches 26 of 30 drawn mutants (the release bar), every catch by a locked
 run, and 20 of 20 control mutants. The survivors are frame_io's issuing flag without reset, the sine table index
 without reset, the phase generator's increment bit 0 and work store data bit 30; the second, third and fourth are
 shown by the project's own proofs or by reading to change no output (tests/cases/mutant_proofs).
@@ -216,14 +201,14 @@ Attempts per missed target, each with its reason and figure. Clock-stage and RTL
 
 | Target | Clock-stage and flow attempts | RTL attempts | Best figure |
 |---|---|---|---|
-| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6) | | met: +0.122 ns (release_1_1) |
-| Hold, both modes | ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1) | | met: +0.059 ns fast (release_1_1) |
-| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release 1.0), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, run rc_1_7), 0.42 ns window with no useful skew on a Metal4 estimate (trials t3, t4, run cand_1) | first attempt: setup-limited launch paths pipelined or copied, drive_wdata gate per store, table_grant per store (run cand_2, signed off but for the record item); second attempt's always-on set (run cand_4) | met: skew 0.365 ns at slow, insertion 2.402 ns core_clk and 2.306 ns scan_clk (cand_4); 0.476 ns (cand_2); release_1_1: skew 1.378 ns, scan_clk insertion 2.799 ns |
-| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | | met: 98.8 ps (release_1_1) |
-| Idle power | root gates at the mux (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, run rc_1_7), always-on region beside the clock roots (trial t4), always-on branches rebuilt at fanout 8 with sized buffers and the delays below the gates (trials t0 to t8) | lane gate and enable loads (third run); first attempt: always-on set cut from 212 to 125 registers behind nine root gates (run cand_2); second attempt: event-driven registers behind enable gates, 125 to 66 (trial cand_3, run cand_4) | met: 13.1% routed (cand_4); 18.7% routed with the first attempt (cand_2); 23.9% routed (release_1_1) |
+| Setup, slow | ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6) | | met: +0.106 ns (release_1_2); +0.122 ns (release_1_1) |
+| Hold, both modes | ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1) | | met: +0.027 ns fast (release_1_2); +0.059 ns (release_1_1) |
+| Skew, insertion | root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release 1.0), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, run rc_1_7), 0.42 ns window with no useful skew on a Metal4 estimate (trials t3, t4, run cand_1) | first attempt: setup-limited launch paths pipelined or copied, drive_wdata gate per store, table_grant per store (run cand_2, signed off but for the record item); second attempt's always-on set (runs cand_4 and release_1_2) | met: skew 0.365 ns at slow, insertion 2.402 ns core_clk and 2.306 ns scan_clk (cand_4 and release_1_2); 0.476 ns (cand_2); release_1_1: skew 1.378 ns, scan_clk insertion 2.799 ns |
+| Clock slew | clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3) | | met: 96.8 ps (release_1_2); 98.8 ps (release_1_1) |
+| Idle power | root gates at the mux (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, run rc_1_7), always-on region beside the clock roots (trial t4), always-on branches rebuilt at fanout 8 with sized buffers and the delays below the gates (trials t0 to t8) | lane gate and enable loads (third run); first attempt: always-on set cut from 212 to 125 registers behind nine root gates (run cand_2); second attempt: event-driven registers behind enable gates, 125 to 66 (trial cand_3, runs cand_4 and release_1_2) | met: 13.1% routed (cand_4 and release_1_2); 18.7% routed with the first attempt (cand_2); 23.9% routed (release_1_1) |
 
 Weaknesses found on the way, not covered by a check:
-- The mutant draw on the head's RTL sits exactly at the bar (26 of 30). The draw follows the text of every RTL
+- The mutant draw on release 1.2's RTL sits exactly at the bar (26 of 30). The draw follows the text of every RTL
   file, so any later RTL change may move it under the bar again.
 - The second always-on attempt's inferred gates are checked by assertions inside their modules, not by the
   root-gate assertion block of `rhodesite_vce`, and the sequencer's requests are written as set and clear terms so
