@@ -9,9 +9,10 @@ the specification and in the interface description.
 
 Figures that depend on the layout stand in tables marked as generated. Each names the run that it was written from,
 and ``flow/scripts/pin_order.py`` writes it from the routed database and sign-off report of that run. The tables
-in this version come from run ``cand_4``: one ``make signoff`` of commit 1e84caa, whose RTL and layout flow release
-1.2 carries, written from its repaired database and the sign-off report of the run that recorded its figures. The
-tables name the run by its repaired layout's folder, ``base_eco``. What is still open is listed under Open items.
+in this version come from run ``cand_4``: one ``make signoff`` of commit 1e84caa, whose RTL and layout release 1.2
+repeats, written from its repaired database and the sign-off report of the run that recorded its figures. The
+release run, ``release_1_2`` (commit d0a05c5), gave the same repaired layout, and its pin order check found these
+tables equal to its database. The tables name the run by its repaired layout's folder, ``base_eco``. What is still open is listed under Open items.
 
 Views
 -----
@@ -617,11 +618,11 @@ macro.
 Open items
 ----------
 
-- Release 1.1 is signed off, but two project targets miss on it. Clock skew is 1.378 ns on core_clk and scan_clk
-  at the slow corner against 0.6 ns, and scan_clk insertion is 2.799 ns against 2.7 ns, so the spread of the clock
-  arrivals inside the block is wider than the specification allows. The mean arrivals in the generated figures are
-  what your timing sees. Idle power is 23.9% of loop-pass power against 15%. The README's targets table gives every
-  figure.
+- Release 1.2 is signed off with every target of the specification met, skew and insertion delay and idle power
+  included: the clock arrivals of each domain spread by at most 0.407 ns inside the block at the slow corner, the
+  deepest core_clk sink is 2.402 ns from its pin and the deepest scan_clk sink 2.306 ns, and idle power is 13.1% of
+  loop-pass power. The mean arrivals in the generated figures are what your timing sees. The README's targets table
+  gives every figure.
 - Sign-off of the block still holds its static drop to the whole 3%. Its 1% share is not yet a separate limit.
 - The timing models cover the functional mode only.
 - The abstract carries no antenna metal area from inside the block.

@@ -200,7 +200,9 @@ database and record report, and the check found them equal to the release databa
 
 The views are the GDS, the LEF abstract, Liberty models at the slow, typical and fast corners (one OpenROAD session
 each), netlists with and without supply pins, SPEF, the constraints of both modes and the pin order. The release
-checkout's files were left unchanged by the run (``git status`` empty).
+checkout's files were left unchanged by the run (``git status`` empty). The prose of doc/integration.rst in the
+release commit still named release 1.1's open items; the commit after it brings that prose up to release 1.2, and
+its generated tables are unchanged (pin_order.py on the release database and report: PASS).
 
 Not run or not checked
 ----------------------
