@@ -6,7 +6,10 @@ figures and an empty pending list. It was built once, as run release_1_2, by a p
 checkout placed beside the project checkout (``git clone`` of the project, ``git checkout d0a05c5``, ``build``
 linked to an empty folder), so that sign-off found the locked files and judged the lock item. No argument was
 given, so the thread count was the Makefile's default of 8, and no step was run by hand. The run started at
-15:53:31 on 2026-12-27, finished its ECO stage at 17:54 and ended at 18:53.
+15:53:31 on 2026-12-27, finished its ECO stage at 17:54 and ended at 18:53. The shell script that started it would
+have run the release bars and the views only after it; while the flow went on, that script was stopped and a second
+one started them as soon as the ECO stage was done, beside the plain run's sign-off. The ``make signoff`` process
+itself was not touched, and its log holds its whole output.
 
 .. image:: release_1_2.png
    :width: 600
@@ -16,7 +19,9 @@ Every database of the run has the checksum of cand_4's (the flow prints one a st
 (5_2_route 82844d61) and fill (6_1_fill d7141b6c), with one exception: the global route database (5_1_grt c4227b22
 against 494cf727). Its log gives the same overflow (0), wirelength (4,755,261 um) and via count (433,972) as
 cand_4's, and differs only in the order in which it lists the nets of its wire-length report and two GRT-0241
-warnings, so the difference is one of order in the database; detailed routing then gave the same database. The ECO stage's report has the same rows as cand_4's (the timing lines of its sessions stand in the order they ended), and the repaired DEF is the same file byte for byte.
+warnings, so the difference is one of order in the database; detailed routing then gave the same database. The
+ECO stage's report has the same rows as cand_4's (the timing lines of its sessions stand in the order they ended),
+and the repaired DEF is the same file byte for byte. Every sign-off figure equals cand_4's but the simulation time.
 The run therefore repeats cand_4.
 
 Sign-off
@@ -133,7 +138,9 @@ Release bars
 
 With ``--release`` nothing may stand open, and an extra bench does not count for coverage and mutants. The
 pending list is empty, and by the locked testbench alone coverage is 99.8% of lines and 99.2% of branches and the
-mutant draw 86.7% (the notes of the plain run say so too), so the same 30 checks passed with the same figures. The
+mutant draw 86.7% (the notes of the plain run say so too), so the same 30 checks passed. Its figures equal the plain
+run's but for coverage, which it counts on the locked testbench alone (99.78% of lines and 99.21% of branches
+against 99.83% and 99.34% with the extra bench), and the simulation time. The
 one difference is in DRC, which at a release of over 10,000 cells leaves the kit's extra rules out (the run's note
 says so). The plain run ran those rules and passed them (2,940 s), so no item of the release bars was left unjudged
 on this layout.
