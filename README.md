@@ -77,7 +77,8 @@ It runs `signoff run signoff/rhodesite_vce.toml --only lock,design,bench,coverag
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check, and ends with a
 line `N passed, N failed`. `.ci/run` from a fresh clone of commit d0a05c5 (the release 1.2 commit), with only PATH
 in the environment and an empty HOME, ended with "4 passed, 0 failed" in 21 minutes, beside a layout run and a
-sign-off run on the same machine.
+sign-off run on the same machine, and from a fresh clone of commit 7004dac (release 1.2's records added) in 16
+minutes with the same result.
 
 The level is built and judged with
 
