@@ -79,13 +79,13 @@ def need(path):
 
 
 # Read the design settings
-def read_design():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def read_design(path):
+    with open(os.path.join(ROOT, path)) as handle:
         design = json.load(handle)
     bench = design["bench"]
     workload = [entry for entry in bench["plusargs"] if "test=workload" in entry]
     if len(workload) != 1:
-        raise CheckError("design.json names no single workload run")
+        raise CheckError(f"{path} names no single workload run")
     return {
         "bench_top": bench["top"],
         "bench_files": [need(os.path.join(ROOT, name)) for name in bench["files"]],
@@ -275,7 +275,7 @@ def measure(args):
     sim = os.path.join(out, "sim")
     os.makedirs(sim, exist_ok=True)
     odb = need(os.path.join(ROOT, args.odb))
-    design = read_design()
+    design = read_design(args.design)
     stdcell, sram_libs, sram_models = kit_files(design["macros"])
     flow_home = env_path("FLOW_HOME")
     say(f"database {os.path.relpath(odb, ROOT)}")
@@ -563,6 +563,7 @@ def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the idle window against the loop pass.")
     parser.add_argument("--odb", default=DEFAULT_ODB, help="routed database")
     parser.add_argument("--out", default=DEFAULT_OUT, help="work folder")
+    parser.add_argument("--design", default="design.json", help="design settings that name the bench and its workload run")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from placement on an unrouted database; the check then fails")
     parser.add_argument("--selftest", dest="bad_idle_trace", action="store_true",

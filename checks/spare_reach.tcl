@@ -7,7 +7,6 @@ proc finish {verdict} {
 }
 
 set script [file normalize [info script]]
-set root [file dirname [file dirname $script]]
 set reach_limit 110.0
 set prefix spare_
 set wrappers_expected 8
@@ -117,21 +116,46 @@ proc nearest_clusters {registers centroids dbu} {
   return $found
 }
 
-# Run the check on one database
-# Returns the list of failures.
-proc judge {path} {
+# Tell whether an input is tied low in its own cluster
+proc on_own_tie {iterm prefix number} {
+  set net [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo" &&
+                [string match ${prefix}${number}_tielo_* [[$driver getInst] getName]]}]
+}
+
+# Tell whether a net has a driver
+proc driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getFirstOutput] ne "NULL"} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Run the check on one block
+# Returns a dict of the failures, the spares used and, for each gate kind, the registers over the
+# limit from a cluster with a free gate of that kind and the worst distance.
+proc judge_block {block} {
   global prefix reach_limit cluster_content wrappers_expected
   set failures [list]
-  set db [open_block $path]
-  set block [[$db getChip] getBlock]
   set dbu [$block getDbUnitsPerMicron]
-  puts "spare_reach: $path"
 
   # Check the contents of each cluster
-  # Every input of a spare must hang on a tie cell of its own cluster, so none is on a chain or a tree.
+  # A spare is used when its output drives a net or an input has left its cluster's ties, and a tie
+  # is used when its net reaches a cell outside its cluster. An input without a driver fails.
   set clusters [spare_clusters $block $prefix]
   set incomplete [list]
-  set loose [list]
+  set floating [list]
+  set used [list]
+  set free [dict create]
   set unplaced 0
   set cells 0
   set area 0.0
@@ -145,17 +169,37 @@ proc judge {path} {
       if {![$inst isPlaced]} {
         incr unplaced
       }
+      regexp "^${prefix}${number}_(\[a-z0-9\]+)_" [$inst getName] -> kind
+      set reasons [list]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        set net [$iterm getNet]
+        if {[$mterm getSigType] in {POWER GROUND}} {
           continue
         }
-        set net [$iterm getNet]
-        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo" ||
-            ![string match ${prefix}${number}_tielo_* [[$driver getInst] getName]]} {
-          lappend loose "[$inst getName]/[$mterm getName]"
+        if {$kind eq "tielo"} {
+          foreach load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+            if {![string match ${prefix}${number}_* [[$load getInst] getName]]} {
+              lappend reasons "[$net getName] reaches [[$load getInst] getName]/[[$load getMTerm] getName]"
+              break
+            }
+          }
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+          if {$net ne "NULL"} {
+            lappend reasons "[$mterm getName] drives [$net getName]"
+          }
+        } elseif {![on_own_tie $iterm $prefix $number]} {
+          if {![driven $net]} {
+            lappend floating "[$inst getName]/[$mterm getName]"
+          } else {
+            lappend reasons "[$mterm getName] on [$net getName]"
+          }
         }
+      }
+      if {[llength $reasons]} {
+        lappend used [list [$inst getName] $kind [centre $inst] [join $reasons ", "]]
+      } else {
+        dict lappend free $kind $number
       }
     }
     foreach {kind master count} $cluster_content {
@@ -175,12 +219,22 @@ proc judge {path} {
   if {[llength $incomplete]} {
     lappend failures "[llength $incomplete] clusters incomplete, such as [lrange $incomplete 0 2]"
   }
-  if {[llength $loose]} {
-    lappend failures "[llength $loose] spare inputs not tied low in their own cluster, such as [lrange $loose 0 2]"
+  if {[llength $floating]} {
+    lappend failures "[llength $floating] spare inputs without a driver, such as [lrange $floating 0 2]"
   }
   if {$unplaced} {
     lappend failures "$unplaced spares not placed"
   }
+
+  # List the spares used
+  foreach entry $used {
+    lassign $entry name kind point reason
+    lassign $point x y
+    puts [format "spare_reach: used %s (%s) at (%.1f, %.1f) um, %s" $name $kind [expr {$x / $dbu}] [expr {$y / $dbu}] \
+      $reason]
+  }
+  set gates_used [llength [lsearch -all -inline -not -index 1 $used tielo]]
+  puts "spare_reach: $gates_used spare gates used, [expr {[llength $used] - $gates_used}] spare ties used"
 
   # Measure each register to its nearest cluster
   set centroids [centroids $clusters]
@@ -213,6 +267,36 @@ proc judge {path} {
   if {$over} {
     lappend failures [format "%d registers over %.0f um from a cluster, worst %.1f um" $over $reach_limit \
       [lindex $worst 2]]
+  }
+
+  # Measure each register to the nearest cluster with a free gate of each kind
+  # This is a figure, not a limit, because a metal-only change cannot add a cluster. A kind that is
+  # free in every cluster has the grid's figure.
+  set figure [dict create]
+  foreach {kind master count} $cluster_content {
+    set clusters_free [lsort -unique [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}]]
+    if {[llength $clusters_free] == [dict size $centroids]} {
+      set kind_over $over
+      set kind_worst [expr {$worst eq "" ? 0.0 : [lindex $worst 2]}]
+    } else {
+      set kind_over [llength $registers]
+      set kind_worst Inf
+      if {[llength $clusters_free]} {
+        set kind_over 0
+        set kind_worst 0.0
+        set subset [dict filter $centroids script {number point} {expr {$number in $clusters_free}}]
+        foreach entry [nearest_clusters $registers $subset $dbu] {
+          set distance [lindex $entry 2]
+          if {$distance > $reach_limit} {
+            incr kind_over
+          }
+          set kind_worst [expr {max($kind_worst, $distance)}]
+        }
+      }
+    }
+    dict set figure $kind [list $kind_over $kind_worst]
+    puts [format "spare_reach: %-5s %d registers over %.0f um from a cluster with a free %s (%d such clusters, worst %.1f um)" \
+      $kind $kind_over $reach_limit $kind [llength $clusters_free] $kind_worst]
   }
 
   # Gather the metal revision ties by wrapper
@@ -271,8 +355,16 @@ proc judge {path} {
     }
     lappend failures "[llength $apart] metal revision pairs not side by side"
   }
+  return [dict create failures $failures used $used figure $figure]
+}
+
+# Run the check on one database
+proc judge {path} {
+  set db [open_block $path]
+  puts "spare_reach: $path"
+  set result [judge_block [[$db getChip] getBlock]]
   odb::dbDatabase_destroy $db
-  return $failures
+  return [dict get $result failures]
 }
 
 # Run the check on a copy in a session of its own
@@ -282,6 +374,14 @@ proc run_copy {path} {
   set status [catch {exec env DATABASE=$path SPARE_REACH_SELFTEST=0 openroad -no_init -no_splash -exit -threads 1 \
                        $script 2>@1} output]
   return [list $status $output]
+}
+
+# Read the verdict from a copy's output
+proc verdict_line {output} {
+  if {![regexp -line {^spare_reach: (PASS|FAIL).*$} $output line]} {
+    return "no verdict"
+  }
+  return $line
 }
 
 # Read one figure from a copy's output
@@ -323,12 +423,119 @@ proc add_pairs {block} {
   }
 }
 
+# Use spare gates in a scratch copy held in memory
+# One gate of a kind that the cluster holds once drives a new net, and a gate of a kind that it
+# holds twice takes that net on an input. Both must be listed, the single kind's figure must rise and
+# the grid must still be judged as before. An input then left without a driver must fail.
+proc use_gates {path chosen} {
+  global prefix cluster_content
+  set db [open_block $path]
+  set block [[$db getChip] getBlock]
+  set passed 1
+  puts "selftest: judging the database in memory before any gate is used"
+  set before [judge_block $block]
+
+  # Pick a free single gate and a free paired gate of the cluster
+  # The flop is left alone because its clock would need a tree, and the inverter because the paired
+  # gate needs a second input.
+  set single ""
+  set paired ""
+  foreach {kind master count} $cluster_content {
+    if {$kind in {flop inv}} {
+      continue
+    }
+    set name ${prefix}${chosen}_${kind}_0
+    if {[$block findInst $name] eq "NULL" || $name in [lmap entry [dict get $before used] {lindex $entry 0}]} {
+      continue
+    }
+    if {$count == 1 && $single eq ""} {
+      set single $name
+      set single_kind $kind
+    } elseif {$count == 2 && $paired eq ""} {
+      set paired $name
+      set paired_kind $kind
+    }
+  }
+  if {$single eq "" || $paired eq ""} {
+    puts "selftest: cluster $chosen has no free single and paired gates to use"
+    odb::dbDatabase_destroy $db
+    return 0
+  }
+
+  # Connect the single gate's output and the paired gate's first input to a new net
+  set net [odb::dbNet_create $block selftest_spare_used]
+  set driver [$block findInst $single]
+  set load [$block findInst $paired]
+  foreach inst [list $driver $load] {
+    $inst setDoNotTouch 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      $iterm connect $net
+    }
+  }
+  foreach iterm [$load getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      set moved_pin [$mterm getName]
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+  puts "selftest: $single drives selftest_spare_used, which $paired/$moved_pin now takes"
+  set after [judge_block $block]
+
+  # Compare the lists and figures
+  set added [list]
+  foreach entry [dict get $after used] {
+    if {$entry ni [dict get $before used]} {
+      lappend added [lindex $entry 0]
+    }
+  }
+  lassign [dict get $before figure $single_kind] single_before
+  lassign [dict get $after figure $single_kind] single_after
+  lassign [dict get $before figure $paired_kind] paired_before
+  lassign [dict get $after figure $paired_kind] paired_after
+  puts "selftest: used list gains [lsort $added]; $single_kind figure $single_before to $single_after,\
+    $paired_kind figure $paired_before to $paired_after"
+  if {[lsort $added] ne [lsort [list $single $paired]]} {
+    puts "selftest: the used list did not gain exactly $single and $paired"
+    set passed 0
+  } elseif {$single_after <= $single_before || $paired_after != $paired_before} {
+    puts "selftest: the $single_kind figure did not rise or the $paired_kind figure moved"
+    set passed 0
+  } elseif {[dict get $after failures] ne [dict get $before failures]} {
+    puts "selftest: using gates changed the verdict on the grid: [dict get $after failures]"
+    set passed 0
+  } else {
+    puts "selftest: both gates are listed as used, the $single_kind figure rises and the grid verdict stays, as it must"
+  }
+
+  # Leave the paired gate's second input without a driver
+  foreach iterm [$load getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ne $moved_pin} {
+      set open_pin [$mterm getName]
+      $iterm disconnect
+      break
+    }
+  }
+  set open [judge_block $block]
+  if {![string match "*spare inputs without a driver*$paired/$open_pin*" [dict get $open failures]]} {
+    puts "selftest: $paired/$open_pin left open did not fail"
+    set passed 0
+  } else {
+    puts "selftest: $paired/$open_pin left open fails, as it must"
+  }
+  odb::dbDatabase_destroy $db
+  return $passed
+}
+
 # Remove one cluster, then spoil the tie pairs
 # The removed cluster is the one whose loss leaves a register farthest from the others.
-proc selftest {path} {
-  global root prefix reach_limit
-  set folder $root/build/spare_reach_selftest
-  file mkdir $folder
+proc selftest {path folder} {
+  global prefix reach_limit
   set db [open_block $path]
   set block [[$db getChip] getBlock]
   set dbu [$block getDbUnitsPerMicron]
@@ -381,6 +588,7 @@ proc selftest {path} {
     set failed 1
   } else {
     puts "selftest: the copy without cluster $chosen fails on the reach, as it must"
+    puts "selftest: [verdict_line $bad_output]"
   }
 
   # Take the database's tie pairs, or add eight that stand side by side
@@ -405,11 +613,13 @@ proc selftest {path} {
   odb::dbDatabase_destroy $db
 
   # Move one tie off its partner
+  # The ties of the layout are locked, so the moved one is unlocked first.
   set db [open_block $paired]
   set block [[$db getChip] getBlock]
   set moved [lindex [pair_ties $block] 0]
   lassign [$moved getLocation] x y
   $moved setDoNotTouch 0
+  $moved setPlacementStatus PLACED
   $moved setLocation [expr {$x + 10 * [$block getDbUnitsPerMicron]}] $y
   set copy $folder/tie_moved.odb
   odb::write_db $db $copy
@@ -420,6 +630,7 @@ proc selftest {path} {
     set failed 1
   } else {
     puts "selftest: the copy with one tie moved 10 um fails on the pair, as it must"
+    puts "selftest: [verdict_line $output]"
   }
 
   # Remove one tie
@@ -437,6 +648,12 @@ proc selftest {path} {
     set failed 1
   } else {
     puts "selftest: the copy with one tie removed fails on the count, as it must"
+    puts "selftest: [verdict_line $output]"
+  }
+
+  # Use two gates of the removed cluster in memory
+  if {![use_gates $path $chosen]} {
+    set failed 1
   }
   return [expr {!$failed}]
 }
@@ -448,8 +665,17 @@ if {![info exists ::env(DATABASE)] || $::env(DATABASE) eq ""} {
   error "DATABASE is not set"
 }
 if {[info exists ::env(SPARE_REACH_SELFTEST)] && $::env(SPARE_REACH_SELFTEST) eq "1"} {
-  if {[selftest $::env(DATABASE)]} {
-    finish "PASS self-test: the copies failed for their spoils"
+  # Keep the spoiled copies out of the checkout
+  set temporary [expr {[info exists ::env(TMPDIR)] && $::env(TMPDIR) ne "" ? $::env(TMPDIR) : "/tmp"}]
+  set folder [file join $temporary spare_reach_selftest_[pid]]
+  file mkdir $folder
+  try {
+    set passed [selftest $::env(DATABASE) $folder]
+  } finally {
+    file delete -force $folder
+  }
+  if {$passed} {
+    finish "PASS self-test: the copies failed for their spoils, and used gates were listed and counted"
   }
   finish "FAIL self-test: a spoiled copy passed or failed for another reason"
 }
