@@ -399,7 +399,8 @@ Addresses that the table does not list read as 0.
      - ABORT_FRAMES
      - read, write
      - 3
-     - [3:0] passes a limit must hold before an abort, 1 to 15
+     - [3:0] passes that a power limit must hold before an abort, 1 to 15, and abort_req too at metal revision
+       0x00 (see Abort)
    * - 0x10
      - STATUS
      - read only
@@ -443,8 +444,8 @@ Addresses that the table does not list read as 0.
    * - 0x18
      - IDENT
      - read only
-     - 0x52560100
-     - [31:16] block code 0x5256, [15:8] base revision 0x01, [7:0] metal revision 0x00
+     - 0x52560100 or 0x52560101
+     - [31:16] block code 0x5256, [15:8] base revision 0x01, [7:0] metal revision (0x00 or 0x01)
 
 A write takes effect at the second core_clk edge after its value word leaves the input FIFO. A write is refused
 when any rule below holds. A refused write changes no register and sets FAULT.param.
@@ -458,11 +459,27 @@ when any rule below holds. A refused write changes no register and sets FAULT.pa
 IDENT tells you which part you hold. The block code and the base revision are fixed in the RTL, and the base
 revision changes only with a new set of base layers. Each bit of the metal revision is wired to one cell of a pair of
 tie cells (one high, one low) that stand side by side in the layout, so a metal-only revision sets a bit by moving
-one connection. The metal revision is 0x00 in the base layout, and no reset changes IDENT.
+one connection. No reset changes IDENT. Its bits 7:0 tell you which of the behaviours below your part has.
+
+.. list-table:: Metal revisions
+   :header-rows: 1
+
+   * - Metal revision
+     - IDENT
+     - Release
+     - Change of function
+   * - 0x00
+     - 0x52560100
+     - 1.3
+     - none (base layout)
+   * - 0x01
+     - 0x52560101
+     - 1.3.1
+     - abort_req aborts at the first judgement after it is seen high, whatever ABORT_FRAMES is (see Abort)
 
 FAULT bits are sticky. Each is set by its event: a skipped frame (overrun), a late head sample (late), a refused
-register write (param), a malformed packet (packet), an abort by abort_req, a channel power over POWER_HIGH, a
-channel power under POWER_LOW, and a drive power over DRIVE_HIGH. Writing 1 to a bit clears it, and writing 0 leaves
+register write (param), a malformed packet (packet), and an abort by one of the four causes of Abort (bits 7:4),
+which sets the bit of every cause that trips at that judgement. Writing 1 to a bit clears it, and writing 0 leaves
 it alone. If a bit is set and cleared in the same cycle, it stays set. status_fault is the OR of bits 7:0.
 
 ABORT_CLEAR ends the aborted state. When CONTROL.restart_zero is 1, the engine then clears the drive table before the
@@ -477,6 +494,55 @@ after the next start. STATUS bits 3:0 read the four status outputs, and bits 7:4
 The sequencer reads CONTROL, the limits and ABORT_FRAMES as levels. A change written during a pass reaches the next
 pass at the latest, and whether the running pass sees it is free. The first seed of a run is RANDOM_SEED as it stands
 when CONTROL.run rises.
+
+Abort
+-----
+
+The abort causes are judged once per pass, when its line pass ends, while CONTROL.run is 1 and the engine is not
+aborted. A pass that started while the engine was aborted, or that a start overtook, is not judged. A pass comes
+every 256 samples, which is 5 ms at 51.2 kHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Holds at a judgement when
+     - FAULT bit
+     - Judgements to abort, metal revision 0x00
+     - Judgements to abort, metal revision 0x01
+   * - abort_req
+     - abort_req was high in any core_clk cycle since the previous judgement, or since the loop started
+     - 4, abort_req
+     - ABORT_FRAMES in a row
+     - 1
+   * - channel power high
+     - CHANNEL_POWER0 or CHANNEL_POWER1 of this pass is above POWER_HIGH
+     - 5, power_high
+     - ABORT_FRAMES in a row
+     - ABORT_FRAMES in a row
+   * - channel power low
+     - CHANNEL_POWER0 or CHANNEL_POWER1 of this pass is below POWER_LOW
+     - 6, power_low
+     - ABORT_FRAMES in a row
+     - ABORT_FRAMES in a row
+   * - drive power high
+     - the total drive power of the previous pass is above DRIVE_HIGH
+     - 7, drive_high
+     - ABORT_FRAMES in a row
+     - ABORT_FRAMES in a row
+
+A cause that counts in a row restarts its count at a judgement where it does not hold, and every count restarts
+when the loop stops or aborts. abort_req is synchronized inside the block, so a pulse of one core_clk cycle that
+meets its input budget is seen. A request made while CONTROL.run is 0 or while the engine is aborted is not kept.
+The comparisons are unsigned.
+
+At metal revision 0x00, abort_req is counted like a power limit. At metal revision 0x01, abort_req aborts the loop
+at the first judgement after it has been seen high, whatever ABORT_FRAMES is, and FAULT.abort_req is set at that
+judgement. ABORT_FRAMES then applies to the three power limits only. ABORT_FRAMES holds a power limit for several
+passes so that one noisy power estimate does not stop a test. abort_req, however, comes from the amplifier or chassis
+interlock, which qualifies it at its source, and holding it for ABORT_FRAMES passes of 5 ms each (15 ms at the reset
+value 3, 75 ms at 15) delays an interlock stop for nothing. The powers, the limits, the time of the judgement, the
+mute and the ring clear are the same in both revisions.
 
 Status outputs
 --------------
@@ -593,12 +659,11 @@ Requests that meet
      - m_axis_tvalid is low, also inside a response.
    * - the drive
      - an abort by any cause, in any pass step or between passes
-     - The causes are judged once per pass, when the line pass ends, and each must hold for ABORT_FRAMES passes
-       (abort_req counts for a pass if it was high at any time since the previous judgement). From that judgement
-       the drive is muted from the next sample and status_aborted rises. The running pass ends after its line
-       pass, so no head is written. The engine then clears the output ring. Until ABORT_CLEAR, each pass ends after its line pass and leaves D and the averages unchanged. A pass
-       that started while the engine was aborted does the same even if ABORT_CLEAR comes while it runs, and is not
-       judged.
+     - The causes are judged once per pass, when the line pass ends, as given in Abort. From the judgement that trips
+       the abort, the drive is muted from the next sample and status_aborted rises. The running pass ends after its line
+       pass, so no head is written. The engine then clears the output ring. Until ABORT_CLEAR, each pass ends after its
+       line pass and leaves D and the averages unchanged. A pass that started while the engine was aborted does the same
+       even if ABORT_CLEAR comes while it runs, and is not judged.
    * - input ring slot
      - the ADC write of sample n + 512 and the window load's read of sample n in the same slot
      - The window load reads every slot of its frame before the converter writes the next sample into it, at any

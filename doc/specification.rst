@@ -214,14 +214,33 @@ and in its last word, so you can see a readback that a pass split.
 Identification
 --------------
 
-The IDENT register (address 0x18, read only) reads 0x52560100 in the base layout: block code 0x5256 in bits 31:16,
-base revision 0x01 in bits 15:8 and metal revision 0x00 in bits 7:0. The block code and the base revision are
-constants of the register file, and the base revision is raised only with new base layers. Each metal revision bit
-comes from a ``metal_rev_bit`` wrapper, which holds one sg13g2_tiehi and one sg13g2_tielo and connects the bit to one
-of them. Both ties of every wrapper are kept in synthesis, set dont_touch before the floorplan step (whose dead-logic
-removal and tie fanout repair would otherwise delete the unused tie and replace the used one), and placed side by
-side and locked after global placement. A metal-only revision therefore changes a bit by moving the bit's net from
-one tie to its neighbour. A write to IDENT is refused and sets FAULT.param, as for every read-only address.
+The IDENT register (address 0x18, read only) holds the block code 0x5256 in bits 31:16, the base revision 0x01 in
+bits 15:8 and the metal revision in bits 7:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Metal revision
+     - IDENT
+     - Change
+   * - 1.3
+     - 0x00
+     - 0x52560100
+     - base layout, every metal revision bit on its tielo
+   * - 1.3.1
+     - 0x01
+     - 0x52560101
+     - bit 0's net moved from its wrapper's tielo to the tiehi beside it, and abort_req trips at its first
+       judgement (see Faults and abort)
+
+The block code and the base revision are constants of the register file, and the base revision is raised only with new
+base layers. Each metal revision bit comes from a ``metal_rev_bit`` wrapper, which holds one sg13g2_tiehi and one
+sg13g2_tielo and connects the bit to one of them. Both ties of every wrapper are kept in synthesis, set dont_touch
+before the floorplan step (whose dead-logic removal and tie fanout repair would otherwise delete the unused tie and
+replace the used one), and placed side by side and locked after global placement. A metal-only revision therefore
+changes a bit by moving the bit's net from one tie to its neighbour. A write to IDENT is refused and sets FAULT.param,
+as for every read-only address.
 
 Faults and abort
 ----------------
@@ -229,11 +248,31 @@ Faults and abort
 A frame that ends while a pass or the previous tail is still in progress is an overrun and is skipped. A head sample
 written after its slot was played is a late drive. Both set status_fault through the FAULT register.
 
-Abort mutes the drive from the next sample and sets status_aborted until the host writes ABORT_CLEAR. Its causes are
-abort_req, a channel power above POWER_HIGH, a channel power below POWER_LOW (a loose or failed accelerometer) and a
-total drive power above DRIVE_HIGH, each held for ABORT_FRAMES passes. While aborted, passes freeze D and the averages,
-and the output ring is cleared. A restart begins from zero drive (CONTROL.restart_zero) or from a drive table that
-the host loads.
+Abort mutes the drive from the next sample and sets status_aborted until the host writes ABORT_CLEAR. The causes are
+judged once per pass, at the end of its line pass. They are abort_req, a channel power above POWER_HIGH, a channel
+power below POWER_LOW (a loose or failed accelerometer) and a total drive power above DRIVE_HIGH.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal revision
+     - abort_req
+     - Power limits
+   * - 0x00 (release 1.3)
+     - held for ABORT_FRAMES passes
+     - held for ABORT_FRAMES passes
+   * - 0x01 (release 1.3.1)
+     - trips at the first judgement after it has been seen high
+     - held for ABORT_FRAMES passes
+
+ABORT_FRAMES holds a power limit for several passes so that one noisy power estimate does not stop a test. abort_req
+comes from the amplifier or chassis interlock, which qualifies it at its source. Holding it for ABORT_FRAMES passes
+of 5 ms each (15 ms at the reset value 3, 75 ms at 15) delays an interlock stop for nothing, so metal revision 0x01
+trips on it at the first judgement. The powers, the limits, the time of the judgement, the mute and the ring clear
+are the same in both revisions. The exact rules are given in :doc:`interface`, section Abort.
+
+While aborted, passes freeze D and the averages, and the output ring is cleared. A restart begins from zero drive
+(CONTROL.restart_zero) or from a drive table that the host loads.
 
 Resets
 ------

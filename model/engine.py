@@ -38,6 +38,10 @@ REG_CHANNEL_POWER0 = 0x14
 REG_CHANNEL_POWER1 = 0x15
 REG_DRIVE_POWER = 0x16
 REG_EXPONENTS = 0x17
+REG_IDENT = 0x18
+
+IDENT_BASE = 0x52560100
+METAL_REVISIONS = (0x00, 0x01)
 
 RESET_VALUES = {
     REG_CONTROL: 0,
@@ -96,8 +100,11 @@ class Engine:
     act at the sample that the case gives, which the cases put between passes.
     """
 
-    def __init__(self, plant, cos_values=None):
+    def __init__(self, plant, cos_values=None, metal_revision=0x00):
+        if metal_revision not in METAL_REVISIONS:
+            raise ValueError("the model knows metal revisions 0x00 and 0x01, not 0x%02x" % metal_revision)
         self.plant = plant
+        self.metal_revision = metal_revision
         self.cos = cos_values or cos_table()
         self.registers = dict(RESET_VALUES)
         self.stores = line_pass.empty_stores()
@@ -173,6 +180,8 @@ class Engine:
             return self.last_exponents[0] | self.last_exponents[1] << 8
         if address == REG_FAULT:
             return 0
+        if address == REG_IDENT:
+            return IDENT_BASE | self.metal_revision
         raise ValueError("the model does not predict register 0x%02x" % address)
 
     def write_table(self, table, first, words):
@@ -206,6 +215,12 @@ class Engine:
         self.pending_tail = None
         self.tail_written = False
         self.ring = [0] * FRAME
+        self.abort_request = False
+
+    def request_abort(self):
+        """abort_req is recorded only while the loop runs and is not aborted."""
+        if self.running() and not self.aborted:
+            self.abort_request = True
 
     def abort_clear(self, sample):
         if not self.aborted:
@@ -228,10 +243,16 @@ class Engine:
         }
         self.abort_request = False
         limit = max(1, self.registers[REG_ABORT_FRAMES])
+        limits = {cause: limit for cause in held}
+
+        # metal revision 0x01 trips on abort_req at its first judgement
+        if self.metal_revision == 0x01:
+            limits["abort_req"] = 1
+
         tripped = []
         for cause, holds in held.items():
             self.cause_counts[cause] = min(15, self.cause_counts[cause] + 1) if holds else 0
-            if self.cause_counts[cause] >= limit:
+            if self.cause_counts[cause] >= limits[cause]:
                 tripped.append(cause)
         if tripped:
             self.aborted = True
@@ -355,15 +376,15 @@ class Engine:
                 self.run_pass(frame)
 
 
-def simulate(plant, samples, stimulus, steps):
+def simulate(plant, samples, stimulus, steps, metal_revision=0x00):
     """Run a case.
 
     stimulus(n) gives the (channel 0, channel 1) stimulus of sample n. steps is a list of dicts with a "sample" key
     and a "kind" of reg_write, abort_req, table_write, table_check, reg_check (or any other kind, which the model
-    ignores). A check step gets its expected words filled in. Returns the engine, whose dac, adc and passes lists
-    hold the run.
+    ignores). A check step gets its expected words filled in. metal_revision selects the part that is modelled
+    (0x00 or 0x01). Returns the engine, whose dac, adc and passes lists hold the run.
     """
-    engine = Engine(plant)
+    engine = Engine(plant, metal_revision=metal_revision)
     ordered = sorted(steps, key=lambda step: step["sample"])
     index = 0
     for n in range(samples):
@@ -382,7 +403,7 @@ def apply_step(engine, step, sample):
     if kind == "reg_write":
         engine.write_register(step["address"], step["value"], sample)
     elif kind == "abort_req":
-        engine.abort_request = True
+        engine.request_abort()
     elif kind == "table_write":
         engine.write_table(step["table"], step["first"], step["words"])
     elif kind == "table_check":

@@ -57,10 +57,16 @@ were written since the start. With c the count at the frame end, the frame numbe
 The frame parity follows the absolute sample count, not the pass number, so that a skipped frame does not turn the
 phase reference of the later frames. Both change only when a frame end is accepted, and they hold through the tail.
 
-The first frame end after a start is the one at which 512 samples have been written since the start. A start is a
-core reset, the end of a converter reset, CONTROL.run rising, and ABORT_CLEAR while CONTROL.run is 1. A start also
-drops a frame end that was accepted before it and still waits for its window load. After a converter reset the count
-restarts at 0, so the first pass is for frame 1 (c = 512).
+A start is CONTROL.run rising, or ABORT_CLEAR while CONTROL.run is 1 (loop_start, a rise of loop_on, which is
+CONTROL.run while the engine is not aborted). It restarts the fill counter, so the first frame end after a start is the
+one at which 512 samples have been written since the start. A start also drops a frame end that was accepted before it
+and still waits for its window load.
+
+A converter reset is a break, not a start. The fill counter stays at 0 while the view is invalid, and conv_if's count
+restarts at 0, so the first pass after the reset is for frame 1 (c = 512), the first full frame after it. The seeds
+are not reloaded and first_pass is not set, so that pass takes the next seed of the run's sequence and averages with
+the profile's shift, as it would have without the reset. A core reset also invalidates the view, and leaves
+CONTROL.run at 0, so the loop waits for a start.
 
 Pass steps
 ----------
@@ -215,32 +221,51 @@ engine is not aborted and the pass is not frozen.
    * - Cause
      - Holds for a pass when
      - FAULT bit
+     - Trips at metal revision 0x00
+     - Trips at metal revision 0x01
    * - abort_req
      - the synchronized abort_req was high at any time since the previous judgement
      - 4, abort_req
+     - request_passes reaches ABORT_FRAMES
+     - at the first judgement at which it holds (request_trip = request_now)
    * - channel power high
      - power0 > POWER_HIGH or power1 > POWER_HIGH
      - 5, power_high
+     - high_passes reaches ABORT_FRAMES
+     - as 0x00
    * - channel power low
      - power0 < POWER_LOW or power1 < POWER_LOW
      - 6, power_low
+     - low_passes reaches ABORT_FRAMES
+     - as 0x00
    * - drive power high
      - power_drive > DRIVE_HIGH
      - 7, drive_high
+     - drive_passes reaches ABORT_FRAMES
+     - as 0x00
 
 All comparisons are unsigned. power0 and power1 are the channel powers of the line pass of this pass. power_drive is
-summed by mac_array during the synthesis load, so it is the drive power of the previous pass. Each cause has a
-4-bit counter of consecutive passes for which it held, which a pass without the cause clears. When a counter reaches
-ABORT_FRAMES, the monitor sets aborted and pulses the FAULT bit of every cause that reached it. The decision is two
-cycles after line_done, inside the drain of the line pass, so the pass ends there. ABORT_FRAMES cannot be 0 here,
-because the register refuses that value and keeps its old one.
+summed by mac_array during the synthesis load, so it is the drive power of the previous pass. Each counter is a 4-bit
+count of consecutive passes for which its cause held, which a pass without the cause clears. When a cause trips, the
+monitor sets aborted and pulses the FAULT bit of every cause that tripped. The decision is two cycles after
+line_done, inside the drain of the line pass, so the pass ends there. ABORT_FRAMES cannot be 0 here, because the
+register refuses that value and keeps its old one.
+
+The RTL in rtl/ is metal revision 0x00. At metal revision 0x01, abort_req trips at the first judgement after it has been
+seen high, whatever ABORT_FRAMES is, and ABORT_FRAMES applies to the three power causes only. The amplifier or chassis
+interlock that drives abort_req qualifies it at its source, so holding it for ABORT_FRAMES passes of 5 ms each would
+only delay the stop (see the interface description, section Abort). ``make eco-sources`` writes the 0x01 source to
+build/eco/rtl by applying the patch in eco/, which drops request_passes. The change is combinational on registers that
+0x00 already has: the request record (request_seen), which holds a pulse between judgements on core_clk_i while pass_clk
+is stopped, the per-pass request register (request_now) and FAULT bit 4. No register or clock sink is added. In the 0x01
+layout the cells of request_passes stay in place with their outputs unloaded.
 
 Note that the loop starts from the drive table as it stands, often zero, so the channel powers are small at first.
 POWER_LOW should be raised only once the drive has built up, or the low limit aborts the loop after ABORT_FRAMES passes.
 
-While aborted, the counters are held at zero, passes end after the line pass, mac_array freezes D and the averages
-(the aborted level), and the output ring is cleared and muted. ABORT_CLEAR ends the abort. If an abort and
-ABORT_CLEAR meet in one cycle, the engine stays aborted.
+While aborted or stopped, the counters and the request record are held at zero. While aborted, passes end after the line
+pass, mac_array freezes D and the averages (the aborted level), and the output ring is cleared and muted. ABORT_CLEAR
+ends the abort. If an abort and ABORT_CLEAR meet in one cycle, the engine stays aborted.
 
 Restart and seeds
 -----------------
