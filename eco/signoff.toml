@@ -1,8 +1,10 @@
 # A metal-only change: every cell of release 1.3 stays as it is, where it is
+# Sign-off holds the layers named here unchanged, so they are the two above the signal layers, which carry the
+# supply grid. The change itself lies on Metal1 to Metal5 and Via1 to Via4, and base_layers holds the rest.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/rhodesite_vce/base_eco/6_final.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1"]
 
 [[goal]]
 figure = "cells_added"
