@@ -230,9 +230,12 @@ lappend lines "disconnect [$state getName] D"
 lappend lines "connect [$state getName] D $state_net"
 lappend lines ""
 lappend lines "# Move IDENT bit 0 from its tielo to the tiehi beside it"
+lappend lines "# The tielo then drives a net of its own, as the unused tiehi did, so that every tie keeps a connection."
 lappend lines "disconnect [$tie_low getName] L_LO"
 lappend lines "disconnect [$tie_high getName] L_HI"
 lappend lines "connect [$tie_high getName] L_HI [$value_net getName]"
+lappend lines "net $bit.low"
+lappend lines "connect [$tie_low getName] L_LO $bit.low"
 set handle [open $output w]
 puts $handle [join $lines \n]
 close $handle
