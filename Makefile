@@ -142,8 +142,10 @@ eco-selftest:
 # Metal revision 0x01 sources
 # Release 1.3's sources stay as they are. The change of function, its bench and its bench runs are
 # patches in eco/, applied here to a copy that the ECO's synthesis and sign-off read.
+# ECO_FAULT names a deliberate bug that a sign-off fault applies to the patched copy after the patches.
 ECO_SOURCES = build/eco
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch eco/design.patch)
+ECO_FAULT ?=
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch eco/design.patch) $(ECO_FAULT)
 eco-sources:
 	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/design.json
 	mkdir -p $(ECO_SOURCES)
@@ -301,9 +303,11 @@ checks:
 # Sign-off
 # The level is built from the sources to release 1.3's repaired layout and on to metal revision 0x01,
 # judged by the ECO's configuration and then by the own checks. The record item compares the run's
-# figures with runs/signoff.csv, and SIGNOFF_ARGS=--record writes them there in its place.
+# figures with runs/signoff.csv, and SIGNOFF_ARGS=--record writes them there in its place. The patched
+# copy is made again first, since the stages above are kept while only the bench patch changes.
 SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/metal_eco.done
+	@$(MAKE) --no-print-directory eco-sources
 	@status=0; signoff run $(METAL_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -429,3 +429,77 @@ and R41 to R45 are the faults that review showed.
      - One total from a droop of 5% for one cycle's switched charge by the decap alone, about 20 times the switched
        capacitance, kept away from the rows beside the macro pin rows.
      - Decap total in the specification; decap check on the final database of run release_1_3.
+
+Findings on release 1.3 and the plan of its metal-only ECO
+----------------------------------------------------------
+
+Release 1.3 was read as it landed (README, run records, pending list, record, hold-buffer excerpt, spare and tie
+scripts, the IDENT register's RTL and documents, layout picture), and no flow was run for that reading. R46 to R48
+come from it. The plan of the metal-only ECO (release 1.3.1) was then reviewed once against the requirements and the
+plan alone, and R49 to R52 are that review's findings as checked against the plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R46
+     - The README was 32.7 KB: three releases' history, attempt tables and about forty weakness bullets, most of
+       them about runs that no longer describe the layout, so a reader could not find the current release's open
+       items.
+     - low
+     - The README keeps the opening, picture, targets table, commands, tools, own checks and the current release's
+       closed and open items. The history and the earlier weaknesses move to the run records.
+     - README of release 1.3.1.
+   * - R47
+     - The README and run records named tags that do not travel with the branch, so a checkout of the tag name
+       finds nothing.
+     - low
+     - Releases are named by commit in the README and the runs index.
+     - README and runs index of release 1.3.1.
+   * - R48
+     - The sequencer unit description listed the end of a converter reset among the loop starts, while the
+       interface and the RTL do not (the seeds are not reloaded, only the fill count restarts), and no bench run
+       pinned the behaviour.
+     - medium
+     - The unit description follows the interface, and a bench run holds CONTROL.run through a converter reset
+       alone in mid-run.
+     - Main bench run test=reset_alone (its sequence with CONTROL.run held through a converter reset alone),
+       passing on release 1.3's RTL and failing on a copy whose loop start includes the converter reset's end;
+       that copy is the fault conv_reset_restarts_loop of the ECO's sign-off configuration.
+   * - R49
+     - The reviewer read the change as needing a new register, since a short abort_req pulse between judgements
+       would be lost while the pass branch is gated off. Release 1.3 already holds the pulse in abort_monitor's
+       seen-high register on the ungated core_clk branch, and FAULT bit 4 is abort_req.
+     - low
+     - The change is combinational on the registers that release 1.3 holds: the D pins of fault_abort_req,
+       u_sequencer.abort_start and u_sequencer.abort_state take judge AND request_now through three spare gates.
+       No register, spare flop or clock-tree sink is added.
+     - Bench runs of a one-cycle abort_req pulse between judgements at ABORT_FRAMES 1, 3 and 15; frozen
+       clock_tree and goals cells_added 0 (run eco_cand_1).
+   * - R50
+     - Counting only unused clusters, the reach check fails as soon as one cluster is used, and no metal-only
+       change can add a cluster.
+     - medium
+     - The check judges the grid as placed and reports the spare gates used and, for each gate kind, the
+       registers farther than 110 um from a cluster with that kind free.
+     - Spare reach check on run eco_cand_1: 3 gates used, 4 registers beyond 110 um of a free and2 and 37 of a
+       free or2, every other kind 0; self-test with a gate marked used.
+   * - R51
+     - The start checks compare databases, not masks. A kit GDS changed under an unchanged LEF and Liberty would
+       give a matching database and different base layers.
+     - medium
+     - The stage checks the kit files that the GDS is streamed from against recorded checksums, and compares the
+       two GDS files layer by layer, failing on a base layer, TopVia1 or TopMetal1.
+     - Mask list of run eco_cand_1 (Metal1 to Metal5 and Via1 to Via4 differ, nothing else); self-test of the
+       comparison with a shape added on Activ and on TopMetal1.
+   * - R52
+     - The reviewer took typical-corner hold to be unmeasured. Sign-off times every mode at the slow, typical and
+       fast corners.
+     - none
+     - No change.
+     - Sign-off's slack item of run eco_cand_1 (42 items).

@@ -21,3 +21,20 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Deliberate bugs that the bench must catch: a converter reset alone taken as a loop start (R48), release
+# 1.3's abort monitor in the patched copy, and the power limits tripping at the first judgement
+[[fault]]
+patch = "tests/faults/conv_reset_restarts_loop.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+name = "eco_abort_req_counted"
+build = "make eco-sources ECO_FAULT=tests/faults/eco_abort_req_counted.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_power_limits_first_judgement"
+build = "make eco-sources ECO_FAULT=tests/faults/eco_power_limits_first_judgement.patch"
+fails = "bench"
