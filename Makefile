@@ -263,6 +263,7 @@ views: $(STAMPS)/metal_eco.done
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl > $(VIEWS)/release_1_3/abstract.log 2>&1 || \
 	  { echo "views: FAIL release 1.3's abstract"; status=1; }; \
 	python3 flow/scripts/pin_order.py --odb $(ECO_RESULTS)/6_final.odb --out $(VIEWS)/release_1_3 \
+	  --tables pins,chains,spares,ties \
 	  > $(VIEWS)/release_1_3/pin_order.log 2>&1 || { echo "views: FAIL release 1.3's pin table"; status=1; }; \
 	for view in rhodesite_vce.lef rhodesite_vce_pins.csv; do \
 	  if cmp $(VIEWS)/$$view $(VIEWS)/release_1_3/$$view; then echo "views: $$view equals release 1.3's"; \

@@ -422,3 +422,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 router violations; DRC with the kit's extra rules clean
      - 929,539 um2 (41,340 logic cells), 42,636 decap cells, power 8.30 mW
      - :doc:`release_1_3`
+   * - eco_cand_1: ``make metal-eco`` of commit 3d35864 in a clean checkout on a kept copy of release 1.3's build (metal revision 0x01); sign-off of the ECO's configuration in parts, the record at d28b7b6
+     - every item run passed (frozen 9 of 9: 0 cells added, removed, resized or moved, 144 nets rerouted; goals 7 of 7; DRC, LVS, IR, gatesim passed); bench, faults, coverage and mutants on the development build; project checks 15 passed, 0 failed; 3 spare gates used; masks differ on Metal1 to Metal5 and Via1 to Via4 only
+     - +0.078
+     - 0
+     - +0.133 slow, +0.085 typical, +0.014 fast, both modes
+     - 0
+     - 0 router violations; DRC with the kit's extra rules clean
+     - release 1.3's cells; power 8.30 mW
+     - :doc:`eco_cand_1`, :doc:`eco_bench`, runs/signoff.csv

@@ -267,3 +267,40 @@ Not checked or failed
   stage's delay cells 1.69 mW.
 - Lock was not applicable in the clone, which stood outside the project folder.
 - The release run was not run with ``--record``, so runs/signoff.csv still holds the third run's figures.
+
+Weaknesses
+----------
+
+These weaknesses were found on the way to this release or in the work that followed it, and no check covers
+them. The release run, the release netlist and the release layout in them are those of run release_1_0. Release
+1.0 was built with the ECO stage of its own commit, which scaled the data derates where later ECO stages load the
+slow corner beside each hold session as the setup guard.
+
+- The tree walk of the clock stage judges the trees on placement parasitics. On the release run the latest core
+  register arrived at 3.79 ns by that estimate and at 5.21 ns on global-route parasitics.
+- The ECO stage judges its repairs on estimated wires for the changed nets. On the release run setup read -0.019 ns
+  there and -0.365 ns after routing, and shift hold +0.03 ns against -0.27 ns. Its rounds now repair the residue on
+  extracted wires, but on rc_1_1 one macro address path that the hold repair read as met at +0.031 ns came back at
+  -0.007 ns after two rounds; the cause was not traced.
+- The later ECO stage (commit bdd5b18) made setup worse on the release layout (-0.575 against -0.365 ns). The cause
+  was not traced; a split clock buffer that moves an enable gate's clock earlier is one candidate.
+- With two corners loaded, an OpenROAD session reports the fast corner's hold exactly as a fast-only session does
+  (tests/cases/two_corner_hold); the figure that differed by up to 1.1 ns on scan hops was the worst hold over both
+  corners, a true slow-corner miss between gated branches that sign-off also judges. Two-corner figures must be
+  read per corner.
+- A clock net's wire parasitics are left out when parasitics are estimated before the clocks are propagated; the
+  tree then reads about 1 ns faster than it is.
+- Synthesis merges equal wrapper registers across the three rings, so 56 ring registers serve more than one macro
+  and stand up to 1.2 mm from some of their pins.
+- The kit's TopMetal2 deck (TM2.bR) did not flag two 6 um lines 3 um apart in a test layout. The block draws no
+  TopMetal2, and the project check finds such pairs.
+- Verilator 5.046 stops with an internal error when it traces an antenna diode of the routed netlist, so the idle
+  power simulation leaves the diodes out and gives their pins their net's activity. On the release netlist it
+  stopped in its localize pass (V3Localize), because it placed the trace activity flag of the bench's clock
+  generators outside every function. The check now marks the bench clocks public, which avoids it. No small case
+  reproduces the fault, and the diode fault may be the same one (not tested).
+- Three mutants survive, each shown to change no output: the sequencer's drive clear and phase_generator mutant 18
+  by proofs, which ``tests/cases/mutant_proofs/run.sh --selftest`` shows failing on spoiled copies, and mutant 29 by
+  reading (bit 30 of work_rdata is read by no unit).
+- The release clone stood outside the project folder, so sign-off could not compare the locked limits there
+  (lock: not applicable). The limits in the release commit are the lock copy.

@@ -169,3 +169,26 @@ Not run or not checked
 
 - The release run and ``signoff run --release`` ran beside other work on the machine (a trial of the next RTL and
   flow at 6 threads), so their times are longer than an idle machine's.
+
+Weaknesses
+----------
+
+These weaknesses were found on the way to this release or in the work that followed it, and no check covers
+them.
+
+- The ECO stage's hold steps still free clock cells for the legalizer, so a hold round can reroute a clock net and
+  give it antenna diodes. These now add capacitance only.
+- Until commit 1330305 the placement repair left data slews up to the Liberty limit (2.498 ns against 2.507 on
+  rc_1_3), and 665 output pins over 1.0 ns after the clock stage. The paths through them moved most between the
+  clock stage's estimate and the routed layout (table_grant to a store read enable: +1.16 ns estimated, -0.97 ns
+  routed), and the ECO stage's setup repair moved the last of them between rounds (-0.146, -0.590 and -0.160 ns on
+  rc_1_3). With the fix, rc_1_5 and rc_1_6 read -0.309 ns on one endpoint routed before the ECO stage (against
+  -0.967 and -1.497 ns on rc_1_3 and rc_1_4), and rc_1_6's ECO stage closed it in its first round.
+- The full-range skew of each domain is held by a few setup-limited registers (six core_clk registers below 2.5 ns
+  in trial ct11, against a first percentile of 2.76 ns); closing it needs their launch paths shortened in the RTL.
+- Run rc_1_1 is no single ``make signoff``: its ECO stage stopped at the second round (EST-0104, fixed in aab3f0e) and
+  was resumed by hand in its clone with later commits, as runs/clock_eco_runs.rst lists. Sign-off ran in the clone,
+  outside the project folder, so the lock item was not applicable, and ``--record`` leaves the record item not
+  applicable too.
+- The walk's launch-slack limit keeps setup-critical registers early, so the skew range of the project check rises
+  with it. It trades a project check for a sign-off item.

@@ -220,3 +220,140 @@ Not run or not checked
 - DRC reports that density was not checked (its note); the kit's density rules were not run by the project either.
 - As on release 1.1, the timing models cover the functional mode only, and the slow and fast SPEF scale one typical
   extraction.
+
+Changes from the previous release
+---------------------------------
+
+Release 1.2 carries a post-release change to the RTL and the clock stage at the causes of both targets that
+release 1.1 left open. Its first full run, cand_4, routed, passed its ECO stage, recorded its figures in
+``runs/signoff.csv`` and gave SIGNOFF PASS with every project check passed; the release run repeats it
+(runs/cand_4.rst).
+
+- Launch paths (runs/launch_slack.rst): the butterfly takes its operand from the work store into a register and
+  registers the twiddle's Booth digits, so the store selects are gone (write-back now 7 and 9 cycles after the
+  first read, at the 9-cycle limit); the sine table folds the phase ahead of its index register; the line scheduler
+  forms its next state from registers; the MAC lane's operands and selects have copies. Every register that the
+  walk held early on rc_1_7 now launches with about 1.5 ns of slack or more at ideal clocks after placement (the scheduler's idle
+  flag from -0.355 to +3.038 ns). The drive words have four enable gates of their own, one per store.
+- Always-on set, first attempt (runs/idle_analysis.rst): root gates for the sequencer's pass logic, the host side and the sine
+  table join the five engine gates, and the lane gate moves into clock_reset. 125 core_clk registers stay clocked in
+  every cycle, against 212. table_grant is one register per store and one for the parser, and status_drive_ready
+  drives its pin alone.
+- Always-on set, second attempt (runs/cand_3.rst): the registers that change only on an event (the core side of
+  the host FIFO pointers, the frame detector's change flags and settle count, the sequencer's step, requests and
+  engine enables) load under enables that synthesis turns into clock gates, with assertions that no register of a
+  group would move while its enable is low. 66 core_clk registers stay clocked in every cycle, all of them
+  synchronizer stages, reset synchronizers, root-gate enables or status registers.
+- Clock stage (runs/skew_analysis.rst, runs/idle_clock_trials.rst): clock wires are estimated on Metal4, which
+  brings the estimate within 0.03 ns of the route; the walk brings every sink, macro pins included, into a 0.42 ns
+  window (0.6 ns less the 0.18 ns routing spread measured on rc_1_7) within the insertion budget per segment that
+  the specification's clock section now gives, and delays no register outside it for setup. The always-on
+  branches are built in groups of at most eight with buffers sized to their load, the window's delays go below the
+  gates rather than ahead of their clock pins, the core mux's enable gates stand beside it, and the tree builder's
+  dummy loads are removed.
+- Placement (runs/cand_2.rst): every tie cell goes to its only load or its macro pin after global placement. Global
+  placement had left the ties of frf1's BIST pins up to 560 um away, so their nets crowded the channel mouth and the
+  first global route of cand_2 overflowed (105). The legalized wirelength falls by 8%.
+- ECO stage (runs/eco_fanout_trace.rst): the fanout count leaves antenna diodes aside, as sign-off does, and the
+  stage fails when its last round leaves any miss, shown by ``make eco-selftest``.
+- The idle power check renames trace identifier codes that begin with '#', which OpenROAD's read_vcd took for a
+  time stamp (it stopped on every netlist of the clock-stage trials).
+- A second bench, ``tests/bench/shift_clock_tb.sv``, runs every domain from scan_clk in shift mode and pauses the
+  converter exactly at a frame end. It found a fault of the change (the sequencer kept the previous frame's count
+  after such a pause, flagged the head late and wrote the tail early), which is fixed.
+
+On release 1.2's RTL the locked testbench catches 26 of 30 drawn mutants (the release bar), every catch by a locked
+run, and 20 of 20 control mutants. The survivors are frame_io's issuing flag without reset, the sine table index
+without reset, the phase generator's increment bit 0 and work store data bit 30; the second, third and fourth are
+shown by the project's own proofs or by reading to change no output (tests/cases/mutant_proofs).
+
+.. list-table:: Release 1.1 against the two RTL attempts
+   :header-rows: 1
+
+   * - Figure
+     - release_1_1
+     - cand_2 (first RTL attempt)
+     - cand_3 and cand_4 (second RTL attempt, merged clock stage)
+   * - Always-on core_clk registers
+     - 212
+     - 125
+     - 66
+   * - Idle power
+     - 23.9% routed
+     - 18.5% estimated at the clock stage, 18.7% routed
+     - 13.0% estimated at the clock stage (cand_3), 13.1% routed (cand_4)
+   * - core_clk sinks at the clock stage, slow
+     - (walk with launch-slack limit)
+     - 2.055 to 2.485 ns
+     - 2.070 to 2.424 ns
+   * - Global route
+     - 0 overflow
+     - 0 overflow after the tie fix, setup +0.117 ns
+     - 0 overflow, setup -0.188 ns
+   * - Skew and insertion, routed, slow
+     - core_clk skew 1.378 ns, scan_clk insertion 2.799 ns
+     - core_clk skew 0.476 ns (typical 0.325, fast 0.232), insertion 2.497 ns; scan_clk 2.384 ns; every clock tree check of ``make signoff`` passes (12 passed, 1 failed: idle power)
+     - cand_4: core_clk skew 0.365 ns (typical 0.239, fast 0.175), insertion 2.402 ns; conv_clk 0.407 ns; scan_clk 1.899 to 2.306 ns; every clock tree check passes, run by hand
+   * - Routed
+     - SIGNOFF PASS
+     - every sign-off item passed but the record (release 1.1's figures), 29 passed; setup +0.228 ns, hold +0.012 ns, power 9.30 mW
+     - cand_4: detailed route 0 violations, ECO stage PASS in two rounds; SIGNOFF PASS, 30 passed (record passed against its own record); project checks 13 passed, 0 failed; setup +0.106 ns, hold +0.027 ns, power 8.14 mW; hold buffers 2.98%
+
+Run cand_1 (commit 29e7034) was stopped in detailed routing; its global route set the frame_detect decode that
+trial s1 then registered (runs/setup_fix_trial.rst). Run cand_4, one plain ``make signoff`` of commit 1e84caa in a
+clean checkout beside the project, started on 2026-12-27 at 10:09 UTC. A session stop cut its ECO stage's last
+step, so the next ``make signoff`` there ran the ECO stage again (same report), recorded the figures with
+``signoff run --only ... --record`` and started the plain sign-off again (runs/cand_4.rst).
+
+Attempts per missed target, each with its reason and figure. Clock-stage and RTL attempts are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Clock-stage and flow attempts
+     - RTL attempts
+     - Best figure
+   * - Setup, slow
+     - ECO stage of the third, fourth and fifth runs; launch-slack limit in the walk and ECO rounds (rc_1_1); slews held to 1.0 ns in the placement repair (trial pl1, commit 1330305, runs rc_1_5 and rc_1_6)
+     -
+     - met: +0.106 ns (release_1_2); +0.122 ns (release_1_1)
+   * - Hold, both modes
+     - ECO stage with both modes (third run), slow corner as guard (rel_eco), rounds on extracted wires (rc_1_1)
+     -
+     - met: +0.027 ns fast (release_1_2); +0.059 ns (release_1_1)
+   * - Skew, insertion
+     - root gates and root balancing (third run), tree under the ungated loads (fourth run), tree walk (release 1.0), gate and leaf buffers moved (rc_1_1), clock mux outputs buffered and the core root net's middle level taken out (trials ct8 and ct9, run rc_1_4), hold buffers taken off early registers (trial ct11), trunk buffer every 500 um and tree buffer distance 400 um (trial t1, run rc_1_7), 0.42 ns window with no useful skew on a Metal4 estimate (trials t3, t4, run cand_1)
+     - first attempt: setup-limited launch paths pipelined or copied, drive_wdata gate per store, table_grant per store (run cand_2, signed off but for the record item); second attempt's always-on set (runs cand_4 and release_1_2)
+     - met: skew 0.365 ns at slow, insertion 2.402 ns core_clk and 2.306 ns scan_clk (cand_4 and release_1_2); 0.476 ns (cand_2); release_1_1: skew 1.378 ns, scan_clk insertion 2.799 ns
+   * - Clock slew
+     - clock buffer split over fanout (rel_eco), leaf buffers moved (rc_1_1), clock pins buffered in the ECO stage (rc_1_1, round 3)
+     -
+     - met: 96.8 ps (release_1_2); 98.8 ps (release_1_1)
+   * - Idle power
+     - root gates at the mux (third run), gate buffers moved (rc_1_1), leaf buffers sized and subtrees delayed once (rc_1_2), ungated tree buffers sized and delay chains shared per net (trials ct7 to ct9, run rc_1_4), ungated core_clk loads split so that their delay sits at one root (trial t2, run rc_1_7), always-on region beside the clock roots (trial t4), always-on branches rebuilt at fanout 8 with sized buffers and the delays below the gates (trials t0 to t8)
+     - lane gate and enable loads (third run); first attempt: always-on set cut from 212 to 125 registers behind nine root gates (run cand_2); second attempt: event-driven registers behind enable gates, 125 to 66 (trial cand_3, runs cand_4 and release_1_2)
+     - met: 13.1% routed (cand_4 and release_1_2); 18.7% routed with the first attempt (cand_2); 23.9% routed (release_1_1)
+
+Weaknesses
+----------
+
+These weaknesses were found on the way to this release, and no check covers them.
+
+- The second always-on attempt's inferred gates are checked by assertions inside their modules, not by the
+  root-gate assertion block of ``rhodesite_vce``, and the sequencer's requests are written as set and clear terms so
+  that synthesis puts them under one gate; a rewrite as held branches would take them out of it without failing a
+  test. Its enable paths are timed on the routed layout of cand_4 (setup +0.106 ns after the ECO stage).
+- Gate-level simulation of the second attempt's synthesized netlist ran 33 of its 48 runs before the full run
+  (all passed); cand_4's plain sign-off runs all of them.
+- In this OpenROAD build ``estimate_parasitics -placement`` leaves nets that the same session has just created
+  without wire until the database is read again. The clock stage now counts wire load from the pins' half
+  perimeter; other steps that read net capacitance in the same session were not checked.
+- The butterfly's write-back now sits exactly at the 9-cycle limit.
+- The 0.18 ns routing margin of the clock stage and its Metal4 wire estimate were fitted to one run, rc_1_7. On
+  the two routed runs since, the core tree's spread grew by 0.046 ns (cand_2) and 0.011 ns (cand_4) from the clock
+  stage to the routed layout, so the margin held, but it is still a fit to three runs of one floorplan.
+- Until commit ee7885c ``checks/power/branches.py`` counted the tree buffers that feed registers directly below a
+  root gate as ungated, so the pass window's ungated tree figure was too high (2.70 of rc_1_7's 3.77 mW belong to
+  gated branches; on cand_4 2.42 mW read for 0.11). The idle ratio was unaffected. The branch tables of earlier run
+  records keep the old split; tests/cases/branch_split shows the fix, and fails with the old copy.

@@ -264,3 +264,98 @@ Not run or not checked
   own sign-off, so its stage times are not those of an idle machine.
 - DRC reports that density was not checked (its note); the kit's density rules were not run by the project either.
 - The slow and fast SPEF scale one typical extraction.
+
+Changes from the previous release
+---------------------------------
+
+The block can now take a late fix in metal alone and tells the host which part it is. An IDENT register at 0x18
+reads 0x52560100 (block code 0x5256, base revision 0x01, metal revision 0x00), its metal revision coming from eight
+tie pairs that stand side by side in the layout; 149 clusters of spare cells stand within 110 um of every register
+(93.8 um at most); 1,439 pF of decap sits in the rows' free space outside the rows beside the macro pin rows;
+``make views`` writes shift-mode timing models beside the functional ones; the bench gained IDENT phases and closed
+its known gaps, and one redundant term left the pass gate's enable. Release 1.2 (commit d0a05c5) stays signed off
+and builds from its own commit.
+
+- IDENT register (address 0x18, doc/interface.rst, Registers): block code 0x5256, base revision 0x01 and the metal
+  revision from eight ``metal_rev_bit`` wrappers (rtl/metal_rev_bit.v), each an sg13g2_tiehi and an sg13g2_tielo. The
+  wrapper's ties carry a keep attribute through synthesis, ``flow/scripts/metal_rev_ties.tcl`` sets them dont_touch
+  ahead of the floorplan step, and ``flow/scripts/pin_registers.tcl`` leaves dont_touch ties alone and places each
+  pair side by side, locked, at its load. On release_1_3 the floorplan step kept all 16 ties and the pairs abut.
+- Spare cells (``flow/scripts/spare_cells.tcl``, specification, Floorplan): 149 clusters of 16 cells (two NAND2, two
+  NOR2, two inverters, AND2, OR2, XOR2, MUX2, a 4x buffer, a scan flop with reset and four tielo, because the 25
+  inputs need four ties at the fanout limit of 8), 2,384 cells and 29,468 um2, added after scan stitching under the
+  prefix ``spare_`` and legalized with the design. The floorplan, scan flush and pin order scripts leave the prefix
+  out of their chain counts. ``checks/spare_reach.tcl`` measures every register to its nearest cluster and checks
+  the tie pairs.
+- Decap (``flow/scripts/decap.tcl``, specification, Power and routing): 1,439 pF, 20 times the loop pass's switched
+  capacitance, at 35.5 fF per sg13g2_decap_8 simulated from the kit's device netlist (an estimate), inserted before
+  detailed routing outside the six rows beside each macro's pin row and locked, so that the ECO stage's
+  remove_fillers keeps it. ``checks/decap.tcl`` counts it on the final database.
+- Views: ``make views`` writes Liberty models of shift mode at the three corners beside the functional ones, and
+  reads each back against the netlist with that corner's parasitics (doc/integration.rst).
+- Bench (finding R40 of doc/design_review.rst): IDENT read first after each reset alone and together, refused
+  writes to IDENT, a lone ABORT_CLEAR inside an abort's ring clear with restart_zero (fails with the host gate's
+  write_pending or the pass gate's zero_needed term removed), and four packet cases. The proofs in
+  tests/cases/mutant_proofs show that the issuing mutant of frame_io changes no output and that seed_stepping is
+  never the only high term of the pass gate's enable, so that term is out of the RTL (commit d427ea5). On the head's
+  RTL the main bench catches 26 of 30 drawn mutants (86.7%, 1.7 points over the 85% bar, so no spare) and 20 of 20
+  control mutants, with 100% of lines and 99.87% of branches. The four survivors are each shown to change no output
+  (three by proofs, work store data bit 30 by reading).
+- ECO stage: a path with no clock at its register end gave the clock NULL, and ``all_registers -clock NULL`` then
+  returned the spare flops, whose tied clock pins have no arrival, so cand_5's first ECO round stopped; such paths
+  are now left out (commit 9e14346).
+- ECO stage: the finish step connects the supply pins of dont_touch cells (commit c31a51d), since global_connect
+  skips them and cand_5 left the 16 metal revision ties on no supply net (grid and ir failed there).
+
+Runs: cand_5 built the change first and failed grid, ir and record (runs/cand_5.rst); cand_6 built the release RTL
+and flow, passed every measured item and wrote the record (runs/cand_6.rst); release_1_3 repeats cand_6 from an
+empty build. The hold-buffer and idle-power excerpts of the release run are in runs/release_1_3_hold_buffers.txt and
+runs/release_1_3_idle_power.txt.
+
+At this release ``make ci`` ran sign-off's lock, design, bench, coverage and mutants items, the flow through
+detailed placement, ``signoff run --early`` on the placed database and the floorplan and scan check. ``.ci/run``
+from a fresh clone of the release commit 3786dc4, with only PATH in the environment and an empty HOME, ended with
+"4 passed, 0 failed" in 24 minutes, beside the release run on the same machine. The commits after it, up to commit
+10fc919, change documents, run records and the table comparison of ``flow/scripts/pin_order.py``, which CI does not
+run.
+
+Weaknesses
+----------
+
+These weaknesses were found on the way to this release, and no check covers them. The head in them is commit
+3786dc4.
+
+- The mutant draw on the head's RTL sits exactly at the bar (26 of 30). The draw follows the text of every RTL
+  file, so any later RTL change may move it under the bar again, and the four survivors are shown to change no
+  output, so no test can raise it.
+- The pass gate's zero_needed term is caught only by the sequencer's assertion: without it the grants fall one
+  cycle late when the ring clear hands over to the drive clear, which only a table access in exactly that cycle
+  would show at the ports. The mutants check strips assertions, so this term would survive if it were drawn.
+- The R40 proofs are module proofs joined by steps argued in tests/cases/mutant_proofs/README.md, not one miter of
+  the whole block. seed_term takes the settings other than CONTROL and ABORT_CLEAR as free inputs, and the three
+  seed proofs lean on each other's assumptions.
+- doc/units/sequencer.rst counts the end of a converter reset as a start that reloads the seeds, while the RTL's
+  loop start does not include it and doc/interface.rst lists only CONTROL.run rising and ABORT_CLEAR as starts.
+  The difference was not tested.
+- The decap capacitance per cell is a simulation of the kit's device netlist without the well junction and wiring,
+  and no silicon data backs it. The six-row keep-out beside the pin rows comes from release 1.2's occupancy there
+  (the first five rows 86% full, the sixth 45%). insert_decap puts the decap where its own drop analysis reads
+  worst, so some 200 um areas keep only 12 to 17% free rows for later hold buffers.
+- insert_decap counts rows from the core's lower edge, and the rings remove every row below 253 um, so it placed
+  cells 64 rows below the gaps that it chose. decap.tcl adds temporary one-site rows there for the insertion.
+- The supply step for dont_touch cells sits in the ECO stage's finish, so the placed and routed databases before
+  it leave the 32 supply pins of the metal revision ties unconnected, and neither CI nor the early sign-off sees
+  that. Moving it into the power grid step would change every stage key.
+- The release commit's own ``make views`` failed its pin order check on the tables' run name alone (the tables name
+  cand_6, the run they were written from, and the check then wanted the database folder's name); every view was
+  built and read back. The check now compares the tables under the name that they give (commit 036f22b), and
+  ``make views`` of that commit on the release build passed (section Hand-off views above).
+- Fast-corner hold ends at +0.014 ns in sign-off, under release 1.2's +0.027 ns; the ECO stage's 0.03 ns margin is
+  counted on estimated wires for the changed nets.
+- checks/decap.tcl finds the rows beside the pin rows with its own copy of the search in flow/scripts/decap.tcl, so
+  that the check does not lean on the flow script; a change to one must be made in the other.
+- The slow shift model read 14.6 ps from the netlist on scan_out[6] hold on release 1.3's layout (17.7 ps on
+  release 1.2's), under the read-back's 20 ps rule.
+
+Since that commit, doc/units/sequencer.rst treats a converter reset alone as a break and not a start, as the
+interface and the RTL do (commit e52fa3f).

@@ -128,10 +128,12 @@ if [ "$step" = "patch" ]; then
 
   # Time release 1.3 as the reference
   extract "$start_results/6_final.odb" "$work/start" || fail "no parasitics of release 1.3"
-  grep -v '^#' "$patch_list" | awk '$1 == "net" { print $2 } $1 == "connect" { print $4 }' | sort -u \
-    | grep -v '^$' > "$work/patch_nets.txt"
-  time_all release_1_3 "$start_results/6_final.odb" "$work/start/parasitics" "$work/patch_nets.txt" 2>/dev/null ||
-    true
+  # The nets that the patch creates do not exist in release 1.3, so only those that it reconnects are timed there.
+  grep -v '^#' "$patch_list" | awk '$1 == "net" { created[$2] = 1 } $1 == "connect" { used[$4] = 1 }
+    END { for (net in used) if (!(net in created)) print net }' | sort -u | grep -v '^$' > "$work/patch_nets.txt"
+  echo "metal: $(wc -l < "$work/patch_nets.txt") nets that the patch reconnects exist in release 1.3"
+  time_all release_1_3 "$start_results/6_final.odb" "$work/start/parasitics" "$work/patch_nets.txt" ||
+    fail "timing of release 1.3 failed"
 
   # Apply the patch and route it globally
   session 8_patch metal_eco_apply.tcl METAL_STEP=patch METAL_INPUT="$start_results/6_final.odb" \
@@ -150,8 +152,9 @@ if [ "$step" = "patch" ]; then
   # Route in detail
   session 8_route metal_eco_apply.tcl METAL_STEP=route METAL_INPUT="$results/patched_grt.odb" \
     METAL_OUTPUT="$results/6_1_fill.odb" || fail "detailed routing failed"
-  violations=$(grep -c "^  *violation type\|^violation type" "$work/route_drc.rpt" 2>/dev/null)
-  test "${violations:-0}" -eq 0 || fail "the detailed router leaves $violations violations"
+  test -f "$work/route_drc.rpt" || fail "the detailed router wrote no violation report"
+  violations=$(grep -c "^  *violation type\|^violation type" "$work/route_drc.rpt")
+  test "$violations" -eq 0 || fail "the detailed router leaves $violations violations"
   antenna=$(sed -n 's/.*Found \([0-9]*\) net violations.*/\1/p' "$logs/8_route.log" | tail -n 1)
   test -n "$antenna" || fail "no antenna count in the route log"
   test "$antenna" -eq 0 || fail "$antenna nets break an antenna rule after routing"
