@@ -431,3 +431,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 router violations; DRC with the kit's extra rules clean
      - release 1.3's cells; power 8.30 mW
      - :doc:`eco_cand_1`, :doc:`eco_bench`, runs/signoff.csv
+   * - release_1_3_1: one plain ``make signoff`` of commit bf5f314 in a clean checkout beside the project (release 1.3.1, metal revision 0x01), the checkout started at 3d35864 for release 1.3's stages
+     - release 1.3 rebuilt to its recorded checksums; final DEF, patch list and masks byte for byte eco_cand_1's; SIGNOFF PASS, 32 passed, frozen (0 cells added, removed, resized, moved; 144 nets rerouted), lock, record and faults passed; ``--release`` SIGNOFF PASS; project checks 15 passed, 0 failed; views of both modes read back, LEF and pin table equal release 1.3's
+     - +0.078
+     - 0
+     - +0.133 slow, +0.085 typical, +0.014 fast, both modes
+     - 0
+     - 0 router violations; DRC with the kit's extra rules clean
+     - release 1.3's cells; power 8.30 mW
+     - :doc:`release_1_3_1`

@@ -7,21 +7,21 @@ the drive spectrum through each line's inverse 2x2 frequency response, synthesiz
 overlap-adds it into the DAC ring. The block is one flat level, `rhodesite_vce`, with about 40,000 logic cells and ten
 SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
-Release 1.3.1 is release 1.3 (commit 3786dc4) changed in the metal and via layers only. Its candidate run
-eco_cand_1 passed every sign-off item, judged in parts on one layout ([runs/eco_cand_1.rst](runs/eco_cand_1.rst)),
-and it is not signed off until the release run of its commit passes. Release 1.3 is signed off
-([runs/release_1_3.rst](runs/release_1_3.rst)).
+Release 1.3.1 (commit bf5f314) is release 1.3 (commit 3786dc4) changed in the metal and via layers only, and it is
+signed off: run release_1_3_1, one plain `make signoff` of that commit in a clean checkout, gives SIGNOFF PASS on
+the ECO's configuration with frozen, lock and record passed, `--release` passes, the project checks pass and the
+views of both modes read back ([runs/release_1_3_1.rst](runs/release_1_3_1.rst)).
 
-![run eco_cand_1 layout](runs/eco_cand_1.png)
+![run release_1_3_1 layout](runs/release_1_3_1.png)
 
 ## Targets and results
 
-Release 1.3's figures are from run release_1_3, one plain `make signoff` of commit 3786dc4 in a clean checkout.
-Rows are judged by `signoff run` unless they name a project check.
+Release 1.3's figures are from run release_1_3, one plain `make signoff` of commit 3786dc4 in a clean checkout, and
+release 1.3.1's from run release_1_3_1, one plain `make signoff` of commit bf5f314 in a clean checkout. Rows are judged by `signoff run` unless they name a project check.
 
-| Target | Limit | Release 1.3 (run release_1_3) | Release 1.3.1 (run eco_cand_1) |
+| Target | Limit | Release 1.3 (run release_1_3) | Release 1.3.1 (run release_1_3_1) |
 |---|---|---|---|
-| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 30 passed; `--release` passed | judged in parts on the same layout: every item run passed (runs/eco_cand_1.rst); the release run is pending |
+| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 30 passed; `--release` passed | SIGNOFF PASS, 32 passed; `--release` passed |
 | Metal-only change | no cell added, removed, moved or resized, and base layers, TopVia1, TopMetal1, placement, clock tree and pins as release 1.3's | not applicable | frozen 9 of 9: 0 cells added, removed, resized or moved, 144 nets rerouted; goals 7 of 7 |
 | Loop latency | 28,000 core cycles | 20,742 cycles | 20,742 cycles |
 | Butterfly read to write-back | 9 cycles | 7 and 9 cycles, assertion on every butterfly | 7 and 9 cycles, assertion on every butterfly |
@@ -120,14 +120,14 @@ No constraint sets a clock-path transition limit, so sign-off's clocks item alon
 ## Status
 
 Closed: the RTL, model, testbench, constraints of both modes and the flow to the GDS with scan, clock trees, the
-ECO provisions and the hand-off views, signed off at release 1.3. For release 1.3.1, the patched RTL, documents
-and model, the ECO's sources, synthesis, patch stage, mask comparison and sign-off configuration. The sequencer
-unit now agrees with the interface on the loop starts. `signoff/pending` is empty. The logic is about 25% over the
+ECO provisions and the hand-off views, signed off at release 1.3. Release 1.3.1, metal revision 0x01, is signed
+off: the patched RTL, documents and model, the ECO's bench and faults, sources, synthesis, patch stage, mask
+comparison and sign-off configuration, with release 1.3 rebuilt to its recorded checksums on the way. The sequencer
+unit now agrees with the interface on the loop starts (R48). `signoff/pending` is empty. The logic is about 25% over the
 planned 33,000 cells, mostly in the MAC lane, within the 66,000 ceiling.
 
 Open:
-- Release 1.3.1 is not signed off.
-- The bench runs take 46 s together against the 40 s that the sign-off manual asks for, since the abort sequences
+- The bench runs take 46 to 50 s together against the 40 s that the sign-off manual asks for, since the abort sequences
   of metal revision 0x01 lengthen two runs ([bench record](runs/eco_bench.rst)).
 - No metal-only change can add a spare cluster, so the reach by gate kind after the patch is reported, not judged.
 
