@@ -95,6 +95,11 @@ Sign-off
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS rhodesite_vce_eco: 32 passed; not applicable: rebuilt, levels
 
+Frozen judged release 1.3's rebuilt final database against the patched one for ports, placement, base layers,
+clock tree, pins, pin order, outline and the layers TopVia1 and TopMetal1 (9 of 9). The configuration names those two
+layers where the plan named Metal1 to Metal5 and the vias between them, because sign-off holds the listed layers
+unchanged; with the signal layers listed, frozen failed on each changed layer in a development run.
+
 Figures: frozen 0 cells added, 0 removed, 0 resized, 0 moved, 144 nets rerouted; setup +0.078 ns (func slow), +2.015
 typical, +2.854 fast, shift +15.684 slow; hold +0.014 ns (fast, both modes); power 8.30 mW; IR 0.442 mV; wire length
 3,845,702 um and 390,569 vias; the patched RTL's netlist 41,431 logic cells and 6,365 flip-flops. Coverage 99.9% of

@@ -57,7 +57,12 @@ qualifies it at its source, so holding it for ABORT_FRAMES passes of 5 ms each o
 | `spare_97_or2_0` | aborted level, release 1.3's next state OR the new term |
 | IDENT bit 0 tie pair | the bit moves from its tielo to the tiehi beside it |
 
-No cell is added, removed, moved or resized. The abort_req pass counter, which the patched RTL drops, stays in the
+No cell is added, removed, moved or resized. The ECO's sign-off configuration (`eco/signoff.toml`, generated into
+`signoff/rhodesite_vce_eco.toml`) freezes ports, placement, base layers, clock tree, pins, pin order and outline
+against release 1.3's rebuilt database, and its `[frozen] layers` list names TopVia1 and TopMetal1, not Metal1 to
+Metal5 and the vias between them: sign-off holds the layers listed there unchanged, so listing the signal layers
+that a metal fix must change failed frozen on each of them (development run), while the stage's own mask
+comparison fails on any difference outside Metal1 to Metal5 and Via1 to Via4. The abort_req pass counter, which the patched RTL drops, stays in the
 base layers with its outputs unloaded. The interface description gives the rule of each revision (section Abort).
 
 ## Use
