@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(abspath $(WORK_HOME)) NUM_CORES=$(NUM_CORES) PLACE_REPAIR=$(PLACE_REPAIR) \
        RTL_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place cts route final gds eco eco-selftest eco-sources metal-synth metal-eco metal-patch-list metal-selftest views checks signoff early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco eco-selftest views checks signoff early check-floorplan ci clean FORCE
 all: place
 
 # Stage inputs
@@ -139,148 +139,35 @@ eco-selftest:
 	  flow/scripts/eco_run.sh --selftest 2>&1 | tee $(ECO_SELFTEST)/eco_selftest.log
 	grep -q "^eco: selftest PASS" $(ECO_SELFTEST)/eco_selftest.log
 
-# Metal revision 0x01 sources
-# Release 1.3's sources stay as they are. The change of function, its bench and its bench runs are
-# patches in eco/, applied here to a copy that the ECO's synthesis and sign-off read.
-# ECO_FAULT names a deliberate bug that a sign-off fault applies to the patched copy after the patches.
-ECO_SOURCES = build/eco
-ECO_FAULT ?=
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch eco/design.patch) $(ECO_FAULT)
-eco-sources:
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/design.json
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb design.json $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
-	done
-	sed -i -e 's|"rtl/|"$(ECO_SOURCES)/rtl/|' -e 's|"tb/|"$(ECO_SOURCES)/tb/|' $(ECO_SOURCES)/design.json
-	! grep -n '"\(rtl\|tb\)/' $(ECO_SOURCES)/design.json
-
-# Synthesis of metal revision 0x01
-# The patched copy is synthesized as any release is, into the ECO's own variant. Its netlist is what
-# sign-off's equivalence item compares the patched layout with.
-METAL_VARIANT = metal_rev_01
-METAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/rhodesite_vce/$(METAL_VARIANT)
-METAL_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/rhodesite_vce/$(METAL_VARIANT)
-METAL_RTL_FILES = $(abspath $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES)))
-METAL_SYNTH_INPUTS = eco/rtl.patch $(SYNTH_INPUTS)
-metal-synth: $(STAMPS)/metal_synth.done
-$(STAMPS)/metal_synth.done: $(STAMPS)/metal_synth.key
-	rm -f $@
-	$(MAKE) --no-print-directory eco-sources
-	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) RTL_FILES="$(METAL_RTL_FILES)" \
-	  clean_synth
-	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) RTL_FILES="$(METAL_RTL_FILES)" \
-	  do-yosys-canonicalize do-yosys do-1_synth
-	cat $(WORK_HOME)/reports/ihp-sg13g2/rhodesite_vce/$(METAL_VARIANT)/synth_cells.txt
-	touch $@
-
-# Metal revision 0x01 on release 1.3's layout
-# The stage starts from release 1.3's final database, rebuilt by the stages above and checked against
-# its recorded checksums. It derives the patch from that database and stops unless it equals the
-# committed patch list, applies the list, routes the changed nets and times both modes at every
-# corner. The result is finished and streamed as a variant of its own, and its masks are compared
-# with release 1.3's.
-METAL_CONFIG = signoff/rhodesite_vce_eco.toml
-METAL_ECO_INPUTS = eco/release_1_3.sha1 eco/kit.sha256 eco/metal_rev_01.patch_list flow/config.mk \
-                   flow/scripts/metal_eco.sh flow/scripts/metal_eco_derive.tcl flow/scripts/metal_eco_apply.tcl \
-                   flow/scripts/metal_eco_timing.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_load.tcl \
-                   flow/scripts/route_setup.tcl \
-                   flow/scripts/def_net_changes.py checks/gds_masks.py flow/constraints/func.sdc \
-                   flow/constraints/shift.sdc signoff/rhodesite_vce.limits.toml
-METAL_ENV = FLOW_HOME=$(FLOW_HOME) METAL_THREADS=$(NUM_CORES) SIGNOFF_CONFIG=$(METAL_CONFIG) \
-            METAL_START=$(ECO_RESULTS) METAL_BASE=$(RESULTS) METAL_RESULTS=$(METAL_RESULTS) \
-            METAL_LOGS=$(METAL_LOGS) METAL_PATCH_LIST=eco/metal_rev_01.patch_list PYTHON_EXE=$(PYTHON_EXE)
-metal-eco: $(STAMPS)/metal_eco.done
-$(STAMPS)/metal_eco.done: $(STAMPS)/metal_eco.key $(STAMPS)/metal_synth.done $(STAMPS)/eco.done
-	rm -f $@
-	rm -rf $(METAL_RESULTS)/metal $(METAL_RESULTS)/patched_grt.odb $(METAL_RESULTS)/6_* $(METAL_LOGS)/6_* $(METAL_LOGS)/8_*
-	mkdir -p $(METAL_LOGS)
-	$(METAL_ENV) flow/scripts/metal_eco.sh patch 2>&1 | tee $(METAL_LOGS)/8_metal_patch.log
-	grep -q "^metal: PASS patch" $(METAL_LOGS)/8_metal_patch.log
-	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
-	$(METAL_ENV) flow/scripts/metal_eco.sh report 2>&1 | tee $(METAL_LOGS)/8_metal_report.log
-	grep -q "^metal: PASS report" $(METAL_LOGS)/8_metal_report.log
-	touch $@
-
-# Patch derivation
-# Writes the patch list that the stage derives from release 1.3's final database into eco/, to be
-# read and committed.
-metal-patch-list: $(STAMPS)/eco.done
-	mkdir -p $(METAL_RESULTS)
-	METAL_INPUT=$(ECO_RESULTS)/6_final.odb METAL_PATCH_LIST=eco/metal_rev_01.patch_list \
-	  openroad -no_init -no_splash -exit flow/scripts/metal_eco_derive.tcl
-
-# Patch stage selftest
-# The patch must stop on a line whose instance, pin or net is not found. Each spoiled copy of the patch
-# list changes one line, and the session must fail with the message for that line.
-METAL_SPOILS = 's/^connect \(spare_[0-9]*\)_and2_0 A /connect \1_and2_9 A /|names no instance' \
-               's/^\(connect spare_[0-9]*_and2_0\) A /\1 C /|names no signal pin' \
-               's/^\(connect spare_[0-9]*_and2_0 A\) .*/\1 no_such_net/|names no net'
-metal-selftest: $(STAMPS)/eco.done
-	rm -rf build/metal_selftest && mkdir -p build/metal_selftest
-	@for spoil in $(METAL_SPOILS); do \
-	  expression=$${spoil%|*}; message=$${spoil#*|}; \
-	  sed "$$expression" eco/metal_rev_01.patch_list > build/metal_selftest/patch_list.txt; \
-	  if cmp -s eco/metal_rev_01.patch_list build/metal_selftest/patch_list.txt; then \
-	    echo "metal: selftest FAIL, '$$expression' changed no line"; exit 1; fi; \
-	  if METAL_WORK=build/metal_selftest METAL_STEP=patch METAL_INPUT=$(ECO_RESULTS)/6_final.odb \
-	    METAL_OUTPUT=build/metal_selftest/patched.odb METAL_PATCH_LIST=build/metal_selftest/patch_list.txt \
-	    openroad -no_init -no_splash -exit flow/scripts/metal_eco_apply.tcl > build/metal_selftest/apply.log 2>&1; then \
-	    echo "metal: selftest FAIL, the spoiled line of '$$expression' was applied"; exit 1; fi; \
-	  if ! grep -q "patch: line [0-9]* $$message" build/metal_selftest/apply.log; then \
-	    echo "metal: selftest FAIL, '$$expression' did not stop with '$$message'"; exit 1; fi; \
-	  echo "metal: $$(grep -o "patch: line [0-9]* $$message.*" build/metal_selftest/apply.log | head -n 1)"; \
-	done
-	@echo "metal: selftest PASS, the patch stopped on each spoiled line"
-
 # Hand-off views
 # One session writes the abstract, the netlists, the parasitics and the constraints, and the timing
 # model of each mode and corner is written in a session of its own. The pin order must agree with the
-# integration notes, and the read-back reads every view again and checks them against each other. A
-# metal-only change keeps the abstract, so the LEF and pin table must equal those written from
-# release 1.3's layout.
+# integration notes, and the read-back reads every view again and checks them against each other.
 VIEWS = build/views
-VIEW_ENV = VIEW_RESULTS=$(METAL_RESULTS) VIEW_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+VIEW_ENV = VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
            VIEW_FUNC_SDC=flow/constraints/func.sdc VIEW_SHIFT_SDC=flow/constraints/shift.sdc
 VIEW_SIGNOFF = $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
-views: $(STAMPS)/metal_eco.done
+views: $(STAMPS)/eco.done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(METAL_RESULTS)/6_final.gds $(VIEWS)/rhodesite_vce.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/rhodesite_vce.gds
 	$(VIEW_ENV) VIEW_STEP=abstract openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl
 	for mode in func shift; do for corner in slow typ fast; do \
 	  $(VIEW_ENV) VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner openroad -no_init -no_splash -exit \
 	    -threads $(NUM_CORES) flow/scripts/views.tcl || exit 1; \
 	done; done
 	@status=0; \
-	python3 flow/scripts/pin_order.py --odb $(METAL_RESULTS)/6_final.odb $(VIEW_SIGNOFF) --out $(VIEWS) || status=1; \
-	$(PYTHON_EXE) flow/scripts/views_readback.py $(VIEWS) --def $(METAL_RESULTS)/6_final.def || status=1; \
-	mkdir -p $(VIEWS)/release_1_3; \
-	$(VIEW_ENV) VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS)/release_1_3 VIEW_STEP=abstract \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl > $(VIEWS)/release_1_3/abstract.log 2>&1 || \
-	  { echo "views: FAIL release 1.3's abstract"; status=1; }; \
-	python3 flow/scripts/pin_order.py --odb $(ECO_RESULTS)/6_final.odb --out $(VIEWS)/release_1_3 \
-	  --tables pins,chains,spares,ties \
-	  > $(VIEWS)/release_1_3/pin_order.log 2>&1 || { echo "views: FAIL release 1.3's pin table"; status=1; }; \
-	for view in rhodesite_vce.lef rhodesite_vce_pins.csv; do \
-	  if cmp $(VIEWS)/$$view $(VIEWS)/release_1_3/$$view; then echo "views: $$view equals release 1.3's"; \
-	  else echo "views: FAIL $$view differs from release 1.3's"; status=1; fi; \
-	done; \
+	python3 flow/scripts/pin_order.py --odb $(ECO_RESULTS)/6_final.odb $(VIEW_SIGNOFF) --out $(VIEWS) || status=1; \
+	$(PYTHON_EXE) flow/scripts/views_readback.py $(VIEWS) --def $(ECO_RESULTS)/6_final.def || status=1; \
 	ls -l $(VIEWS); \
 	exit $$status
 
 # Own checks on the routed design
 # They cover what the sign-off command does not measure. Each prints a PASS or FAIL line, and the
 # target ends with a count. The timing checks read the sign-off run's extracted parasitics.
-CHECK_RESULTS ?= $(METAL_RESULTS)
-CHECK_DESIGN ?= $(ECO_SOURCES)/design.json
+CHECK_RESULTS ?= $(ECO_RESULTS)
 PYTHON_EXE ?= python3
 SIGNOFF_OUT ?= build/signoff
 checks:
-	@test -f $(CHECK_DESIGN) || $(MAKE) --no-print-directory eco-sources
 	@passed=0; failed=0; \
 	run() { echo "checks: $$1"; shift; if "$$@"; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "checks: FAILED"; fi; }; \
@@ -295,21 +182,19 @@ checks:
 	run "utilization" checks/run_timing_checks.sh utilization $(RESULTS)/2_floorplan.odb $(CHECK_RESULTS)/6_final.odb; \
 	run "spare reach" env DATABASE=$(CHECK_RESULTS)/6_final.odb timeout 1800 openroad -no_init -no_splash -exit -threads 1 checks/spare_reach.tcl; \
 	run "decap" env DATABASE=$(CHECK_RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads 1 checks/decap.tcl; \
-	run "idle power" python3 checks/idle_power.py --odb $(CHECK_RESULTS)/6_final.odb --design $(CHECK_DESIGN); \
+	run "idle power" python3 checks/idle_power.py --odb $(CHECK_RESULTS)/6_final.odb --design design.json; \
 	run "current density" python3 checks/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(CHECK_RESULTS)/6_final.odb; \
 	run "TopMetal2" $(PYTHON_EXE) checks/topmetal2.py $(CHECK_RESULTS)/6_final.gds; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Sign-off
-# The level is built from the sources to release 1.3's repaired layout and on to metal revision 0x01,
-# judged by the ECO's configuration and then by the own checks. The record item compares the run's
-# figures with runs/signoff.csv, and SIGNOFF_ARGS=--record writes them there in its place. The patched
-# copy is made again first, since the stages above are kept while only the bench patch changes.
+# The level is built from the sources to the repaired GDS, judged by the sign-off command and then
+# by the own checks. The configuration reads the repaired variant. The record item compares the
+# run's figures with runs/signoff.csv, and SIGNOFF_ARGS=--record writes them there in its place.
 SIGNOFF_ARGS ?=
-signoff: $(STAMPS)/metal_eco.done
-	@$(MAKE) --no-print-directory eco-sources
-	@status=0; signoff run $(METAL_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
+signoff: $(STAMPS)/eco.done
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -338,14 +223,6 @@ ci:
 	run() { echo "ci: $$1"; shift; if "$$@"; then passed=$$((passed + 1)); return 0; \
 	  else failed=$$((failed + 1)); echo "ci: FAILED"; return 1; fi; }; \
 	run "sign-off of lock, design, bench, coverage and mutants" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants || true; \
-	run "metal revision 0x01 configuration is current" python3 flow/scripts/eco_config.py --check || true; \
-	if run "metal revision 0x01 sources" $(MAKE) --no-print-directory eco-sources; then \
-	  run "sign-off of lock, design and bench on metal revision 0x01" signoff run $(METAL_CONFIG) --only lock,design,bench \
-	    --out build/signoff_eco_ci || true; \
-	else \
-	  echo "ci: sign-off of metal revision 0x01 skipped, because its sources failed"; \
-	  failed=$$((failed + 1)); \
-	fi; \
 	if run "flow through detailed placement" $(MAKE) --no-print-directory place $(CI_FLOW); then \
 	  run "early sign-off on the placed database" $(MAKE) --no-print-directory early $(CI_FLOW) || true; \
 	  run "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan $(CI_FLOW) || true; \

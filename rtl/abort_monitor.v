@@ -7,6 +7,8 @@ module abort_monitor (
   input  wire        enable,
   input  wire        evaluate,
   input  wire        abort_clear,
+  input  wire        run_start,
+  input  wire        synth_load,
   input  wire [31:0] power0,
   input  wire [31:0] power1,
   input  wire [31:0] power_drive,
@@ -29,11 +31,10 @@ module abort_monitor (
   reg        high_now;
   reg        low_now;
   reg        drive_now;
-  reg  [3:0] request_passes;
+  reg        drive_valid;
   reg  [3:0] high_passes;
   reg  [3:0] low_passes;
   reg  [3:0] drive_passes;
-  wire [3:0] request_next;
   wire [3:0] high_next;
   wire [3:0] low_next;
   wire [3:0] drive_next;
@@ -67,6 +68,19 @@ module abort_monitor (
     end
   end
 
+  // Judge the drive power only once a synthesis load of the running loop has summed it
+  // A start comes after the last synthesis load of the run before, so it clears the mark, and a synthesis load that
+  // began before the start does not set it. A run's first judgement therefore never holds on drive power.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_valid <= 1'b0;
+    end else if (run_start) begin
+      drive_valid <= 1'b0;
+    end else if (synth_load) begin
+      drive_valid <= 1'b1;
+    end
+  end
+
   // Compare sums with limits
   always @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,36 +95,35 @@ module abort_monitor (
         request_now <= request_seen | request_sync;
         high_now    <= (power0 > power_high) | (power1 > power_high);
         low_now     <= (power0 < power_low) | (power1 < power_low);
-        drive_now   <= power_drive > drive_high;
+        drive_now   <= drive_valid & (power_drive > drive_high);
       end
     end
   end
 
-  // Count passes per cause
-  assign request_next = request_now ? request_passes + {3'd0, request_passes != 4'd15} : 4'd0;
+  // Count passes per power limit
   assign high_next    = high_now ? high_passes + {3'd0, high_passes != 4'd15} : 4'd0;
   assign low_next     = low_now ? low_passes + {3'd0, low_passes != 4'd15} : 4'd0;
   assign drive_next   = drive_now ? drive_passes + {3'd0, drive_passes != 4'd15} : 4'd0;
 
+  // Trip on an abort request at the first judgement
+  // The interlock that drives abort_req qualifies it at its source, so it is not held for ABORT_FRAMES passes.
+  assign request_trip = request_now;
+
   // A limit of 0 acts as 1
-  assign request_trip = request_now & (request_next >= abort_frames);
   assign high_trip    = high_now & (high_next >= abort_frames);
   assign low_trip     = low_now & (low_next >= abort_frames);
   assign drive_trip   = drive_now & (drive_next >= abort_frames);
 
   always @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_passes <= 4'd0;
       high_passes    <= 4'd0;
       low_passes     <= 4'd0;
       drive_passes   <= 4'd0;
     end else if (!counting) begin
-      request_passes <= 4'd0;
       high_passes    <= 4'd0;
       low_passes     <= 4'd0;
       drive_passes   <= 4'd0;
     end else if (judge) begin
-      request_passes <= request_next;
       high_passes    <= high_next;
       low_passes     <= low_next;
       drive_passes   <= drive_next;

@@ -36,7 +36,8 @@ module clock_reset (
   output wire conv_rst_core,
   output wire host_rst_core,
   output wire core_rst_host,
-  output wire core_rst_conv
+  output wire core_rst_conv,
+  output wire core_live_host
 );
 
   wire conv_pin_core;
@@ -86,6 +87,16 @@ module clock_reset (
     .rst_in_n  (host_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (host_rst_i_n)
+  );
+
+  // Hold the host's input stream while the core is in reset
+  // The core reset pin clears it at once and the host clock releases it, so s_axis takes no word from the fall of
+  // core_rst_n until the core is out of reset again.
+  reset_sync u_core_host_reset (
+    .clk       (host_clk_i),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_live_host)
   );
 
   // Engine branch root gates

@@ -3,6 +3,7 @@ module host_if (
   input  wire        host_clk,
   input  wire        host_rst_n,
   input  wire        core_rst_host,
+  input  wire        core_live_host,
   input  wire        core_clk,
   input  wire        core_rst_n,
   input  wire        host_rst_core,
@@ -100,7 +101,8 @@ module host_if (
   stream_framer u_framer (
     .host_clk      (host_clk),
     .host_rst_n    (host_rst_n),
-    .core_rst_host (core_rst_host),
+    .core_rst_host  (core_rst_host),
+    .core_live_host (core_live_host),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),

@@ -66,7 +66,7 @@ module register_file (
   localparam [7:0] IDENT          = 8'h18;
 
   localparam [15:0] BLOCK_CODE     = 16'h5256;
-  localparam [7:0]  BASE_REVISION  = 8'h01;
+  localparam [7:0]  BASE_REVISION  = 8'h02;
   localparam [7:0]  METAL_REVISION = 8'h00;
 
   reg  [7:0]  address;

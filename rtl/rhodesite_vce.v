@@ -51,6 +51,7 @@ module rhodesite_vce (
   wire        conv_rst_core;
   wire        host_rst_core;
   wire        core_rst_host;
+  wire        core_live_host;
   wire        core_rst_conv;
   wire        fft_en;
   wire        work_en;
@@ -231,7 +232,8 @@ module rhodesite_vce (
     .conv_rst_core (conv_rst_core),
     .host_rst_core (host_rst_core),
     .core_rst_host (core_rst_host),
-    .core_rst_conv (core_rst_conv)
+    .core_rst_conv (core_rst_conv),
+    .core_live_host (core_live_host)
   );
 
   conv_if u_conv_if (
@@ -267,6 +269,7 @@ module rhodesite_vce (
     .host_clk           (host_clk_i),
     .host_rst_n         (host_rst_i_n),
     .core_rst_host      (core_rst_host),
+    .core_live_host     (core_live_host),
     .core_clk           (core_clk_i),
     .core_rst_n         (core_rst_i_n),
     .host_rst_core      (host_rst_core),

@@ -137,6 +137,8 @@ module sequencer (
   reg         frame_pending;
   reg         tail_pending;
   reg         tail_follows;
+  reg         skip_since_load;
+  wire        synth_load;
   wire        in_pass;
   wire        pass_busy;
   wire        frame_accept;
@@ -187,6 +189,8 @@ module sequencer (
     .enable           (loop_on),
     .evaluate         (line_done & (step == STEP_LINE) & (phase == PHASE_RUN) & ~pass_frozen),
     .abort_clear      (abort_clear),
+    .run_start        (loop_start),
+    .synth_load       (synth_load),
     .power0           (power0),
     .power1           (power1),
     .power_drive      (power_drive),
@@ -450,13 +454,28 @@ module sequencer (
     end
   end
 
+  // Note a skipped frame until the next window load, whose head then overwrites
+  // The tail of the frame before a skipped one may still complete after the skip and set tail_follows, but the tail
+  // just before the next head, that of the skipped frame, is never written. A skip in the cycle of a window load
+  // belongs to the load after it.
+  always @(posedge core_clk_i or negedge core_rst_i_n) begin
+    if (!core_rst_i_n) begin
+      skip_since_load <= 1'b0;
+    end else begin
+      skip_since_load <= frame_skip | (skip_since_load & ~((step == STEP_IDLE) & (step_next == STEP_WINDOW)));
+    end
+  end
+
   always @(posedge pass_clk or negedge core_rst_i_n) begin
     if (!core_rst_i_n) begin
       ola_overwrite <= 1'b1;
     end else if ((step == STEP_IDLE) && (step_next == STEP_WINDOW)) begin
-      ola_overwrite <= ~tail_follows;
+      ola_overwrite <= ~tail_follows | skip_since_load;
     end
   end
+
+  // Mark the synthesis load of a pass, which the drive power limit needs before it judges
+  assign synth_load = wait_step & (step == STEP_LINE) & (step_next == STEP_SYNTH);
 
   assign starting = (phase == PHASE_SETUP) & (phase_next == PHASE_START);
 
@@ -670,9 +689,10 @@ module sequencer (
   end
 
   // Keep status_drive_ready for the pin alone, with a copy for the STATUS register
-  // The pin has a 4.0 ns output budget, so its register drives nothing else.
+  // The pin has a 4.0 ns output budget, so its register drives nothing else. A head that runs on after a break does
+  // not set it, because its drive is muted and cleared from the ring.
   assign drive_ready_next = (loop_break | window_start) ? 1'b0 :
-                            (((step == STEP_HEAD) & head_first_write) ? 1'b1 : drive_ready);
+                            (((step == STEP_HEAD) & head_first_write & ~clear_needed) ? 1'b1 : drive_ready);
 
   (* keep *)
   always @(posedge core_clk_i or negedge core_rst_i_n) begin

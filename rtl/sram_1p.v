@@ -22,17 +22,26 @@ module sram_1p #(
   reg                   capture;
   wire [WIDTH-1:0]      dout;
 
-  // register the request at the macro pins
+  // Register the request at the macro pins
+  // The request pins change only at a clock edge, also when a reset comes, because the kit leaves a row undefined when
+  // one of them changes inside its setup and hold window. The reset therefore clears them at the next edge, and the
+  // clock runs while the reset is held.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+      ren_q <= 1'b0;
+    end else begin
+      men_q <= en;
+      wen_q <= en & we;
+      ren_q <= en & ~we;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      men_q   <= 1'b0;
-      wen_q   <= 1'b0;
-      ren_q   <= 1'b0;
       capture <= 1'b0;
     end else begin
-      men_q   <= en;
-      wen_q   <= en & we;
-      ren_q   <= en & ~we;
       capture <= ren_q;
     end
   end

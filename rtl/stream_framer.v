@@ -3,6 +3,7 @@ module stream_framer (
   input  wire        host_clk,
   input  wire        host_rst_n,
   input  wire        core_rst_host,
+  input  wire        core_live_host,
   input  wire [31:0] s_axis_tdata,
   input  wire        s_axis_tvalid,
   input  wire        s_axis_tlast,
@@ -31,8 +32,10 @@ module stream_framer (
   wire output_free;
 
   // Pass input words to the FIFO
-  assign s_axis_tready = input_ready;
-  assign input_accept  = s_axis_tvalid & input_ready;
+  // s_axis_tready is low from the fall of core_rst_n, before the FIFO's clear reaches the host side, so every word that
+  // the host sees taken is counted in the packet record below.
+  assign s_axis_tready = input_ready & core_live_host;
+  assign input_accept  = s_axis_tvalid & s_axis_tready;
   assign input_write   = input_accept & ~input_discard;
   assign input_data    = {s_axis_tlast, s_axis_tdata};
 
