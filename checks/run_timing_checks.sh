@@ -45,7 +45,9 @@ clock_tree() {
 
 hold_buffers() {
   [ $# -eq 1 ] || usage
-  session hold_buffers "$build/logs/hold_buffers.log" "$root/checks/hold_buffers.tcl" DATABASE="$1"
+  rm -f "$build/logs/hold_buffers_list.txt"
+  session hold_buffers "$build/logs/hold_buffers.log" "$root/checks/hold_buffers.tcl" DATABASE="$1" \
+    LISTING="$build/logs/hold_buffers_list.txt"
 }
 
 utilization() {
@@ -186,6 +188,14 @@ EOF
     echo "selftest: core_clk latest insertion $good ns before, $bad ns after"
   fi
 
+  # Check the hold buffers of the good database
+  echo "selftest: hold buffers"
+  if ! hold_buffers "$database"; then
+    echo "selftest: hold_buffers fails on the good database"
+    failed=1
+  fi
+  cp "$build/logs/hold_buffers.log" "$folder/hold_buffers_good.log"
+
   # Add hold buffers in bulk
   # One hold<N> buffer ahead of every flop's D pin is far beyond the budget and reaches the
   # synchronizer first stages, so the crossing class fills too.
@@ -214,7 +224,6 @@ foreach inst [$block getInsts] {
 puts "selftest: $added hold buffers added"
 write_db $::env(OUTPUT)
 EOF
-  echo "selftest: hold buffers"
   session selftest "$folder/bulk_hold.log" "$folder/bulk_hold.tcl" DATABASE="$database" \
     OUTPUT="$folder/bulk_hold.odb" || failed=1
   hold_buffers "$folder/bulk_hold.odb"
@@ -224,6 +233,83 @@ EOF
   local crossings=$(figure "$folder/hold_buffers_bad.log" 's/^hold_buffers: crossings +([0-9]+) .*/\1/p')
   if [ -z "$crossings" ] || [ "$crossings" -eq 0 ]; then
     echo "selftest: no crossing hold buffer found among those added"
+    failed=1
+  fi
+
+  # Mark known paths with hold buffers
+  # Each buffer goes ahead of one D pin and must take the class given with it. The FIFO word takes
+  # s_axis_tdata from its port in host_clk, so it is no crossing. The last buffer feeds a converter
+  # register from a core register, a crossing that no entry lists, on which the check must fail.
+  cat >"$folder/marked_hold.tcl" <<'EOF'
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# Find the first register that matches
+proc register {pattern} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [$inst findITerm D] ne "NULL"} {
+      return $inst
+    }
+  }
+  error "no register matches $pattern"
+}
+
+# Put a buffer ahead of a register's D pin
+proc add_buffer {number inst net} {
+  global block master
+  set data [$inst findITerm D]
+  set buffer [odb::dbInst_create $block $master hold$number]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block selftest_marked_net_$number]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $data disconnect
+  $data connect $output
+  puts "selftest: hold$number ahead of [$inst getName]/D"
+}
+
+# Buffer known paths
+foreach {number pattern} {
+  990001 u_host_if.u_input_fifo.memory*
+  990002 u_host_if.input_word*
+  990003 u_conv_if.u_mute_sync.stage?0?*
+  990004 u_conv_if.mute_sync*
+  990005 u_conv_if.offset*
+} {
+  set inst [register $pattern]
+  add_buffer $number $inst [[$inst findITerm D] getNet]
+}
+
+# Feed a converter register from a core register
+add_buffer 990006 [register u_conv_if.toggle_seen*] [[[register dac_mute*] findITerm Q] getNet]
+write_db $::env(OUTPUT)
+EOF
+  session selftest "$folder/marked_hold.log" "$folder/marked_hold.tcl" DATABASE="$database" \
+    OUTPUT="$folder/marked_hold.odb" || failed=1
+  hold_buffers "$folder/marked_hold.odb"
+  status=$?
+  cp "$build/logs/hold_buffers.log" "$folder/hold_buffers_marked.log"
+  cp "$build/logs/hold_buffers_list.txt" "$folder/hold_buffers_marked_list.txt"
+  expect_failure hold_buffers $status "$folder/hold_buffers_marked.log" "does not list" || failed=1
+  local expected buffer class found
+  for expected in 990001:other 990002:crossing 990003:crossing 990004:other 990005:crossing 990006:crossing; do
+    buffer=hold${expected%:*}
+    class=${expected#*:}
+    found=$(figure "$folder/hold_buffers_marked_list.txt" "s/^$buffer ([a-z]+).*/\1/p")
+    if [ "$found" != "$class" ]; then
+      echo "selftest: $buffer classed '$found', expected $class"
+      failed=1
+    else
+      echo "selftest: $buffer classed $class, as it must"
+    fi
+  done
+  local unlisted=$(figure "$folder/hold_buffers_marked.log" 's/^hold_buffers: unlisted crossings at (.*)/\1/p')
+  if [[ "$unlisted" != *hold990006* ]] || [[ "$unlisted" =~ hold99000[1-5] ]]; then
+    echo "selftest: unlisted crossings '$unlisted', expected hold990006 alone among the marked buffers"
     failed=1
   fi
 

@@ -9,12 +9,8 @@ the specification and in the interface description.
 
 Figures that depend on the layout stand in tables marked as generated. Each names the run that it was written from,
 and ``flow/scripts/pin_order.py`` writes it from the routed database and sign-off report of that run. The tables of
-this version come from run ``eco_cand_1``, the candidate of release 1.3.1 (runs/eco_cand_1.rst), written from its
-database of metal revision 0x01 and its sign-off report; ``make views`` of a later run of the same commit checks
-them against that run's database under this name. Metal revision 0x01 keeps every cell, pin and strap of release
-1.3, so the pins, chains, spares and ties tables are release 1.3's (run release_1_3), and of the figures only the
-mean host_clk arrival at the slow corner moved, from 1.71 to 1.70 ns. ``make views`` also requires the LEF and pin
-table to equal release 1.3's; the section Metal revision 0x01 gives what changed.
+this version come from run ``release_1_4`` (runs/release_1_4.rst), and ``make views`` of a later run of the same
+commit checks them against that run's database under this name.
 
 Views
 -----
@@ -889,138 +885,6 @@ The tables below give the centroid of every cluster and the centre of every tie 
    ========================================  ===  =======  ======
 
 .. generated ties end
-
-Metal revision 0x01
--------------------
-
-Release 1.3.1 is release 1.3's layout changed in metal and vias alone, and IDENT reads 0x52560101. It changes one
-function. abort_req now aborts the loop at the first judgement after it has been seen high and sets FAULT.abort_req
-there, and ABORT_FRAMES applies to the three power limits only (interface description, Abort). Every cell of
-release 1.3 keeps its place, its size and its orientation, and no cell is added or removed, so the LEF abstract, the
-pin order, the outline and the supply straps are release 1.3's. You take new GDS, netlists, SPEF and timing models.
-
-The change uses three spare gates of two clusters and the tie pair of IDENT bit 0. Locations are the lower left
-corner of each cell, from run eco_cand_1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Instance
-     - x, y (um)
-     - Function
-   * - sg13g2_and2_1
-     - spare_86_and2_0
-     - 1137.12, 816.48
-     - judge AND request_now, the new abort_req trip term (net eco_abort_request_judged)
-   * - sg13g2_or2_1
-     - spare_86_or2_0
-     - 1140.96, 820.26
-     - the abort start's release 1.3 next state OR the new term, into u_sequencer.abort_start
-   * - sg13g2_or2_1
-     - spare_97_or2_0
-     - 1279.68, 808.92
-     - the aborted level's release 1.3 next state OR the new term, into u_sequencer.abort_state
-   * - sg13g2_tiehi
-     - u_host_if.u_registers.metal_rev[0].u_bit.tie_high
-     - 972.48, 850.50
-     - IDENT bit 0, moved from the sg13g2_tielo beside it at 970.56, 850.50
-
-The connections that change are listed one to a line in ``eco/metal_rev_01.patch_list`` (29 changes). The D pin of
-the FAULT.abort_req set register (``fault_abort_req``) moves to the new term, and the D pins of the abort start
-and the aborted level move to the two OR gates. The release 1.3 terms still feed the OR gates, and the new term
-covers them, because a release 1.3 trip by abort_req implies that the request was seen. The abort_req pass counter
-of release 1.3 stays in place in the base layers and no longer changes any output. The three spares' inputs leave
-their tie nets. The tielo of IDENT bit 0 then drives a net of its own
-(``u_host_if.u_registers.metal_rev[0].u_bit.low``), as the unused tiehi did before.
-
-The GDS is streamed from the kit files below. The stage fails when one of them differs from these checksums.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - SHA-256
-   * - ``$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds``
-     - ``6ee92931ad70eeb8f79ca89fe0d4f38892d9e7e14d1a1b21bfb7118e55bf232f``
-   * - ``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef``
-     - ``aac2cecc5b5f9ba58fdf4ab9de9adcdb800084c08491208d1f9530889626e58e``
-   * - ``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef``
-     - ``c7575039af0b124e1834c407bfb9ac7a2db576d1e3533d98474dad3fbc2af589``
-   * - ``$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt``
-     - ``bec60c325ab5f4b2c141f2c697b6c2b47d87c8404943ee38e375c4adbca27039``
-   * - ``$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map``
-     - ``7a359ddacd8f4517b5986e6cc46c436ba2232aaf6951f7d0f2849c920f338207``
-   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds``
-     - ``a85e0219887fe7b09c569d37a3e180697ef93615e467fb2e208c754a19f3ba42``
-   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef``
-     - ``be365f4b96dc27b1591b8fcc92f144cb7b74f72a399fd6df5adc92e63f44cae3``
-   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds``
-     - ``5ea60dd194594f6587906683e5ca44759d6e847297b99085a4cb889e046cce03``
-   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef``
-     - ``93aced65c204c35cc3a9e0315048346df149b6957fd95787df1a2ee0b1bb274b``
-   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds``
-     - ``2b99aab0f9c140959455b56e9a5da2f639f8525286f2b82cf1ab597f27e6213b``
-   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef``
-     - ``5d6da80c6cb9266cdc2810695899a068f93bdfcd819f7cb4bef5320ed0eb2598``
-   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds``
-     - ``3e069a7f0011eef53f69f8f2015497b123837e4be7d3102a2f9412920e5989d4``
-   * - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef``
-     - ``246405148ef9df63af32d955f20491c4d087678d03cbfec3eb3ad6653fc8d4c3``
-
-The masks were compared layer by layer with the GDS of release 1.3 rebuilt from its sources
-(``checks/gds_masks.py``, run eco_cand_1). Nine masks differ, Metal1 to Metal5 and Via1 to Via4. Every base layer,
-TopVia1, TopMetal1 and every pin, label and boundary layer is the same. The stage fails on a difference outside
-Metal1 to Metal5 and Via1 to Via4.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mask
-     - GDS layer
-     - Polygons of the difference
-     - Area of the difference (um2)
-   * - Metal1
-     - 8/0
-     - 295
-     - 2.294
-   * - Via1
-     - 19/0
-     - 448
-     - 12.236
-   * - Metal2
-     - 10/0
-     - 409
-     - 261.569
-   * - Via2
-     - 29/0
-     - 301
-     - 10.866
-   * - Metal3
-     - 30/0
-     - 177
-     - 252.033
-   * - Via3
-     - 49/0
-     - 76
-     - 2.744
-   * - Metal4
-     - 50/0
-     - 42
-     - 105.937
-   * - Via4
-     - 66/0
-     - 11
-     - 0.397
-   * - Metal5
-     - 67/0
-     - 5
-     - 23.618
-
-Besides the 14 nets that the patch changed, the detailed router moved wires of 131 neighbouring nets, 103 of them
-clock-tree nets by name, within Metal1 to Metal5. The worst slack through any of them is that of the block, +0.078 ns setup at
-the slow corner and +0.014 ns hold at the fast one, both unchanged from release 1.3. The stage times both modes at every corner and reports the slack of every net that the patch or the router
-touched, in ``metal_eco_report.txt`` of the variant ``metal_rev_01``.
 
 SRAM models
 -----------

@@ -137,7 +137,8 @@ insertion delay of the tree pass delay cells at the port.
      - 0 in functional mode
 
 In shift mode (scan_mode = 1, scan_en = 1) every port is held to [0.0, 16.0] against scan_clk, and scan_clk clocks
-every register. The status outputs and the host stream outputs come straight from a register.
+every register. The status outputs and the host stream outputs come straight from a register, except s_axis_tready,
+which is the AND of the input FIFO's ready register and a reset synchronizer of core_rst_n in host_clk.
 
 Converter interface
 -------------------
@@ -173,9 +174,10 @@ host_clk at which tvalid and tready are both high. Each stream carries packets, 
 packet. The block uses no tkeep, tstrb, tid or tuser.
 
 The input stream feeds a 16-word FIFO. s_axis_tready is low while the FIFO is full, and does not depend on
-s_axis_tvalid. The output stream is fed from a second 16-word FIFO. m_axis_tvalid is high only while a word is
-presented, and once high it holds the word until it is taken, except when a reset withdraws it (see Resets). The
-output may pause inside a packet, for example while a readback waits for a pass to end.
+s_axis_tvalid. The parser takes fewer words than s_axis can deliver, so s_axis_tready can fall in a continuous stream.
+The output stream is fed from a second 16-word FIFO. m_axis_tvalid is high only while a word is presented, and once
+high it holds the word until it is taken, except when a reset withdraws it (see Resets). The output may pause inside
+a packet, for example while a readback waits for a pass to end.
 
 Packets are handled strictly one after the other in the order of arrival, and responses leave in the same order. A
 packet is parsed word by word as it arrives, so its effects can begin before its last word has been sent. If the
@@ -279,9 +281,9 @@ what the last write or line pass left in the line, and a line written by TABLE_W
 pass updates it.
 
 The auto and cross tables power up with random contents. The first line pass after every start of the loop
-(CONTROL.run rising, or ABORT_CLEAR while CONTROL.run is 1) writes every line of both with the new line spectra,
-as an averaging shift of 0 would, whatever the profile and AVERAGING. Later passes average with the profile's shift.
-Until that pass has run, a readback of either table returns undefined values.
+(CONTROL.run rising, or ABORT_CLEAR ending an abort while CONTROL.run is 1) writes every line of both with the new
+line spectra, as an averaging shift of 0 would, whatever the profile and AVERAGING. Later passes average with the
+profile's shift. Until that pass has run, a readback of either table returns undefined values.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~
@@ -399,8 +401,8 @@ Addresses that the table does not list read as 0.
      - ABORT_FRAMES
      - read, write
      - 3
-     - [3:0] passes that a power limit must hold before an abort, 1 to 15, and abort_req too at metal revision
-       0x00 (see Abort)
+     - [3:0] passes that a power limit must hold before an abort, 1 to 15, and abort_req too in release 1.3
+       (see Abort)
    * - 0x10
      - STATUS
      - read only
@@ -415,7 +417,7 @@ Addresses that the table does not list read as 0.
      - ABORT_CLEAR
      - write only, reads 0
      -
-     - any value written clears the aborted state
+     - any value written clears the aborted state, no effect while the engine is not aborted
    * - 0x13
      - PASS_CYCLES
      - read only
@@ -425,17 +427,20 @@ Addresses that the table does not list read as 0.
      - CHANNEL_POWER0
      - read only
      -
-     - channel 0 power sum of the last line pass
+     - channel 0 power sum of the last line pass. A read during the line pass (STATUS step 3) returns the partial
+       sum of that pass.
    * - 0x15
      - CHANNEL_POWER1
      - read only
      -
-     - channel 1 power sum of the last line pass
+     - channel 1 power sum of the last line pass. A read during the line pass (STATUS step 3) returns the partial
+       sum of that pass.
    * - 0x16
      - DRIVE_POWER
      - read only
      -
-     - total drive power sum of the last line pass
+     - total drive power sum of the last synthesis load (a read during the synthesis load, step 4, returns the
+       partial sum)
    * - 0x17
      - EXPONENTS
      - read only
@@ -444,8 +449,8 @@ Addresses that the table does not list read as 0.
    * - 0x18
      - IDENT
      - read only
-     - 0x52560100 or 0x52560101
-     - [31:16] block code 0x5256, [15:8] base revision 0x01, [7:0] metal revision (0x00 or 0x01)
+     - 0x52560200 in release 1.4
+     - [31:16] block code 0x5256, [15:8] base revision, [7:0] metal revision (see the table of releases below)
 
 A write takes effect at the second core_clk edge after its value word leaves the input FIFO. A write is refused
 when any rule below holds. A refused write changes no register and sets FAULT.param.
@@ -459,23 +464,32 @@ when any rule below holds. A refused write changes no register and sets FAULT.pa
 IDENT tells you which part you hold. The block code and the base revision are fixed in the RTL, and the base
 revision changes only with a new set of base layers. Each bit of the metal revision is wired to one cell of a pair of
 tie cells (one high, one low) that stand side by side in the layout, so a metal-only revision sets a bit by moving
-one connection. No reset changes IDENT. Its bits 7:0 tell you which of the behaviours below your part has.
+one connection. No reset changes IDENT. A new base layout starts again at metal revision 0x00, so read the whole
+IDENT to tell which of the behaviours below your part has.
 
-.. list-table:: Metal revisions
+.. list-table:: Releases
    :header-rows: 1
 
-   * - Metal revision
+   * - Release
      - IDENT
-     - Release
+     - Base revision
+     - Metal revision
      - Change of function
-   * - 0x00
+   * - 1.3
      - 0x52560100
-     - 1.3
+     - 0x01
+     - 0x00
      - none (base layout)
-   * - 0x01
+   * - 1.3.1
      - 0x52560101
-     - 1.3.1
+     - 0x01
+     - 0x01
      - abort_req aborts at the first judgement after it is seen high, whatever ABORT_FRAMES is (see Abort)
+   * - 1.4
+     - 0x52560200
+     - 0x02
+     - 0x00
+     - new base layers, with abort_req as in release 1.3.1
 
 FAULT bits are sticky. Each is set by its event: a skipped frame (overrun), a late head sample (late), a refused
 register write (param), a malformed packet (packet), and an abort by one of the four causes of Abort (bits 7:4),
@@ -485,11 +499,12 @@ it alone. If a bit is set and cleared in the same cycle, it stays set. status_fa
 ABORT_CLEAR ends the aborted state. When CONTROL.restart_zero is 1, the engine then clears the drive table before the
 loop restarts, otherwise it restarts from the drive table as it stands (which you may load while aborted).
 
-The loop starts when CONTROL.run rises, and again at ABORT_CLEAR while CONTROL.run is 1. After every start, the first
-pass is for the first frame whose 512 samples are all written after the start. When CONTROL.run falls, the drive is
-muted, a tail not yet written is dropped and the output ring is cleared, so nothing of the stopped run is played
-after the next start. STATUS bits 3:0 read the four status outputs, and bits 7:4 read the step code of the sequencer
-(0 while no pass or task runs), which the sequencer description lists.
+The loop starts when CONTROL.run rises, and again when ABORT_CLEAR ends an abort while CONTROL.run is 1. No pass
+starts while CONTROL.run is 0, and the power registers keep their values once the step that the stop finds running
+has ended. After every start, the first pass is for the first frame whose 512 samples are all written after the
+start. When CONTROL.run falls, the drive is muted, a tail not yet written is dropped and the output ring is cleared,
+so nothing of the stopped run is played after the next start. STATUS bits 3:0 read the four status outputs, and
+bits 7:4 read the step code of the sequencer (0 while no pass or task runs), which the sequencer description lists.
 
 The sequencer reads CONTROL, the limits and ABORT_FRAMES as levels. A change written during a pass reaches the next
 pass at the latest, and whether the running pass sees it is free. The first seed of a run is RANDOM_SEED as it stands
@@ -508,41 +523,41 @@ every 256 samples, which is 5 ms at 51.2 kHz.
    * - Cause
      - Holds at a judgement when
      - FAULT bit
-     - Judgements to abort, metal revision 0x00
-     - Judgements to abort, metal revision 0x01
+     - Judgements to abort
    * - abort_req
      - abort_req was high in any core_clk cycle since the previous judgement, or since the loop started
      - 4, abort_req
-     - ABORT_FRAMES in a row
      - 1
    * - channel power high
      - CHANNEL_POWER0 or CHANNEL_POWER1 of this pass is above POWER_HIGH
      - 5, power_high
      - ABORT_FRAMES in a row
-     - ABORT_FRAMES in a row
    * - channel power low
      - CHANNEL_POWER0 or CHANNEL_POWER1 of this pass is below POWER_LOW
      - 6, power_low
      - ABORT_FRAMES in a row
-     - ABORT_FRAMES in a row
    * - drive power high
-     - the total drive power of the previous pass is above DRIVE_HIGH
+     - DRIVE_POWER is above DRIVE_HIGH, and the synthesis load that summed it began after the run's start
      - 7, drive_high
      - ABORT_FRAMES in a row
-     - ABORT_FRAMES in a row
 
-A cause that counts in a row restarts its count at a judgement where it does not hold, and every count restarts
-when the loop stops or aborts. abort_req is synchronized inside the block, so a pulse of one core_clk cycle that
-meets its input budget is seen. A request made while CONTROL.run is 0 or while the engine is aborted is not kept.
-The comparisons are unsigned.
+abort_req aborts the loop at the first judgement after it has been seen high, whatever ABORT_FRAMES is, and
+FAULT.abort_req is set at that judgement. ABORT_FRAMES holds a power limit for several passes so that one noisy power
+estimate does not stop a test. abort_req, however, comes from the amplifier or chassis interlock, which qualifies it
+at its source, and holding it for ABORT_FRAMES passes of 5 ms each (15 ms at the reset value 3, 75 ms at 15) would
+delay an interlock stop for nothing. Release 1.3 (IDENT 0x52560100) counts abort_req like a power limit, ABORT_FRAMES
+judgements in a row.
 
-At metal revision 0x00, abort_req is counted like a power limit. At metal revision 0x01, abort_req aborts the loop
-at the first judgement after it has been seen high, whatever ABORT_FRAMES is, and FAULT.abort_req is set at that
-judgement. ABORT_FRAMES then applies to the three power limits only. ABORT_FRAMES holds a power limit for several
-passes so that one noisy power estimate does not stop a test. abort_req, however, comes from the amplifier or chassis
-interlock, which qualifies it at its source, and holding it for ABORT_FRAMES passes of 5 ms each (15 ms at the reset
-value 3, 75 ms at 15) delays an interlock stop for nothing. The powers, the limits, the time of the judgement, the
-mute and the ring clear are the same in both revisions.
+A cause that counts in a row trips once it has held at least ABORT_FRAMES judgements in a row, so lowering
+ABORT_FRAMES below a running count trips it at the next judgement at which it holds. It restarts its count at a
+judgement where it does not hold, and every count restarts when the loop stops or aborts. A converter reset leaves
+the counts and the request record as they are. abort_req is synchronized inside the block, so a pulse of one core_clk
+cycle that meets its input budget is seen. A request made while CONTROL.run is 0 or while the engine is aborted is not
+kept. The comparisons are unsigned.
+
+The drive power cause never holds at a run's first judgement, because the output ring then holds no drive of that run.
+A start does not clear DRIVE_POWER. It keeps the sum of the last synthesis load begun before the start until the
+run's first synthesis load, and the judgement ignores that sum.
 
 Status outputs
 --------------
@@ -556,14 +571,15 @@ Status outputs
      - CONTROL.run is 1, the engine is not aborted and no converter reset is in progress
    * - status_drive_ready
      - from the cycle after the first corrected drive sample of a pass is written to the output ring, until the next
-       window load starts or the loop stops
+       window load starts or a break (CONTROL.run falling, a converter reset or an abort). A head that runs on after
+       a break does not set it, so it is low from the break on.
    * - status_aborted
      - from any abort cause until ABORT_CLEAR is written
    * - status_fault
      - any FAULT bit is set, one core_clk cycle after the bit
 
-The loop latency is counted from the first core_clk edge after the adc_drdy of a frame's last sample to the rise of
-status_drive_ready. It is at most 28,000 core_clk cycles.
+The loop latency is counted from the first core_clk edge after the conv_clk edge that samples the adc_drdy of a frame's
+last sample, to the rise of status_drive_ready. It is at most 28,000 core_clk cycles.
 
 Resets
 ------
@@ -583,9 +599,12 @@ synchronizer of that reset pin and applies it as a synchronous clear. Every rese
        a response in progress is lost. A table line whose request was already issued is still written. Registers,
        FAULT and tables keep their values, and the engine runs on.
    * - core_rst_n alone
-     - The engine stops and the drive is muted. Registers return to their reset values, the parser is reset and both
-       FIFOs are flushed, so packets in them are lost. The tables keep their contents. The converter side keeps
-       writing samples. On the host side, a packet that was cut is handled as in Cut packets.
+     - The engine stops, the drive is muted and s_axis_tready falls at once. Registers return to their reset values,
+       the parser is reset and both FIFOs are flushed, so packets in them are lost. The tables keep their contents.
+       A table write that was issued to its store before the reset fell is completed whole, and no later one is
+       made during the reset, so a pass, drive clear or TABLE_WRITE that the reset cuts leaves every line either as
+       it was or as that access writes it. The converter side keeps writing samples. On the host side, a packet that
+       was cut is handled as in Cut packets.
    * - conv_rst_n alone
      - The drive is muted, the pending tail is dropped and the core forgets the sample count. The engine waits for a
        full new frame (512 samples written after the reset) before the next pass. adc_drdy is taken again from the
@@ -605,21 +624,26 @@ the pin changes.
    * - host_rst_n falls
      - low at once (asynchronous)
    * - core_rst_n falls
-     - low from edge 4 at the latest, and possibly from edge 3. Words taken on s_axis before then are lost. Words
-       taken on m_axis before then are valid words of their packet.
+     - s_axis_tready low at once (asynchronous). A fall inside the setup and hold window of a host_clk edge at
+       which s_axis_tvalid is high leaves it free whether that word is taken, and the host and the block may then
+       disagree on it. Where the word matters, let core_rst_n fall while s_axis_tvalid is low or away from the rising
+       edge of host_clk. m_axis_tvalid low from edge 4 at the latest, and possibly from edge 3. Words taken on m_axis
+       before then are valid words of their packet.
    * - host_rst_n rises last
      - s_axis_tready may rise from edge 5 and is high from edge 6 at the latest
    * - core_rst_n rises, host_rst_n high for at least 4 edges before
-     - s_axis_tready may rise from edge 3 and is high from edge 4 at the latest. A cut output packet's marker is
-       presented from the same edge.
+     - s_axis_tready may rise from edge 3 and is high from edge 4 at the latest. The host side's copy of the core
+       reset and the input FIFO's clear each release at edge 2, or at edge 3 if their synchronizer misses the rise,
+       and the FIFO is ready one edge after its clear. A cut output packet's marker is presented from the edge at
+       which s_axis_tready rises.
    * - core_rst_n rises less than 4 edges after host_rst_n
      - s_axis_tready may rise from edge 3 and is high from edge 6 at the latest, both counted from the core_rst_n
        rise
 
 If the host was inside an input packet when core_rst_n fell (a word without tlast taken, its tlast not yet taken),
-you can go on sending that packet once s_axis_tready returns. The block takes and discards the words
-through the next tlast, and takes the word after it as a header. A word presented on m_axis and not yet taken when
-the reset arrives is withdrawn.
+you can go on sending that packet once s_axis_tready returns. The block counts every word that the host saw taken,
+because s_axis_tready is low from the fall. It takes and discards the words through the next tlast, and takes the
+word after it as a header. A word presented on m_axis and not yet taken when the reset arrives is withdrawn.
 
 Requests that meet
 ------------------
@@ -634,8 +658,10 @@ Requests that meet
      - a TABLE_WRITE or TABLE_READ and a pass
      - Table lines are accessed only while no pass runs (from window load start to head done). A line request that
        is due during a pass waits, with the rest of its packet in the input FIFO, and the packets behind it wait
-       too. A packet that spans a frame end is split, and its later lines are accessed after the pass. To keep a
-       pass from using a half-loaded table, set CONTROL.hold around a multi-packet load.
+       too. While a line request waits, s_axis takes 17 words from the header of a TABLE_READ on (the header and
+       16 behind it), or 18 from the header of a TABLE_WRITE whose first line waits (the header, word 0 and 16
+       behind them). A packet that spans a frame end is split, and its later lines are accessed after the pass. To
+       keep a pass from using a half-loaded table, set CONTROL.hold around a multi-packet load.
    * - spectral tables
      - two table packets on one line
      - In packet order. A TABLE_READ after a TABLE_WRITE returns the written values.
@@ -671,9 +697,10 @@ Requests that meet
    * - output ring slot
      - the DAC read of slot s at sample time s + d and the head write of the same slot
      - A head sample must be in the ring before its slot is played. A head is late, and sets FAULT.late, when more
-       than d samples have been written since the frame end at the cycle of its first write. A late sample plays
-       either the old or the new word (the order is free). A write that lands within about 7 core cycles after the
-       DAC read of its slot is not flagged.
+       than d samples have been written since the frame end at the cycle of its first write. A late sample plays the
+       old or the new word, and an undefined word where its store meets the DAC read of its slot. Such a store is not
+       flagged, nor is any write that lands within about 7 core cycles after the DAC read of its slot. No head is late
+       while d exceeds the loop latency in samples at your sample rate (d of 14 or more at 51.2 kHz).
    * - output ring slot
      - the DAC read and the tail write of the same slot
      - The tail of drive frame f is written only once the sample count has reached 256f + 256 + d, so after the DAC
@@ -681,4 +708,5 @@ Requests that meet
    * - working store
      - window load, FFT, line pass, synthesis load, head and tail
      - One user at a time, in step order. The tail runs between passes. A frame that ends while a pass or the
-       previous tail is still running is skipped as an overrun.
+       previous tail is still running is skipped as an overrun. The head after a skipped frame overwrites its slots,
+       because a head adds onto the ring only if the tail of the frame just before it was written.

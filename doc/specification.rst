@@ -129,8 +129,9 @@ samples of the frame end, and the tail (i = 256 to 511) can be written only once
 (256f + 255 + d) mod 512, that is once the sample count reaches 256f + 256 + d.
 
 The drive offset must exceed the pass latency in samples (13 at the 28,000-cycle limit and 51.2 kHz) and leave the
-tail time to finish before the next frame end. The legal range is 14 to 248. The register is written only while the
-loop is stopped, and a value outside the range, or a write while the loop runs, is refused and flagged.
+tail time to finish before the next frame end. The legal range is 14 to 248. The register is written only while
+CONTROL.run is 0, and a value outside the range, or a write while CONTROL.run is 1, aborted or not, is refused and
+flagged.
 
 Line phase
 ----------
@@ -214,25 +215,33 @@ and in its last word, so you can see a readback that a pass split.
 Identification
 --------------
 
-The IDENT register (address 0x18, read only) holds the block code 0x5256 in bits 31:16, the base revision 0x01 in
-bits 15:8 and the metal revision in bits 7:0.
+The IDENT register (address 0x18, read only) holds the block code 0x5256 in bits 31:16, the base revision in bits
+15:8 and the metal revision in bits 7:0.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
+     - Base revision
      - Metal revision
      - IDENT
      - Change
    * - 1.3
+     - 0x01
      - 0x00
      - 0x52560100
      - base layout, every metal revision bit on its tielo
    * - 1.3.1
      - 0x01
+     - 0x01
      - 0x52560101
      - bit 0's net moved from its wrapper's tielo to the tiehi beside it, and abort_req trips at its first
        judgement (see Faults and abort)
+   * - 1.4
+     - 0x02
+     - 0x00
+     - 0x52560200
+     - new base layers, every metal revision bit on its tielo, abort_req as in release 1.3.1
 
 The block code and the base revision are constants of the register file, and the base revision is raised only with new
 base layers. Each metal revision bit comes from a ``metal_rev_bit`` wrapper, which holds one sg13g2_tiehi and one
@@ -250,26 +259,28 @@ written after its slot was played is a late drive. Both set status_fault through
 
 Abort mutes the drive from the next sample and sets status_aborted until the host writes ABORT_CLEAR. The causes are
 judged once per pass, at the end of its line pass. They are abort_req, a channel power above POWER_HIGH, a channel
-power below POWER_LOW (a loose or failed accelerometer) and a total drive power above DRIVE_HIGH.
+power below POWER_LOW (a loose or failed accelerometer) and a total drive power above DRIVE_HIGH. The drive power
+cause holds only on a drive power summed by a synthesis load of the running loop, so it never holds at a run's first
+judgement (after CONTROL.run rises or ABORT_CLEAR ends an abort). At that judgement the output ring holds no drive
+of the run, because the stop or the abort cleared it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Metal revision
+   * - Release (IDENT)
      - abort_req
      - Power limits
-   * - 0x00 (release 1.3)
+   * - 1.3 (0x52560100)
      - held for ABORT_FRAMES passes
      - held for ABORT_FRAMES passes
-   * - 0x01 (release 1.3.1)
+   * - 1.3.1 (0x52560101) and 1.4 (0x52560200)
      - trips at the first judgement after it has been seen high
      - held for ABORT_FRAMES passes
 
 ABORT_FRAMES holds a power limit for several passes so that one noisy power estimate does not stop a test. abort_req
 comes from the amplifier or chassis interlock, which qualifies it at its source. Holding it for ABORT_FRAMES passes
-of 5 ms each (15 ms at the reset value 3, 75 ms at 15) delays an interlock stop for nothing, so metal revision 0x01
-trips on it at the first judgement. The powers, the limits, the time of the judgement, the mute and the ring clear
-are the same in both revisions. The exact rules are given in :doc:`interface`, section Abort.
+of 5 ms each (15 ms at the reset value 3, 75 ms at 15) delays an interlock stop for nothing, so the block trips on it
+at the first judgement. The exact rules are given in :doc:`interface`, section Abort.
 
 While aborted, passes freeze D and the averages, and the output ring is cleared. A restart begins from zero drive
 (CONTROL.restart_zero) or from a drive table that the host loads.
@@ -290,10 +301,10 @@ cycles, 50 host_clk cycles, 115 core_clk cycles).
    * - Reset
      - Effect
    * - core_rst_n alone
-     - The engine stops and the DAC is muted. The parser and both FIFOs are cleared, and s_axis_tready and
-       m_axis_tvalid stay low. The converter side keeps writing samples. After the reset the host side discards the
-       rest of an input packet through its tlast, and closes a cut output packet with the marker word 0xC0DEDEAD
-       and tlast.
+     - The engine stops and the DAC is muted. s_axis_tready falls with the pin, m_axis_tvalid a few host_clk edges
+       later, and both stay low while the parser and both FIFOs are cleared. The tables keep their contents. The
+       converter side keeps writing samples. After the reset the host side discards the rest of an input packet
+       through its tlast, and closes a cut output packet with the marker word 0xC0DEDEAD and tlast.
    * - conv_rst_n alone
      - The DAC is muted, the pending tail is dropped, and the core forgets the sample count. The engine waits for a
        full new frame.
@@ -303,8 +314,9 @@ cycles, 50 host_clk cycles, 115 core_clk cycles).
      - Every domain starts from its reset state.
 
 After a core or converter reset, and when an abort starts, the engine clears the output ring before it unmutes the
-DAC. A head whose preceding tail was not written overwrites its slots instead of adding to them, and the DAC does
-not play stale or random ring contents.
+DAC. A head adds onto the ring only if the tail of the frame just before it was written, and otherwise overwrites
+its slots. This covers the first head after a reset or start, after a dropped tail and after a skipped frame, so
+the DAC does not play stale or random ring contents.
 
 Clocks and modes
 ----------------
@@ -1060,15 +1072,16 @@ register behind the gate needs, and an assertion in the unit that owns those reg
      - any step or task, the cycle of a frame end, a start or a drive clear request, and the seed steps
 
 The registers that act while the engine waits stay on the ungated branch: the reset and far reset synchronizers, the
-frame end detection, the abort request synchronizer with the request record and the aborted level, the core side of
-both FIFO pointers, FAULT, the status outputs, and the sequencer's wait state with the nine enables. Only those that
-sample an input in every cycle are clocked in every cycle: the synchronizers, the request record and aborted level,
-the status outputs, tail_due, fault_late, and the pass, MAC, parser and host enables. Every other one changes only
-after an event that registers of its own domain show a cycle ahead (a FIFO write or read, a synchronized pointer or
-sample count that has moved, a fault pulse, a frame end, a start or break, a pending request), so it loads through an
-enable gate of its own, which stays closed while the engine waits. The FIFO enables compare registers only, so the
-words shown to the reader stand in for a read enable that follows a port in the same cycle. The synthesized netlist
-has 66 registers that are clocked in every cycle and 146 behind 13 such gates:
+frame end detection, the abort request synchronizer with the request record, the drive power mark (drive_valid) and
+the aborted level, the core side of both FIFO pointers, FAULT, the status outputs, and the sequencer's wait state with
+the nine enables. Those clocked in every cycle are the ones that sample an input in every cycle (the synchronizers,
+the request record and aborted level, the status outputs, tail_due, fault_late, and the pass, MAC, parser and host
+enables) and two one-bit marks, drive_valid and skip_since_load. Every other one changes only after an event that
+registers of its own domain show a cycle ahead (a FIFO write or read, a synchronized pointer or sample count that has
+moved, a fault pulse, a frame end, a start or break, a pending request), so it loads through an enable gate of its
+own, which stays closed while the engine waits. The FIFO enables compare registers only, so the words shown to the
+reader stand in for a read enable that follows a port in the same cycle. The synthesized netlist has 68 registers
+that are clocked in every cycle and 146 behind 13 such gates:
 
 .. list-table:: Registers on the ungated core_clk branch
    :header-rows: 1
@@ -1084,11 +1097,11 @@ has 66 registers that are clocked in every cycle and 146 behind 13 such gates:
      - 42: the two count stages with the upper parity (25), fill (10), and behind one gate held_changed,
        count_changed, settle (3), view_valid and frame_end
    * - abort_monitor
-     - 4: abort_req synchronizer (2), request record, aborted
+     - 5: abort_req synchronizer (2), request record, drive_valid, aborted
      -
    * - sequencer
-     - 12: the pass, MAC, parser and host enables, tail_due, fault_late, the status outputs with drive_ready and
-       dac_mute (6)
+     - 13: the pass, MAC, parser and host enables, tail_due, fault_late, skip_since_load, the status outputs with
+       drive_ready and dac_mute (6)
      - 30: samples since the frame end (12), start and break detection with frame_taken (4), and behind one gate the
        step (4), the frame, clear, drive clear and tail requests (5) and the five engine enables
    * - host_if FIFOs, core side

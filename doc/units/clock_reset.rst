@@ -2,9 +2,9 @@ clock_reset
 ===========
 
 clock_reset holds every clock and reset structure of the block: a clock mux at the root of each domain, a reset
-synchronizer for each domain, the nine root clock gates of core_clk, and the synchronizers through which a running
-domain learns of another domain's reset. It contains no other logic, so the clock tree scripts can find each root by
-its instance name.
+synchronizer for each domain and one that holds the host input stream during a core reset, the nine root clock gates
+of core_clk, and the synchronizers through which a running domain learns of another domain's reset. It contains no
+other logic, so the clock tree scripts can find each root by its instance name.
 
 Clock roots
 -----------
@@ -85,8 +85,8 @@ lane_en is never high without mac_en, so the lane sees only edges that mac_array
 which step or event raises which enable. The registers that watch other domains or the pins while the engine waits
 stay on core_clk_i: the synchronizers of this unit, frame_detect, the abort request synchronizer and the aborted
 level, the core side of both FIFO pointers, FAULT, the status outputs and the wait state of the sequencer with the
-nine enables. Only the synchronizers, the abort record and level, the status outputs, tail_due, fault_late and the
-pass, MAC, parser and host enables are clocked in every cycle. The others (the FIFO pointers and counts, FAULT, the
+nine enables. Only the synchronizers, the abort record and level, drive_valid, the status outputs, tail_due,
+fault_late, skip_since_load and the pass, MAC, parser and host enables are clocked in every cycle. The others (the FIFO pointers and counts, FAULT, the
 frame detection flags, the count stages, the samples since a frame end, the edge registers, and the step, requests
 and engine enables of the sequencer) load through enable gates that synthesis infers, which stay closed between
 changes.
@@ -121,6 +121,16 @@ through, so shifted data cannot reset a domain.
      - host_clk_i
      - host_rst_i_n
      - host_if host side
+   * - u_core_host_reset
+     - core_rst_n
+     - host_clk_i
+     - core_live_host
+     - none, holds s_axis_tready low in host_if
+
+core_live_host is low from the fall of core_rst_n and rises at the second host_clk edge after the pin rises, or the
+third if the first stage misses the rise. host_if ANDs it into s_axis_tready, so s_axis takes no word while the core
+is in reset. It cannot wait for core_rst_host below, which rises up to three host_clk edges after the fall, because
+the core reset flushes any word taken in those edges. host_rst_n does not reset it.
 
 A domain does not take the reset of another domain as an asynchronous reset, because a running register could then
 sample a half-cleared pointer. Instead, each far reset pin is passed through a ``bit_sync`` in the near clock and reset
@@ -206,6 +216,10 @@ as a value qualified by a synchronized toggle, so no bus is sampled while it cha
      - each reset pin, the other domains
      - ``bit_sync`` as above
      - clock_reset
+   * - core_live_host
+     - core_rst_n pin, host_if host side
+     - ``reset_sync``, asserted with the pin and released by host_clk
+     - clock_reset, gating s_axis_tready in host_if
    * - ring_adc0, ring_adc1, ring_dac
      - conv_if, frame_io
      - two-port macros, port A on conv_clk_i, port B on fio_clk

@@ -278,7 +278,8 @@ Head store reports
 head_write is high in each cycle at whose end the output macro stores a head word, and head_write_slot holds that
 slot. The slots follow head_base, head_base + 1 and so on, one report every other cycle. head_first_write is high with
 the first report, 11 cycles after ola_head_start. The sequencer compares each report with the sample count for its
-late-drive check and raises status_drive_ready after head_first_write. The tail and the clear give no reports.
+late-drive check and sets status_drive_ready from head_first_write (see :doc:`sequencer`, section Status). The tail
+and the clear give no reports.
 
 Collisions
 ----------

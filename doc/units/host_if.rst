@@ -70,6 +70,11 @@ Besides the host streams, host_if has these ports. Every signal on the core side
      - in
      - 1
      - core_rst_n pin synchronized into host_clk, high while the core is in reset
+   * - core_live_host
+     - in
+     - 1
+     - core_rst_n pin through a reset synchronizer in host_clk, low from the fall of the pin until its release in
+       host_clk, ANDed into s_axis_tready
    * - host_rst_core
      - in
      - 1
@@ -161,8 +166,10 @@ The parser reads the input FIFO through a register. The register loads the word 
 write pointer, one register before the one that sets read_valid, shows that word written, so the parser does not
 see the storage multiplexer and the storage word is stable when it is sampled. After each read the register still
 holds the old word for one cycle, so read_valid is low in that cycle and the parser takes at most one word every
-other core_clk cycle (57.5 million words per second, more than the 50 million that s_axis can deliver). The FIFO
-still holds 16 words, and a word reaches the parser in the same cycle as through an unregistered read.
+other core_clk cycle. That bounds the read path at 57.5 million words per second, more than the 50 million that
+s_axis can deliver, but it is not the sustained rate. The parser spends further cycles on register writes, table
+lines and responses, so s_axis_tready can fall in a continuous stream. The FIFO still holds 16 words, and a word
+reaches the parser in the same cycle as through an unregistered read.
 
 Each response word passes a stage register on host_core_clk before it is written into the output FIFO. The count of the
 words held in the FIFO is registered, and includes the write of the cycle in which it is formed. The parser compares the
@@ -297,6 +304,10 @@ Crossings
      - reset pins, near clock
      - bit_sync in clock_reset
      - applied as synchronous clears only
+   * - core_live_host
+     - core_rst_n pin, host_clk
+     - reset_sync in clock_reset
+     - gates s_axis_tready only, asserted with the pin and released at a host_clk edge
 
 Each pointer and storage path must arrive within one period of the faster clock (8.695 ns), and has no hold
 requirement across the crossing (set_max_delay -ignore_clock_latency with set_false_path -hold).
@@ -330,9 +341,10 @@ read pointer only lets it overwrite words that the same reset flushes.
      - host_rst_core clears the input FIFO reader, the output FIFO writer and the parser within 4 core_clk edges.
        Registers, an open table request and its acknowledge record stay.
    * - core alone
-     - core_rst_host clears the input FIFO writer, the output FIFO reader and the m_axis register within 4 host_clk
-       edges. The open-packet records stay, so the framer discards the rest of a cut input packet and queues the
-       marker for a cut output packet
+     - core_live_host lowers s_axis_tready at once, so the open-packet record of the input counts every word that the
+       host saw taken. core_rst_host clears the input FIFO writer, the output FIFO reader and the m_axis register
+       within 4 host_clk edges. The open-packet records stay, so the framer discards the rest of a cut input packet
+       and queues the marker for a cut output packet
      - asynchronous reset of everything, registers included
 
 The longest clear takes 4 host_clk edges (80 ns), and each side leaves reset 2 edges after its pin rises. The
@@ -398,7 +410,8 @@ Unit bench
 tests/unit/host/run.sh compiles the bench with Icarus and runs it six times: seeds 1 and 2 as wired, seeds 3 and 4
 with the far reset pins reaching the synchronizers 12 ns late (a synchronizer that resolves a cycle late, plus wire
 skew), seed 5 with a table port that works as that of mac_array, and seed 6 with both. Icarus cannot read the kit's
-cell models, so the bench uses small behavioural models of the two kit cells in the clock wrappers, and run.sh
+cell models, so the bench uses small behavioural models of the four kit cells in the clock wrappers and the IDENT
+ties (mux, clock gate, tiehi and tielo), and run.sh
 compiles copies of those wrappers whose instance name cell, a word that Icarus reserves, is renamed. The bench
 instantiates clock_reset and host_if. A model of the sequencer drives parser_en, host_en, mac_en and the grant as the
 sequencer does, and a responder on mac_clk answers table requests either one at a time, after a random delay and
@@ -410,9 +423,10 @@ the abort clear pulse and offset_toggle, the parser and host side clocks stoppin
 with and without random passes, a readback split by a pass, both FIFOs full, every malformed packet case, host and
 core resets in the middle of input and output packets, and resets of the minimum length at 40 phases of traffic (host,
 core) and 24 phases (both). A monitor checks s_axis_tready and m_axis_tvalid against the edge bounds of the interface
-description at every host_clk edge, and another checks that requests rise only under the grant and hold their fields.
-Each of the six runs ends with 1,134 passed and 0 failed, 6,804 checks in all, in about 30 s. Faults put into the
+description at every host_clk edge, s_axis_tready also just after each fall of core_rst_n and at every edge while
+it is low, and another checks that requests rise only under the grant and hold their fields.
+Each of the six runs ends with 1,135 passed and 0 failed, 6,810 checks in all, in about 31 s. Faults put into the
 RTL by hand were each caught: no discard after a core reset, no marker, strobes not qualified by parser_en, one
 extra pointer register instead of two (in the runs with late reset pins), a level acknowledge instead of a rising one
 (including the pipelined port), a clear that wins over a fault set, the DRIVE_OFFSET limit, the response mask of the
-24-bit tables, and the room check of the first line.
+24-bit tables, the room check of the first line, and an s_axis_tready that stays high during a core reset.

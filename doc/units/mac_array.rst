@@ -26,6 +26,14 @@ pass inputs run on lane_clk, the root gate of clock_reset (u_lane_gate) that lan
 lane_en is never high without mac_en. The six stores, the table request registers and the
 acknowledge stay on mac_clk, so a host table access between passes clocks them alone.
 
+The six stores keep their rows through a core reset that comes in any pass step or host table
+access. Each store is an sram_1p wrapper, whose macro request pins change only at a clock edge
+(see :doc:`work_store`, section Store wrapper), and mac_en resets to 1, so mac_clk runs while
+the core reset is held. A store write already at the macro pins when the reset falls is made
+whole at the next edge, and no later one is made during the reset. A line pass, drive clear or
+host write that the reset cuts therefore leaves every line either as it was or as that access
+writes it.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 6 8 64
@@ -227,7 +235,7 @@ Hold and abort
 With hold set, the pass measures and averages as usual but leaves D unchanged, and it reads none
 of ref, frf0, frf1 and drive. With aborted set, the pass also leaves the averages unchanged and
 reads neither auto nor cross. It still reads the working store and forms the channel powers, so
-that the host can watch the inputs while the loop is stopped.
+that the host can watch the inputs while the engine is aborted.
 
 Synthesis load
 --------------

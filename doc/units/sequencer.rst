@@ -57,10 +57,10 @@ were written since the start. With c the count at the frame end, the frame numbe
 The frame parity follows the absolute sample count, not the pass number, so that a skipped frame does not turn the
 phase reference of the later frames. Both change only when a frame end is accepted, and they hold through the tail.
 
-A start is CONTROL.run rising, or ABORT_CLEAR while CONTROL.run is 1 (loop_start, a rise of loop_on, which is
-CONTROL.run while the engine is not aborted). It restarts the fill counter, so the first frame end after a start is the
-one at which 512 samples have been written since the start. A start also drops a frame end that was accepted before it
-and still waits for its window load.
+A start is CONTROL.run rising, or ABORT_CLEAR ending an abort while CONTROL.run is 1 (loop_start, a rise of loop_on,
+which is CONTROL.run while the engine is not aborted). It restarts the fill counter, so the first frame end after a
+start is the one at which 512 samples have been written since the start. A start also drops a frame end that was
+accepted before it and still waits for its window load.
 
 A converter reset is a break, not a start. The fill counter stays at 0 while the view is invalid, and conv_if's count
 restarts at 0, so the first pass after the reset is for frame 1 (c = 512), the first full frame after it. The seeds
@@ -177,25 +177,30 @@ due and nothing of higher priority waits. A break drops a pending tail. A head t
 the ring clear is still needed, leaves no tail pending, so no tail or head of the broken run is written after the ring
 clear.
 
-A head adds onto the ring only if the tail of the frame just before it was written. The sequencer sets
-ola_overwrite = 1 for a head when no tail completed since the last window load, which covers the first pass after any
-start, a dropped tail and a skipped frame.
+A head adds onto the ring only if the tail of the frame just before it was written. At each window load the sequencer
+sets ola_overwrite = 0 only if a tail completed since the previous window load (tail_follows) with no break after it,
+and no frame end was skipped since that load (skip_since_load). A skip does not clear tail_follows for good, because
+the tail of the frame before the skipped one can still complete after the skip, while the tail of the skipped frame
+itself is never written. ola_overwrite is therefore 1 for the first pass after any start or reset, after a dropped
+tail and after a skipped frame. A skip in the cycle of a window load counts for the load after it.
 
 Overrun and late drive
 ----------------------
 
 A frame end that arrives while a pass runs (window load to head done), while a frame end waits, or while a tail is
-pending or running, is skipped. fault_overrun pulses for one cycle (FAULT.overrun), and the next head overwrites. The
-pass or tail in progress completes.
+pending or running, is skipped. fault_overrun pulses for one cycle (FAULT.overrun), and the next head overwrites (see
+Tail). The pass or tail in progress completes.
 
 The first sample of the head (i = 0, slot (256f + 256) mod 512) is played at sample time 256f + 256 + d. The sequencer
 checks it when frame_io pulses head_first_write, the cycle in which the word is stored in the macro. The write is late
 when n - c > d, that is when the core has already seen sample 256f + 256 + d stored. fault_late then pulses for one
 cycle (FAULT.late). conv_if reads the DAC slot at the same conv_clk edge at which it publishes the count that
 includes that sample, so a write flagged late certainly missed its slot. A write that lands less than about seven
-core_clk cycles after the DAC read (the synchronizer, the two count stages and the comparison) is not flagged, and the
-word played for that sample is then either the old or the new one. The later head samples are written every other
-cycle while their play times are a sample period apart, so only the first one is checked.
+core_clk cycles after the DAC read (the synchronizer, the two count stages and the comparison) is not flagged. A late
+sample plays the old or the new word, and an undefined word where its store meets the DAC read of its slot. Such a
+store is not flagged. No head is late while d exceeds the loop latency in samples at your sample rate (d of 14 or
+more at 51.2 kHz). The later head samples are written every other cycle while their play times are a sample period
+apart, so only the first one is checked.
 
 Mute and ring clear
 -------------------
@@ -221,51 +226,47 @@ engine is not aborted and the pass is not frozen.
    * - Cause
      - Holds for a pass when
      - FAULT bit
-     - Trips at metal revision 0x00
-     - Trips at metal revision 0x01
+     - Trips
    * - abort_req
      - the synchronized abort_req was high at any time since the previous judgement
      - 4, abort_req
-     - request_passes reaches ABORT_FRAMES
      - at the first judgement at which it holds (request_trip = request_now)
    * - channel power high
      - power0 > POWER_HIGH or power1 > POWER_HIGH
      - 5, power_high
-     - high_passes reaches ABORT_FRAMES
-     - as 0x00
+     - when high_passes reaches at least ABORT_FRAMES
    * - channel power low
      - power0 < POWER_LOW or power1 < POWER_LOW
      - 6, power_low
-     - low_passes reaches ABORT_FRAMES
-     - as 0x00
+     - when low_passes reaches at least ABORT_FRAMES
    * - drive power high
-     - power_drive > DRIVE_HIGH
+     - drive_valid = 1 and power_drive > DRIVE_HIGH
      - 7, drive_high
-     - drive_passes reaches ABORT_FRAMES
-     - as 0x00
+     - when drive_passes reaches at least ABORT_FRAMES
 
 All comparisons are unsigned. power0 and power1 are the channel powers of the line pass of this pass. power_drive is
-summed by mac_array during the synthesis load, so it is the drive power of the previous pass. Each counter is a 4-bit
-count of consecutive passes for which its cause held, which a pass without the cause clears. When a cause trips, the
-monitor sets aborted and pulses the FAULT bit of every cause that tripped. The decision is two cycles after
-line_done, inside the drain of the line pass, so the pass ends there. ABORT_FRAMES cannot be 0 here, because the
-register refuses that value and keeps its old one.
+summed by mac_array during the synthesis load, and a start does not clear it. drive_valid, on core_clk_i, is cleared
+by a start and set when the sequencer enters the synthesis load step of a pass (synth_load), so the drive cause holds
+only on a drive power summed by a synthesis load of the running loop, and never at a run's first judgement. A
+synthesis load that began before the start does not set it. Each counter is a 4-bit count of consecutive passes for
+which its power cause held, which a pass without the cause clears and which stops at 15. A cause trips once its count
+is at least ABORT_FRAMES, so lowering ABORT_FRAMES below a running count trips it at the next judgement at which it
+holds. When a cause trips, the monitor sets aborted and pulses the FAULT bit of every cause that tripped. The decision
+is two cycles after line_done, inside the drain of the line pass, so the pass ends there. ABORT_FRAMES cannot be 0
+here, because the register refuses that value and keeps its old one.
 
-The RTL in rtl/ is metal revision 0x00. At metal revision 0x01, abort_req trips at the first judgement after it has been
-seen high, whatever ABORT_FRAMES is, and ABORT_FRAMES applies to the three power causes only. The amplifier or chassis
-interlock that drives abort_req qualifies it at its source, so holding it for ABORT_FRAMES passes of 5 ms each would
-only delay the stop (see the interface description, section Abort). ``make eco-sources`` writes the 0x01 source to
-build/eco/rtl by applying the patch in eco/, which drops request_passes. The change is combinational on registers that
-0x00 already has: the request record (request_seen), which holds a pulse between judgements on core_clk_i while pass_clk
-is stopped, the per-pass request register (request_now) and FAULT bit 4. No register or clock sink is added. In the 0x01
-layout the cells of request_passes stay in place with their outputs unloaded.
+abort_req trips at the first judgement after it has been seen high, whatever ABORT_FRAMES is, and ABORT_FRAMES applies
+to the three power causes only. The amplifier or chassis interlock that drives abort_req qualifies it at its source,
+so holding it for ABORT_FRAMES passes of 5 ms each would only delay the stop (see the interface description, section
+Abort). The request record (request_seen) holds a pulse between judgements on core_clk_i while pass_clk is stopped.
 
 Note that the loop starts from the drive table as it stands, often zero, so the channel powers are small at first.
 POWER_LOW should be raised only once the drive has built up, or the low limit aborts the loop after ABORT_FRAMES passes.
 
-While aborted or stopped, the counters and the request record are held at zero. While aborted, passes end after the line
-pass, mac_array freezes D and the averages (the aborted level), and the output ring is cleared and muted. ABORT_CLEAR
-ends the abort. If an abort and ABORT_CLEAR meet in one cycle, the engine stays aborted.
+While aborted or stopped, the counters and the request record are held at zero. A converter reset leaves them as
+they are. While aborted, passes end after the line pass, mac_array freezes D and the averages (the aborted level),
+and the output ring is cleared and muted. ABORT_CLEAR ends the abort. If an abort and ABORT_CLEAR meet in one cycle,
+the engine stays aborted.
 
 Restart and seeds
 -----------------
@@ -391,9 +392,10 @@ Clocks
 ------
 
 The registers that watch the converter, the pins and the host while the engine waits are on core_clk_i. Only these
-are clocked in every cycle: tail_due, fault_late, the status outputs, the pass, MAC, parser and host enables, the
-sample count synchronizer of frame_detect, and the request synchronizer, request record and aborted level of
-abort_monitor. The others on core_clk_i load through enable gates that synthesis infers from their enables:
+are clocked in every cycle: tail_due, fault_late, skip_since_load, the status outputs, the pass, MAC, parser and host
+enables, the sample count synchronizer of frame_detect, and the request synchronizer, request record, drive_valid and
+aborted level of abort_monitor. The others on core_clk_i load through enable gates that synthesis infers from their
+enables:
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +464,10 @@ Every status output is a register on core_clk_i. The counters and exponents are 
    * - status_running
      - CONTROL.run = 1, not aborted, conv_rst_core = 0
    * - status_drive_ready
-     - set in the cycle after head_first_write, cleared in the cycle after window_start and at every break. The pin
-       register drives the pin alone, and an equal register (drive_ready) feeds STATUS, because the pin has a 4.0 ns
-       output budget.
+     - set in the cycle after head_first_write while no ring clear is needed, cleared in the cycle after window_start
+       and in the cycle after every break. A head that runs on after a break does not set it, because the break has
+       set clear_needed, so it is low from the break on. The pin register drives the pin alone, and an equal register
+       (drive_ready) feeds STATUS, because the pin has a 4.0 ns output budget.
    * - status_aborted
      - aborted, one cycle after the monitor
    * - status_fault

@@ -19,7 +19,8 @@ to it. The sequencer selects the user with work_owner. All three users see the s
    * - 3
      - none, the store is idle
 
-The store runs on work_clk, a root gate of core_clk, and is reset by core_rst_i_n.
+The store runs on work_clk, a root gate of core_clk, and is reset by core_rst_i_n. work_en resets to 1, so work_clk
+runs while the core reset is held.
 
 Ports
 -----
@@ -84,9 +85,9 @@ and [23:0].
 Size and timing
 ---------------
 
-flow/unit_timing.sh on work_store alone gives 851 cells, of which 344 are tie cells (the constant macro pins of the
-wrapper and the reset pins of its data registers), and a worst setup slack of +1.33 ns, on the read access of the
-macro into the read data register. In the run of fft_engine with work_store and sine_table the same path is the worst of the
+flow/unit_timing.sh on work_store alone gives 858 cells, of which 347 are tie cells (the constant macro pins of the
+wrapper and the reset pins of its data and request registers), and a worst setup slack of +1.33 ns, on the read
+access of the macro into the read data register. In the run of fft_engine with work_store and sine_table the same path is the worst of the
 group, and the write data path from fft_engine through the multiplexer into the wrapper has +2.04 ns.
 
 Store wrapper
@@ -118,7 +119,15 @@ select the kit macro, and a size that is not listed below has no macro.
 The macro is chosen in a generate block named kit, so it sits at the path of the store plus kit.macro (for example
 u_mac_array.u_auto.kit.macro). The floorplan script finds each macro by the path of the store and the master name.
 
+The request registers that drive A_MEN, A_WEN and A_REN are cleared by rst_n at the next clock edge, not at once, so
+these pins change only at A_CLK edges. The kit does not define what the macro does to the addressed row when one of
+them changes inside its setup and hold window around A_CLK. The clock of every store must therefore run while the
+core reset is held, which the sequencer ensures by resetting every root gate enable to 1. A request registered before
+the core reset falls is carried out whole at the next edge, and none follows it until the reset ends, so a core reset
+in any pass step or host table access leaves every row either as it was or as that access writes it. The read capture
+register keeps its asynchronous reset.
+
 tests/equiv/run.sh proves the wrapper equal, at each size, to the separate wrapper that the size had before, which
 is kept in tests/equiv. The macro is cut out as a black box on both sides, so the proof covers the request and read
 registers and every tied macro pin, but not the macro itself. tests/equiv/run.sh --selftest breaks the read enable
-in a copy and shows every size failing.
+in one copy and gives the request registers an asynchronous reset in another, and shows every size of both failing.

@@ -23,20 +23,25 @@ prove() {
   return 1
 }
 
-# Break one request bit in a copy, so every size must fail
+# Spoil two copies, so every size must fail on each
+# The first reads on a write, the second clears the request registers at once in reset again.
 if [ "${1:-}" = "--selftest" ]; then
-  sed 's/ren_q   <= en \& ~we;/ren_q   <= en;/' "$gate" > "$work/sram_1p.v"
-  if cmp -s "$gate" "$work/sram_1p.v"; then
-    echo "equiv selftest: could not alter the copy"
-    echo "FAIL"
-    exit 1
-  fi
+  sed 's/\(ren_q *<= *\)en \& ~we;/\1en;/' "$gate" > "$work/read_on_write.v"
+  sed '0,/always @(posedge clk) begin/s//always @(posedge clk or negedge rst_n) begin/' "$gate" > "$work/async_request.v"
   caught=0
-  for size in 512x64 256x64 256x48; do
-    prove "$size" "$work/sram_1p.v" || caught=$((caught + 1))
+  for spoiled in read_on_write async_request; do
+    if cmp -s "$gate" "$work/$spoiled.v"; then
+      echo "equiv selftest: could not make the $spoiled copy"
+      echo "FAIL"
+      exit 1
+    fi
+    echo "equiv selftest: $spoiled copy"
+    for size in 512x64 256x64 256x48; do
+      prove "$size" "$work/$spoiled.v" || caught=$((caught + 1))
+    done
   done
-  echo "equiv selftest: $caught of 3 altered sizes fail"
-  [ "$caught" -eq 3 ] && { echo "PASS"; exit 0; }
+  echo "equiv selftest: $caught of 6 spoiled sizes fail"
+  [ "$caught" -eq 6 ] && { echo "PASS"; exit 0; }
   echo "FAIL"
   exit 1
 fi

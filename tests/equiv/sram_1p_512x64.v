@@ -18,16 +18,24 @@ module sram_1p_512x64 (
   wire [63:0]  dout;
 
   // register the request at the macro pins
+  // The request pins change only at a clock edge, so the reset clears them at the next edge. The read capture
+  // keeps its asynchronous reset.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+      ren_q <= 1'b0;
+    end else begin
+      men_q <= en;
+      wen_q <= en & we;
+      ren_q <= en & ~we;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      men_q   <= 1'b0;
-      wen_q   <= 1'b0;
-      ren_q   <= 1'b0;
       capture <= 1'b0;
     end else begin
-      men_q   <= en;
-      wen_q   <= en & we;
-      ren_q   <= en & ~we;
       capture <= ren_q;
     end
   end

@@ -20,8 +20,10 @@ module host_if_tb;
   localparam [7:0] CHANNEL_POWER1 = 8'h15;
   localparam [7:0] DRIVE_POWER    = 8'h16;
   localparam [7:0] EXPONENTS      = 8'h17;
+  localparam [7:0] IDENT          = 8'h18;
 
   localparam [31:0] MARKER = 32'hC0DEDEAD;
+  localparam [31:0] IDENT_VALUE = 32'h5256_0200;
   localparam real   RESET_NS = 1000.0;
 
   // Clocks, asynchronous to one another
@@ -86,6 +88,8 @@ module host_if_tb;
   wire  core_rst_conv;
   wire  host_rst_seen_core;
   wire  core_rst_seen_host;
+  wire  core_live_host;
+  wire  core_live_seen_host;
 
   clock_reset u_clocks (
     .core_clk      (core_clk),
@@ -124,7 +128,8 @@ module host_if_tb;
     .conv_rst_core (conv_rst_core),
     .host_rst_core (host_rst_seen_core),
     .core_rst_host (core_rst_seen_host),
-    .core_rst_conv (core_rst_conv)
+    .core_rst_conv (core_rst_conv),
+    .core_live_host (core_live_seen_host)
   );
 
   // With +skew, the far reset pins reach the synchronizers 12 ns late. This stands for a synchronizer that resolves
@@ -160,8 +165,19 @@ module host_if_tb;
     .q     (core_pin_host)
   );
 
-  assign host_rst_core = skew ? ~host_pin_core : host_rst_seen_core;
-  assign core_rst_host = skew ? ~core_pin_host : core_rst_seen_host;
+  // Release the input stream late as well, but still hold it from the fall of the pin
+  wire core_live_late;
+
+  reset_sync u_core_live_sync (
+    .clk       (host_clk_i),
+    .rst_in_n  (core_rst_n & core_pin_late),
+    .scan_mode (1'b0),
+    .rst_out_n (core_live_late)
+  );
+
+  assign host_rst_core  = skew ? ~host_pin_core : host_rst_seen_core;
+  assign core_rst_host  = skew ? ~core_pin_host : core_rst_seen_host;
+  assign core_live_host = skew ? core_live_late : core_live_seen_host;
 
   // Device under test
   logic [31:0] s_axis_tdata = 32'd0;
@@ -223,6 +239,7 @@ module host_if_tb;
     .host_clk           (host_clk_i),
     .host_rst_n         (host_rst_i_n),
     .core_rst_host      (core_rst_host),
+    .core_live_host     (core_live_host),
     .core_clk           (core_clk_i),
     .core_rst_n         (core_rst_i_n),
     .host_rst_core      (host_rst_core),
@@ -455,6 +472,7 @@ module host_if_tb;
   integer send_rate = 80;
   integer words_taken = 0;
   logic   sender_open = 1'b0;
+  logic   sender_offers = 1'b0;
   logic [32:0] dropped_word;
 
   always @(posedge host_clk) begin : sender
@@ -469,18 +487,20 @@ module host_if_tb;
     if (!host_rst_n) begin
       sender_open = 1'b0;
     end
+    // Note the offer at the edge, because s_axis_tvalid follows 1 ns later
     if (!host_rst_n) begin
-      s_axis_tvalid <= #1 1'b0;
+      sender_offers = 1'b0;
     end else if (s_axis_tvalid && !taken) begin
-      s_axis_tvalid <= #1 1'b1;
+      sender_offers = 1'b1;
     end else if ((send_queue.size() > 0) && (random_range(0, 99) < send_rate)) begin
       head = send_queue[0];
-      s_axis_tvalid <= #1 1'b1;
+      sender_offers = 1'b1;
       s_axis_tdata  <= #1 head[31:0];
       s_axis_tlast  <= #1 head[32];
     end else begin
-      s_axis_tvalid <= #1 1'b0;
+      sender_offers = 1'b0;
     end
+    s_axis_tvalid <= #1 sender_offers;
   end
 
   // Host receiver and response checker
@@ -614,9 +634,13 @@ module host_if_tb;
       $display("%0t reset: stream active in host reset", $realtime);
     end
     core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
-    if ((core_low_edges >= 4) && (s_axis_tready || m_axis_tvalid)) begin
+    if ((core_low_edges >= 1) && s_axis_tready) begin
       reset_errors = reset_errors + 1;
-      $display("%0t reset: stream active %0d edges into core reset", $realtime, core_low_edges);
+      $display("%0t reset: tready high %0d edges into core reset", $realtime, core_low_edges);
+    end
+    if ((core_low_edges >= 4) && m_axis_tvalid) begin
+      reset_errors = reset_errors + 1;
+      $display("%0t reset: tvalid high %0d edges into core reset", $realtime, core_low_edges);
     end
     host_high_edges = host_rst_n ? host_high_edges + 1 : 0;
     core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
@@ -644,6 +668,22 @@ module host_if_tb;
           $display("%0t reset: tready low 6 edges after release", $realtime);
         end
       end
+    end
+  end
+
+  // Check s_axis_tready at the fall of the core reset pin
+  integer ready_falls = 0;
+
+  always @(negedge core_rst_n) begin : ready_at_fall
+    logic ready_before;
+    ready_before = dut.u_framer.input_ready;
+    #0.01;
+    if (ready_before) begin
+      ready_falls = ready_falls + 1;
+    end
+    if (s_axis_tready) begin
+      reset_errors = reset_errors + 1;
+      $display("%0t reset: tready still high after the fall of core_rst_n", $realtime);
     end
   end
 
@@ -730,6 +770,7 @@ module host_if_tb;
       CHANNEL_POWER1: model_read = power1;
       DRIVE_POWER:    model_read = power_drive;
       EXPONENTS:      model_read = {20'd0, inv_exponent, 4'd0, fwd_exponent};
+      IDENT:          model_read = IDENT_VALUE;
       default:        model_read = 32'd0;
     endcase
   endfunction
@@ -882,7 +923,7 @@ module host_if_tb;
     logic [32:0] word;
     keep = 0;
     kept_new_packet = 1'b0;
-    if (sender_open || s_axis_tvalid) begin
+    if (sender_open || sender_offers) begin
       for (index = 0; index < send_queue.size(); index = index + 1) begin
         word = send_queue[index];
         if ((keep == 0) && word[32]) begin
@@ -894,6 +935,26 @@ module host_if_tb;
     end
     while (send_queue.size() > keep) begin
       dropped_word = send_queue.pop_back();
+    end
+  endtask
+
+  // Expect the reset values from a register read that the host presented at the fall
+  // The read is the last packet queued, and s_axis takes it only after the reset.
+  task automatic serve_kept_read();
+    integer      last;
+    logic [31:0] header;
+    last = expect_data.size() - 1;
+    if (kept_new_packet && (kept_head[32:28] == {1'b1, 4'h2})) begin
+      header = (last >= 1) ? expect_data[last - 1] : 32'd0;
+      if ((last < 1) || (header[31:16] != kept_head[31:16]) || !expect_last[last]) begin
+        receive_errors = receive_errors + 1;
+        $display("%0t receive: the read presented at the fall is not the last one queued", $realtime);
+      end else begin
+        expect_data[last] = model_read(kept_head[23:16]);
+        expect_optional[last - 1] = 1'b0;
+        expect_optional[last]     = 1'b0;
+        mandatory = mandatory + 2;
+      end
     end
   endtask
 
@@ -1353,6 +1414,7 @@ module host_if_tb;
         trim_to_open_packet();
         make_optional();
         pulse_core_reset();
+        serve_kept_read();
       end else begin
         core_rst_n = 1'b0;
         #(random_range(0, 150) + 0.25);
@@ -1390,6 +1452,9 @@ module host_if_tb;
     cut_allowed = 1'b0;
     check_registers("sweep");
     check_tables("sweep");
+    if (kind == 1) begin
+      check(ready_falls > 0, "sweep: a core reset fell while the input FIFO was ready");
+    end
   endtask
 
   // Watchdog

@@ -13,8 +13,9 @@ done
 echo "run.sh: compiling"
 iverilog -g2012 -o "$out/host_if_tb" -s host_if_tb \
   tests/unit/host/host_if_tb.sv tests/unit/host/sg13g2_mux2_2.v tests/unit/host/sg13g2_slgcp_1.v \
+  tests/unit/host/sg13g2_tiehi.v tests/unit/host/sg13g2_tielo.v \
   rtl/clock_reset.v "$out/clock_mux.v" "$out/clock_gate.v" rtl/reset_sync.v rtl/bit_sync.v rtl/bus_sync.v \
-  rtl/host_if.v rtl/async_fifo.v rtl/stream_framer.v rtl/packet_parser.v rtl/register_file.v \
+  rtl/host_if.v rtl/async_fifo.v rtl/stream_framer.v rtl/packet_parser.v rtl/register_file.v rtl/metal_rev_bit.v \
   rtl/response_builder.v rtl/table_master.v
 
 # Run the seeds, with late far resets (+skew) and the pipelined table port
