@@ -88,8 +88,9 @@ own shift timing holds. Their only clock is scan_clk, whose pin carries the inse
 tree path. Every input except the clock pins, scan_mode and scan_en has setup and hold arcs against scan_clk, and
 every output has a clock-to-output arc from it. Each scan_in bit is timed to the first element of its chain and each
 scan_out bit from the last one. The other data inputs end at the D pins of scan flops, which the kit's flop model
-times even while scan_en is high. On release 1.3's layout (run release_1_3) the shift models hold setup and hold arcs at 96 inputs and
-clock-to-output arcs at 80 outputs. Both sets of models describe the same cell, ``rhodesite_vce``, so for a shift
+times even while scan_en is high. On release 1.4's layout (run release_1_4) the shift models hold setup and hold arcs at 96 inputs and
+clock-to-output arcs at 80 outputs, and one combinational arc, from core_rst_n to s_axis_tready, since scan_mode
+passes the reset port straight to the gate that holds s_axis_tready low while the core is in reset. Both sets of models describe the same cell, ``rhodesite_vce``, so for a shift
 analysis you load the shift libraries in place of the functional ones.
 
 Before ``make views`` ends, ``flow/scripts/views_readback.py`` reads the views back and fails on any mismatch. OpenROAD
@@ -102,10 +103,10 @@ slow to fast (at every output in shift mode). KLayout reads the GDS, whose top c
 the DEF die area and hold the SRAM layouts. The pins of the abstract, the models and both netlists must agree, and
 both constraint files must read on the netlist without any file from outside the views.
 
-``make views`` on release 1.3's repaired layout (run release_1_3, folder base_eco) gave the following read-back.
+``make views`` on release 1.4's repaired layout (run release_1_4, folder base_eco) gave the following read-back.
 The difference is the model's slack less that of the netlist, the largest over the paths compared.
 
-.. list-table:: Read-back of run release_1_3
+.. list-table:: Read-back of run release_1_4
    :header-rows: 1
 
    * - Mode
@@ -115,27 +116,35 @@ The difference is the model's slack less that of the netlist, the largest over t
    * - func
      - slow
      - 4
-     - +7.2 ps, host output hold
+     - +9.7 ps, host output hold
    * - func
      - typ
      - 4
-     - +3.5 ps, host output hold
+     - +5.5 ps, host output hold
    * - func
      - fast
      - 4
-     - +1.6 ps, host output hold
+     - +2.8 ps, host output hold
    * - shift
      - slow
      - 352
-     - +14.6 ps, scan_out[6] hold
+     - +29.9 ps, s_axis_tready hold, over the 20 ps rule: the read-back fails
    * - shift
      - typ
      - 352
-     - +7.0 ps, scan_out[6] hold
+     - +15.6 ps, s_axis_tready hold
    * - shift
      - fast
      - 352
-     - +5.1 ps, status_drive_ready setup
+     - +9.7 ps, s_axis_tready hold
+
+The shift models are optimistic for hold at s_axis_tready. OpenSTA's write_timing_model gives the combinational arc
+from core_rst_n one delay table, taken from the late analysis, in which the slews at the reset's bypass multiplexer
+and at the NAND gate that joins the reset with the input FIFO's write_ready are those of their slowest inputs. The
+netlist's early analysis takes the faster slews there, and its core_rst_n to s_axis_tready fall is 2.691 ns at the
+slow corner against the model's 2.721 ns.
+The hold slack at the port is +2.69 ns either way. Time s_axis_tready hold in shift mode on the netlist and SPEF,
+or take 30 ps off the model's arc, until the models carry early and late tables.
 
 Outline and orientation
 -----------------------
@@ -625,8 +634,8 @@ from the feed points, and your grid from the pads to the feed points may drop th
 The block carries its own decoupling: 1,439 pF of sg13g2_decap_8 and sg13g2_decap_4 cells in the free space of the
 rows, locked in place, about 20 times the charge that the loop pass switches in one core_clk cycle, so the decap alone
 holds the rail within 5% over that cycle. The capacitance per cell (35.5 fF for sg13g2_decap_8) is an estimate from a
-simulation of the kit's device netlist, derived in the specification under Power and routing. Release 1.3 (run
-release_1_3) holds 38,400 sg13g2_decap_8 and 4,236 sg13g2_decap_4 cells, 1,439.02 pF in 518,454 um2, none in the six
+simulation of the kit's device netlist, derived in the specification under Power and routing. Release 1.4 (run
+release_1_4) holds 38,424 sg13g2_decap_8 and 4,189 sg13g2_decap_4 cells, 1,439.04 pF in 518,418 um2, none in the six
 rows beside each SRAM's pin row. Their leakage is in the block's power figures.
 
 Keep-outs
