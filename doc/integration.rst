@@ -924,14 +924,14 @@ macro.
 Open items
 ----------
 
-- Release 1.3 is signed off with every target of the specification met: the clock arrivals of each domain spread by
-  at most 0.454 ns inside the block at the slow corner (scan_clk in shift mode; 0.405 ns for core_clk), the
-  deepest core_clk sink is 2.576 ns from its pin and the deepest scan_clk sink 2.452 ns, and idle power is 13.2% of
-  loop-pass power. The mean arrivals in the generated figures are what your timing sees. The README's targets table
-  gives every figure.
+- Release 1.4 is signed off with every target of the specification met: the clock arrivals of each domain spread by
+  at most 0.418 ns inside the block at the slow corner (conv_clk, and scan_clk in shift mode; 0.368 ns for
+  core_clk), the deepest core_clk sink is 2.505 ns from its pin and the deepest scan_clk sink 2.408 ns, and idle
+  power is 13.6% of loop-pass power. The mean arrivals in the generated figures are what your timing sees. The
+  README's targets table gives every figure.
 - Sign-off of the block still holds its static drop to the whole 3%. Its 1% share is not yet a separate limit.
-- At the slow corner the shift model gives scan_out[6] 14.6 ps more hold slack than the netlist, under the
-  read-back's 20 ps limit, so a later layout may fail the read-back there.
+- At the slow corner the shift model gives s_axis_tready 29.9 ps more hold slack than the netlist, over the
+  read-back's 20 ps limit, so ``make views`` fails (section Views).
 - The abstract carries no antenna metal area from inside the block.
 - The slow and fast SPEF scale one typical extraction, because the kit gives OpenROAD one set of extraction rules.
 

@@ -642,9 +642,10 @@ The run ends with a line "N passed, N failed".
 Size and timing
 ---------------
 
-The figures come from ``flow/unit_timing.sh`` at 8.695 ns with CLOCKS=clk. The cell counts leave
-out the tie cells that the script places on each tied pin (3,653 in mac_array, 1,670 in the lane),
-which the flow's synthesis replaces with a single cell.
+The figures come from ``flow/unit_timing.sh`` at 8.695 ns with CLOCKS=clk on release 1.4's RTL (runs unit_mac_1_4,
+unit_macks_1_4, unit_lane_1_4 and unit_dot_1_4, with --ignore-assertions and every file of rtl/). The cell counts
+leave out the tie cells that the script places on each tied pin (3,778 in mac_array, 1,767 in the lane, 103 in
+dot_product), which the flow's synthesis replaces with a single cell.
 
 .. list-table::
    :header-rows: 1
@@ -655,29 +656,29 @@ which the flow's synthesis replaces with a single cell.
      - Flip-flops
      - Worst slack
    * - mac_array
-     - 18,042
-     - 2,707
-     - +1.24 ns
+     - 18,117
+     - 2,821
+     - +1.91 ns
    * - mac_array, Kogge-Stone carries
-     - 18,432
-     - 2,707
-     - +1.70 ns
+     - 18,592
+     - 2,821
+     - +1.91 ns
    * - mac_lane alone
-     - 15,173
-     - 1,693
-     - +1.08 ns
+     - 14,993
+     - 1,802
+     - +1.63 ns
    * - dot_product alone
-     - 2,270
+     - 2,163
      - 96
-     - +1.92 ns
+     - +1.70 ns
 
-The four dot-product units take 9,080 cells, against about 14,600 for the eight products of the
+The four dot-product units take 8,652 cells, against about 14,600 for the eight products of the
 earlier split-operand multipliers. The 10,000 cells of the plan for the block cannot hold eight
 Booth products of this size, and a second lane would add one mac_lane. The Kogge-Stone run uses
 SYNTH_OPTS="-extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v", the carry map that the
-synthesis of the flow uses. With the other synthesis settings of the flow as well (clock gates for the register
-enables and the ABC area script at 6.5 ns), mac_array maps to 19,461 cells without buffers and
-ties, 31 of them clock gates.
+synthesis of the flow uses. An earlier run, at commit fa76220, with the other synthesis settings of the flow
+as well (clock gates for the register enables and the ABC area script at 6.5 ns), mapped mac_array to 19,461 cells
+without buffers and ties, 31 of them clock gates; it was not repeated on release 1.4's RTL.
 
 The operand, error and row registers and the registered starts add about 460 flip-flops to the
 block, against the pipeline that selected the operands in the cycle of the Booth recoding. That
