@@ -9,7 +9,10 @@ the reason (1.378 ns against 0.6 ns): the launch paths that held registers early
 sine_table, line_scheduler and mac_lane, and the drive words got enable gates of their own (:doc:`launch_slack`). With the idle power of release 1.1 as the
 reason (23.9% against 15%) the always-on core_clk set was then cut to 125 registers behind nine root gates (first
 attempt, run cand_2) and to 66, the event-driven registers loading under enables (second attempt, runs cand_4 and
-release_1_2, :doc:`idle_analysis`).
+release_1_2, :doc:`idle_analysis`). For release 1.4 it changed with five design faults of release 1.3.1 as the reason
+(a head after a skipped frame, the drive power of the run before, status_drive_ready after a break, the store
+request pins in a core reset, s_axis_tready in a core reset), and took in metal revision 0x01's change (commit
+e379757, :doc:`release_1_4`).
 
 Each row is a run that decided something. Slack is at the slow corner in functional mode unless a cell says
 otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
@@ -440,3 +443,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 router violations; DRC with the kit's extra rules clean
      - release 1.3's cells; power 8.30 mW
      - :doc:`release_1_3_1`
+   * - release_1_4: ``make eco`` of commit e379757 in a clean checkout (new layout, five mends), record run at 8883f86, one plain ``make signoff`` of commit 3fa0a48 on the same build (release 1.4)
+     - SIGNOFF PASS, 31 passed, lock, record (20 of 20) and faults (8 of 8) passed; ``--release`` SIGNOFF PASS; project checks 15 passed, 0 failed (skew at most 0.418 ns, core_clk insertion 2.505 ns, hold buffers 2.70% with crossings 0, idle power 13.6%, spare reach 92.0 um, decap 1,439.04 pF); ``make views`` read-back FAIL (slow shift model 29.9 ps off at s_axis_tready hold)
+     - +0.347
+     - 0
+     - +0.091 slow, +0.054 typical, +0.022 fast, both modes
+     - 0
+     - 0 router violations; DRC with the kit's extra rules clean
+     - 924,000 um2 (41,271 logic cells), 42,613 decap cells, power 8.18 mW
+     - :doc:`release_1_4`

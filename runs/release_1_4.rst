@@ -1,5 +1,5 @@
-Release 1.4
-===========
+Release 1.4 (commit 3fa0a48)
+============================
 
 Release 1.4 is a new layout of the RTL of commit e379757: release 1.3.1's RTL with metal revision 0x01's change in
 the base RTL and five design faults mended, IDENT 0x52560200. The release commit carries the record of this run and
@@ -13,9 +13,10 @@ changes no input of a stage (every stage key stayed the same). A record run of s
 before its runs/signoff.csv rows were committed, and the checkout was lost. On 2026-12-30 a new clean checkout of
 8883f86 was linked to the same build folder, ``make`` of each stage key reported no change, and the record run was
 made again from 02:20 to 03:34; its rows are in runs/signoff.csv. The checkout then moved to the release
-commit, which changes no stage input either, and ran one plain ``make signoff``. make found every
-stage up to date by the content of its inputs, so the release run's sign-off and project checks judged the
-databases built by the ``make eco`` above. No stage was run by hand.
+commit 3fa0a48, which changes no stage input either, and ran one plain ``make signoff`` from 03:38:02 to 05:13:59
+(exit 0). make found every stage up to date by the content of its inputs, so the release run's sign-off and project
+checks judged the databases built by the ``make eco`` above. Beside it, the release bars and ``make views`` ran on
+the same build. No stage was run by hand, and the ``make signoff`` process was not touched.
 
 .. image:: release_1_4.png
    :width: 600
@@ -60,6 +61,56 @@ capacitance, fanout or clock slew limit.
 
 Sign-off
 --------
+
+``make signoff`` of commit 3fa0a48, configuration signoff/rhodesite_vce.toml::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  placement    3 of 3 items passed, 60 s
+   PASS  antenna      1 of 1 items passed, 128 s
+   PASS  crossings    14 of 14 items passed, 178 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  bench        18 of 18 items passed, 220 s
+   PASS  grid         7 of 7 items passed, 232 s
+   PASS  electrical   19 of 19 items passed, 251 s
+   PASS  parasitics   3 of 3 items passed, 252 s
+   PASS  slack        42 of 42 items passed, 264 s
+   PASS  corners      12 of 12 items passed, 268 s
+   PASS  coverage     3 of 3 items passed, 398 s
+   PASS  constrained  19 of 19 items passed, 510 s
+   PASS  clocks       16 of 16 items passed, 511 s
+   PASS  exceptions   3 of 3 items passed, 511 s
+   PASS  sdc          23 of 23 items passed, 520 s
+   PASS  gatesim      24 of 24 items passed, 1424 s
+   PASS  power        6 of 6 items passed, 1474 s
+   PASS  macros       19 of 19 items passed, 1490 s
+   PASS  mutants      2 of 2 items passed, 1700 s
+   PASS  routing      6 of 6 items passed, 1753 s
+   PASS  rtl          6 of 6 items passed, 1816 s
+   PASS  ir           2 of 2 items passed, 1944 s
+   PASS  lvs          13 of 13 items passed, 2127 s
+   PASS  drc          3 of 3 items passed, 4688 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 306 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rhodesite_vce: 31 passed; not applicable: frozen, rebuilt, levels
+
+The lock item compared the locked files with their copies and passed. The record item compared the run's figures
+with runs/signoff.csv, the record run's below, and each was equal. No item was turned off, and the pending list was
+empty. Sign-off noted that the bench runs took 56 s in all, over the 40 s that its manual asks for, and that DRC,
+which ran the kit's extra rules (4,688 s), checked no density.
+
+The release bars on the same build (``signoff run signoff/rhodesite_vce.toml --release --out
+build/signoff_release``, 03:38:44 to 04:21:00): SIGNOFF PASS rhodesite_vce, 31 passed, not applicable: frozen,
+rebuilt, levels. With ``--release`` nothing may stand open and an extra bench does not count for coverage and
+mutants; coverage by the main bench alone is 99.9% of lines and 99.7% of branches and the mutant draw 86.7%. Its
+DRC left the kit's extra rules out, as sign-off does at a release of over 10,000 cells (its note says so); the
+plain run ran them and passed.
 
 Record run, ``signoff run signoff/rhodesite_vce.toml --record --out build/signoff_record2`` (2026-12-30, 02:20 to
 03:34)::
@@ -111,10 +162,13 @@ figures and items.
 Project checks
 --------------
 
-``make checks`` on this layout with the first record run's parasitics and IR report (2026-12-29, 21:58 to 22:06):
-14 passed, 1 failed; the idle power check stopped in its Verilator build, because the bench now instantiates a store
-wrapper beside the design and seeds it in a process that starts with a delay. With the check mended (commit 6052fb0)
-it passed on this layout: ``idle standard-cell power 1.620 mW is 13.6% of loop-pass 11.938 mW (limit 15%)``.
+``make checks`` at the end of the release run's ``make signoff``: 15 passed, 0 failed, with the run's parasitics and
+IR report (excerpts in runs/release_1_4_hold_buffers.txt and runs/release_1_4_idle_power.txt). Earlier, on the
+first record run (2026-12-29), the checks had given 14 passed, 1 failed: the idle power check stopped in its
+Verilator build, because the bench now instantiates a store wrapper beside the design and seeds it in a process
+that starts with a delay. It was mended in commit 6052fb0.
+
+- Idle power: ``idle standard-cell power 1.620 mW is 13.6% of loop-pass 11.938 mW (limit 15%)``.
 
 - Scan flush and four-state reset: pass; 8 chains of 795 and 796 registers, 6,367 scan flops, 2 lockup latches.
 - Skew and insertion, slow: core_clk 2.013 to 2.381 ns (skew 0.368, late 2.505), conv_clk 1.672 to 2.090 ns
@@ -126,7 +180,7 @@ it passed on this layout: ``idle standard-cell power 1.620 mW is 13.6% of loop-p
 - Decap 1,439.04 pF (38,424 sg13g2_decap_8, 4,189 sg13g2_decap_4, 518,418 um2), none in the 10 macro pin bands.
 - Current density and TopMetal2 spacing (0 TopMetal2 shapes): pass.
 
-Hold buffers by class, from the record's checks::
+Hold buffers by class, from the release run::
 
    hold_buffers: crossings        0        0.0    0.00%
    hold_buffers: macro pins    1038    16950.1    1.83%
@@ -151,7 +205,8 @@ listed entry names, which the check reports and fails on.
 Views
 -----
 
-``make views`` (commit 307f6fe, same build, ``SIGNOFF_OUT`` the first record run): the abstract, netlists,
+``make views NUM_CORES=4 SIGNOFF_OUT=build/signoff_release`` of commit 3fa0a48 on the same build (04:41 to 04:45;
+the same result at commit 307f6fe with the first record run's report): the abstract, netlists,
 parasitics and constraints, and the timing models of both modes at slow, typical and fast, each in a session of its
 own; pin_order PASS (the integration tables, named release_1_4, agree with this database); views_readback FAIL::
 
@@ -271,8 +326,8 @@ Weaknesses
 - The release run judged databases built by ``make eco`` of commit e379757 in the same build folder, not a rebuild
   from the release commit; the stages read no file that differs between the two commits (their keys are equal).
 - ``make views`` fails its read-back at s_axis_tready hold in the slow shift model (29.9 ps against 20 ps).
-- The bench runs take 46 to 62 s together against the 40 s that the sign-off manual asks for; 62 s in the record
-  run, with other jobs on the machine.
+- The bench runs take 46 to 62 s together against the 40 s that the sign-off manual asks for; 56 s in the release
+  run, with the release bars beside it.
 - The store request test watches a wrapper that the bench places beside the design, not the six stores inside it.
 - The mutant draw sits at the bar (26 of 30); the four survivors are release 1.3's.
 - The ``duplicates`` scan of the changes since release 1.3.1 finds repeated lines: sequence set-ups in the main

@@ -7,11 +7,11 @@ the drive spectrum through each line's inverse 2x2 frequency response, synthesiz
 overlap-adds it into the DAC ring. The block is one flat level, `rhodesite_vce`, with about 40,000 logic cells and ten
 SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
-Release 1.4 (IDENT 0x52560200) is a new layout: the RTL of release 1.3.1 with metal revision 0x01's change taken
-into the base RTL and five design faults mended. On the layout of run release_1_4, sign-off with `--record` gives
-SIGNOFF PASS with 30 passed, and runs/signoff.csv holds its figures; one plain `make signoff` of this commit, which
-judges that record, is the release run ([runs/release_1_4.rst](runs/release_1_4.rst)). `make views` writes the
-hand-off views of both modes and its read-back fails on one figure, listed under Status.
+Release 1.4 (commit 3fa0a48, IDENT 0x52560200) is a new layout: the RTL of release 1.3.1 with metal revision
+0x01's change taken into the base RTL and five design faults mended. It is signed off: run release_1_4, one plain
+`make signoff` of that commit, gives SIGNOFF PASS with 31 passed, lock, record and faults among them, `--release`
+passes and the project checks pass 15 of 15 ([runs/release_1_4.rst](runs/release_1_4.rst)). `make views` writes
+the hand-off views of both modes, and its read-back fails on one figure, listed under Status.
 
 ![run release_1_4 layout](runs/release_1_4.png)
 
@@ -23,7 +23,7 @@ judged by `signoff run` unless they name a project check.
 
 | Target | Limit | Release 1.3.1 (run release_1_3_1) | Release 1.4 (run release_1_4) |
 |---|---|---|---|
-| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 32 passed; `--release` passed | record run: SIGNOFF PASS, 30 passed (record written, not compared) |
+| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 32 passed; `--release` passed | SIGNOFF PASS, 31 passed, record 20 of 20; `--release` passed |
 | Loop latency | 28,000 core cycles | 20,742 cycles | 20,742 cycles |
 | Butterfly read to write-back | 9 cycles | 7 and 9 cycles, assertion on every butterfly | 7 and 9 cycles, assertion on every butterfly |
 | Testbench, gate-level simulation | every run passes | bench 18 of 18 items, gatesim 24 of 24, faults 3 of 3 | bench 18 of 18 items, gatesim 24 of 24, faults 8 of 8 |
@@ -63,8 +63,10 @@ interface description gives what each revision does (sections Registers and Abor
   the tables keep their contents.
 - s_axis_tready is low from the fall of core_rst_n, through a reset synchronizer in the host domain that the core
   reset clears at once, so no word is taken while the core is in reset.
-- The hold-buffer check classes a buffer as a crossing only where it serves a path from one clock to another, and
-  buffers on paths from input ports as other (their count is given apart).
+- The hold-buffer check classes a buffer as a crossing only where it serves a path from one clock to another.
+  Buffers on paths from input ports are never crossings: those at data pins count as other (320 on this layout,
+  138 of them at the input FIFO's words, which release 1.3's report counted as crossings) and those at scan pins
+  as scan (26), and the report gives their number apart.
 
 The main bench gained a test for each mend, and the sign-off configuration lists eight faults, each an RTL copy
 with one mend undone or a fault of an earlier release, all caught by the bench.
@@ -137,8 +139,8 @@ Open:
   against the netlist, over the 20 ps rule. s_axis_tready now has a combinational arc from core_rst_n in shift mode,
   and OpenSTA writes one delay table for it, from the late analysis. The hold slack there is +2.69 ns; the
   integration notes say how to time that port (section Views).
-- The bench runs take 46 to 62 s together against the 40 s that the sign-off manual asks for (62 s in run
-  release_1_4's sign-off, beside other jobs).
+- The bench runs take 46 to 62 s together against the 40 s that the sign-off manual asks for (56 s in run
+  release_1_4's sign-off, with the release bars beside it).
 - The mend of the store request pins is tested on a store wrapper that the bench places beside the design, with the
   design's core reset and a request at every edge, not on the six stores inside the design, whose pins the bench
   does not watch.
