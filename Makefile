@@ -34,11 +34,13 @@ PLACE_INPUTS = flow/config.mk flow/scripts/io.tcl flow/scripts/scan_stitch.tcl f
 PLACE_SETTINGS = PLACE_REPAIR=$(PLACE_REPAIR)
 CTS_INPUTS = flow/config.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/constraints/func.sdc \
               flow/constraints/flow.sdc
-ROUTE_INPUTS = flow/config.mk flow/scripts/route_setup.tcl flow/scripts/route_report.tcl flow/scripts/decap.tcl
+ROUTE_INPUTS = flow/config.mk flow/scripts/global_route_setup.tcl flow/scripts/route_setup.tcl \
+               flow/scripts/macro_diodes.tcl flow/scripts/route_report.tcl flow/scripts/decap.tcl
 ROUTE_SETTINGS = ROUTE_REPAIR=$(ROUTE_REPAIR)
 FINAL_INPUTS = flow/config.mk
 ECO_INPUTS = flow/config.mk flow/scripts/eco_run.sh flow/scripts/eco.tcl flow/scripts/eco_load.tcl \
              flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/route_setup.tcl \
+             flow/scripts/macro_diodes.tcl \
              flow/constraints/func.sdc flow/constraints/shift.sdc
 
 content_hash = $(shell (echo $(1) $(2); cat $(1)) | sha256sum | cut -c1-32)
@@ -114,7 +116,8 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/rhodesite_vce/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/rhodesite_vce/$(ECO_VARIANT)
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_THREADS=$(NUM_CORES) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
           SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
-          FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)"
+          FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
+          MACRO_PLACE_HALO="$(shell sed -n 's/^export MACRO_PLACE_HALO = //p' flow/config.mk)"
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done
 	rm -f $@
@@ -163,10 +166,17 @@ views: $(STAMPS)/eco.done
 
 # Own checks on the routed design
 # They cover what the sign-off command does not measure. Each prints a PASS or FAIL line, and the
-# target ends with a count. The timing checks read the sign-off run's extracted parasitics.
+# target ends with a count. The timing checks read the sign-off run's extracted parasitics. The
+# strict antenna check runs the kit's antenna deck, made strict, on the GDS; sign-off runs it beside
+# its own checks and passes its log and exit status on in ANTENNA_RESULT.
 CHECK_RESULTS ?= $(ECO_RESULTS)
 PYTHON_EXE ?= python3
 SIGNOFF_OUT ?= build/signoff
+ANTENNA_DIR = build/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_CHECK = $(PYTHON_EXE) checks/antenna_strict.py $(CHECK_RESULTS)/6_final.gds --def $(CHECK_RESULTS)/6_final.def \
+                --out $(ANTENNA_DIR) --threads $(ANTENNA_THREADS)
+ANTENNA_RESULT ?=
 checks:
 	@passed=0; failed=0; \
 	run() { echo "checks: $$1"; shift; if "$$@"; then passed=$$((passed + 1)); \
@@ -185,6 +195,12 @@ checks:
 	run "idle power" python3 checks/idle_power.py --odb $(CHECK_RESULTS)/6_final.odb --design design.json; \
 	run "current density" python3 checks/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(CHECK_RESULTS)/6_final.odb; \
 	run "TopMetal2" $(PYTHON_EXE) checks/topmetal2.py $(CHECK_RESULTS)/6_final.gds; \
+	run "strict antenna selftest" $(PYTHON_EXE) checks/antenna_strict.py --selftest --out build/antenna_selftest; \
+	if [ -n "$(ANTENNA_RESULT)" ]; then \
+	  run "strict antenna" sh -c 'cat $(ANTENNA_RESULT).log && exit "$$(cat $(ANTENNA_RESULT).status)"'; \
+	else \
+	  run "strict antenna" $(ANTENNA_CHECK); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -194,8 +210,11 @@ checks:
 # run's figures with runs/signoff.csv, and SIGNOFF_ARGS=--record writes them there in its place.
 SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/eco.done
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	@status=0; rm -f $(ANTENNA_DIR).log $(ANTENNA_DIR).status; \
+	{ $(ANTENNA_CHECK) > $(ANTENNA_DIR).log 2>&1; echo $$? > $(ANTENNA_DIR).status; } & antenna=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
+	wait $$antenna; \
+	$(MAKE) --no-print-directory checks ANTENNA_RESULT=$(ANTENNA_DIR) || status=1; \
 	exit $$status
 
 # Constraints and taps on the placed database

@@ -108,7 +108,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_LAST_GASP = 1
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The repair on global-route parasitics is left out. With both corners loaded it repaired the worst

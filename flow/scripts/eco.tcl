@@ -295,6 +295,11 @@ if {$step eq "hold"} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 
+# Put antenna diodes where the repair left a memory macro pin, or a gate that a macro output drives,
+# without one
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes $::env(MACRO_PLACE_HALO)
+
 # Let only new and resized cells move
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -45,7 +45,7 @@ started=$(date +%s)
 scripts=$work/scripts
 mkdir -p "$scripts"
 cp "$(dirname "$0")"/eco.tcl "$(dirname "$0")"/eco_load.tcl "$(dirname "$0")"/eco_timing.tcl \
-  "$(dirname "$0")"/eco_route.tcl "$(dirname "$0")"/route_setup.tcl "$scripts"/ || fail "cannot copy the scripts"
+  "$(dirname "$0")"/eco_route.tcl "$(dirname "$0")"/route_setup.tcl "$(dirname "$0")"/macro_diodes.tcl "$scripts"/ || fail "cannot copy the scripts"
 if [ $selftest -eq 1 ]; then
   cp "$(dirname "$0")"/eco_spoil.tcl "$scripts"/ || fail "cannot copy the scripts"
 fi
