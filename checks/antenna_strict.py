@@ -69,6 +69,8 @@ def strict_deck(out):
 
 def run_deck(deck, gds, top, report, threads, timeout, log):
     """Run the deck on the GDS and return the report's markers."""
+    # KLayout reads a relative report path from the layout's folder, so every path is made absolute.
+    deck, gds, report, log = (os.path.abspath(path) for path in (deck, gds, report, log))
     if os.path.exists(report):
         os.remove(report)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}",

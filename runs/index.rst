@@ -452,3 +452,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 router violations; DRC with the kit's extra rules clean
      - 924,000 um2 (41,271 logic cells), 42,613 decap cells, power 8.18 mW
      - :doc:`release_1_4`
+   * - antenna_1_4: ``make cts`` and ``make eco NUM_CORES=12`` of commit 9f77f22 (release 1.4's RTL, antenna diodes at the memory macros), record run ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 30 passed, faults 8 of 8, record written; project checks 13 passed, 4 failed: core_clk skew 0.601 ns and scan_clk skew 0.615 ns at slow (limit 0.6), strict antenna and its selftest stopped on a relative report path; strict antenna run again: one scan flop input at 200.6 against 200, no marker at a macro pin
+     - +0.318
+     - 0
+     - +0.099 slow, +0.061 typical, +0.014 fast, both modes
+     - 0
+     - 0 router violations; DRC with the kit's extra rules clean
+     - 937,631 um2 (41,271 logic cells, 2,527 antenna diodes), 42,635 decap cells, power 8.19 mW
+     - :doc:`antenna_1_4`

@@ -7,42 +7,47 @@ the drive spectrum through each line's inverse 2x2 frequency response, synthesiz
 overlap-adds it into the DAC ring. The block is one flat level, `rhodesite_vce`, with about 40,000 logic cells and ten
 SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
-Release 1.4 (commit 3fa0a48, IDENT 0x52560200) is a new layout: the RTL of release 1.3.1 with metal revision
-0x01's change taken into the base RTL and five design faults mended. It is signed off: run release_1_4, one plain
-`make signoff` of that commit, gives SIGNOFF PASS with 31 passed, lock, record and faults among them, `--release`
-passes and the project checks pass 15 of 15 ([runs/release_1_4.rst](runs/release_1_4.rst)). `make views` writes
-the hand-off views of both modes, and its read-back fails on one figure, listed under Status.
+Release 1.4 (IDENT 0x52560200) is the RTL of release 1.3.1 with metal revision 0x01's change taken into the base
+RTL and five design faults mended. Its layout is now built with an antenna diode at every signal input of the ten
+memory macros that no tie cell holds from as near, and at every gate that a macro output drives, and a strict copy of the kit's antenna deck judges the
+GDS as a project check. That layout, run antenna_1_4, passes sign-off (SIGNOFF PASS, 30 passed, in the record run
+that wrote runs/signoff.csv) and misses two project checks: core_clk and scan_clk skew at the slow corner (0.601 and
+0.615 ns against 0.6) and one scan flop input at a strict antenna ratio of 200.6 against 200
+([runs/antenna_1_4.rst](runs/antenna_1_4.rst)). Release 1.4 is therefore not signed off at its targets. The layout
+of its earlier sign-off run, release_1_4 (commit 3fa0a48, [runs/release_1_4.rst](runs/release_1_4.rst)), breaks the
+kit's antenna limit at two macro address inputs, which the sign-off command does not measure.
 
-![run release_1_4 layout](runs/release_1_4.png)
+![run antenna_1_4 layout](runs/antenna_1_4.png)
 
 ## Targets and results
 
 Release 1.3.1's figures are from run release_1_3_1, one plain `make signoff` of commit bf5f314 in a clean checkout,
-and release 1.4's from run release_1_4 (how it was run: [runs/release_1_4.rst](runs/release_1_4.rst)). Rows are
-judged by `signoff run` unless they name a project check.
+and release 1.4's from run antenna_1_4, the record run of the layout with macro diodes (how it was run:
+[runs/antenna_1_4.rst](runs/antenna_1_4.rst)). Rows are judged by `signoff run` unless they name a project check.
 
-| Target | Limit | Release 1.3.1 (run release_1_3_1) | Release 1.4 (run release_1_4) |
+| Target | Limit | Release 1.3.1 (run release_1_3_1) | Release 1.4 (run antenna_1_4) |
 |---|---|---|---|
-| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 32 passed; `--release` passed | SIGNOFF PASS, 31 passed, record 20 of 20; `--release` passed |
+| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 32 passed; `--release` passed | SIGNOFF PASS, 30 passed, in the record run, which writes the record in place of comparing it; `make signoff` fails on the project checks below; no plain run |
 | Loop latency | 28,000 core cycles | 20,742 cycles | 20,742 cycles |
 | Butterfly read to write-back | 9 cycles | 7 and 9 cycles, assertion on every butterfly | 7 and 9 cycles, assertion on every butterfly |
 | Testbench, gate-level simulation | every run passes | bench 18 of 18 items, gatesim 24 of 24, faults 3 of 3 | bench 18 of 18 items, gatesim 24 of 24, faults 8 of 8 |
 | Coverage, mutants | 90% lines and branches; 85% of mutants | 99.9% lines and 99.7% branches; 86.7% of mutants (26 of 30), 100% of control mutants, all by the main bench | 99.9% lines and 99.7% branches; 86.7% of mutants (26 of 30, 1.7 points over the bar), 100% of control mutants (20 of 20), all by the main bench |
-| Setup | 0 ns | +0.078 ns at slow; +3.526 ns typical, +3.729 ns fast (ECO report) | +0.347 ns at slow; +3.655 ns typical, +3.864 ns fast (ECO report) |
-| Hold, both modes | 0 ns | +0.014 ns at fast; +0.133 ns slow, +0.085 ns typical (ECO report) | +0.022 ns at fast, the worst of every corner and mode; +0.091 ns slow, +0.054 ns typical (ECO report) |
+| Setup | 0 ns | +0.078 ns at slow; +3.526 ns typical, +3.729 ns fast (ECO report) | +0.318 ns at slow; +3.651 ns typical, +3.876 ns fast (ECO report) |
+| Hold, both modes | 0 ns | +0.014 ns at fast; +0.133 ns slow, +0.085 ns typical (ECO report) | +0.014 ns at fast, the worst of every corner and mode; +0.099 ns slow, +0.061 ns typical (ECO report) |
 | Slew, capacitance, fanout, clock slew | Liberty limits, fanout 8, 150 ps | 0 pins over (electrical and clocks items passed) | 0 pins over (electrical and clocks items passed) |
-| Skew (project check) | 0.6 ns per domain, every corner, both modes | slow: core_clk 0.406, conv_clk 0.342, host_clk 0.292, scan_clk 0.455 ns; typical at most 0.317 ns; fast at most 0.235 ns | slow: core_clk 0.368, conv_clk 0.418, host_clk 0.250, scan_clk 0.418 ns; typical at most 0.263 ns; fast at most 0.182 ns |
-| Insertion delay (project check) | 3.0 ns core_clk; 2.7 ns the others | slow: core_clk 2.576, conv_clk 2.088, host_clk 1.754, scan_clk 2.452 ns | slow: core_clk 2.505, conv_clk 2.199, host_clk 1.759, scan_clk 2.408 ns |
-| Hold buffers by class (project check) | under 8% of cell area, by class: crossings, macro pins, scan, other | 2.85%, 1,621 buffers, with port-hold buffers at the input FIFO counted as crossings (0.27%) | 2.70%, 1,528 buffers: crossings 0 (0.00%), macro pins 1,038 (1.83%), scan 90 (0.16%), other 400 (0.71%); of these, 26 scan and 320 other buffers are on paths from input ports |
-| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.98% | 51.98% (56.19% at the end) |
-| Idle power (project check) | 15% of loop-pass power | 13.2% (1.603 against 12.190 mW) | 13.6% (1.620 against 11.938 mW, decap leakage included) |
+| Skew (project check) | 0.6 ns per domain, every corner, both modes | slow: core_clk 0.406, conv_clk 0.342, host_clk 0.292, scan_clk 0.455 ns; typical at most 0.317 ns; fast at most 0.235 ns | **miss** at slow: core_clk 0.601 ns (func) and scan_clk 0.615 ns (shift), both latest at the cross-spectrum store's clock pin; conv_clk 0.447, host_clk 0.252 ns; typical at most 0.371 ns; fast at most 0.234 ns |
+| Insertion delay (project check) | 3.0 ns core_clk; 2.7 ns the others | slow: core_clk 2.576, conv_clk 2.088, host_clk 1.754, scan_clk 2.452 ns | slow: core_clk 2.720, conv_clk 2.251, host_clk 1.767, scan_clk 2.628 ns |
+| Hold buffers by class (project check) | under 8% of cell area, by class: crossings, macro pins, scan, other | 2.85%, 1,621 buffers, with port-hold buffers at the input FIFO counted as crossings (0.27%) | 2.77%, 1,589 buffers: crossings 0 (0.00%), macro pins 1,092 (1.90%), scan 94 (0.16%), other 403 (0.70%); of these, 26 scan and 327 other buffers are on paths from input ports |
+| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.98% | 51.98% (56.57% at the end) |
+| Idle power (project check) | 15% of loop-pass power | 13.2% (1.603 against 12.190 mW) | 13.7% (1.633 against 11.952 mW, decap leakage included) |
 | Spare reach (project check) | every register within 110 um of a cluster; 8 tie pairs side by side | 93.8 um at most; 16 ties in 8 pairs; 3 spare gates used | 92.0 um at most over 6,522 registers; 16 ties in 8 pairs; no spare gate used |
-| Decap (project check) | 1,439 pF, none beside the pin rows | 1,439.02 pF | 1,439.04 pF in 38,424 sg13g2_decap_8 and 4,189 sg13g2_decap_4 (518,418 um2), none in the pin bands |
+| Decap (project check) | 1,439 pF, none beside the pin rows | 1,439.02 pF | 1,439.02 pF in 38,401 sg13g2_decap_8 and 4,234 sg13g2_decap_4 (518,452 um2), none in the pin bands |
 | Static IR drop, grid, current density | 3% per rail; every supply pin on its net; LEF DC limits | 0.037% (0.44 mV); grid and current density passed | 0.032% (0.39 mV) on the worst rail; grid and current density passed |
 | DRC, LVS, routing, antenna, placement | clean | DRC with the kit's extra rules passed (density not checked); LVS, routing, antenna and placement passed | DRC with the kit's extra rules passed (density not checked); LVS, routing, antenna and placement passed |
+| Strict antenna (project check) | no marker of the kit's antenna deck made strict, on the GDS with the macros | not run | **miss**: one scan flop input (`table_wdata[22]`), at 200.6 on Metal4 and above against 200; no marker at a macro pin |
 | Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains of 795 and 796 registers | pass, 8 chains of 795 and 796 registers (6,367 scan flops) |
-| Cells | about 33,000 planned, 66,000 ceiling | release 1.3's: 41,340 logic cells, 6,369 flip-flops | 41,271 logic cells, 6,369 flip-flops, 2,384 spare cells; 924,000 um2 of cells |
-| Power at the workload's activity | reported | 8.30 mW typical | 8.18 mW typical |
+| Cells | about 33,000 planned, 66,000 ceiling | release 1.3's: 41,340 logic cells, 6,369 flip-flops | 41,271 logic cells, 6,369 flip-flops, 2,384 spare cells, 2,527 antenna diodes (2,273 at the macros); 937,631 um2 of cells |
+| Power at the workload's activity | reported | 8.30 mW typical | 8.19 mW typical |
 
 ## What changed from release 1.3.1
 
@@ -68,6 +73,11 @@ interface description gives what each revision does (sections Registers and Abor
   138 of them at the input FIFO's words, which release 1.3's report counted as crossings) and those at scan pins
   as scan (26), and the report gives their number apart.
 
+- Ahead of global routing, and again after each ECO repair, `flow/scripts/macro_diodes.tcl` puts an
+  sg13g2_antennanp in front of each signal input of the memory macros (a tied input whose tie cell stands within
+  a diode's reach excepted) and beside each gate that a macro output drives. `checks/antenna_strict.py` runs the
+  kit's antenna deck, made strict, on the GDS.
+
 The main bench gained a test for each mend, and the sign-off configuration lists eight faults, each an RTL copy
 with one mend undone or a fault of an earlier release, all caught by the bench.
 
@@ -83,7 +93,7 @@ scripts `flow/scripts/metal_eco.sh`, `metal_eco_apply.tcl`, `metal_eco_derive.tc
 and the flow through detailed placement, `make early` and `make check-floorplan`. It ends with `N passed, N failed`.
 
 `make signoff` builds the level from the sources to the repaired GDS, runs `signoff run signoff/rhodesite_vce.toml`
-and then `make checks`. A stage runs again only when the content of its inputs changes. `SIGNOFF_ARGS=--record`
+with the strict antenna check beside it, and then `make checks`. A stage runs again only when the content of its inputs changes. `SIGNOFF_ARGS=--record`
 writes the run's figures to `runs/signoff.csv` in place of comparing them.
 
 | Target | Stage |
@@ -125,16 +135,31 @@ on a bad input.
 | TopMetal2 | `checks/topmetal2.py` | TM2.a, TM2.b and TM2.bR |
 | spare reach | `checks/spare_reach.tcl` | every register within 110 um of a cluster and tie pairs side by side, and it lists the spare gates used and, per gate kind, the registers over 110 um from a cluster with a free gate of that kind (reported, not judged) |
 | decap | `checks/decap.tcl` | 1,439 pF, none beside the pin rows |
+| strict antenna | `checks/antenna_strict.py` | no marker of a copy of the kit's antenna deck, written at run time, in which a driver or diode protects a gate only from the metal layer that joins it; run on the GDS, with the metal and gates inside the macros (15 to 19 minutes) |
 
 No constraint sets a clock-path transition limit, so sign-off's clocks item alone judges clock slew.
 
 ## Status
 
 Closed: the RTL, model, testbench, constraints of both modes and the flow to the GDS with scan, clock trees, the
-ECO provisions and the hand-off views, signed off at release 1.4. `signoff/pending` is empty. The logic is about 25%
+ECO provisions, antenna diodes at the macros and the hand-off views. `signoff/pending` is empty. The layout of run
+antenna_1_4 passes sign-off and misses two project checks (Open, below), so release 1.4 is not signed off at its
+targets. The logic is about 25%
 over the planned 33,000 cells, mostly in the MAC lane, within the 66,000 ceiling.
 
 Open:
+- Skew at the slow corner misses on the layout of run antenna_1_4: core_clk 0.601 ns in functional mode and
+  scan_clk 0.615 ns in shift mode, against 0.6 ns, both with the cross-spectrum store's clock pin as the latest sink.
+  The macro clock pins carry antenna diodes like the other macro inputs, on their clock nets.
+- The strict antenna check fails on the same layout at one input of the scan flop `table_wdata[22]`, at a
+  cumulative ratio of 200.6 on Metal4 and above against 200. repair_antennas sees no violation there. No macro pin
+  has a marker.
+- The macro diodes stand up to about 70 um from their pins, behind the pin registers and ties that fill the rows in
+  front of the pins; 811 of the 3,296 protected pins have their net's diode farther than the diode step's reach.
+- A plain `make signoff` of the layout of run antenna_1_4 was not run; the record run judged it, and its strict
+  antenna check was run again by hand after a path fault in the check (runs/antenna_1_4.rst).
+- `make views` has not been run on the layout of run antenna_1_4; the views and the integration tables are those of
+  run release_1_4.
 - `make views` fails its read-back at one figure: the slow shift model's s_axis_tready hold is 29.9 ps optimistic
   against the netlist, over the 20 ps rule. s_axis_tready now has a combinational arc from core_rst_n in shift mode,
   and OpenSTA writes one delay table for it, from the late analysis. The hold slack there is +2.69 ns; the
