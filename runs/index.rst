@@ -461,3 +461,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 router violations; DRC with the kit's extra rules clean
      - 937,631 um2 (41,271 logic cells, 2,527 antenna diodes), 42,635 decap cells, power 8.19 mW
      - :doc:`antenna_1_4`
+   * - antenna_1_4b: ``make eco NUM_CORES=8`` of the flow of 9f77f22 with macro clock pins left without diodes and the ECO antenna repair at a 10% margin, on antenna_1_4's stages to the clock tree
+     - clock tree check PASS in both modes at every corner (skew at most 0.392 ns); strict antenna FAIL (3 gates, worst 527.4, none at a macro pin); no sign-off result
+     - +0.422
+     - 0
+     - +0.113 slow, +0.064 typical, +0.016 fast, both modes
+     - 0
+     - 0 router violations; DRC not run
+     - 2,490 antenna diodes
+     - :doc:`antenna_1_4b`

@@ -38,8 +38,10 @@ if {$step eq "route"} {
 
 # Repair antennas and fill the rows
 # Run one round of diodes only, because each round costs another full pass of the detailed router.
+# The margin of 10% covers the strict antenna check, which measures the gates on the GDS and found a
+# scan flop input at 200.6 against 200 where repair_antennas saw none over its limit.
 if {$step eq "finish"} {
-  if {[repair_antennas]} {
+  if {[repair_antennas -ratio_margin 10]} {
     detailed_route -output_drc $work/antenna_drc.rpt -verbose 1
   }
   check_antennas -report_file $work/antenna.rpt

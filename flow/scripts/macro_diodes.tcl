@@ -8,6 +8,8 @@
 # input needs none while its tie cell stands as near as a diode would: the tie's output is a
 # diffusion, joined to the pin in the same way. The rows in front of the pins are full of pin
 # registers and ties, so legalization moves many diodes (and ties) well past the first row.
+# A macro clock pin gets no diode: its clock buffer stands in front of it, and a diode's wire on the
+# clock net made the macro the latest sink of its tree, over the skew limit.
 #
 # macro_diodes adds a diode wherever one is missing, so it runs again after each change: a hold
 # buffer put in front of a macro pin leaves the pin on a new net without a diode, and a buffer put
@@ -37,6 +39,7 @@ proc macro_diodes {halo {add 1}} {
   # the place where a new one goes
   set targets [list]
   set macro_inputs 0
+  set clock_inputs 0
   set driven_gates 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -48,7 +51,9 @@ proc macro_diodes {halo {add 1}} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      if {[$iterm getIoType] eq "INPUT"} {
+      if {[$iterm getIoType] eq "INPUT" && ([$net getSigType] eq "CLOCK" || [string match *CLK [[$iterm getMTerm] getName]])} {
+        incr clock_inputs
+      } elseif {[$iterm getIoType] eq "INPUT"} {
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -140,8 +145,8 @@ proc macro_diodes {halo {add 1}} {
   if {$add && $added} {
     global_connect
   }
-  puts [format "diodes: %d macro input pins and %d gates driven by macro outputs, %d %s, farthest diode in reach %.1f um" \
-          $macro_inputs $driven_gates $added [expr {$add ? {diodes added} : {without a diode in reach}}] \
+  puts [format "diodes: %d macro input pins (%d clock pins aside) and %d gates driven by macro outputs, %d %s, farthest diode in reach %.1f um" \
+          $macro_inputs $clock_inputs $driven_gates $added [expr {$add ? {diodes added} : {without a diode in reach}}] \
           [expr {double($farthest) / $dbu}]]
   return $added
 }

@@ -17,6 +17,10 @@ that wrote runs/signoff.csv) and misses two project checks: core_clk and scan_cl
 of its earlier sign-off run, release_1_4 (commit 3fa0a48, [runs/release_1_4.rst](runs/release_1_4.rst)), breaks the
 kit's antenna limit at two macro address inputs, which the sign-off command does not measure.
 
+The flow now leaves the macro clock pins without diodes and repairs antennas in the ECO stage to a 10% margin.
+Its layout, run antenna_1_4b ([runs/antenna_1_4b.rst](runs/antenna_1_4b.rst)), passes the clock tree check in both
+modes at every corner (skew at most 0.392 ns); the strict antenna check fails on it at three gates, worst 527.4 at a hold buffer input, none at a macro pin, and it has no sign-off result. The figures below are run antenna_1_4's.
+
 ![run antenna_1_4 layout](runs/antenna_1_4.png)
 
 ## Targets and results
@@ -148,9 +152,14 @@ targets. The logic is about 25%
 over the planned 33,000 cells, mostly in the MAC lane, within the 66,000 ceiling.
 
 Open:
+- Run antenna_1_4b, the layout of the flow as it stands, has no sign-off result and fails the strict antenna check at three gates: a hold
+  buffer input at 527.4 (which OpenROAD's check_antennas also flags after the ECO stage, and the stage does not fail
+  on), another at 202.6 and the `table_wdata[22]` flop input at 201.8. The ECO stage's 10% antenna margin did not
+  clear them. Its skew passes (0.392 ns at most).
 - Skew at the slow corner misses on the layout of run antenna_1_4: core_clk 0.601 ns in functional mode and
   scan_clk 0.615 ns in shift mode, against 0.6 ns, both with the cross-spectrum store's clock pin as the latest sink.
-  The macro clock pins carry antenna diodes like the other macro inputs, on their clock nets.
+  The macro clock pins carried antenna diodes there, on their clock nets; the flow no longer puts them there
+  (run antenna_1_4b: 0.392 ns).
 - The strict antenna check fails on the same layout at one input of the scan flop `table_wdata[22]`, at a
   cumulative ratio of 200.6 on Metal4 and above against 200. repair_antennas sees no violation there. No macro pin
   has a marker.
