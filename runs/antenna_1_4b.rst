@@ -81,7 +81,9 @@ Not run on this layout
 ----------------------
 
 A sign-off record run (``signoff run --record -j 6``) was started at 04:37 beside the strict check and had not
-ended when this record was written; its result is not part of this record. The other project checks, views and a
+ended when this record was written (05:18, DRC still running). By then its antenna item had failed (0 of 1
+passed), where run antenna_1_4's passed: the net that OpenROAD's check_antennas left after the ECO stage. Its
+runs/signoff.csv rows were not kept. The other project checks, views and a
 plain ``make signoff`` were not run on this layout.
 
 Weaknesses

@@ -19,7 +19,7 @@ kit's antenna limit at two macro address inputs, which the sign-off command does
 
 The flow now leaves the macro clock pins without diodes and repairs antennas in the ECO stage to a 10% margin.
 Its layout, run antenna_1_4b ([runs/antenna_1_4b.rst](runs/antenna_1_4b.rst)), passes the clock tree check in both
-modes at every corner (skew at most 0.392 ns); the strict antenna check fails on it at three gates, worst 527.4 at a hold buffer input, none at a macro pin, and it has no sign-off result. The figures below are run antenna_1_4's.
+modes at every corner (skew at most 0.392 ns); the strict antenna check fails on it at three gates, worst 527.4 at a hold buffer input, none at a macro pin, and sign-off's own antenna item fails on it (a partial run; no full sign-off result). The figures below are run antenna_1_4's.
 
 ![run antenna_1_4 layout](runs/antenna_1_4.png)
 
