@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(abspath $(WORK_HOME)) NUM_CORES=$(NUM_CORES) PLACE_REPAIR=$(PLACE_REPAIR) \
        RTL_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place cts route final gds eco eco-selftest views checks signoff early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco antenna eco-selftest views checks signoff early check-floorplan ci clean FORCE
 all: place
 
 # Stage inputs
@@ -42,6 +42,8 @@ ECO_INPUTS = flow/config.mk flow/scripts/eco_run.sh flow/scripts/eco.tcl flow/sc
              flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/route_setup.tcl \
              flow/scripts/macro_diodes.tcl \
              flow/constraints/func.sdc flow/constraints/shift.sdc
+ANTENNA_INPUTS = flow/config.mk flow/scripts/antenna_eco.sh flow/scripts/antenna_eco.tcl flow/scripts/route_setup.tcl \
+                 checks/antenna_strict.py
 
 content_hash = $(shell (echo $(1) $(2); cat $(1)) | sha256sum | cut -c1-32)
 stage = $(shell echo $* | tr a-z A-Z)
@@ -129,6 +131,23 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_layout.odb
+	touch $@
+
+# Antenna diodes on the repaired layout
+# Each round runs the strict antenna check on the GDS, puts a diode beside each gate under a marker
+# and each pin that check_antennas flags, routes those nets again, and reports and streams the layout
+# again; the stage fails if three rounds of diodes leave a gate to protect. It writes the repaired
+# variant in place, and starts again from the ECO stage's layout when it runs again.
+antenna: $(STAMPS)/antenna.done
+$(STAMPS)/antenna.done: $(STAMPS)/antenna.key $(STAMPS)/eco.done
+	rm -f $@
+	mkdir -p $(ECO_LOGS)
+	ANTENNA_RESULTS=$(ECO_RESULTS) ANTENNA_LOGS=$(ECO_LOGS) ANTENNA_THREADS=$(NUM_CORES) ANTENNA_ROUNDS=3 \
+	  PYTHON_EXE=$(PYTHON_EXE) FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
+	  ANTENNA_FINISH='$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds' \
+	  flow/scripts/antenna_eco.sh 2>&1 | tee $(ECO_LOGS)/8_antenna.log
+	grep -q "^antenna: stage PASS" $(ECO_LOGS)/8_antenna.log
 	touch $@
 
 # ECO stage selftest
@@ -150,7 +169,7 @@ VIEWS = build/views
 VIEW_ENV = VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
            VIEW_FUNC_SDC=flow/constraints/func.sdc VIEW_SHIFT_SDC=flow/constraints/shift.sdc
 VIEW_SIGNOFF = $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
-views: $(STAMPS)/eco.done
+views: $(STAMPS)/antenna.done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/rhodesite_vce.gds
 	$(VIEW_ENV) VIEW_STEP=abstract openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl
@@ -209,7 +228,7 @@ checks:
 # by the own checks. The configuration reads the repaired variant. The record item compares the
 # run's figures with runs/signoff.csv, and SIGNOFF_ARGS=--record writes them there in its place.
 SIGNOFF_ARGS ?=
-signoff: $(STAMPS)/eco.done
+signoff: $(STAMPS)/antenna.done
 	@status=0; rm -f $(ANTENNA_DIR).log $(ANTENNA_DIR).status; \
 	{ $(ANTENNA_CHECK) > $(ANTENNA_DIR).log 2>&1; echo $$? > $(ANTENNA_DIR).status; } & antenna=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \

@@ -18,7 +18,11 @@ and one with a diode joined only through Metal4. The check must flag the first a
 Metal3 and pass the second. (The ratios add up over the layers, so the third breaks the higher
 layers' rules too.)
 
-Usage: antenna_strict.py GDS [--top rhodesite_vce] [--def DEF] [--out DIR] [--threads N]
+--markers FILE writes each marker as a tab-separated row (rule, box in um, ratio) for the antenna
+stage of the flow, which puts a diode beside each gate that a marker names; the file is written
+only once the deck has run and its report has been read.
+
+Usage: antenna_strict.py GDS [--top rhodesite_vce] [--def DEF] [--out DIR] [--threads N] [--markers FILE]
        antenna_strict.py --selftest [--out DIR]
 """
 
@@ -250,6 +254,7 @@ def main():
     parser.add_argument("--out", default="build/antenna")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--markers")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -281,6 +286,13 @@ def main():
     markers = run_deck(deck, args.gds, args.top, os.path.join(args.out, "antenna_strict.lyrdb"), args.threads,
                        args.timeout, os.path.join(args.out, "antenna_strict.log"))
     print_markers(markers, instance_boxes(args.def_path))
+    if args.markers:
+        with open(args.markers, "w") as handle:
+            handle.write("# rule\tx0\ty0\tx1\ty1\tratio, written by checks/antenna_strict.py\n")
+            for rule, box, values in markers:
+                ratio = ratio_of(rule, values)
+                handle.write("\t".join([rule] + [f"{value:.3f}" for value in box] +
+                                        ["-" if ratio is None else f"{ratio:.1f}"]) + "\n")
     rules = {}
     gates = {}
     for rule, box, values in markers:

@@ -38,8 +38,10 @@ if {$step eq "route"} {
 
 # Repair antennas and fill the rows
 # Run one round of diodes only, because each round costs another full pass of the detailed router.
-# The margin of 10% covers the strict antenna check, which measures the gates on the GDS and found a
-# scan flop input at 200.6 against 200 where repair_antennas saw none over its limit.
+# The margin of 10% takes in nets just under the limit as repair_antennas measures it. The strict
+# antenna check on the GDS measures more on some gates and still flags them, and check_antennas can
+# leave a net whose diode only a higher metal joins; the antenna stage after this one
+# (flow/scripts/antenna_eco.sh) puts a diode beside each such gate.
 if {$step eq "finish"} {
   if {[repair_antennas -ratio_margin 10]} {
     detailed_route -output_drc $work/antenna_drc.rpt -verbose 1
