@@ -4,19 +4,19 @@ rhodesite_vce,bench_idle_start_ns,1.37382e+06
 rhodesite_vce,bench_loop_latency_cycles,20742
 rhodesite_vce,bench_pass_end_ns,1.35642e+06
 rhodesite_vce,bench_pass_start_ns,1.17604e+06
-rhodesite_vce,cell_area_um2,937631
+rhodesite_vce,cell_area_um2,936290
 rhodesite_vce,core_area_um2,3.63125e+06
 rhodesite_vce,die_area_um2,3.71531e+06
-rhodesite_vce,excepted_endpoints,284
+rhodesite_vce,excepted_endpoints,290
 rhodesite_vce,exceptions,22
-rhodesite_vce,hold_slack_ns,0.013668
+rhodesite_vce,hold_slack_ns,0.016036
 rhodesite_vce,max_delays_ns,144.988
 rhodesite_vce,period_ns,8.695
-rhodesite_vce,power_mw,8.19041
-rhodesite_vce,setup_slack_ns,0.31827
+rhodesite_vce,power_mw,8.18106
+rhodesite_vce,setup_slack_ns,0.421716
 rhodesite_vce,synth_cells,51212
-rhodesite_vce,timed_endpoints,30678
-rhodesite_vce,wire_length_um,3.81228e+06
+rhodesite_vce,timed_endpoints,30681
+rhodesite_vce,wire_length_um,3.81175e+06
 rhodesite_vce_eco,bench_idle_end_ns,1.42811e+06
 rhodesite_vce_eco,bench_idle_start_ns,1.37382e+06
 rhodesite_vce_eco,bench_loop_latency_cycles,20742
