@@ -470,3 +470,12 @@ otherwise. Area is the standard-cell area without the ten macros (1.116 mm2).
      - 0 router violations; DRC not run
      - 2,490 antenna diodes
      - :doc:`antenna_1_4b`
+   * - antenna_1_4c: ``make eco`` and ``make antenna NUM_CORES=8`` of commit cce41f5 (the antenna stage after the ECO stage) on antenna_1_4b's build, record run ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 30 passed, faults 8 of 8, record written; project checks 17 passed, 0 failed (strict antenna clean after one round of 17 diodes; skew at most 0.392 ns, core_clk insertion 2.504 ns, hold buffers 2.65% with crossings 0, idle power 13.6%, spare reach 92.0 um, decap 1,439.02 pF)
+     - +0.422
+     - 0
+     - +0.113 slow, +0.064 typical, +0.016 fast, both modes
+     - 0
+     - 0 router violations; DRC with the kit's extra rules clean
+     - 936,290 um2 (2,507 antenna diodes), power 8.18 mW
+     - :doc:`antenna_1_4c`

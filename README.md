@@ -8,50 +8,47 @@ overlap-adds it into the DAC ring. The block is one flat level, `rhodesite_vce`,
 SRAM macros, four asynchronous clocks and two modes (`func`, `shift`).
 
 Release 1.4 (IDENT 0x52560200) is the RTL of release 1.3.1 with metal revision 0x01's change taken into the base
-RTL and five design faults mended. Its layout is now built with an antenna diode at every signal input of the ten
-memory macros that no tie cell holds from as near, and at every gate that a macro output drives, and a strict copy of the kit's antenna deck judges the
-GDS as a project check. That layout, run antenna_1_4, passes sign-off (SIGNOFF PASS, 30 passed, in the record run
-that wrote runs/signoff.csv) and misses two project checks: core_clk and scan_clk skew at the slow corner (0.601 and
-0.615 ns against 0.6) and one scan flop input at a strict antenna ratio of 200.6 against 200
-([runs/antenna_1_4.rst](runs/antenna_1_4.rst)). Release 1.4 is therefore not signed off at its targets. The layout
-of its earlier sign-off run, release_1_4 (commit 3fa0a48, [runs/release_1_4.rst](runs/release_1_4.rst)), breaks the
-kit's antenna limit at two macro address inputs, which the sign-off command does not measure.
+RTL and five design faults mended. Its layout is built with an antenna diode at every signal input of the ten
+memory macros that no tie cell holds from as near (their clock pins aside), and at every gate that a macro output
+drives. After the ECO stage, the antenna stage runs a strict copy of the kit's antenna deck on the GDS, puts a diode
+beside each gate that it or OpenROAD's check_antennas flags and beside the other gates on those nets, reroutes them
+and checks again. That layout, run antenna_1_4c ([runs/antenna_1_4c.rst](runs/antenna_1_4c.rst)), passes sign-off
+(SIGNOFF PASS, 30 passed, in the record run that wrote runs/signoff.csv) and all 17 project checks, the strict
+antenna check among them. The layout of release 1.4's earlier sign-off run, release_1_4 (commit 3fa0a48,
+[runs/release_1_4.rst](runs/release_1_4.rst)), breaks the kit's antenna limit at two macro address inputs, which the
+sign-off command does not measure.
 
-The flow now leaves the macro clock pins without diodes and repairs antennas in the ECO stage to a 10% margin.
-Its layout, run antenna_1_4b ([runs/antenna_1_4b.rst](runs/antenna_1_4b.rst)), passes the clock tree check in both
-modes at every corner (skew at most 0.392 ns); the strict antenna check fails on it at three gates, worst 527.4 at a hold buffer input, none at a macro pin, and sign-off's own antenna item fails on it (a partial run; no full sign-off result). The figures below are run antenna_1_4's.
-
-![run antenna_1_4 layout](runs/antenna_1_4.png)
+![run antenna_1_4c layout](runs/antenna_1_4c.png)
 
 ## Targets and results
 
 Release 1.3.1's figures are from run release_1_3_1, one plain `make signoff` of commit bf5f314 in a clean checkout,
-and release 1.4's from run antenna_1_4, the record run of the layout with macro diodes (how it was run:
-[runs/antenna_1_4.rst](runs/antenna_1_4.rst)). Rows are judged by `signoff run` unless they name a project check.
+and release 1.4's from run antenna_1_4c, the record run of the layout after the antenna stage (how it was run:
+[runs/antenna_1_4c.rst](runs/antenna_1_4c.rst)). Rows are judged by `signoff run` unless they name a project check.
 
-| Target | Limit | Release 1.3.1 (run release_1_3_1) | Release 1.4 (run antenna_1_4) |
+| Target | Limit | Release 1.3.1 (run release_1_3_1) | Release 1.4 (run antenna_1_4c) |
 |---|---|---|---|
-| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 32 passed; `--release` passed | SIGNOFF PASS, 30 passed, in the record run, which writes the record in place of comparing it; `make signoff` fails on the project checks below; no plain run |
+| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 32 passed; `--release` passed | SIGNOFF PASS, 30 passed, in the record run, which writes the record in place of comparing it; project checks 17 of 17 |
 | Loop latency | 28,000 core cycles | 20,742 cycles | 20,742 cycles |
 | Butterfly read to write-back | 9 cycles | 7 and 9 cycles, assertion on every butterfly | 7 and 9 cycles, assertion on every butterfly |
 | Testbench, gate-level simulation | every run passes | bench 18 of 18 items, gatesim 24 of 24, faults 3 of 3 | bench 18 of 18 items, gatesim 24 of 24, faults 8 of 8 |
 | Coverage, mutants | 90% lines and branches; 85% of mutants | 99.9% lines and 99.7% branches; 86.7% of mutants (26 of 30), 100% of control mutants, all by the main bench | 99.9% lines and 99.7% branches; 86.7% of mutants (26 of 30, 1.7 points over the bar), 100% of control mutants (20 of 20), all by the main bench |
-| Setup | 0 ns | +0.078 ns at slow; +3.526 ns typical, +3.729 ns fast (ECO report) | +0.318 ns at slow; +3.651 ns typical, +3.876 ns fast (ECO report) |
-| Hold, both modes | 0 ns | +0.014 ns at fast; +0.133 ns slow, +0.085 ns typical (ECO report) | +0.014 ns at fast, the worst of every corner and mode; +0.099 ns slow, +0.061 ns typical (ECO report) |
+| Setup | 0 ns | +0.078 ns at slow; +3.526 ns typical, +3.729 ns fast (ECO report) | +0.422 ns at slow; +3.680 ns typical, +3.860 ns fast (ECO report) |
+| Hold, both modes | 0 ns | +0.014 ns at fast; +0.133 ns slow, +0.085 ns typical (ECO report) | +0.016 ns at fast, the worst of every corner and mode; +0.113 ns slow, +0.064 ns typical (ECO report) |
 | Slew, capacitance, fanout, clock slew | Liberty limits, fanout 8, 150 ps | 0 pins over (electrical and clocks items passed) | 0 pins over (electrical and clocks items passed) |
-| Skew (project check) | 0.6 ns per domain, every corner, both modes | slow: core_clk 0.406, conv_clk 0.342, host_clk 0.292, scan_clk 0.455 ns; typical at most 0.317 ns; fast at most 0.235 ns | **miss** at slow: core_clk 0.601 ns (func) and scan_clk 0.615 ns (shift), both latest at the cross-spectrum store's clock pin; conv_clk 0.447, host_clk 0.252 ns; typical at most 0.371 ns; fast at most 0.234 ns |
-| Insertion delay (project check) | 3.0 ns core_clk; 2.7 ns the others | slow: core_clk 2.576, conv_clk 2.088, host_clk 1.754, scan_clk 2.452 ns | slow: core_clk 2.720, conv_clk 2.251, host_clk 1.767, scan_clk 2.628 ns |
-| Hold buffers by class (project check) | under 8% of cell area, by class: crossings, macro pins, scan, other | 2.85%, 1,621 buffers, with port-hold buffers at the input FIFO counted as crossings (0.27%) | 2.77%, 1,589 buffers: crossings 0 (0.00%), macro pins 1,092 (1.90%), scan 94 (0.16%), other 403 (0.70%); of these, 26 scan and 327 other buffers are on paths from input ports |
-| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.98% | 51.98% (56.57% at the end) |
-| Idle power (project check) | 15% of loop-pass power | 13.2% (1.603 against 12.190 mW) | 13.7% (1.633 against 11.952 mW, decap leakage included) |
+| Skew (project check) | 0.6 ns per domain, every corner, both modes | slow: core_clk 0.406, conv_clk 0.342, host_clk 0.292, scan_clk 0.455 ns; typical at most 0.317 ns; fast at most 0.235 ns | slow: core_clk 0.392, conv_clk 0.352, host_clk 0.246, scan_clk 0.392 ns; typical at most 0.266 ns; fast at most 0.199 ns |
+| Insertion delay (project check) | 3.0 ns core_clk; 2.7 ns the others | slow: core_clk 2.576, conv_clk 2.088, host_clk 1.754, scan_clk 2.452 ns | slow: core_clk 2.504, conv_clk 2.150, host_clk 1.740, scan_clk 2.399 ns |
+| Hold buffers by class (project check) | under 8% of cell area, by class: crossings, macro pins, scan, other | 2.85%, 1,621 buffers, with port-hold buffers at the input FIFO counted as crossings (0.27%) | 2.65%, 1,517 buffers: crossings 0 (0.00%), macro pins 1,011 (1.76%), scan 93 (0.16%), other 413 (0.72%); of these, 25 scan and 331 other buffers are on paths from input ports |
+| Utilization at the floorplan (project check) | 52%, 0.5 points under allowed | 51.98% | 51.98% (56.53% at the end) |
+| Idle power (project check) | 15% of loop-pass power | 13.2% (1.603 against 12.190 mW) | 13.6% (1.618 against 11.941 mW, decap leakage included) |
 | Spare reach (project check) | every register within 110 um of a cluster; 8 tie pairs side by side | 93.8 um at most; 16 ties in 8 pairs; 3 spare gates used | 92.0 um at most over 6,522 registers; 16 ties in 8 pairs; no spare gate used |
-| Decap (project check) | 1,439 pF, none beside the pin rows | 1,439.02 pF | 1,439.02 pF in 38,401 sg13g2_decap_8 and 4,234 sg13g2_decap_4 (518,452 um2), none in the pin bands |
+| Decap (project check) | 1,439 pF, none beside the pin rows | 1,439.02 pF | 1,439.02 pF in 38,403 sg13g2_decap_8 and 4,230 sg13g2_decap_4 (518,448 um2), none in the pin bands |
 | Static IR drop, grid, current density | 3% per rail; every supply pin on its net; LEF DC limits | 0.037% (0.44 mV); grid and current density passed | 0.032% (0.39 mV) on the worst rail; grid and current density passed |
 | DRC, LVS, routing, antenna, placement | clean | DRC with the kit's extra rules passed (density not checked); LVS, routing, antenna and placement passed | DRC with the kit's extra rules passed (density not checked); LVS, routing, antenna and placement passed |
-| Strict antenna (project check) | no marker of the kit's antenna deck made strict, on the GDS with the macros | not run | **miss**: one scan flop input (`table_wdata[22]`), at 200.6 on Metal4 and above against 200; no marker at a macro pin |
+| Strict antenna (project check) | no marker of the kit's antenna deck made strict, on the GDS with the macros | not run | no marker (the ECO layout had 28 markers on three gates, worst 527.4; one round of 17 diodes in the antenna stage cleared them) |
 | Scan flush, four-state reset (project checks) | every chain in order; no unknown control output | pass, 8 chains of 795 and 796 registers | pass, 8 chains of 795 and 796 registers (6,367 scan flops) |
-| Cells | about 33,000 planned, 66,000 ceiling | release 1.3's: 41,340 logic cells, 6,369 flip-flops | 41,271 logic cells, 6,369 flip-flops, 2,384 spare cells, 2,527 antenna diodes (2,273 at the macros); 937,631 um2 of cells |
-| Power at the workload's activity | reported | 8.30 mW typical | 8.19 mW typical |
+| Cells | about 33,000 planned, 66,000 ceiling | release 1.3's: 41,340 logic cells, 6,369 flip-flops | 41,271 logic cells, 6,369 flip-flops, 2,384 spare cells, 2,507 antenna diodes; 936,290 um2 of cells |
+| Power at the workload's activity | reported | 8.30 mW typical | 8.18 mW typical |
 
 ## What changed from release 1.3.1
 
@@ -73,14 +70,17 @@ interface description gives what each revision does (sections Registers and Abor
 - s_axis_tready is low from the fall of core_rst_n, through a reset synchronizer in the host domain that the core
   reset clears at once, so no word is taken while the core is in reset.
 - The hold-buffer check classes a buffer as a crossing only where it serves a path from one clock to another.
-  Buffers on paths from input ports are never crossings: those at data pins count as other (320 on this layout,
+  Buffers on paths from input ports are never crossings: those at data pins count as other (320 on the layout of run release_1_4,
   138 of them at the input FIFO's words, which release 1.3's report counted as crossings) and those at scan pins
   as scan (26), and the report gives their number apart.
 
 - Ahead of global routing, and again after each ECO repair, `flow/scripts/macro_diodes.tcl` puts an
   sg13g2_antennanp in front of each signal input of the memory macros (a tied input whose tie cell stands within
-  a diode's reach excepted) and beside each gate that a macro output drives. `checks/antenna_strict.py` runs the
-  kit's antenna deck, made strict, on the GDS.
+  a diode's reach, and the clock pins, excepted) and beside each gate that a macro output drives.
+  `checks/antenna_strict.py` runs the kit's antenna deck, made strict, on the GDS. The antenna stage
+  (`flow/scripts/antenna_eco.sh` and `antenna_eco.tcl`) runs that check on the ECO stage's GDS, puts a diode
+  beside each gate under a marker, each pin that check_antennas flags and the other gates on those nets, reroutes
+  those nets and checks again, up to three rounds of diodes.
 
 The main bench gained a test for each mend, and the sign-off configuration lists eight faults, each an RTL copy
 with one mend undone or a fault of an earlier release, all caught by the bench.
@@ -96,7 +96,7 @@ scripts `flow/scripts/metal_eco.sh`, `metal_eco_apply.tcl`, `metal_eco_derive.tc
 `make ci` is the test that CI runs (`.ci/run`). It runs sign-off's lock, design, bench, coverage and mutants items
 and the flow through detailed placement, `make early` and `make check-floorplan`. It ends with `N passed, N failed`.
 
-`make signoff` builds the level from the sources to the repaired GDS, runs `signoff run signoff/rhodesite_vce.toml`
+`make signoff` builds the level from the sources to the GDS of the antenna stage, runs `signoff run signoff/rhodesite_vce.toml`
 with the strict antenna check beside it, and then `make checks`. A stage runs again only when the content of its inputs changes. `SIGNOFF_ARGS=--record`
 writes the run's figures to `runs/signoff.csv` in place of comparing them.
 
@@ -104,6 +104,7 @@ writes the run's figures to `runs/signoff.csv` in place of comparing them.
 |---|---|
 | `synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow to the GDS |
 | `eco` | repair of slew, capacitance, fanout and setup at slow and of hold in both modes, timed on extracted parasitics at every corner, up to `ECO_ROUNDS` rounds, failing on any miss left (`ECO_RESUME=roundN` restarts at a round) |
+| `antenna` | the strict antenna check on the ECO stage's GDS, and diodes beside the flagged gates and the other gates on their nets with those nets rerouted, round by round until the check and check_antennas flag nothing, failing after three rounds of diodes |
 | `eco-selftest` | the repair round failing on a spoiled input |
 | `views` | hand-off views of both modes in `build/views`, with the pin order checked against the integration notes and every view read back |
 | `checks` | the project checks below |
@@ -146,29 +147,22 @@ No constraint sets a clock-path transition limit, so sign-off's clocks item alon
 ## Status
 
 Closed: the RTL, model, testbench, constraints of both modes and the flow to the GDS with scan, clock trees, the
-ECO provisions, antenna diodes at the macros and the hand-off views. `signoff/pending` is empty. The layout of run
-antenna_1_4 passes sign-off and misses two project checks (Open, below), so release 1.4 is not signed off at its
-targets. The logic is about 25%
-over the planned 33,000 cells, mostly in the MAC lane, within the 66,000 ceiling.
+ECO provisions, antenna diodes at the macros and at the gates that the strict antenna check flags, and the hand-off
+views. `signoff/pending` is empty. The layout of run antenna_1_4c passes sign-off in its record run and all 17
+project checks. The logic is about 25% over the planned 33,000 cells, mostly in the MAC lane, within the 66,000
+ceiling.
 
 Open:
-- Run antenna_1_4b, the layout of the flow as it stands, has no sign-off result and fails the strict antenna check at three gates: a hold
-  buffer input at 527.4 (which OpenROAD's check_antennas also flags after the ECO stage, and the stage does not fail
-  on), another at 202.6 and the `table_wdata[22]` flop input at 201.8. The ECO stage's 10% antenna margin did not
-  clear them. Its skew passes (0.392 ns at most).
-- Skew at the slow corner misses on the layout of run antenna_1_4: core_clk 0.601 ns in functional mode and
-  scan_clk 0.615 ns in shift mode, against 0.6 ns, both with the cross-spectrum store's clock pin as the latest sink.
-  The macro clock pins carried antenna diodes there, on their clock nets; the flow no longer puts them there
-  (run antenna_1_4b: 0.392 ns).
-- The strict antenna check fails on the same layout at one input of the scan flop `table_wdata[22]`, at a
-  cumulative ratio of 200.6 on Metal4 and above against 200. repair_antennas sees no violation there. No macro pin
-  has a marker.
+- A plain `make signoff` of the layout of run antenna_1_4c (which compares the record rather than writing it) is
+  not in its run record; the record run judged it.
+- `make views` has not been run on the layout of run antenna_1_4c; the views and the integration tables are those
+  of run release_1_4.
+- The strict antenna check does not apply the 220 allowance: any marker fails it. The antenna stage maps a marker
+  to the cell's signal inputs within 1 um of it, since a gate can lie nearer another pin's shape than its own; it
+  errs towards extra diodes (run antenna_1_4c: a scan enable branch of eight flops got diodes for one flagged flop).
 - The macro diodes stand up to about 70 um from their pins, behind the pin registers and ties that fill the rows in
-  front of the pins; 811 of the 3,296 protected pins have their net's diode farther than the diode step's reach.
-- A plain `make signoff` of the layout of run antenna_1_4 was not run; the record run judged it, and its strict
-  antenna check was run again by hand after a path fault in the check (runs/antenna_1_4.rst).
-- `make views` has not been run on the layout of run antenna_1_4; the views and the integration tables are those of
-  run release_1_4.
+  front of the pins; 796 of the 3,270 protected pins on run antenna_1_4b's ECO layout had their net's diode
+  farther than the diode step's reach. The strict check, not the distance, is the measure, and it passes.
 - `make views` fails its read-back at one figure: the slow shift model's s_axis_tready hold is 29.9 ps optimistic
   against the netlist, over the 20 ps rule. s_axis_tready now has a combinational arc from core_rst_n in shift mode,
   and OpenSTA writes one delay table for it, from the late analysis. The hold slack there is +2.69 ns; the
