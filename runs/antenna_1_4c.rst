@@ -110,10 +110,15 @@ Project checks
   none in the pin bands; idle power 13.6% (1.618 against 11.941 mW); scan flush (8 chains of 795 and 796),
   four-state reset, current density and TopMetal2: PASS.
 
-Not run on this layout
-----------------------
+Views
+-----
 
-``make views`` was not run; the views and integration tables are still run release_1_4's.
+``make views NUM_CORES=4 SIGNOFF_OUT=build/signoff_record`` (09:36 to 09:39): pin_order FAIL, since the figures
+and spares tables of the integration notes named run release_1_4 and differed from this layout (mean clock arrivals
+by up to 0.01 ns, one spare cluster centroid by 0.27 um). ``flow/scripts/pin_order.py --run antenna_1_4c --update``
+wrote this run's tables into the integration notes, and ``make views`` again (09:45 to 09:47) gave pin_order PASS.
+views_readback FAIL both times, at the known figure: the slow shift model's s_axis_tready hold slack is +0.0290 ns
+off the netlist's (20 ps rule; +0.0150 typical, +0.0088 fast).
 
 Weaknesses
 ----------

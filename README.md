@@ -155,16 +155,14 @@ ceiling.
 Open:
 - A plain `make signoff` of the layout of run antenna_1_4c (which compares the record rather than writing it) is
   not in its run record; the record run judged it.
-- `make views` has not been run on the layout of run antenna_1_4c; the views and the integration tables are those
-  of run release_1_4.
 - The strict antenna check does not apply the 220 allowance: any marker fails it. The antenna stage maps a marker
   to the cell's signal inputs within 1 um of it, since a gate can lie nearer another pin's shape than its own; it
   errs towards extra diodes (run antenna_1_4c: a scan enable branch of eight flops got diodes for one flagged flop).
 - The macro diodes stand up to about 70 um from their pins, behind the pin registers and ties that fill the rows in
   front of the pins; 796 of the 3,270 protected pins on run antenna_1_4b's ECO layout had their net's diode
   farther than the diode step's reach. The strict check, not the distance, is the measure, and it passes.
-- `make views` fails its read-back at one figure: the slow shift model's s_axis_tready hold is 29.9 ps optimistic
-  against the netlist, over the 20 ps rule. s_axis_tready now has a combinational arc from core_rst_n in shift mode,
+- `make views` fails its read-back at one figure: the slow shift model's s_axis_tready hold is 29.0 ps optimistic
+  against the netlist on the layout of run antenna_1_4c (29.9 ps on run release_1_4's), over the 20 ps rule. s_axis_tready now has a combinational arc from core_rst_n in shift mode,
   and OpenSTA writes one delay table for it, from the late analysis. The hold slack there is +2.69 ns; the
   integration notes say how to time that port (section Views).
 - The bench runs take 46 to 62 s together against the 40 s that the sign-off manual asks for (56 s in run
