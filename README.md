@@ -28,7 +28,7 @@ and release 1.4's from run antenna_1_4c, the record run of the layout after the 
 
 | Target | Limit | Release 1.3.1 (run release_1_3_1) | Release 1.4 (run antenna_1_4c) |
 |---|---|---|---|
-| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 32 passed; `--release` passed | SIGNOFF PASS, 30 passed, in the record run, which writes the record in place of comparing it; project checks 17 of 17 |
+| One `make signoff` that passes | SIGNOFF PASS, lock and record judged | SIGNOFF PASS, 32 passed; `--release` passed | SIGNOFF PASS, 31 passed, record 20 of 20, in one plain `make signoff` of commit 2719107 (and 30 passed in the record run before it); project checks 17 of 17 |
 | Loop latency | 28,000 core cycles | 20,742 cycles | 20,742 cycles |
 | Butterfly read to write-back | 9 cycles | 7 and 9 cycles, assertion on every butterfly | 7 and 9 cycles, assertion on every butterfly |
 | Testbench, gate-level simulation | every run passes | bench 18 of 18 items, gatesim 24 of 24, faults 3 of 3 | bench 18 of 18 items, gatesim 24 of 24, faults 8 of 8 |
@@ -148,13 +148,12 @@ No constraint sets a clock-path transition limit, so sign-off's clocks item alon
 
 Closed: the RTL, model, testbench, constraints of both modes and the flow to the GDS with scan, clock trees, the
 ECO provisions, antenna diodes at the macros and at the gates that the strict antenna check flags, and the hand-off
-views. `signoff/pending` is empty. The layout of run antenna_1_4c passes sign-off in its record run and all 17
-project checks. The logic is about 25% over the planned 33,000 cells, mostly in the MAC lane, within the 66,000
+views. `signoff/pending` is empty. The layout of run antenna_1_4c passes sign-off in its record run and in one plain
+`make signoff` of commit 2719107 on the same build (SIGNOFF PASS, 31 passed, record 20 of 20), and all 17 project
+checks in both. The logic is about 25% over the planned 33,000 cells, mostly in the MAC lane, within the 66,000
 ceiling.
 
 Open:
-- A plain `make signoff` of the layout of run antenna_1_4c (which compares the record rather than writing it) is
-  not in its run record; the record run judged it.
 - The strict antenna check does not apply the 220 allowance: any marker fails it. The antenna stage maps a marker
   to the cell's signal inputs within 1 um of it, since a gate can lie nearer another pin's shape than its own; it
   errs towards extra diodes (run antenna_1_4c: a scan enable branch of eight flops got diodes for one flagged flop).
