@@ -123,7 +123,7 @@ off the netlist's (20 ps rule; +0.0150 typical, +0.0088 fast).
 Plain sign-off
 --------------
 
-``make signoff NUM_CORES=8`` of commit 2719107 on the same build (09:31 to about 10:30; no stage ran again):
+``make signoff NUM_CORES=8`` of commit 2719107 on the same build (09:31 to 10:22; no stage ran again):
 SIGNOFF PASS, 31 passed (record 20 of 20 against runs/signoff.csv, faults 8 of 8, drc 2,136 s), and ``make
 checks`` 17 passed, 0 failed, the strict antenna check among them.
 
